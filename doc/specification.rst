@@ -1,0 +1,876 @@
+=============================
+Starflower-BDM Specification
+=============================
+
+Starflower-BDM is the beamlet demultiplexer and adaptive-dwell engine of a
+64-beamlet inspection SEM detection chip. It receives the interleaved sample
+streams of 64 beamlets, delays each beamlet by its own programmed offset,
+accumulates the sum and the sum of squares of its samples over a pixel dwell
+and emits one 32-bit record per beamlet and pixel. A pixel whose
+signal-to-noise estimate stays below a threshold is scanned again, either at
+once while its records are still held in the pixel window (a revisit) or at
+the end of the line (a replay). The block is built in IHP SG13G2 and runs at
+137 MHz.
+
+The companion documents are the Starflower-BDM Interface Specification, which
+lists every port and register, and the Starflower-BDM Design Review.
+
+
+1 Design
+========
+
+1.1 Levels
+----------
+
+The block has two levels. The hardened partition ``bdm_tile`` serves 16
+beamlets and is placed four times. The top level ``bdm_top`` holds everything
+that the four tiles share. The contents of each level are given in the
+following table.
+
+==========  ======  ====================================================  ==============================
+Level       Copies  Contents                                              SRAMs
+==========  ======  ====================================================  ==============================
+bdm_tile    4       de-skew, interpolation, accumulation, SNR test,       2 x RM_IHPSG13_2P_256x16,
+                    pixel window, finish unit, output reader              1 x RM_IHPSG13_2P_256x32
+bdm_top     1       sample registers, AXI4-Lite slave, registers, scan    3 x RM_IHPSG13_2P_256x32
+                    generator, command delay line, reduction, rescan
+                    queue, merge, output skid buffer
+==========  ======  ====================================================  ==============================
+
+The tile parameter ``BEAMLETS`` is 16, and the top assumes 16. A frame has
+S = BEAMLETS/2 = 8 slots, so each beamlet is sampled once every 8 clock cycles
+(17.1 MS/s at 137 MHz). Tile t (instance ``u_tile<t>``, t = 0 to 3) serves the
+global beamlets g = 16t + l, where l = 0 to 15 is the local beamlet.
+
+1.2 Conventions
+---------------
+
+The core clock ``clk`` has a period of 7.299 ns. The AXI clock ``aclk`` is
+``clk`` divided by two and phase aligned, so every rising edge of ``aclk`` is a
+rising edge of ``clk``.
+
+Cycle numbers in this document are ``clk`` cycles. The *port cycle* c of an
+input value is the cycle during which the value is present at a ``bdm_top``
+input and is sampled by the rising edge that ends cycle c. A register loaded by
+the edge that ends cycle c + n - 1 is *visible in cycle c + n*. Output port
+cycles are the cycles in which a value is visible at a ``bdm_top`` output.
+
+The symbols in the following table are used throughout.
+
+========  =============================================================
+Symbol    Meaning
+========  =============================================================
+f         frame number, counted at the sample port
+P_f       port cycle of the sample with ``smp_valid`` = 1 and
+          ``smp_first`` = 1 that starts frame f
+x_g[f]    sample of beamlet g in frame f (unsigned, 12 bits)
+D         dwell in frames, 4 to 64 (DWELL register)
+L         settle latency in frames, 0 to 63 (SETTLE register)
+n         samples accumulated by one pixel and beamlet (n = D)
+k, fr     integer delay in frames (0 to 31) and eighths (0 to 7) of an
+          offset
+R         read cycle of a sample in the de-skew buffer (section 2.3)
+r         cycle in which a tile's ``flag_valid`` is visible at its port
+========  =============================================================
+
+
+2 Sample Path and Tile Datapath
+===============================
+
+2.1 Sample stream
+-----------------
+
+A port cycle with ``smp_valid`` = 1 carries one slot of a frame for all four
+tiles. ``smp_first`` = 1 marks slot 0. Slots are counted in valid cycles only,
+so a cycle without ``smp_valid`` carries nothing and advances no counter. The
+source must send ``smp_first`` on every eighth valid cycle. A stream that does
+not is outside this specification. There is no backpressure.
+
+The 96-bit sample bus is split as shown in the following table, for tile t and
+slot s.
+
+=====================  =====  ================
+Bits of ``smp_data``   Lane   Local beamlet l
+=====================  =====  ================
+24t+11 : 24t           0      s
+24t+23 : 24t+12        1      s + 8
+=====================  =====  ================
+
+A sample passes three registers on its way to the tile. The west register
+makes it visible in cycle c + 1, the centre register in c + 2 and the tile's
+port register in c + 3. The *frame tick* of frame f is cycle P_f + 2, in which
+the centre register shows slot 0 of frame f with its valid bit. Every scan
+generator action that is tied to a frame happens at a frame tick.
+
+All four tiles receive the same registered stream, the same commands and the
+same reset, so they run in lockstep.
+
+2.2 De-skew and interpolation
+-----------------------------
+
+Each lane has a de-skew buffer (RM_IHPSG13_2P_256x16, port A writes, port B
+reads) that holds the last 32 samples of its eight beamlets. The address is
+{slot[2:0], frame[4:0]}, where frame is the tile's own count of frames since
+its reset, modulo 32. Data bits 11:0 hold the sample and bits 15:12 are 0.
+
+The sample of port cycle c is written at the edge that ends cycle c + 3. The
+delayed sample x[f - k] of the same beamlet is read at the edge that ends cycle
+c + 4. At that edge the write port holds the next slot, so a read and a write
+never meet on one address.
+
+The offset of a beamlet is o = {k[4:0], fr[2:0]}. The interpolated sample of
+frame f is::
+
+    y[f] = x[f-k] + floor((fr * (x[f-k-1] - x[f-k]) + 4) / 8)
+
+The floor rounds toward minus infinity. x[f-k-1] is the value read for the same
+beamlet in the previous frame, held in a register, so every beamlet needs one
+read per frame. y lies in 0 to 4095.
+
+Samples that are older than the first frame written after the last core reset
+read as 0. The tile keeps a saturating count of written frames for this. The
+tile writes from the first ``smp_first`` it receives after its reset. Seen from
+the ports, let d be the first port cycle with ``rst_n`` high after a core reset
+(functional mode). The first frame written is then the first frame with
+P_f >= d + 4, and x_g[f] of every earlier frame counts as 0.
+
+2.3 Accumulation and pipeline
+-----------------------------
+
+Each beamlet has a sum S (18 bits) and a sum of squares Q (30 bits) of its
+interpolated samples. S, Q, the held sample and the offset of a beamlet sit
+behind one clock gate (``bdm_clock_gate``), which is enabled only in cycles
+that update them. The squarer and the accumulator adder are shared by the
+eight beamlets of a lane.
+
+The *read cycle* R of a sample is the cycle whose ending edge reads it, so a
+sample at port cycle c has R = c + 4. The stages that follow the read are fixed
+as shown in the following table. The last row belongs to the pixel's last
+beamlet (slot 7, both lanes).
+
+=============  =====================================================
+Cycle          Stage (registered at the end of the cycle)
+=============  =====================================================
+R              de-skew read address at the macro
+R+1            SRAM data captured beside the macro, no logic between
+R+2            interpolation
+R+3 to R+5     square and accumulate (final S and Q at end of R+5)
+R+6 to R+9     SNR test, four stages
+R+10           flag register
+R+11           ``flag_valid`` visible at the tile port (r = R+11)
+=============  =====================================================
+
+2.4 Pixel command
+-----------------
+
+The scan generator sends one command per pixel to all tiles. A command is
+delivered at a frame tick P_g + 2. The top's command register is loaded at the
+end of that cycle, and the tile's port register holds the command in cycle
+P_g + 4, which is the read cycle of slot 0 of frame g. The tile applies the
+command from that read onward, so the pixel accumulates frames g to g + D - 1.
+
+A tile accumulates one pixel at a time. The top never delivers a command while
+the previous pixel still has frames to read. An abort discards the pixel that
+is accumulating (delivered, fewer than D frames read). It writes no record and
+raises no flag. A pixel whose D frames have all been read is never aborted, and
+an abort that finds no pixel accumulating has no effect.
+
+
+3 SNR Test
+==========
+
+3.1 Logarithm
+-------------
+
+The test compares base-2 logarithms with six fractional bits. For an integer
+x >= 1::
+
+    e     = floor(log2 x)
+    m     = floor(x * 64 / 2^e) - 64        (0 to 63)
+    lg(x) = 64*e + T[m]
+    T[m]  = round(64 * log2(1 + m/64))      (half rounds up)
+
+T[0] is 0 and T[63] is 63. The unit of lg is 1/64. The largest argument is
+V_r < 2^37, so lg stays below 2,368 and fits in 12 bits.
+
+3.2 Decision
+------------
+
+For each record, S_r, Q_r and n_r are the values accumulated by this pixel, and
+V_r = n_r*Q_r - S_r^2 is computed exactly (it is never negative). For new and
+replay pixels the merged values are S_m = S_r and n_m = n_r. For a revisit,
+S_m = S_p + S_r and n_m = n_p + n_r, where S_p and n_p are the stored values of
+the short pixel. The short bit is::
+
+    L     = 2*lg(S_m) + 2*lg(n_r) - lg(n_m) - lg(V_r)
+    short = 0                         if Tcode = 0 or V_r = 0
+          = 1                         else if S_m = 0
+          = (L < lg(Tcode) - 256)     otherwise
+
+Tcode is the 12-bit THRESHOLD field in 8.4 fixed point. The term 256 removes
+the four fraction bits of Tcode. The test uses the merged mean with the
+variance of the latest dwell, so Q is never stored.
+
+The mean in 12.4 fixed point is mean = floor(16 * S_m / n_m), computed by an
+exact pipelined divide.
+
+3.3 Error bound
+---------------
+
+The exact test is n_m * (S_m/n_m)^2 / (V_r / n_r^2) < Tcode/16, whose base-2
+logarithm is the L above without rounding. The truncation of m costs at most
+log2(65/64) = 0.0224 and the rounding of T at most 1/128 = 0.0078, so each
+lg/64 lies within 0.031 of log2. The compare uses seven lg terms with unit
+weight (lg of S_m and n_r count twice), so the decision equals the exact one
+whenever the exact SNR and the threshold differ by more than a factor of
+2^(7 * 0.031), about 1.16. The model test of the SNR bound derives the bound
+from the table for every argument and checks the decision on sampled cases over
+the input ranges (its state is given in the Design Review, section 1).
+
+3.4 Ranges
+----------
+
+The widths follow from the limits D <= 64, one revisit per pixel and 12-bit
+samples, as shown in the following table.
+
+==============  ================  ======  =========================
+Quantity        Largest value     Bits    Held in
+==============  ================  ======  =========================
+S_r             64 x 4095         18      beamlet register
+Q_r             64 x 4095^2       30      beamlet register
+n_r * Q_r       < 2^36            36      SNR unit
+S_m             128 x 4095        19      window word
+n_m - 1         127               7       window word, record
+mean            65,520            16      record
+==============  ================  ======  =========================
+
+
+4 Record and Command Formats
+============================
+
+4.1 Window word
+---------------
+
+Each window word holds one beamlet's merged values in the layout of the
+following table.
+
+========  ===========  ===================================================
+Bits      Field        Value
+========  ===========  ===================================================
+18:0      s_m          S_m
+25:19     count_m1     n_m - 1
+26        short        short bit of section 3.2
+28:27     kind         0 new, 1 merged, 2 replay
+31:29     unused       0
+========  ===========  ===================================================
+
+4.2 Tile record
+---------------
+
+A tile record on ``rec_data`` is {kind[1:0], 2'b00, beamlet[3:0], short,
+count_m1[6:0], mean[15:0]} with the local beamlet number.
+
+4.3 Output words
+----------------
+
+The merge replaces bits 29:28 of each tile record with the tile number, so an
+output word carries the global beamlet. The output record word is laid out as
+shown in the following table.
+
+=======  ==========  =================================
+Bits     Field       Value
+=======  ==========  =================================
+31:30    kind        0 new, 1 merged, 2 replay
+29:24    beamlet     g = {t[1:0], l[3:0]}
+23       short       short bit of section 3.2
+22:16    count_m1    n_m - 1
+15:0     mean        floor(16 * S_m / n_m), 12.4
+=======  ==========  =================================
+
+A replay group is led by a position word {2'b11, y[14:0], x[14:0]}, with y in
+bits 29:15 and x in bits 14:0. Its kind field reads 3, which no record uses.
+
+4.4 Tile command
+----------------
+
+The command port of a tile carries the fields in the following table. All of
+them are valid in the cycle with ``pcmd_valid`` = 1.
+
+==================  ====  ========================================================
+Field               Bits  Meaning
+==================  ====  ========================================================
+pcmd_kind           3     0 new, 1 revisit, 2 replay, 3 abort, 4 to 7 unused
+pcmd_slot           4     window slot the pixel's records are written to
+pcmd_src_slot       4     revisit only: slot of the short pixel to merge from
+pcmd_mask           16    revisit and replay: local beamlets whose records are
+                          emitted (ignored for new, which emits all 16)
+==================  ====  ========================================================
+
+
+5 Pixel Window
+==============
+
+5.1 Finish unit and output reader
+---------------------------------
+
+The pixel window (RM_IHPSG13_2P_256x32) holds 16 slots of 16 words. The address
+is {slot[3:0], beamlet[3:0]}. Port A only writes and port B only reads.
+
+A finish unit takes the lane results of a completed pixel through a small
+buffer, one beamlet a cycle. For a revisit it reads the short pixel's word from
+``pcmd_src_slot`` on port B, merges it, completes the short bit with S_m and
+n_m, and writes the record to ``pcmd_slot`` on port A. For new pixels it writes
+all 16 records. For revisit and replay pixels it writes only the records whose
+``pcmd_mask`` bit is set.
+
+The output reader emits completed pixels in completion order. It starts a
+pixel only after the finish unit has written all of the pixel's records, then
+reads them in beamlet order (all 16 for new, the masked ones otherwise),
+computes the mean and sends the records through a small FIFO to the ``rec``
+port. It reads only in cycles in which the finish unit does not need port B,
+and only while its FIFO has room.
+
+5.2 Port schedule
+-----------------
+
+The following table lists every access to the window. The planned finish
+pipeline has four stages: F1 presents the merge read, F2 captures the source
+word beside the macro, F3 merges and completes the short bit, and F4 presents
+the write. The RTL may add stages. The rules of the last column hold for any
+depth.
+
+=============  ==================  ==================  ====================================
+Activity       Port A (write)      Port B (read)       Rule
+=============  ==================  ==================  ====================================
+new pixel      {slot, b} in F4,    none                one write a cycle, 16 per pixel
+               16 records
+revisit        {slot, b} in F4,    {src_slot, b} in    merge read wins port B, src_slot is
+               masked records      F1, masked records  never the slot being written
+replay         {slot, b} in F4,    none                as new, masked records only
+               masked records
+output         none                {out_slot, b}, one  only when no merge read, only a
+                                   a cycle             slot whose records are all written
+=============  ==================  ==================  ====================================
+
+Port A has one user, so there is at most one write a cycle. Port B has two, and
+the merge read wins, so there is at most one read a cycle. A read and a write
+never meet on one address. The slot being written belongs to the pixel in the
+finish unit. The merge source is the short pixel's slot, which is held busy
+(section 6.3) and differs from the revisit's own slot. The output reader reads
+only slots whose records are complete.
+
+The following example shows a revisit in slot 5 that merges from slot 3 while
+the output reader still emits the short pixel's records from slot 3 (a case
+that arises when ``pix_ready`` has been low). Beamlets 2 and 9 are masked.
+
+=====  ====================  =========================  =======================
+Cycle  Port A                Port B                     Note
+=====  ====================  =========================  =======================
+t      none                  merge read {3, 2}          reader waits
+t+1    none                  reader {3, 12}
+t+2    none                  merge read {3, 9}          reader waits
+t+3    write {5, 2}          reader {3, 13}
+t+4    none                  reader {3, 14}
+t+5    write {5, 9}          reader {3, 15}
+=====  ====================  =========================  =======================
+
+The finish of one pixel takes at most 16 cycles plus the pipeline depth, and
+the next pixel completes at least D >= 4 frames (32 cycles) later, so the
+finish unit never holds two pixels.
+
+
+6 Scan Generator
+================
+
+6.1 Raster
+----------
+
+A START command (COMMAND bit 0, accepted only while IDLE) begins a raster of
+width x height positions from (x0, y0), x fastest. The width is SIZE[14:0] + 1
+and the height SIZE[30:16] + 1. START is refused with SLVERR if
+x0 + width > 32768 or y0 + height > 32768. The first raster pixel is issued at
+the first frame tick after the core cycle in which START was performed.
+
+An *issue* loads the position register (``defl_x``, ``defl_y``, ``defl_kind``),
+strobes ``defl_valid`` for one cycle and pushes the pixel's command into the
+command delay line. ``defl_kind`` is 0 for raster, 1 for revisit and 2 for
+replay. The position holds until the next issue. An issue made at the tick of
+frame f (cycle P_f + 2) is visible at the port in cycle P_f + 3, and f is its
+*issue frame* f_i. The next issue follows D frames later, except where this
+section says otherwise.
+
+6.2 Delay line and delivery
+---------------------------
+
+The delay line holds up to 16 commands in issue order. A command is due at the
+tick of frame f_i + L, and with L = 0 it is delivered at its own issue tick. The
+pixel then accumulates frames f_i + L to f_i + L + D - 1 (section 2.4). The
+settle latency must cover the largest offset plus the detection path. An offset
+of 31 7/8 frames lags by 255 cycles, which a settle latency of 32 or more
+frames covers.
+
+6.3 Slot ownership
+------------------
+
+All tiles share one slot count of four bits. At delivery a command of any kind
+(new, revisit or replay) takes the next slot of this count. A slot is *busy*
+from its delivery until every record of its group has left the merge. The slot
+of a new pixel whose revisit has been granted stays busy until the revisit's
+group has left the merge. The revisit writes its own slot and only reads the
+short pixel's slot, so no record that the output has not yet taken is ever
+overwritten.
+
+When a command is due and the next slot is busy, the whole delay line is
+cancelled. The cancelled pixels are issued again, in their original order,
+once that slot is free. The first is issued at the first frame tick at which
+the slot is free, and the rest follow D frames apart. A cancelled command
+takes no slot.
+
+An abort returns the slot of the aborted pixel. The aborted pixel is always
+the newest delivery, so its slot is freed and the slot count steps back by one.
+
+6.4 Reduction and rescan requests
+---------------------------------
+
+The four flag ports are registered in the reduction register at the end of
+cycle r, the cycle in which ``flag_valid`` is visible at the tile ports. The
+64-bit short mask is formed from the four ``flag_short`` fields. Only new
+pixels set mask bits, so a merged or replayed pixel never returns to the loop.
+A request exists if any bit is set. A decision register is loaded at the end of
+r + 1, and the request is *handled* at the end of r + 2.
+
+A revisit is granted when REVISIT bit 0 is set, the line's revisit count is
+below the budget (REVISIT[15:8]), and the raster has not yet issued the line's
+last position (an issue that was later cancelled does not count). The line's
+count starts at 0 on each line and grows by one per grant. A request that is
+not granted is pushed into the rescan queue as the position and the 64-bit
+mask. If the queue is full, the request is dropped and counted in QUEUE_DROPS,
+and the records keep their short bits.
+
+6.5 Pre-emption
+---------------
+
+A granted revisit pre-empts the raster. At the end of cycle r + 2 the position
+register takes the short pixel's position with ``defl_kind`` = 1, so the
+``defl_valid`` strobe is visible in cycle r + 3. At the same edge the tiles are
+sent an abort, the delay line is cancelled, any pixels waiting to be issued
+again are dropped, and the raster is rewound to the position after the short
+pixel.
+
+The revisit is issued at the first frame tick at or after cycle r + 3, so its
+issue frame is the first frame with P_f + 2 >= r + 3. It is pushed into the
+delay line at that tick with the short pixel's mask and with the short pixel's
+slot as its source, and it is delivered L frames later like any other command.
+The raster resumes D frames after the revisit's issue frame, with the pixel
+after the short one.
+
+An abort and a delivery can fall on the same edge only when ``smp_valid`` gaps
+make P_f = r. Pre-emption wins. The due command is cancelled with the rest of
+the delay line and takes no slot, and the abort then finds no pixel
+accumulating. A raster issue due at that tick is not made. The group
+descriptor of section 7.1 is removed only when a pixel was delivered after the
+short one, so the short pixel's own group is never removed.
+
+Only one pixel accumulates at a time and the aborted pixel needs at least 32
+cycles to complete, so no other flag can arrive between a pre-emption and the
+revisit's delivery.
+
+6.6 Rescan queue and line-end replay
+------------------------------------
+
+The queue holds 256 entries in three RM_IHPSG13_2P_256x32 macros: positions
+{y, x} in the first, mask bits 31:0 in the second and mask bits 63:32 in the
+third. Each read is registered beside its macro. An entry is read for its
+position when its replay is issued and for its mask when the replay is
+delivered, and it leaves the queue at its delivery. The queue level in STATUS
+counts the entries pushed and not yet delivered. A push finds the queue full
+when the level is 256, even if a delivery leaves in the same cycle, because the
+write would meet the read on one address. Otherwise a push and a delivery in
+one cycle are both made and the level is unchanged.
+
+After the line's last raster pixel has been issued, the queued pixels are
+replayed in queue order with ``defl_kind`` = 2, one issue per D frames. The
+first replay is issued D frames after the last raster issue, or at the first
+tick after an entry arrives, whichever is later. The line-end phase lasts until the queue is empty
+and the flag of every new pixel of the line has been handled. The next line
+starts at the first tick after every replay of the line has been delivered,
+and at least D frames after the previous issue. Requests handled during the
+line-end phase are queued, never revisited.
+
+Note that the line-end phase lasts at least L + D frames plus 14 cycles after
+the last raster issue, even with an empty queue, because the last new pixel's
+flag must be handled first. The output rate of section 7.3 therefore holds
+within a line.
+
+6.7 STOP and end of scan
+------------------------
+
+STOP (COMMAND bit 1) takes effect in the core cycle in which it is performed.
+Nothing is issued after that cycle. Commands already in the delay line are
+delivered and complete normally, replays included, with their masks and
+position words. A revisit whose ``defl_valid`` strobe has been made is still
+pushed at its tick. A granted revisit whose strobe has not been made is
+dropped, and so are the pixels waiting to be issued again after a cancel. Requests handled after STOP are
+dropped without being counted. Queue entries whose replay has not been issued
+are discarded at once, and the entries of issued replays leave at their
+delivery. SCANNING and REPLAYING read 0 from the cycle after STOP. STOP while
+idle has no effect, and a write with both bits set acts as STOP.
+
+The scan also ends after the last line's line-end phase, once every replay of
+that line has been delivered.
+
+
+7 Merge and Output
+==================
+
+7.1 Group descriptors
+---------------------
+
+Each delivered command pushes a group descriptor in delivery order. It holds
+the slot, the kind, the position and, for each tile, the number of records
+owed (16 for new, the population count of the tile's mask for revisit and
+replay). An abort removes the newest descriptor, which is the aborted pixel's
+(section 6.5 gives the one exception).
+
+The merge takes exactly the records owed by each tile for the head group, then
+moves to the next group. For a replay group the position word goes first.
+
+7.2 Output port
+---------------
+
+Two words leave per 64-bit beat. ``pix_data[31:0]`` is the earlier word and
+``pix_data[63:32]`` the later one. ``pix_keep`` is 2'b01 or 2'b11 and never
+2'b10. A beat may hold words of two successive groups. Every word of a group
+leaves before any word of the next group, and within a group the order of
+records is free.
+
+The output skid buffer sits at the east edge. While ``pix_valid`` is high the
+data and keep stay stable until ``pix_ready`` is sampled high. No output
+depends combinationally on ``pix_ready``.
+
+7.3 Flow control and throughput
+-------------------------------
+
+``pix_ready`` is the only backpressure. When it is low the skid buffer fills,
+the merge stops, the tiles' record FIFOs fill and their output readers stop,
+and window slots stay busy. A due command that finds its slot busy cancels the
+delay line (section 6.3), so the scan slows down instead of losing records. No
+record is ever dropped for ``pix_ready``.
+
+At D = 4 a pixel lasts 32 cycles and yields 64 records, so with no short pixels
+and ``pix_ready`` high the merge sends one full beat each cycle in steady state
+within a line, which is 2,000 records per 1,000 cycles. Each tile then makes
+0.5 records a cycle, and a slot is held for about one or two pixels, so the
+window does not limit the rate.
+
+
+8 Computing the Output from the Ports
+=====================================
+
+Every record can be computed from what is driven into the ports and what is
+seen at ``defl_*``. The rules are given here once.
+
+**Issue frame.** A ``defl_valid`` strobe visible in port cycle c has its issue
+frame f_i as follows.
+
+- The first revisit strobe of a position after that position's latest raster
+  strobe comes from pre-emption. Its issue frame is the first frame with
+  P_f >= c - 2.
+- Every other strobe (raster, replay, and a pixel of any kind issued again
+  after a cancel) is made at a tick. Its issue frame is the frame with
+  P_f = c - 3.
+
+**Accumulated frames.** The pixel issued in frame f_i accumulates the frames
+f_i + L to f_i + L + D - 1, one sample per beamlet and frame, interpolated as
+in section 2.2 with the offsets and stale-sample rule in force.
+
+**Last de-skew read.** The last de-skew read of a pixel happens in cycle
+R = q + 4, where q is the port cycle of slot 7 (the eighth valid cycle) of
+frame f_i + L + D - 1. The revisit strobe of a short pixel is visible in cycle
+R + 14 exactly. This is the rescan latency, whose limit is 16 cycles.
+
+**Groups.** New groups leave in raster order. A merged group follows its new
+group directly. Replay groups leave at the end of their line, each led by its
+position word. Each group is computed from the last issue of its position and
+kind before its first word leaves. A merged group uses the new group of the
+same position for S_p and n_p, and its mask is the set of short bits of that
+new group. A replay group uses the mask of the new group of its position.
+
+**Which pixels appear.** A pixel that was cancelled or aborted emits nothing.
+Its later issue does. Pixels issued after STOP are never seen, and after a core
+reset the output starts from the next START.
+
+
+9 Resets, Idle and Modes
+========================
+
+9.1 Core reset
+--------------
+
+``rst_n`` passes a two-stage synchroniser on ``clk`` with synchronous assertion
+and release (no asynchronous clear). Its output is the core reset request. The
+core logic reset is the request delayed by two more ``clk`` cycles. The tiles
+receive the core reset through one register at their port, so all four leave
+reset in the same cycle.
+
+A core reset alone stops the scan, empties the delay line, the queue, the
+tiles and the merge, and drops ``pix_valid`` and ``defl_valid``. Every core
+register returns to its reset value. The AXI slave keeps running, but its
+READY outputs are low from an ``aclk`` edge before the core logic resets until
+after the core reset has ended, and a transfer held in the slave ends with
+SLVERR. The Interface Specification gives the cycle numbers.
+
+9.2 AXI reset
+-------------
+
+``aresetn`` passes a two-stage synchroniser on ``aclk``, also without an
+asynchronous clear. It clears the slave and its request toggle. A ``clk``
+register copies it into the core, where it blocks request detection and clears
+the acknowledge toggle. An AXI reset alone leaves the core registers, the scan
+and the output untouched, except that a write caught in flight may or may not
+be performed (never in part and never twice).
+
+9.3 Idle
+--------
+
+STATUS.IDLE is 1 when the scan is not running, no pixel is outstanding, the
+queue is empty and the output skid buffer is empty. A pixel is outstanding from
+its issue until it is cancelled or aborted, or until its flag has been handled
+and all of its records (and its position word) have left ``pix_data``. DWELL,
+SETTLE, ORIGIN, SIZE, THRESHOLD, REVISIT and OFFSET can be written only while
+IDLE is 1, and START is accepted only then. This keeps every timing register
+fixed while a pixel is in flight.
+
+9.4 Test mode
+-------------
+
+``test_mode`` = 1 bypasses both reset synchronisers (the raw port levels reset
+the logic) and enables every clock gate. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz. The block has eight scan
+chains (``scan_in[7:0]``, ``scan_out[7:0]``), and each tile carries two of them
+on its own scan ports. Scan outputs are tied low in the RTL and the chains are
+stitched in the layout.
+
+
+10 Floorplan
+============
+
+10.1 Die and tiles
+------------------
+
+The die is about 2,780 um by 1,830 um (1.5 to 1). The four tiles sit in two
+rows of two. Between the rows the top logic arm, about 340 um high, runs from
+the west edge to the east edge. Between the two tiles of a row is a plain
+channel 40 um wide. Each tile is about 1,350 um by 725 um in its own frame.
+The placements are given in the following table.
+
+========  ==========  ===========  =================
+Instance  Position    Orientation  Beamlets
+========  ==========  ===========  =================
+u_tile0   north-west  R0           0 to 15
+u_tile1   north-east  MY           16 to 31
+u_tile2   south-west  MX           32 to 47
+u_tile3   south-east  R180         48 to 63
+========  ==========  ===========  =================
+
+Every signal pin of a tile is on its south edge in its own frame. The flag,
+command, clock and reset pins sit at the south-east corner, and the sample,
+configuration and record pins follow towards the west. Each orientation turns
+the pin edge towards the arm and brings the south-east corner to the die
+centre, so the rescan loop meets there.
+
+10.2 Macros
+-----------
+
+In a tile the two de-skew buffers sit along the south edge west of the pin
+window, mirrored (MX) so that their pins face north. The pixel window sits
+along the north edge in R0 with its pins facing south. The datapath fills the
+band between the two macro rows. Each SRAM output is registered beside its
+macro.
+
+The arm holds the sample registers at its west end, the scan generator,
+reduction, queue control, AXI slave and registers at the centre, and the merge
+with its skid buffer at the east end. The three queue macros sit in the arm
+outside the span of the tiles' pin windows, two west of it and one east, each
+along an arm edge with its pins facing the arm's centre line. The queue read is
+on the line-end replay path and not on the rescan loop, so the macros need not
+sit at the centre.
+
+10.3 Edges and channels
+-----------------------
+
+The samples enter at the west end of the arm and the pixel port leaves at its
+east end. The north channel carries the position port to the north edge. The
+south channel carries the AXI4-Lite port, the clocks, the resets and the scan
+ports from the south edge. The top runs no signal net over a tile.
+
+10.4 Routing and power grid
+---------------------------
+
+The tiles route signals on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with supply pins on TopMetal1. Metal5 straps run across the SRAMs,
+whose supply pins are on Metal4. The top routes signals up to TopMetal1,
+carries its grid on TopMetal1 and TopMetal2 and joins the tiles' TopMetal1
+supply pins from TopMetal2. The static IR-drop limit of 3% per rail is split
+between the levels, whose drops add: 2.0% is given to the tile and 1.0% to the
+top.
+
+
+11 Clocking
+===========
+
+The clock modes are given in the following table. Both clocks come from one
+source outside the block, divided and phase aligned, so every path between
+them is timed as a synchronous path and there is no asynchronous crossing.
+
+=====  ===========  ============  ===================================
+Clock  func period  shift period  Domain
+=====  ===========  ============  ===================================
+clk    7.299 ns     40 ns         everything except the AXI slave
+aclk   14.598 ns    40 ns         AXI4-Lite slave
+=====  ===========  ============  ===================================
+
+The clocks enter at the south edge. ``clk`` reaches the four tile clock pins at
+the die centre over a balanced trunk in the south channel. The top's tree is
+built so that top registers that talk to a tile are clocked at the arrival time
+of the tile's port registers, taken from the tile's timing views. Each SRAM
+clock pin is balanced with the registers that capture its outputs. The
+uncertainty is 220 ps for setup and 50 ps for hold.
+
+
+12 Sizes and Margins
+====================
+
+The figures below are derived from the plan's counts, the kit's data and the
+timing of sections 2 and 6. None comes from a placement or timing run, and the
+cell areas are estimates until the first synthesis.
+
+12.1 Tile outline
+-----------------
+
+The tile core is sized for 56% utilization of cells, taps and macros. The
+macro areas follow from the kit's abstracts, as shown in the following table.
+
+========================  ===================  ======  =============
+Macro                     Size (um)            Count   Area (um^2)
+========================  ===================  ======  =============
+RM_IHPSG13_2P_256x16      419.95 x 136.97      2       115,041
+RM_IHPSG13_2P_256x32      702.83 x 136.97      1       96,267
+Total                                                  211,308
+========================  ===================  ======  =============
+
+A 1,350 um by 725 um outline has 978,750 um^2, of which 56% is 548,100 um^2.
+The macros take 211,308 um^2, which leaves 336,792 um^2 for cells and taps, or
+21 um^2 per cell for the planned 16,000 cells (estimate). A scan flip-flop with
+reset is 68.9 um^2 and a two-input NAND 7.3 um^2 in the kit, so this allows
+about 1,100 per-beamlet register bits and the pipelines with ordinary logic.
+The final outline follows the first synthesis at the same utilization.
+
+The macro rows fit the outline. The south edge holds 839.9 um of de-skew
+buffers and the pin window. The north edge holds 702.8 um of window. Two macro
+rows take 273.9 um of the height, which leaves a datapath band of about 450 um
+(119 rows of 3.78 um).
+
+The die follows from the tiles. Two tiles and the channel are
+2 x 1,350 + 40 = 2,740 um wide, and two tiles and the arm are
+2 x 725 + 340 = 1,790 um high. With a 20 um margin on every side the die is
+2,780 um by 1,830 um.
+
+12.2 SRAM timing
+----------------
+
+The kit's slow-corner tables (1.08 V, 125 C) give the RM_IHPSG13_2P_256x32 a
+clock-to-output of 5.25 ns to 5.57 ns, the largest at the slowest clock slew
+and the largest load of the table. With the 5% derate this is 5.85 ns. The
+period is 7.299 ns and the setup uncertainty 0.22 ns, which leaves
+7.299 - 5.85 - 0.22 = 1.23 ns for the wire to the capture register and its
+setup. This is why every SRAM output is registered beside its macro with no
+logic in between, and why the macro's clock pin is balanced with its capture
+registers.
+
+The data and mask inputs need 1.03 ns of hold at the sharpest clock slew of the
+same tables, and more at slower clock slews (1.13 ns at 0.35 ns). The flow pads
+these inputs with delay cells for the slew that its clock tree achieves.
+
+12.3 Rescan loop
+----------------
+
+The rescan loop runs from a pixel's last de-skew read to the revisit in the
+scan generator's position register. Its limit is 16 cycles. The allocation in
+the following table follows the cycles of sections 2.3 and 6.5.
+
+==================================================  ===========  ======
+Stage                                               Cycles       Count
+==================================================  ===========  ======
+de-skew read, data captured beside the macro        R, R+1       2
+interpolation                                       R+2          1
+square and accumulate                               R+3 to R+5   3
+SNR test                                            R+6 to R+9   4
+short mask into the tile's flag register            R+10         1
+flag pin to the top's reduction register            R+11         1
+reduction and pre-emption decision                  R+12         1
+position register, abort and delay line cancel      R+13         1
+``defl_valid`` visible at the port                  R+14
+Total                                                            14
+Spare                                                            2
+==================================================  ===========  ======
+
+The queue's SRAM read is not on the loop, because a revisit takes its position
+from the reduction. The loop crosses the tile boundary once (R+11), which is
+why the flag pins and the scan generator meet at the die centre.
+
+12.4 Cell budget
+----------------
+
+The first count of the tile's own cells is given in the following table. All
+figures are estimates that the first synthesis replaces.
+
+===========================================================  ========
+Part                                                         Cells
+===========================================================  ========
+SNR units, two lanes, exact squares and logarithmic compare  5,000
+per-beamlet registers (S, Q, held sample, offset), 16        2,200
+interpolators, squarers, accumulators, read multiplexers     2,400
+window merge, reciprocal and mean, output and command ports  1,800
+clock tree, hold padding of SRAM inputs, repair              2,000
+Total                                                        13,400
+Planned                                                      16,000
+===========================================================  ========
+
+The top is planned at 12,000 cells and the placed design at about 76,000 cells
+and 15 SRAMs. A beamlet costs only about 100 cells, so ``BEAMLETS`` (12 to 16,
+even) moves the tile by about 2% at most. If the tile is off its estimate at 16
+beamlets after the first synthesis, the planned size is corrected rather than
+padded or cut.
+
+12.5 Channel and pin capacity
+-----------------------------
+
+Capacities are counted as in the pin-capacity model of "Piano: A
+Multi-Constraint Pin Assignment-Aware Floorplanner": the floor of the free
+edge over the track pitch, for each layer that runs across the edge. The
+pitches come from the IHP SG13G2 technology LEF. Metal2 and Metal4 run
+vertically at 0.48 um, Metal3 and Metal5 horizontally at 0.42 um, TopMetal1
+vertically at 2.28 um and TopMetal2 horizontally at 4.0 um. Metal1 holds the
+cell rails and TopMetal2 the top grid, so neither is counted. TopMetal1 also
+carries the top grid and is listed apart.
+
+The tile's pin window is its south edge less the two de-skew buffers with a
+10 um keep-out at each side: 1,350 - 2 x 419.95 - 3 x 10 = 480.1 um.
+
+The capacities are given in the following table.
+
+=====================  ==========  ============  =============  =======  =========
+Edge or channel        Free edge   Layers        Tracks         Signals  Use
+=====================  ==========  ============  =============  =======  =========
+south channel          40 um       M2, M4        83 + 83 = 166  128      77%
+                                   TopMetal1     17 (grid)
+north channel          40 um       M2, M4        166            33       20%
+west edge of the arm   340 um      M3, M5        809 + 809      98       6%
+east edge of the arm   340 um      M3, M5        809 + 809      68       4%
+tile pin window        480.1 um    M2, M4        1,000 + 1,000  139      7%
+=====================  ==========  ============  =============  =======  =========
+
+The south channel carries 106 AXI4-Lite signals, four clocks and resets and 18
+test signals, so it is the tightest edge. The tile count is that of the tile
+port list in the Interface Specification.
