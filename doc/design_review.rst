@@ -237,3 +237,18 @@ the following table.
      - None. Lines are long, and the stated rate of 2,000 records per 1,000
        cycles holds within a line.
      - ``test=workload`` (planned) measures the rate within a line.
+
+3 Open Items
+============
+
+The following items were not checked by either review and have no finding
+yet. They are checked when their run exists.
+
+- Port hold at the fast corner, which needs the placed design.
+- Static IR drop from a power estimate of the workload run, against 2.0% in
+  the tile and 1.0% in the top.
+- Balance of the eight scan chains, which is set when they are stitched.
+- The window's port schedule during revisits (Specification, section 5.2),
+  which is argued in the Specification but not yet model-checked.
+- Routing of the south channel, which carries 128 signals on 166 tracks (77%),
+  the fullest edge of the floorplan.

@@ -163,8 +163,9 @@ The slave serves one transfer at a time. A write needs a handshake on AW and on
 W, in either order or together. A read needs a handshake on AR. The slave
 passes the access to the core, which performs it in one ``clk`` cycle, and then
 raises BVALID or RVALID with OKAY (0) or SLVERR (2). The response is raised
-within four ``aclk`` cycles of the last handshake of the transfer, unless a
-reset intervenes (section 6). The response stays until its handshake.
+within four ``aclk`` cycles of the last handshake of the transfer, or of the
+handshake of the response before it, unless a reset intervenes (section 6).
+The response stays until its handshake.
 
 The READY outputs follow the rules in the following table.
 

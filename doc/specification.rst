@@ -115,8 +115,8 @@ its reset, modulo 32. Data bits 11:0 hold the sample and bits 15:12 are 0.
 
 The sample of port cycle c is written at the edge that ends cycle c + 3. The
 delayed sample x[f - k] of the same beamlet is read at the edge that ends cycle
-c + 4. At that edge the write port holds the next slot, so a read and a write
-never meet on one address.
+c + 4. At that edge the write port can only hold a later slot, or nothing
+after a gap, so a read and a write never meet on one address.
 
 The offset of a beamlet is o = {k[4:0], fr[2:0]}. The interpolated sample of
 frame f is::
@@ -191,7 +191,7 @@ x >= 1::
     T[m]  = round(64 * log2(1 + m/64))      (half rounds up)
 
 T[0] is 0 and T[63] is 63. The unit of lg is 1/64. The largest argument is
-V_r < 2^37, so lg stays below 2,368 and fits in 12 bits.
+V_r < 2^36, so lg stays below 2,304 and fits in 12 bits.
 
 3.2 Decision
 ------------
@@ -328,7 +328,10 @@ pixel only after the finish unit has written all of the pixel's records, then
 reads them in beamlet order (all 16 for new, the masked ones otherwise),
 computes the mean and sends the records through a small FIFO to the ``rec``
 port. It reads only in cycles in which the finish unit does not need port B,
-and only while its FIFO has room.
+and only while its FIFO has room for every record already in the mean
+pipeline. The FIFO must hold those records plus the two that the record port's
+ready latency allows (Interface Specification, section 2), so that a tile can
+send one record every cycle.
 
 5.2 Port schedule
 -----------------
@@ -406,8 +409,9 @@ The delay line holds up to 16 commands in issue order. A command is due at the
 tick of frame f_i + L, and with L = 0 it is delivered at its own issue tick. The
 pixel then accumulates frames f_i + L to f_i + L + D - 1 (section 2.4). The
 settle latency must cover the largest offset plus the detection path. An offset
-of 31 7/8 frames lags by 255 cycles, which a settle latency of 32 or more
-frames covers.
+of 31 7/8 frames alone lags by 255 cycles, so the range of L is twice the
+offset range. At D = 4 and L = 63 sixteen commands wait at once, which sets the
+depth of the delay line.
 
 6.3 Slot ownership
 ------------------
@@ -491,8 +495,9 @@ one cycle are both made and the level is unchanged.
 After the line's last raster pixel has been issued, the queued pixels are
 replayed in queue order with ``defl_kind`` = 2, one issue per D frames. The
 first replay is issued D frames after the last raster issue, or at the first
-tick after an entry arrives, whichever is later. The line-end phase lasts until the queue is empty
-and the flag of every new pixel of the line has been handled. The next line
+tick after an entry arrives, whichever is later. The line-end phase lasts until
+the queue is empty and the flag of every new pixel of the line has been
+handled. The next line
 starts at the first tick after every replay of the line has been delivered,
 and at least D frames after the previous issue. Requests handled during the
 line-end phase are queued, never revisited.
@@ -510,8 +515,8 @@ Nothing is issued after that cycle. Commands already in the delay line are
 delivered and complete normally, replays included, with their masks and
 position words. A revisit whose ``defl_valid`` strobe has been made is still
 pushed at its tick. A granted revisit whose strobe has not been made is
-dropped, and so are the pixels waiting to be issued again after a cancel. Requests handled after STOP are
-dropped without being counted. Queue entries whose replay has not been issued
+dropped, and so are the pixels waiting to be issued again after a cancel.
+Requests handled after STOP are dropped without being counted. Queue entries whose replay has not been issued
 are discarded at once, and the entries of issued replays leave at their
 delivery. SCANNING and REPLAYING read 0 from the cycle after STOP. STOP while
 idle has no effect, and a write with both bits set acts as STOP.
@@ -559,8 +564,11 @@ record is ever dropped for ``pix_ready``.
 
 At D = 4 a pixel lasts 32 cycles and yields 64 records, so with no short pixels
 and ``pix_ready`` high the merge sends one full beat each cycle in steady state
-within a line, which is 2,000 records per 1,000 cycles. Each tile then makes
-0.5 records a cycle, and a slot is held for about one or two pixels, so the
+within a line, which is 2,000 records per 1,000 cycles. A tile port carries at
+most one record a cycle, so the merge must take records from two tiles in the
+same cycle. Serving tiles 0 and 1 together and then tiles 2 and 3, for
+example, drains a new group in exactly 32 cycles. Each tile then makes 0.5
+records a cycle, and a slot is held for about one or two pixels, so the
 window does not limit the rate.
 
 
@@ -596,9 +604,12 @@ kind before its first word leaves. A merged group uses the new group of the
 same position for S_p and n_p, and its mask is the set of short bits of that
 new group. A replay group uses the mask of the new group of its position.
 
-**Which pixels appear.** A pixel that was cancelled or aborted emits nothing.
-Its later issue does. Pixels issued after STOP are never seen, and after a core
-reset the output starts from the next START.
+**Which pixels appear.** A pixel that was cancelled or aborted emits nothing,
+and its later issue does. Every other issue yields one group. After STOP the
+commands already in the delay line and a revisit whose strobe was made still
+yield their groups, and pixels waiting to be issued again are dropped. A core
+reset drops every group that has not fully left, and the output starts again
+with the next START.
 
 
 9 Resets, Idle and Modes
@@ -691,10 +702,16 @@ macro.
 The arm holds the sample registers at its west end, the scan generator,
 reduction, queue control, AXI slave and registers at the centre, and the merge
 with its skid buffer at the east end. The three queue macros sit in the arm
-outside the span of the tiles' pin windows, two west of it and one east, each
-along an arm edge with its pins facing the arm's centre line. The queue read is
-on the line-end replay path and not on the rescan loop, so the macros need not
-sit at the centre.
+outside the span of the tiles' pin windows, each along an arm edge with its
+pins facing the arm's centre line (R0 on the north edge, MX on the south edge).
+The queue read is on the line-end replay path and not on the rescan loop, so
+the macros need not sit at the centre.
+
+In die coordinates the pin windows span x = 890 um to 1,890 um on both sides of
+the arm. The 870 um west of that span hold the position and low mask macros,
+one on each arm edge, with about 160 um left at the west end for the sample
+registers. The 870 um east of it hold the high mask macro on the south edge and
+the merge beside it.
 
 10.3 Edges and channels
 -----------------------
@@ -711,9 +728,9 @@ The tiles route signals on Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1, with supply pins on TopMetal1. Metal5 straps run across the SRAMs,
 whose supply pins are on Metal4. The top routes signals up to TopMetal1,
 carries its grid on TopMetal1 and TopMetal2 and joins the tiles' TopMetal1
-supply pins from TopMetal2. The static IR-drop limit of 3% per rail is split
-between the levels, whose drops add: 2.0% is given to the tile and 1.0% to the
-top.
+supply pins from TopMetal2. The static IR-drop limit of 3% per rail is shared
+between the levels because their drops add. The tile is given 2.0% and the top
+1.0%.
 
 
 11 Clocking
@@ -761,10 +778,11 @@ Total                                                  211,308
 
 A 1,350 um by 725 um outline has 978,750 um^2, of which 56% is 548,100 um^2.
 The macros take 211,308 um^2, which leaves 336,792 um^2 for cells and taps, or
-21 um^2 per cell for the planned 16,000 cells (estimate). A scan flip-flop with
-reset is 68.9 um^2 and a two-input NAND 7.3 um^2 in the kit, so this allows
-about 1,100 per-beamlet register bits and the pipelines with ordinary logic.
-The final outline follows the first synthesis at the same utilization.
+21 um^2 per cell for the planned 16,000 cells (estimate). The tile holds
+16 x 68 = 1,088 per-beamlet register bits. As scan flip-flops with reset
+(68.9 um^2 each in the kit) they take about 75,000 um^2, which leaves about
+17.6 um^2 for each of the other 14,900 cells, against 7.3 um^2 for a two-input
+NAND. The final outline follows the first synthesis at the same utilization.
 
 The macro rows fit the outline. The south edge holds 839.9 um of de-skew
 buffers and the pin window. The north edge holds 702.8 um of window. Two macro
@@ -847,16 +865,17 @@ padded or cut.
 -----------------------------
 
 Capacities are counted as in the pin-capacity model of "Piano: A
-Multi-Constraint Pin Assignment-Aware Floorplanner": the floor of the free
-edge over the track pitch, for each layer that runs across the edge. The
+Multi-Constraint Pin Assignment-Aware Floorplanner", as the floor of the free
+edge over the track pitch for each layer that runs across the edge. The
 pitches come from the IHP SG13G2 technology LEF. Metal2 and Metal4 run
 vertically at 0.48 um, Metal3 and Metal5 horizontally at 0.42 um, TopMetal1
 vertically at 2.28 um and TopMetal2 horizontally at 4.0 um. Metal1 holds the
 cell rails and TopMetal2 the top grid, so neither is counted. TopMetal1 also
 carries the top grid and is listed apart.
 
-The tile's pin window is its south edge less the two de-skew buffers with a
-10 um keep-out at each side: 1,350 - 2 x 419.95 - 3 x 10 = 480.1 um.
+The tile's pin window is its south edge less the two de-skew buffers and a
+10 um gap west of, between and east of them, which leaves
+1,350 - 2 x 419.95 - 3 x 10 = 480.1 um.
 
 The capacities are given in the following table.
 
