@@ -13,15 +13,14 @@ from model.snr import is_short, variance_term
 # ----------------------------------------------------------------------------
 
 BEAMLETS         = 64
-TILE_BEAMLETS    = 16
 FRAME_CYCLES     = 8        # slots per frame, no smp_valid gaps
 TICK_DELAY       = 2        # port cycle of slot 0 to the frame tick
 ISSUE_DELAY      = 3        # port cycle of slot 0 to defl_valid of a raster issue
 READ_DELAY       = 4        # port cycle of a sample to its de-skew read
-FLAG_DELAY       = 11       # last read to flag_valid at the tile output
-DECISION_DELAY   = 12       # last read to the pre-emption decision register
-ABORT_DELAY      = 13       # last read to the abort and raster rewind
-RESCAN_LATENCY   = 14       # last read to defl_valid of the revisit
+FLAG_DELAY       = 11       # last read R to flag_valid at the tile output (r)
+DECISION_DELAY   = FLAG_DELAY + 1   # decision register loaded
+ABORT_DELAY      = FLAG_DELAY + 2   # abort, cancel and raster rewind
+RESCAN_LATENCY   = FLAG_DELAY + 3   # defl_valid of the revisit
 
 SAMPLE_MAX       = (1 << 12) - 1
 SUM_BITS         = 18
@@ -48,6 +47,8 @@ KIND_POSITION = 3
 DEFL_RASTER  = 0
 DEFL_REVISIT = 1
 DEFL_REPLAY  = 2
+
+RECORD_KIND = {DEFL_RASTER: KIND_NEW, DEFL_REVISIT: KIND_MERGED, DEFL_REPLAY: KIND_REPLAY}
 
 # ----------------------------------------------------------------------------
 # De-skew and interpolation
@@ -220,6 +221,7 @@ class ScanResult:
     issues: list
     groups: list
     queue_drops: int
+    queue_level: int    # requests left in the queue at the end
     last_frame: int     # last frame tick the scan generator used
 
     def words(self):
@@ -309,10 +311,14 @@ class _Scan:
             if self.finished and not self.delay_line and not self.pending_flags:
                 break
             frame += 1
-        return ScanResult(self.issues, self.groups, self.queue_drops, frame)
+        return ScanResult(self.issues, self.groups, self.queue_drops,
+                          self.queue_level, frame)
 
     # reduction and pre-emption decision
     def decide(self, frame):
+        # Without smp_valid gaps the decision (R+12) falls between the ticks of
+        # frames F+2 and F+3, so it sees the state after tick F+2 and acts
+        # before tick F+3. A request decided after STOP is dropped uncounted.
         pixel = self.pending_flags.pop(frame, None)
         if pixel is None or pixel.short_mask == 0:
             return
@@ -333,18 +339,21 @@ class _Scan:
     def preempt(self, pixel, frame, last_read):
         # abort the pixel in progress
         victim = self.accumulating
-        if victim is not None and last_read_cycle(victim.last_frame) > last_read + ABORT_DELAY:
+        abort_cycle = last_read + ABORT_DELAY
+        if victim is not None and last_read_cycle(victim.last_frame) > abort_cycle:
             assert victim.kind == DEFL_RASTER and victim.column == pixel.column + 1
             self.groups.remove(victim.group)
             del self.pending_flags[self.decision_frame(victim)]
             self.accumulating = None
 
         # cancel the delay line and rewind
+        assert all(waiting.kind == DEFL_RASTER for waiting in self.delay_line)
         self.delay_line.clear()
         self.column = pixel.column + 1
         self.line_revisits += 1
 
-        # revisit
+        # Revisit, strobed at R+14 and pushed at the next tick. A STOP that
+        # comes after the decision no longer holds it back.
         revisit = self.new_pixel(DEFL_REVISIT, pixel.x, pixel.y, frame)
         revisit.mask = pixel.short_mask
         revisit.source = pixel
@@ -357,6 +366,8 @@ class _Scan:
     def issue(self, frame):
         if self.finished:
             return
+        # Replays already issued keep their entries until delivery, because
+        # the tiles take the mask from the queue then.
         if self.stopped_by(tick_cycle(frame)):
             self.finished = True
             self.queue_level -= len(self.queue)
@@ -372,6 +383,7 @@ class _Scan:
             replay = self.new_pixel(DEFL_REPLAY, x, y, frame)
             replay.mask = mask
             self.push(replay)
+        # next line once every flag is handled and every replay delivered
         elif not self.delay_line and not self.pending_flags:
             if self.line + 1 < self.settings.height:
                 self.line += 1
@@ -411,11 +423,11 @@ class _Scan:
         if not self.delay_line or self.delay_line[0].first_frame != frame:
             return
         pixel = self.delay_line.popleft()
-        previous = self.accumulating
-        assert previous is None or previous.last_frame < pixel.first_frame
+        assert self.accumulating is None or self.accumulating.last_frame < frame
         self.accumulating = pixel
 
         settings = self.settings
+        kind = RECORD_KIND[pixel.kind]
         if pixel.kind == DEFL_RASTER:
             beamlets = range(BEAMLETS)
         else:
@@ -427,7 +439,6 @@ class _Scan:
             self.queue_level -= 1
         for g in beamlets:
             prior = pixel.source.records[g] if pixel.kind == DEFL_REVISIT else None
-            kind = (KIND_NEW, KIND_MERGED, KIND_REPLAY)[pixel.kind]
             record = record_for(self.samples[g], settings.offsets[g], frame,
                                 settings.dwell, settings.threshold, prior, kind)
             pixel.records[g] = record
@@ -435,8 +446,7 @@ class _Scan:
             if pixel.kind == DEFL_RASTER and record.short:
                 pixel.short_mask |= 1 << g
 
-        pixel.group = Group((KIND_NEW, KIND_MERGED, KIND_REPLAY)[pixel.kind],
-                            pixel.x, pixel.y, frame, tuple(words))
+        pixel.group = Group(kind, pixel.x, pixel.y, frame, tuple(words))
         self.groups.append(pixel.group)
         if pixel.kind == DEFL_RASTER:
             key = self.decision_frame(pixel)

@@ -2,6 +2,7 @@
 # test_model.py : tests of the bit-exact reference model
 # ============================================================================
 
+import dataclasses
 import math
 import random
 
@@ -9,7 +10,7 @@ import pytest
 
 from model import (
     BEAMLETS, DEFL_RASTER, DEFL_REPLAY, DEFL_REVISIT, KIND_MERGED, KIND_NEW,
-    KIND_REPLAY, LG_TABLE, QUEUE_DEPTH, Record, ScanSettings, compare_output,
+    KIND_REPLAY, LG_TABLE, QUEUE_DEPTH, ScanSettings, compare_output,
     interpolated, is_short, is_short_exact, lg, position_word, record_for,
     run_scan, snr_level, words_from_beats,
 )
@@ -24,8 +25,8 @@ DARK_THRESHOLD = 16 * 200           # SNR 200: dark beamlets are short, bright o
 # ----------------------------------------------------------------------------
 
 
-def lg_error(value):
-    return abs(lg(value) / 64 - math.log2(value))
+def worst_lg_error(values, lg_of=lg):
+    return max(abs(lg_of(value) / 64 - math.log2(value)) for value in values)
 
 
 def test_lg_table():
@@ -35,15 +36,23 @@ def test_lg_table():
 
 
 def test_lg_error_every_value_to_2_20():
-    worst = max(lg_error(value) for value in range(1, 1 << 20 + 1))
-    assert worst <= LG_BOUND
+    assert worst_lg_error(range(1, (1 << 20) + 1)) <= LG_BOUND
 
 
 def test_lg_error_random_to_2_38():
     rng = random.Random(38)
     values = [rng.randrange(1 << 20, 1 << 38) for _ in range(20000)]
     values += [(1 << e) + d for e in range(20, 38) for d in (-1, 0, 1)]
-    assert max(lg_error(value) for value in values) <= LG_BOUND
+    assert worst_lg_error(values) <= LG_BOUND
+
+
+def test_lg_check_detects_a_truncating_table():
+    def lg_truncated(value):
+        exponent = value.bit_length() - 1
+        mantissa = ((value << 6) >> exponent) - 64
+        return 64 * exponent + math.floor(64 * math.log2(1 + mantissa / 64))
+
+    assert worst_lg_error(range(1, 1 << 12), lg_truncated) > LG_BOUND
 
 
 def test_lg_exact_on_powers_of_two():
@@ -225,6 +234,19 @@ def test_decision_cases_reach_the_bound():
     assert max(log_distance(*case) for case in near) > 0.85 * range_bound()
 
 
+def test_lg_values():
+    assert lg(1) == 0 and lg(2) == 64 and lg(3) == 64 + 37
+    assert lg(1025) == 640 and lg(1040) == 641
+    assert lg(4095) == 11 * 64 + 63
+
+
+def test_decision_at_equal_levels_is_not_short():
+    # L = 2*256 + 2*128 - 128 - lg(V) against lg(16) - 256 = 0
+    assert snr_level(16, 4, 4, 1024) == 0 and not is_short(16, 4, 4, 1024, 16)
+    assert snr_level(16, 4, 4, 1025) == 0 and not is_short(16, 4, 4, 1025, 16)
+    assert snr_level(16, 4, 4, 1040) == -1 and is_short(16, 4, 4, 1040, 16)
+
+
 def test_decision_special_cases():
     assert not is_short(100, 8, 8, 5, 0)
     assert not is_short(100, 8, 8, 0, 4095)
@@ -310,6 +332,13 @@ def test_record_fields():
     assert record.window_word() == 52 | 3 << 19
     assert record.tile_word(9) == 9 << 24 | 3 << 16 | 208
     assert record.output_word(41) == 41 << 24 | 3 << 16 | 208
+
+
+def test_mean_rounds_down():
+    record = record_for([1, 2, 2, 2, 2], 0, 0, 5, 0)
+    assert record.mean == 16 * 9 // 5 == 28           # 28.8
+    merged = record_for([0, 0, 0, 0, 1], 0, 0, 5, 0, prior=(30, 64))
+    assert merged.mean == 16 * 31 // 69 == 7           # 7.19
 
 
 def test_record_short_and_merged():
@@ -482,7 +511,7 @@ def test_dark_beamlet_at_dwell_64(settle):
     first_of_line = min(i.cycle for i in result.issues if i.y == 1)
     assert all(i.cycle < first_of_line for i in result.issues
                if i.kind == DEFL_REPLAY and i.y == 0)
-    assert result.queue_drops == 0
+    assert result.queue_drops == 0 and result.queue_level == 0
 
 
 def test_offset_31_7_8_with_settle_63():
@@ -526,7 +555,7 @@ def test_replay_with_a_full_queue():
     # first replay is issued and delivered at frame 4*264, so pixels 256..262
     # find the queue full and pixel 263 finds one entry free
     assert result.queue_drops == 7
-    replayed = list(range(256)) + [263]
+    replayed = list(range(QUEUE_DEPTH)) + [263]
     replays = [i for i in result.issues if i.kind == DEFL_REPLAY]
     assert [i.x - 100 for i in replays] == replayed
     assert [i.cycle for i in replays] == [8 * (4 * (width + j)) + 3
@@ -540,6 +569,7 @@ def test_replay_with_a_full_queue():
         assert len(group.words) == 2 and group.words[1] >> 24 & 0x3F == 40
         assert group.words[1] >> 30 == KIND_REPLAY and group.words[1] >> 23 & 1
     assert len(result.groups) == width + len(replayed)
+    assert result.queue_level == 0
 
 
 def test_revisit_budget_per_line():
@@ -559,7 +589,7 @@ def test_stop_drops_requests_and_empties_the_queue():
     result = run_scan(scene(200, dark_beamlets=[5]), settings, stop_cycle=8 * 40)
     assert [frame_of_issue(i.cycle) for i in result.issues] == list(range(0, 40, 4))
     assert [g.kind for g in result.groups] == [KIND_NEW] * 10
-    assert result.queue_drops == 0
+    assert result.queue_drops == 0 and result.queue_level == 0
 
 
 # ----------------------------------------------------------------------------
@@ -586,11 +616,10 @@ def test_compare_accepts_any_order_within_a_group():
 def test_compare_reports_a_wrong_expected_value():
     result = small_scan()
     words = result.words()
-    wrong = [group for group in result.groups]
+    wrong = list(result.groups)
     bad_words = list(wrong[1].words)
     bad_words[5] ^= 1                       # mean off by one
-    wrong[1] = type(wrong[1])(wrong[1].kind, wrong[1].x, wrong[1].y,
-                              wrong[1].first_frame, tuple(bad_words))
+    wrong[1] = dataclasses.replace(wrong[1], words=tuple(bad_words))
     problems = compare_output(wrong, words)
     assert len(problems) == 2
     assert "group 1" in problems[0] and "missing" in problems[0]
