@@ -18,8 +18,7 @@ TICK_DELAY       = 2        # port cycle of slot 0 to the frame tick
 ISSUE_DELAY      = 3        # port cycle of slot 0 to defl_valid of a raster issue
 READ_DELAY       = 4        # port cycle of a sample to its de-skew read
 FLAG_DELAY       = 11       # last read R to flag_valid at the tile output (r)
-DECISION_DELAY   = FLAG_DELAY + 1   # decision register loaded
-ABORT_DELAY      = FLAG_DELAY + 2   # abort, cancel and raster rewind
+HANDLE_DELAY     = FLAG_DELAY + 2   # abort, cancel and rewind, or queue push
 RESCAN_LATENCY   = FLAG_DELAY + 3   # defl_valid of the revisit
 
 SAMPLE_MAX       = (1 << 12) - 1
@@ -316,14 +315,15 @@ class _Scan:
 
     # reduction and pre-emption decision
     def decide(self, frame):
-        # Without smp_valid gaps the decision (R+12) falls between the ticks of
-        # frames F+2 and F+3, so it sees the state after tick F+2 and acts
-        # before tick F+3. A request decided after STOP is dropped uncounted.
+        # Without smp_valid gaps the decision (R+12) and its handling (R+13)
+        # fall between the ticks of frames F+2 and F+3, so they see the state
+        # after tick F+2 and act before tick F+3. A request handled in or after
+        # the STOP cycle is dropped uncounted, with no abort.
         pixel = self.pending_flags.pop(frame, None)
         if pixel is None or pixel.short_mask == 0:
             return
         last_read = last_read_cycle(pixel.last_frame)
-        if self.stopped_by(last_read + DECISION_DELAY):
+        if self.stopped_by(last_read + HANDLE_DELAY):
             return
 
         settings = self.settings
@@ -339,7 +339,7 @@ class _Scan:
     def preempt(self, pixel, frame, last_read):
         # abort the pixel in progress
         victim = self.accumulating
-        abort_cycle = last_read + ABORT_DELAY
+        abort_cycle = last_read + HANDLE_DELAY
         if victim is not None and last_read_cycle(victim.last_frame) > abort_cycle:
             assert victim.kind == DEFL_RASTER and victim.column == pixel.column + 1
             self.groups.remove(victim.group)
@@ -352,8 +352,8 @@ class _Scan:
         self.column = pixel.column + 1
         self.line_revisits += 1
 
-        # Revisit, strobed at R+14 and pushed at the next tick. A STOP that
-        # comes after the decision no longer holds it back.
+        # Revisit, strobed at R+14 and pushed at the next tick even when STOP
+        # has come in between, since its strobe was made.
         revisit = self.new_pixel(DEFL_REVISIT, pixel.x, pixel.y, frame)
         revisit.mask = pixel.short_mask
         revisit.source = pixel
@@ -460,7 +460,7 @@ def run_scan(samples, settings, start_frame=0, stop_cycle=None):
     samples[g][f] is the sample of beamlet g in frame f, frame f starting at
     port cycle 8f with no smp_valid gaps, frame 0 being the first frame the
     tiles write after reset. pix_ready is taken as always high, so no window
-    slot is ever busy. STOP is seen by the core from stop_cycle on.
+    slot is ever busy. stop_cycle is the core cycle in which STOP is performed.
     """
     return _Scan(samples, settings, stop_cycle).run(start_frame)
 

@@ -592,6 +592,28 @@ def test_stop_drops_requests_and_empties_the_queue():
     assert result.queue_drops == 0 and result.queue_level == 0
 
 
+@pytest.mark.parametrize("stop_offset", [13, 14])
+def test_stop_around_a_granted_revisit(stop_offset):
+    settings = ScanSettings(dwell=4, settle=0, width=8, threshold=DARK_THRESHOLD,
+                            revisit_enable=True, revisit_budget=4)
+    samples = scene(100, dark_beamlets=[30], dark_frames=range(8, 12))
+    read = last_read(8, 4)
+    result = run_scan(samples, settings, stop_cycle=read + stop_offset)
+
+    raster = [(8 * f + 3, DEFL_RASTER, x) for x, f in enumerate((0, 4, 8, 12))]
+    issues = [(i.cycle, i.kind, i.x) for i in result.issues]
+    groups = [(g.kind, g.x) for g in result.groups]
+    if stop_offset == 13:
+        # handled in the STOP cycle: dropped, so pixel 3 is not aborted
+        assert issues == raster
+        assert groups == [(KIND_NEW, x) for x in range(4)]
+    else:
+        # strobe made before STOP: the revisit is pushed and pixel 3 aborted
+        assert issues == raster + [(read + 14, DEFL_REVISIT, 2)]
+        assert groups == [(KIND_NEW, x) for x in range(3)] + [(KIND_MERGED, 2)]
+    assert result.queue_level == 0
+
+
 # ----------------------------------------------------------------------------
 # Output comparison
 # ----------------------------------------------------------------------------
