@@ -1,0 +1,142 @@
+# ============================================================================
+# common.tcl : libraries, constraints and settings shared by the stages
+# ============================================================================
+
+set level   $::env(LEVEL)
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Kit views, slow corner
+# ----------------------------------------------------------------------------
+set pdk      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $pdk/sg13g2_stdcell
+set sram_dir $pdk/sg13g2_sram
+set srams    {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+proc read_views {} {
+  global cell_dir sram_dir srams
+  read_lef $cell_dir/lef/sg13g2_tech.lef
+  read_lef $cell_dir/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $sram_dir/lef/$sram.lef
+  }
+  read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach sram $srams {
+    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  }
+}
+
+# Timing views only; the database brings its own technology and cells.
+proc read_timing_views {} {
+  global cell_dir sram_dir srams
+  read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach sram $srams {
+    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# A constraint that matches nothing only warns in the timer, so every
+# warning while the file is read stops the flow.
+proc read_constraints {mode} {
+  global level
+  set file constraints/$level.$mode.sdc
+  with_output_to_variable messages { read_sdc $file }
+  puts -nonewline $messages
+  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]
+  if {[llength $faults]} {
+    error "$file: [llength $faults] warnings while reading the constraints:\n[join $faults \n]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db  $build/$name.odb
+  write_def $build/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Wires and routing layers
+# ----------------------------------------------------------------------------
+# Metal1 holds the cell pins and rails, so signals are routed from Metal2.
+# The tile routes up to Metal5, the top up to TopMetal1.
+set top_signal_layer [expr {$level eq "bdm_tile" ? "Metal5" : "TopMetal1"}]
+
+proc set_wire_settings {} {
+  global platform top_signal_layer
+  source $platform/setRC.tcl
+  set_routing_layers -signal Metal2-$top_signal_layer -clock Metal2-$top_signal_layer
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Each macro must be placed and locked, inside the core, on the
+# manufacturing grid and clear of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set grid  [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+  set faults {}
+  set boxes  {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  if {[llength $faults]} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+}
+
+# Every supply pin must be on a supply net, and each net one grid. Before
+# placement the grid is checked without the cells (-floorplanning).
+proc check_supplies {reports args} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins off their nets, such as [lrange $unconnected 0 4]"
+  }
+  check_power_grid -net VDD {*}$args -error_file $reports/grid_vdd.rpt
+  check_power_grid -net VSS {*}$args -error_file $reports/grid_vss.rpt
+}

@@ -1,0 +1,32 @@
+# ============================================================================
+# image.tcl : picture of a placed level
+# ============================================================================
+# Run by the open OpenROAD with its GUI, from the stage's DEF.
+
+set build   $::env(BUILD_DIR)
+set stage   $::env(STAGE)
+set picture $::env(PICTURE)
+set width   800
+
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_lef $pdk/sg13g2_sram/lef/$sram.lef
+}
+read_def $build/$stage.def
+
+# Cells and macros, without the grid
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+
+# The offscreen viewer has no size of its own, so the area and scale are
+# given from the die.
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set dbu    [$block getDbUnitsPerMicron]
+set area   [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+set scale  [expr {([lindex $area 2] - [lindex $area 0]) / $width}]
+save_image -area $area -resolution $scale $picture
