@@ -16,9 +16,9 @@ module bdm_accumulator
 
   input  logic [2:0]              held_slot,
   input  logic [2:0]              fetch_slot,
+  input  logic                    fetch_restart,
   input  logic                    update_valid,
   input  logic [2:0]              update_slot,
-  input  logic                    update_restart,
 
   output logic [11:0]             held_sample,
   output logic [SUM_BITS-1:0]     sum_result,
@@ -53,14 +53,14 @@ module bdm_accumulator
       product_high  <= '0;
       product_cross <= '0;
       product_low   <= '0;
-      value_wait  <= '0;
-      newer_wait  <= '0;
+      value_wait    <= '0;
+      newer_wait    <= '0;
     end else begin
       product_high  <= value_high * value_high;
       product_cross <= value_high * value_low;
       product_low   <= value_low * value_low;
-      value_wait  <= interpolated;
-      newer_wait  <= newer_sample;
+      value_wait    <= interpolated;
+      newer_wait    <= newer_sample;
     end
   end
 
@@ -85,8 +85,9 @@ module bdm_accumulator
       square         <= {product_high, 12'd0} + {5'd0, product_cross, 7'd0} + {12'd0, product_low};
       value_add      <= value_wait;
       newer_add      <= newer_wait;
-      sum_fetched    <= sum[fetch_slot];
-      square_fetched <= square_sum[fetch_slot];
+      // The first frame of a pixel, and every read outside one, starts from zero.
+      sum_fetched    <= fetch_restart ? '0 : sum[fetch_slot];
+      square_fetched <= fetch_restart ? '0 : square_sum[fetch_slot];
     end
   end
 
@@ -97,8 +98,8 @@ module bdm_accumulator
   logic [SUM_BITS-1:0]    sum_next;
   logic [SQUARE_BITS-1:0] square_next;
 
-  assign sum_next    = (update_restart ? '0 : sum_fetched) + SUM_BITS'(value_add);
-  assign square_next = (update_restart ? '0 : square_fetched) + SQUARE_BITS'(square);
+  assign sum_next    = sum_fetched + SUM_BITS'(value_add);
+  assign square_next = square_fetched + SQUARE_BITS'(square);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -88,42 +88,42 @@ module bdm_deskew_lane #(
   logic        stale_wait;
   logic [2:0]  fraction_wait;
   logic        stale_data;
-  logic [2:0]  fraction_data;
+  logic [2:0]  weight_older;
+  logic [3:0]  weight_newer;
   logic [11:0] held_data;
   logic [11:0] newer;
-  logic signed [12:0] difference;
-  logic signed [16:0] weighted;
-  logic signed [13:0] step;
+  logic [14:0] weighted;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stale_wait    <= 1'b0;
       fraction_wait <= '0;
       stale_data    <= 1'b0;
-      fraction_data <= '0;
+      weight_older  <= '0;
+      weight_newer  <= '0;
       held_data     <= '0;
     end else begin
       stale_wait    <= stale_read;
       fraction_wait <= fraction_read;
       stale_data    <= stale_wait;
-      fraction_data <= fraction_wait;
+      weight_older  <= fraction_wait;
+      weight_newer  <= 4'd8 - {1'b0, fraction_wait};
       held_data     <= held_sample;
     end
   end
 
-  // y = x[f-k] + floor((fr*(x[f-k-1] - x[f-k]) + 4) / 8); the shift of a
-  // signed value rounds toward minus infinity as the floor requires.
-  assign newer      = stale_data ? '0 : data_register;
-  assign difference = signed'({1'b0, held_data}) - signed'({1'b0, newer});
-  assign weighted   = signed'({1'b0, fraction_data}) * difference + 17'sd4;
-  assign step       = 14'(weighted >>> 3);
+  // y = x[f-k] + floor((fr*(x[f-k-1] - x[f-k]) + 4) / 8) is computed as
+  // ((8-fr)*x[f-k] + fr*x[f-k-1] + 4) / 8, whose terms are all positive, so
+  // the floor is a plain shift and no subtraction precedes the products.
+  assign newer    = stale_data ? '0 : data_register;
+  assign weighted = weight_newer * newer + weight_older * held_data + 15'd4;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       interpolated <= '0;
       newer_sample <= '0;
     end else begin
-      interpolated <= 12'(signed'({2'd0, newer}) + step);
+      interpolated <= 12'(weighted >> 3);
       newer_sample <= newer;
     end
   end

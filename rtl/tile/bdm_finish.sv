@@ -9,6 +9,7 @@ module bdm_finish
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          test_mode,
 
   input  logic [6:0]                    dwell,
   input  logic                          threshold_zero,
@@ -52,6 +53,7 @@ module bdm_finish
   // Lane 0 results go straight in and lane 1 results wait here, so the last
   // record of a pixel is always lane 1's last slot.
   logic [SLOTS-1:0][ENTRY_BITS-1:0] buffer;
+  logic [ENTRY_BITS-1:0]            buffer_input;
   logic [3:0]                       write_pointer;
   logic [3:0]                       read_pointer;
   logic                             buffer_ready;
@@ -61,16 +63,40 @@ module bdm_finish
   assign buffer_ready = (write_pointer != read_pointer);
   assign buffer_take  = buffer_ready && !result_valid;
   assign buffer_head  = buffer[read_pointer[2:0]];
+  assign buffer_input = {result_slot, result_sum[1], result_partial[1], result_variance_zero[1],
+                         result_parity};
+
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_buffer
+    logic                  entry_write;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry_data;
+
+    assign entry_write = result_valid && (write_pointer[2:0] == 3'(entry));
+
+    bdm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        entry_data <= '0;
+      end else begin
+        entry_data <= buffer_input;
+      end
+    end
+
+    assign buffer[entry] = entry_data;
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      buffer        <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
       if (result_valid) begin
-        buffer[write_pointer[2:0]] <= {result_slot, result_sum[1], result_partial[1],
-                                       result_variance_zero[1], result_parity};
         write_pointer <= (write_pointer[2:0] == 3'(LAST_SLOT)) ? {!write_pointer[3], 3'd0}
                                                                : write_pointer + 4'd1;
       end
@@ -117,6 +143,7 @@ module bdm_finish
   // --------------------------------------------------------------------------
 
   logic [3:1]                   stage_valid;
+  logic [3:1]                   stage_merged;
   logic [3:1]                   stage_last;
   logic [3:1][3:0]              stage_beamlet;
   logic [3:1][SUM_BITS-1:0]     stage_sum;
@@ -127,6 +154,7 @@ module bdm_finish
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage_valid         <= '0;
+      stage_merged        <= '0;
       stage_last          <= '0;
       stage_beamlet       <= '0;
       stage_sum           <= '0;
@@ -135,6 +163,7 @@ module bdm_finish
       stage_parity        <= '0;
     end else begin
       stage_valid[1]         <= entry_valid;
+      stage_merged[1]        <= merge_request;
       stage_last[1]          <= entry_valid && entry_lane && (entry_slot == 3'(LAST_SLOT));
       stage_beamlet[1]       <= entry_beamlet;
       stage_sum[1]           <= entry_sum;
@@ -143,6 +172,7 @@ module bdm_finish
       stage_parity[1]        <= entry_parity;
       for (int stage = 2; stage <= 3; stage++) begin
         stage_valid[stage]         <= stage_valid[stage-1];
+        stage_merged[stage]        <= stage_merged[stage-1];
         stage_last[stage]          <= stage_last[stage-1];
         stage_beamlet[stage]       <= stage_beamlet[stage-1];
         stage_sum[stage]           <= stage_sum[stage-1];
@@ -157,14 +187,11 @@ module bdm_finish
   // Merge
   // --------------------------------------------------------------------------
 
-  logic                   merged;
   logic [MERGED_BITS-1:0] merged_sum_next;
   logic [COUNT_BITS-1:0]  merged_count_m1_next;
 
-  assign merged = (pixel_kind[stage_parity[3]] == KIND_MERGED);
-
   always_comb begin
-    if (merged) begin
+    if (stage_merged[3]) begin
       merged_sum_next      = window_data[18:0] + MERGED_BITS'(stage_sum[3]);
       merged_count_m1_next = window_data[25:19] + dwell;
     end else begin

@@ -21,22 +21,21 @@ module bdm_mean_divider
   output logic [SIDE_BITS-1:0]   out_side
 );
 
-  // Radix 4, two digits a stage. The top seven bits of 16*S are below n,
+  // Radix 4, one digit a stage. The top seven bits of 16*S are below n,
   // because S never exceeds 4095*n, so they form the first remainder and the
   // quotient fits in 16 bits.
-  localparam int STAGES          = 4;
-  localparam int DIGITS_PER_STAGE = 2;
+  localparam int STAGES = MEAN_BITS / 2;
+
+  logic                 stage_valid     [STAGES+1];
+  logic [7:0]           stage_divisor   [STAGES+1];
+  logic [9:0]           stage_triple    [STAGES];
+  logic [6:0]           stage_remainder [STAGES];
+  logic [15:0]          stage_bits      [STAGES+1];
+  logic [SIDE_BITS-1:0] stage_side      [STAGES+1];
 
   // --------------------------------------------------------------------------
   // Divisor multiples
   // --------------------------------------------------------------------------
-
-  logic                  stage_valid     [STAGES+1];
-  logic [7:0]            stage_divisor   [STAGES+1];
-  logic [9:0]            stage_triple    [STAGES];
-  logic [6:0]            stage_remainder [STAGES];
-  logic [15:0]           stage_bits      [STAGES+1];
-  logic [SIDE_BITS-1:0]  stage_side      [STAGES+1];
 
   logic [7:0] divisor;
 
@@ -64,42 +63,38 @@ module bdm_mean_divider
   // Digit stages
   // --------------------------------------------------------------------------
 
-  // Each step compares 4r + d with n, 2n and 3n at once. The dividend bits
+  // Each stage compares 4r + d with n, 2n and 3n at once. The dividend bits
   // leave the top of stage_bits as quotient digits enter at the bottom.
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    logic [6:0]  remainder [DIGITS_PER_STAGE+1];
-    logic [15:0] bits      [DIGITS_PER_STAGE+1];
+    logic [8:0]  shifted;
+    logic [1:0]  digit;
+    // Only the sign and the low seven bits of each difference are used, and
+    // the last stage's remainder is dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [6:0]  remainder;
+    logic [9:0]  less_one;
+    logic [9:0]  less_two;
+    logic [9:0]  less_three;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    // Only the sign and the low seven bits of each difference are used.
+    assign shifted    = {stage_remainder[stage], stage_bits[stage][15:14]};
+    assign less_one   = {1'b0, shifted} - {2'd0, stage_divisor[stage]};
+    assign less_two   = {1'b0, shifted} - {1'b0, stage_divisor[stage], 1'b0};
+    assign less_three = {1'b0, shifted} - stage_triple[stage];
+
     always_comb begin
-      logic [8:0]  shifted;
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [10:0] less_one;
-      logic [10:0] less_two;
-      logic [10:0] less_three;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic [1:0]  digit;
-      remainder[0] = stage_remainder[stage];
-      bits[0]      = stage_bits[stage];
-      for (int step = 0; step < DIGITS_PER_STAGE; step++) begin
-        shifted    = {remainder[step], bits[step][15:14]};
-        less_one   = {2'd0, shifted} - {3'd0, stage_divisor[stage]};
-        less_two   = {2'd0, shifted} - {2'd0, stage_divisor[stage], 1'b0};
-        less_three = {2'd0, shifted} - {1'b0, stage_triple[stage]};
-        if (!less_three[10]) begin
-          digit = 2'd3;
-          remainder[step+1] = less_three[6:0];
-        end else if (!less_two[10]) begin
-          digit = 2'd2;
-          remainder[step+1] = less_two[6:0];
-        end else if (!less_one[10]) begin
-          digit = 2'd1;
-          remainder[step+1] = less_one[6:0];
-        end else begin
-          digit = 2'd0;
-          remainder[step+1] = shifted[6:0];
-        end
-        bits[step+1] = {bits[step][13:0], digit};
+      if (!less_three[9]) begin
+        digit     = 2'd3;
+        remainder = less_three[6:0];
+      end else if (!less_two[9]) begin
+        digit     = 2'd2;
+        remainder = less_two[6:0];
+      end else if (!less_one[9]) begin
+        digit     = 2'd1;
+        remainder = less_one[6:0];
+      end else begin
+        digit     = 2'd0;
+        remainder = shifted[6:0];
       end
     end
 
@@ -112,12 +107,11 @@ module bdm_mean_divider
       end else begin
         stage_valid[stage+1]   <= stage_valid[stage];
         stage_divisor[stage+1] <= stage_divisor[stage];
-        stage_bits[stage+1]    <= bits[DIGITS_PER_STAGE];
+        stage_bits[stage+1]    <= {stage_bits[stage][13:0], digit};
         stage_side[stage+1]    <= stage_side[stage];
       end
     end
 
-    // The last remainder is not needed.
     if (stage < STAGES - 1) begin : g_carry
       always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -125,7 +119,7 @@ module bdm_mean_divider
           stage_remainder[stage+1] <= '0;
         end else begin
           stage_triple[stage+1]    <= stage_triple[stage];
-          stage_remainder[stage+1] <= remainder[DIGITS_PER_STAGE];
+          stage_remainder[stage+1] <= remainder;
         end
       end
     end

@@ -30,9 +30,9 @@ module bdm_pixel_control
   // read cycle and accumulator stages
   output logic [2:0]             held_slot,
   output logic [2:0]             fetch_slot,
+  output logic                   fetch_restart,
   output logic                   update_valid,
   output logic [2:0]             update_slot,
-  output logic                   update_restart,
 
   // SNR results and finish entries
   input  logic [1:0]             lane_short,
@@ -54,6 +54,7 @@ module bdm_pixel_control
   localparam int SLOTS     = BEAMLETS / 2;
   localparam int LAST_SLOT = SLOTS - 1;
   localparam int STAGES    = 10;
+  localparam int FETCH     = 4;
 
   // --------------------------------------------------------------------------
   // Write counters
@@ -198,7 +199,7 @@ module bdm_pixel_control
 
   logic [STAGES:1]      tag_valid;
   logic [STAGES:1][2:0] tag_slot;
-  logic [STAGES:1]      tag_restart;
+  logic [FETCH:1]       tag_restart;
   logic [STAGES:1]      tag_final;
   logic [STAGES:1]      tag_parity;
 
@@ -216,20 +217,22 @@ module bdm_pixel_control
       tag_final[1]   <= accumulate && last_frame;
       tag_parity[1]  <= parity;
       for (int stage = 2; stage <= STAGES; stage++) begin
-        tag_valid[stage]   <= tag_valid[stage-1];
-        tag_slot[stage]    <= tag_slot[stage-1];
+        tag_valid[stage]  <= tag_valid[stage-1];
+        tag_slot[stage]   <= tag_slot[stage-1];
+        tag_final[stage]  <= tag_final[stage-1];
+        tag_parity[stage] <= tag_parity[stage-1];
+      end
+      for (int stage = 2; stage <= FETCH; stage++) begin
         tag_restart[stage] <= tag_restart[stage-1];
-        tag_final[stage]   <= tag_final[stage-1];
-        tag_parity[stage]  <= tag_parity[stage-1];
       end
     end
   end
 
   assign held_slot      = tag_slot[1];
-  assign fetch_slot     = tag_slot[4];
-  assign update_valid   = tag_valid[5];
-  assign update_slot    = tag_slot[5];
-  assign update_restart = tag_restart[5];
+  assign fetch_slot     = tag_slot[FETCH];
+  assign fetch_restart  = tag_restart[FETCH];
+  assign update_valid   = tag_valid[FETCH+1];
+  assign update_slot    = tag_slot[FETCH+1];
   assign result_valid   = tag_valid[STAGES] && tag_final[STAGES];
   assign result_slot    = tag_slot[STAGES];
   assign result_parity  = tag_parity[STAGES];

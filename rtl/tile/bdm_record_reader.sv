@@ -9,6 +9,7 @@ module bdm_record_reader
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 test_mode,
 
   input  logic                 complete_valid,
   input  logic [3:0]           complete_slot,
@@ -47,17 +48,42 @@ module bdm_record_reader
   assign pixel_waiting = (pixel_write != pixel_read);
   assign pixel_load    = pixel_waiting && (current_mask == '0);
 
+  for (genvar entry = 0; entry < PIXEL_DEPTH; entry++) begin : g_pixel
+    logic                entry_write;
+    logic                entry_clk;
+    logic [3:0]          entry_slot;
+    logic [BEAMLETS-1:0] entry_mask;
+
+    assign entry_write = complete_valid && (pixel_write[3:0] == 4'(entry));
+
+    bdm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        entry_slot <= '0;
+        entry_mask <= '0;
+      end else begin
+        entry_slot <= complete_slot;
+        entry_mask <= complete_mask;
+      end
+    end
+
+    assign pixel_slot[entry] = entry_slot;
+    assign pixel_mask[entry] = entry_mask;
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      pixel_slot  <= '0;
-      pixel_mask  <= '0;
       pixel_write <= '0;
       pixel_read  <= '0;
     end else begin
       if (complete_valid) begin
-        pixel_slot[pixel_write[3:0]] <= complete_slot;
-        pixel_mask[pixel_write[3:0]] <= complete_mask;
-        pixel_write                  <= pixel_write + 5'd1;
+        pixel_write <= pixel_write + 5'd1;
       end
       if (pixel_load) begin
         pixel_read <= pixel_read + 5'd1;
@@ -164,15 +190,38 @@ module bdm_record_reader
   assign output_pop     = output_waiting && (!rec_valid || rec_ready);
   assign output_head    = output_entry[output_read[2:0]];
 
+  for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_output
+    logic                   entry_write;
+    logic                   entry_clk;
+    logic [RECORD_BITS-1:0] entry_record;
+
+    assign entry_write = mean_valid && (output_write[2:0] == 3'(entry));
+
+    bdm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        entry_record <= '0;
+      end else begin
+        entry_record <= {mean_kind, mean_beamlet, mean_short, mean_count_m1, mean};
+      end
+    end
+
+    assign output_entry[entry] = entry_record;
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      output_entry <= '0;
       output_write <= '0;
       output_read  <= '0;
     end else begin
       if (mean_valid) begin
-        output_entry[output_write[2:0]] <= {mean_kind, mean_beamlet, mean_short, mean_count_m1, mean};
-        output_write                    <= output_write + 4'd1;
+        output_write <= output_write + 4'd1;
       end
       if (output_pop) begin
         output_read <= output_read + 4'd1;

@@ -30,6 +30,8 @@ module bdm_tile
 
   input  logic        cfg_valid,
   input  logic [4:0]  cfg_addr,
+  // No tile register uses cfg_data bits 15:12, and the scan inputs are
+  // connected when the chains are stitched in the layout.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] cfg_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -60,7 +62,6 @@ module bdm_tile
 
   assign reset_n = test_mode ? rst_n : reset_port;
 
-  // Scan chains are stitched in the layout.
   assign scan_out = 2'b00;
 
   // --------------------------------------------------------------------------
@@ -141,9 +142,9 @@ module bdm_tile
   logic                      read_request;
   logic [2:0]                held_slot;
   logic [2:0]                fetch_slot;
+  logic                      fetch_restart;
   logic                      update_valid;
   logic [2:0]                update_slot;
-  logic                      update_restart;
   logic [1:0]                lane_short;
   logic                      result_valid;
   logic [2:0]                result_slot;
@@ -171,9 +172,9 @@ module bdm_tile
     .read_request   (read_request),
     .held_slot      (held_slot),
     .fetch_slot     (fetch_slot),
+    .fetch_restart  (fetch_restart),
     .update_valid   (update_valid),
     .update_slot    (update_slot),
-    .update_restart (update_restart),
     .lane_short     (lane_short),
     .result_valid   (result_valid),
     .result_slot    (result_slot),
@@ -228,9 +229,9 @@ module bdm_tile
       .newer_sample   (newer_sample),
       .held_slot      (held_slot),
       .fetch_slot     (fetch_slot),
+      .fetch_restart  (fetch_restart),
       .update_valid   (update_valid),
       .update_slot    (update_slot),
-      .update_restart (update_restart),
       .held_sample    (held_sample),
       .sum_result     (sum),
       .square_result  (square_sum)
@@ -277,6 +278,7 @@ module bdm_tile
   bdm_finish #(.BEAMLETS(BEAMLETS)) u_finish (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .test_mode            (test_mode),
     .dwell                (dwell),
     .threshold_zero       (threshold_zero),
     .threshold_limit      (threshold_limit),
@@ -322,6 +324,7 @@ module bdm_tile
   bdm_record_reader #(.BEAMLETS(BEAMLETS)) u_reader (
     .clk            (clk),
     .reset_n        (reset_n),
+    .test_mode      (test_mode),
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
     .complete_mask  (complete_mask),
