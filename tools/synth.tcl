@@ -12,21 +12,21 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 # Libraries, slow corner
 # ----------------------------------------------------------------------------
-# The cell library comes first because it sets the units; the SRAM views
-# follow it.
-set pdk      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_dir $pdk/sg13g2_stdcell
-set sram_dir $pdk/sg13g2_sram
+# Cells and technology come from the kit's OpenROAD platform, as in the
+# layout, and the two-port SRAMs from the kit. The cell library comes first
+# because it sets the units.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams    {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
-read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
   read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 }
 
 # Wire estimates from the process, not the library's wire load model
-read_lef -tech $cell_dir/lef/sg13g2_tech.lef
-read_lef $cell_dir/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
   read_lef $sram_dir/lef/$sram.lef
 }
