@@ -12,29 +12,27 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 # Kit views, slow corner
 # ----------------------------------------------------------------------------
-set pdk      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_dir $pdk/sg13g2_stdcell
-set sram_dir $pdk/sg13g2_sram
-set srams    {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+# Cells and technology come from the OpenROAD platform of the kit, whose
+# LEF sign-off reads the layout with; its via rules differ from the kit's
+# own copy. The two-port SRAMs are only in the kit.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams    {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 proc read_views {} {
-  global cell_dir sram_dir srams
-  read_lef $cell_dir/lef/sg13g2_tech.lef
-  read_lef $cell_dir/lef/sg13g2_stdcell.lef
+  global platform sram_dir srams
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
   foreach sram $srams {
     read_lef $sram_dir/lef/$sram.lef
   }
-  read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach sram $srams {
-    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-  }
+  read_timing_views
 }
 
-# Timing views only; the database brings its own technology and cells.
+# Timing views only; a database brings its own technology and cells.
 proc read_timing_views {} {
-  global cell_dir sram_dir srams
-  read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  global platform sram_dir srams
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach sram $srams {
     read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
   }

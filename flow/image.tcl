@@ -8,11 +8,12 @@ set stage   $::env(STAGE)
 set picture $::env(PICTURE)
 set width   800
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_lef $pdk/sg13g2_sram/lef/$sram.lef
+  read_lef $sram_dir/lef/$sram.lef
 }
 read_def $build/$stage.def
 
