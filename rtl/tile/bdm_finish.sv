@@ -119,6 +119,7 @@ module bdm_finish
   logic                entry_variance_zero;
   logic                entry_parity;
   logic [3:0]          entry_beamlet;
+  logic                entry_write;
 
   always_comb begin
     entry_valid = result_valid || buffer_ready;
@@ -134,8 +135,12 @@ module bdm_finish
     end
   end
 
+  // Revisit and replay pixels read and write only their masked beamlets. A
+  // new pixel's mask is all ones. Unmasked entries still pass, because the
+  // last one marks the pixel complete.
   assign entry_beamlet = entry_lane ? 4'(SLOTS + 32'(entry_slot)) : 4'(entry_slot);
-  assign merge_request = entry_valid && (pixel_kind[entry_parity] == KIND_MERGED);
+  assign entry_write   = entry_valid && pixel_mask[entry_parity][entry_beamlet];
+  assign merge_request = entry_write && (pixel_kind[entry_parity] == KIND_MERGED);
   assign merge_address = {pixel_src_slot[entry_parity], entry_beamlet};
 
   // --------------------------------------------------------------------------
@@ -143,6 +148,7 @@ module bdm_finish
   // --------------------------------------------------------------------------
 
   logic [3:1]                   stage_valid;
+  logic [3:1]                   stage_write;
   logic [3:1]                   stage_merged;
   logic [3:1]                   stage_last;
   logic [3:1][3:0]              stage_beamlet;
@@ -154,6 +160,7 @@ module bdm_finish
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage_valid         <= '0;
+      stage_write         <= '0;
       stage_merged        <= '0;
       stage_last          <= '0;
       stage_beamlet       <= '0;
@@ -163,6 +170,7 @@ module bdm_finish
       stage_parity        <= '0;
     end else begin
       stage_valid[1]         <= entry_valid;
+      stage_write[1]         <= entry_write;
       stage_merged[1]        <= merge_request;
       stage_last[1]          <= entry_valid && entry_lane && (entry_slot == 3'(LAST_SLOT));
       stage_beamlet[1]       <= entry_beamlet;
@@ -172,6 +180,7 @@ module bdm_finish
       stage_parity[1]        <= entry_parity;
       for (int stage = 2; stage <= 3; stage++) begin
         stage_valid[stage]         <= stage_valid[stage-1];
+        stage_write[stage]         <= stage_write[stage-1];
         stage_merged[stage]        <= stage_merged[stage-1];
         stage_last[stage]          <= stage_last[stage-1];
         stage_beamlet[stage]       <= stage_beamlet[stage-1];
@@ -201,6 +210,7 @@ module bdm_finish
   end
 
   logic                   merge_valid;
+  logic                   merge_write;
   logic                   merge_last;
   logic [3:0]             merge_beamlet;
   logic [MERGED_BITS-1:0] merged_sum;
@@ -212,6 +222,7 @@ module bdm_finish
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       merge_valid         <= 1'b0;
+      merge_write         <= 1'b0;
       merge_last          <= 1'b0;
       merge_beamlet       <= '0;
       merged_sum          <= '0;
@@ -221,6 +232,7 @@ module bdm_finish
       merge_parity        <= 1'b0;
     end else begin
       merge_valid         <= stage_valid[3];
+      merge_write         <= stage_write[3];
       merge_last          <= stage_last[3];
       merge_beamlet       <= stage_beamlet[3];
       merged_sum          <= merged_sum_next;
@@ -252,6 +264,7 @@ module bdm_finish
   );
 
   logic                   log_valid;
+  logic                   log_write;
   logic                   log_last;
   logic [3:0]             log_beamlet;
   logic [MERGED_BITS-1:0] log_sum;
@@ -266,6 +279,7 @@ module bdm_finish
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       log_valid         <= 1'b0;
+      log_write         <= 1'b0;
       log_last          <= 1'b0;
       log_beamlet       <= '0;
       log_sum           <= '0;
@@ -278,6 +292,7 @@ module bdm_finish
       log_parity        <= 1'b0;
     end else begin
       log_valid         <= merge_valid;
+      log_write         <= merge_write;
       log_last          <= merge_last;
       log_beamlet       <= merge_beamlet;
       log_sum           <= merged_sum;
@@ -312,7 +327,7 @@ module bdm_finish
       complete_slot  <= '0;
       complete_mask  <= '0;
     end else begin
-      write_enable   <= log_valid;
+      write_enable   <= log_write;
       write_address  <= {pixel_slot[log_parity], log_beamlet};
       write_data     <= {3'd0, pixel_kind[log_parity], short_final, log_count_m1, log_sum};
       complete_valid <= log_valid && log_last;

@@ -26,7 +26,7 @@ module bdm_record_reader
 );
 
   localparam int PIXEL_DEPTH  = 16;
-  localparam int OUTPUT_DEPTH = 8;
+  localparam int OUTPUT_DEPTH = 16;
   localparam int READ_LATENCY = 3;
   localparam int RECORD_BITS  = 30;
 
@@ -96,7 +96,7 @@ module bdm_record_reader
   // --------------------------------------------------------------------------
 
   logic [3:0] beamlet;
-  logic [3:0] outstanding;
+  logic [4:0] outstanding;
   logic       output_pop;
 
   always_comb begin
@@ -109,8 +109,9 @@ module bdm_record_reader
   end
 
   // A read is issued only when the output FIFO has room for its record, so
-  // the divider pipeline never has to stop.
-  assign reader_request = (current_mask != '0) && (outstanding != 4'(OUTPUT_DEPTH));
+  // the divider pipeline never has to stop. The FIFO covers the whole read
+  // and divide latency, so records can leave every cycle.
+  assign reader_request = (current_mask != '0) && (outstanding != 5'(OUTPUT_DEPTH));
   assign reader_address = {current_slot, beamlet};
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -129,9 +130,9 @@ module bdm_record_reader
     if (!reset_n) begin
       outstanding <= '0;
     end else if (reader_grant && !output_pop) begin
-      outstanding <= outstanding + 4'd1;
+      outstanding <= outstanding + 5'd1;
     end else if (output_pop && !reader_grant) begin
-      outstanding <= outstanding - 4'd1;
+      outstanding <= outstanding - 5'd1;
     end
   end
 
@@ -181,21 +182,21 @@ module bdm_record_reader
   // --------------------------------------------------------------------------
 
   logic [OUTPUT_DEPTH-1:0][RECORD_BITS-1:0] output_entry;
-  logic [3:0]                               output_write;
-  logic [3:0]                               output_read;
+  logic [4:0]                               output_write;
+  logic [4:0]                               output_read;
   logic                                     output_waiting;
   logic [RECORD_BITS-1:0]                   output_head;
 
   assign output_waiting = (output_write != output_read);
-  assign output_pop     = output_waiting && (!rec_valid || rec_ready);
-  assign output_head    = output_entry[output_read[2:0]];
+  assign output_pop     = output_waiting && rec_ready;
+  assign output_head    = output_entry[output_read[3:0]];
 
   for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_output
     logic                   entry_write;
     logic                   entry_clk;
     logic [RECORD_BITS-1:0] entry_record;
 
-    assign entry_write = mean_valid && (output_write[2:0] == 3'(entry));
+    assign entry_write = mean_valid && (output_write[3:0] == 4'(entry));
 
     bdm_clock_gate u_gate (
       .clk         (clk),
@@ -221,22 +222,24 @@ module bdm_record_reader
       output_read  <= '0;
     end else begin
       if (mean_valid) begin
-        output_write <= output_write + 4'd1;
+        output_write <= output_write + 5'd1;
       end
       if (output_pop) begin
-        output_read <= output_read + 4'd1;
+        output_read <= output_read + 5'd1;
       end
     end
   end
 
-  // rec_valid stays high with rec_data stable until rec_ready is seen with it.
+  // rec_ready arrives through the port register, so a record leaves two
+  // cycles after the merge gave room for it, and every cycle with rec_valid
+  // transfers one record.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       rec_valid <= 1'b0;
       rec_data  <= '0;
-    end else if (!rec_valid || rec_ready) begin
-      rec_valid <= output_waiting;
-      if (output_waiting) begin
+    end else begin
+      rec_valid <= output_pop;
+      if (output_pop) begin
         rec_data <= {output_head[29:28], 2'b00, output_head[27:0]};
       end
     end

@@ -79,6 +79,7 @@ module bdm_tile
   logic                cfg_valid_port;
   logic [4:0]          cfg_addr_port;
   logic [11:0]         cfg_data_port;
+  logic                rec_ready_port;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -93,6 +94,7 @@ module bdm_tile
       cfg_valid_port     <= 1'b0;
       cfg_addr_port      <= '0;
       cfg_data_port      <= '0;
+      rec_ready_port     <= 1'b0;
     end else begin
       smp_valid_port     <= smp_valid;
       smp_first_port     <= smp_first;
@@ -105,6 +107,7 @@ module bdm_tile
       cfg_valid_port     <= cfg_valid;
       cfg_addr_port      <= cfg_addr;
       cfg_data_port      <= cfg_data[11:0];
+      rec_ready_port     <= rec_ready;
     end
   end
 
@@ -333,7 +336,7 @@ module bdm_tile
     .reader_grant   (reader_grant),
     .window_data    (window_data[28:0]),
     .rec_valid      (rec_valid),
-    .rec_ready      (rec_ready),
+    .rec_ready      (rec_ready_port),
     .rec_data       (rec_data)
   );
 
