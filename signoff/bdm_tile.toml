@@ -1,0 +1,31 @@
+include = "signoff/bdm_tile.limits.toml"
+design  = "designs/bdm_tile.json"
+
+[files]
+synth = "build/bdm_tile/1_synth.v"
+def   = "build/bdm_tile/final.def"
+gds   = "build/bdm_tile/final.gds"
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bdm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bdm_tile.shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and both chains are swapped in and stitched by the layout flow"

@@ -1,0 +1,56 @@
+include = "signoff/bdm_top.limits.toml"
+design  = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/bdm_top/1_synth.v"
+def   = "build/bdm_top/final.def"
+gds   = "build/bdm_top/final.gds"
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+[[macro]]
+name = "bdm_tile"
+lef  = "build/bdm_tile/views/bdm_tile.lef"
+gds  = "build/bdm_tile/final.gds"
+lib  = { slow = "build/bdm_tile/views/bdm_tile_slow.lib", typical = "build/bdm_tile/views/bdm_tile_typ.lib", fast = "build/bdm_tile/views/bdm_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bdm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bdm_top.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is sampled by a two-stage synchroniser without asynchronous clear, so it asserts and releases on clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["aresetn"]
+modes  = ["func"]
+reason = "the AXI reset is sampled by a two-stage synchroniser on aclk without asynchronous clear"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "test mode bypasses both reset synchronisers, so the raw reset pins reach the flops directly during scan"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the eight top chains are swapped in and stitched by the layout flow"
