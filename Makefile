@@ -54,7 +54,7 @@ build/%/4_pdn.hash: build/%/3_scan.odb FORCE
 	$(call content_hash,$< $(FLOW_COMMON) flow/pdn.tcl)
 
 build/%/5_place.hash: build/%/4_pdn.odb FORCE
-	$(call content_hash,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl constraints/$*.func.sdc)
+	$(call content_hash,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl constraints/$*.func.sdc)
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -15,14 +15,46 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_e
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# The netlist is left as it is here, so that the trees below start from
+# the synthesized nets; repair follows them.
 set density 0.65
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Scan chains and high-fanout trees
 # ----------------------------------------------------------------------------
+source flow/buffer_tree.tcl
 source flow/scan_stitch.tcl
+
+# Reset trees: every net that reaches over 64 reset pins through buffers,
+# unless a tie cell drives it.
+set block [ord::get_db_block]
+set roots {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+  dict lappend roots $net $iterm
+}
+set count 0
+dict for {net pins} $roots {
+  if {[llength $pins] > 64} {
+    set buffers [buffer_tree $net reset_tree_[incr count]]
+    puts "reset tree on [$net getName]: [llength $pins] reset pins, $buffers buffers"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation

@@ -9,8 +9,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set strip_width   30.0
 set first_stages  {*.stage1*}
-set tree_fanout   8
-set tree_buffer   sg13g2_buf_4
 
 proc centre {inst} {
   global dbu
@@ -171,83 +169,5 @@ close $report
 # ----------------------------------------------------------------------------
 # scan_en tree
 # ----------------------------------------------------------------------------
-# The scan enables are split across the wider side until each group has
-# at most eight pins, and each group gets a buffer at its centre. The same
-# is done with the buffers until the port drives at most eight of them.
-proc split_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks { lindex $sink 0 }]
-  set ys [lmap sink $sinks { lindex $sink 1 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $sinks]
-  set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
-  set half   [expr {round(double([llength $sorted]) * ($groups / 2) / $groups)}]
-  concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]
-}
-
-# Placement may already have built a tree of buffers and inverters on the
-# net: it goes, and its scan enables join the new tree.
-set enable   [port_net scan_en]
-set sinks    {}
-set old_nets {}
-set nets     [list [list $enable 0]]
-while {[llength $nets]} {
-  lassign [lindex $nets 0] net inverted
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SCE"} {
-      if {$inverted} {
-        error "[$inst getName] takes scan_en inverted"
-      }
-      lassign [centre $inst] x y
-      lappend sinks [list $x $y $iterm]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
-      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        lappend nets [list $output [expr {$inverted ^ ($kind eq "inv")}]]
-        lappend old_nets $output
-      }
-    } elseif {$net ne $enable} {
-      error "scan_en reaches [$inst getName] ($master) behind a buffer"
-    }
-  }
-}
-
-set buffer_master [$db findMaster $tree_buffer]
-set depth   0
-set buffers 0
-while {[llength $sinks] > $tree_fanout} {
-  set next {}
-  set count 0
-  foreach group [split_groups $sinks $tree_fanout] {
-    set name scan_en_tree_${depth}_[incr count]
-    set net  [odb::dbNet_create $block $name]
-    set inst [odb::dbInst_create $block $buffer_master $name]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    foreach sink $group {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$inst findITerm X] connect $net
-    set input [$inst findITerm A]
-    $input connect $enable
-    lappend next [list $x $y $input]
-    incr buffers
-  }
-  set sinks $next
-  incr depth
-}
-foreach net $old_nets {
-  odb::dbNet_destroy $net
-}
-puts "scan: [llength $chains] chains, $buffers buffers in $depth levels on scan_en"
+set buffers [buffer_tree [port_net scan_en] scan_en_tree]
+puts "scan: [llength $chains] chains, $buffers buffers on scan_en"
