@@ -228,23 +228,31 @@ foreach inst [concat $deskew $window] {
 }
 close $report
 
-# Cells by unit: the first level of each instance name
+# Cells by unit: the first level of each instance name, and the second
+# below a generate scope (g_lane.u_snr holds both lanes' SNR units)
 set units {}
+set flops {}
 set area  {}
 foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  set unit [regsub -all {\[\d+\]} [lindex [split $name .] 0] {}]
-  if {[llength [split $name .]] == 1} {
+  set path [split [string map {\\ {}} [$inst getName]] .]
+  if {[llength $path] == 1} {
     set unit "(top level)"
+  } elseif {[string match g_* [lindex $path 0]] && [llength $path] > 2} {
+    set unit [regsub -all {\[\d+\]} [join [lrange $path 0 1] .] {}]
+  } else {
+    set unit [regsub -all {\[\d+\]} [lindex $path 0] {}]
   }
   dict incr units $unit
+  dict incr flops $unit [string match sg13g2_dfrbp* [[$inst getMaster] getName]]
   dict set area $unit [expr {([dict exists $area $unit] ? [dict get $area $unit] : 0) + [master_area [$inst getMaster]]}]
 }
 set report [open $reports/cells_by_unit.rpt w]
-puts $report [format "%-32s %8s %12s" unit cells "area um2"]
+puts $report [format "%-24s %8s %8s %12s" unit cells flops "area um2"]
 foreach unit [lsort [dict keys $units]] {
-  puts $report [format "%-32s %8d %12.0f" $unit [dict get $units $unit] [dict get $area $unit]]
+  puts $report [format "%-24s %8d %8d %12.0f" $unit [dict get $units $unit] [dict get $flops $unit] [dict get $area $unit]]
 }
+puts $report [format "%-24s %8d %8d %12.0f" total [tcl::mathop::+ {*}[dict values $units]] \
+  [tcl::mathop::+ {*}[dict values $flops]] [tcl::mathop::+ {*}[dict values $area]]]
 close $report
 
 save_stage 2_floorplan
