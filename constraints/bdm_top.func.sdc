@@ -40,10 +40,6 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 set core_outside [at_mean_arrival clk]
 
-# Reset, into its synchroniser
-set_input_delay {*}$core_outside -max [expr {0.60 * $core_period}] [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0                            [get_ports rst_n]
-
 # Sample stream
 set_input_delay {*}$core_outside -max 2.9 [get_ports {smp_valid smp_first smp_data[*]}]
 set_input_delay {*}$core_outside -min 0   [get_ports {smp_valid smp_first smp_data[*]}]
@@ -58,13 +54,14 @@ set_output_delay {*}$core_outside -min 0   [get_ports {pix_valid pix_data[*] pix
 set_output_delay {*}$core_outside -max 4.0 [get_ports {defl_*}]
 set_output_delay {*}$core_outside -min 0   [get_ports {defl_*}]
 
-# Test controls and scan chains
+# Reset, test controls and scan chains
 # These run across the arm to the tiles' own ports, where 60% of the period
 # is already spent outside the tile, so the top's outside takes 20% and the
-# wires across the arm get the rest.
+# wires across the arm get the rest. In test mode rst_n passes its
+# synchroniser straight to the tiles.
 set test_outside_time [expr {0.20 * $core_period}]
-set_input_delay  {*}$core_outside -max $test_outside_time [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0                  [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -max $test_outside_time [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0                  [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max $test_outside_time [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0                  [get_ports {scan_out[*]}]
 
@@ -73,8 +70,11 @@ set_output_delay {*}$core_outside -min 0                  [get_ports {scan_out[*
 # ----------------------------------------------------------------------------
 set axi_outside [at_mean_arrival aclk]
 
-# Reset, into its synchroniser
-set_input_delay {*}$axi_outside -max [expr {0.60 * $axi_period}] [get_ports aresetn]
+# Reset
+# In test mode aresetn passes its synchroniser straight to core-clock
+# registers, so it keeps 20% of the AXI period outside and leaves a core
+# period for that path.
+set_input_delay {*}$axi_outside -max [expr {0.20 * $axi_period}] [get_ports aresetn]
 set_input_delay {*}$axi_outside -min 0                           [get_ports aresetn]
 
 # Register port

@@ -43,16 +43,16 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Core clock ports
 # ----------------------------------------------------------------------------
-# Functional ports keep 60% of the shift period outside. The scan ports
-# keep 20%, as in functional mode, because the tiles' own scan ports
-# already spend 60% outside the tile.
+# Functional ports keep 60% of the shift period outside. The resets and
+# scan ports keep 20%, as in functional mode, because they reach the
+# tiles' own ports, which already spend 60% outside the tile.
 set core_outside      [at_mean_arrival clk]
 set core_outside_time [expr {0.60 * $shift_period}]
 set scan_outside_time [expr {0.20 * $shift_period}]
 
-# Reset and sample stream
-set_input_delay {*}$core_outside -max $core_outside_time [get_ports {rst_n smp_valid smp_first smp_data[*]}]
-set_input_delay {*}$core_outside -min 0                  [get_ports {rst_n smp_valid smp_first smp_data[*]}]
+# Sample stream
+set_input_delay {*}$core_outside -max $core_outside_time [get_ports {smp_valid smp_first smp_data[*]}]
+set_input_delay {*}$core_outside -min 0                  [get_ports {smp_valid smp_first smp_data[*]}]
 
 # Pixel stream
 set_input_delay  {*}$core_outside -max $core_outside_time [get_ports pix_ready]
@@ -64,9 +64,9 @@ set_output_delay {*}$core_outside -min 0                  [get_ports {pix_valid 
 set_output_delay {*}$core_outside -max $core_outside_time [get_ports {defl_*}]
 set_output_delay {*}$core_outside -min 0                  [get_ports {defl_*}]
 
-# Scan chains
-set_input_delay  {*}$core_outside -max $scan_outside_time [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0                  [get_ports {scan_in[*]}]
+# Reset and scan chains
+set_input_delay  {*}$core_outside -max $scan_outside_time [get_ports {rst_n scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0                  [get_ports {rst_n scan_in[*]}]
 set_output_delay {*}$core_outside -max $scan_outside_time [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0                  [get_ports {scan_out[*]}]
 
@@ -77,8 +77,8 @@ set axi_outside      [at_mean_arrival aclk]
 set axi_outside_time [expr {0.60 * $shift_period}]
 
 # Reset
-set_input_delay {*}$axi_outside -max $axi_outside_time [get_ports aresetn]
-set_input_delay {*}$axi_outside -min 0                 [get_ports aresetn]
+set_input_delay {*}$axi_outside -max $scan_outside_time [get_ports aresetn]
+set_input_delay {*}$axi_outside -min 0                  [get_ports aresetn]
 
 # Register port
 set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
