@@ -29,3 +29,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and both chains are swapped in and stitched by the layout flow"
+
+# Port budgets of the partition, one set for all four placements
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+modes     = ["func"]
+input_ns  = [0.0, 4.379]
+output_ns = [0.0, 4.379]
+
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+modes     = ["shift"]
+input_ns  = [0.0, 24.0]
+output_ns = [0.0, 24.0]
