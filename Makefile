@@ -65,3 +65,16 @@ doc/images/%_placed.png: build/%/5_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/$* STAGE=5_place PICTURE=$(abspath $@) \
 	  openroad -gui -exit -no_init flow/image.tcl > build/$*/logs/image.log 2>&1
 	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: ci model
+
+# The checks run on every landing
+ci:
+	scripts/ci.sh
+
+# Protocol models, outside continuous integration
+model:
+	formal/run_models.sh

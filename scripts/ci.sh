@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
+  fi
+  tail -n 12 "$out/$name.log"
+}
+
+# Model, checks and their failure cases
+step tests python3 -m pytest -q tests
+
+# Function: design, bench and mutants of the whole block
+step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench,mutants --out $out/signoff_function"
+
+# Tile through placement, its netlist against the RTL, its floorplan targets
+step place_tile make place-tile
+step equiv_tile make equiv-tile
+step floorplan_tile python3 scripts/check_floorplan.py bdm_tile build/bdm_tile/5_place.def
+
+# Constraints of both levels before routing
+step early_tile bash -c "signoff run signoff/bdm_tile.toml --early build/bdm_tile/5_place.def --out $out/signoff_early_tile"
+step synth_top make synth-top
+step early_top bash -c "signoff run signoff/bdm_top.toml --early build/bdm_top/1_synth.v --out $out/signoff_early_top"
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
