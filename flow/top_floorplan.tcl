@@ -414,11 +414,12 @@ foreach {edge length layers} $edges {
 }
 close $report
 
-# Cells by unit: the first level of each instance name, the second inside
-# the pixel engine
+# Standard cells by unit: the first level of each instance name, the
+# second inside the pixel engine; tiles and macros are listed above
 set units {}
 set area  {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
   set path [split [string map {\\ {}} [$inst getName]] .]
   if {[llength $path] == 1} {
     set unit "(top level)"
