@@ -78,3 +78,4 @@ ci:
 # Protocol models, outside continuous integration
 model:
 	formal/run_models.sh
+include flow/top.mk

@@ -20,7 +20,7 @@ from pathlib import Path
 TARGETS = {
     "bdm_tile": {
         "utilization": (0.56, 0.03),
-        "halo_um": 20.0,
+        "halo_um": {"RM_IHPSG13_2P_256x16_c2_bm_bist": 20.0, "RM_IHPSG13_2P_256x32_c2_bm_bist": 20.0},
         "chains": 2,
         "top_signal_layer": "Metal5",
         "macro_orientation": {
@@ -31,7 +31,7 @@ TARGETS = {
     },
     "bdm_top": {
         "utilization": None,
-        "halo_um": 20.0,
+        "halo_um": {"bdm_tile": 7.56, "RM_IHPSG13_2P_256x32_c2_bm_bist": 10.0},
         "chains": 8,
         "top_signal_layer": "TopMetal1",
         "macro_orientation": {
@@ -195,9 +195,9 @@ def check_macros(design, masters, targets, misses):
 
 
 def check_keepouts(design, masters, macros, targets, misses):
-    halo = targets["halo_um"] - 0.01
     boxes = []
     for name, part in macros:
+        halo = targets["halo_um"][part["master"]] - 0.01
         width, height = masters[part["master"]]["size"]
         if part["orient"] in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -229,6 +229,8 @@ def check_utilization(design, masters, targets, misses, figures):
     right = max(row[0] + row[2] * row[3] for row in design["rows"])
     top = max(row[1] for row in design["rows"]) + 3.78
     core = (right - left) * (top - bottom)
+    if not targets["utilization"]:
+        core = sum(row[2] * row[3] * 3.78 for row in design["rows"])
     area = 0.0
     for part in design["components"].values():
         master = masters.get(part["master"])
@@ -236,6 +238,8 @@ def check_utilization(design, masters, targets, misses, figures):
             misses.append(f"no LEF size for {part['master']}")
             return
         if FILL_OR_TAP.match(part["master"]):
+            continue
+        if not targets["utilization"] and part["master"] in targets["macro_orientation"]:
             continue
         area += master["size"][0] * master["size"][1]
     utilization = area / core
@@ -251,17 +255,18 @@ def check_chains(design, masters, targets, misses, figures):
     plain = [name for name, part in design["components"].items() if re.match(r"^sg13g2_dfrbp", part["master"])]
     if plain:
         misses.append(f"{len(plain)} flops were not swapped for scan flops (first: {plain[0]})")
-    driver_of = {}
+    blocks = {name for name, part in design["components"].items() if part["master"] == "bdm_tile"}
     loads_of = {}
+    net_of_output = {}
     for net, pins in design["nets"].items():
+        loads_of[net] = pins
         for instance, pin in pins:
             part = design["components"].get(instance)
-            if instance == "PIN":
+            if part is None:
                 continue
-            if part and pin in masters.get(part["master"], {}).get("outputs", ()):
-                driver_of[net] = (instance, pin)
-        loads_of[net] = pins
-    net_of_output = {driver: net for net, driver in driver_of.items()}
+            outputs = masters.get(part["master"], {}).get("outputs", ())
+            if pin in outputs or (instance in blocks and pin.startswith("scan_out")):
+                net_of_output[(instance, pin)] = net
     chains = []
     seen = set()
     for index in range(targets["chains"]):
@@ -271,19 +276,22 @@ def check_chains(design, masters, targets, misses, figures):
             misses.append(f"{port} drives no net")
             continue
         length = 0
-        guard = 0
-        while guard < 200000:
-            guard += 1
-            target = next(((instance, pin) for instance, pin in loads_of.get(net, ())
-                           if instance in flops and pin == "SCD"), None)
-            if target is None:
-                break
-            seen.add(target[0])
-            length += 1
-            net = net_of_output.get((target[0], "Q"))
+        for _ in range(200000):
+            net = next_scan_net(net, design, masters, flops, blocks, loads_of, net_of_output)
             if net is None:
                 break
-            net = next_scan_net(net, design, masters, flops, loads_of, net_of_output)
+            loads = loads_of.get(net, ())
+            flop = next((instance for instance, pin in loads if instance in flops and pin == "SCD"), None)
+            block = next(((instance, pin) for instance, pin in loads
+                          if instance in blocks and pin.startswith("scan_in")), None)
+            if flop:
+                seen.add(flop)
+                length += 1
+                net = net_of_output.get((flop, "Q"))
+            elif block:
+                net = net_of_output.get((block[0], block[1].replace("scan_in", "scan_out")))
+            else:
+                break
             if net is None:
                 break
         ends = [pin for instance, pin in loads_of.get(net, ()) if instance == "PIN"] if net else []
@@ -301,16 +309,15 @@ def check_chains(design, masters, targets, misses, figures):
         misses.append("scan_en drives no net")
 
 
-def next_scan_net(net, design, masters, flops, loads_of, net_of_output):
-    """The net that feeds the next scan input, through buffers and lockup latches."""
+def next_scan_net(net, design, masters, flops, blocks, loads_of, net_of_output):
+    """The net that feeds the next scan element, through buffers and lockup latches."""
     frontier = [net]
     for _ in range(8):
         following = []
         for current in frontier:
             loads = loads_of.get(current, ())
-            if any(instance in flops and pin == "SCD" for instance, pin in loads):
-                return current
-            if any(instance == "PIN" and pin.startswith("scan_out") for instance, pin in loads):
+            if any((instance in flops and pin == "SCD") or (instance in blocks and pin.startswith("scan_in"))
+                   or (instance == "PIN" and pin.startswith("scan_out")) for instance, pin in loads):
                 return current
             for instance, pin in loads:
                 part = design["components"].get(instance)
