@@ -100,8 +100,8 @@ module bdm_axi_slave (
   // A transfer met by a core reset is answered here with SLVERR, whether it
   // is already in the core or still waiting to be issued.
   assign answered     = pending & (core_down | (acknowledge == request));
-  assign finish_write = (answered & write_held) | (issue_write & core_down);
-  assign finish_read  = (answered & ~write_held) | (issue_read & core_down);
+  assign finish_write = (answered & request_write) | (issue_write & core_down);
+  assign finish_read  = (answered & ~request_write) | (issue_read & core_down);
   assign finish_error = core_down | response_error;
 
   assign aw_held_next = aw_fire | (aw_held & ~finish_write);
@@ -163,8 +163,19 @@ module bdm_axi_slave (
     end
   end
 
-  assign request_write = write_held;
-  assign request_addr  = write_held ? aw_addr : ar_addr;
+  always_ff @(posedge aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      request_write <= 1'b0;
+      request_addr  <= '0;
+    end else if (issue_write) begin
+      request_write <= 1'b1;
+      request_addr  <= aw_addr;
+    end else if (issue_read) begin
+      request_write <= 1'b0;
+      request_addr  <= ar_addr;
+    end
+  end
+
 
   // ----------------------------------------------------------------------------
   // Responses

@@ -80,8 +80,11 @@ module bdm_register_file (
   logic        broadcast_write;
   logic [4:0]  broadcast_addr;
   logic [15:0] broadcast_data;
-  logic [15:0] drops_kept;
-  logic        drops_full;
+  logic [15:0] drops_plus_one;
+  logic        drops_count;
+  logic        clear_low;
+  logic        clear_high;
+  logic [15:0] drops_next;
   logic [31:0] read_data;
 
   // ----------------------------------------------------------------------------
@@ -222,17 +225,31 @@ module bdm_register_file (
   // Queue drop counter
   // ----------------------------------------------------------------------------
 
-  assign drops_kept = queue_drops & ~{{8{write_ok & sel_drops & request_wstrb[1]}},
-                                      {8{write_ok & sel_drops & request_wstrb[0]}}};
-  assign drops_full = &drops_kept;
+  // The increment is formed from the counter alone and the clear selects
+  // after it, to keep the access decode off the carry chain. A drop in the
+  // cycle of a clear is counted after the clear.
+  assign drops_plus_one = queue_drops + 16'd1;
+  assign drops_count    = queue_drop & ~&queue_drops;
+  assign clear_low      = write_ok & sel_drops & request_wstrb[0];
+  assign clear_high     = write_ok & sel_drops & request_wstrb[1];
+
+  always_comb begin
+    drops_next = drops_count ? drops_plus_one : queue_drops;
+    if (clear_low & clear_high) begin
+      drops_next = {15'd0, queue_drop};
+    end else if (clear_low) begin
+      drops_next = {queue_drops[15:8], 7'd0, queue_drop};
+    end else if (clear_high) begin
+      drops_next[15:8] = {7'd0, queue_drop & (&queue_drops[7:0])};
+      drops_next[7:0]  = queue_drop ? drops_plus_one[7:0] : queue_drops[7:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       queue_drops <= '0;
-    end else if (queue_drop & ~drops_full) begin
-      queue_drops <= drops_kept + 16'd1;
     end else begin
-      queue_drops <= drops_kept;
+      queue_drops <= drops_next;
     end
   end
 
