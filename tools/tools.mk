@@ -38,3 +38,25 @@ build/%/4_pdn.odb: build/%/4_pdn.hash
 
 build/%/5_place.odb: build/%/5_place.hash
 	$(call layout_stage,place)
+
+build/%/6_cts.odb: build/%/6_cts.hash
+	$(call layout_stage,cts)
+
+build/%/7_route.odb: build/%/7_route.hash
+	$(call layout_stage,route)
+
+build/%/final.odb: build/%/8_finish.hash
+	$(call layout_stage,finish)
+
+# ----------------------------------------------------------------------------
+# Timing views and abstract
+# ----------------------------------------------------------------------------
+# One session a corner; the slow one also writes the LEF abstract.
+build/%/views/views.stamp: build/%/9_views.hash
+	@mkdir -p $(@D) build/$*/logs
+	for corner in slow typ fast; do \
+	  LEVEL=$* BUILD_DIR=build/$* VIEW_CORNER=$$corner $(PNR) -exit -no_init -no_splash -threads 4 \
+	    -log build/$*/logs/9_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	@test -s $(@D)/$*.lef && test -s $(@D)/$*_slow.lib && test -s $(@D)/$*_typ.lib && test -s $(@D)/$*_fast.lib
+	@touch $@
