@@ -26,7 +26,6 @@ package bdm_pkg;
   localparam logic [4:0] CFG_DWELL     = 5'd17;
 
   // Accumulator and record widths
-  localparam int SAMPLE_BITS = 12;
   localparam int SUM_BITS    = 18;
   localparam int SQUARE_BITS = 30;
   localparam int MERGED_BITS = 19;

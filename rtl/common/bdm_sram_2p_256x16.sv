@@ -22,7 +22,9 @@ module bdm_sram_2p_256x16 (
     .A_ADDR      (wr_addr),
     .A_DIN       (wr_data),
     .A_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
     .A_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .A_BM        ({16{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),

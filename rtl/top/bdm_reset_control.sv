@@ -18,6 +18,7 @@ module bdm_reset_control (
   logic aresetn_sync;
   logic core_request;
   logic core_delay_n;
+  logic core_reset_q;
 
   // ----------------------------------------------------------------------------
   // Core reset
@@ -35,11 +36,15 @@ module bdm_reset_control (
   // lowered the AXI READY outputs at an aclk edge before any core flop clears.
   always_ff @(posedge clk) begin
     core_delay_n <= ~core_request;
-    core_reset_n <= core_delay_n;
+    core_reset_q <= core_delay_n;
   end
 
+  // In test mode the delay flops sit on scan chains, so the core and the
+  // tiles take the reset pin itself and a shift never pulses their reset.
+  assign core_reset_n = test_mode ? rst_n : core_reset_q;
+
   always_ff @(posedge aclk) begin
-    core_down <= core_request | ~core_reset_n;
+    core_down <= core_request | ~core_reset_q;
   end
 
   // ----------------------------------------------------------------------------
