@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth-tile floorplan-tile place-tile image-tile synth-top
+.PHONY: FORCE synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile views-tile image-tile synth-top
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -17,8 +17,10 @@ RTL_bdm_tile := $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
 RTL_bdm_top  := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 
 FLOW_COMMON  := flow/common.tcl
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
+include checks.mk
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -26,6 +28,10 @@ include tools/tools.mk
 synth-tile:     build/bdm_tile/1_synth.v
 floorplan-tile: build/bdm_tile/4_pdn.odb
 place-tile:     build/bdm_tile/5_place.odb
+cts-tile:       build/bdm_tile/6_cts.odb
+route-tile:     build/bdm_tile/7_route.odb
+finish-tile:    build/bdm_tile/final.gds
+views-tile:     build/bdm_tile/views/views.stamp
 image-tile:     doc/images/bdm_tile_placed.png
 synth-top:      build/bdm_top/1_synth.v
 
@@ -55,6 +61,32 @@ build/%/4_pdn.hash: build/%/3_scan.odb FORCE
 
 build/%/5_place.hash: build/%/4_pdn.odb FORCE
 	$(call content_hash,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl constraints/$*.func.sdc)
+
+build/%/6_cts.hash: build/%/5_place.odb FORCE
+	$(call content_hash,$< $(FLOW_COMMON) flow/cts.tcl constraints/$*.func.sdc)
+
+build/%/7_route.hash: build/%/6_cts.odb FORCE
+	$(call content_hash,$< $(FLOW_COMMON) flow/route.tcl constraints/$*.func.sdc)
+
+build/%/8_finish.hash: build/%/7_route.odb FORCE
+	$(call content_hash,$< $(FLOW_COMMON) flow/finish.tcl constraints/$*.func.sdc)
+
+build/%/8_gds.hash: build/%/final.odb FORCE
+	$(call content_hash,build/$*/final.def flow/merge_gds.py)
+
+build/%/9_views.hash: build/%/final.odb FORCE
+	$(call content_hash,$< $(FLOW_COMMON) flow/views.tcl constraints/$*.func.sdc)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# Streamed by KLayout from the final DEF, with the kit's cell and SRAM
+# layouts.
+build/%/final.gds: build/%/8_gds.hash
+	@mkdir -p build/$*/reports
+	$(PYTHON) flow/merge_gds.py --def build/$*/final.def --top $* --out $@ \
+	  --report build/$*/reports/final_gds.rpt 2>&1 | tee build/$*/logs/8_gds.log
+	@test -s $@
 
 # ----------------------------------------------------------------------------
 # Picture
