@@ -163,13 +163,15 @@ module bdm_merge
   // Selection of up to two words
   // ----------------------------------------------------------------------------
 
+  // The position word waits for the group's first record, so it never
+  // leaves while the replay is still being accumulated.
   always_comb begin
-    candidate[0] = active && position_pending;
-    word[0] = {KIND_POSITION, position};
     for (int t = 0; t < 4; t++) begin
       candidate[t+1] = active && record_count[t] != 3'd0 && owed[t] != 5'd0;
       word[t+1] = {record[t][record_read[t]][29:28], 2'(t), record[t][record_read[t]][27:0]};
     end
+    candidate[0] = position_pending && |candidate[4:1];
+    word[0] = {KIND_POSITION, position};
   end
 
   always_comb begin
