@@ -30,13 +30,31 @@ proc read_views {} {
 }
 
 # Timing views only; a database brings its own technology and cells.
-proc read_timing_views {} {
-  global platform sram_dir srams
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach sram $srams {
-    read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+# With several corners each gets its own libraries, macros' included.
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_timing_views {{corners slow}} {
+  global platform sram_dir srams corner_views
+  set scoped [expr {[llength $corners] > 1}]
+  if {$scoped} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    lassign [dict get $corner_views $corner] cells macros
+    set scope [expr {$scoped ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $platform/lib/$cells.lib
+    foreach sram $srams {
+      read_liberty {*}$scope $sram_dir/lib/${sram}_$macros.lib
+    }
   }
 }
+
+# Cells that repair and the clock tree must not bring in
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -79,6 +97,24 @@ proc set_wire_settings {} {
   global platform top_signal_layer
   source $platform/setRC.tcl
   set_routing_layers -signal Metal2-$top_signal_layer -clock Metal2-$top_signal_layer
+}
+
+# ----------------------------------------------------------------------------
+# Timing summary
+# ----------------------------------------------------------------------------
+# Worst and total slack of each corner, late and early, and the cell area.
+proc write_timing_summary {name note corners} {
+  global reports
+  set file [open $reports/${name}_summary.rpt w]
+  puts $file $note
+  foreach corner $corners {
+    puts $file [format "%-24s %10.3f ns" "$corner setup WNS" [sta::worst_slack -max -scene $corner]]
+    puts $file [format "%-24s %10.3f ns" "$corner setup TNS" [sta::total_negative_slack -max -scene $corner]]
+    puts $file [format "%-24s %10.3f ns" "$corner hold WNS"  [sta::worst_slack -min -scene $corner]]
+    puts $file [format "%-24s %10.3f ns" "$corner hold TNS"  [sta::total_negative_slack -min -scene $corner]]
+  }
+  close $file
+  report_design_area >> $reports/${name}_summary.rpt
 }
 
 # ----------------------------------------------------------------------------

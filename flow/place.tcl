@@ -9,8 +9,7 @@ load_stage 4_pdn
 read_constraints func
 set_wire_settings
 
-# Cells that repair must not bring in
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
+set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -56,9 +55,21 @@ dict for {net pins} $roots {
   }
 }
 
+# The trees name each buffer and its output net alike, which a Verilog
+# netlist can't hold, so those nets take a suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
+# Sign-off wants a buffer between every switching port and the logic, and
+# the top's timing views then see one known cell at each pin.
+buffer_ports -buffer_cell sg13g2_buf_2
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
