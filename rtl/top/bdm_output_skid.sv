@@ -26,22 +26,17 @@ module bdm_output_skid (
   assign in_ready = !spare_valid;
   assign empty    = !pix_valid && !spare_valid;
 
-  // The spare register takes a beat offered while the port stalls, so the
-  // ready seen by the merge is a register and never pix_ready itself.
+  // Port registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      pix_valid   <= 1'b0;
-      pix_data    <= 64'd0;
-      pix_keep    <= 2'd0;
-      spare_valid <= 1'b0;
-      spare_data  <= 64'd0;
-      spare_keep  <= 2'd0;
+      pix_valid <= 1'b0;
+      pix_data  <= 64'd0;
+      pix_keep  <= 2'd0;
     end else if (!pix_valid || pix_ready) begin
       if (spare_valid) begin
-        pix_valid   <= 1'b1;
-        pix_data    <= spare_data;
-        pix_keep    <= spare_keep;
-        spare_valid <= 1'b0;
+        pix_valid <= 1'b1;
+        pix_data  <= spare_data;
+        pix_keep  <= spare_keep;
       end else begin
         pix_valid <= in_valid;
         if (in_valid) begin
@@ -49,10 +44,27 @@ module bdm_output_skid (
           pix_keep <= in_keep;
         end
       end
-    end else if (in_valid && !spare_valid) begin
-      spare_valid <= 1'b1;
-      spare_data  <= in_data;
-      spare_keep  <= in_keep;
+    end
+  end
+
+  // The spare register follows the input while empty and keeps the beat
+  // offered in a stalled cycle, so pix_ready reaches only the port registers
+  // and the spare valid bit.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      spare_valid <= 1'b0;
+      spare_data  <= 64'd0;
+      spare_keep  <= 2'd0;
+    end else begin
+      if (!spare_valid) begin
+        spare_data <= in_data;
+        spare_keep <= in_keep;
+      end
+      if (pix_valid && !pix_ready) begin
+        spare_valid <= spare_valid || in_valid;
+      end else begin
+        spare_valid <= 1'b0;
+      end
     end
   end
 
