@@ -70,7 +70,10 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort high -goal speed
+# The inner stages guide the equivalence check and leave the netlist as it
+# is. Old ones are removed first, so that the folder matches this netlist.
+file delete -force $results/1_synth_stages
+synthesize -effort high -goal speed -stages $results/1_synth_stages
 
 # ----------------------------------------------------------------------------
 # Netlist and reports
