@@ -20,6 +20,7 @@ FLOW_COMMON  := flow/common.tcl
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
+include tools/equiv.mk
 include checks.mk
 
 # ----------------------------------------------------------------------------
