@@ -55,7 +55,8 @@ def rtl_files(out, removal):
         if target not in sources:
             raise Unusable(f"{target} is not a source of design.json")
         lines = target.read_text().splitlines(keepends=True)
-        hits = [index for index, line in enumerate(lines) if text in line]
+        wanted = " ".join(text.split())
+        hits = [index for index, line in enumerate(lines) if wanted in " ".join(line.split())]
         if len(hits) != 1:
             raise Unusable(f"{target}: {len(hits)} lines hold '{text}', not one")
         copy = out / target.name
