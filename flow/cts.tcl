@@ -13,7 +13,6 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
