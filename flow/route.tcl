@@ -13,6 +13,28 @@ set_wire_settings
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
+# Diodes at the inputs
+# ----------------------------------------------------------------------------
+# The top's wires to the tile's inputs end on gates inside the tile, which
+# the tile's own antenna check can't see. Each input gets a diode at its pin.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core  [$block getCoreArea]
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set inst [odb::dbInst_create $block $diode port_diode_[incr count]]
+  $inst setLocation [expr {max([$box xMin], [$core xMin])}] [$core yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+detailed_placement
+global_connect
+puts "route: $count diodes at the input pins"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Metal1 keeps the pins and rails. Metal2 and Metal3 are held back most
