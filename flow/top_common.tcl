@@ -17,9 +17,14 @@ proc read_tile_abstract {} {
   read_lef $tile_views/$tile_master.lef
 }
 
-proc read_tile_timing_view {} {
+# With several corners each reads the view of its own corner.
+proc read_tile_timing_view {{corners slow}} {
   global tile_views tile_master
-  read_liberty $tile_views/${tile_master}_slow.lib
+  set scoped [expr {[llength $corners] > 1}]
+  foreach corner $corners {
+    set scope [expr {$scoped ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $tile_views/${tile_master}_$corner.lib
+  }
 }
 
 # ----------------------------------------------------------------------------
