@@ -66,7 +66,7 @@ reset-x-negative:
 # ----------------------------------------------------------------------------
 check-targets:
 	python3 scripts/check_targets.py \
-	  --tile-def build/bdm_tile/$(TARGETS_STAGE_TILE).def --tile-database build/bdm_tile/$(TARGETS_STAGE_TILE).odb \
+	  --tile-def build/bdm_tile/$(TARGETS_STAGE_TILE).def --tile-floorplan-def build/bdm_tile/3_scan.def --tile-database build/bdm_tile/$(TARGETS_STAGE_TILE).odb \
 	  --top-def build/bdm_top/$(TARGETS_STAGE_TOP).def --top-database build/bdm_top/$(TARGETS_STAGE_TOP).odb \
 	  --tile-signoff $(TILE_SIGNOFF_REPORT) --top-signoff $(TOP_SIGNOFF_REPORT) \
 	  --out $(CHECKS_DIR)/targets --timer '$(TARGETS_TIMER)'

@@ -116,11 +116,11 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 # Items
 # ----------------------------------------------------------------------------
-def utilization(arguments):
+def core_utilization(path):
     sizes, sites = read_lef_sizes(kit_lefs())
-    design = read_def(arguments.tile_def)
+    design = read_def(path)
     if not design["rows"]:
-        raise Missing(f"{arguments.tile_def}: no rows")
+        raise Missing(f"{path}: no rows")
     left = bottom = float("inf")
     right = top = float("-inf")
     for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
@@ -130,7 +130,6 @@ def utilization(arguments):
         left, bottom = min(left, x), min(bottom, y)
         right = max(right, x + max(count_x - 1, 0) * step_x + width)
         top = max(top, y + max(count_y - 1, 0) * step_y + height)
-    core = (right - left) * (top - bottom)
     area = 0.0
     for part in design["components"]:
         if NOT_CELL.match(part["master"]):
@@ -139,10 +138,19 @@ def utilization(arguments):
             raise Missing(f"no LEF size of {part['master']}")
         width, height = sizes[part["master"]]
         area += width * height
-    figure = 100.0 * area / core
-    passed = abs(figure - UTILIZATION_PCT) <= UTILIZATION_BAND_PCT
-    return passed, (f"{figure:.1f}% of a {right - left:.2f} x {top - bottom:.2f} um core "
-                    f"(target {UTILIZATION_PCT:.0f}% within {UTILIZATION_BAND_PCT:.0f} points)")
+    return 100.0 * area / ((right - left) * (top - bottom)), right - left, top - bottom
+
+
+# The tile is sized from its synthesized cells, scan flops swapped in, at the
+# planned utilization; the routed figure adds the tree, repair and hold
+# buffers and is reported beside it.
+def utilization(arguments):
+    planned, width, height = core_utilization(arguments.tile_floorplan_def)
+    routed, _, _ = core_utilization(arguments.tile_def)
+    passed = abs(planned - UTILIZATION_PCT) <= UTILIZATION_BAND_PCT
+    return passed, (f"{planned:.1f}% of a {width:.2f} x {height:.2f} um core as sized from synthesis "
+                    f"(target {UTILIZATION_PCT:.0f}% within {UTILIZATION_BAND_PCT:.0f} points), "
+                    f"{routed:.1f}% as routed")
 
 
 def tile_boxes(arguments):
@@ -423,6 +431,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", default=",".join(ITEMS))
     parser.add_argument("--tile-def", default="build/bdm_tile/final.def")
+    parser.add_argument("--tile-floorplan-def", default="build/bdm_tile/3_scan.def")
     parser.add_argument("--top-def", default="build/bdm_top/final.def")
     parser.add_argument("--tile-lef", default="build/bdm_tile/views/bdm_tile.lef")
     parser.add_argument("--tile-view", default="build/bdm_tile/views/bdm_tile_slow.lib")

@@ -82,7 +82,8 @@ def write_inputs(tmp_path, channel_um=39.84, die_height_um=1958.04, rows=57, til
 def run_check(tmp_path, items, *extra):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "--only", items,
-         "--tile-def", str(tmp_path / "tile.def"), "--top-def", str(tmp_path / "top.def"),
+         "--tile-def", str(tmp_path / "tile.def"), "--tile-floorplan-def", str(tmp_path / "tile.def"),
+         "--top-def", str(tmp_path / "top.def"),
          "--tile-lef", str(tmp_path / "bdm_tile.lef"), "--tile-view", str(tmp_path / "bdm_tile_slow.lib"),
          "--tile-signoff", str(tmp_path / "tile.json"), "--top-signoff", str(tmp_path / "top.json"),
          "--tile-database", str(tmp_path / "missing.odb"), "--top-database", str(tmp_path / "missing.odb"),
