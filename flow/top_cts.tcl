@@ -201,20 +201,6 @@ proc fanout_of {net} {
   return $count
 }
 
-# Midway between early and late rising clock arrival at a pin
-proc clock_arrival {corner pin} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-    error "no rising clock arrival at $pin"
-  }
-  expr {($early + $late) / 2}
-}
-
-proc mean_arrival {corner pins} {
-  set times [lmap pin $pins { clock_arrival $corner $pin }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
 set max_fanout  8
 set sram_buffers {}
 dict for {macro registers} $captures {
@@ -277,53 +263,10 @@ close $sram_report
 # ----------------------------------------------------------------------------
 # Root delays
 # ----------------------------------------------------------------------------
-# The tile's views give the shortest and longest clock tree path from its
-# clock pin to its registers, early and late, as tables over the slew at
-# the pin. Midway between the two is the tile's insertion delay, taken as
-# the port budgets take the top's arrivals. The top's registers are to be
-# clocked that much after the tile pins, so buffers go in ahead of each
-# root until the mean arrival of its registers comes within half a stage of
-# the aim.
-proc view_table {text type slew} {
-  if {![regexp {lu_table_template\(template_3\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index]
-      || ![regexp [string map [list TYPE $type] {pin\("clk"\).*?TYPE;\s*cell_rise\(template_3\)\s*\{\s*values\("([^"]+)"\)}] $text -> values]} {
-    error "the tile's view gives no $type"
-  }
-  set index  [split $index ,]
-  set values [split $values ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-  lassign [lrange $index [expr {$i - 1}] $i] x0 x1
-  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
-  expr {$y0 + ($y1 - $y0) * (min(max($slew, $x0), $x1) - $x0) / ($x1 - $x0)}
-}
-
-proc view_tree_path {corner slew} {
-  global tile_views tile_master
-  set file [open $tile_views/${tile_master}_$corner.lib]
-  set text [read $file]
-  close $file
-  expr {([view_table $text min_clock_tree_path $slew] + [view_table $text max_clock_tree_path $slew]) / 2}
-}
-
-proc pin_slew {corner pin} {
-  with_output_to_variable text { report_slews -scene $corner -digits 4 $pin }
-  set slews [regexp -all -inline {[0-9]+\.[0-9]+} $text]
-  if {![llength $slews]} {
-    error "no slew at $pin"
-  }
-  tcl::mathfunc::max {*}$slews
-}
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
+# The top's registers are to be clocked after the tile pins by the tile's
+# insertion delay, so buffers go in ahead of each root until the mean
+# arrival of its registers comes within half a stage of the aim. aclk's
+# registers are then brought to clk's.
 proc delay_root {clock root aim corner} {
   global delay_cell
   set pin    [get_pins [$root getName]/A]
@@ -348,7 +291,7 @@ set tile_clock_pins [lmap name [dict keys $tile_pins] { get_pins $name/clk }]
 
 set tile_arrival [mean_arrival slow $tile_clock_pins]
 set tile_slew    [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins { pin_slew slow $pin }]]
-set tile_path    [view_tree_path slow $tile_slew]
+set tile_path    [tile_insertion slow $tile_slew]
 set core_arrival [mean_arrival slow $core_pins]
 lassign [delay_root clk $root [expr {$tile_arrival + $tile_path - $core_arrival}] slow] core_stages core_delay
 
@@ -370,26 +313,9 @@ read_constraints func
 estimate_parasitics -placement
 
 set file [open $reports/cts_trunk.rpt w]
-puts $file [format "%-44s %d %s, %.3f ns" "core root delay, slow" $core_stages $delay_cell $core_delay]
-puts $file [format "%-44s %d %s, %.3f ns" "AXI root delay, slow" $axi_stages $delay_cell $axi_delay]
-puts $file [format "%-6s %-30s %9s %9s %9s" corner figure "pin" "+ tile" "top mean"]
-foreach corner $corners {
-  set slew    [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins { pin_slew $corner $pin }]]
-  set path    [view_tree_path $corner $slew]
-  set arrival [mean_arrival $corner $tile_clock_pins]
-  set core    [mean_arrival $corner $core_pins]
-  set axi     [mean_arrival $corner $axi_pins]
-  foreach pin $tile_clock_pins {
-    puts $file [format "%-6s %-30s %9.3f %9.3f" $corner [get_full_name $pin] [clock_arrival $corner $pin] \
-      [expr {[clock_arrival $corner $pin] + $path}]]
-  }
-  puts $file [format "%-6s %-30s %9.3f" $corner "tile pin slew" $slew]
-  puts $file [format "%-6s %-30s %9.3f %9.3f %9.3f" $corner "clk registers" $arrival [expr {$arrival + $path}] $core]
-  puts $file [format "%-6s %-30s %9s %9s %9.3f" $corner "aclk registers" "" "" $axi]
-  puts $file [format "%-6s %-30s %9.3f" $corner "top mean less tile registers" [expr {$core - $arrival - $path}]]
-}
+puts $file [format "%-24s %2d x %s, %.3f ns at slow" "clk root delay" $core_stages $delay_cell $core_delay]
+puts $file [format "%-24s %2d x %s, %.3f ns at slow" "aclk root delay" $axi_stages $delay_cell $axi_delay]
 close $file
-
 report_clock_skew -digits 3 > $reports/cts_skew.rpt
 report_clock_skew -hold -digits 3 >> $reports/cts_skew.rpt
 write_timing_summary cts_tree "after the trunk and trees, before repair, wires estimated from the placement" $corners
@@ -417,5 +343,6 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 write_timing_summary cts "after the tree and repair, wires estimated from the placement" $corners
+write_clock_report $reports/cts_clock.rpt "after the tree and repair, wires estimated from the placement" $corners
 
 save_stage 6_cts

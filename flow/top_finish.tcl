@@ -24,6 +24,13 @@ if {$antennas} {
   error "$antennas antenna violations in $stage"
 }
 
+# A net named like an instance can't be read back from the netlist.
+set block [ord::get_db_block]
+set clashes [lmap net [$block getNets] { expr {[$block findInst [$net getName]] eq "NULL" ? [continue] : [$net getName]} }]
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share an instance's name, such as [lrange $clashes 0 4]"
+}
+
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
@@ -44,6 +51,7 @@ report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/final_ho
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_clock_skew -digits 3 > $reports/final_skew.rpt
 write_timing_summary final "final database, extracted wires" $corners
+write_clock_report $reports/final_clock.rpt "final database, extracted wires" $corners
 
 set file [open $reports/final.rpt w]
 puts $file [format "%-24s %s" "source stage" $stage]

@@ -137,6 +137,10 @@ place_captures
 source flow/top_scan_stitch.tcl
 global_connect
 
+# Sign-off wants a buffer between every switching port and the logic. The
+# clock ports get theirs with the trunk.
+buffer_ports -buffer_cell sg13g2_buf_2
+
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------

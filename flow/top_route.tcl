@@ -159,6 +159,7 @@ report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/route_ho
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 report_clock_skew -digits 3 > $reports/route_skew.rpt
 write_timing_summary route "after detailed route, extracted wires" $corners
+write_clock_report $reports/route_clock.rpt "after detailed route, extracted wires" $corners
 
 set file [open $reports/route_drc_final.rpt]
 set markers [regexp -all -line {^violation type} [read $file]]

@@ -299,9 +299,11 @@ while {[llength $nets]} {
   }
 }
 
+# A buffer and its output net may not share a name, which a Verilog netlist
+# can't hold, so the net takes a suffix.
 proc tree_buffer {name master x y sinks} {
   global block dbu enable
-  set net  [odb::dbNet_create $block $name]
+  set net  [odb::dbNet_create $block ${name}_net]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
