@@ -56,10 +56,6 @@ package bdm_ref_pkg;
     return {2'(kind), 6'(beamlet), short_bit, 7'(count - 1), 16'(mean)};
   endfunction
 
-  function automatic bit [31:0] position_word(int x, int y);
-    return {2'b11, 15'(y), 15'(x)};
-  endfunction
-
   function automatic string describe_word(bit [31:0] word);
     if (word[31:30] == 2'b11)
       return $sformatf("position x=%0d y=%0d", word[14:0], word[29:15]);
@@ -83,5 +79,132 @@ package bdm_ref_pkg;
     value = next_random(state);
     return int'(value % limit);
   endfunction
+
+  // ===========================================================================
+  // Frame store and pixel reference
+  // ===========================================================================
+  class bdm_reference;
+
+    // stimulus
+    int unsigned seed;
+    int          mode;
+    bit [63:0]   dark;
+    int          burst_permille;
+    int          burst_length;
+    int          burst_left;
+    int          burst_beamlet;
+    int          forced [int];
+    bit [11:0]   samples [$];
+    int          frames;
+    int          epoch;
+
+    // scan settings
+    int          dwell;
+    int          settle;
+    int          threshold;
+    int          offset [64];
+
+    // results
+    longint      sum [64];
+    longint      squares [64];
+    bit [63:0]   mask;
+    bit [31:0]   expect_word [64];
+    longint      stored [int];
+
+    function new(int unsigned first_seed);
+      seed           = (first_seed == 0) ? 1 : first_seed;
+      mode           = 0;
+      dark           = '0;
+      burst_permille = 0;
+      burst_length   = 1;
+      burst_left     = 0;
+      burst_beamlet  = 0;
+      frames         = 0;
+      epoch          = 0;
+    endfunction
+
+    // Mode 0 draws every sample uniformly. Mode 1 holds each beamlet near its
+    // own level, except noisy beamlets, which jump between the two ends of
+    // the range and so fail any threshold.
+    function int new_frame();
+      bit [63:0] noisy;
+      int        value;
+      noisy = dark;
+      if (burst_left == 0 && burst_permille > 0 && random_below(seed, 1000) < burst_permille) begin
+        burst_left    = burst_length;
+        burst_beamlet = random_below(seed, 64);
+      end
+      if (burst_left > 0) begin
+        noisy[burst_beamlet] = 1'b1;
+        burst_left--;
+      end
+      if (forced.exists(frames)) noisy[forced[frames]] = 1'b1;
+      for (int g = 0; g < 64; g++) begin
+        if (mode == 0)
+          value = random_below(seed, 4096);
+        else if (noisy[g])
+          value = (next_random(seed) & 1) ? 3900 + random_below(seed, 196) : random_below(seed, 200);
+        else
+          value = 600 + 47 * g + random_below(seed, 8);
+        samples.push_back(12'(value));
+      end
+      frames++;
+      return frames - 1;
+    endfunction
+
+    function int sample(int frame, int beamlet);
+      return int'(samples[64 * frame + beamlet]);
+    endfunction
+
+    function int written(int frame, int beamlet);
+      if (frame < epoch || frame < 0) return 0;
+      return int'(samples[64 * frame + beamlet]);
+    endfunction
+
+    function bit evaluate(int issue, int complete_frames);
+      int first;
+      int delay;
+      int fraction;
+      int value;
+      first = issue + settle;
+      if (issue < 0 || first + dwell > complete_frames) return 1'b0;
+      for (int g = 0; g < 64; g++) begin
+        delay      = offset[g] >> 3;
+        fraction   = offset[g] & 7;
+        sum[g]     = 0;
+        squares[g] = 0;
+        for (int j = 0; j < dwell; j++) begin
+          value = interpolate(written(first + j - delay, g), written(first + j - delay - 1, g), fraction);
+          sum[g]     += value;
+          squares[g] += longint'(value) * value;
+        end
+        mask[g] = snr_short(sum[g], dwell, sum[g], squares[g], dwell, threshold);
+      end
+      return 1'b1;
+    endfunction
+
+    function void expect_new(int index);
+      for (int g = 0; g < 64; g++) begin
+        expect_word[g]        = record_word(0, g, mask[g], dwell, sum[g]);
+        stored[64 * index + g] = sum[g];
+      end
+    endfunction
+
+    function void expect_merged(int index);
+      longint merged;
+      bit     short_bit;
+      for (int g = 0; g < 64; g++) begin
+        merged         = stored[64 * index + g] + sum[g];
+        short_bit      = snr_short(merged, 2 * dwell, sum[g], squares[g], dwell, threshold);
+        expect_word[g] = record_word(1, g, short_bit, 2 * dwell, merged);
+      end
+    endfunction
+
+    function void expect_replay();
+      for (int g = 0; g < 64; g++)
+        expect_word[g] = record_word(2, g, mask[g], dwell, sum[g]);
+    endfunction
+
+  endclass
 
 endpackage

@@ -118,7 +118,6 @@ module bdm_tb;
   bit          checks_armed  = 1'b0;
   bit          run_over      = 1'b0;
 
-  int unsigned sample_seed;
   int unsigned gap_seed;
   int unsigned ready_seed;
   int unsigned axi_seed;
@@ -183,60 +182,22 @@ module bdm_tb;
   // ===========================================================================
   // Sample source
   // ===========================================================================
-  bit [767:0]  frame_data  [$];
-  longint      frame_start [$];
-  longint      frame_end   [$];
-  int          start_to_frame [longint];
-  bit [767:0]  current_frame;
+  bdm_reference reference;
+  longint       frame_start [$];
+  longint       frame_end   [$];
+  int           start_to_frame [longint];
+  int           current_frame;
 
-  int          tile_epoch          = 0;
-  bit          epoch_pending       = 1'b0;
-  longint      epoch_cycle         = 0;
+  bit           epoch_pending       = 1'b0;
+  longint       epoch_cycle         = 0;
 
-  bit          stream_enable       = 1'b0;
-  bit          stream_idle         = 1'b1;
-  int          stream_slot         = 0;
-  int          stream_hold         = 0;
-  int          gap_inside_percent  = 0;
-  int          gap_between_percent = 0;
-  int          gap_between_max     = 1;
-
-  int          sample_mode         = 0;
-  bit [63:0]   dark_beamlets       = '0;
-  int          burst_permille      = 0;
-  int          burst_length        = 1;
-  int          burst_frames_left   = 0;
-  int          burst_beamlet       = 0;
-  int          forced_burst [int];
-
-  function automatic bit [767:0] make_frame(int frame);
-    bit [767:0] data;
-    bit [63:0]  noisy;
-    int         value;
-    noisy = dark_beamlets;
-    if (burst_frames_left == 0 && burst_permille > 0 &&
-        random_below(sample_seed, 1000) < burst_permille) begin
-      burst_frames_left = burst_length;
-      burst_beamlet     = random_below(sample_seed, 64);
-    end
-    if (burst_frames_left > 0) begin
-      noisy[burst_beamlet] = 1'b1;
-      burst_frames_left--;
-    end
-    if (forced_burst.exists(frame)) noisy[forced_burst[frame]] = 1'b1;
-
-    for (int g = 0; g < 64; g++) begin
-      if (sample_mode == 0)
-        value = random_below(sample_seed, 4096);
-      else if (noisy[g])
-        value = (next_random(sample_seed) & 1) ? 3900 + random_below(sample_seed, 196)
-                                               : random_below(sample_seed, 200);
-      else
-        value = 600 + 47 * g + random_below(sample_seed, 8);
-      data[12*g +: 12] = 12'(value);
-    end
-    return data;
-  endfunction
+  bit           stream_enable       = 1'b0;
+  bit           stream_idle         = 1'b1;
+  int           stream_slot         = 0;
+  int           stream_hold         = 0;
+  int           gap_inside_percent  = 0;
+  int           gap_between_percent = 0;
+  int           gap_between_max     = 1;
 
   always @(negedge clk) begin : sample_source
     if (stream_slot == 0 && (!stream_enable || stream_hold > 0)) begin
@@ -251,18 +212,17 @@ module bdm_tb;
     end else begin
       if (stream_slot == 0) begin
         if (epoch_pending && cycle >= epoch_cycle) begin
-          tile_epoch    = frame_data.size();
-          epoch_pending = 1'b0;
+          reference.epoch = frame_start.size();
+          epoch_pending   = 1'b0;
         end
-        current_frame = make_frame(frame_data.size());
-        start_to_frame[cycle] = frame_data.size();
+        current_frame = reference.new_frame();
+        start_to_frame[cycle] = current_frame;
         frame_start.push_back(cycle);
-        frame_data.push_back(current_frame);
         stream_idle = 1'b0;
       end
       for (int t = 0; t < 4; t++) begin
-        smp_data[24*t +: 12]      = current_frame[12*(16*t + stream_slot) +: 12];
-        smp_data[24*t + 12 +: 12] = current_frame[12*(16*t + stream_slot + 8) +: 12];
+        smp_data[24*t +: 12]      = 12'(reference.sample(current_frame, 16*t + stream_slot));
+        smp_data[24*t + 12 +: 12] = 12'(reference.sample(current_frame, 16*t + stream_slot + 8));
       end
       smp_valid = 1'b1;
       smp_first = (stream_slot == 0);
@@ -276,11 +236,6 @@ module bdm_tb;
       end
     end
   end
-
-  function automatic int sample_at(int beamlet, int frame);
-    if (frame < tile_epoch || frame < 0) return 0;
-    return int'(frame_data[frame][12*beamlet +: 12]);
-  endfunction
 
   function automatic int tick_frame(longint visible_cycle);
     if (start_to_frame.exists(visible_cycle - 3)) return start_to_frame[visible_cycle - 3];
@@ -369,7 +324,6 @@ module bdm_tb;
   int        scan_total;
   bit        scan_enable;
   int        scan_budget;
-  int        scan_offset [64];
 
   int        issue_frame    [longint];
   longint    issue_cycle    [longint];
@@ -380,7 +334,6 @@ module bdm_tb;
   bit        replay_done    [int];
   bit [63:0] short_mask     [int];
   longint    flag_cycle     [int];
-  longint    stored_sum     [int];
   longint    line_last_first [int];
   longint    line_last_final [int];
   int        revisits_in_line [int];
@@ -396,7 +349,6 @@ module bdm_tb;
   int        group_index;
   bit [63:0] group_mask;
   bit [63:0] group_seen;
-  bit [31:0] group_expect [64];
   int        group_frame;
   int        last_group_kind;
   int        last_group_index;
@@ -441,7 +393,7 @@ module bdm_tb;
     replay_done.delete();
     short_mask.delete();
     flag_cycle.delete();
-    stored_sum.delete();
+    reference.stored.delete();
     line_last_first.delete();
     line_last_final.delete();
     revisits_in_line.delete();
@@ -470,43 +422,17 @@ module bdm_tb;
     scan_total     = scan_width * scan_height;
     scan_enable    = shadow[ADDR_REVISIT][0];
     scan_budget    = int'(shadow[ADDR_REVISIT][15:8]);
-    for (int g = 0; g < 64; g++) scan_offset[g] = offset_of(g);
+    reference.dwell     = scan_dwell;
+    reference.settle    = scan_settle;
+    reference.threshold = scan_threshold;
+    for (int g = 0; g < 64; g++) reference.offset[g] = offset_of(g);
   endtask
 
   // ===========================================================================
   // Reference model
   // ===========================================================================
-  longint pixel_sum     [64];
-  longint pixel_squares [64];
-
   function automatic bit evaluate_pixel(int issue);
-    int first;
-    int delay;
-    int fraction;
-    int value;
-    first = issue + scan_settle;
-    if (issue < 0 || first + scan_dwell - 1 >= frame_end.size()) return 1'b0;
-    for (int g = 0; g < 64; g++) begin
-      delay            = scan_offset[g] >> 3;
-      fraction         = scan_offset[g] & 7;
-      pixel_sum[g]     = 0;
-      pixel_squares[g] = 0;
-      for (int j = 0; j < scan_dwell; j++) begin
-        value = interpolate(sample_at(g, first + j - delay),
-                            sample_at(g, first + j - delay - 1), fraction);
-        pixel_sum[g]     += value;
-        pixel_squares[g] += longint'(value) * value;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  function automatic bit [63:0] pixel_short_mask();
-    bit [63:0] mask;
-    for (int g = 0; g < 64; g++)
-      mask[g] = snr_short(pixel_sum[g], scan_dwell, pixel_sum[g], pixel_squares[g],
-                          scan_dwell, scan_threshold);
-    return mask;
+    return reference.evaluate(issue, frame_end.size());
   endfunction
 
   function automatic longint last_read_cycle(int issue);
@@ -602,7 +528,7 @@ module bdm_tb;
           if (raster_frame < 0 || !evaluate_pixel(raster_frame)) begin
             fail($sformatf("revisit of %s before its pixel was accumulated", place(index)));
           end else begin
-            mask    = pixel_short_mask();
+            mask    = reference.mask;
             latency = int'(cycle - last_read_cycle(raster_frame));
             if (latency > max_latency) max_latency = latency;
             if (mask == 0)
@@ -666,11 +592,8 @@ module bdm_tb;
       fail($sformatf("new group of %s without a raster issue that could complete", place(index)));
       return;
     end
-    mask = pixel_short_mask();
-    for (int g = 0; g < 64; g++) begin
-      group_expect[g]          = record_word(0, g, mask[g], scan_dwell, pixel_sum[g]);
-      stored_sum[64*index + g] = pixel_sum[g];
-    end
+    mask = reference.mask;
+    reference.expect_new(index);
     short_mask[index] = mask;
     flag_cycle[index] = last_read_cycle(frame) + 11;
     new_done[index]   = 1'b1;
@@ -689,8 +612,6 @@ module bdm_tb;
   task automatic open_merged_group();
     int        index;
     int        frame;
-    longint    merged_sum;
-    bit        short_bit;
     index = last_group_index;
     if (last_group_kind != 0 || index < 0) begin
       fail("merged record that does not follow a new group");
@@ -709,12 +630,7 @@ module bdm_tb;
       fail($sformatf("merged group of %s before its revisit could complete", place(index)));
       return;
     end
-    for (int g = 0; g < 64; g++) begin
-      merged_sum      = stored_sum[64*index + g] + pixel_sum[g];
-      short_bit       = snr_short(merged_sum, 2 * scan_dwell, pixel_sum[g], pixel_squares[g],
-                                  scan_dwell, scan_threshold);
-      group_expect[g] = record_word(1, g, short_bit, 2 * scan_dwell, merged_sum);
-    end
+    reference.expect_merged(index);
     merged_done[index] = 1'b1;
     groups_merged++;
     group_open  = 1'b1;
@@ -753,11 +669,7 @@ module bdm_tb;
       return;
     end
     mask = short_mask.exists(index) ? short_mask[index] : '0;
-    for (int g = 0; g < 64; g++)
-      group_expect[g] = record_word(2, g,
-                                    snr_short(pixel_sum[g], scan_dwell, pixel_sum[g], pixel_squares[g],
-                                              scan_dwell, scan_threshold),
-                                    scan_dwell, pixel_sum[g]);
+    reference.expect_replay();
     replay_done[index] = 1'b1;
     groups_replay++;
     group_open  = 1'b1;
@@ -806,10 +718,10 @@ module bdm_tb;
       fail($sformatf("beamlet %0d twice in the group of kind %0d of %s", beamlet, group_kind, place(group_index)));
     end else begin
       group_seen[beamlet] = 1'b1;
-      if (word !== group_expect[beamlet])
+      if (word !== reference.expect_word[beamlet])
         fail($sformatf("group kind %0d of %s (issue frame %0d): got %s, expected %s",
                        group_kind, place(group_index), group_frame,
-                       describe_word(word), describe_word(group_expect[beamlet])));
+                       describe_word(word), describe_word(reference.expect_word[beamlet])));
       if (group_seen == group_mask) close_group();
     end
   endtask
@@ -909,10 +821,30 @@ module bdm_tb;
   end
 
   // ===========================================================================
+  // Pixel port assertions
+  // ===========================================================================
+  property beat_held;
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
+      pix_valid && !pix_ready |=> pix_valid && $stable(pix_data) && $stable(pix_keep);
+  endproperty
+
+  property keep_legal;
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
+      pix_valid |-> pix_keep == 2'b01 || pix_keep == 2'b11;
+  endproperty
+
+  assert property (beat_held)  else fail("assertion: beat changed before pix_ready");
+  assert property (keep_legal) else fail("assertion: pix_keep 2'b10 or 2'b00 with pix_valid");
+
+  // ===========================================================================
   // AXI4-Lite master
   // ===========================================================================
   longint write_handshake_cycle;
+  longint write_first_handshake_cycle;
+  longint write_valid_cycle;
   longint read_handshake_cycle;
+  bit     write_busy = 1'b0;
+  bit     read_busy  = 1'b0;
   longint write_response_cycle;
 
   task automatic axi_drive_point();
@@ -944,7 +876,10 @@ module bdm_tb;
     response        = 2'b11;
     waited          = 0;
     steps           = 0;
-    write_handshake_cycle = -1;
+    write_handshake_cycle       = -1;
+    write_first_handshake_cycle = -1;
+    write_valid_cycle           = -1;
+    write_busy                  = 1'b1;
 
     axi_drive_point();
     s_axi_awaddr  = address;
@@ -961,19 +896,22 @@ module bdm_tb;
         s_axi_awvalid = 1'b0;
         s_axi_wvalid  = 1'b0;
         s_axi_bready  = 1'b0;
+        write_busy    = 1'b0;
         return;
       end
       if (s_axi_bvalid && !(address_done && data_done))
         fail($sformatf("BVALID before the write of 0x%03h was accepted", address));
+      if (s_axi_bvalid && write_valid_cycle < 0) write_valid_cycle = cycle;
       if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
       if (s_axi_wvalid && s_axi_wready)   data_done    = 1'b1;
+      if ((address_done || data_done) && write_first_handshake_cycle < 0) write_first_handshake_cycle = cycle;
       if (address_done && data_done && write_handshake_cycle < 0) write_handshake_cycle = cycle;
       if (s_axi_bready && s_axi_bvalid) begin
         response             = s_axi_bresp;
         response_done        = 1'b1;
         write_response_cycle = cycle;
       end
-      if (address_done && data_done && !s_axi_bvalid && write_handshake_cycle < cycle) begin
+      if (address_done && data_done && !s_axi_bvalid && write_handshake_cycle < cycle && !read_busy) begin
         waited++;
         if (waited == 5 && reset_events == resets_at_start)
           fail($sformatf("no write response within 4 aclk cycles for 0x%03h", address));
@@ -981,6 +919,7 @@ module bdm_tb;
       steps++;
       if (steps > 4000) begin
         fail($sformatf("write of 0x%03h never finished", address));
+        write_busy = 1'b0;
         return;
       end
 
@@ -989,7 +928,8 @@ module bdm_tb;
       s_axi_wvalid  = !data_done && (order != 1 || address_done);
       s_axi_bready  = address_done && data_done && !response_done && random_below(axi_seed, 4) != 0;
       if (response_done) begin
-        completed = 1'b1;
+        completed  = 1'b1;
+        write_busy = 1'b0;
         return;
       end
     end
@@ -1013,6 +953,7 @@ module bdm_tb;
     waited          = 0;
     steps           = 0;
     read_handshake_cycle = -1;
+    read_busy            = 1'b1;
 
     axi_drive_point();
     s_axi_araddr  = address;
@@ -1025,6 +966,7 @@ module bdm_tb;
         axi_drive_point();
         s_axi_arvalid = 1'b0;
         s_axi_rready  = 1'b0;
+        read_busy     = 1'b0;
         return;
       end
       if (s_axi_rvalid && !address_done)
@@ -1038,14 +980,15 @@ module bdm_tb;
         response      = s_axi_rresp;
         response_done = 1'b1;
       end
-      if (address_done && !s_axi_rvalid && read_handshake_cycle < cycle) begin
+      if (address_done && !s_axi_rvalid && read_handshake_cycle < cycle && !write_busy) begin
         waited++;
-        if (waited == 5 && reset_events == resets_at_start && !s_axi_wvalid && !s_axi_awvalid)
+        if (waited == 5 && reset_events == resets_at_start)
           fail($sformatf("no read response within 4 aclk cycles for 0x%03h", address));
       end
       steps++;
       if (steps > 4000) begin
         fail($sformatf("read of 0x%03h never finished", address));
+        read_busy = 1'b0;
         return;
       end
 
@@ -1054,6 +997,7 @@ module bdm_tb;
       s_axi_rready  = address_done && !response_done && random_below(axi_seed, 4) != 0;
       if (response_done) begin
         completed = 1'b1;
+        read_busy = 1'b0;
         return;
       end
     end
@@ -1108,25 +1052,75 @@ module bdm_tb;
     for (int b = 0; b < 4; b++)
       if (strobe[b]) value[8*b +: 8] = data[8*b +: 8];
     shadow[address] = value & field_mask(address);
-    if (address >= ADDR_OFFSET) offset_frame_mark = frame_data.size();
+    if (address >= ADDR_OFFSET) offset_frame_mark = frame_start.size();
     claim_idle(address);
   endtask
 
-  bit [1:0] last_write_response;
+  // ---------------------------------------------------------------------------
+  // Access ports
+  // ---------------------------------------------------------------------------
+  // One process owns each AXI channel pair, so that the handshake code exists
+  // once. Callers post a request and wait for it to be served. RAW asks for
+  // no judgement of the response and no update of the shadow.
+  localparam bit [1:0] RAW = 2'b01;
+
+  bit [11:0] write_address;
+  bit [31:0] write_data;
+  bit [3:0]  write_strobe;
+  bit [1:0]  write_expected;
+  bit [1:0]  write_response;
+  bit        write_completed;
+  int        write_posted = 0;
+  int        write_served = 0;
+  bit [1:0]  last_write_response;
+
+  bit [11:0] read_address;
+  bit [1:0]  read_expected;
+  bit [31:0] read_data;
+  bit [1:0]  read_response;
+  bit        read_completed;
+  int        read_posted = 0;
+  int        read_served = 0;
+
+  initial begin : write_port
+    forever begin
+      wait (write_posted != write_served);
+      axi_write(write_address, write_data, write_strobe, write_response, write_completed);
+      last_write_response = write_response;
+      if (write_expected != RAW) begin
+        if (!write_completed)
+          fail($sformatf("write of 0x%03h did not complete", write_address));
+        else if (write_expected != EITHER && write_response != write_expected)
+          fail($sformatf("write 0x%03h <- 0x%08h answered %s, expected %s", write_address, write_data,
+                         response_name(write_response), response_name(write_expected)));
+        if (write_completed && write_response == OKAY) apply_write(write_address, write_data, write_strobe);
+      end
+      write_served = write_posted;
+    end
+  end
+
+  initial begin : read_port
+    forever begin
+      wait (read_posted != read_served);
+      axi_read(read_address, read_data, read_response, read_completed);
+      if (read_expected != RAW) begin
+        if (!read_completed)
+          fail($sformatf("read of 0x%03h did not complete", read_address));
+        else if (read_response != read_expected)
+          fail($sformatf("read of 0x%03h answered %s, expected %s", read_address,
+                         response_name(read_response), response_name(read_expected)));
+      end
+      read_served = read_posted;
+    end
+  end
 
   task automatic reg_write_strobe(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, bit [1:0] expected);
-    bit [1:0] response;
-    bit       completed;
-    axi_write(address, data, strobe, response, completed);
-    last_write_response = response;
-    if (!completed) begin
-      fail($sformatf("write of 0x%03h did not complete", address));
-      return;
-    end
-    if (expected != EITHER && response != expected)
-      fail($sformatf("write 0x%03h <- 0x%08h answered %s, expected %s", address, data,
-                     response_name(response), response_name(expected)));
-    if (response == OKAY) apply_write(address, data, strobe);
+    write_address  = address;
+    write_data     = data;
+    write_strobe   = strobe;
+    write_expected = expected;
+    write_posted++;
+    wait (write_served == write_posted);
   endtask
 
   task automatic reg_write(bit [11:0] address, bit [31:0] data, bit [1:0] expected);
@@ -1134,16 +1128,11 @@ module bdm_tb;
   endtask
 
   task automatic reg_read(input bit [11:0] address, output bit [31:0] data, input bit [1:0] expected);
-    bit [1:0] response;
-    bit       completed;
-    axi_read(address, data, response, completed);
-    if (!completed) begin
-      fail($sformatf("read of 0x%03h did not complete", address));
-      return;
-    end
-    if (response != expected)
-      fail($sformatf("read of 0x%03h answered %s, expected %s", address,
-                     response_name(response), response_name(expected)));
+    read_address  = address;
+    read_expected = expected;
+    read_posted++;
+    wait (read_served == read_posted);
+    data = read_data;
   endtask
 
   task automatic reg_check(bit [11:0] address, bit [31:0] expected);
@@ -1200,7 +1189,7 @@ module bdm_tb;
   task automatic start_scan();
     // The held sample x[f-k-1] comes from the previous frame's read, so two
     // frames must pass with new offsets before a pixel starts.
-    while (frame_data.size() < offset_frame_mark + 4) @(negedge clk);
+    while (frame_start.size() < offset_frame_mark + 4) @(negedge clk);
     clear_scan_state();
     snapshot_scan();
     reg_write(ADDR_QUEUE_DROPS, 0, OKAY);
@@ -1306,7 +1295,7 @@ module bdm_tb;
   endtask
 
   task automatic force_burst(int first, int length, int beamlet);
-    for (int f = first; f < first + length; f++) forced_burst[f] = beamlet;
+    for (int f = first; f < first + length; f++) reference.forced[f] = beamlet;
   endtask
 
   // ===========================================================================
@@ -1327,7 +1316,7 @@ module bdm_tb;
     epoch_cycle        = cycle + 4;
     epoch_pending      = 1'b1;
     reset_shadow();
-    offset_frame_mark  = frame_data.size();
+    offset_frame_mark  = frame_start.size();
   endtask
 
   task automatic axi_reset_pulse(int low_aclk_cycles);
@@ -1349,9 +1338,9 @@ module bdm_tb;
     longint cycles;
     longint records;
     int     figure;
-    cycle_limit   = 30000;
-    sample_mode   = 0;
-    strict_timing = 1'b1;
+    cycle_limit    = 30000;
+    reference.mode = 0;
+    strict_timing  = 1'b1;
     configure(4, 2, 0, 200, 40, 160, 2, 1'b0, 0);
     run_scan(25000);
 
@@ -1370,27 +1359,27 @@ module bdm_tb;
   task automatic run_rescan();
     int settles [3];
     int start;
-    cycle_limit   = 60000;
-    sample_mode   = 1;
-    strict_timing = 1'b1;
-    settles       = '{0, 31, 63};
+    cycle_limit    = 60000;
+    reference.mode = 1;
+    strict_timing  = 1'b1;
+    settles        = '{0, 31, 63};
 
     foreach (settles[s]) begin
-      burst_permille = 30;
-      burst_length   = 1;
-      configure(4, settles[s], 4095, 10, 5 + s, 20, 1, 1'b1, 255);
-      start = frame_data.size();
-      force_burst(start + settles[s] + 14, 1, 9 + s);
+      reference.burst_permille = 30;
+      reference.burst_length   = 1;
+      configure(4, settles[s], 4095, 10, 5 + s, 40, 1, 1'b1, 255);
+      start = frame_start.size();
+      force_burst(start + settles[s] + 6, 1, 2 + s);
       run_scan(8000);
       require_revisits(1, "rescan at D=4");
     end
 
-    burst_permille = 0;
+    reference.burst_permille = 0;
     foreach (settles[s]) begin
       configure(64, settles[s], 4095, 300, 9, 4, 1, 1'b1, 255);
-      start = frame_data.size();
-      force_burst(start + settles[s] + 20, 6, 33);
-      force_burst(start + settles[s] + 250, 6, 50);
+      start = frame_start.size();
+      force_burst(start + settles[s] + 10, 40, 3);
+      force_burst(start + settles[s] + 200, 40, 5);
       run_scan(12000);
       require_revisits(1, "rescan at D=64");
     end
@@ -1399,9 +1388,9 @@ module bdm_tb;
   task automatic run_dark64();
     int short_missing;
     cycle_limit    = 30000;
-    sample_mode    = 1;
+    reference.mode = 1;
     strict_timing  = 1'b1;
-    dark_beamlets  = 64'h1 << 21;
+    reference.dark = 64'h1 << 21;
     configure(64, 2, 4095, 12, 30, 4, 2, 1'b1, 255);
     run_scan(25000);
 
@@ -1420,17 +1409,17 @@ module bdm_tb;
   task automatic run_preempt();
     int settles [2];
     int start;
-    cycle_limit   = 20000;
-    sample_mode   = 1;
-    strict_timing = 1'b1;
-    settles       = '{0, 63};
+    cycle_limit    = 20000;
+    reference.mode = 1;
+    strict_timing  = 1'b1;
+    settles        = '{0, 63};
     foreach (settles[s]) begin
-      burst_permille = 8;
-      burst_length   = 1;
-      configure(4, settles[s], 4095, 50, 60, 18, 1, 1'b1, 255);
-      start = frame_data.size();
-      force_burst(start + settles[s] + 14, 1, 2);
-      force_burst(start + settles[s] + 45, 1, 61);
+      reference.burst_permille = 8;
+      reference.burst_length   = 1;
+      configure(4, settles[s], 4095, 50, 60, 40, 1, 1'b1, 255);
+      start = frame_start.size();
+      force_burst(start + settles[s] + 6, 1, 1);
+      force_burst(start + settles[s] + 30, 1, 4);
       run_scan(8000);
       require_revisits(2, "pre-emption");
       foreach (revisit_strobe[index]) begin
@@ -1443,11 +1432,11 @@ module bdm_tb;
 
   task automatic run_window();
     int start;
-    cycle_limit    = 30000;
-    sample_mode    = 1;
-    burst_permille = 25;
-    burst_length   = 1;
-    ready_percent  = 55;
+    cycle_limit              = 30000;
+    reference.mode           = 1;
+    reference.burst_permille = 25;
+    reference.burst_length   = 1;
+    ready_percent            = 55;
     configure(4, 40, 4095, 7, 3, 40, 2, 1'b1, 255);
     start_scan();
     ready_low_from  = cycle + 900;
@@ -1459,13 +1448,13 @@ module bdm_tb;
   endtask
 
   task automatic core_reset_case(int skew, int first_offset, int second_offset);
-    bit [1:0]  write_response;
-    bit        write_completed;
-    longint    write_handshake;
     bit [31:0] settle_read;
-    bit [1:0]  read_response;
-    bit        read_completed;
-    longint    read_handshake;
+    bit [1:0]  caught_response;
+    bit        caught_completed;
+    longint    caught_handshake;
+    longint    caught_first_handshake;
+    longint    caught_valid;
+    longint    first_read_handshake;
     int        expected;
 
     set_offset(5, first_offset);
@@ -1477,8 +1466,12 @@ module bdm_tb;
     fork
       begin
         if (skew < 0) repeat (-skew) @(negedge clk);
-        axi_write(ADDR_SETTLE, 32'd5, 4'hF, write_response, write_completed);
-        write_handshake = write_handshake_cycle;
+        reg_write(ADDR_SETTLE, 32'd5, RAW);
+        caught_response        = write_response;
+        caught_completed       = write_completed;
+        caught_handshake       = write_handshake_cycle;
+        caught_first_handshake = write_first_handshake_cycle;
+        caught_valid           = write_valid_cycle;
       end
       begin
         if (skew >= 0) begin
@@ -1487,30 +1480,35 @@ module bdm_tb;
         end
         core_reset_pulse(12);
         @(negedge clk);
-        axi_read(ADDR_SETTLE, settle_read, read_response, read_completed);
-        read_handshake = read_handshake_cycle;
+        reg_read(ADDR_SETTLE, settle_read, OKAY);
+        first_read_handshake = read_handshake_cycle;
       end
     join
 
-    if (!write_completed) begin
+    $display("[cycle %0d] core reset in cycles %0d to %0d, SETTLE write accepted in cycle %0d and answered %s, first read accepted in cycle %0d",
+             cycle, core_reset_first, core_reset_release, caught_handshake, response_name(caught_response),
+             first_read_handshake);
+    if (!caught_completed) begin
       fail("write caught by the core reset never finished");
       expected = 0;
-    end else if (write_handshake < core_reset_first + 4) begin
-      if (write_response != SLVERR)
+    end else if (caught_handshake < core_reset_first + 4) begin
+      if (caught_response != SLVERR)
         fail($sformatf("SETTLE write during a scan, accepted in cycle %0d before the core reset, answered %s",
-                       write_handshake, response_name(write_response)));
+                       caught_handshake, response_name(caught_response)));
+      if (caught_valid > core_reset_first + 7)
+        fail($sformatf("write held at the core reset answered in cycle %0d, core reset from cycle %0d",
+                       caught_valid, core_reset_first));
       expected = 0;
     end else begin
-      if (write_handshake <= core_reset_release + 3)
-        fail($sformatf("write handshake in cycle %0d while the core was in reset", write_handshake));
-      if (write_response != OKAY)
-        fail($sformatf("SETTLE write accepted after the core reset answered %s", response_name(write_response)));
-      expected = (write_handshake <= read_handshake) ? 5 : 0;
-      if (write_response == OKAY) shadow[ADDR_SETTLE] = 5;
+      if (caught_handshake <= core_reset_release + 3)
+        fail($sformatf("write handshake in cycle %0d while the core was in reset", caught_handshake));
+      if (caught_response != OKAY)
+        fail($sformatf("SETTLE write accepted after the core reset answered %s", response_name(caught_response)));
+      // a write handshake no later than AR goes first
+      expected = (caught_first_handshake <= first_read_handshake) ? 5 : 0;
+      if (caught_response == OKAY) shadow[ADDR_SETTLE] = 5;
     end
-    if (!read_completed || read_response != OKAY)
-      fail("first read after the core reset failed");
-    else if (settle_read != expected)
+    if (settle_read != expected)
       fail($sformatf("SETTLE reads %0d after the core reset, expected %0d", settle_read, expected));
 
     reg_check(ADDR_STATUS, 32'h1);
@@ -1520,13 +1518,11 @@ module bdm_tb;
 
   task automatic run_resets();
     bit [31:0] data;
-    bit [1:0]  response;
-    bit        completed;
-    cycle_limit    = 40000;
-    sample_mode    = 1;
-    burst_permille = 25;
-    burst_length   = 1;
-    ready_percent  = 85;
+    cycle_limit              = 40000;
+    reference.mode           = 1;
+    reference.burst_permille = 25;
+    reference.burst_length   = 1;
+    ready_percent            = 85;
 
     core_reset_case(-4, 8'h00, 8'h00);
     core_reset_case(0, 8'hFB, 8'hE5);
@@ -1539,7 +1535,7 @@ module bdm_tb;
     start_scan();
     repeat (700) @(negedge clk);
     fork
-      axi_read(ADDR_STATUS, data, response, completed);
+      reg_read(ADDR_STATUS, data, RAW);
       begin
         wait (s_axi_arvalid);
         axi_reset_pulse(5);
@@ -1551,7 +1547,7 @@ module bdm_tb;
 
     repeat (500) @(negedge clk);
     fork
-      axi_write(ADDR_THRESHOLD, 32'd12, 4'hF, response, completed);
+      reg_write(ADDR_THRESHOLD, 32'd12, RAW);
       begin
         wait (s_axi_awvalid || s_axi_wvalid);
         @(negedge clk);
@@ -1566,9 +1562,9 @@ module bdm_tb;
   endtask
 
   task automatic run_offset31();
-    cycle_limit   = 30000;
-    sample_mode   = 0;
-    strict_timing = 1'b1;
+    cycle_limit    = 30000;
+    reference.mode = 0;
+    strict_timing  = 1'b1;
     set_offset(47, 8'hFF);
     set_offset(0,  8'h01);
     set_offset(9,  8'h08);
@@ -1580,7 +1576,7 @@ module bdm_tb;
     configure(4, 63, 0, 0, 0, 12, 2, 1'b0, 0);
     run_scan(12000);
 
-    configure(8, 63, 12'h300, 20, 20, 6, 1, 1'b1, 2);
+    configure(8, 63, 12'h300, 20, 20, 16, 1, 1'b1, 2);
     run_scan(12000);
     require_revisits(1, "offset with short pixels");
   endtask
@@ -1628,6 +1624,9 @@ module bdm_tb;
     reg_check(ADDR_REVISIT, 32'h5A01);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF, OKAY);
     reg_check(ADDR_STATUS, 32'h1);
+    reg_check(ADDR_THRESHOLD + 12'd3, 32'hABC);
+    reg_write(ADDR_COMMAND, 32'h3, OKAY);
+    reg_check(ADDR_STATUS, 32'h1);
     reg_write(ADDR_QUEUE_DROPS, 32'h1, OKAY);
     reg_check(ADDR_QUEUE_DROPS, 0);
 
@@ -1648,7 +1647,7 @@ module bdm_tb;
     int        issue;
     longint    last_read;
     cycle_limit    = 40000;
-    sample_mode    = 1;
+    reference.mode = 1;
     strict_timing  = 1'b1;
     register_checks();
 
@@ -1707,8 +1706,8 @@ module bdm_tb;
 
   task automatic run_replay();
     cycle_limit    = 60000;
-    sample_mode    = 1;
-    dark_beamlets  = (64'h1 << 10) | (64'h1 << 44);
+    reference.mode = 1;
+    reference.dark = (64'h1 << 10) | (64'h1 << 44);
     configure(4, 5, 4095, 1000, 2000, 300, 1, 1'b0, 0);
     start_scan();
     ready_low_from  = cycle + 3000;
@@ -1721,23 +1720,23 @@ module bdm_tb;
     reg_write(ADDR_QUEUE_DROPS, 32'h0, OKAY);
     reg_check(ADDR_QUEUE_DROPS, 0);
 
-    dark_beamlets  = 64'h1 << 3;
-    burst_permille = 0;
-    ready_percent  = 70;
+    reference.dark           = 64'h1 << 3;
+    reference.burst_permille = 0;
+    ready_percent            = 70;
     configure(4, 9, 4095, 3, 4, 12, 2, 1'b1, 2);
     run_scan(12000);
     require_revisits(4, "revisit budget");
   endtask
 
   task automatic run_gaps();
-    cycle_limit         = 40000;
-    sample_mode         = 1;
-    burst_permille      = 25;
-    burst_length        = 1;
-    ready_percent       = 80;
-    gap_inside_percent  = 15;
-    gap_between_percent = 40;
-    gap_between_max     = 6;
+    cycle_limit              = 40000;
+    reference.mode           = 1;
+    reference.burst_permille = 25;
+    reference.burst_length   = 1;
+    ready_percent            = 80;
+    gap_inside_percent       = 15;
+    gap_between_percent      = 40;
+    gap_between_max          = 6;
     configure(4, 3, 4095, 17, 9, 24, 2, 1'b1, 255);
     run_scan(15000);
     require_revisits(1, "gaps at D=4");
@@ -1758,11 +1757,10 @@ module bdm_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
-    sample_seed = 32'h1234_5678 ^ (run_seed * 32'h9E37_79B9);
-    gap_seed    = 32'h0BAD_5EED ^ (run_seed * 32'h85EB_CA6B);
-    ready_seed  = 32'h5A5A_1357 ^ (run_seed * 32'hC2B2_AE35);
-    axi_seed    = 32'h7F4A_7C15 ^ (run_seed * 32'h27D4_EB2F);
-    if (sample_seed == 0) sample_seed = 1;
+    reference  = new(32'h1234_5678 ^ (run_seed * 32'h9E37_79B9));
+    gap_seed   = 32'h0BAD_5EED ^ (run_seed * 32'h85EB_CA6B);
+    ready_seed = 32'h5A5A_1357 ^ (run_seed * 32'hC2B2_AE35);
+    axi_seed   = 32'h7F4A_7C15 ^ (run_seed * 32'h27D4_EB2F);
     if (gap_seed == 0)    gap_seed    = 1;
     if (ready_seed == 0)  ready_seed  = 1;
     if (axi_seed == 0)    axi_seed    = 1;
