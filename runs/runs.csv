@@ -7,3 +7,16 @@ tile_route_01,bdm_tile,f697bc9,sign-off slack,0.832,,0.074,,,
 tile_signoff_01,bdm_tile,f697bc9,detailed route,0.689,0.000,0.085,0,0,663175
 tile_signoff_01,bdm_tile,f697bc9,sign-off,0.749,,0.068,,0,663175
 tile_cts_01,bdm_tile,0402f17,clock tree,0.309,0.000,0.100,,,663006
+top_cts_01,bdm_top,6186c4b,clock tree,1.064,0.000,0.101,,,356209
+top_route_01,bdm_top,6186c4b,global route,1.039,0.000,-0.135,3118,,358923
+top_route_01,bdm_top,6186c4b,detailed route,1.020,0.000,0.100,3118,0,362374
+top_signoff_01,bdm_top,475c3a8,placement,0.801,0.000,-0.364,,,345855
+top_signoff_01,bdm_top,475c3a8,clock tree,1.067,0.000,0.101,,,355851
+top_signoff_01,bdm_top,475c3a8,global route,1.027,0.000,-0.081,19,,359057
+top_signoff_01,bdm_top,475c3a8,detailed route,1.065,0.000,0.105,19,0,360986
+top_signoff_01,bdm_top,475c3a8,sign-off,1.043,,0.099,,0,360986
+top_signoff_02,bdm_top,7ae34c5,placement,1.012,0.000,-0.342,,,348049
+top_signoff_02,bdm_top,7ae34c5,clock tree,1.074,0.000,0.100,,,355362
+top_signoff_02,bdm_top,7ae34c5,global route,1.003,0.000,-0.085,48,,358568
+top_signoff_02,bdm_top,7ae34c5,detailed route,1.057,0.000,0.098,48,0,360683
+top_signoff_02,bdm_top,7ae34c5,sign-off,1.043,,0.080,,0,360683
