@@ -20,3 +20,5 @@ top_signoff_02,bdm_top,7ae34c5,clock tree,1.074,0.000,0.100,,,355362
 top_signoff_02,bdm_top,7ae34c5,global route,1.003,0.000,-0.085,48,,358568
 top_signoff_02,bdm_top,7ae34c5,detailed route,1.057,0.000,0.098,48,0,360683
 top_signoff_02,bdm_top,7ae34c5,sign-off,1.043,,0.080,,0,360683
+flat_01,flat,22318aa,flat func,1.043,0.000,0.068,,,
+flat_01,flat,22318aa,flat shift,13.210,0.000,0.068,,,
