@@ -22,6 +22,7 @@ PYTHON       ?= $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 include tools/equiv.mk
 include checks.mk
+include flat.mk
 
 # ----------------------------------------------------------------------------
 # Targets
