@@ -368,6 +368,7 @@ module bdm_tb;
   int        scan_revisits     = 0;
   int        max_latency       = -1;
   int        max_queue_level   = 0;
+  bit        seen_replaying    = 1'b0;
 
   function automatic longint issue_key(int kind, int index);
     return (longint'(kind) << 32) | longint'(index);
@@ -1146,6 +1147,7 @@ module bdm_tb;
     int level;
     level = status[24:16];
     if (level > max_queue_level) max_queue_level = level;
+    if (status[2]) seen_replaying = 1'b1;
     if ((status & ~32'h01FF_0007) != 0) fail($sformatf("STATUS 0x%08h has unused bits set", status));
     if (level > 256) fail($sformatf("STATUS queue level %0d", level));
     if (status[0] && (status[1] || status[2] || level != 0))
@@ -1187,6 +1189,7 @@ module bdm_tb;
   // Scans
   // ===========================================================================
   task automatic start_scan();
+    bit [31:0] status;
     // The held sample x[f-k-1] comes from the previous frame's read, so two
     // frames must pass with new offsets before a pixel starts.
     while (frame_start.size() < offset_frame_mark + 4) @(negedge clk);
@@ -1198,6 +1201,9 @@ module bdm_tb;
     scan_stopped = 1'b0;
     idle_claimed = 1'b0;
     reg_write(ADDR_COMMAND, 32'h1, OKAY);
+    reg_read(ADDR_STATUS, status, OKAY);
+    if (status[1:0] != 2'b10)
+      fail($sformatf("STATUS 0x%08h right after START, expected SCANNING without IDLE", status));
     $display("[cycle %0d] scan %0d: D=%0d L=%0d T=%0d origin (%0d,%0d) %0dx%0d revisit %0d budget %0d",
              cycle, scan_number, scan_dwell, scan_settle, scan_threshold, scan_x0, scan_y0,
              scan_width, scan_height, scan_enable, scan_budget);
@@ -1419,7 +1425,9 @@ module bdm_tb;
       configure(4, settles[s], 4095, 50, 60, 40, 1, 1'b1, 255);
       start = frame_start.size();
       force_burst(start + settles[s] + 6, 1, 1);
-      force_burst(start + settles[s] + 30, 1, 4);
+      // Frames between an abort and the revisit's settle are read by no
+      // pixel, so the second burst waits out the settle latency twice.
+      force_burst(start + 2 * settles[s] + 30, 1, 4);
       run_scan(8000);
       require_revisits(2, "pre-emption");
       foreach (revisit_strobe[index]) begin
@@ -1717,6 +1725,7 @@ module bdm_tb;
     if (drops_total == 0) fail("the queue never overflowed");
     if (max_queue_level != 256) fail($sformatf("largest queue level seen %0d, not 256", max_queue_level));
     if (groups_replay < 200) fail($sformatf("only %0d replay groups", groups_replay));
+    if (!seen_replaying) fail("STATUS never showed REPLAYING during the line end");
     reg_write(ADDR_QUEUE_DROPS, 32'h0, OKAY);
     reg_check(ADDR_QUEUE_DROPS, 0);
 
