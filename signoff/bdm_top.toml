@@ -54,3 +54,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the eight top chains are swapped in and stitched by the layout flow"
+
+# Reset and test ports: 20% of the period outside in func, 20% of 40 ns in shift
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 1.459]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func"]
+input_ns = [0.0, 1.459]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.459]
+output_ns = [0.0, 1.459]
+
+[[timing.port]]
+name     = "aresetn"
+modes    = ["func"]
+input_ns = [0.0, 2.919]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = "aresetn"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Functional ports in shift: 60% of 40 ns outside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 24.0]
+output_ns = [0.0, 24.0]
