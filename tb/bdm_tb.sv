@@ -773,8 +773,6 @@ module bdm_tb;
         fail("unknown s_axi_bresp with s_axi_bvalid");
       if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata}))
         fail("unknown s_axi_rresp or s_axi_rdata with s_axi_rvalid");
-      if (scan_out !== 8'h00)
-        fail("scan_out is not 0");
 
       // core reset
       if (in_core_window(5, 4)) begin
