@@ -22,3 +22,7 @@ top_signoff_02,bdm_top,7ae34c5,detailed route,1.057,0.000,0.098,48,0,360683
 top_signoff_02,bdm_top,7ae34c5,sign-off,1.043,,0.080,,0,360683
 flat_01,flat,22318aa,flat func,1.043,0.000,0.068,,,
 flat_01,flat,22318aa,flat shift,13.210,0.000,0.068,,,
+tile_signoff_02,bdm_tile,641aeb9,clock tree,0.309,0.000,0.100,,,663006
+tile_signoff_02,bdm_tile,641aeb9,global route,0.632,0.000,0.103,0,,663841
+tile_signoff_02,bdm_tile,641aeb9,detailed route,0.661,0.000,0.079,0,0,663841
+tile_signoff_02,bdm_tile,641aeb9,sign-off,0.592,,0.068,,0,663841
