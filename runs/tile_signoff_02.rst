@@ -27,7 +27,7 @@ exceptions. The worst slacks were as follows.
    port_skew/func/slow_1p08V_125C/clk 0.072074 ns (at most 0.5)
    slew/func/typ_1p20V_25C        60.033 ps (at most 150)
 
-Power and IR drop could not run:
+Power and IR drop could not run in this run:
 
 ::
 
@@ -37,17 +37,24 @@ Power and IR drop could not run:
 3. Diagnosis
 ============
 
-The testbench requires the top's ``scan_out`` to stay 0, which holds for
+The testbench required the top's ``scan_out`` to stay 0, which holds for
 the RTL, whose scan outputs are tied low. The layout stitches the chains,
 so in the final netlist each tile's ``scan_out`` carries its last chain
-register. The check belongs to the testbench and is not the layout's to
-change. Until the testbench leaves ``scan_out`` unchecked where the chains
-are stitched, power and IR drop stay unjudged.
+register. The check belongs to the testbench, which since commit
+``fb57faa`` only holds ``scan_out`` known. Power and IR drop then ran
+alone on the same database (``--only power,ir -j 4``) and passed:
 
-As an estimate of the drop, the flow's own power-grid analysis ran on the
-final database at the typical corner, with an input activity of 0.1 and
-no workload. It read 88 mW and a worst static drop of 5.7 mV (0.47%) on
-VDD and 5.7 mV (0.48%) on VSS, against the tile's limit of 2.0%.
+::
+
+   PASS  power  total 43.47 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  ir     drop/VDD 0.032083 % (at most 2), 0.385 mV at clkbuf_4_1__f_clk
+                drop/VSS 0.036583 % (at most 2), 0.439 mV at g_lane[0].u_snr.mantissa[2]$_DFF_PP0_
+
+Before that, the flow's own power-grid analysis had run on the final
+database at the typical corner, with an input activity of 0.1 and no
+workload. It read 88 mW and a worst static drop of 5.7 mV (0.47%) on VDD
+and 5.7 mV (0.48%) on VSS, an estimate well above sign-off's figures but
+within the tile's limit of 2.0%.
 
 4. Figures
 ==========
@@ -71,6 +78,8 @@ cell area, without fill    \-           452533 um2
 utilization                60%          60.1%
 clock latency, slow        \-           1.793 ns
 clock skew                 \-           0.126 ns
+power, workload            \-           43.47 mW
+static IR drop             \-           0.037%
 =========================  ===========  ==========
 
 The function, logic and project checks were not part of this run, and
