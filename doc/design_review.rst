@@ -4,29 +4,72 @@ Starflower-BDM Design Review
 
 The architecture plan of Starflower-BDM was reviewed against its requirements
 by working concrete cases through it and recomputing its budgets. A second
-review of the fixed plan added five cases, and writing the specification
-brought up further faults. Every finding is listed below with the fix now in
-the Starflower-BDM Specification, or the reason for none, and the test or run
+review of the fixed plan added five cases, writing the specification brought
+up further faults, and the protocol models and the checks of the built design
+found the rest. Every finding is listed below with the fix now in the
+Starflower-BDM Specification, or the reason for none, and the test or run
 that covers it. Rules and cycle numbers are those of the Specification.
 
 1 Status of the Covering Tests
 ==============================
 
-The covering tests are named in the following table with their state at the
-time of writing.
+The covering tests and runs are named in the following table with what was
+run and what it gave. A run named in the last column is the run record of
+that name.
 
-==============================  ==========================================================
-Test or run                     State
-==============================  ==========================================================
-model tests                     written, passed when run with
-                                ``python3 -m pytest -q tests/test_model.py`` (39 tests)
-bench runs ``test=<name>``      planned, the self-checking testbench is being written
-formal models, ``make model``   planned, the slot-ownership models are being written
-sign-off timing                 planned, no placement or timing run has been made
-first synthesis count           planned
-==============================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-No entry below has passed a bench run, a formal run or a timing run yet.
+   * - Test or run
+     - State
+   * - bench runs ``test=<name>``: workload, rescan, dark64, preempt,
+       window, resets, offset31, idlewrite, replay and gaps
+     - All ten pass on the RTL in the simulator, and in the sign-off bench
+       check (``signoff run signoff/bdm_top.toml --only lock,design,bench``),
+       which passed. Rerun in the simulator at commit ``b9f6473``, all ten
+       pass. ``FIGURE pixels_per_kcycle 2000`` (workload) and ``FIGURE
+       rescan_latency_cycles 14`` (every run with a revisit).
+   * - reset simulation in four states, ``make reset-x``
+     - Passes on the RTL at commit ``b9f6473``: no unknown control output in
+       888 cycles over both resets, the core reset alone in mid-scan and the
+       AXI reset alone during a read. ``make reset-x-negative`` fails as it
+       must.
+   * - protocol models, ``make model``
+     - Both models pass and all seven broken variants are caught (9 passed,
+       0 failed) in 4 min 42 s (Starflower-BDM protocol models, section 4).
+   * - model tests, ``python3 -m pytest -q tests/test_model.py``
+     - 45 passed at commit ``b9f6473``.
+   * - first synthesis count
+     - Tile 16,710 cells, top 15,334 cells, by unit in the Specification,
+       section 12.4.
+   * - scan shift simulation (``make scan-sim-top``)
+     - Passes on the final netlists of the layouts timed in flat_01: eight
+       chains of 2,653 or 2,654 flops shifted with no mismatch and no
+       unknown bit.
+   * - equivalence with the RTL (``make equiv-tile``, ``make equiv-top``)
+     - The placed tile and the synthesized top proved equal to the RTL at
+       commit ``eb9aaad``, and both faults of ``make equiv-tile-negative``
+       found. The RTL has not changed since.
+   * - sign-off timing, tile
+     - tile_signoff_01: setup +0.749 ns (slow corner), hold +0.068 ns (fast
+       corner), fourteen checks passed and parasitics failed. tile_signoff_02, on the layout with
+       a diode at each input: setup +0.592 ns (a recovery path from
+       ``rst_n``), hold +0.068 ns, fifteen timing, layout and deck checks
+       passed, DRC and LVS among them. Power and IR drop could not run in
+       either.
+   * - sign-off timing, top
+     - top_signoff_01: setup +1.043 ns (slow corner), hold +0.099 ns (fast
+       corner), ten checks passed. Power, IR drop, parasitics, electrical and
+       sdc failed or could not run. The same record gives the layout rebuilt
+       at commit ``7ae34c5`` with its two fixes: setup +1.043 ns, hold
+       +0.080 ns, no net without parasitics and no port without a buffer.
+   * - flat timing of both levels
+     - flat_01: both levels met at both corners in both modes, worst setup
+       +1.043 ns and worst hold +0.068 ns in the functional mode. Every tile
+       port's outside share is within the tile's budget of 4.379 ns in all
+       four placements, the closest being ``scan_en`` into ``u_tile1`` at
+       0.511 ns under.
 
 The model test of the SNR bound derives the bound from the lg table, which
 holds for every argument, and checks the decision on about 63,000 random,
@@ -37,8 +80,9 @@ input.
 ==========
 
 Numbers 1 to 8 come from the review of the plan, 9 to 13 from the second
-review, and 14 to 24 from writing the specification. The findings are given in
-the following table.
+review, 14 to 24 from writing the specification, 25 to 27 from the protocol
+models, and 28 to 31 from building and checking the design. The findings are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +99,11 @@ the following table.
        passes 19 bits, and a replayed pixel is queued again at every line end.
      - high
      - Only new records set bits of the flag mask. Merged and replayed records
-       keep their short bit in the output and never re-enter the loop.
-     - ``test=dark64`` (planned): one revisit per pixel, counts of 128 at
-       most, the queue drains at the line end. Model test of a dark beamlet.
+       keep their short bit in the output and never re-enter the loop. Each
+       position gets one rescan, a revisit or a replay (finding 28).
+     - ``test=dark64`` passes: no position revisited twice, counts of 128 at
+       most, replays at the line ends and the queue drained. The model test
+       of a dark beamlet checks one rescan per position.
    * - 2
      - Dwell 4, settle 0. The rescan request waited for the raster pixel's
        dwell to end, so it reached the position register after 32 cycles (512
@@ -66,9 +112,10 @@ the following table.
      - The request pre-empts the raster. Position register, abort and delay
        line cancel at R+13, strobe visible at R+14, and the cancelled pixels
        are issued again after the revisit.
-     - ``test=preempt`` and ``test=rescan`` (planned, the latter prints the
-       longest loop at dwell 4 and 64 and settle 0, 31 and 63). Formal model
-       of pre-emption (planned). Model test of the pre-emption order.
+     - ``test=preempt`` and ``test=rescan`` pass, the latter at dwell 4 and
+       64 and settle 0, 31 and 63, with a longest loop of 14 cycles. The
+       cycle model of pre-emption passes. Model test of the pre-emption
+       order.
    * - 3
      - Dwell 4, settle 31, one short pixel in sixteen. The revisit crossed the
        settle latency twice, so slot reuse had to be held back, and with
@@ -77,8 +124,8 @@ the following table.
      - Pre-emption leaves no later pixel, so the short pixel's slot is
        resident. A command takes a slot at delivery, and a busy slot cancels
        the delay line until it is free.
-     - ``test=window`` (planned): random ``pix_ready`` with short pixels and
-       short dwells. Formal models of slot ownership, ``make model`` (planned).
+     - ``test=window`` passes with random ``pix_ready``, short pixels, dwell
+       4 and settle 40, and provokes delay-line cancels. ``make model``.
    * - 4
      - After a write both toggles of the register crossing are 1. A core reset
        alone clears the acknowledge and the write is repeated, an AXI reset
@@ -88,15 +135,16 @@ the following table.
      - Synchronous assertion and release of both resets, READY lowered from an
        ``aclk`` register before the core resets, held transfers answered with
        SLVERR, requests blocked in the core before the toggles clear.
-     - ``test=resets`` (planned): each reset alone in mid-traffic, a reset in a
-       write handshake, an access in the first cycle after each reset.
+     - ``test=resets`` passes: core resets at three skews to a write
+       handshake, the AXI reset during a read and during a write, an access
+       right after each reset. ``make reset-x`` passes.
    * - 5
      - One beamlet at offset 31 7/8 lags the deflection by 255 cycles. A
        settle latency of at most 31 frames (248 cycles) let the first sample
        of every pixel belong to the previous one.
      - medium
      - Settle latency of 0 to 63 frames, 16-entry command delay line.
-     - ``test=offset31`` (planned) at settle 63 against the reference model.
+     - ``test=offset31`` passes at settle 63 against the reference model.
        Model test at offset 31 7/8.
    * - 6
      - Dwell 64, settle 31. An offset written right after STOP reached a tile
@@ -105,32 +153,34 @@ the following table.
      - medium
      - Timing registers and offsets are written only while IDLE is 1, and
        otherwise answered with SLVERR. STATUS shows IDLE.
-     - ``test=idlewrite`` (planned): offset write after STOP gets SLVERR until
+     - ``test=idlewrite`` passes: offset writes after STOP get SLVERR until
        IDLE reads 1.
    * - 7
      - Exact products for the merged SNR test need six multipliers a lane, up
-       to 17,000 cells, while a beamlet costs about 100 cells, so
+       to 17,000 cells, while a beamlet costs about 200 cells, so
        ``BEAMLETS`` barely moves the tile.
      - medium
      - Exact S^2, n*Q and their difference, the rest in base-2 logarithms with
-       six fraction bits and a stated bound (factor 1.16). The planned size is
-       corrected if the tile is off its estimate.
-     - Model test of the SNR bound (passed, see section 1). First synthesis
-       count by unit (planned).
+       six fraction bits and a stated bound (factor 1.16). The planned sizes
+       are corrected to the synthesized counts.
+     - Model test of the SNR bound passes. The first synthesis count by unit
+       is in the Specification, section 12.4.
    * - 8
      - The 256x32 clock-to-output at the slow corner is up to 5.57 ns (5.85 ns
        derated), and its data and mask hold is 1.03 ns, not 0.85 ns.
      - low
      - Figures corrected. Every SRAM output is registered beside the macro and
        the macro clock is balanced with its capture registers.
-     - Setup and hold slack at every corner in sign-off timing (planned).
+     - Sign-off timing of both levels and flat_01 meet setup and hold at the
+       slow and fast corners. The typical corner is not timed.
    * - 9
      - A revisit wrote its merged records into the short pixel's slot and
        could overwrite records that the output had not taken.
      - high
      - The revisit takes its own slot and only reads the short pixel's slot,
        which stays busy until the revisit's group has left the merge.
-     - ``test=window`` (planned). ``make model`` (planned).
+     - ``test=window`` passes. ``make model`` catches the old rule
+       (``BUG_REVISIT_OVERWRITE``).
    * - 10
      - An asynchronous reset assertion in one domain disturbed the other
        domain's registers.
@@ -138,58 +188,63 @@ the following table.
      - Synchronous assertion and release, READY lowered from an ``aclk``
        register before the core resets, requests blocked in the core before
        the toggles clear.
-     - ``test=resets`` (planned).
+     - ``test=resets`` and ``make reset-x`` pass.
    * - 11
      - Replays had no window slot.
      - high
      - One slot count for new, revisit and replay commands, with the same
        busy-slot rule.
-     - ``test=replay`` (planned) with a full queue and ``pix_ready`` low.
-       ``make model`` (planned).
+     - ``test=replay`` passes with a full queue (level 256 seen, 42 drops)
+       and ``pix_ready`` low for 500 cycles. ``make model``.
    * - 12
      - The merge could give a replay record the wrong position.
      - high
      - Group descriptors in delivery order with the records owed by each
        tile, no position tag in the records.
-     - ``test=replay`` (planned). ``make model`` (planned).
+     - ``test=replay`` passes with over 200 replay groups. ``make model``.
    * - 13
      - IDLE read 1 while the last pixel was still being tested, so an
        idle-only write could land under it.
      - medium
      - A pixel is outstanding from its issue until its flag is handled and its
        records have left, and IDLE needs no outstanding pixel.
-     - ``test=idlewrite`` (planned): a dwell write in the cycles after the last
-       read gets SLVERR.
+     - ``test=idlewrite`` passes: a DWELL write in the cycles after the last
+       read gets SLVERR and IDLE reads 0.
    * - 14
      - Pre-emption while the pixel after the short one was cancelled for a
        busy slot (``pix_ready`` low). No pixel is accumulating, so removing
        the newest group descriptor would remove the short pixel's own group.
      - high
-     - A descriptor is removed only when a pixel was delivered after the
-       short one.
-     - ``test=window`` (planned). ``make model`` (planned).
+     - An abort is sent, and a descriptor removed, only when a pixel
+       delivered after the short one is still accumulating.
+     - ``make model`` catches the old rule (``BUG_ABORT_ALWAYS``). No bench
+       run places the case on purpose.
    * - 15
      - With ``smp_valid`` gaps the pre-emption edge (r+2) can fall on a frame
        tick, so the command register would carry an abort and a delivery, and
        the raster could issue at the same edge.
      - medium
-     - Pre-emption wins. The due command is cancelled with the delay line and
-       takes no slot, and the raster issue is not made.
-     - ``test=gaps`` (planned) with a short pixel placed so that P_f = r.
+     - Pre-emption owns ``pcmd`` and the position register at that edge. The
+       due command is cancelled with the delay line and takes no slot, and
+       the raster issue is not made.
+     - ``make model`` catches the old rule (``BUG_DELIVERY_AT_PREEMPT``).
+       ``test=gaps`` passes with random gaps but does not place P_f = r.
    * - 16
      - STOP emptied the queue while replays in the delay line still needed
        their masks at delivery.
      - medium
-     - An entry leaves the queue at its replay's delivery. STOP discards only
+     - An entry leaves the queue at its replay's delivery. STOP removes only
        entries whose replay has not been issued.
-     - ``test=replay`` (planned) with STOP during the line-end phase.
+     - ``make model`` catches the old rule (``BUG_STOP_CLEARS_QUEUE``). No
+       bench run stops during a line end.
    * - 17
      - A push into a full queue while a delivery frees an entry would write and
        read one macro address in one cycle.
      - low
-     - A push at level 256 is dropped and counted even then.
-     - ``test=replay`` (planned) reaches a full queue if the bench's time
-       allows. Otherwise not covered.
+     - The queue is full when its level is 256 in the handling cycle, even if
+       a replay is delivered at that edge.
+     - ``test=replay`` reaches a full queue, but the push and the delivery at
+       one edge are not shown to occur.
    * - 18
      - With gaps, a pre-emption strobe can appear in cycle P_f + 3 and look
        like a tick issue, so its issue frame was not defined from the ports.
@@ -197,23 +252,26 @@ the following table.
      - The first revisit strobe of a position after its raster strobe is the
        pre-emption strobe, with issue frame the first frame with
        P_f >= c - 2. Specification, section 8.
-     - ``test=gaps`` and ``test=window`` (planned).
+     - ``test=gaps`` and ``test=window`` pass with the reference model
+       taking issue frames by this rule.
    * - 19
      - STOP between a revisit's strobe and its issue tick would leave a strobe
        with no group.
      - low
      - A revisit whose strobe has been made is still pushed and completes.
-     - ``test=idlewrite`` (planned) with STOP right after a revisit strobe.
+     - Not in the bench, whose STOP runs have no short pixels. The model test
+       of STOP around a granted revisit checks the rule in the reference
+       model, not in the RTL.
    * - 20
      - START did not check y0 + height, so the raster could wrap in y.
      - low
      - START with y0 + height > 32768 gets SLVERR, like x.
-     - ``test=idlewrite`` (planned).
+     - ``test=idlewrite`` passes.
    * - 21
      - A write that clears QUEUE_DROPS in the cycle of a drop had no defined
        result.
      - low
-     - The clear goes first, so the count reads 1.
+     - The drop is counted after the clear, lane by lane.
      - Not covered. The collision needs a cycle-exact drop and is hard to
        place from the ports.
    * - 22
@@ -222,33 +280,113 @@ the following table.
      - medium
      - The record port has a ready latency of two cycles, and the merge holds
        room for two more records per tile.
-     - ``test=window`` (planned) with ``pix_ready`` low for long stretches.
+     - ``test=window`` passes with ``pix_ready`` low for 400 cycles and at
+       55% otherwise.
    * - 23
      - The hold figure of 1.03 ns is the sharpest-slew entry of the kit's
        table, and it grows to 1.13 ns at a 0.35 ns clock slew.
      - low
      - None in the design. The flow pads the SRAM inputs for the clock slew it
        builds.
-     - Hold slack at the fast and slow corners in sign-off timing (planned).
+     - tile_signoff_02: worst hold +0.068 ns at the fast corner, at a data
+       input of a de-skew buffer.
    * - 24
      - The next line waits for the flag of the line's last new pixel even when
        the queue is empty, at least L + D frames plus 14 cycles per line.
      - low
      - None. Lines are long, and the stated rate of 2,000 records per 1,000
        cycles holds within a line.
-     - ``test=workload`` (planned) measures the rate within a line.
+     - ``test=workload`` measures 2,000 records per 1,000 cycles within a
+       line.
+   * - 25
+     - The abort was decided from the decision register, so a pixel delivered
+       at the edge that ends r+1 was not aborted, and the revisit reached a
+       tile that still read frames.
+     - high
+     - The abort is decided in cycle r+2 from the slot table.
+     - ``make model`` catches the old rule (``BUG_ABORT_FROM_DECISION``). No
+       bench run places the tick in R+12.
+   * - 26
+     - STOP while a revisit waited to be issued again, or a revisit cancelled
+       after STOP, left its source slot held after the scan had ended.
+     - medium
+     - After STOP cancelled commands are dropped, and a dropped revisit
+       releases its source slot.
+     - ``make model`` catches the old rule (``BUG_STOP_KEEPS_HOLD``). Not in
+       the bench.
+   * - 27
+     - With two window slots a revisit waits for ever for its own held
+       source slot.
+     - low
+     - None needed. Three slots are the minimum and the window has 16.
+     - ``make model`` with two slots reports the liveness violation.
+   * - 28
+     - Finding 1's rule of one revisit per pixel cannot hold literally. No
+       revisit is granted once the line's last raster pixel has been issued,
+       so the second-to-last pixel of each line, and more near the end with a
+       long settle, is queued and replayed.
+     - low
+     - The rule is one rescan, a revisit or a replay, per position
+       (Specification, section 6.4).
+     - The model test of a dark beamlet and ``test=dark64``, as for
+       finding 1.
+   * - 29
+     - The held sample x[f-k-1] is the previous frame's read under the offset
+       then in force, so a pixel starting less than about one frame after an
+       offset change interpolates with the old read.
+     - low
+     - Usage rule: offsets are written while idle, and START follows the last
+       OFFSET write by at least two frames (Specification, section 2.2).
+     - The testbench keeps the rule before every START and
+       ``test=offset31`` passes. A START that breaks the rule is not tested.
+   * - 30
+     - A scan shift through the two delay flops of the core reset pulsed the
+       reset of the core and the tiles.
+     - medium
+     - In test mode the core reset and the tiles' reset are the ``rst_n``
+       pin itself (commit ``23a82ea``).
+     - The scan shift simulation passes on the final netlists.
+   * - 31
+     - A COMMAND write with START and STOP set while IDLE is 0 gets SLVERR from
+       the START check, so STOP is not performed.
+     - low
+     - None in the RTL yet. The Interface Specification, section 4.2 states
+       the behaviour, and software stops a scan with STOP alone.
+     - Not covered. ``test=idlewrite`` writes both bits only while idle.
 
 3 Open Items
 ============
 
-The following items were not checked by either review and have no finding
-yet. They are checked when their run exists.
+The following items are not checked yet, or only in part.
 
-- Port hold at the fast corner, which needs the placed design.
-- Static IR drop from a power estimate of the workload run, against 2.0% in
-  the tile and 1.0% in the top.
-- Balance of the eight scan chains, which is set when they are stitched.
-- The window's port schedule during revisits (Specification, section 5.2),
-  which is argued in the Specification but not yet model-checked.
-- Routing of the south channel, which carries 128 signals on 166 tracks (77%),
-  the fullest edge of the floorplan.
+- Static IR drop has not been judged by sign-off on either level. In
+  tile_signoff_01 and top_signoff_01 the power check could not read the
+  netlist back, and in tile_signoff_02 the workload run failed on the
+  testbench's check of ``scan_out``, which has since been relaxed. The flow's
+  own grid analysis of the tile, at the typical corner with an input activity
+  of 0.1 and no workload, read 0.47% on VDD and 0.48% on VSS against the
+  tile's 2.0% (tile_signoff_02). The top's 1.0% is unchecked.
+- No sign-off run of the top is recorded after its limits were completed for
+  the reset, test and shift-mode ports, so its sdc check has not passed. The
+  DRC and LVS decks and the function, logic, project and level checks have
+  not been run on the top, nor the function, logic and project checks on the
+  tile.
+- The top's global route left 19 tracks of overflow against the adjusted
+  capacity beside the western queue macros (top_route_01). The detailed route
+  ended with no router marker. The stricter antenna deck was not run on the
+  top's GDS.
+- Flat timing did not run the typical corner, and the two levels were
+  extracted apart, so coupling between a tile's wires and the top's along
+  its edge is not in the parasitics (flat_01).
+- The protocol models free an aborted pixel's slot without stepping the slot
+  count back, while the RTL steps it back (Specification, section 6.3). That
+  rule is checked by the bench runs alone. The models leave out both resets,
+  more than one record per tile and more than one pre-emption in the cycle
+  model.
+- The window's port schedule during revisits (Specification, section 5.2) is
+  argued and exercised by the bench runs, and slot ownership is model-checked,
+  but the cycle-level schedule is not model-checked.
+- Findings 14 to 16, 19, 25 and 26 are covered by the models and not placed on
+  purpose in the bench. Findings 17, 21 and 31 are not covered.
+- Equivalence is not proved for the netlists after placement (clock tree and
+  routing), and not in scan shift, which the scan shift simulation covers.

@@ -25,8 +25,8 @@ Port                Dir  Width  Clock  Edge   Budget   Description
 ==================  ===  =====  =====  =====  =======  =====================================
 clk                 in   1             south           core clock, 7.299 ns
 aclk                in   1             south           AXI clock, clk/2, phase aligned
-rst_n               in   1      clk    south           core reset, active low
-aresetn             in   1      aclk   south           AXI reset, active low
+rst_n               in   1      clk    south  1.46 ns  core reset, active low
+aresetn             in   1      aclk   south  2.92 ns  AXI reset, active low
 smp_valid           in   1      clk    west   2.9 ns   slot carries samples
 smp_first           in   1      clk    west   2.9 ns   slot 0 of a frame
 smp_data            in   96     clk    west   2.9 ns   two 12-bit samples per tile
@@ -55,14 +55,17 @@ s_axi_rdata         out  32     aclk   south  7.3 ns
 s_axi_rresp         out  2      aclk   south  7.3 ns   0 OKAY, 2 SLVERR
 s_axi_rvalid        out  1      aclk   south  7.3 ns
 s_axi_rready        in   1      aclk   south  7.3 ns
-test_mode           in   1             south           bypasses synchronisers, opens gates
-scan_en             in   1             south           scan shift enable
-scan_in             in   8             south           scan chain inputs
-scan_out            out  8             south           scan chain outputs (low in RTL)
+test_mode           in   1      clk    south  1.46 ns  resets from the pins, opens gates
+scan_en             in   1      clk    south  1.46 ns  scan shift enable
+scan_in             in   8      clk    south  1.46 ns  scan chain inputs
+scan_out            out  8      clk    south  1.46 ns  scan chain outputs (low in RTL)
 ==================  ===  =====  =====  =====  =======  =====================================
 
 There is no protection signal on the AXI4-Lite port. All outputs are driven by
-registers, and no output depends combinationally on ``pix_ready``.
+registers, and no output depends combinationally on ``pix_ready``. In shift
+mode ``test_mode`` and ``scan_en`` are held at 1, the resets and the scan
+chains have 8.0 ns of the 40 ns period outside, and every other port has
+24.0 ns.
 
 1.2 Sample port
 ---------------
@@ -106,7 +109,7 @@ Port                Dir  Width  Description
 ==================  ===  =====  ================================================
 clk                 in   1      core clock
 rst_n               in   1      synchronised core reset from the top, registered
-                                once at the port
+                                once at the port (used directly in test mode)
 smp_valid           in   1      sample slot valid, registered (visible c+3)
 smp_first           in   1      slot 0 of a frame
 smp_data            in   24     [11:0] lane 0, [23:12] lane 1
@@ -125,7 +128,7 @@ rec_data            out  32     {kind, 2'b00, beamlet[3:0], short,
 cfg_valid           in   1      one-cycle configuration write
 cfg_addr            in   5      configuration address
 cfg_data            in   16     configuration data
-test_mode           in   1      opens the clock gates
+test_mode           in   1      opens the clock gates, selects ``rst_n`` itself
 scan_en             in   1      scan shift enable
 scan_in             in   2      scan chain inputs
 scan_out            out  2      scan chain outputs (low in RTL)
@@ -162,10 +165,23 @@ cfg_addr   Bits used   Register
 The slave serves one transfer at a time. A write needs a handshake on AW and on
 W, in either order or together. A read needs a handshake on AR. The slave
 passes the access to the core, which performs it in one ``clk`` cycle, and then
-raises BVALID or RVALID with OKAY (0) or SLVERR (2). The response is raised
-within four ``aclk`` cycles of the last handshake of the transfer, or of the
-handshake of the response before it, unless a reset intervenes (section 6).
-The response stays until its handshake.
+raises BVALID or RVALID with OKAY (0) or SLVERR (2). The response stays until
+its handshake.
+
+The crossing takes a fixed number of ``aclk`` edges, as given in the following
+table. E0 is the edge of the transfer's last handshake, or, for a read held
+behind a write, the edge of that write's B handshake. The timing holds unless
+a reset intervenes (section 6).
+
+=====================================  =============================================
+Edge                                   Event
+=====================================  =============================================
+E0                                     last handshake of the transfer
+E1 (next ``aclk`` edge)                the slave toggles its request
+``clk`` cycle ending at E2             the core sees the request and performs the
+                                       access, and toggles its acknowledge at E2
+E3                                     BVALID or RVALID is loaded, visible after E3
+=====================================  =============================================
 
 The READY outputs follow the rules in the following table.
 
@@ -181,8 +197,10 @@ core reset or AXI reset in progress     0         0         0
 
 When AR and AW (or W) are accepted at the same edge, both are held. The write
 is performed and answered first, and the read is performed after BVALID has
-been accepted, so it returns the written value. A read accepted alone goes
-first, and a write arriving later waits for its R handshake.
+been accepted, so it returns the written value. The read also waits for the
+write when AW and AR are accepted together and W comes later. A read
+accepted alone goes first, and a write arriving later waits for its R
+handshake.
 
 3.2 Responses
 -------------
@@ -197,6 +215,8 @@ write of an idle-only register while IDLE = 0      SLVERR  nothing changes
 DWELL write giving a value outside 4 to 64         SLVERR  nothing changes
 START while IDLE = 0                               SLVERR  nothing changes
 START with x0 + width or y0 + height > 32768       SLVERR  nothing changes
+START and STOP together while IDLE = 0             SLVERR  nothing changes, STOP included
+COMMAND write with WSTRB[0] = 0                    OKAY    nothing changes
 read or write of an unmapped address               SLVERR  nothing changes, RDATA 0
 read of a write-only register                      OKAY    RDATA 0
 write of STATUS                                    OKAY    ignored
@@ -205,7 +225,8 @@ transfer held when a core reset begins             SLVERR  see section 6.1
 
 Byte lanes with WSTRB = 0 are left unchanged. The range and idle checks apply
 to every write of the register concerned, whatever its strobes. Address bits
-1:0 are ignored.
+1:0 are ignored, so every register answers at the four byte addresses of its
+word.
 
 
 4 Registers
@@ -241,19 +262,34 @@ g mod 16. The addresses 0x024 to 0x0FC and 0x200 to 0xFFF are unmapped.
 
 **COMMAND.** START begins a scan (Specification, section 6.1) and is accepted
 only while IDLE is 1. STOP ends the scan (section 6.7) and has no effect while
-idle. A write with both bits set acts as STOP alone. A write with both bits 0
-does nothing. COMMAND reads 0.
+idle. Both bits lie in byte lane 0, and a write without WSTRB[0] does nothing.
+A write with both bits set gets the checks of START. While IDLE is 0, or when
+the raster leaves the position range, it is answered with SLVERR and nothing
+changes, STOP included. Otherwise it acts as STOP alone, which has no effect
+while idle. Software therefore stops a scan with STOP alone. A write with both
+bits 0 does nothing. COMMAND reads 0.
 
 **STATUS.** IDLE is 1 when the scan is not running, no pixel is outstanding,
 the queue is empty and the output skid buffer is empty (Specification, section
 9.3). SCANNING is 1 from START until STOP or the end of the scan. REPLAYING is
-1 during a line-end phase, from the line's last raster issue until the next
-line starts or the scan ends. The queue level counts entries pushed and not
-yet delivered.
+1 for the whole line-end phase, from the line's last raster issue until the
+next line starts or the scan ends, also while no replay is waiting
+(Specification, section 6.6). The queue level counts entries pushed and not
+yet delivered. A write to STATUS is answered OKAY and ignored.
 
 **QUEUE_DROPS.** The count grows by one for each rescan request that finds the
-queue full and stops at 0xFFFF. A write with any strobe set clears it, whatever
-its data. Requests dropped after STOP are not counted.
+queue full and stops at 0xFFFF. A write clears the bytes whose strobes are
+set, whatever its data. WSTRB[0] clears bits 7:0 and WSTRB[1] bits 15:8, and
+the upper lanes do nothing. A drop in the cycle of a clear is counted after the
+clear, so a count cleared in both lanes then reads 1. Requests dropped after
+STOP are not counted.
+
+**OFFSET.** The offset lies in byte lane 0, and a write without WSTRB[0] leaves
+the tile unchanged. The interpolation holds the sample read in the previous
+frame under the offset then in force, so a new offset is used on both samples
+only from the second frame read under it (Specification, section 2.2). Offsets are written only while IDLE is 1, and START must follow the last
+OFFSET write by at least two frames, so that the first pixel uses the new
+offsets on both samples.
 
 **REVISIT.** A budget of 0 sends every request to the queue.
 
@@ -272,17 +308,23 @@ command due, next window slot busy       the whole delay line is cancelled, the 
                                          new ``defl_valid`` strobe
 window write and read, one address       never happens (Specification, section 5.2)
 window merge read and output read        the merge read wins, the output read waits
-queue push when the level is 256         the request is dropped and QUEUE_DROPS grows by one, also when
-                                         a delivery leaves the queue in the same cycle
+queue level 256 in a handling cycle      the request is dropped and QUEUE_DROPS grows by one, also when
+                                         a replay is delivered at the same edge
 queue push and delivery, level < 256     both are made, the level is unchanged
-QUEUE_DROPS clear and a drop, one cycle  the clear is made first, so the count reads 1
+QUEUE_DROPS clear and a drop, one cycle  the drop is counted after the clear, so a count cleared in both
+                                         lanes reads 1
 AXI read and write of one register       one transfer at a time, and a write pending together with a
                                          read goes first, so the read returns the written value
-AW and AR handshakes at one edge         both held, write performed and answered first
+AW and AR handshakes at one edge         both held, write performed and answered first, also when W
+                                         comes later
+START and STOP in one write              checked as START, SLVERR and no STOP while IDLE = 0
 revisit against the next new pixel       pre-emption aborts the accumulating pixel and cancels the
                                          delay line, those pixels are issued again after the revisit,
                                          and each position's new group leaves once
-pre-emption edge and a due delivery      pre-emption wins, the delivery is cancelled and takes no slot
+revisit with no later pixel              no abort is sent and no group descriptor is removed
+accumulating
+pre-emption edge and a due delivery      pre-emption owns ``pcmd`` and the position register, the
+                                         delivery is cancelled and takes no slot
 pre-emption edge and a raster tick       pre-emption wins, the raster issue is not made
 flags of the four tiles                  arrive in the same cycle and form one 64-bit mask
 START while IDLE = 0                     SLVERR, nothing changes
@@ -290,6 +332,8 @@ STOP during line-end replay              replays in the delay line are delivered
                                          words, queue entries not yet issued are discarded uncounted
 STOP between a revisit strobe and its    the revisit is still pushed and completes
 issue tick
+delivery after STOP, slot busy           the delay line is cancelled and its pixels are dropped, a
+                                         dropped revisit releases its source slot
 idle-only write while IDLE = 0           SLVERR, nothing changes
 two records of one group at the merge    order within a group is free
 words of two groups in one beat          allowed, the earlier group in the lower word
@@ -301,7 +345,9 @@ words of two groups in one beat          allowed, the earlier group in the lower
 
 Each reset is held for at least 4 cycles of its own clock with both clocks
 running. The cycles below are port cycles in functional mode. In test mode the
-synchronisers are bypassed and the raw port levels act at once.
+core reset and the tiles' reset are the level of the ``rst_n`` pin itself and
+the AXI reset is the level of ``aresetn``, with no synchroniser or delay flop
+between, so the pin levels act at once.
 
 6.1 Core reset alone
 --------------------
@@ -317,7 +363,8 @@ Item                               Behaviour
 =================================  ====================================================
 AWREADY, WREADY, ARREADY           low from cycle a + 4 at the latest, before the core
                                    registers change, through cycle b + 4 at least,
-                                   and high again by cycle b + 6
+                                   and high again from the third ``aclk`` edge that
+                                   samples ``rst_n`` high (cycle b + 5 or b + 6)
 transfer held in the slave         answered with SLVERR (RDATA 0) without waiting for
                                    the reset to end, by cycle a + 6
 response already raised            stays until its handshake, unchanged
@@ -340,7 +387,8 @@ b + 1. The port behaviour is given in the following table.
 Item                               Behaviour
 =================================  ====================================================
 AWREADY, WREADY, ARREADY           low in every ``aclk`` cycle with the AXI reset
-                                   visible, high again by ``aclk`` cycle b + 3
+                                   visible, high again from ``aclk`` cycle b + 3,
+                                   after the third edge that samples ``aresetn`` high
 BVALID, RVALID                     low while the AXI reset is visible
 transfer in flight                 dropped without a response, and a write in flight
                                    may or may not be performed, but never in part and

@@ -123,9 +123,19 @@ frame f is::
 
     y[f] = x[f-k] + floor((fr * (x[f-k-1] - x[f-k]) + 4) / 8)
 
-The floor rounds toward minus infinity. x[f-k-1] is the value read for the same
-beamlet in the previous frame, held in a register, so every beamlet needs one
-read per frame. y lies in 0 to 4095.
+The floor rounds toward minus infinity, and y lies in 0 to 4095. x[f-k-1] is
+not read again. It is the value read for the same beamlet in the previous
+frame, held in a register, so every beamlet needs one read per frame.
+
+That held value was read under the offset in force in the previous frame. When
+an offset changes, the first frame read under the new offset interpolates
+between its new x[f-k] and the sample read under the old offset, and only the
+next frame uses the new offset on both samples. If an offset changes less than
+about one frame before a pixel's first frame, the pixel's first interpolation
+therefore uses the old read. To avoid this, offsets are written only while
+IDLE is 1 (section 9.3), and START must follow the last OFFSET write by at
+least two frames, so that the first pixel uses the new offset on both
+samples.
 
 Samples that are older than the first frame written after the last core reset
 read as 0. The tile keeps a saturating count of written frames for this. The
@@ -138,10 +148,13 @@ P_f >= d + 4, and x_g[f] of every earlier frame counts as 0.
 -----------------------------
 
 Each beamlet has a sum S (18 bits) and a sum of squares Q (30 bits) of its
-interpolated samples. S, Q, the held sample and the offset of a beamlet sit
-behind one clock gate (``bdm_clock_gate``), which is enabled only in cycles
-that update them. The squarer and the accumulator adder are shared by the
-eight beamlets of a lane.
+interpolated samples. S, Q and the held sample of a beamlet sit behind one
+clock gate (``bdm_clock_gate``), which is enabled in cycle R+5 of each read of
+that beamlet, when all three are loaded. Every read loads them, also outside a
+pixel, and the first frame of a pixel starts S and Q from zero. The offset of
+each beamlet has a clock gate of its own, because it is loaded from the
+register bus in any cycle. The squarer and the accumulator adder are shared by
+the eight beamlets of a lane.
 
 The *read cycle* R of a sample is the cycle whose ending edge reads it, so a
 sample at port cycle c has R = c + 4. The stages that follow the read are fixed
@@ -230,8 +243,9 @@ the input ranges (its state is given in the Design Review, section 1).
 3.4 Ranges
 ----------
 
-The widths follow from the limits D <= 64, one revisit per pixel and 12-bit
-samples, as shown in the following table.
+The widths follow from D <= 64, 12-bit samples and a merged record that holds
+at most two dwells (a new pixel and its one revisit, section 6.4), as shown in
+the following table.
 
 ==============  ================  ======  =========================
 Quantity        Largest value     Bits    Held in
@@ -428,7 +442,12 @@ When a command is due and the next slot is busy, the whole delay line is
 cancelled. The cancelled pixels are issued again, in their original order,
 once that slot is free. The first is issued at the first frame tick at which
 the slot is free, and the rest follow D frames apart. A cancelled command
-takes no slot.
+takes no slot. After STOP the cancelled pixels are dropped instead (section
+6.7).
+
+The protocol model of slot ownership (Design Review, section 1) shows that the
+slot count needs at least three slots. With two, a revisit can wait for ever
+for its own held source slot. The window has 16.
 
 An abort returns the slot of the aborted pixel. The aborted pixel is always
 the newest delivery, so its slot is freed and the slot count steps back by one.
@@ -451,15 +470,31 @@ not granted is pushed into the rescan queue as the position and the 64-bit
 mask. If the queue is full, the request is dropped and counted in QUEUE_DROPS,
 and the records keep their short bits.
 
+Note that a pixel's flag is handled more than L + D frames after its issue,
+and so after the next raster issue. The flag of the line's second-to-last
+pixel is therefore always handled after the last raster issue, and with L of
+about D or more so are the flags of the pixels before it. These pixels are
+queued and replayed, never revisited. The rule that holds for every position
+is one rescan, a revisit or a replay, and never more, since merged and
+replayed records set no mask bits.
+
 6.5 Pre-emption
 ---------------
 
-A granted revisit pre-empts the raster. At the end of cycle r + 2 the position
-register takes the short pixel's position with ``defl_kind`` = 1, so the
-``defl_valid`` strobe is visible in cycle r + 3. At the same edge the tiles are
-sent an abort, the delay line is cancelled, any pixels waiting to be issued
-again are dropped, and the raster is rewound to the position after the short
-pixel.
+A granted revisit pre-empts the raster. At the end of cycle r + 2 the
+pre-emption owns the command register (``pcmd``) and the position register.
+The position register takes the short pixel's position with ``defl_kind`` = 1,
+so the ``defl_valid`` strobe is visible in cycle r + 3. At the same edge the
+delay line is cancelled, any pixels waiting to be issued again are dropped,
+and the raster is rewound to the position after the short pixel.
+
+The tiles are sent an abort only if a pixel delivered after the short one is
+still accumulating, and the newest group descriptor (section 7.1) is removed
+with it. When the short pixel is the newest delivered pixel, no abort is sent
+and no descriptor is removed, so the short pixel's own group stays. The abort
+is decided in cycle r + 2 from the slot table, which already holds a delivery
+made at the edge that ends r + 1, and not from the decision register loaded at
+that edge.
 
 The revisit is issued at the first frame tick at or after cycle r + 3, so its
 issue frame is the first frame with P_f + 2 >= r + 3. It is pushed into the
@@ -468,12 +503,10 @@ slot as its source, and it is delivered L frames later like any other command.
 The raster resumes D frames after the revisit's issue frame, with the pixel
 after the short one.
 
-An abort and a delivery can fall on the same edge only when ``smp_valid`` gaps
-make P_f = r. Pre-emption wins. The due command is cancelled with the rest of
-the delay line and takes no slot, and the abort then finds no pixel
-accumulating. A raster issue due at that tick is not made. The group
-descriptor of section 7.1 is removed only when a pixel was delivered after the
-short one, so the short pixel's own group is never removed.
+The pre-emption edge can fall on a frame tick only when ``smp_valid`` gaps make
+P_f = r. The pre-emption wins. A command due at that tick is cancelled with the
+rest of the delay line, so it takes no slot, pushes no descriptor and sends no
+command, and a raster issue due at that tick is not made.
 
 Only one pixel accumulates at a time and the aborted pixel needs at least 32
 cycles to complete, so no other flag can arrive between a pre-emption and the
@@ -487,20 +520,22 @@ The queue holds 256 entries in three RM_IHPSG13_2P_256x32 macros: positions
 third. Each read is registered beside its macro. An entry is read for its
 position when its replay is issued and for its mask when the replay is
 delivered, and it leaves the queue at its delivery. The queue level in STATUS
-counts the entries pushed and not yet delivered. A push finds the queue full
-when the level is 256, even if a delivery leaves in the same cycle, because the
-write would meet the read on one address. Otherwise a push and a delivery in
-one cycle are both made and the level is unchanged.
+counts the entries pushed and not yet delivered. A request is pushed at the
+edge that ends its handling cycle r + 2. It finds the queue full when the level
+in that cycle is 256, even if a replay is delivered at the same edge, because
+the write would meet the read on one address. Otherwise a push and a delivery
+at one edge are both made and the level is unchanged.
 
 After the line's last raster pixel has been issued, the queued pixels are
 replayed in queue order with ``defl_kind`` = 2, one issue per D frames. The
 first replay is issued D frames after the last raster issue, or at the first
 tick after an entry arrives, whichever is later. The line-end phase lasts until
 the queue is empty and the flag of every new pixel of the line has been
-handled. The next line
-starts at the first tick after every replay of the line has been delivered,
-and at least D frames after the previous issue. Requests handled during the
-line-end phase are queued, never revisited.
+handled. STATUS.REPLAYING is 1 for the whole phase, also while no replay is
+waiting. A cancel or a pre-emption that rewinds the raster to a pixel of the
+line ends the phase until the line's last pixel is issued again. The next line starts at the first tick after every replay of the
+line has been delivered, and at least D frames after the previous issue.
+Requests handled during the line-end phase are queued, never revisited.
 
 Note that the line-end phase lasts at least L + D frames plus 14 cycles after
 the last raster issue, even with an empty queue, because the last new pixel's
@@ -513,13 +548,23 @@ within a line.
 STOP (COMMAND bit 1) takes effect in the core cycle in which it is performed.
 Nothing is issued after that cycle. Commands already in the delay line are
 delivered and complete normally, replays included, with their masks and
-position words. A revisit whose ``defl_valid`` strobe has been made is still
-pushed at its tick. A granted revisit whose strobe has not been made is
-dropped, and so are the pixels waiting to be issued again after a cancel.
-Requests handled after STOP are dropped without being counted. Queue entries whose replay has not been issued
-are discarded at once, and the entries of issued replays leave at their
-delivery. SCANNING and REPLAYING read 0 from the cycle after STOP. STOP while
-idle has no effect, and a write with both bits set acts as STOP.
+position words, as long as each finds its slot free. A delivery after STOP
+that finds its slot busy cancels the delay line, and the cancelled pixels are
+dropped. They yield no group, and the queue entries of cancelled replays are
+removed.
+
+A revisit whose ``defl_valid`` strobe has been made is still pushed at its
+tick. A granted revisit whose strobe has not been made is dropped, and so are
+the pixels waiting to be issued again after a cancel. A revisit that is
+dropped because it waits to be issued again at STOP, or because it is
+cancelled after STOP, releases the hold on its source slot. Requests handled
+after STOP are dropped without being counted.
+
+STOP removes only the queue entries whose replay has not been issued. A replay
+in the delay line keeps its entry, since it takes its mask from the queue at
+delivery, and the entry leaves then. SCANNING and REPLAYING read 0 from the
+cycle after STOP. STOP while idle has no effect. A write with both COMMAND bits
+set is checked as a START (Interface Specification, section 4.2).
 
 The scan also ends after the last line's line-end phase, once every replay of
 that line has been delivered.
@@ -534,11 +579,14 @@ that line has been delivered.
 Each delivered command pushes a group descriptor in delivery order. It holds
 the slot, the kind, the position and, for each tile, the number of records
 owed (16 for new, the population count of the tile's mask for revisit and
-replay). An abort removes the newest descriptor, which is the aborted pixel's
-(section 6.5 gives the one exception).
+replay). An abort removes the newest descriptor, which is the aborted pixel's.
+An abort is sent only when a pixel delivered after the short one is still
+accumulating (section 6.5).
 
 The merge takes exactly the records owed by each tile for the head group, then
-moves to the next group. For a replay group the position word goes first.
+moves to the next group. For a replay group the position word goes first. It
+waits until a record of the group is present in the merge, so it never leaves
+while the replay is still accumulating.
 
 7.2 Output port
 ---------------
@@ -607,9 +655,10 @@ new group. A replay group uses the mask of the new group of its position.
 **Which pixels appear.** A pixel that was cancelled or aborted emits nothing,
 and its later issue does. Every other issue yields one group. After STOP the
 commands already in the delay line and a revisit whose strobe was made still
-yield their groups, and pixels waiting to be issued again are dropped. A core
-reset drops every group that has not fully left, and the output starts again
-with the next START.
+yield their groups, unless a delivery finds its slot busy, which drops it and
+every later command in the delay line. Pixels waiting to be issued again are
+dropped. A core reset drops every group that has not fully left, and the
+output starts again with the next START.
 
 
 9 Resets, Idle and Modes
@@ -620,9 +669,9 @@ with the next START.
 
 ``rst_n`` passes a two-stage synchroniser on ``clk`` with synchronous assertion
 and release (no asynchronous clear). Its output is the core reset request. The
-core logic reset is the request delayed by two more ``clk`` cycles. The tiles
-receive the core reset through one register at their port, so all four leave
-reset in the same cycle.
+core logic reset is the request delayed by two more ``clk`` cycles. In functional
+mode the tiles receive the core reset through one register at their port, so
+all four leave reset in the same cycle.
 
 A core reset alone stops the scan, empties the delay line, the queue, the
 tiles and the merge, and drops ``pix_valid`` and ``defl_valid``. Every core
@@ -650,13 +699,17 @@ its issue until it is cancelled or aborted, or until its flag has been handled
 and all of its records (and its position word) have left ``pix_data``. DWELL,
 SETTLE, ORIGIN, SIZE, THRESHOLD, REVISIT and OFFSET can be written only while
 IDLE is 1, and START is accepted only then. This keeps every timing register
-fixed while a pixel is in flight.
+fixed while a pixel is in flight. START must follow the last OFFSET write by at
+least two frames (section 2.2).
 
 9.4 Test mode
 -------------
 
-``test_mode`` = 1 bypasses both reset synchronisers (the raw port levels reset
-the logic) and enables every clock gate. In shift mode ``scan_en`` and
+With ``test_mode`` = 1 the core reset and the reset of every tile are the level
+of the ``rst_n`` pin itself, and the AXI reset is the level of ``aresetn``. The
+synchronisers, the two delay flops of the core reset and the tiles' reset port
+registers are bypassed, so a scan shift through them never pulses a reset.
+``test_mode`` = 1 also enables every clock gate. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz. The block has eight scan
 chains (``scan_in[7:0]``, ``scan_out[7:0]``), and each tile carries two of them
 on its own scan ports. Scan outputs are tied low in the RTL and the chains are
@@ -669,11 +722,13 @@ stitched in the layout.
 10.1 Die and tiles
 ------------------
 
-The die is about 2,780 um by 1,830 um (1.5 to 1). The four tiles sit in two
-rows of two. Between the rows the top logic arm, about 340 um high, runs from
-the west edge to the east edge. Between the two tiles of a row is a plain
-channel 40 um wide. Each tile is about 1,350 um by 725 um in its own frame.
-The placements are given in the following table.
+The die is 2,973.60 um by 1,958.04 um (1.52 to 1). The four tiles sit in two
+rows of two. Between the rows the top logic arm, 340.20 um high, runs from the
+west edge to the east edge. Between the two tiles of a row is a plain channel
+39.84 um wide. Each tile is 1,446.72 um by 786.24 um in its own frame. These
+are the sizes as built (section 12.1), and the Starflower-BDM Floorplan,
+section 1 gives the tiles' coordinates. The placements are given in the
+following table.
 
 ========  ==========  ===========  =================
 Instance  Position    Orientation  Beamlets
@@ -748,19 +803,23 @@ aclk   14.598 ns    40 ns         AXI4-Lite slave
 =====  ===========  ============  ===================================
 
 The clocks enter at the south edge. ``clk`` reaches the four tile clock pins at
-the die centre over a balanced trunk in the south channel. The top's tree is
-built so that top registers that talk to a tile are clocked at the arrival time
-of the tile's port registers, taken from the tile's timing views. Each SRAM
-clock pin is balanced with the registers that capture its outputs. The
-uncertainty is 220 ps for setup and 50 ps for hold.
+the die centre over a balanced trunk in the south channel. The whole top tree
+is delayed until the mean arrival of the top registers equals the tile pins'
+arrival plus the tile's insertion delay, taken from the tile's timing views as
+the mean of their shortest and longest clock paths. The top registers that talk
+to a tile are then clocked with the tile's port registers, and ``aclk`` is
+matched to ``clk``. Each SRAM clock pin is balanced with the registers that
+capture its outputs. The uncertainty is 220 ps for setup and 50 ps for hold.
 
 
 12 Sizes and Margins
 ====================
 
-The figures below are derived from the plan's counts, the kit's data and the
-timing of sections 2 and 6. None comes from a placement or timing run, and the
-cell areas are estimates until the first synthesis.
+The figures below were first derived from the plan's counts, the kit's data
+and the timing of sections 2 and 6. The first synthesis then gave the cell
+counts of section 12.4. The planned sizes are corrected to these counts rather
+than padded or cut, and each derivation is followed by the size as built and
+the run that gave it.
 
 12.1 Tile outline
 -----------------
@@ -782,7 +841,7 @@ The macros take 211,308 um^2, which leaves 336,792 um^2 for cells and taps, or
 16 x 68 = 1,088 per-beamlet register bits. As scan flip-flops with reset
 (68.9 um^2 each in the kit) they take about 75,000 um^2, which leaves about
 17.6 um^2 for each of the other 14,900 cells, against 7.3 um^2 for a two-input
-NAND. The final outline follows the first synthesis at the same utilization.
+NAND.
 
 The macro rows fit the outline. The south edge holds 839.9 um of de-skew
 buffers and the pin window. The north edge holds 702.8 um of window. Two macro
@@ -793,6 +852,15 @@ The die follows from the tiles. Two tiles and the channel are
 2 x 1,350 + 40 = 2,740 um wide, and two tiles and the arm are
 2 x 725 + 340 = 1,790 um high. With a 20 um margin on every side the die is
 2,780 um by 1,830 um.
+
+As built, the outline was sized from the synthesized tile, with every flop
+counted as a scan flop, at the same utilization. It is 1,446.72 um by
+786.24 um at 55.8%, 7% wider and 8% taller than planned (Starflower-BDM
+Floorplan, section 1.1). The routed tile reads 60.1% in its sign-off run
+tile_signoff_02, with 20,267 cells after the clock tree, buffering and repair
+against 16,707 at the floorplan. The die grows with the tile to 2,973.60 um by
+1,958.04 um (1.52 to 1), with a channel of 39.84 um and an arm of 340.20 um
+(Starflower-BDM Floorplan, section 1.1).
 
 12.2 SRAM timing
 ----------------
@@ -835,31 +903,55 @@ Spare                                                            2
 
 The queue's SRAM read is not on the loop, because a revisit takes its position
 from the reduction. The loop crosses the tile boundary once (R+11), which is
-why the flag pins and the scan generator meet at the die centre.
+why the flag pins and the scan generator meet at the die centre. Every
+testbench run with a revisit measures 14 cycles (Design Review, section 1).
 
-12.4 Cell budget
-----------------
+12.4 Cell count
+---------------
 
-The first count of the tile's own cells is given in the following table. All
-figures are estimates that the first synthesis replaces.
+The plan counted 13,400 of the tile's own cells and planned 16,000 with the
+clock tree and repair. The first synthesis (``make synth-tile``) gave the
+tile 16,710 cells with its three SRAMs, of which 4,488 are flops. The cells by
+unit are given in the following table.
 
-===========================================================  ========
-Part                                                         Cells
-===========================================================  ========
-SNR units, two lanes, exact squares and logarithmic compare  5,000
-per-beamlet registers (S, Q, held sample, offset), 16        2,200
-interpolators, squarers, accumulators, read multiplexers     2,400
-window merge, reciprocal and mean, output and command ports  1,800
-clock tree, hold padding of SRAM inputs, repair              2,000
-Total                                                        13,400
-Planned                                                      16,000
-===========================================================  ========
+=============================================  ======  ======
+Unit                                           Cells   Flops
+=============================================  ======  ======
+SNR lanes, two                                 5,863   600
+record reader and mean                         3,435   1,316
+accumulators, two lanes                        2,995   1,368
+finish unit                                    1,516   598
+de-skew lanes, two, with their SRAMs           1,280   146
+tile registers                                 503     170
+pixel control                                  474     178
+pixel window, with its SRAM                    94      38
+port registers and joining logic               550     74
+Total                                          16,710  4,488
+=============================================  ======  ======
 
-The top is planned at 12,000 cells and the placed design at about 76,000 cells
-and 15 SRAMs. A beamlet costs only about 100 cells, so ``BEAMLETS`` (12 to 16,
-even) moves the tile by about 2% at most. If the tile is off its estimate at 16
-beamlets after the first synthesis, the planned size is corrected rather than
-padded or cut.
+The first synthesis of the top (``make synth-top``) gave 15,334 standard cells
+besides the three queue macros and the four tiles. The main units are given in
+the following table, and the Starflower-BDM Floorplan, section 2.3 lists the
+rest.
+
+=============================================  ======
+Unit                                           Cells
+=============================================  ======
+scan generator, slot table and delay line      7,752
+merge                                          3,076
+output skid buffer                             1,177
+register file                                  1,071
+rescan queue control                           902
+others                                         1,356
+Total                                          15,334
+=============================================  ======
+
+The tile is 4% above its planned 16,000 cells and the top 28% above its
+planned 12,000, mostly in the slot table and the merge, which hold their state
+in flops. ``BEAMLETS`` stays 16. A beamlet costs about 200 cells, so 12
+beamlets would save about 800, but four tiles of 12 beamlets serve only 48 of
+the 64 beamlets, and the top is built for 16. The planned sizes are corrected
+to these counts instead.
 
 12.5 Channel and pin capacity
 -----------------------------
@@ -892,4 +984,7 @@ tile pin window        480.1 um    M2, M4        1,000 + 1,000  139      7%
 
 The south channel carries 106 AXI4-Lite signals, four clocks and resets and 18
 test signals, so it is the tightest edge. The tile count is that of the tile
-port list in the Interface Specification.
+port list in the Interface Specification. The counts for the tile and die as
+built are given in the Starflower-BDM Floorplan, section 3.2. The south
+channel stays the tightest edge there, with 126 signals on 166 tracks (76%)
+and the two clocks on TopMetal1.
