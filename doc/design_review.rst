@@ -350,9 +350,11 @@ given in the following table.
      - A COMMAND write with START and STOP set while IDLE is 0 gets SLVERR from
        the START check, so STOP is not performed.
      - low
-     - None in the RTL yet. The Interface Specification, section 4.2 states
-       the behaviour, and software stops a scan with STOP alone.
-     - Not covered. ``test=idlewrite`` writes both bits only while idle.
+     - The START check is skipped when STOP is set in the same write, so the
+       write acts as STOP alone and gets OKAY (Interface Specification,
+       section 4.2).
+     - Not covered by a bench run yet. ``test=idlewrite`` writes both bits
+       only while idle.
 
 3 Open Items
 ============

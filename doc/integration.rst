@@ -305,9 +305,7 @@ No.   Rule                                                      Reference
 2     Write START only while IDLE is 1, with x0 + width and     Interface Specification, section 3.2
       y0 + height at most 32768.
 3     Keep DWELL within 4 to 64 frames.                         Interface Specification, section 4.1
-4     Stop a scan with STOP alone. START and STOP written       Interface Specification, section 4.2
-      together while a scan runs get SLVERR, and the scan
-      goes on.
+4     START and STOP written together act as STOP alone.        Interface Specification, section 4.2
 5     Write START at least two frames after the last OFFSET     Specification, section 2.2
       write, so that the first pixel uses the new offsets on
       both samples.

@@ -215,7 +215,7 @@ write of an idle-only register while IDLE = 0      SLVERR  nothing changes
 DWELL write giving a value outside 4 to 64         SLVERR  nothing changes
 START while IDLE = 0                               SLVERR  nothing changes
 START with x0 + width or y0 + height > 32768       SLVERR  nothing changes
-START and STOP together while IDLE = 0             SLVERR  nothing changes, STOP included
+START and STOP together                            OKAY    acts as STOP alone
 COMMAND write with WSTRB[0] = 0                    OKAY    nothing changes
 read or write of an unmapped address               SLVERR  nothing changes, RDATA 0
 read of a write-only register                      OKAY    RDATA 0
@@ -263,11 +263,8 @@ g mod 16. The addresses 0x024 to 0x0FC and 0x200 to 0xFFF are unmapped.
 **COMMAND.** START begins a scan (Specification, section 6.1) and is accepted
 only while IDLE is 1. STOP ends the scan (section 6.7) and has no effect while
 idle. Both bits lie in byte lane 0, and a write without WSTRB[0] does nothing.
-A write with both bits set gets the checks of START. While IDLE is 0, or when
-the raster leaves the position range, it is answered with SLVERR and nothing
-changes, STOP included. Otherwise it acts as STOP alone, which has no effect
-while idle. Software therefore stops a scan with STOP alone. A write with both
-bits 0 does nothing. COMMAND reads 0.
+A write with both bits set acts as STOP alone and is answered with OKAY,
+whatever IDLE is. A write with both bits 0 does nothing. COMMAND reads 0.
 
 **STATUS.** IDLE is 1 when the scan is not running, no pixel is outstanding,
 the queue is empty and the output skid buffer is empty (Specification, section
@@ -317,7 +314,7 @@ AXI read and write of one register       one transfer at a time, and a write pen
                                          read goes first, so the read returns the written value
 AW and AR handshakes at one edge         both held, write performed and answered first, also when W
                                          comes later
-START and STOP in one write              checked as START, SLVERR and no STOP while IDLE = 0
+START and STOP in one write              acts as STOP alone, OKAY
 revisit against the next new pixel       pre-emption aborts the accumulating pixel and cancels the
                                          delay line, those pixels are issued again after the revisit,
                                          and each position's new group leaves once

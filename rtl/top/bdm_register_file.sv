@@ -162,7 +162,7 @@ module bdm_register_file (
 
   assign write_error = (idle_only & ~idle)
                      | (sel_dwell & ~dwell_in_range)
-                     | (sel_command & start_bit & (~idle | raster_overflow));
+                     | (sel_command & start_bit & ~stop_bit & (~idle | raster_overflow));
 
   assign write_ok = access & request_write & mapped & ~write_error;
 
