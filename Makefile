@@ -103,11 +103,16 @@ doc/images/%_placed.png: build/%/5_place.odb flow/image.tcl
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: ci model
+.PHONY: ci model signoff
 
 # The checks run on every landing
 ci:
 	scripts/ci.sh
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks, outside continuous integration
+signoff:
+	scripts/signoff_all.sh
 
 # Protocol models, outside continuous integration
 model:
