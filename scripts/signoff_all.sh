@@ -32,9 +32,15 @@ step layout_tile make finish-tile views-tile
 step layout_top make finish-top
 
 # The sign-off command, the tile's whole run first since the top's levels
-# check reads it
-step signoff_tile signoff run signoff/bdm_tile.toml --out build/signoff_tile -j 4
-step signoff_top signoff run signoff/bdm_top.toml --out build/signoff_top -j 4
+# check reads it. Only SIGNOFF PASS counts; OPEN leaves the level open.
+signoff_level() {
+  local level=$1
+  signoff run "signoff/$level.toml" --out "build/signoff_${level#bdm_}" -j 4
+  local status=$?
+  [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
+}
+step signoff_tile signoff_level bdm_tile
+step signoff_top signoff_level bdm_top
 
 # Checks the command doesn't make
 step flat_timing make flat-timing
