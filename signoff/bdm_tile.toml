@@ -46,3 +46,8 @@ load_ff   = 10
 modes     = ["shift"]
 input_ns  = [0.0, 24.0]
 output_ns = [0.0, 24.0]
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "the register bus is 16 bits wide for every level, and the tile's widest register, the threshold, takes 12"
