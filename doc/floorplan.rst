@@ -307,8 +307,10 @@ The ``clk`` port sits 0.88 um west of the centre line, so its trunk runs
 978 um straight up the south channel on TopMetal1 to the die centre
 (1486.80, 979.02), where a balanced H of 80.16 um by 340.92 um reaches the
 four pins. The tree is built in the clock tree stage, not in the reference
-run, whose clocks are ideal. The tile's timing view is written before its
-own tree, so it gives no insertion delay yet.
+run, whose clocks are ideal. The tile's timing views, written from the
+routed tile, give its insertion delay (1.636 ns at the slow corner and
+0.704 ns at the fast one in run ``top_signoff_02``), and the top's tree
+delays its own registers to the tile pins' arrival plus that delay.
 
 
 6 Scan Chains
