@@ -125,7 +125,10 @@ package bdm_ref_pkg;
 
     // Mode 0 draws every sample uniformly. Mode 1 holds each beamlet near its
     // own level, except noisy beamlets, which jump between the two ends of
-    // the range and so fail any threshold.
+    // the range and so fail any threshold. Mode 2 grades the signal-to-noise
+    // ratio over the beamlets: every eighth one is dark with sparse
+    // full-scale spikes, and the others spread over a width that halves from
+    // one beamlet to the next.
     function int new_frame();
       bit [63:0] noisy;
       int        value;
@@ -142,6 +145,10 @@ package bdm_ref_pkg;
       for (int g = 0; g < 64; g++) begin
         if (mode == 0)
           value = random_below(seed, 4096);
+        else if (mode == 2 && g % 8 == 0)
+          value = (random_below(seed, 4) == 0) ? 4095 : 0;
+        else if (mode == 2)
+          value = (613 * g) % (4097 - (4096 >> (g % 8))) + random_below(seed, 4096 >> (g % 8));
         else if (noisy[g])
           value = (next_random(seed) & 1) ? 3900 + random_below(seed, 196) : random_below(seed, 200);
         else

@@ -1025,6 +1025,46 @@ module bdm_tb;
     end
   end
 
+  // READY levels against the slave state, outside the reset windows
+  bit ready_aw_held = 1'b0;
+  bit ready_w_held  = 1'b0;
+  bit ready_ar_held = 1'b0;
+
+  always @(posedge sample_strobe) begin : axi_ready_monitor
+    bit [2:0] expected;
+    bit [2:0] seen;
+    if (checks_armed && !run_over && aclk === 1'b0) begin
+      if (!aresetn) begin
+        ready_aw_held = 1'b0;
+        ready_w_held  = 1'b0;
+        ready_ar_held = 1'b0;
+      end else begin
+        if ((ready_aw_held && ready_w_held) || ready_ar_held || s_axi_bvalid || s_axi_rvalid)
+          expected = 3'b000;
+        else if (ready_aw_held)
+          expected = 3'b010;
+        else if (ready_w_held)
+          expected = 3'b100;
+        else
+          expected = 3'b111;
+        if (ready_ar_held && (ready_aw_held ^ ready_w_held))
+          expected = ready_aw_held ? 3'b010 : 3'b100;
+        seen = {s_axi_awready, s_axi_wready, s_axi_arready};
+        if (!in_core_window(0, 8) && !in_axi_window(0, 8) && seen !== expected)
+          fail($sformatf("AWREADY WREADY ARREADY %b, the slave state (AW %0d W %0d AR %0d held) gives %b",
+                         seen, ready_aw_held, ready_w_held, ready_ar_held, expected));
+        if (s_axi_awvalid && s_axi_awready) ready_aw_held = 1'b1;
+        if (s_axi_wvalid && s_axi_wready)   ready_w_held  = 1'b1;
+        if (s_axi_arvalid && s_axi_arready) ready_ar_held = 1'b1;
+        if (s_axi_bvalid && s_axi_bready) begin
+          ready_aw_held = 1'b0;
+          ready_w_held  = 1'b0;
+        end
+        if (s_axi_rvalid && s_axi_rready) ready_ar_held = 1'b0;
+      end
+    end
+  end
+
   // ===========================================================================
   // Register access
   // ===========================================================================
@@ -1567,6 +1607,75 @@ module bdm_tb;
     require_revisits(1, "AXI reset");
   endtask
 
+  // Every beamlet gets an offset of its own, written tile 3 first, so a tile
+  // that took bus values meant for another shows in its records.
+  function automatic int distinct_offset(int beamlet);
+    return (37 * beamlet + 11) % 256;
+  endfunction
+
+  task automatic run_stale();
+    int first_read;
+    int stale_reads;
+    cycle_limit    = 20000;
+    reference.mode = 0;
+    strict_timing  = 1'b1;
+
+    // distinct offsets, tile 3 first
+    for (int t = 3; t >= 0; t--)
+      for (int l = 0; l < 16; l++)
+        set_offset(16 * t + l, distinct_offset(16 * t + l));
+    configure(5, 1, 0, 4, 2, 12, 1, 1'b0, 0);
+    run_scan(6000);
+
+    // Deep offsets right after a core reset, so the first pixels reach back
+    // before the first frame written. DWELL and SETTLE keep their reset
+    // values, which saves two writes.
+    core_reset_pulse(6);
+    set_offset(48, 8'hF8);
+    set_offset(55, 8'hFF);
+    set_offset(51, 8'hA3);
+    set_offset(53, 8'h4D);
+    set_offset(60, 8'hFC);
+    set_offset(9,  8'hE9);
+    set_offset(30, 8'h7E);
+    set_offset(37, 8'hC2);
+    reg_write(ADDR_SIZE, {1'b0, 15'd0, 1'b0, 15'd11}, OKAY);
+    run_scan(6000);
+
+    first_read  = resolved_issue_frame(0, 0);
+    stale_reads = reference.epoch + 31 - first_read;
+    $display("[cycle %0d] first pixel reads frame %0d, first frame written %0d", cycle,
+             first_read, reference.epoch);
+    if (first_read < 0 || stale_reads < 4)
+      fail($sformatf("the scan after the core reset started in frame %0d, too late to read stale samples (first written %0d)",
+                     first_read, reference.epoch));
+  endtask
+
+  task automatic run_thresholds();
+    int        thresholds [10];
+    int        shorts;
+    int        short_scans;
+    int        scan_shorts [int];
+    cycle_limit    = 40000;
+    reference.mode = 2;
+    strict_timing  = 1'b1;
+    thresholds     = '{1, 6, 15, 22, 70, 200, 800, 2600, 3900, 4095};
+    short_scans    = 0;
+
+    foreach (thresholds[i]) begin
+      configure(4 + 3 * (i % 4), 1, thresholds[i], 60, 10 + i, 10, 1, 1'b1, 2);
+      run_scan(8000);
+      shorts = 0;
+      foreach (short_mask[index]) shorts += $countones(short_mask[index]);
+      scan_shorts[thresholds[i]] = shorts;
+      if (shorts > 0) short_scans++;
+      $display("[cycle %0d] Tcode %0d: %0d short records in %0d new groups", cycle, thresholds[i], shorts,
+               next_new_index);
+    end
+    if (scan_shorts[4095] < 40 || short_scans < 5)
+      fail($sformatf("the sweep found short records in %0d scans, %0d at Tcode 4095", short_scans, scan_shorts[4095]));
+  endtask
+
   task automatic run_offset31();
     cycle_limit    = 30000;
     reference.mode = 0;
@@ -1585,6 +1694,78 @@ module bdm_tb;
     configure(8, 63, 12'h300, 20, 20, 16, 1, 1'b1, 2);
     run_scan(12000);
     require_revisits(1, "offset with short pixels");
+  endtask
+
+  // The master offers the second write's leading beat right after the first
+  // handshake and keeps it valid. The slave serves one transfer at a time, so
+  // it must refuse that beat until the first write has been answered.
+  task automatic leading_channel_writes(bit data_first, bit [11:0] first_address, bit [31:0] first_data,
+                                        bit [11:0] second_address, bit [31:0] second_data);
+    bit [11:0] address [2];
+    bit [31:0] data [2];
+    string     leading;
+    int        lead_done;
+    int        trail_done;
+    int        answered;
+    int        since_lead;
+    int        steps;
+    bit        lead_fire;
+    bit        trail_fire;
+    address    = '{first_address, second_address};
+    data       = '{first_data, second_data};
+    leading    = data_first ? "W" : "AW";
+    lead_done  = 0;
+    trail_done = 0;
+    answered   = 0;
+    since_lead = 0;
+    steps      = 0;
+
+    forever begin
+      axi_drive_point();
+      s_axi_wstrb   = 4'hF;
+      s_axi_bready  = trail_done > answered;
+      if (data_first) begin
+        s_axi_wvalid  = lead_done < 2;
+        s_axi_wdata   = data[lead_done % 2];
+        s_axi_awvalid = trail_done < lead_done && since_lead >= 6;
+        s_axi_awaddr  = address[trail_done % 2];
+      end else begin
+        s_axi_awvalid = lead_done < 2;
+        s_axi_awaddr  = address[lead_done % 2];
+        s_axi_wvalid  = trail_done < lead_done && since_lead >= 6;
+        s_axi_wdata   = data[trail_done % 2];
+      end
+
+      axi_sample_point();
+      lead_fire  = data_first ? s_axi_wvalid && s_axi_wready : s_axi_awvalid && s_axi_awready;
+      trail_fire = data_first ? s_axi_awvalid && s_axi_awready : s_axi_wvalid && s_axi_wready;
+      since_lead++;
+      if (lead_fire) begin
+        if (lead_done > answered)
+          fail($sformatf("%s of the write to 0x%03h accepted while the write to 0x%03h was not answered",
+                         leading, address[1], address[0]));
+        lead_done++;
+        since_lead = 0;
+      end
+      if (trail_fire) trail_done++;
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (s_axi_bresp != OKAY)
+          fail($sformatf("write to 0x%03h with %s first answered %s", address[answered], leading,
+                         response_name(s_axi_bresp)));
+        apply_write(address[answered], data[answered], 4'hF);
+        answered++;
+      end
+      steps++;
+      if (answered == 2 || steps > 200) break;
+    end
+    if (answered != 2) fail($sformatf("writes with %s first never finished", leading));
+
+    axi_drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    reg_check(address[0], data[0] & field_mask(address[0]));
+    reg_check(address[1], data[1] & field_mask(address[1]));
   endtask
 
   task automatic register_checks();
@@ -1635,6 +1816,10 @@ module bdm_tb;
     reg_check(ADDR_STATUS, 32'h1);
     reg_write(ADDR_QUEUE_DROPS, 32'h1, OKAY);
     reg_check(ADDR_QUEUE_DROPS, 0);
+
+    // one channel ahead of the other
+    leading_channel_writes(1'b1, ADDR_THRESHOLD, 32'h0000_05A3, ADDR_SETTLE, 32'h0000_002C);
+    leading_channel_writes(1'b0, ADDR_ORIGIN, 32'h0123_0456, ADDR_REVISIT, 32'h0000_3301);
 
     // START outside the position range
     reg_write(ADDR_ORIGIN, {1'b0, 15'd0, 1'b0, 15'd32760}, OKAY);
@@ -1775,9 +1960,13 @@ module bdm_tb;
     $display("test %s seed %0d", test_name, run_seed);
 
     // power-on reset
+    core_reset_first = cycle;
+    axi_reset_first  = cycle;
     repeat (16) @(negedge clk);
-    rst_n   = 1'b1;
-    aresetn = 1'b1;
+    rst_n              = 1'b1;
+    aresetn            = 1'b1;
+    core_reset_release = cycle;
+    axi_reset_release  = cycle + 1;
     repeat (8) @(negedge clk);
     checks_armed      = 1'b1;
     previous_position = {defl_kind, defl_y, defl_x};
@@ -1785,17 +1974,19 @@ module bdm_tb;
     stream_enable = 1'b1;
 
     case (test_name)
-      "workload":  run_workload();
-      "rescan":    run_rescan();
-      "dark64":    run_dark64();
-      "preempt":   run_preempt();
-      "window":    run_window();
-      "resets":    run_resets();
-      "offset31":  run_offset31();
-      "idlewrite": run_idlewrite();
-      "replay":    run_replay();
-      "gaps":      run_gaps();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":   run_workload();
+      "rescan":     run_rescan();
+      "dark64":     run_dark64();
+      "preempt":    run_preempt();
+      "window":     run_window();
+      "resets":     run_resets();
+      "offset31":   run_offset31();
+      "idlewrite":  run_idlewrite();
+      "replay":     run_replay();
+      "gaps":       run_gaps();
+      "stale":      run_stale();
+      "thresholds": run_thresholds();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     repeat (50) @(negedge clk);
