@@ -30,8 +30,8 @@ step() {
 # Model, checks and their failure cases
 step tests python3 -m pytest -q tests
 
-# Function: design, bench and mutants of the whole block
-step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench,mutants --out $out/signoff_function"
+# Function: design, bench, mutants and, from RTL freeze on, coverage
+step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function"
 
 # Tile through placement, its netlist against the RTL, its floorplan targets
 step place_tile make place-tile

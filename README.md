@@ -51,7 +51,12 @@ tile's timing, layout, DRC and LVS checks; flat timing.
 Open, with their figures in `signoff/pending`: the mutation score of the
 bench; the whole `signoff run` of each level (power, IR drop, gate-level
 simulation, equivalence and the decks of the top have not passed a whole
-run yet). Neither level is signed off yet. RTL freeze has not been declared.
+run yet). Neither level is signed off yet.
+
+RTL freeze is declared at commit `76bb035`: later RTL changes need a reason
+from a report, a review or a failing test. From this commit on, CI also runs
+the coverage check (98.8% of lines and 96.7% of branches, sign-off coverage
+check at `370d3e3`).
 
 ## Building and testing
 
@@ -59,8 +64,8 @@ The test command is
 
     make ci
 
-which runs the model and script tests, the sign-off command's design, bench
-and mutation checks, the tile through placement, the equivalence of its
+which runs the model and script tests, the sign-off command's design, bench,
+mutation and coverage checks, the tile through placement, the equivalence of its
 placed netlist with the RTL, its floorplan and scan targets, and the early
 constraint checks of both levels (`scripts/ci.sh`). `.ci/run` installs
 pytest and calls it.
