@@ -2,7 +2,7 @@
 # equiv.mk : equivalence of the flow's netlists with the RTL
 # ============================================================================
 
-.PHONY: equiv-tile equiv-tile-negative equiv-top equiv-tile-inputs
+.PHONY: equiv-tile equiv-tile-negative equiv-top equiv-tile-inputs equiv-tile-final
 
 EQUIV_DIR     := build/equiv
 EQUIV_JOB     := tools/equiv_job.yaml
@@ -88,6 +88,16 @@ equiv-tile-inputs: build/bdm_tile/5_place.odb
 
 equiv-tile: equiv-tile-inputs
 	$(call equiv_run,$(EQUIV_DIR)/bdm_tile)
+
+# The routed tile, with its clock tree, repair buffers, diodes and fill,
+# against the same reference and job
+equiv-tile-final: build/bdm_tile/final.odb
+	$(call equiv_inputs,bdm_tile,$(EQUIV_DIR)/bdm_tile_final)
+	LEVEL=bdm_tile BUILD_DIR=build/bdm_tile STAGE=final NETLIST=$(EQUIV_DIR)/bdm_tile_final/final.v \
+	  $(PNR) -exit -no_init -no_splash -threads $(EQUIV_THREADS) \
+	  -log $(EQUIV_DIR)/bdm_tile_final/write_netlist.log flow/write_netlist.tcl > /dev/null
+	python3 tools/netlist_edit.py $(EQUIV_DIR)/bdm_tile_final/final.v $(EQUIV_DIR)/bdm_tile_final/in/net.v --remove-port scan_out
+	$(call equiv_run,$(EQUIV_DIR)/bdm_tile_final)
 
 # ----------------------------------------------------------------------------
 # Faults the tile's job must find
