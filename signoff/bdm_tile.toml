@@ -51,3 +51,7 @@ output_ns = [0.0, 24.0]
 what   = "unread_input"
 names  = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
 reason = "the register bus is 16 bits wide for every level, and the tile's widest register, the threshold, takes 12"
+
+[[retimed]]
+registers = ["u_reader.*"]
+reason    = "the record reader's output FIFO sits behind one clock gate an entry, whose next states the register comparison reads as different; the equivalence check proves the routed netlist equal to the RTL register for register free (make equiv-tile-final)"
