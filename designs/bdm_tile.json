@@ -66,7 +66,9 @@
       "+test=offset31",
       "+test=idlewrite",
       "+test=replay",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=stale",
+      "+test=thresholds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,19 @@ package bdm_ref_pkg;
     return level < lg(longint'(threshold)) - 256;
   endfunction
 
+  // Distance of a new record's level L above the limit lg(Tcode) - 256
+  function automatic int snr_margin(longint sum, longint squares, int count, int threshold);
+    longint variance;
+    variance = longint'(count) * squares - sum * sum;
+    return 2 * lg(sum) + lg(longint'(count)) - lg(variance) - lg(longint'(threshold)) + 256;
+  endfunction
+
+  function automatic int leading_one(longint x);
+    for (int position = 62; position > 0; position--)
+      if (x[position]) return position;
+    return 0;
+  endfunction
+
   // ===========================================================================
   // Output words
   // ===========================================================================
@@ -104,6 +117,11 @@ package bdm_ref_pkg;
     int          threshold;
     int          offset [64];
 
+    // ladder levels by local beamlet
+    int          ladder_period;
+    int          ladder_high [16];
+    int          ladder_low [16];
+
     // results
     longint      sum [64];
     longint      squares [64];
@@ -121,6 +139,7 @@ package bdm_ref_pkg;
       burst_beamlet  = 0;
       frames         = 0;
       epoch          = 0;
+      ladder_period  = 2;
     endfunction
 
     // Mode 0 draws every sample uniformly. Mode 1 holds each beamlet near its
@@ -128,7 +147,9 @@ package bdm_ref_pkg;
     // the range and so fail any threshold. Mode 2 grades the signal-to-noise
     // ratio over the beamlets: every eighth one is dark with sparse
     // full-scale spikes, and the others spread over a width that halves from
-    // one beamlet to the next.
+    // one beamlet to the next. Mode 3 repeats a pattern of ladder_period
+    // frames, one high and the rest low, whose ratio of mean to spread does
+    // not depend on the level.
     function int new_frame();
       bit [63:0] noisy;
       int        value;
@@ -149,6 +170,8 @@ package bdm_ref_pkg;
           value = (random_below(seed, 4) == 0) ? 4095 : 0;
         else if (mode == 2)
           value = (613 * g) % (4097 - (4096 >> (g % 8))) + random_below(seed, 4096 >> (g % 8));
+        else if (mode == 3)
+          value = (frames % ladder_period == 0) ? ladder_high[g % 16] : ladder_low[g % 16];
         else if (noisy[g])
           value = (next_random(seed) & 1) ? 3900 + random_below(seed, 196) : random_below(seed, 200);
         else

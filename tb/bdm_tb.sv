@@ -357,6 +357,11 @@ module bdm_tb;
   longint    new_group_cycle   [$];
   longint    new_group_records [$];
 
+  // ladder coverage of tile 0 by lane and leading one of S
+  bit        ladder_watch      = 1'b0;
+  bit [17:0] ladder_above      [2];
+  bit [17:0] ladder_below      [2];
+
   // run totals
   longint    records_out       = 0;
   int        groups_new        = 0;
@@ -576,6 +581,24 @@ module bdm_tb;
   // ===========================================================================
   // Pixel stream parser
   // ===========================================================================
+  // A record counts for its lane when an error of one octave in lg(S), which
+  // moves L by 128, would flip its short bit.
+  task automatic note_ladder();
+    int margin;
+    int position;
+    int lane;
+    for (int g = 0; g < 16; g++) begin
+      if (reference.sum[g] == 0 || longint'(scan_dwell) * reference.squares[g] == reference.sum[g] * reference.sum[g])
+        continue;
+      margin   = snr_margin(reference.sum[g], reference.squares[g], scan_dwell, scan_threshold);
+      position = leading_one(reference.sum[g]);
+      lane     = g / 8;
+      if (position > 17) continue;
+      if (margin >= 0 && margin < 128)  ladder_above[lane][position] = 1'b1;
+      if (margin < 0 && margin >= -128) ladder_below[lane][position] = 1'b1;
+    end
+  endtask
+
   task automatic open_new_group();
     int        index;
     int        frame;
@@ -595,6 +618,7 @@ module bdm_tb;
     end
     mask = reference.mask;
     reference.expect_new(index);
+    if (ladder_watch && scan_threshold != 0) note_ladder();
     short_mask[index] = mask;
     flag_cycle[index] = last_read_cycle(frame) + 11;
     new_done[index]   = 1'b1;
@@ -1651,12 +1675,37 @@ module bdm_tb;
                      first_read, reference.epoch));
   endtask
 
+  // Beamlet l of either lane gets S in the middle of the octave of leading
+  // one first + l % 8, from a pattern of one high and period - 1 low frames.
+  task automatic set_ladder(int dwell, int period, int first);
+    int     position;
+    longint target;
+    longint total;
+    reference.mode          = 3;
+    reference.ladder_period = period;
+    for (int l = 0; l < 16; l++) begin
+      position = first + l % 8;
+      if (position == 0)       target = 1;
+      else if (position == 17) target = (longint'(1) << 17) + (longint'(1) << 12);
+      else                     target = 3 * (longint'(1) << (position - 1));
+      total = target * period / dwell;
+      if (total <= 4095) begin
+        reference.ladder_high[l] = int'(total);
+        reference.ladder_low[l]  = 0;
+      end else begin
+        reference.ladder_high[l] = 4095;
+        reference.ladder_low[l]  = int'((total - 4095 + period - 2) / (period - 1));
+      end
+    end
+  endtask
+
   task automatic run_thresholds();
     int        thresholds [10];
+    int        ladder [6][4];
     int        shorts;
     int        short_scans;
     int        scan_shorts [int];
-    cycle_limit    = 40000;
+    cycle_limit    = 80000;
     reference.mode = 2;
     strict_timing  = 1'b1;
     thresholds     = '{1, 6, 15, 22, 70, 200, 800, 2600, 3900, 4095};
@@ -1674,6 +1723,39 @@ module bdm_tb;
     end
     if (scan_shorts[4095] < 40 || short_scans < 5)
       fail($sformatf("the sweep found short records in %0d scans, %0d at Tcode 4095", short_scans, scan_shorts[4095]));
+
+    // Leading-one ladder. Each pattern runs with Tcode about half and about
+    // twice the beamlets' SNR, so an octave lost or gained in lg(S) flips
+    // the short bit. DWELL and an OFFSET are written after THRESHOLD, and
+    // the tile must keep the threshold through them.
+    ladder = '{'{4, 4, 0, 11}, '{4, 4, 0, 43}, '{32, 2, 8, 256}, '{32, 2, 8, 1024},
+               '{64, 2, 10, 512}, '{64, 2, 10, 2048}};
+    ladder_above = '{default: '0};
+    ladder_below = '{default: '0};
+    foreach (ladder[i]) begin
+      set_ladder(ladder[i][0], ladder[i][1], ladder[i][2]);
+      configure(ladder[i][0], 1, ladder[i][3], 30, 40 + i, 2, 1, 1'b1, 1);
+      reg_write(ADDR_DWELL, ladder[i][0], OKAY);
+      set_offset(3, 0);
+      ladder_watch = 1'b1;
+      run_scan(12000);
+      ladder_watch = 1'b0;
+      shorts = 0;
+      foreach (short_mask[index]) shorts += $countones(short_mask[index]);
+      $display("[cycle %0d] ladder D=%0d from position %0d, Tcode %0d: %0d short records", cycle,
+               ladder[i][0], ladder[i][2], ladder[i][3], shorts);
+    end
+    for (int lane = 0; lane < 2; lane++)
+      if (ladder_above[lane] != '1 || ladder_below[lane] != '1)
+        fail($sformatf("ladder of lane %0d missed leading-one positions: 0x%05h above the limit, 0x%05h below",
+                       lane, ladder_above[lane], ladder_below[lane]));
+
+    // A core reset returns THRESHOLD to 0, which marks no record short, while
+    // the data stay far below the Tcode of the last scan.
+    core_reset_pulse(6);
+    reg_check(ADDR_THRESHOLD, 0);
+    reg_write(ADDR_SIZE, {1'b0, 15'd0, 1'b0, 15'd3}, OKAY);
+    run_scan(6000);
   endtask
 
   task automatic run_offset31();
