@@ -33,9 +33,11 @@ step layout_top make finish-top
 
 # The sign-off command, the tile's whole run first since the top's levels
 # check reads it. Only SIGNOFF PASS counts; OPEN leaves the level open.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 signoff_level() {
   local level=$1
-  signoff run "signoff/$level.toml" --out "build/signoff_${level#bdm_}" -j 4
+  signoff run "signoff/$level.toml" --out "build/signoff_${level#bdm_}" -j 4 ${SIGNOFF_FLAGS:-}
   local status=$?
   [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
 }
