@@ -35,9 +35,9 @@ and earlier, as each row says.
 | Partition utilization | 56% | 55.8% as sized from synthesis, 60.1% as routed | `tile_signoff_02` |
 | Plain channel between tiles | at most 40 um | 39.84 um | top floorplan, `7ae34c5` |
 | Outline aspect | about 1.5 | 2,973.60 x 1,958.04 um, 1.52 | top floorplan, `7ae34c5` |
-| Static IR drop | tile 2.0%, top 1.0% | tile 0.48% (estimate, flow's analysis, no workload); sign-off figure open | `tile_signoff_02` |
+| Static IR drop | tile 2.0%, top 1.0% | tile 0.037% at 43.5 mW on the workload (sign-off ir); top not yet judged by sign-off | whole tile run at `76bb035` |
 | Cells | tile 16,000, top 12,000 (plan) | tile 16,710, top 15,334 synthesized | first synthesis, `fde0cd1` |
-| DRC and LVS | clean | tile clean; top not run yet | `tile_signoff_02` |
+| DRC and LVS | clean | tile clean, top clean | `tile_signoff_02`, `top_signoff_02` |
 
 ## Status
 
@@ -49,9 +49,16 @@ scan, power grid, placement, clock tree and routing of both levels; the
 tile's timing, layout, DRC and LVS checks; flat timing.
 
 Open, with their figures in `signoff/pending`: the mutation score of the
-bench; the whole `signoff run` of each level (power, IR drop, gate-level
-simulation, equivalence and the decks of the top have not passed a whole
-run yet). Neither level is signed off yet.
+bench at both levels (top 24 of 30, tile 21 of 30, 26 needed; the
+survivors left change nothing at the ports, `runs/bench_mutants_01.rst`).
+The tile's whole `signoff run` at `76bb035` passed 25 checks and failed
+mutants, rtl, structure and record; rtl and structure pass since
+`7b46bfa`, and record needs the figures of a run with `--record`. The
+top has passed timing, layout, DRC and LVS (`top_signoff_02`, on a layout
+built from the RTL before the freeze) but not yet a whole run: power, IR
+drop, gate-level simulation, equivalence and rtl are unjudged there. The
+top's chain 5 changes from clk to aclk without a lockup latch. Neither
+level is signed off.
 
 RTL freeze is declared at commit `76bb035`: later RTL changes need a reason
 from a report, a review or a failing test. From this commit on, CI also runs
