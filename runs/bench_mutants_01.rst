@@ -68,3 +68,18 @@ Verilator time, all runs       about 4 s    3.4 s
 
 The mutation bar is not met. The check stays open in the sign-off's
 pending list with these figures.
+
+5. Tile
+=======
+
+The tile's whole run at ``76bb035`` caught 21 of 30 mutants over all
+modules, with ``stale`` and ``thresholds`` missing from the tile's own run
+list. With both added and a leading-one ladder, a threshold written before
+DWELL and an OFFSET, and a core reset that must clear THRESHOLD (commit
+``46be9cd``), the tile's check caught 24 of 30 and 19 of 20 in control;
+the top's stayed at 24 of 30. Survivors 1, 11 and 27 change nothing at
+any port. Survivors 26, 29, 30 and 95 differ only at the tile's own
+ports, which the top's bench drives only as the top does: the slot count
+and the tile's pixel parity step together, and the register bus holds its
+address and data between writes. A bench that drives the tile directly
+would reach them and is not written yet.
