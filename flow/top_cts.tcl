@@ -165,7 +165,9 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # The libraries allow a fanout of 8 on every net, clocks included, so the
 # leaf clusters hold at most 8 pins. Skew is bounded, or the builder would
-# spend it on data paths.
+# spend it on data paths. The tree is built of buffers alone, because the
+# queue SRAM clock buffers below copy their captures' leaf buffer. With a
+# lockup latch among the sinks the builder otherwise turns to inverters.
 set root_nets [list [[$root findITerm X] getNet] [[$axi_root findITerm X] getNet]]
 
 estimate_parasitics -placement
@@ -174,7 +176,8 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -distance_between_buffers 300 \
   -apply_ndr half \
-  -max_skew 0.15
+  -max_skew 0.15 \
+  -no_inverters
 
 # ----------------------------------------------------------------------------
 # Queue SRAM clock buffers
@@ -203,6 +206,7 @@ proc fanout_of {net} {
 
 set max_fanout  8
 set sram_buffers {}
+set sram_direct  {}
 dict for {macro registers} $captures {
   set leaves {}
   foreach register $registers {
@@ -218,8 +222,25 @@ dict for {macro registers} $captures {
       break
     }
   }
+  # With every feeding net full, the clock pins join a capture leaf's own
+  # net that has room, which puts them at their captures' arrival.
   if {$chosen eq ""} {
-    error "every leaf of the captures of [$macro getName] is fed by a full net"
+    set pins [lmap pin $sram_clock_pins { $macro findITerm $pin }]
+    foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
+      set leaf_net [[$leaf findITerm X] getNet]
+      if {[fanout_of $leaf_net] + [llength $pins] <= $max_fanout} {
+        foreach iterm $pins {
+          $iterm connect $leaf_net
+        }
+        dict set sram_direct $macro $leaf
+        set chosen $leaf
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "every leaf of the captures of [$macro getName] and every net above them is full"
+    }
+    continue
   }
 
   set name   [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
