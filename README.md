@@ -51,9 +51,12 @@ tile's timing, layout, DRC and LVS checks; flat timing.
 Open, with their figures in `signoff/pending`: the mutation score of the
 bench at both levels (top 24 of 30, tile 21 of 30, 26 needed; the
 survivors left change nothing at the ports, `runs/bench_mutants_01.rst`).
-The tile's whole `signoff run` at `76bb035` passed 25 checks and failed
-mutants, rtl, structure and record; rtl and structure pass since
-`7b46bfa`, and record needs the figures of a run with `--record`. The
+A `make signoff` from a clean checkout of `4c04d5c` rebuilt the tile and
+its whole `signoff run` passed 27 checks and failed only mutants
+(`runs/signoff_clean_01.rst`); its figures are recorded in
+`runs/signoff.csv`. The same run stopped at the top's clock tree, which
+was fixed and the top rerouted to GDS, but the top's whole run did not end
+within the session. The
 top has passed timing, layout, DRC and LVS (`top_signoff_02`, on a layout
 built from the RTL before the freeze) but not yet a whole run: power, IR
 drop, gate-level simulation, equivalence and rtl are unjudged there. The
