@@ -467,7 +467,7 @@ def main():
         out.mkdir(parents=True, exist_ok=True)
         simulated = []
         for path in netlists:
-            copy = out / f"{path.stem}.delayed.v"
+            copy = out / f"{path.parent.name}_{path.stem}.delayed.v"
             delay_flop_outputs(path, copy)
             simulated.append(copy)
         chains = CHAINS[arguments.level]
