@@ -56,3 +56,40 @@ write_clock_report $reports/final_clock.rpt "final database, extracted wires" $c
 set file [open $reports/final.rpt w]
 puts $file [format "%-24s %s" "source stage" $stage]
 close $file
+
+# ----------------------------------------------------------------------------
+# Lockup latches in shift mode
+# ----------------------------------------------------------------------------
+# The shift constraints are read last, over the functional ones, whose
+# clocks they define anew. Only that and the note on the tiles' tied test
+# pins may be said while they are read. Each latch is timed from the
+# launching flop into its D pin and from its Q pin into the capturing flop.
+with_output_to_variable messages { read_sdc constraints/$level.shift.sdc }
+set faults [lsearch -all -inline -regexp [split $messages \n] {WARNING|ERROR}]
+set faults [lsearch -all -inline -not -regexp $faults {STA-9735|STA-3793}]
+if {[llength $faults]} {
+  error "[llength $faults] unexpected messages while reading the shift constraints:\n[join $faults \n]"
+}
+
+proc worst_path_slack {kind corner args} {
+  set paths [find_timing_paths -path_delay $kind -scene $corner -group_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    error "no $kind path [join $args]"
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set file [open $reports/final_lockup.rpt w]
+puts $file "shift mode, extracted wires"
+puts $file [format "%-20s %-6s %10s %10s %10s %10s" latch corner "setup in" "hold in" "setup out" "hold out"]
+foreach latch [get_cells -quiet scan_lockup_*] {
+  set name [get_full_name $latch]
+  foreach corner $corners {
+    set into [list -to [get_pins $name/D]]
+    set out  [list -through [get_pins $name/Q]]
+    puts $file [format "%-20s %-6s %10.3f %10.3f %10.3f %10.3f" $name $corner \
+      [worst_path_slack max $corner {*}$into] [worst_path_slack min $corner {*}$into] \
+      [worst_path_slack max $corner {*}$out]  [worst_path_slack min $corner {*}$out]]
+  }
+}
+close $file

@@ -212,8 +212,43 @@ proc q_net {inst index} {
   return $net
 }
 
-set report [open $reports/scan_chains.rpt w]
-set index 0
+# A chain that passes from one clock to another gets a latch at the change,
+# transparent while the launching clock is low, so that the capturing flop
+# takes the bit held from the launching edge and its own clock may arrive
+# after the launching one. It stands beside the launching element, so that
+# both hang on one leaf of the tree.
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master    [$db findMaster sg13g2_tiehi]
+set row_ys {}
+foreach row [$block getRows] {
+  lappend row_ys [expr {double([[$row getBBox] yMin]) / $dbu}]
+}
+set lowest_row  [tcl::mathfunc::min {*}$row_ys]
+set highest_row [tcl::mathfunc::max {*}$row_ys]
+
+proc lockup_latch {name data clock_net place} {
+  global block dbu lockup_master tie_master lowest_row highest_row
+  lassign $place x y
+  set y [expr {min(max($y, $lowest_row), $highest_row)}]
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  set tie   [odb::dbInst_create $block $tie_master [string map {lockup tie} $name]]
+  foreach inst [list $latch $tie] {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  set high [odb::dbNet_create $block [$tie getName]_high]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm D] connect $data
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+set report  [open $reports/scan_chains.rpt w]
+set index   0
+set lockups {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set tile_output [lindex $tile_outputs $chain]
@@ -232,9 +267,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $tile_output connect $previous
   }
 
+  set tile       [$tile_output getInst]
+  set clock_net  [[$tile findITerm clk] getNet]
+  set launcher   [$tile_output getName]
+  set place      [centre $tile_output]
+  set count      0
   foreach inst $order {
+    set capture_net [[$inst findITerm CLK] getNet]
+    if {[$capture_net getName] ne [$clock_net getName]} {
+      set name     scan_lockup_${chain}_[incr count]
+      set previous [lockup_latch $name $previous $clock_net $place]
+      lappend lockups [format "lockup %-18s chain %d  %s -> %s  after %s  before %s" $name $chain \
+        [$clock_net getName] [$capture_net getName] $launcher [$inst getName]]
+    }
     [$inst findITerm SCD] connect $previous
-    set previous [q_net $inst [incr index]]
+    set previous  [q_net $inst [incr index]]
+    set clock_net $capture_net
+    set launcher  [$inst getName]
+    set place     [centre $inst]
   }
   $bterm connect $previous
 
@@ -242,6 +292,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $report [format "chain %d  %-8s %5d top flops  clocks %-10s %s -> %s" $chain \
     [[$tile_output getInst] getName] [llength $order] [join $clocks ,] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+foreach line $lockups {
+  puts $report $line
 }
 close $report
 
@@ -347,4 +400,4 @@ incr buffers
 foreach net $old_nets {
   odb::dbNet_destroy $net
 }
-puts "scan: $chain_count chains through the tiles, $buffers buffers in [expr {$depth + 1}] levels on scan_en"
+puts "scan: $chain_count chains through the tiles, [llength $lockups] lockup latches, $buffers buffers in [expr {$depth + 1}] levels on scan_en"

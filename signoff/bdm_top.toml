@@ -55,6 +55,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the eight top chains are swapped in and stitched by the layout flow"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a top chain passes from clk to aclk; transparent while the launching clock is low, so the capturing flop may be clocked later"
+
 # Reset and test ports: 20% of the period outside in func, 20% of 40 ns in shift
 [[timing.port]]
 name     = "rst_n"
