@@ -12,8 +12,8 @@ SCAN_STAGE_TILE  ?= final
 SCAN_STAGE_TOP   ?= final
 TARGETS_STAGE_TILE ?= final
 TARGETS_STAGE_TOP  ?= final
-TILE_SIGNOFF_REPORT ?= build/signoff_tile/report.json
-TOP_SIGNOFF_REPORT  ?= build/signoff_top/report.json
+TILE_SIGNOFF_REPORT ?= build/signoff/bdm_tile/report.json
+TOP_SIGNOFF_REPORT  ?= build/signoff/bdm_top/report.json
 
 TILE_NETLIST := $(CHECKS_DIR)/netlists/bdm_tile/$(SCAN_STAGE_TILE).v
 TOP_NETLIST  := $(CHECKS_DIR)/netlists/bdm_top/$(SCAN_STAGE_TOP).v

@@ -5,8 +5,8 @@
 .PHONY: flat-timing flat-timing-negative
 
 FLAT_DIR      ?= build/flat
-FLAT_TILE_RUN ?= build/signoff_tile
-FLAT_TOP_RUN  ?= build/signoff_top
+FLAT_TILE_RUN ?= build/signoff/bdm_tile
+FLAT_TOP_RUN  ?= build/signoff/bdm_top
 FLAT_BUDGETS  ?= signoff/bdm_tile.toml
 FLAT_MODES    ?= func shift
 FLAT_CORNERS  ?= slow fast

@@ -48,8 +48,8 @@ Starflower-BDM Floorplan, sections 1 and 3, and lies in the LEF abstract and
 the top's DEF. The final stage of each level also writes its own extraction
 with coupling capacitors (``build/<level>/final.spef``). Flat timing reads
 the sign-off runs' netlists and parasitics from the folders named by
-``FLAT_TILE_RUN`` and ``FLAT_TOP_RUN`` (``build/signoff_tile`` and
-``build/signoff_top`` by default).
+``FLAT_TILE_RUN`` and ``FLAT_TOP_RUN`` (``build/signoff/bdm_tile`` and
+``build/signoff/bdm_top`` by default).
 
 
 2 Building the Views

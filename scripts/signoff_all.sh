@@ -37,7 +37,7 @@ step layout_top make finish-top
 # the main figures.
 signoff_level() {
   local level=$1
-  signoff run "signoff/$level.toml" --out "build/signoff_${level#bdm_}" -j 4 ${SIGNOFF_FLAGS:-}
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j 4 ${SIGNOFF_FLAGS:-}
   local status=$?
   [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
 }
