@@ -56,6 +56,11 @@ stage  = "layout"
 reason = "scan flops and the eight top chains are swapped in and stitched by the layout flow"
 
 [[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[31]"]
+reason = "address bits 1:0 are ignored, so each register answers at the four byte addresses of its word, and no register holds a bit 31 (interface, sections 3.2 and 4.1)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a top chain passes from clk to aclk; transparent while the launching clock is low, so the capturing flop may be clocked later"
