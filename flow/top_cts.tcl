@@ -180,6 +180,41 @@ clock_tree_synthesis \
   -no_inverters
 
 # ----------------------------------------------------------------------------
+# Root branches
+# ----------------------------------------------------------------------------
+# A small tree comes back one level deep, with all its leaves on the root,
+# past the libraries' fanout of 8. Such a root gets branch buffers, each
+# beside its group of leaves, before the roots are delayed and balanced.
+foreach net $root_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [$iterm getName] [microns $x] [microns $y]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads  [lsort -real -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  set root_name [$net getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {[tcl::mathfunc::max {*}[lmap load $members { lindex $load 1 }]] / 2 \
+               + [tcl::mathfunc::min {*}[lmap load $members { lindex $load 1 }]] / 2}]
+    set y [expr {[tcl::mathfunc::max {*}[lmap load $members { lindex $load 2 }]] / 2 \
+               + [tcl::mathfunc::min {*}[lmap load $members { lindex $load 2 }]] / 2}]
+    trunk_buffer [insert_buffer -load_pins [lmap load $members { get_pins [lindex $load 0] }] \
+      -buffer_cell $trunk_cell -location [list $x [row_near $y]] \
+      -buffer_name ${root_name}_branch -net_name ${root_name}_branch] \
+      ${root_name}_branch_$group ${root_name}_group_$group
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Queue SRAM clock buffers
 # ----------------------------------------------------------------------------
 # Each macro gets a buffer of its captures' leaf type, fed from the net
