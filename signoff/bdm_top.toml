@@ -25,7 +25,7 @@ lib  = { slow = "build/bdm_tile/views/bdm_tile_slow.lib", typical = "build/bdm_t
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/bdm_top.func.sdc"]
+sdc  = ["constraints/bdm_top.func.sdc", "constraints/bdm_top.func_case.sdc"]
 
 [[mode]]
 name = "shift"
@@ -59,6 +59,11 @@ reason = "scan flops and the eight top chains are swapped in and stitched by the
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[31]"]
 reason = "address bits 1:0 are ignored, so each register answers at the four byte addresses of its word, and no register holds a bit 31 (interface, sections 3.2 and 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of both responses is always 0 (interface, section 3.2)"
 
 [[allow]]
 what   = "latch"
