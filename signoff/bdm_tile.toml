@@ -16,6 +16,12 @@ name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
+[[extra_bench]]
+top      = "bdm_tile_tb"
+files    = ["tb/bdm_ref_pkg.sv", "tb/bdm_tile_tb.sv"]
+plusargs = ["+test=commands +seed=1", "+test=backpressure +seed=2", "+test=registers +seed=3",
+            "+test=aborts +seed=4", "+test=resets +seed=5", "+test=gaps +seed=6"]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/bdm_tile.func.sdc"]
