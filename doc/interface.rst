@@ -137,6 +137,10 @@ scan_out            out  2      scan chain outputs (low in RTL)
 ``flag_valid`` comes once for every completed pixel of any kind and never for
 an aborted one. ``flag_short`` is all 0 for revisit and replay pixels.
 
+Every tile output reads 0 after a core reset. ``flag_slot`` and ``flag_short``
+keep their last value while ``flag_valid`` is 0, and ``rec_data`` keeps its
+last value while ``rec_valid`` is 0.
+
 ``rec_ready`` is registered at the tile port like every input, so the record
 port runs with a ready latency of two cycles. Every cycle with ``rec_valid`` = 1
 transfers one record. The tile drives ``rec_valid`` = 1 in cycle j + 2 only if

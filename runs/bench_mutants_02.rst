@@ -130,11 +130,11 @@ the bench. Both runs that were tried fail on it.
 * Only the design's own bench binds at a release, so there the tile stays
   at 80% over all modules (85% needed). The tile's design still names the
   top's bench.
-* The pending row ``bdm_tile:mutants`` now fails the check, because nothing
-  fails under it. The row was not changed here.
-* The documents give no reset value for the tile's outputs. The bench
-  requires 0, as the Interface Specification, section 1.4 states for the
-  top's position outputs.
+* The pending row ``bdm_tile:mutants`` failed the check in this run,
+  because nothing fails under it. It was removed in the next commit.
+* The documents gave no reset value for the tile's outputs when the bench
+  was written. The bench requires 0 and held values while the strobes are
+  low, which the Interface Specification, section 2 now states.
 * Commands always arrive in the read cycle of slot 0, the only timing the
   specification gives. A command that arrives earlier and waits for slot 0
   is not driven, which leaves one branch of the pixel control uncovered.
