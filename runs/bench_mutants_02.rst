@@ -146,6 +146,9 @@ the bench. Both runs that were tried fail on it.
   out.
 * The reference package's draw, which updates its state through an inout
   argument, returned 0 on every draw when first called from this bench's
-  tasks. The bench keeps its own draw functions. The cause was not found,
-  and the top's bench, which calls the draw through its reference class,
-  was not examined for the same fault.
+  tasks. The bench keeps its own draw functions. A standalone probe of
+  the package in the simulator afterwards drew varied values from a
+  nonzero state, both directly and through a task's inout argument. The
+  xorshift generator stays at 0 once its state is 0, which the top's bench
+  prevents by forcing every seed to be nonzero, so a zero state is the
+  likely cause. It was not confirmed in this bench.
