@@ -5,7 +5,7 @@
 include tools/sim.mk
 
 .PHONY: scan-sim-tile scan-sim-top scan-sim-tile-negative reset-x reset-x-tile reset-x-negative \
-        check-targets
+        check-targets antenna-strict-top antenna-strict-negative
 
 CHECKS_DIR       := build/checks
 SCAN_STAGE_TILE  ?= final
@@ -70,3 +70,19 @@ check-targets:
 	  --top-def build/bdm_top/$(TARGETS_STAGE_TOP).def --top-database build/bdm_top/$(TARGETS_STAGE_TOP).odb \
 	  --tile-signoff $(TILE_SIGNOFF_REPORT) --top-signoff $(TOP_SIGNOFF_REPORT) \
 	  --out $(CHECKS_DIR)/targets --timer '$(TARGETS_TIMER)'
+
+# ----------------------------------------------------------------------------
+# Antennas with every gate counted unprotected
+# ----------------------------------------------------------------------------
+antenna-strict-top:
+	scripts/antenna_strict.sh build/bdm_top/final.gds bdm_top $(CHECKS_DIR)/antenna_top
+
+# An inverter with a 400 um Metal1 wire on its input, which the check must
+# fail (exit 1)
+antenna-strict-negative:
+	@mkdir -p $(CHECKS_DIR)/antenna_negative
+	$$PYTHON_EXE tests/antenna/long_input_wire.py $(CHECKS_DIR)/antenna_negative/long_wire.gds
+	scripts/antenna_strict.sh $(CHECKS_DIR)/antenna_negative/long_wire.gds antenna_bad \
+	  $(CHECKS_DIR)/antenna_negative; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "long input wire: exit $$status where the check must give 1"; exit 1; fi; \
+	  echo "long input wire: failed, as it must"

@@ -50,6 +50,7 @@ step scan_tile make scan-sim-tile
 step scan_top make scan-sim-top
 step reset_x make reset-x reset-x-tile
 step targets make check-targets
+step antenna_top make antenna-strict-top
 
 echo
 for name in "${failures[@]}"; do
