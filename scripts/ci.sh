@@ -29,9 +29,11 @@ step() {
 
 # Model, checks and their failure cases
 step tests python3 -m pytest -q tests
+step antenna_negative make antenna-strict-negative
 
 # Function: design, bench, mutants and, from RTL freeze on, coverage
 step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function"
+step function_tile bash -c "signoff run signoff/bdm_tile.toml --only design,bench --out $out/signoff_function_tile"
 
 # Tile through placement, its netlist against the RTL, its floorplan targets
 step place_tile make place-tile
