@@ -34,7 +34,7 @@ cts-tile:       build/bdm_tile/6_cts.odb
 route-tile:     build/bdm_tile/7_route.odb
 finish-tile:    build/bdm_tile/final.gds
 views-tile:     build/bdm_tile/views/views.stamp
-image-tile:     doc/images/bdm_tile_placed.png
+image-tile:     doc/images/bdm_tile_placed.png doc/images/bdm_tile_routed.png
 synth-top:      build/bdm_top/1_synth.v
 
 # ----------------------------------------------------------------------------
@@ -94,6 +94,12 @@ build/%/final.gds: build/%/8_gds.hash
 # Picture
 # ----------------------------------------------------------------------------
 # Drawn by the open OpenROAD from the placed DEF, offscreen.
+doc/images/bdm_tile_routed.png: build/bdm_tile/final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/bdm_tile STAGE=final ROUTED=1 PICTURE=$(abspath $@) \
+	  openroad -gui -exit -no_init flow/image.tcl > build/bdm_tile/logs/image_routed.log 2>&1
+	@test -s $@
+
 doc/images/%_placed.png: build/%/5_place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/$* STAGE=5_place PICTURE=$(abspath $@) \

@@ -23,6 +23,13 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 
+# A routed picture shows the signal and clock wiring on every layer
+if {[info exists ::env(ROUTED)]} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 # The offscreen viewer has no size of its own, so the area and scale are
 # given from the die.
 set block  [ord::get_db_block]

@@ -19,7 +19,7 @@ place-top:     build/bdm_top/5_place.odb
 cts-top:       build/bdm_top/6_cts.odb
 route-top:     build/bdm_top/7_route.odb
 finish-top:    build/bdm_top/final.gds
-image-top:     build/bdm_top/reports/placed.png
+image-top:     build/bdm_top/reports/placed.png doc/images/bdm_top_routed.png
 
 # ----------------------------------------------------------------------------
 # Top stages
@@ -84,4 +84,10 @@ build/bdm_top/reports/placed.png: build/bdm_top/5_place.odb $(TILE_LEF) flow/top
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/bdm_top STAGE=5_place PICTURE=$(abspath $@) \
 	  openroad -gui -exit -no_init flow/top_image.tcl > build/bdm_top/logs/image.log 2>&1
+	@test -s $@
+
+doc/images/bdm_top_routed.png: build/bdm_top/final.odb $(TILE_LEF) flow/top_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/bdm_top STAGE=final ROUTED=1 PICTURE=$(abspath $@) \
+	  openroad -gui -exit -no_init flow/top_image.tcl > build/bdm_top/logs/image_routed.log 2>&1
 	@test -s $@
