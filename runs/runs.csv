@@ -28,3 +28,4 @@ tile_signoff_02,bdm_tile,641aeb9,detailed route,0.661,0.000,0.079,0,0,663841
 tile_signoff_02,bdm_tile,641aeb9,sign-off,0.592,,0.068,,0,663841
 top_signoff_02,bdm_top,7ae34c5,sign-off decks,,,,,0,360683
 signoff_clean_01,bdm_tile,4c04d5c,sign-off,0.592,,0.068,,0,
+tile_signoff_03,bdm_tile,f17e050,sign-off,0.592,,0.068,,0,452533
