@@ -156,6 +156,11 @@ each beamlet has a clock gate of its own, because it is loaded from the
 register bus in any cycle. The squarer and the accumulator adder are shared by
 the eight beamlets of a lane.
 
+Every clock gate of the tile is also enabled while the tile's reset is
+asserted. A gated register then takes its reset value at the clock edges in
+reset, even where the reset is already low when simulation starts and never
+falls.
+
 The *read cycle* R of a sample is the cycle whose ending edge reads it, so a
 sample at port cycle c has R = c + 4. The stages that follow the read are fixed
 as shown in the following table. The last row belongs to the pixel's last

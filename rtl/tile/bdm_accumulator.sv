@@ -128,9 +128,11 @@ module bdm_accumulator
 
     assign beamlet_update = update_valid && (update_slot == 3'(slot));
 
+    // The gate stays open during reset, so that the register is cleared by
+    // the clock edges in reset as well as by the reset's falling edge.
     bdm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beamlet_update),
+      .enable      (beamlet_update || !reset_n),
       .test_enable (test_mode),
       .gclk        (beamlet_clk)
     );

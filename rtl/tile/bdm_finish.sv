@@ -73,9 +73,11 @@ module bdm_finish
 
     assign entry_write = result_valid && (write_pointer[2:0] == 3'(entry));
 
+    // The gate stays open during reset, so that the register is cleared by
+    // the clock edges in reset as well as by the reset's falling edge.
     bdm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write),
+      .enable      (entry_write || !reset_n),
       .test_enable (test_mode),
       .gclk        (entry_clk)
     );

@@ -56,9 +56,10 @@ module bdm_record_reader
 
     assign entry_write = complete_valid && (pixel_write[3:0] == 4'(entry));
 
+    // Open during reset, so that the entry clears without a reset edge
     bdm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write),
+      .enable      (entry_write || !reset_n),
       .test_enable (test_mode),
       .gclk        (entry_clk)
     );
@@ -198,9 +199,10 @@ module bdm_record_reader
 
     assign entry_write = mean_valid && (output_write[3:0] == 4'(entry));
 
+    // Open during reset, so that the entry clears without a reset edge
     bdm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write),
+      .enable      (entry_write || !reset_n),
       .test_enable (test_mode),
       .gclk        (entry_clk)
     );

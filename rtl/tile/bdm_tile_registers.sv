@@ -33,9 +33,11 @@ module bdm_tile_registers
 
     assign offset_write = cfg_valid && (cfg_addr == 5'(beamlet));
 
+    // The gate stays open during reset, so that the register is cleared by
+    // the clock edges in reset as well as by the reset's falling edge.
     bdm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (offset_write),
+      .enable      (offset_write || !reset_n),
       .test_enable (test_mode),
       .gclk        (offset_clk)
     );
