@@ -28,6 +28,6 @@ tile_signoff_02,bdm_tile,641aeb9,detailed route,0.661,0.000,0.079,0,0,663841
 tile_signoff_02,bdm_tile,641aeb9,sign-off,0.592,,0.068,,0,663841
 top_signoff_02,bdm_top,7ae34c5,sign-off decks,,,,,0,360683
 signoff_clean_01,bdm_tile,4c04d5c,sign-off,0.592,,0.068,,0,
-tile_signoff_03,bdm_tile,f17e050,sign-off,0.592,,0.068,,0,452533
+tile_signoff_03,bdm_tile,f17e050,sign-off,0.592,,0.068,,0,663841
 top_signoff_03,bdm_top,a686e2c,detailed route,0.982,0.000,0.069,274,0,362022
 top_signoff_03,bdm_top,a686e2c,sign-off,0.963,,0.042,,0,362022
