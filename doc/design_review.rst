@@ -32,6 +32,12 @@ that name.
        before stale and thresholds were added for the mutation check. Rerun in the simulator at commit ``b9f6473``, all ten
        pass. ``FIGURE pixels_per_kcycle 2000`` (workload) and ``FIGURE
        rescan_latency_cycles 14`` (every run with a revisit).
+   * - tile testbench ``bdm_tile_tb``, runs commands, backpressure,
+       registers, aborts, resets and gaps
+     - All six pass on the tile's RTL in the sign-off bench check of the
+       tile, where they join the top's twelve as an extra bench. They drive
+       the tile's own ports apart from the top's order and catch the tile's
+       survivors 26, 29, 30 and 95 (bench_mutants_02).
    * - reset simulation in four states, ``make reset-x``
      - Passes on the RTL at commit ``b9f6473``: no unknown control output in
        888 cycles over both resets, the core reset alone in mid-scan and the
@@ -46,31 +52,38 @@ that name.
      - Tile 16,710 cells, top 15,334 cells, by unit in the Specification,
        section 12.4.
    * - scan shift simulation (``make scan-sim-top``)
-     - Passes on the final netlists of the layouts timed in flat_01: eight
-       chains of 2,653 or 2,654 flops shifted with no mismatch and no
-       unknown bit.
+     - Passes on the final netlists of both levels at commit ``5347edf``:
+       eight chains of 2,653 or 2,654 flops shifted with no mismatch and no
+       unknown bit, chain 5 through its lockup latch from clk to aclk.
    * - equivalence with the RTL (``make equiv-tile``, ``make equiv-top``)
      - The placed tile and the synthesized top proved equal to the RTL at
        commit ``eb9aaad``, and both faults of ``make equiv-tile-negative``
        found. The RTL has not changed since.
    * - mutation check
-     - Top 24 of 30 over all modules and 19 of 20 in control (bench_mutants_01),
-       tile 21 of 30 in its whole run at ``76bb035``, before the threshold
-       ladder and reset cases. The bar of 26 is not met, and the survivors
-       left change nothing at the ports.
+     - Top 24 of 30 over all modules and 19 of 20 in control
+       (bench_mutants_01, top_signoff_03). The bar of 26 is not met at the
+       top, and its six survivors change nothing at the top's ports. Tile 27
+       of 30 and 20 of 20 with its own testbench (bench_mutants_02,
+       tile_signoff_03), which meets the bar.
    * - sign-off timing, tile
      - tile_signoff_01: setup +0.749 ns (slow corner), hold +0.068 ns (fast
        corner), fourteen checks passed and parasitics failed. tile_signoff_02, on the layout with
        a diode at each input: setup +0.592 ns (a recovery path from
        ``rst_n``), hold +0.068 ns, fifteen timing, layout and deck checks
-       passed, DRC and LVS among them. Power and IR drop could not run in
-       either.
+       passed, DRC and LVS among them. tile_signoff_03: the whole run
+       passed every check (SIGNOFF PASS), 43.5 mW on the workload and 0.037%
+       of IR drop.
    * - sign-off timing, top
      - top_signoff_01: setup +1.043 ns (slow corner), hold +0.099 ns (fast
        corner), ten checks passed. Power, IR drop, parasitics, electrical and
        sdc failed or could not run. The same record gives the layout rebuilt
        at commit ``7ae34c5`` with its two fixes: setup +1.043 ns, hold
        +0.080 ns, no net without parasitics and no port without a buffer.
+       top_signoff_03: the first whole runs. The second passed 26 checks,
+       DRC, power (29.3 mW for the top's cells) and IR drop (0.064%) among
+       them, and found the gated tile registers that a reset which never
+       falls leaves at their random start in gate-level simulation, fixed
+       in commit ``5347edf``.
    * - flat timing of both levels
      - flat_01: both levels met at both corners in both modes, worst setup
        +1.043 ns and worst hold +0.068 ns in the functional mode. Every tile
@@ -88,7 +101,7 @@ input.
 
 Numbers 1 to 8 come from the review of the plan, 9 to 13 from the second
 review, 14 to 24 from writing the specification, 25 to 27 from the protocol
-models, and 28 to 31 from building and checking the design. The findings are
+models, and 28 to 32 from building and checking the design. The findings are
 given in the following table.
 
 .. list-table::
@@ -362,28 +375,35 @@ given in the following table.
        section 4.2).
      - Not covered by a bench run yet. ``test=idlewrite`` writes both bits
        only while idle.
+   * - 32
+     - A tile whose reset port register starts at 0 in a two-state
+       simulation holds its reset low from the start, so the reset never
+       falls. Registers behind a closed clock gate, the offsets among them,
+       then keep their random start, and the top's gate-level runs failed.
+     - medium
+     - Every tile clock gate is also enabled while the tile's reset is
+       asserted (Specification, section 2.3), so gated registers clear at
+       the clock edges in reset.
+     - The top's gate-level bench from the failing random start passes all
+       twelve runs on the final netlist (top_signoff_03), and the sign-off
+       gate-level check of both levels in the clean-checkout run.
 
 3 Open Items
 ============
 
 The following items are not checked yet, or only in part.
 
-- Static IR drop has not been judged by sign-off on either level. In
-  tile_signoff_01 and top_signoff_01 the power check could not read the
-  netlist back, and in tile_signoff_02 the workload run failed on the
-  testbench's check of ``scan_out``, which has since been relaxed. The flow's
-  own grid analysis of the tile, at the typical corner with an input activity
-  of 0.1 and no workload, read 0.47% on VDD and 0.48% on VSS against the
-  tile's 2.0% (tile_signoff_02). The top's 1.0% is unchecked.
-- No sign-off run of the top is recorded after its limits were completed for
-  the reset, test and shift-mode ports, so its sdc check has not passed. The
-  DRC and LVS decks and the function, logic, project and level checks have
-  not been run on the top, nor the function, logic and project checks on the
-  tile.
-- The top's global route left 19 tracks of overflow against the adjusted
-  capacity beside the western queue macros (top_route_01). The detailed route
-  ended with no router marker. The stricter antenna deck was not run on the
-  top's GDS.
+- The top's mutation score is 24 of 30 against 26 needed. The six
+  survivors change nothing at the top's ports (bench_mutants_01), and no
+  bench run can catch them.
+- At a release only a design's own bench counts. The tile's design names
+  the top's bench, which catches 24 of the tile's 30 mutants, and its own
+  testbench counts only as an extra bench (bench_mutants_02).
+- The top's global route leaves about 100 tracks over the adjusted
+  capacity beside the western queue macros, all with free tracks, and the
+  detailed route ends with no marker. The strict antenna check found no
+  marker on the top's GDS. The kit's density rules were not run on either
+  level.
 - Flat timing did not run the typical corner, and the two levels were
   extracted apart, so coupling between a tile's wires and the top's along
   its edge is not in the parasitics (flat_01).
@@ -397,5 +417,8 @@ The following items are not checked yet, or only in part.
   but the cycle-level schedule is not model-checked.
 - Findings 14 to 16, 19, 25 and 26 are covered by the models and not placed on
   purpose in the bench. Findings 17, 21 and 31 are not covered.
-- Equivalence is not proved for the netlists after placement (clock tree and
-  routing), and not in scan shift, which the scan shift simulation covers.
+- Sign-off proves the final netlists of both levels equal to their
+  synthesized netlists with ``scan_en`` at 0. Its comparison of the tile's
+  final netlist with the RTL rests for 76 of 14,166 points on random cycles
+  rather than a proof. Scan shift is not compared, and the scan shift
+  simulation covers it.

@@ -289,6 +289,14 @@ top's.
 5 Clock Trunk
 =============
 
+The reference run predates the RTL change of the tile's clock gates
+(Design Review, finding 32). The synthesized tile then has 16,808 cells,
+its outline is 1448.16 um by 786.24 um at 55.9%, and the die is 2976.48 um
+by 1958.04 um with the same margins, channel and arm. The tiles' inner
+edges, and the tile clock pins with them, move to x = 1448.16 and
+1528.32 um, and ``clk`` stays at x = 1485.92 um, within the channel. The
+figures below are those of the reference run.
+
 The clock enters at the south edge and reaches the four tile clock pins at
 the die centre. The tile clock pins lie 40.08 um on either side of the
 die's centre line and 170.46 um above and below the arm's centre line, as

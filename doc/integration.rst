@@ -87,16 +87,16 @@ models and ``make ci`` the checks of every change.
 The four tiles sit in two rows of two, with the top's logic in an arm between
 the rows. Each orientation turns the tile's pin edge towards the arm and its
 south-east corner, which holds the clock, reset, flag and command pins,
-towards the die centre. The die is 2,973.60 um by 1,958.04 um. The placements
+towards the die centre. The die is 2,976.48 um by 1,958.04 um. The placements
 are given in the following table, in die coordinates (um).
 
 ========  ==========  ===========  =================  ==================  ========
 Instance  Position    Orientation  Lower left         Upper right         Beamlets
 ========  ==========  ===========  =================  ==================  ========
-u_tile0   north-west  R0           20.16, 1149.12     1466.88, 1935.36    0 to 15
-u_tile1   north-east  MY           1506.72, 1149.12   2953.44, 1935.36    16 to 31
-u_tile2   south-west  MX           20.16, 22.68       1466.88, 808.92     32 to 47
-u_tile3   south-east  R180         1506.72, 22.68     2953.44, 808.92     48 to 63
+u_tile0   north-west  R0           20.16, 1149.12     1468.32, 1935.36    0 to 15
+u_tile1   north-east  MY           1508.16, 1149.12   2956.32, 1935.36    16 to 31
+u_tile2   south-west  MX           20.16, 22.68       1468.32, 808.92     32 to 47
+u_tile3   south-east  R180         1508.16, 22.68     2956.32, 808.92     48 to 63
 ========  ==========  ===========  =================  ==================  ========
 
 The tile abstract blocks Metal1 to TopMetal1 over its whole outline, so the
@@ -147,7 +147,7 @@ antenna diodes inside the tile.
 --------
 
 All 139 signal pins of the tile lie on its south edge on Metal4, 2.88 um
-apart, from ``test_mode`` at x = 959.90 um to ``clk`` at x = 1,426.46 um in
+apart, from ``test_mode`` at x = 961.34 um to ``clk`` at x = 1,427.90 um in
 the tile's own frame. ``clk`` and ``rst_n`` sit at the south-east corner,
 followed towards the west by the flag, command, sample, configuration, record
 and test pins. The de-skew SRAMs fill the south edge west of the pins. The
@@ -174,8 +174,8 @@ aclk   14.598 ns    40 ns         south channel, TopMetal1          AXI4-Lite sl
 The ``clk`` pin sits at x = 1,485.92 um. Its trunk runs straight up the south
 channel to the die centre, where a balanced H reaches the four tile clock
 pins, each through a buffer of its own. The tile clock pins lie at
-(1446.72, 1149.48), (1526.88, 1149.48), (1446.72, 808.56) and
-(1526.88, 808.56) um for ``u_tile0`` to ``u_tile3``.
+(1448.16, 1149.48), (1528.32, 1149.48), (1448.16, 808.56) and
+(1528.32, 808.56) um for ``u_tile0`` to ``u_tile3``.
 
 The tile's timing views give its clock insertion delay from the pin to its
 port registers. At the slow corner and the lowest slew their shortest and

@@ -727,10 +727,10 @@ stitched in the layout.
 10.1 Die and tiles
 ------------------
 
-The die is 2,973.60 um by 1,958.04 um (1.52 to 1). The four tiles sit in two
+The die is 2,976.48 um by 1,958.04 um (1.52 to 1). The four tiles sit in two
 rows of two. Between the rows the top logic arm, 340.20 um high, runs from the
 west edge to the east edge. Between the two tiles of a row is a plain channel
-39.84 um wide. Each tile is 1,446.72 um by 786.24 um in its own frame. These
+39.84 um wide. Each tile is 1,448.16 um by 786.24 um in its own frame. These
 are the sizes as built (section 12.1), and the Starflower-BDM Floorplan,
 section 1 gives the tiles' coordinates. The placements are given in the
 following table.
@@ -859,11 +859,11 @@ The die follows from the tiles. Two tiles and the channel are
 2,780 um by 1,830 um.
 
 As built, the outline was sized from the synthesized tile, with every flop
-counted as a scan flop, at the same utilization. It is 1,446.72 um by
-786.24 um at 55.8%, 7% wider and 8% taller than planned (Starflower-BDM
-Floorplan, section 1.1). The routed tile reads 60.1% in its sign-off run
-tile_signoff_02, with 20,267 cells after the clock tree, buffering and repair
-against 16,707 at the floorplan. The die grows with the tile to 2,973.60 um by
+counted as a scan flop, at the same utilization. It is 1,448.16 um by
+786.24 um at 55.9%, 7% wider and 8% taller than planned (Starflower-BDM
+Floorplan, section 1.1). The routed tile reads 60.2% in the clean-checkout
+run signoff_clean_02, with 20,353 cells after the clock tree, buffering and
+repair against 16,808 at the floorplan. The die grows with the tile to 2,976.48 um by
 1,958.04 um (1.52 to 1), with a channel of 39.84 um and an arm of 340.20 um
 (Starflower-BDM Floorplan, section 1.1).
 
