@@ -211,7 +211,13 @@ def ir_figure(path, level):
     check = report.get("checks", {}).get("ir")
     if check is None or check.get("status") in (None, "n/a") or "ir" in report.get("not_run", []):
         raise Missing(f"{path}: the ir check did not run")
-    value = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    # A check's figures carry their value in a table of their own, the
+    # report's figures the bare number.
+    value = check.get("figures", {}).get("ir_drop_pct")
+    if isinstance(value, dict):
+        value = value.get("value")
+    if value is None:
+        value = report.get("figures", {}).get("ir_drop_pct")
     if not isinstance(value, (int, float)):
         raise Missing(f"{path}: no ir_drop_pct figure")
     return float(value)

@@ -53,10 +53,16 @@ def tile_def(rows=57):
 
 
 def signoff_report(name, ir_pct=None):
+    # As the sign-off command writes it: a check's figure as a table, the
+    # report's as a number
     checks = {}
+    figures = {}
     if ir_pct is not None:
-        checks["ir"] = {"status": "pass", "items": [], "figures": {"ir_drop_pct": ir_pct}, "notes": []}
-    return json.dumps({"name": name, "top": name, "verdict": "FAIL", "not_run": [], "figures": {}, "checks": checks})
+        checks["ir"] = {"status": "pass", "items": [], "notes": [],
+                        "figures": {"ir_drop_pct": {"value": ir_pct, "recorded": False, "scale": None}}}
+        figures["ir_drop_pct"] = ir_pct
+    return json.dumps({"name": name, "top": name, "verdict": "FAIL", "not_run": [], "figures": figures,
+                       "checks": checks})
 
 
 def tile_view(insertion_ns):
