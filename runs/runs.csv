@@ -31,3 +31,7 @@ signoff_clean_01,bdm_tile,4c04d5c,sign-off,0.592,,0.068,,0,
 tile_signoff_03,bdm_tile,f17e050,sign-off,0.592,,0.068,,0,663841
 top_signoff_03,bdm_top,a686e2c,detailed route,0.982,0.000,0.069,274,0,362022
 top_signoff_03,bdm_top,a686e2c,sign-off,0.963,,0.042,,0,362022
+flat_02,flat,5347edf,flat func,0.862,0.000,0.067,,,
+flat_02,flat,5347edf,flat shift,13.143,0.000,0.067,,,
+signoff_clean_02,bdm_tile,5347edf,sign-off,0.039,,0.066,,0,665144
+signoff_clean_02,bdm_top,5347edf,sign-off,0.862,,0.112,,0,363230
