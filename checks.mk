@@ -81,7 +81,7 @@ antenna-strict-top:
 # fail (exit 1)
 antenna-strict-negative:
 	@mkdir -p $(CHECKS_DIR)/antenna_negative
-	$$PYTHON_EXE tests/antenna/long_input_wire.py $(CHECKS_DIR)/antenna_negative/long_wire.gds
+	$(PYTHON) tests/antenna/long_input_wire.py $(CHECKS_DIR)/antenna_negative/long_wire.gds
 	scripts/antenna_strict.sh $(CHECKS_DIR)/antenna_negative/long_wire.gds antenna_bad \
 	  $(CHECKS_DIR)/antenna_negative; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "long input wire: exit $$status where the check must give 1"; exit 1; fi; \
