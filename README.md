@@ -37,8 +37,8 @@ figures come from `make signoff` in a clean checkout of commit `5347edf`
 | Partition utilization | 56% | 55.9% as sized from synthesis, 60.2% as routed | `signoff_clean_02` |
 | Plain channel between tiles | at most 40 um | 39.84 um | target check, `signoff_clean_02` |
 | Outline aspect | about 1.5 | 2,976.48 x 1,958.04 um, 1.52 | target check, `signoff_clean_02` |
-| Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.037%, top top 0.057% | sign-off ir, `signoff_clean_02` |
-| Power on the workload | (not bounded) | tile 43.5 mW, top top 203.4 mW with its four tiles (29.4 mW in its own cells) | sign-off power, `signoff_clean_02` |
+| Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.042%, top 0.057% | sign-off ir, `signoff_clean_02` |
+| Power on the workload | (not bounded) | tile 43.5 mW, top 203.4 mW with its four tiles (29.4 mW in its own cells) | sign-off power, `signoff_clean_02` |
 | Cells | tile 16,000, top 12,000 (plan) | tile 16,808, top 15,376 (77,384 over both levels) synthesized | `signoff_clean_02` |
 | DRC and LVS | clean | tile clean, top clean | `signoff_clean_02` |
 | Mutation score | 26 of 30 | tile 27 of 30, top 24 of 30 | `signoff_clean_02` |
