@@ -34,41 +34,24 @@
     "sync": true
   },
   "bench": {
-    "top": "bdm_tb",
+    "top": "bdm_tile_tb",
     "files": [
-      "rtl/top/bdm_axi_slave.sv",
-      "rtl/top/bdm_delay_line.sv",
-      "rtl/top/bdm_merge.sv",
-      "rtl/top/bdm_output_skid.sv",
-      "rtl/top/bdm_pixel_engine.sv",
-      "rtl/top/bdm_reduction.sv",
-      "rtl/top/bdm_register_file.sv",
-      "rtl/top/bdm_rescan_queue.sv",
-      "rtl/top/bdm_reset_control.sv",
-      "rtl/top/bdm_sample_stage.sv",
-      "rtl/top/bdm_scan_generator.sv",
-      "rtl/top/bdm_slot_table.sv",
-      "rtl/top/bdm_top.sv",
       "tb/bdm_ref_pkg.sv",
-      "tb/bdm_tb.sv"
+      "tb/bdm_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=rescan",
-      "+test=dark64",
-      "+test=preempt",
-      "+test=window +seed=1",
-      "+test=resets",
-      "+test=offset31",
-      "+test=idlewrite",
-      "+test=replay",
-      "+test=gaps",
+      "+test=thresholds",
       "+test=stale",
-      "+test=thresholds"
+      "+test=commands +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=registers +seed=3",
+      "+test=aborts +seed=4",
+      "+test=resets +seed=5",
+      "+test=gaps +seed=6"
     ]
   },
   "spec": "doc/specification.rst",
@@ -86,7 +69,7 @@
   },
   "goal": {
     "figure": "bench_pixels_per_kcycle",
-    "claimed": 2000
+    "claimed": 500
   },
   "lineage": {
     "kind": "own",

@@ -16,15 +16,22 @@ name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
+# The top's bench drives the tile through bdm_top. An extra bench has no
+# instance key, so every placement of the tile carries the mutant there.
 [[extra_bench]]
-top      = "bdm_tile_tb"
-files    = ["tb/bdm_ref_pkg.sv", "tb/bdm_tile_tb.sv"]
-plusargs = ["+test=commands +seed=1", "+test=backpressure +seed=2", "+test=registers +seed=3",
-            "+test=aborts +seed=4", "+test=resets +seed=5", "+test=gaps +seed=6"]
+top      = "bdm_tb"
+files    = ["rtl/top/bdm_axi_slave.sv", "rtl/top/bdm_delay_line.sv", "rtl/top/bdm_merge.sv",
+            "rtl/top/bdm_output_skid.sv", "rtl/top/bdm_pixel_engine.sv", "rtl/top/bdm_reduction.sv",
+            "rtl/top/bdm_register_file.sv", "rtl/top/bdm_rescan_queue.sv", "rtl/top/bdm_reset_control.sv",
+            "rtl/top/bdm_sample_stage.sv", "rtl/top/bdm_scan_generator.sv", "rtl/top/bdm_slot_table.sv",
+            "rtl/top/bdm_top.sv", "tb/bdm_ref_pkg.sv", "tb/bdm_tb.sv"]
+plusargs = ["+test=workload", "+test=rescan", "+test=dark64", "+test=preempt", "+test=window +seed=1",
+            "+test=resets", "+test=offset31", "+test=idlewrite", "+test=replay", "+test=gaps",
+            "+test=stale", "+test=thresholds"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/bdm_tile.func.sdc"]
+sdc  = ["constraints/bdm_tile.func.sdc", "constraints/bdm_tile.func_case.sdc"]
 
 [[mode]]
 name = "shift"

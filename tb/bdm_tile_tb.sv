@@ -167,6 +167,34 @@ module bdm_tile_tb;
   int gap_between_percent = 0;
   int gap_between_max     = 1;
   int long_dwell_percent  = 10;
+  int profile_mode        = 0;
+  bit stream_in_reset     = 1'b0;
+  bit quiet_after_reset   = 1'b0;
+  bit scripted            = 1'b0;
+
+  // Steady state of the workload: at dwell 4 a pixel lasts 32 cycles and
+  // yields 16 records, so a tile sends 500 records per 1000 cycles.
+  localparam int WORKLOAD_TCODE  = 192;
+  localparam int WORKLOAD_PIXELS = 300;
+
+  // Threshold sweep over graded beamlets, then the leading-one ladder. Each
+  // ladder pattern runs with Tcode about half and about twice the beamlets'
+  // SNR, so an octave lost or gained in lg(S) flips the short bit. Dwell and
+  // an offset are written after the threshold, which must hold through them.
+  // The ladder runs with every offset 0, because a deeper read would reach
+  // frames drawn before the pattern began.
+  localparam int SWEEP_SEGMENTS = 10;
+  localparam int SEGMENTS       = 16;
+  localparam int SWEEP_TCODE [SWEEP_SEGMENTS] = '{1, 6, 15, 22, 70, 200, 800, 2600, 3900, 4095};
+  localparam int LADDER [6][4] = '{'{4, 4, 0, 11}, '{4, 4, 0, 43}, '{32, 2, 8, 256},
+                                   '{32, 2, 8, 1024}, '{64, 2, 10, 512}, '{64, 2, 10, 2048}};
+
+  int        segment          = -1;
+  int        segment_end      = 0;
+  int        segment_shorts   [SEGMENTS] = '{default: 0};
+  bit        ladder_watch     = 1'b0;
+  bit [17:0] ladder_above     [2] = '{default: '0};
+  bit [17:0] ladder_below     [2] = '{default: '0};
 
   // ===========================================================================
   // Counters for the summary
@@ -182,10 +210,54 @@ module bdm_tile_tb;
   int writes_done      = 0;
   int slot_full_frames = 0;
   int odd_parity_slots = 0;
+  int stale_pixels     = 0;
+
+  longint record_cycles [$];
+
+  // Checks at the end of a run
+  task automatic final_checks();
+    longint span;
+    int     figure;
+    int     scans;
+    case (test_name)
+      "workload": begin
+        if (record_cycles.size() < 16 * (WORKLOAD_PIXELS - 20)) begin
+          fail($sformatf("workload gave %0d records, too few to measure", record_cycles.size()));
+          return;
+        end
+        span   = record_cycles[16 * (WORKLOAD_PIXELS - 20)] - record_cycles[16 * 20];
+        figure = int'(longint'(16 * (WORKLOAD_PIXELS - 40)) * 1000 / span);
+        $display("FIGURE pixels_per_kcycle %0d", figure);
+        if (figure < 500)
+          fail($sformatf("%0d records per 1000 cycles, the steady state at dwell 4 is 500", figure));
+      end
+      "thresholds": begin
+        scans = 0;
+        for (int index = 0; index < SWEEP_SEGMENTS; index++) begin
+          $display("sweep: Tcode %0d, %0d short bits", SWEEP_TCODE[index], segment_shorts[index]);
+          if (segment_shorts[index] > 0) scans++;
+        end
+        if (segment_shorts[SWEEP_SEGMENTS - 1] < 20 || scans < 5)
+          fail($sformatf("the sweep found short bits in %0d segments, %0d at Tcode 4095", scans,
+                         segment_shorts[SWEEP_SEGMENTS - 1]));
+        for (int lane = 0; lane < 2; lane++)
+          if (ladder_above[lane] != '1 || ladder_below[lane] != '1)
+            fail($sformatf("ladder of lane %0d missed leading-one positions: %05h above the limit, %05h below",
+                           lane, ladder_above[lane], ladder_below[lane]));
+      end
+      "stale": begin
+        $display("stale: %0d pixels read samples from before the first frame written", stale_pixels);
+        if (stale_pixels < 3 * resets_done)
+          fail($sformatf("only %0d pixels reached back before the first frame written", stale_pixels));
+      end
+      default: ;
+    endcase
+  endtask
 
   task automatic end_run();
     if (run_over) return;
     run_over = 1'b1;
+    if (error_count < 40) final_checks();
     $display("summary: test=%s seed=%0d cycles=%0d pixels=%0d (new %0d, revisit %0d, replay %0d)",
              test_name, run_seed, cycle, pixels_done, pixels_by_kind[KIND_NEW],
              pixels_by_kind[KIND_REVISIT], pixels_by_kind[KIND_REPLAY]);
@@ -252,15 +324,66 @@ module bdm_tile_tb;
   int sample_store   [$];
   int frame_count    = 0;
   int epoch          = 0;
+  bit epoch_pending  = 1'b1;
   int profile_style  [16];
   int profile_level  [16];
   int profile_spread [16];
 
+  int ladder_period = 2;
+  int ladder_high [16];
+  int ladder_low  [16];
+
+  localparam int STYLE_UNIFORM = 6;
+  localparam int STYLE_SPIKES  = 10;
+  localparam int STYLE_GRADED  = 11;
+  localparam int STYLE_LADDER  = 12;
+
+  // Mode 1 draws every sample uniformly. Mode 2 grades the signal-to-noise
+  // ratio over the beamlets of a lane: the first is dark with sparse
+  // full-scale spikes, and the others spread over a width that halves from
+  // one beamlet to the next. Mode 3 repeats the ladder pattern.
+  // One draw a statement, because simulators order the operands of one
+  // expression differently and would then draw different stimulus.
   function automatic void new_profiles();
+    int level;
     for (int beamlet = 0; beamlet < 16; beamlet++) begin
       profile_style[beamlet]  = sample_below(10);
-      profile_level[beamlet]  = sample_below(4096) >> sample_below(8);
+      level                   = sample_below(4096);
+      profile_level[beamlet]  = level >> sample_below(8);
       profile_spread[beamlet] = 4096 >> sample_below(13);
+      case (profile_mode)
+        1: profile_style[beamlet] = STYLE_UNIFORM;
+        2: begin
+          profile_style[beamlet]  = (beamlet % 8 == 0) ? STYLE_SPIKES : STYLE_GRADED;
+          profile_spread[beamlet] = 4096 >> (beamlet % 8);
+          profile_level[beamlet]  = sample_below(4097 - profile_spread[beamlet]);
+        end
+        3: profile_style[beamlet] = STYLE_LADDER;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // Beamlet l of either lane gets S in the middle of the octave of leading
+  // one first + l % 8, from a pattern of one high and period - 1 low frames.
+  function automatic void set_ladder(int ladder_dwell, int period, int first);
+    int     position;
+    longint target;
+    longint total;
+    ladder_period = period;
+    for (int beamlet = 0; beamlet < 16; beamlet++) begin
+      position = first + beamlet % 8;
+      if (position == 0)       target = 1;
+      else if (position == 17) target = (longint'(1) << 17) + (longint'(1) << 12);
+      else                     target = 3 * (longint'(1) << (position - 1));
+      total = target * period / ladder_dwell;
+      if (total <= 4095) begin
+        ladder_high[beamlet] = int'(total);
+        ladder_low[beamlet]  = 0;
+      end else begin
+        ladder_high[beamlet] = 4095;
+        ladder_low[beamlet]  = int'((total - 4095 + period - 2) / (period - 1));
+      end
     end
   endfunction
 
@@ -269,11 +392,15 @@ module bdm_tile_tb;
     int value;
     for (int beamlet = 0; beamlet < 16; beamlet++) begin
       case (profile_style[beamlet])
-        6, 7:    value = sample_below(4096);
-        8:       value = profile_level[beamlet];
-        9:       value = 0;
-        default: value = profile_level[beamlet] - profile_spread[beamlet] / 2
-                         + sample_below(profile_spread[beamlet]);
+        6, 7:         value = sample_below(4096);
+        8:            value = profile_level[beamlet];
+        9:            value = 0;
+        STYLE_SPIKES: value = (sample_below(4) == 0) ? 4095 : 0;
+        STYLE_GRADED: value = profile_level[beamlet] + sample_below(profile_spread[beamlet]);
+        STYLE_LADDER: value = (frame_count % ladder_period == 0) ? ladder_high[beamlet]
+                                                                 : ladder_low[beamlet];
+        default:      value = profile_level[beamlet] - profile_spread[beamlet] / 2
+                              + sample_below(profile_spread[beamlet]);
       endcase
       if (value < 0)    value = 0;
       if (value > 4095) value = 4095;
@@ -381,6 +508,24 @@ module bdm_tile_tb;
   longint    pixel_command_cycle = 0;
   longint    last_read_input     = 0;
 
+  // A record counts for its lane when an error of one octave in lg(S), which
+  // moves L by 128, would flip its short bit.
+  function automatic void note_ladder(longint sum [16], longint squares [16]);
+    int margin;
+    int position;
+    int lane;
+    for (int beamlet = 0; beamlet < 16; beamlet++) begin
+      if (sum[beamlet] == 0 || longint'(dwell) * squares[beamlet] == sum[beamlet] * sum[beamlet])
+        continue;
+      margin   = snr_margin(sum[beamlet], squares[beamlet], dwell, threshold);
+      position = leading_one(sum[beamlet]);
+      lane     = beamlet / 8;
+      if (position > 17) continue;
+      if (margin >= 0 && margin < 128)  ladder_above[lane][position] = 1'b1;
+      if (margin < 0 && margin >= -128) ladder_below[lane][position] = 1'b1;
+    end
+  endfunction
+
   // Pixel reference
   function automatic void complete_pixel(longint last_input);
     longint    sum [16];
@@ -431,6 +576,15 @@ module bdm_tile_tb;
       slot_sum[pixel_slot][beamlet]   = merged;
       slot_count[pixel_slot][beamlet] = merged_count;
     end
+
+    // Tallies of the scripted runs
+    for (int beamlet = 0; beamlet < 16; beamlet++)
+      if (pixel_first - (offset[beamlet] >> 3) < epoch) begin
+        stale_pixels++;
+        break;
+      end
+    if (segment >= 0) segment_shorts[segment] += $countones(short_bits);
+    if (ladder_watch && threshold != 0 && pixel_kind == KIND_NEW) note_ladder(sum, squares);
 
     // Flag and slot state
     flag.slot       = 4'(pixel_slot);
@@ -493,6 +647,7 @@ module bdm_tile_tb;
       records_seen++;
       if (!ready_history.exists(cycle - READY_DELAY) || !ready_history[cycle - READY_DELAY])
         fail("rec_valid without rec_ready two cycles before");
+      record_cycles.push_back(cycle);
       if (expect_records.size() == 0) begin
         fail($sformatf("record %h with none expected", rec_data));
       end else begin
@@ -522,6 +677,7 @@ module bdm_tile_tb;
   int     next_quiet    = 0;
   int     next_reset    = 0;
   longint drain_start   = 0;
+  longint release_cycle = 0;
   int     ready_left    = 0;
   bit     ready_level   = 1'b0;
 
@@ -572,10 +728,21 @@ module bdm_tile_tb;
     if (ready_history.exists(cycle - 8)) ready_history.delete(cycle - 8);
   endtask
 
+  // With the stream running through the reset, rst_n rises either in the
+  // cycle of a frame's smp_first, which the tile must miss, or in the cycle
+  // before it, which the tile must take.
+  function automatic int boundary_reset_length();
+    int length;
+    length = 1 + (8 - stream_slot) % 8 - stimulus_below(2);
+    while (length < 4) length += 8;
+    return length;
+  endfunction
+
   task automatic start_reset();
     rst_n           = 1'b0;
     phase           = PHASE_RESET;
     phase_count     = 4 + stimulus_below(6);
+    if (stream_in_reset) phase_count = boundary_reset_length();
     unchecked_cycle = cycle + 1;
     expect_records.delete();
     expect_flags.delete();
@@ -587,10 +754,55 @@ module bdm_tile_tb;
     last_flag_cycle = cycle;
     clear_slots();
     reset_registers();
-    stream_slot     = 0;
-    stream_hold     = 0;
+    epoch_pending   = 1'b1;
+    if (!stream_in_reset) begin
+      stream_slot = 0;
+      stream_hold = 0;
+    end
     resets_done++;
   endtask
+
+  function automatic void push_write(int address, int value);
+    write_addr.push_back(address);
+    write_value.push_back(value);
+  endfunction
+
+  function automatic void plan_segment();
+    int step;
+    int chosen;
+    segment++;
+    if (segment < SWEEP_SEGMENTS) begin
+      profile_mode = 2;
+      segment_end  = pixels_done + 12;
+      push_write(ADDR_THRESHOLD, SWEEP_TCODE[segment]);
+      push_write(ADDR_DWELL, 4 + 3 * (segment % 4));
+      chosen       = stimulus_below(16);
+      push_write(chosen, stimulus_below(256));
+    end else begin
+      step         = segment - SWEEP_SEGMENTS;
+      profile_mode = 3;
+      ladder_watch = 1'b1;
+      segment_end  = pixels_done + 8;
+      set_ladder(LADDER[step][0], LADDER[step][1], LADDER[step][2]);
+      if (step == 0)
+        for (int beamlet = 0; beamlet < 16; beamlet++) push_write(beamlet, 0);
+      push_write(ADDR_THRESHOLD, LADDER[step][3]);
+      push_write(ADDR_DWELL, LADDER[step][0]);
+      push_write(3, 0);
+    end
+  endfunction
+
+  // Deep offsets right after a reset, so the first pixels reach back before
+  // the first frame written
+  function automatic void plan_stale();
+    int delay;
+    for (int beamlet = 0; beamlet < 16; beamlet++) begin
+      delay = (stimulus_below(4) == 0) ? 31 : 16 + stimulus_below(16);
+      push_write(beamlet, (delay << 3) | stimulus_below(8));
+    end
+    push_write(ADDR_DWELL, 4 + stimulus_below(5));
+    push_write(ADDR_THRESHOLD, 1 + stimulus_below(1 << (4 + stimulus_below(8))));
+  endfunction
 
   // Offsets, threshold and dwell are written only while the tile is quiet,
   // and the next command waits three frames so that the held sample of every
@@ -599,6 +811,24 @@ module bdm_tile_tb;
     int count;
     write_addr.delete();
     write_value.delete();
+    write_wait = 0;
+    case (test_name)
+      "workload": begin
+        for (int beamlet = 0; beamlet < 16; beamlet++) push_write(beamlet, stimulus_below(256));
+        push_write(ADDR_THRESHOLD, WORKLOAD_TCODE);
+        push_write(ADDR_DWELL, 4);
+        return;
+      end
+      "thresholds": begin
+        plan_segment();
+        return;
+      end
+      "stale": begin
+        plan_stale();
+        return;
+      end
+      default: ;
+    endcase
     count = 1 + stimulus_below(6);
     for (int index = 0; index < count; index++) begin
       write_addr.push_back(stimulus_below(16));
@@ -687,8 +917,8 @@ module bdm_tile_tb;
     end
 
     // New, revisit or replay
-    if (cycle == command_cycle && phase == PHASE_RUN && settle_frames == 0 &&
-        stimulus_below(100) < command_percent) begin
+    if (cycle == command_cycle && phase == PHASE_RUN && settle_frames == 0 && !epoch_pending &&
+        command_frame >= epoch && stimulus_below(100) < command_percent) begin
       draw   = stimulus_below(100);
       kind   = KIND_NEW;
       source = -1;
@@ -749,11 +979,18 @@ module bdm_tile_tb;
     if (stream_slot != 0 && gap_inside_percent > 0 &&
         sample_below(100) < gap_inside_percent) return;
 
+    // The tile writes from the first smp_first that its port register takes
+    // after its own registered reset has risen, so a frame must start at
+    // least one cycle after rst_n. Earlier frames read as 0.
     if (stream_slot == 0) begin
       stream_frame  = new_frame();
       command_cycle = cycle + 1;
       command_frame = stream_frame;
       if (settle_frames > 0) settle_frames--;
+      if (epoch_pending && phase != PHASE_RESET && cycle >= release_cycle + 1) begin
+        epoch         = stream_frame;
+        epoch_pending = 1'b0;
+      end
     end
     smp_valid = 1'b1;
     smp_first = (stream_slot == 0);
@@ -780,20 +1017,23 @@ module bdm_tile_tb;
       PHASE_RESET: begin
         phase_count--;
         if (phase_count == 0) begin
-          rst_n        = 1'b1;
-          phase        = PHASE_RESUME;
-          resume_left  = 4 + stimulus_below(4);
-          checks_armed = 1'b1;
+          rst_n         = 1'b1;
+          phase         = PHASE_RESUME;
+          resume_left   = 4 + stimulus_below(4);
+          checks_armed  = 1'b1;
+          release_cycle = cycle;
         end
+        if (stream_in_reset) drive_samples();
         return;
       end
       PHASE_RESUME: begin
         resume_left--;
         if (resume_left == 0) begin
           phase = PHASE_RUN;
-          epoch = frame_count;
           new_profiles();
+          if (quiet_after_reset) phase = PHASE_QUIET;
         end
+        if (stream_in_reset) drive_samples();
         return;
       end
       default: ;
@@ -812,6 +1052,9 @@ module bdm_tile_tb;
     end else if (phase == PHASE_RUN && quiet_every > 0 && pixels_done >= next_quiet) begin
       phase      = PHASE_QUIET;
       next_quiet = pixels_done + quiet_every / 2 + stimulus_below(quiet_every);
+    end else if (phase == PHASE_RUN && scripted && pixels_done >= segment_end &&
+                 segment + 1 < SEGMENTS) begin
+      phase = PHASE_QUIET;
     end
 
     // Register writes
@@ -825,7 +1068,7 @@ module bdm_tile_tb;
       end else begin
         phase         = PHASE_RUN;
         settle_frames = 3;
-        if (stimulus_below(2) == 0) new_profiles();
+        if (scripted || stimulus_below(2) == 0) new_profiles();
       end
     end
 
@@ -890,6 +1133,34 @@ module bdm_tile_tb;
         ready_mode          = 1;
         ready_percent       = 60;
         abort_permille      = 4;
+      end
+      "workload": begin
+        pixel_target        = WORKLOAD_PIXELS;
+        command_percent     = 100;
+        revisit_percent     = 0;
+        replay_percent      = 0;
+        abort_permille      = 0;
+        idle_abort_permille = 0;
+        quiet_every         = 0;
+        quiet_after_reset   = 1'b1;
+        profile_mode        = 1;
+      end
+      "thresholds": begin
+        pixel_target      = SWEEP_SEGMENTS * 12 + (SEGMENTS - SWEEP_SEGMENTS) * 8;
+        scripted          = 1'b1;
+        quiet_every       = 0;
+        quiet_after_reset = 1'b1;
+        ready_mode        = 1;
+        ready_percent     = 80;
+      end
+      "stale": begin
+        pixel_target      = 120;
+        reset_every       = 14;
+        stream_in_reset   = 1'b1;
+        quiet_after_reset = 1'b1;
+        quiet_every       = 0;
+        ready_mode        = 1;
+        ready_percent     = 70;
       end
       default: begin
         $display("unknown test %s", test_name);
