@@ -616,7 +616,8 @@ module bdm_tile_tb;
 
     if (!checks_armed || cycle == unchecked_cycle) return;
 
-    if (scan_out !== 2'b00) fail($sformatf("scan_out is %b, not 00", scan_out));
+    // scan_out is left unchecked. It is tied low only in the RTL, and in the
+    // final netlist it carries the last flop of a chain stitched in layout.
 
     // Flag port
     if (expect_flags.exists(cycle)) begin
