@@ -378,5 +378,67 @@ foreach tile $tiles {
 }
 close $rows
 
+# ----------------------------------------------------------------------------
+# Worst paths by clock and by tile port group
+# ----------------------------------------------------------------------------
+# Written only when FLAT_PATHS is set. A section with no path says so and
+# is counted, so that an empty report can't pass for a clean one.
+proc path_section {file title args} {
+  set found [llength [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]]
+  set channel [open $file a]
+  puts $channel "\n==== $title"
+  if {!$found} {
+    puts $channel "no path"
+  }
+  close $channel
+  if {$found} {
+    report_checks {*}$args -format full_clock_expanded -fields {slew cap input_pins} -digits 4 >> $file
+  }
+  return $found
+}
+
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS)} {
+  set file $reports/paths_clocks.rpt
+  set channel [open $file w]
+  puts $channel "$note\nWorst paths captured by each clock"
+  close $channel
+  set sections 0
+  set empty 0
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach {side name} {max setup min hold} {
+      incr sections
+      if {![path_section $file "$name, clock $clock" -to [get_clocks $clock] -path_delay $side -group_path_count 3]} {
+        incr empty
+      }
+    }
+  }
+  fact path_report clocks $sections $empty
+
+  set file $reports/paths_ports.rpt
+  set channel [open $file w]
+  puts $channel "$note\nWorst path through each tile port group, over [join $tiles {, }]"
+  close $channel
+  set groups {}
+  foreach tile $tiles {
+    foreach hpin [get_pins -of_objects [get_cells $tile]] {
+      set group [regsub {\[[0-9]+\]$} [get_property $hpin lib_pin_name] {}]
+      dict lappend groups [list $group [get_property $hpin direction]] $hpin
+    }
+  }
+  set sections 0
+  set empty 0
+  foreach key [lsort -index 0 [dict keys $groups]] {
+    lassign $key group direction
+    foreach {side name} {max setup min hold} {
+      incr sections
+      if {![path_section $file "$name, $direction $group" -through [dict get $groups $key] -path_delay $side]} {
+        incr empty
+        fact path_missing ports $group $name
+      }
+    }
+  }
+  fact path_report ports $sections $empty
+}
+
 fact end complete
 close $facts

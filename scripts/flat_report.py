@@ -345,6 +345,29 @@ def main():
                 where = "all" if sorted(instances) == sorted(placements) else " ".join(sorted(instances))
                 judge.say(f"   {name:12} {status:10} {port:20} {where}")
 
+    # Path reports, where the sessions wrote them
+    written = {name: facts["path_report"] for name, (facts, _) in sessions.items() if "path_report" in facts}
+    if written:
+        judge.say()
+        judge.say(f"{section}. Path reports")
+        section += 1
+        judge.say()
+        judge.say(f"   {'session':12} {'report':7} {'sections':>8} {'no path':>7}  groups with no path")
+        for name, reports in written.items():
+            missing = {}
+            for fields in sessions[name][0].get("path_missing", []):
+                missing.setdefault(fields[0], []).append(f"{fields[1]} {fields[2]}")
+            for fields in reports:
+                if len(fields) != 3 or not fields[1].isdigit() or not fields[2].isdigit():
+                    judge.fail(f"{name}: unreadable path report line {' '.join(fields)}")
+                    continue
+                report, count, empty = fields[0], int(fields[1]), int(fields[2])
+                judge.say(f"   {name:12} {report:7} {count:8d} {empty:7d}  {', '.join(missing.get(report, []))}")
+                if report == "clocks" and empty:
+                    judge.fail(f"{name}: {empty} clock sections without a path")
+            if {fields[0] for fields in reports} != {"clocks", "ports"}:
+                judge.fail(f"{name}: path reports incomplete")
+
     # Verdict
     judge.say()
     if judge.faults:
