@@ -23,6 +23,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include checks.mk
 include flat.mk
+include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Targets
