@@ -32,12 +32,12 @@ that name.
        before stale and thresholds were added for the mutation check. Rerun in the simulator at commit ``b9f6473``, all ten
        pass. ``FIGURE pixels_per_kcycle 2000`` (workload) and ``FIGURE
        rescan_latency_cycles 14`` (every run with a revisit).
-   * - tile testbench ``bdm_tile_tb``, runs commands, backpressure,
-       registers, aborts, resets and gaps
-     - All six pass on the tile's RTL in the sign-off bench check of the
-       tile, where they join the top's twelve as an extra bench. They drive
-       the tile's own ports apart from the top's order and catch the tile's
-       survivors 26, 29, 30 and 95 (bench_mutants_02).
+   * - tile testbench ``bdm_tile_tb``, runs workload, thresholds, stale,
+       commands, backpressure, registers, aborts, resets and gaps
+     - The tile's design bench. All nine pass on the tile's RTL in the
+       simulator and in the sign-off bench check of the tile, where the
+       top's twelve join as an extra bench. Alone they catch 27 of the tile's 30 mutants and 20 of
+       20 in control (bench_mutants_03).
    * - reset simulation in four states, ``make reset-x``
      - Passes on the RTL at commit ``b9f6473``: no unknown control output in
        888 cycles over both resets, the core reset alone in mid-scan and the
@@ -396,9 +396,6 @@ The following items are not checked yet, or only in part.
 - The top's mutation score is 24 of 30 against 26 needed. The six
   survivors change nothing at the top's ports (bench_mutants_01), and no
   bench run can catch them.
-- At a release only a design's own bench counts. The tile's design names
-  the top's bench, which catches 24 of the tile's 30 mutants, and its own
-  testbench counts only as an extra bench (bench_mutants_02).
 - The top's global route leaves about 100 tracks over the adjusted
   capacity beside the western queue macros, all with free tracks, and the
   detailed route ends with no marker. The strict antenna check found no

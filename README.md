@@ -68,9 +68,11 @@ sizes (`limit_cells`).
 
 The tile's tightest sign-off path is its `test_mode` input at the full
 port budget into a clock gate's enable (setup +0.039 ns). Only the
-design's own bench counts at a release, and the tile's design names the
-top's bench, which catches 24 of the tile's mutants. The kit's density
-rules were not run on either level.
+design's own bench counts at a release. The tile's design names its own
+testbench `bdm_tile_tb`, which alone catches 27 of the tile's 30 mutants
+and 20 of 20 in control, and the top's bench stays as an extra bench
+(`runs/bench_mutants_03.rst`). The kit's density rules were not run on
+either level.
 
 RTL freeze was declared at commit `76bb035`, and later RTL changes need a
 reason from a report, a review or a failing test. One change followed:
