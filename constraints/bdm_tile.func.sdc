@@ -33,10 +33,10 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every input is registered at the tile edge and every output comes from a
-# register, so one set serves all four placements. The outside gets 60% of
-# the period on each side (4.379 ns of 7.299 ns), which leaves the tile
-# 2.92 ns for a pin-to-register or register-to-pin path.
+# Every data input is registered at the tile edge and every output comes
+# from a register, so one set serves all four placements. The outside gets
+# 60% of the period on each side (4.379 ns of 7.299 ns), which leaves the
+# tile 2.92 ns for a pin-to-register or register-to-pin path.
 set outside      [at_mean_arrival clk]
 set outside_time [expr {0.60 * $clock_period}]
 
@@ -63,6 +63,12 @@ set_output_delay {*}$outside -max $outside_time [get_ports {rec_valid rec_data[*
 set_output_delay {*}$outside -min 0             [get_ports {rec_valid rec_data[*]}]
 
 # Test controls and scan chains
+# test_mode and scan_en are not registered: test_mode selects the reset
+# bypass and opens the clock gates, and scan_en steers every scan flop.
+# Both are static in each mode. The flow times them as data at the port
+# budget, so that repair also covers the shift paths they start, and
+# sign-off holds test_mode at 0 in this mode (bdm_tile.func_case.sdc), as
+# the top does, and scan_en at 0 as the inserted scan states.
 set_input_delay  {*}$outside -max $outside_time [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0             [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $outside_time [get_ports {scan_out[*]}]
