@@ -61,3 +61,7 @@ min = 2000
 [[goal]]
 figure = "bench_max_rescan_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 5828100
