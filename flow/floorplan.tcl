@@ -43,22 +43,19 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Die and core
 # ----------------------------------------------------------------------------
-# The core holds the cells and macros at 56% utilization, with the aspect
-# of the tile's planned outline (1,350 x 725 um). Widths are whole sites
-# (0.48 um) and heights whole rows (3.78 um), so that the tracks, and with
-# them the pins, line up in all four placements.
-set utilization  0.56
-set aspect       [expr {1350.0 / 725.0}]
+# The outline is frozen at the one that 56% utilization gave the netlist
+# at RTL freeze, so that a later netlist moves the utilization and never
+# the tile's pins or the top's floorplan. Widths are whole sites (0.48 um)
+# and heights whole rows (3.78 um), so that the tracks, and with them the
+# pins, line up in all four placements.
 set site_width   0.48
 set row_height   3.78
+set die_width    1448.16
+set die_height   786.24
 set margin_x     [expr {16 * $site_width}]
 set margin_y     [expr {2 * $row_height}]
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_width   [expr {$die_width - 2 * $margin_x}]
+set core_height  [expr {$die_height - 2 * $margin_y}]
 
 initialize_floorplan \
   -site CoreSite \
