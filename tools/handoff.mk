@@ -122,20 +122,36 @@ $(HANDOFF_DIR)/bdm_top/views/views.stamp: $(HANDOFF_DIR)/bdm_top/views.hash
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Each mode's files, in the order that the sign-off configuration lists.
-$(HANDOFF_DIR)/%/sdc.hash: FORCE
-	$(call content_hash,signoff/$*.toml $(wildcard constraints/$*.*.sdc))
+# Each mode's files in the order that the level's sign-off run read them,
+# as its timing script lists them, and held against the hashes it
+# recorded. Beside them the constraints that the run wrote back after
+# reading them at each corner, with the port delays resolved.
+$(HANDOFF_DIR)/%/sdc.hash: $(HANDOFF_DIR)/%/layout.stamp FORCE
+	$(call content_hash,$(wildcard $(HANDOFF_RUN_$*)/timing/*/*/sta.tcl $(HANDOFF_RUN_$*)/timing/*/*/effective.sdc) \
+	  $(wildcard constraints/$*.*.sdc))
 
 $(HANDOFF_DIR)/%/sdc/sdc.stamp: $(HANDOFF_DIR)/%/sdc.hash
 	rm -rf $(@D)
 	@mkdir -p $(@D)
-	$(PYTHON) -c 'import sys, tomllib; [print(mode["name"], *mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]]' \
-	  signoff/$*.toml > $(@D)/modes.txt
-	@test -s $(@D)/modes.txt || { echo "HANDOFF FAIL: signoff/$*.toml lists no mode"; exit 1; }
-	while read -r mode files; do \
-	  { echo "# $* in mode $$mode, as sign-off reads it: $$files"; \
-	    for file in $$files; do echo "# ---- $$file"; cat $$file || exit 1; done; } > $(@D)/$*.$$mode.sdc || exit 1; \
-	done < $(@D)/modes.txt
+	@test -n "$(wildcard $(HANDOFF_RUN_$*)/timing/*/slow_1p08V_125C/sta.tcl)" \
+	  || { echo "HANDOFF FAIL: $(HANDOFF_RUN_$*) holds no timing scripts"; exit 1; }
+	@for script in $(HANDOFF_RUN_$*)/timing/*/slow_1p08V_125C/sta.tcl; do \
+	  mode=$$(basename $$(dirname $$(dirname $$script))); \
+	  files=$$(sed -n 's/^set ::so::sdc \[list \(.*\)\]$$/\1/p' $$script | tr -d '"'); \
+	  test -n "$$files" || { echo "HANDOFF FAIL: $$script names no constraints"; exit 1; }; \
+	  sources=""; \
+	  for file in $$files; do \
+	    source=constraints/$${file##*/constraints/}; \
+	    $(call handoff_recorded,$(HANDOFF_RUN_$*),$$source,$$source,$(@D)/inputs.rpt) || exit 1; \
+	    sources="$$sources $$source"; \
+	  done; \
+	  { echo "# $* in mode $$mode, as the sign-off run in $(HANDOFF_RUN_$*) read it:$$sources"; \
+	    for source in $$sources; do echo "# ---- $$source"; cat $$source; done; } > $(@D)/$*.$$mode.sdc; \
+	  for corner in $(HANDOFF_SPEF); do \
+	    cp $(HANDOFF_RUN_$*)/timing/$$mode/$$corner/effective.sdc $(@D)/$*.$$mode.$$corner.sdc || exit 1; \
+	  done; \
+	  echo "$* $$mode:$$sources"; \
+	done
 	@touch $@
 
 # ----------------------------------------------------------------------------
