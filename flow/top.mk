@@ -89,5 +89,6 @@ build/bdm_top/reports/placed.png: build/bdm_top/5_place.odb $(TILE_LEF) flow/top
 doc/images/bdm_top_routed.png: build/bdm_top/final.odb $(TILE_LEF) flow/top_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/bdm_top STAGE=final ROUTED=1 PICTURE=$(abspath $@) \
+	  ARM_PICTURE=$(abspath doc/images/bdm_top_arm.png) \
 	  openroad -gui -exit -no_init flow/top_image.tcl > build/bdm_top/logs/image_routed.log 2>&1
 	@test -s $@

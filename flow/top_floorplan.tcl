@@ -31,20 +31,20 @@ proc snap_up {value step} {
 # ----------------------------------------------------------------------------
 # Die, arm and channels
 # ----------------------------------------------------------------------------
-# The tiles' outline comes from their abstract, which is written from the
-# tile's own database. Two rows of two tiles, the arm between the rows and
-# a plain channel between the tiles of a row make the core. Margins and the
-# channel are whole sites in x, and margins and the arm whole rows in y, so
-# the rows start on the die's row grid and the tiles' tracks and pins line
-# up with the top's in every orientation.
+# The outline is frozen at the one that the tile's 56% utilization gave at
+# RTL freeze. Two rows of two tiles, the arm between the rows and a plain
+# channel between the tiles of a row fill the core, so the channel and the
+# arm take what the tiles, whose outline comes from their abstract, leave.
+# Margins and the channel are whole sites in x, and margins and the arm
+# whole rows in y, so the rows start on the die's row grid and the tiles'
+# tracks and pins line up with the top's in every orientation.
 set site_width   0.48
 set row_height   3.78
 set track_y      0.42
+set die_width    2976.48
+set die_height   1958.04
 set margin_x     [expr {42 * $site_width}]
 set margin_y     [expr {6 * $row_height}]
-set channel      [expr {83 * $site_width}]
-set arm_rows     90
-set arm_height   [expr {$arm_rows * $row_height}]
 
 set tile_lib_master [$db findMaster $tile_master]
 if {$tile_lib_master eq "NULL"} {
@@ -54,10 +54,17 @@ set tile_width  [microns [$tile_lib_master getWidth]]
 set tile_height [microns [$tile_lib_master getHeight]]
 set tile_band   [snap_up $tile_height $row_height]
 
-set core_width  [expr {2 * $tile_width + $channel}]
-set core_height [expr {2 * $tile_band + $arm_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set channel     [expr {$core_width - 2 * $tile_width}]
+set arm_height  [expr {$core_height - 2 * $tile_band}]
+set arm_rows    [expr {round($arm_height / $row_height)}]
+if {abs($channel / $site_width - round($channel / $site_width)) > 1e-6 || $channel < 20.0} {
+  error "the tile outline leaves a channel of $channel um in the frozen die"
+}
+if {abs($arm_height - $arm_rows * $row_height) > 1e-6 || $arm_rows < 80} {
+  error "the tile outline leaves an arm of $arm_height um in the frozen die"
+}
 
 set core_llx    $margin_x
 set core_lly    $margin_y
@@ -161,6 +168,12 @@ foreach inst $tiles {
 # mask west of it on the north and south arm edges, high mask east of it on
 # the south edge. The pins are on the macro's bottom edge, so R0 on the
 # north edge and MX on the south edge turn them to the arm's centre line.
+# The two west macros face each other across a 66 um gap. With both beside
+# the window, every wire of both pin rows left the gap at its east end, and
+# global routing overflowed there by 111 tracks. The position macro sits
+# at the west end of the arm instead, so the gap's mouth is 228 um further
+# west and opens onto the free rows above the low mask, and the sample
+# registers take the room beside the low mask.
 set macro_gap   20.0
 set macro_halo  10.0
 set sample_room 150.0
@@ -191,7 +204,9 @@ foreach inst $queue_macros {
   set width  [microns [$master getWidth]]
   set height [microns [$master getHeight]]
 
-  if {$side eq "west"} {
+  if {$side eq "west" && $row eq "north"} {
+    set x [snap_up [expr {$core_llx + $macro_halo}] $site_width]
+  } elseif {$side eq "west"} {
     set x [snap_down [expr {$window_west - $macro_gap - $width}] $site_width]
     if {$x - $core_llx < $sample_room} {
       error "[$inst getName] leaves only [format %.1f [expr {$x - $core_llx}]] um for the sample registers"

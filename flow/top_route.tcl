@@ -85,15 +85,18 @@ detailed_placement
 # ports need both its Metal2 and its Metal4 tracks: with Metal2 cut there
 # as well, the first global route overflowed by 2,976 tracks along it. The
 # tile abstracts block every routing layer, so no route crosses a tile.
+# Metal3 is the only horizontal layer under the SRAMs' Metal5 straps in
+# the gap between the two west queue macros, whose pin rows face each
+# other, and it overflowed there at 0.40.
 set_global_routing_layer_adjustment Metal2 0.0
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.0
 
 lassign [box_microns [[$block findInst u_tile2] getBBox]] - - - arm_bottom
 lassign [box_microns [[$block findInst u_tile0] getBBox]] - arm_top
 lassign [box_microns [$block getDieArea]] - - die_width
-set_global_routing_region_adjustment [list 0 $arm_bottom $die_width $arm_top] -layer Metal2 -adjustment 0.65
+set_global_routing_region_adjustment [list 0 $arm_bottom $die_width $arm_top] -layer Metal2 -adjustment 0.40
 
 global_route \
   -congestion_report_file $reports/route_congestion.rpt \
