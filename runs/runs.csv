@@ -36,3 +36,5 @@ flat_02,flat,5347edf,flat shift,13.143,0.000,0.067,,,
 signoff_clean_02,bdm_tile,5347edf,sign-off,0.039,,0.066,,0,665144
 signoff_clean_02,bdm_top,5347edf,sign-off,0.862,,0.112,,0,363230
 bench_mutants_03,bdm_tile,1244e8c,mutation,,,,,,
+top_route_02,bdm_top,bc4c233,global route,,,,1,,
+top_route_02,bdm_top,bc4c233,detailed route,0.978,0.000,0.078,,0,
