@@ -858,14 +858,18 @@ The die follows from the tiles. Two tiles and the channel are
 2 x 725 + 340 = 1,790 um high. With a 20 um margin on every side the die is
 2,780 um by 1,830 um.
 
-As built, the outline was sized from the synthesized tile, with every flop
-counted as a scan flop, at the same utilization. It is 1,448.16 um by
-786.24 um at 55.9%, 7% wider and 8% taller than planned (Starflower-BDM
-Floorplan, section 1.1). The routed tile reads 60.2% in the clean-checkout
-run signoff_clean_02, with 20,353 cells after the clock tree, buffering and
-repair against 16,808 at the floorplan. The die grows with the tile to 2,976.48 um by
-1,958.04 um (1.52 to 1), with a channel of 39.84 um and an arm of 340.20 um
-(Starflower-BDM Floorplan, section 1.1).
+As built, the outline was sized from the synthesized tile at RTL freeze,
+with every flop counted as a scan flop, at the same utilization. It is
+1,448.16 um by 786.24 um (1,138,598 um^2) at 55.9%, 7% wider and 8% taller
+than planned. The die grows with the tile to 2,976.48 um by 1,958.04 um
+(5,828,067 um^2, 1.52 to 1), with a channel of 39.84 um and an arm of
+340.20 um (Starflower-BDM Floorplan, section 1.1).
+
+This outline is frozen. The floorplans of both levels take their die from
+these figures, so a later netlist moves the utilization and never the
+outline, the tile pins or the top's floorplan. The locked limits hold it
+as a goal on the die area of at most 1,138,700 um^2 for the tile and
+5,828,100 um^2 for the top.
 
 12.2 SRAM timing
 ----------------
@@ -951,12 +955,58 @@ others                                         1,356
 Total                                          15,334
 =============================================  ======
 
-The tile is 4% above its planned 16,000 cells and the top 28% above its
-planned 12,000, mostly in the slot table and the merge, which hold their state
-in flops. ``BEAMLETS`` stays 16. A beamlet costs about 200 cells, so 12
+The tile is 5% above its estimate of 16,000 cells and the top 28% above its
+estimate of 12,000, mostly in the slot table and the merge, which hold their
+state in flops. ``BEAMLETS`` stays 16. A beamlet costs about 200 cells, so 12
 beamlets would save about 800, but four tiles of 12 beamlets serve only 48 of
 the 64 beamlets, and the top is built for 16. The planned sizes are corrected
 to these counts instead.
+
+The counts are given at three stages. The synthesized count is the netlist
+as the floorplan reads it. The placed count is taken after global placement,
+before the clock tree and repair, and equals the synthesized one because the
+scan swap replaces flops one for one and the kit's rows need no tap cells.
+The final count is the routed database without filler cells. The counts are
+given in the following table, from ``scripts/cell_counts.py`` on the
+layout of run Top route 02.
+
+=============  ========  =======  ===============
+Stage          Tile      Top      Four tiles, top
+=============  ========  =======  ===============
+synthesized    16,808    15,376   82,608
+placed         16,808    15,376   82,608
+final          20,353    20,137   101,549
+=============  ========  =======  ===============
+
+The estimate of about 76,000 cells as placed is the sum of the planned
+counts, which include the clock tree and repair, so it compares with the
+final count of 101,549, which is 34% above it. The synthesized logic
+accounts for 6,600 of the difference, 800 in each tile and 3,400 at the
+top. The rest is inserted by the flow, as given in the following table for
+the final databases, while repair removes or replaces 550 synthesized cells
+in the tile and 1,629 at the top.
+
+===========================  ======  =====
+Inserted cells               Tile    Top
+===========================  ======  =====
+reset and scan-enable trees  1,289   471
+timing and design repair     999     3,358
+clock tree                   828     530
+tie cells of scan flops      558     767
+hold buffers                 238     428
+port buffers                 100     232
+antenna diodes               83      603
+===========================  ======  =====
+
+The tile's reset and scan-enable trees are large because every one of its
+4,488 flops takes both nets. Every scan flop has a reset pin, so a flop
+without a reset gets a tie cell, and every unused pin of a queue SRAM at the
+top is tied as well. The planned sizes are therefore corrected to about
+20,400 cells a tile and 20,100 at the top as placed, about 101,500 in all.
+
+The sign-off's size check takes a base of twice each estimate, 32,000 cells
+for the tile and 24,000 for the top, because synthesis settings alone move a
+count by about half. The estimates themselves stay as stated above.
 
 12.5 Channel and pin capacity
 -----------------------------
