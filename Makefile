@@ -24,6 +24,7 @@ include tools/equiv.mk
 include checks.mk
 include flat.mk
 include tools/handoff.mk
+include tools/mutant_equiv.mk
 
 # ----------------------------------------------------------------------------
 # Targets
