@@ -38,3 +38,4 @@ signoff_clean_02,bdm_top,5347edf,sign-off,0.862,,0.112,,0,363230
 bench_mutants_03,bdm_tile,1244e8c,mutation,,,,,,
 top_route_02,bdm_top,bc4c233,global route,,,,1,,
 top_route_02,bdm_top,bc4c233,detailed route,0.978,0.000,0.078,,0,
+handoff_01,flat,12e8530,hand-off func,0.950,0.000,0.061,,,
