@@ -3,92 +3,33 @@ Starflower-BDM Integration Notes
 =================================
 
 Starflower-BDM is handed to the chip integrator as one hard block,
-``bdm_top``, that holds four placements of the hardened partition
-``bdm_tile``. The block runs at 137 MHz in IHP SG13G2, takes its samples at
-the west edge, gives its pixel records at the east edge and its scan position
-at the north edge, and is controlled through an AXI4-Lite port at the south
-edge. This document lists what is handed over, how each view is built, and
-the rules that the chip and its software must keep. Functions and cycle
+``bdm_top``, in IHP SG13G2. It runs its core at 137 MHz (``clk``, 7.299 ns)
+and its AXI4-Lite register port at half that rate (``aclk``, 14.598 ns). It
+takes the samples of 64 beamlets at its west edge, gives its pixel records
+at its east edge and its scan position at its north edge, and is
+controlled through the register port at its south edge. Inside it the
+hardened partition ``bdm_tile`` is placed four times. Functions and cycle
 timing are those of the Starflower-BDM Specification, and the ports are
 those of the Starflower-BDM Interface Specification.
 
-
-1 Deliverables
-==============
-
-The views handed over are listed in the following table. Paths are those of
-a build from the repository root, and each view is written by the make
-target beside it.
-
-=======================================  ==============================================  ===================
-View                                     Path                                            Target
-=======================================  ==============================================  ===================
-top database and DEF                     ``build/bdm_top/final.odb``, ``final.def``      ``make finish-top``
-top GDS, tiles and SRAMs merged          ``build/bdm_top/final.gds``                     ``make finish-top``
-top netlist, routed                      ``build/bdm_top/final.v``                       ``make finish-top``
-top netlist, synthesized                 ``build/bdm_top/1_synth.v``                     ``make synth-top``
-tile database and DEF                    ``build/bdm_tile/final.odb``, ``final.def``     ``make finish-tile``
-tile GDS                                 ``build/bdm_tile/final.gds``                    ``make finish-tile``
-tile netlist, routed                     ``build/bdm_tile/final.v``                      ``make finish-tile``
-tile netlist, synthesized                ``build/bdm_tile/1_synth.v``                    ``make synth-tile``
-tile abstract (LEF)                      ``build/bdm_tile/views/bdm_tile.lef``           ``make views-tile``
-tile Liberty, slow, typical and fast     ``build/bdm_tile/views/bdm_tile_*.lib``         ``make views-tile``
-constraints of the functional and        ``constraints/<level>.func.sdc``,               (source)
-shift modes                              ``constraints/<level>.shift.sdc``
-tile port budgets                        ``signoff/bdm_tile.toml``                       (source)
-parasitics from sign-off, three corners  ``parasitics/*.spef`` of each sign-off run      ``signoff run``
-flat timing report                       ``build/flat/flat_timing.rpt``                  ``make flat-timing``
-=======================================  ==============================================  ===================
-
-The tile's views are written by ``make views-tile`` from its routed
-database, one corner a session (slow, typical and fast), and the slow session
-also writes the LEF abstract. The top reads these views as they stand and
-never rebuilds the tile. The pin assignment of both levels is given in the
-Starflower-BDM Floorplan, sections 1 and 3, and lies in the LEF abstract and
-the top's DEF. The final stage of each level also writes its own extraction
-with coupling capacitors (``build/<level>/final.spef``). Flat timing reads
-the sign-off runs' netlists and parasitics from the folders named by
-``FLAT_TILE_RUN`` and ``FLAT_TOP_RUN`` (``build/signoff/bdm_tile`` and
-``build/signoff/bdm_top`` by default).
+Unless a table names another run, every figure below comes from the
+hand-off build recorded as run ``handoff_01`` (``make handoff`` at commit
+``12e8530``), whose files are listed in section 10. Figures that only a
+whole sign-off run gives come from run ``signoff_clean_02`` at commit
+``5347edf``. Later runs will renew them.
 
 
-2 Building the Views
-====================
+1 Outline and Pins
+==================
 
-The ``Makefile`` holds the tile's stages and the checks, ``flow/top.mk`` the
-top's layout stages, ``checks.mk`` the scan shift, reset and layout target
-checks, ``flat.mk`` flat timing, and ``tools/equiv.mk`` the equivalence
-checks. Each stage depends on a hash of its inputs' contents, so it reruns
-only when an input changes. The order of a full build is given in the
-following table.
+1.1 Outline
+-----------
 
-=====  ===============================================  ==============================================
-Step   Targets                                          Result
-=====  ===============================================  ==============================================
-1      ``make synth-tile``                              tile netlist and cell count by unit
-2      ``make finish-tile views-tile``                  routed tile, GDS, LEF and three Liberty views
-3      ``make synth-top``                               top netlist, tiles as black boxes
-4      ``make finish-top``                              routed top, GDS with the tiles merged
-5      ``signoff run signoff/<level>.toml``             timing, layout and deck checks, parasitics
-6      ``make flat-timing``                             both levels timed flat, tile port shares
-7      ``make equiv-tile equiv-top``                    netlists proved equal to the RTL
-8      ``make scan-sim-top reset-x check-targets``      scan shift, reset unknowns, layout targets
-=====  ===============================================  ==============================================
-
-``make flat-timing-negative``, ``make equiv-tile-negative``,
-``make reset-x-negative`` and ``make scan-sim-tile-negative`` each feed their
-check a broken input, which it must fail. ``make model`` runs the protocol
-models and ``make ci`` the checks of every change.
-
-
-3 Tile Placements
-=================
-
-The four tiles sit in two rows of two, with the top's logic in an arm between
-the rows. Each orientation turns the tile's pin edge towards the arm and its
-south-east corner, which holds the clock, reset, flag and command pins,
-towards the die centre. The die is 2,976.48 um by 1,958.04 um. The placements
-are given in the following table, in die coordinates (um).
+The block is a rectangle of 2,976.48 um by 1,958.04 um with its origin at
+the lower left corner. The four tiles sit in two rows of two, with the
+top's own logic in an arm between the rows (y = 808.92 um to 1,149.12 um)
+and a channel of 39.84 um between the two tiles of each row. The
+placements are given in the following table, in block coordinates (um).
 
 ========  ==========  ===========  =================  ==================  ========
 Instance  Position    Orientation  Lower left         Upper right         Beamlets
@@ -99,147 +40,372 @@ u_tile2   south-west  MX           20.16, 22.68       1468.32, 808.92     32 to 
 u_tile3   south-east  R180         1508.16, 22.68     2956.32, 808.92     48 to 63
 ========  ==========  ===========  =================  ==================  ========
 
-The tile abstract blocks Metal1 to TopMetal1 over its whole outline, so the
-top runs no signal over a tile. Only the top's TopMetal2 supply straps cross
-the tiles.
+1.2 Signal pins
+---------------
+
+The block has 327 signal pins, 178 inputs and 149 outputs, and the supply
+pins ``VDD`` and ``VSS``. The signal pins are grouped by edge as given in
+the following table, from the top's DEF and LEF abstract of ``handoff_01``.
+Positions are pin centres in block coordinates, and the pitch is the step
+between neighbouring pins of one layer.
+
+=======================================  ======  =====  ==============  ========  ======================
+Ports                                    Edge    Count  Layer           Pitch     Span (um)
+=======================================  ======  =====  ==============  ========  ======================
+smp_valid, smp_first, smp_data           west    98     Metal3          2.94 um   y 836.22 to 1121.40
+pix_valid, pix_ready, pix_keep,          east    68     Metal3          4.20 um   y 838.32 to 1119.72
+pix_data
+defl_valid, defl_kind, defl_x, defl_y    north   33     Metal4          0.96 um   x 1472.64 to 1503.36
+s_axi_*, rst_n, aresetn, test_mode,      south   126    Metal2, Metal4  0.48 um   x 1473.12 to 1502.88
+scan_en, scan_in, scan_out
+clk, aclk                                south   2      TopMetal1       4.56 um   x 1485.92, 1490.48
+=======================================  ======  =====  ==============  ========  ======================
+
+The south group has 63 pins on Metal2 and 63 on Metal4, on the same
+0.48 um tracks. The north and south groups lie in the channels between the
+tiles, and the west and east groups on the ends of the arm. The exact pin
+shapes are those of the LEF abstract.
+
+1.3 Tile pins
+-------------
+
+Every one of the tile's 139 signal pins lies on its south edge on Metal4,
+2.88 um apart, from ``test_mode`` at x = 961.44 um to ``clk`` at
+x = 1,428.00 um in the tile's own frame. The orientations turn that edge
+towards the arm, so the pins of ``u_tile0`` and ``u_tile1`` face south at
+y = 1,149.48 um and those of ``u_tile2`` and ``u_tile3`` face north at
+y = 808.56 um. The tile's supply pins are 24 ``VDD`` and 24 ``VSS``
+straps on TopMetal1. These pins are inside the block and need no
+connection from the chip.
+
+Every tile pin in each placement is listed in ``doc/tables/bdm_tile_pins.csv``,
+which ``scripts/pin_table.py`` generates from the final DEF of both levels
+in ``handoff_01``. The script requires the top's wire of each connected pin
+to end on the placed pin shape, and it found 133 pins connected in all
+four placements. The top leaves ``rec_data[28]`` and ``rec_data[29]`` of
+every tile and the ``flag_slot`` outputs of ``u_tile1`` to ``u_tile3``
+open, and ``cfg_data[15:12]`` reach only the antenna diodes inside the
+tile. The tile's port budgets, from its sign-off configuration, are given
+in the following table. A share is counted from the mean clock arrival at
+the tile's registers, and the smallest outside share is 0 ns.
+
+=====  ======  ===========  ===========
+Mode   Period  Outside      Inside
+=====  ======  ===========  ===========
+func   7.299   4.379 ns     2.920 ns
+shift  40.0    24.000 ns    16.000 ns
+=====  ======  ===========  ===========
 
 
-4 Tile Ports
-============
+2 Keep-outs and Routing Layers
+==============================
 
-4.1 Budgets
+The top's LEF abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5,
+TopMetal1 and TopMetal2 over the whole outline, so the chip may route no
+signal over the block on any layer. The tiles' abstracts block Metal1 to
+TopMetal1 over each tile, the arm and channels carry the top's signals on
+Metal2 to TopMetal1, and TopMetal2 holds the top's supply straps across
+the whole outline. The abstract holds no keep-out beyond the outline.
+Its signal pins lie on the outline, and the chip's wires reach them from
+outside.
+
+
+3 Clocks
+========
+
+3.1 Sources
 -----------
 
-Every tile input is registered at the tile edge and every output comes from
-a register, so one set of budgets serves all four placements. The budgets
-are given in the following table (``constraints/bdm_tile.func.sdc`` and
-``signoff/bdm_tile.toml``). A share is counted from the mean clock arrival
-at the tile's port registers.
+Both clocks come from one source outside the block, divided and phase
+aligned, so that every rising edge of ``aclk`` is a rising edge of
+``clk``. Each is delivered as a clock of its own at its pin, and the block
+builds its own tree for each from there. The paths between the two clocks
+are timed as synchronous paths, with a setup uncertainty of 0.22 ns and a
+hold uncertainty of 0.05 ns, and any skew between the two pins must come
+out of that margin. The clocks are given in the following table.
 
-==========  ========================  ================  ==============================
-Mode        Outside, inputs           Outside, outputs  Environment
-==========  ========================  ================  ==============================
-func        0 to 4.379 ns (60%)       0 to 4.379 ns     ``sg13g2_buf_2`` driver, 10 fF
-shift       0 to 24.0 ns (60%)        0 to 24.0 ns      as func
-==========  ========================  ================  ==============================
+=====  ===========  ============  ===========================  ======================
+Clock  func period  shift period  Pin                          Domain
+=====  ===========  ============  ===========================  ======================
+clk    7.299 ns     40 ns         x = 1,485.92 um, TopMetal1   core and tiles
+aclk   14.598 ns    40 ns         x = 1,490.48 um, TopMetal1   AXI4-Lite slave
+=====  ===========  ============  ===========================  ======================
 
-The tile keeps 2.92 ns of the 7.299 ns period for each pin-to-register and
-register-to-pin path. In the run flat_01 every port of every instance was
-timed through and its outside share held within these budgets in both modes
-and at both corners. The worst functional-mode shares of each placement are
-given in the following table (ns).
+3.2 Insertion delay and skew
+----------------------------
+
+The top's timing views give the block's clock tree as the shortest and
+longest path from each clock pin to the top's own sequential cells. The values at
+a rising edge and the lowest input slew (0 ns) are given in the following
+table, in ns, from the views of ``handoff_01``. The chip's timing tool
+reads the full tables over the input slew from the views.
+
+======  ===========  ===========  ========  ============  ============  =========
+Corner  clk, min     clk, max     clk skew  aclk, min     aclk, max     aclk skew
+======  ===========  ===========  ========  ============  ============  =========
+slow    2.004        2.256        0.252     2.094         2.102         0.008
+typ     1.269        1.428        0.159     1.319         1.325         0.006
+fast    0.858        0.962        0.104     0.894         0.898         0.004
+======  ===========  ===========  ========  ============  ============  =========
+
+The tiles' registers are clocked through the tiles' own trees, which the
+top's tree matches to its own registers. The mean clock arrival at the
+registers, timed flat with the pin driven by an ``sg13g2_buf_2``, is given
+in the following table in ns (flat timing of ``handoff_01``).
+
+======  =====  =======  =======  =======  =======
+Corner  top    u_tile0  u_tile1  u_tile2  u_tile3
+======  =====  =======  =======  =======  =======
+slow    2.588  2.547    2.545    2.549    2.547
+fast    1.045  1.021    1.021    1.022    1.021
+======  =====  =======  =======  =======  =======
+
+3.3 Port timing
+---------------
+
+The block's constraints give each port a share of the period outside the
+block, counted from the mean clock arrival at the block's own registers
+(``-reference_pin`` on a register clock pin) and not from the clock pin.
+The chip must therefore add the insertion delay of section 3.2 to its own
+clock arrival at the pin when it budgets these paths. The largest shares
+are given in the following table, and the smallest share of every port is
+0 ns.
+
+===========================================  =====  ============  ============
+Ports                                        Clock  func          shift
+===========================================  =====  ============  ============
+smp_valid, smp_first, smp_data               clk    2.9 ns        24.0 ns
+pix_ready, pix_valid, pix_data, pix_keep     clk    3.3 ns        24.0 ns
+defl_*                                       clk    4.0 ns        24.0 ns
+rst_n, scan_in, scan_out                     clk    1.460 ns      8.0 ns
+test_mode, scan_en                           clk    1.460 ns      held at 1
+aresetn                                      aclk   2.920 ns      8.0 ns
+s_axi_*                                      aclk   7.3 ns        24.0 ns
+===========================================  =====  ============  ============
+
+Every input of the timing views was written without a driving cell, and
+every output sees 10 fF in the constraints.
+
+
+4 Timing of the Block
+=====================
+
+The block was timed flat, with the four tiles as netlists and the
+parasitics of both levels, in both modes at the slow corner (1.08 V,
+125 C) and the fast corner (1.32 V, -40 C). The worst slacks are given in
+the following table, in ns, from the flat timing of ``handoff_01``.
+
+======  ==========  =========  ==========  =========
+Mode    slow setup  slow hold  fast setup  fast hold
+======  ==========  =========  ==========  =========
+func    0.950       0.165      2.396       0.061
+shift   13.421      0.165      14.877      0.061
+======  ==========  =========  ==========  =========
+
+Every tile port held its budget in all four placements. The worst
+functional-mode outside shares of each placement are given in the
+following table, in ns.
 
 =========  ===========  ========  ========  ==========  ===========
 Instance   Orientation  In setup  In hold   Out setup   Out hold
 =========  ===========  ========  ========  ==========  ===========
-u_tile0    R0           3.783     0.112     3.596       0.059
-u_tile1    MY           3.868     0.091     3.462       0.074
-u_tile2    MX           3.544     0.109     3.504       0.052
-u_tile3    R180         3.840     0.084     3.790       0.066
+u_tile0    R0           3.900     0.120     3.895       0.050
+u_tile1    MY           3.865     0.112     3.591       0.041
+u_tile2    MX           3.804     0.107     3.987       0.051
+u_tile3    R180         4.080     0.110     4.127       0.041
 =========  ===========  ========  ========  ==========  ===========
 
-The closest share is ``scan_en`` into ``u_tile1``, 0.511 ns under the budget.
-The top leaves ``rec_data[28]``, ``rec_data[29]`` and the ``flag_slot``
-outputs of ``u_tile1`` to ``u_tile3`` open, and ``cfg_data[15:12]`` reach only
-antenna diodes inside the tile.
-
-4.2 Pins
---------
-
-All 139 signal pins of the tile lie on its south edge on Metal4, 2.88 um
-apart, from ``test_mode`` at x = 961.34 um to ``clk`` at x = 1,427.90 um in
-the tile's own frame. ``clk`` and ``rst_n`` sit at the south-east corner,
-followed towards the west by the flag, command, sample, configuration, record
-and test pins. The de-skew SRAMs fill the south edge west of the pins. The
-tile has an antenna diode at each input pin, since its own antenna check
-can't see the gates that the top's wires end on. The top adds one in the arm
-beside each tile input pin and beside each cell input that a tile output
-drives.
+The closest setup share is ``rec_valid`` of ``u_tile3``, 0.252 ns under
+the budget, and the closest hold shares are ``scan_out[0]`` of ``u_tile1``
+and ``scan_out[1]`` of ``u_tile3``, 0.041 ns above zero. The flat timing report of the hand-off holds the
+worst paths captured by each clock and the worst path through each tile
+port group (section 10).
 
 
-5 Clocks
+5 Resets
 ========
 
-Both clocks come from one source outside the block, divided and phase
-aligned, so that every rising edge of ``aclk`` is a rising edge of ``clk``.
-They are given in the following table.
-
-=====  ===========  ============  ================================  ==========================
-Clock  func period  shift period  Pin                               Domain
-=====  ===========  ============  ================================  ==========================
-clk    7.299 ns     40 ns         south channel, TopMetal1          core and tiles
-aclk   14.598 ns    40 ns         south channel, TopMetal1          AXI4-Lite slave
-=====  ===========  ============  ================================  ==========================
-
-The ``clk`` pin sits at x = 1,485.92 um. Its trunk runs straight up the south
-channel to the die centre, where a balanced H reaches the four tile clock
-pins, each through a buffer of its own. The tile clock pins lie at
-(1448.16, 1149.48), (1528.32, 1149.48), (1448.16, 808.56) and
-(1528.32, 808.56) um for ``u_tile0`` to ``u_tile3``.
-
-The tile's timing views give its clock insertion delay from the pin to its
-port registers. At the slow corner and the lowest slew their shortest and
-longest paths are 1.52 ns and 1.68 ns, and the top's clock stage aims at
-their mean, 1.636 ns. The whole top tree is delayed until the top registers'
-mean arrival equals the tile pins' arrival plus that insertion, and
-``aclk`` is matched to ``clk``. In the run top_cts_01, at commit ``475c3a8``,
-the four tile pins were 0.001 ns apart at the slow corner, and the top
-registers' mean arrival was 0.021 ns ahead of the tile registers at the slow
-corner and 0.004 ns behind at the fast corner. The layout target check found
-the tile port registers 0.09 ns off the mean of their top partners on that
-routed top.
-
-
-6 Power
-=======
-
-The tile carries its grid on Metal5 and TopMetal1, with 25 VDD and 25 VSS
-straps on TopMetal1, 4 um wide and 60 um apart, as its supply pins. The top
-carries its grid on TopMetal1 and TopMetal2, and its TopMetal2 straps run
-over the tiles and drop vias onto the tiles' TopMetal1 straps. The three
-queue SRAMs have their supply pins on Metal4, joined by Metal5 straps. The
-Starflower-BDM Floorplan, section 4 gives the top's grid.
-
-The static IR-drop limit of 3% per rail is split between the levels, since
-their drops add: 2.0% is the tile's and 1.0% the top's. Neither has been
-judged by sign-off yet (section 11). The flow's own grid analysis of the
-tile, at the typical corner with an input activity of 0.1 and no workload,
-read 0.47% on VDD and 0.48% on VSS (run tile_signoff_02).
-
-
-7 Resets
-========
-
-The block has two active-low resets, ``rst_n`` for the core and the tiles and
-``aresetn`` for the AXI4-Lite slave. In functional mode each is sampled by a
-two-stage synchroniser on its own clock with no asynchronous clear, so it
-asserts and releases on clock edges. Each must be held low for at least 4 cycles of its
-own clock with both clocks running.
+The block has two active-low resets, ``rst_n`` for the core and the tiles
+and ``aresetn`` for the AXI4-Lite slave. In functional mode each is
+sampled by a two-stage synchronizer on its own clock with no asynchronous
+clear, so it asserts and releases on clock edges. Each must be held low
+for at least 4 cycles of its own clock with both clocks running.
 
 The two resets are independent, and they may be released in either order.
 The slave's READY outputs stay low until both have ended, so the first
-transfer waits for the later one. READY rises at the third ``aclk`` edge that
-samples the later reset high, and the first handshake that READY allows is
-performed normally. The tiles write their first frame at the first frame
-with P_f >= b + 4, where b is the first cycle with ``rst_n`` high. A core
-reset alone stops the scan and empties the block but leaves the slave
-running, and an AXI reset alone leaves the core and the scan running. The
-Interface Specification, section 6 gives the port cycles of each.
+transfer waits for the later one. READY rises at the third ``aclk`` edge
+that samples the later reset high, and the first handshake that READY
+allows is performed normally. The tiles write their first frame at the
+first frame with P_f >= b + 4, where b is the first cycle with ``rst_n``
+high.
 
-In test mode (``test_mode`` = 1) the core reset and the reset of every tile
-are the ``rst_n`` pin itself and the AXI reset is the ``aresetn`` pin itself.
-The synchronisers, the core reset's two delay flops and the tiles' reset port
-registers are bypassed, so a shift through them never pulses a reset. Both
-pins must be held high during a scan shift.
+A core reset alone stops the scan and empties the block but leaves the
+slave running. The core reset follows its synchronizer by two more
+``clk`` cycles, so that the slave's READY outputs are already low before
+any core register clears, and a transfer held when a core reset begins is
+answered with SLVERR. An AXI reset alone leaves the core and the scan
+running. The Interface Specification, section 6 gives the port cycles of
+each.
 
 
-8 Register Crossing
-===================
+6 Test Mode and Scan
+====================
 
-The AXI4-Lite slave runs on ``aclk`` and the registers on ``clk``. A transfer
-crosses by a toggled request and acknowledge, with the fixed timing given in
-the following table. E0 is the edge of the transfer's last handshake, or, for
-a read held behind a write, the edge of that write's B handshake.
+In test mode (``test_mode`` = 1) the core reset and the reset of every
+tile are the ``rst_n`` pin itself and the AXI reset is the ``aresetn`` pin
+itself. The synchronizers, the core reset's two delay registers and the
+tiles' reset port registers are bypassed, so a shift through them never
+pulses a reset. Both reset pins must be held high during a shift. In shift
+mode ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at
+25 MHz (40 ns) and shift together.
+
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Chain c passes first through chain c mod 2 of tile c / 2 and then through a
+share of the top's own registers. The chains are given in the following
+table, from the chain reports of the layouts in ``handoff_01``.
+
+=====  ========  ==========  =========  ======  ==========
+Chain  Tile      Tile flops  Top flops  Length  Clocks
+=====  ========  ==========  =========  ======  ==========
+0      u_tile0   2,244       409        2,653   clk
+1      u_tile0   2,244       410        2,654   clk
+2      u_tile1   2,244       410        2,654   clk
+3      u_tile1   2,244       410        2,654   clk
+4      u_tile2   2,244       409        2,653   clk
+5      u_tile2   2,244       410        2,654   clk, aclk
+6      u_tile3   2,244       409        2,653   clk
+7      u_tile3   2,244       410        2,654   clk
+=====  ========  ==========  =========  ======  ==========
+
+Chain 5 passes once from ``clk`` registers to ``aclk`` registers, through
+the lockup latch ``scan_lockup_5_1`` (``sg13g2_dllrq_1``). The latch is
+transparent while ``clk`` is low, so the capturing ``aclk`` register may
+be clocked later than the launching ``clk`` register. The latch adds no
+bit to the chain. ``scan_en`` reaches the top's registers and the
+tiles' ``scan_en`` pins through a buffer tree rooted at the mouth of the
+south channel. The scan outputs are tied low in the RTL and carry the
+chains only in the layout, so a simulation of the RTL sees 0 at
+``scan_out``.
+
+
+7 Power Grid
+============
+
+The block's supply pins are its TopMetal2 straps, 32 for ``VDD`` and 32
+for ``VSS``, running east to west over the whole block from
+x = 5.56 um to 2,970.92 um. Each strap is 10 um wide, a ``VSS`` and a
+``VDD`` strap are 5 um apart, and the pairs repeat every 60 um. The ring
+in the block's margin adds one side of 4.8 um on TopMetal2 to each net at
+the north and south edges. The chip's supply grid must join these
+straps.
+
+Inside, the top carries TopMetal1 straps in the arm, and its TopMetal2
+straps drop vias onto the tiles' TopMetal1 straps. The static IR drop
+limit of 3% per rail is split between the levels, since their drops add:
+1.0% is the top's and 2.0% the tiles'. The sign-off IR analysis of the top
+feeds each supply net over the full length of all its TopMetal2 straps
+and counts the tiles as drawing no current there. Each tile's own
+analysis feeds it over its 24 TopMetal1 straps of each net and carries
+the tile's drop. The drops measured in ``signoff_clean_02``
+are given in the following table.
+
+======  ======  ========
+Level   Share   Measured
+======  ======  ========
+top     1.0%    0.057%
+tile    2.0%    0.042%
+======  ======  ========
+
+The drop of the chip's own grid up to the TopMetal2 straps is not in these
+figures, since the analysis assumes the supply at the straps.
+
+
+8 Antennas
+==========
+
+The top's LEF abstract gives the antenna figures of every signal pin
+(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and the partial metal areas
+inside the block, oxide model ``OXIDE1``). Of the 178 inputs, 2 have a
+diode on their net inside the block, and 173 give the gate area they
+reach. The five inputs that reach no gate (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]`` and ``s_axi_wdata[31]``) give none. Every output
+gives the diffusion area of its driver. The chip's antenna check must
+count its own wire to each pin against these figures and add a diode
+beside any input pin whose wire breaks the ratio.
+
+Inside the block, each of the tile's 83 inputs has a diode at its pin, and
+the top adds one in the arm beside each tile input pin and beside each
+cell input that a tile output drives (596 diodes in ``handoff_01``). The
+block's own antenna check, which counts every gate as unprotected below
+the metal at which a diode joins its net, found no marker on the top's
+GDS (``signoff_clean_02``).
+
+
+9 Density and Fill
+==================
+
+The block is delivered unfilled. Its rows hold standard fill cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), but no fill shapes were drawn on
+any layer, and the kit's density rules were not run on either level. The
+chip's fill step must therefore cover the block. It may draw fill over
+the block on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2,
+kept at the kit's fill spacing from the block's shapes. The block's parasitics and timing were extracted without fill, so
+the chip's timing must be run again on its own extraction after fill.
+
+
+10 Hand-off Files
+=================
+
+``make handoff`` builds every view below in ``build/handoff`` from the
+final databases of both levels and from the netlists and parasitics of
+each level's sign-off run (``HANDOFF_TILE_RUN`` and ``HANDOFF_TOP_RUN``,
+``build/signoff/bdm_tile`` and ``build/signoff/bdm_top`` by default). It
+stops if a sign-off run read another DEF or other constraints than the
+hand-off holds, or if a GDS was merged from another DEF. The files of each
+level are given in the following table, where ``LEVEL`` is ``bdm_top`` or
+``bdm_tile``.
+
+=====================================================  ============================================
+File                                                   Use
+=====================================================  ============================================
+``LEVEL/layout/final.def``                             placed and routed layout, portable
+``LEVEL/layout/final.odb``                             the same layout as the flow's database
+``LEVEL/layout/final.gds``                             layout, the top's with the tiles and SRAMs
+                                                       merged
+``LEVEL/layout/final.v``                               gate-level netlist, for timing and simulation
+``LEVEL/layout/final.pg.v``                            the same netlist with supply pins, for LVS
+``LEVEL/parasitics/slow_1p08V_125C.spef``              parasitics at the slow corner (maximum RC)
+``LEVEL/parasitics/typ_1p20V_25C.spef``                parasitics at the typical corner
+``LEVEL/parasitics/fast_1p32V_m40C.spef``              parasitics at the fast corner (minimum RC)
+``LEVEL/views/LEVEL.lef``                              LEF abstract, for placement and routing
+``LEVEL/views/LEVEL_slow.lib``, ``_typ``, ``_fast``    timing views, one corner a session
+``LEVEL/sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``      constraints of each mode as sign-off read them
+``LEVEL/sdc/LEVEL.MODE.CORNER.sdc``                    the same, written back by sign-off with the
+                                                       port delays resolved
+``tables/bdm_tile_pins.csv``                           tile pins in every placement, with budgets
+``flat/flat_timing.rpt``                               flat timing and tile port shares, judged
+``flat/MODE_CORNER/reports/paths_clocks.rpt``          worst paths captured by each clock
+``flat/MODE_CORNER/reports/paths_ports.rpt``           worst path through each tile port group
+``checks/readback.rpt``                                abstracts and views read back, GDS opened
+``manifest.rpt``                                       every file with its size and hash
+=====================================================  ============================================
+
+The constraints source the sign-off command's port budget helper
+(``at_mean_arrival``), which the resolved files written back by sign-off
+do not need. The functional mode of each level reads two files, the second
+of which holds ``test_mode`` at 0. The timing views were written from the
+functional constraints with ``test_mode`` left free, so they also carry
+the test-mode paths.
+
+
+11 Register Crossing
+====================
+
+The AXI4-Lite slave runs on ``aclk`` and the registers on ``clk``. A
+transfer crosses by a toggled request and acknowledge, with the fixed
+timing given in the following table. E0 is the edge of the transfer's last
+handshake, or, for a read held behind a write, the edge of that write's B
+handshake.
 
 =================================  =============================================
 Edge                               Event
@@ -252,49 +418,16 @@ E3                                 BVALID or RVALID is loaded, visible after E3
 =================================  =============================================
 
 The slave serves one transfer at a time, and a write held together with a
-read goes first, also when W comes after AR. A transfer held when a core reset
-begins is answered with SLVERR. The paths between the two clocks are timed as
-synchronous paths, and there is no asynchronous crossing.
+read goes first, also when W comes after AR. There is no asynchronous
+crossing.
 
 
-9 Scan
-======
-
-The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Chain c passes first through chain c mod 2 of tile c / 2 and then through a
-share of the top's own flops. In shift mode ``test_mode`` and ``scan_en`` are
-1 and both clocks run at 25 MHz. Chain 5 passes from ``clk`` flops to
-``aclk`` flops, so both clocks must shift together. The chains of the routed
-top are given in the following table, from the flow's chain reports of the
-layouts timed in flat_01.
-
-=====  ========  ==========  =========  ======  ==========
-Chain  Tile      Tile flops  Top flops  Total   Clocks
-=====  ========  ==========  =========  ======  ==========
-0      u_tile0   2,244       409        2,653   clk
-1      u_tile0   2,244       410        2,654   clk
-2      u_tile1   2,244       410        2,654   clk
-3      u_tile1   2,244       410        2,654   clk
-4      u_tile2   2,244       409        2,653   clk
-5      u_tile2   2,244       410        2,654   clk, aclk
-6      u_tile3   2,244       409        2,653   clk
-7      u_tile3   2,244       410        2,654   clk
-=====  ========  ==========  =========  ======  ==========
-
-The scan shift simulation of ``make scan-sim-top``, run at commit
-``b9f6473`` on the final netlists of these layouts, shifted a walking one, an
-alternating and a random pattern through each chain and compared them after
-exactly the chain's length, with no mismatch and no unknown bit. ``scan_en`` reaches the top's flops and the tiles' ``scan_en``
-pins through a buffer tree rooted at the mouth of the south channel. The
-scan outputs are tied low in the RTL and carry the chains only in the layout.
-
-
-10 Usage Rules
+12 Usage Rules
 ==============
 
-Software and the sample source must keep the rules in the following table.
-The block answers a register write that breaks rules 1 to 4 with SLVERR and
-changes nothing. It cannot check the others.
+Software and the sample source must keep the rules in the following
+table. The block answers a register write that breaks rules 1 to 4 with
+SLVERR and changes nothing. It cannot check the others.
 
 ====  ========================================================  ==========================================
 No.   Rule                                                      Reference
@@ -319,38 +452,25 @@ No.   Rule                                                      Reference
       clears its own byte alone.
 ====  ========================================================  ==========================================
 
-A THRESHOLD of 0 turns the rescan off, and a REVISIT budget of 0 sends every
-rescan request to the queue for replay at the line end.
+A THRESHOLD of 0 turns the rescan off, and a REVISIT budget of 0 sends
+every rescan request to the queue for replay at the line end.
 
 
-11 Open Items
+13 Open Items
 =============
 
-There is no list of pending sign-off items (``signoff/pending`` does not
-exist). The items below are open according to the run records.
+The items below bear on integration. The Starflower-BDM Design Review,
+section 3 lists the open items of verification.
 
-- The top's sign-off has not passed. In top_signoff_01 its power, IR-drop,
-  parasitics, electrical and sdc checks failed or could not run. The layout
-  rebuilt at commit ``7ae34c5`` fixed the netlist names and the port buffers
-  (setup +1.043 ns, hold +0.080 ns, as quoted in that record). No top
-  sign-off run is recorded since the limits of the reset, test and shift-mode
-  ports were added.
-- The DRC and LVS decks have not been run on the top's GDS, nor the kit's
-  antenna deck in the form that counts the metal behind a tile pin. The
-  tile's decks passed in tile_signoff_02.
-- Static IR drop and power have not been judged by sign-off on either level
-  (section 6).
-- The top's global route left 19 tracks of overflow against the adjusted
-  capacity beside the two western queue macros (top_route_01). The detailed
-  route ended with no router marker and no antenna violation.
-- Flat timing (flat_01) ran the slow and fast corners only, and the two
-  levels were extracted apart, so coupling between a tile's wires and the
-  top's wires along its edge is not in the parasitics.
-- Equivalence with the RTL was proved for the placed tile and the
-  synthesized top at commit ``eb9aaad``, and the RTL has not changed since.
-  The netlists after the clock tree and routing are not proved.
-- The function, logic and project checks of sign-off have not been run on
-  either layout.
-
-The Starflower-BDM Design Review, section 3 lists the open items of
-verification.
+- The top is not signed off. Its whole sign-off run in
+  ``signoff_clean_02`` ended open on its mutation score alone.
+- The top's netlist and parasitics in ``handoff_01`` come from a sign-off
+  run of the timing check alone, and the top's layout was rebuilt after
+  ``signoff_clean_02``, so no whole sign-off run has judged the top's
+  layout as handed off. Run ``handoff_01`` gives the details.
+- The kit's density rules were not run on either level (section 9).
+- The two levels are extracted apart, so coupling between a tile's wires
+  and the top's wires along its edge is not in the parasitics. Flat timing
+  covers the slow and fast corners only.
+- The LEF abstracts and timing views were read back into OpenROAD, but no
+  chip-level place and route has used them.
