@@ -39,3 +39,4 @@ bench_mutants_03,bdm_tile,1244e8c,mutation,,,,,,
 top_route_02,bdm_top,bc4c233,global route,,,,1,,
 top_route_02,bdm_top,bc4c233,detailed route,0.978,0.000,0.078,,0,
 handoff_01,flat,12e8530,hand-off func,0.950,0.000,0.061,,,
+bench_mutants_04,bdm_top,4cd9ff5,mutants,,,,,,
