@@ -13,19 +13,19 @@ the resets and the test ports enter through the channel between the two
 southern tiles. The top routes signals on Metal2 to TopMetal1 and runs no
 net over a tile.
 
-Every figure in this document comes from one run of the top's flow through
-placement, called the reference run below: ``make place-top`` with the
-layout scripts of this revision, on the top's synthesized netlist and on
-the abstract and slow timing view written from the tile's placed database
-(tile outline 1446.72 um by 786.24 um, 16,707 cells at 55.8% utilization).
-Figures that rest on the tile's abstract or on estimated parasitics are
-estimates. The layout is shown in ``images/bdm_top_placed.png``.
+Every figure in this document is that of run Top route 02, the routed and
+extracted layout of the top built by the layout scripts of this revision on
+the tile rebuilt from the frozen outline, unless it names another run.
+Figures of the sign-off, the flat timing and the IR-drop analysis come from
+Clean sign-off 02 and Flat timing 02, which ran on the layout before
+Top route 02, and say so.
 
-.. figure:: images/bdm_top_placed.png
+.. figure:: images/bdm_top_routed.png
    :width: 100%
 
-   The placed top of the reference run, drawn from its DEF with the tile
-   abstract. The tiles are drawn as their outlines.
+   The routed top of Top route 02, drawn from its final database by ``make
+   image-top``, with the tiles as their outlines and the queue SRAMs and the
+   arm's units labelled.
 
 
 1 Die and Tiles
@@ -34,32 +34,35 @@ estimates. The layout is shown in ``images/bdm_top_placed.png``.
 1.1 Die
 -------
 
-The die follows from the tile outline. Two tiles and the channel between
-them are 2 x 1446.72 + 39.84 = 2933.28 um wide, and two tiles and the arm
-are 2 x 786.24 + 340.20 = 1912.68 um high. With a margin of 20.16 um at the
-sides and 22.68 um at the top and bottom, the die is 2973.60 um by
-1958.04 um (1.52 to 1). The margins and the channel are whole sites of
-0.48 um, and the margins and the arm are whole rows of 3.78 um, so the
-tiles' tracks and pins fall on the top's tracks in every orientation. The
-channel is 83 sites wide, which keeps it within the specification's 40 um.
+The outline is frozen at the one that the tile's 56% utilization gave at
+RTL freeze (Starflower-BDM Specification, section 12.1). The tile is
+1,448.16 um by 786.24 um and the die 2,976.48 um by 1,958.04 um (1.52 to
+1). The floorplans of both levels take their die from these figures, so a
+later netlist moves the utilization and not the outline.
 
-The specification sized the die at about 2,780 um by 1,830 um from a
-planned tile of 1,350 um by 725 um. The synthesized tile at the same 56%
-utilization is 7% wider and 8% taller, and the die grows with it.
+The channel and the arm take what the tiles leave. With a margin of
+20.16 um (42 sites) at the sides, the channel between the tiles of a row is
+2,976.48 - 2 x 20.16 - 2 x 1,448.16 = 39.84 um, or 83 sites of 0.48 um,
+which keeps it within the specification's 40 um. With a margin of 22.68 um
+(6 rows) at the top and bottom, the arm is 1,958.04 - 2 x 22.68 -
+2 x 786.24 = 340.20 um, or 90 rows of 3.78 um. The tile height is 208 whole
+rows, so the tiles' tracks and pins fall on the top's tracks in every
+orientation. The floorplan stage fails if the tile outline leaves a
+channel or an arm that is not a whole number of sites or rows.
 
 1.2 Tile placements
 -------------------
 
-The tiles are found as the instances of ``bdm_tile`` and placed as given in
-the following table, in die coordinates (um).
+The tiles are placed as given in the following table, in die coordinates
+(um).
 
 ========  ==========  ===========  =================  ==================
 Instance  Position    Orientation  Lower left         Upper right
 ========  ==========  ===========  =================  ==================
-u_tile0   north-west  R0           20.16, 1149.12     1466.88, 1935.36
-u_tile1   north-east  MY           1506.72, 1149.12   2953.44, 1935.36
-u_tile2   south-west  MX           20.16, 22.68       1466.88, 808.92
-u_tile3   south-east  R180         1506.72, 22.68     2953.44, 808.92
+u_tile0   north-west  R0           20.16, 1149.12     1468.32, 1935.36
+u_tile1   north-east  MY           1508.16, 1149.12   2956.32, 1935.36
+u_tile2   south-west  MX           20.16, 22.68       1468.32, 808.92
+u_tile3   south-east  R180         1508.16, 22.68     2956.32, 808.92
 ========  ==========  ===========  =================  ==================
 
 The tile abstract blocks Metal1 to TopMetal1 over the whole outline, which
@@ -74,112 +77,128 @@ straps cross a tile.
 2.1 Contents
 ------------
 
-The arm is 2933.28 um long and 340.20 um (90 rows) high, from y = 808.92 um
-to y = 1149.12 um. Its placement rows keep two rows from each tile edge, so
-86 rows carry cells. A rail on the tile edge would lie half on the tile
-abstract, and the TopMetal1 straps stop short of the tiles, so the next
-rail would get no via. The band also keeps room for the top's wires into
-the tile pins. The channels and margins have no rows, and no cell is placed
-on a tile or in a channel.
+The arm is 2,936.16 um long and 340.20 um (90 rows) high, from y =
+808.92 um to y = 1149.12 um. Its placement rows keep two rows from each
+tile edge, so 86 rows carry cells. A rail on the tile edge would lie half
+on the tile abstract, and the TopMetal1 straps stop short of the tiles, so
+the next rail would get no via. The band also keeps room for the top's
+wires into the tile pins. The channels and margins have no rows.
+
+.. figure:: images/bdm_top_arm.png
+   :width: 100%
+
+   The arm of Top route 02 at twice the scale, drawn from the final
+   database by ``make image-top``.
 
 The units lie along the arm as given in the following table, as the median
-and the 10% to 90% range of their cell centres in x (um), after placement
-in the reference run.
+and the 10% to 90% range of their cell centres in x (um), in the placed
+database of Top route 02.
 
 =========================  ===========  ==============
 Unit                       Median x     10% to 90% x
 =========================  ===========  ==============
-west sample register       111          90 to 150
-rescan queue control       1,110        422 to 2,347
-centre sample register     1,263        1,201 to 1,768
-register file              1,326        1,175 to 1,797
-AXI4-Lite slave            1,458        1,378 to 1,500
-reset control              1,536        1,519 to 1,544
-reduction                  1,542        1,366 to 1,654
-scan generator             1,609        287 to 2,054
-merge                      2,356        1,108 to 2,700
-output skid buffer         2,740        2,453 to 2,846
+west sample register       200          148 to 264
+rescan queue control       1,039        315 to 2,347
+register file              1,235        1,134 to 1,790
+centre sample register     1,265        1,202 to 1,764
+AXI4-Lite slave            1,421        1,311 to 1,481
+reset control              1,526        1,498 to 1,535
+reduction                  1,545        1,329 to 1,758
+scan generator             1,547        863 to 1,960
+merge                      2,361        1,671 to 2,734
+output skid buffer         2,622        2,343 to 2,842
 =========================  ===========  ==============
 
-The placer put the sample registers at the west end, the reduction,
-register file and slave at the centre and the merge and its skid buffer at
-the east end from the pin positions alone. The merge reaches towards the
-centre only with its queue of group descriptors, which the scan generator
-fills. The centre sample register has two wires
-from point to point, so its place along the arm changes no wire length, and
-unguided it sat beside the west register. Its data flops are therefore
-fenced in two regions of 80 um by 60 um in the middle of the arm, centred
-on the sample pins of the two western tiles (x = 1232.16 um) and of the two
-eastern tiles (x = 1741.44 um). No other unit has a region or guide.
+The placer puts the sample register at the west end, beside the low mask
+SRAM, the reduction, register file and slave at the centre and the merge
+and its skid buffer at the east end from the pin positions alone. The
+queue control spreads between its three SRAMs, and the scan generator's
+delay line lies west of the centre (median x = 866 um). The centre sample
+register has two wires from point to point, so its place along the arm
+changes no wire length, and unguided it sat beside the west register. Its
+data flops are therefore fenced in two regions of 80 um by 60 um on the
+arm's centre line, centred on the sample pins of the two western tiles
+(x = 1,233.60 um) and of the two eastern tiles (x = 1,742.88 um). No other
+unit has a region or guide.
 
 2.2 Queue macros
 ----------------
 
 The three RM_IHPSG13_2P_256x32 macros of the rescan queue sit on the arm
-edges outside the span of the four tiles' pin windows (x = 980.1 um to
-1993.5 um), 20 um clear of it. Their pins are on one long edge, which faces
-the arm's centre line: R0 on the north edge, MX on the south edge. The
-placements are given in the following table (um).
+edges outside the span of the four tiles' pins (x = 981.5 um to
+1,995.0 um). Their pins are on one long edge, which faces the arm's centre
+line: R0 on the north edge, MX on the south edge. The placements are given
+in the following table (um).
 
 ===========  ==========  ===========  ================  ================
 Macro        Arm edge    Orientation  Lower left        Upper right
 ===========  ==========  ===========  ================  ================
-u_position   north       R0           256.80, 1009.26   959.63, 1146.23
-u_mask_low   south       MX           256.80, 808.92    959.63, 945.89
-u_mask_high  south       MX           2013.60, 808.92   2716.43, 945.89
+u_position   north       R0           30.24, 1009.26    733.07, 1146.23
+u_mask_low   south       MX           258.24, 808.92    961.07, 945.89
+u_mask_high  south       MX           2015.04, 808.92   2717.87, 945.89
 ===========  ==========  ===========  ================  ================
 
-This leaves 236.6 um at the west end for the sample registers and the
-sample bus, and 63.4 um between the two western macros for the wires along
-the arm. Rows are cut 10 um around each macro. Each read data pin drives
-its capture flop alone, and the flop is put in the first row beside the
-pin after global placement. In the reference run the capture flops lie
-18 um from their pins on average and never more than 30 um, with no buffer
-between.
+The two mask macros keep 20 um from the span of the tile pins. The position
+macro sits at the west end of the arm, 10 um inside it, because the two
+west macros face each other across a gap of 63.37 um. With both beside the
+pin span, every wire of both pin rows and of the cells in the gap left it
+at its east end, and global routing overflowed there by 111 tracks (61 on
+Metal3, 32 on Metal5). With the position macro at the west end, the gap is
+475 um long instead of 703 um, and its mouth lies 228 um further west and
+opens onto the free rows above the east end of the low mask macro. The
+sample register takes the 238 um left beside the low mask macro.
+
+Metal3 is the only horizontal layer in the gap below the macros' Metal5
+straps. The global router holds it back by 0.15 instead of 0.40, and
+Metal2 in the arm by 0.40 instead of 0.65. The global route then ends with
+one track over on one gcell edge, at the position macro's south-east
+corner, where the router reports a free track, and detailed routing ends
+with no violation (Top route 02).
+
+Rows are cut 10 um around each macro. Each read data pin drives its
+capture flop alone, and the flop is put in the first row beside the pin
+after global placement, with no buffer allowed on the wire.
 
 2.3 Cells and utilization
 -------------------------
 
-The synthesized top holds 15,334 standard cells, the three queue macros and
+The synthesized top holds 15,376 standard cells, the three queue macros and
 the four tiles. Its cells by unit are given in the following table, with
 the area as synthesized, before the scan flops replace the plain ones.
 
 ===================================================  ======  ============
 Unit                                                 Cells   Area (um2)
 ===================================================  ======  ============
-scan generator, of which                             7,752   135,351
-  slot table                                         4,154   74,468
-  delay line                                         1,380   27,546
-merge                                                3,076   55,172
-output skid buffer                                   1,177   16,253
-register file                                        1,071   19,153
-rescan queue control                                 902     18,097
-pixel engine, joining logic                          484     4,351
-AXI4-Lite slave                                      339     6,995
-reduction                                            145     4,057
+scan generator                                       7,706   134,754
+merge                                                3,135   55,443
+output skid buffer                                   1,131   16,114
+register file                                        1,087   19,273
+rescan queue control                                 935     18,353
+pixel engine, joining logic                          470     4,375
+AXI4-Lite slave                                      383     7,842
+reduction                                            145     4,055
 west sample register                                 98      4,801
-centre sample register                               98      4,801
+centre sample register                               98      4,805
 reset control                                        11      423
-top level, ties and joining logic                    181     1,437
-Total                                                15,334  270,891
+top level, ties and joining logic                    177     1,397
+Total                                                15,376  271,635
 ===================================================  ======  ============
 
-The top is 28% above the 12,000 cells of the plan, mostly in the slot table
-and the merge, which hold their state in flops. The arm's area use is given
-in the following table.
+The arm's area use is given in the following table. The final count is
+that of ``scripts/cell_counts.py``, without filler cells.
 
 =========================================  ============
 Figure                                     Value
 =========================================  ============
-arm area                                   997,902 um2
+arm area                                   998,882 um2
 queue macro area                           288,800 um2
-row area (86 rows, less macro halos)       647,309 um2
-cells at the floorplan, scan flops         15,334
-cell area at the floorplan, scan flops     318,297 um2
-arm utilization at the floorplan           60.8%
+row area (86 rows, less macro halos)       648,245 um2
+cell area at the floorplan, scan flops     319,198 um2
+arm utilization at the floorplan           60.9%
 row utilization at the floorplan           49.2%
-cells after placement and repair           18,507
-row utilization after placement            53.4%
+cells after placement and repair           18,699
+row utilization after placement            53.6%
+cells in the final database                20,137
 =========================================  ============
 
 
@@ -208,19 +227,17 @@ The west and east groups are centred on the arm and keep 20 um from the
 tile edges. The channel groups keep at least 4.3 um from the tiles. In the
 south channel consecutive ports alternate between Metal4 and Metal2 on the
 same track. The clock ports sit on TopMetal1 on either side of the die's
-centre line (``clk`` at x = 1485.92 um), so the clock trunk runs straight
-up the channel.
+centre line (``clk`` at x = 1,485.92 um, ``aclk`` at x = 1,490.48 um), so
+the clock trunk runs straight up the channel.
 
 3.2 Channel capacity
 --------------------
 
-Capacities are counted as in the pin-capacity model of "Piano: A
-Multi-Constraint Pin Assignment-Aware Floorplanner", as the floor of the
-free edge over the track pitch for each layer that runs across the edge.
-Metal1 holds the cell rails and TopMetal2 the top grid, so neither is
-counted. The pitches are those of the technology LEF that the flow reads:
-0.48 um on Metal2 and Metal4, 0.42 um on Metal3 and Metal5 and 2.28 um on
-TopMetal1. The counts are given in the following table.
+Capacities are counted as in the Starflower-BDM Specification, section
+12.5, as the floor of the free edge over the track pitch for each layer
+that runs across the edge: 0.48 um on Metal2 and Metal4, 0.42 um on Metal3
+and Metal5 and 2.28 um on TopMetal1. The counts are given in the following
+table.
 
 =======================  =========  ==============  ===============  =======  =====
 Edge or channel          Free edge  Layers          Tracks           Signals  Use
@@ -230,25 +247,19 @@ south channel            39.84 um   Metal2, Metal4  83 + 83 = 166    126      76
 north channel            39.84 um   Metal2, Metal4  83 + 83 = 166    33       20%
 west edge of the arm     340.20 um  Metal3, Metal5  810 + 810        98       6%
 east edge of the arm     340.20 um  Metal3, Metal5  810 + 810        68       4%
-arm between the west     63.37 um   Metal3, Metal5  150 + 150        98       33%
+gap between the west     63.37 um   Metal3, Metal5  150 + 150        98       33%
 queue macros
-tile pin window          538.9 um   Metal2, Metal4  1,122 + 1,122    139      6%
+tile pin window          540.4 um   Metal2, Metal4  1,125 + 1,125    139      6%
 =======================  =========  ==============  ===============  =======  =====
 
-The south channel remains the tightest edge. The signals counted between
-the west queue macros are the sample bus alone, which must pass there,
-while the rest of the arm's traffic may also cross the macros on Metal5
-and TopMetal1. The tile pin window is the tile's south edge less the
-de-skew buffers and 20 um beside them and beside the corner, as the tile's
-floorplan leaves it (x = 887.8 um to 1426.7 um in the tile's frame).
-
-These counts differ from the Starflower-BDM Specification, section 12.5,
-for three reasons. The channel is 39.84 um, which still gives 83 tracks a
-layer. The arm is 340.20 um and the tile window 538.9 um, both from the
-synthesized tile. The TopMetal1 pitch is 2.28 um in the technology LEF of
-the kit's OpenROAD platform, which the flow reads, so the count of 17
-stands. Note that a TopMetal1 wire needs 1.64 um of width and 1.64 um of
-space, so only 12 TopMetal1 wires fit in the channel.
+The south channel remains the tightest edge. The signals counted in the
+gap between the west queue macros are the sample bus alone, which must
+pass there, while the rest of the arm's traffic may also cross the macros
+on TopMetal1. The tile pin window is the tile's south edge less the de-skew
+buffers and the room beside them and beside the corner, as the tile's
+floorplan leaves it (x = 887.8 um to 1,428.2 um in the tile's frame). A
+TopMetal1 wire needs 1.64 um of width and 1.64 um of space, so only 12
+TopMetal1 wires fit in the channel.
 
 
 4 Power Grid
@@ -271,54 +282,154 @@ Metal5           straps over each queue macro  2.20 um   2.00 um   16.80 um
 
 The TopMetal2 straps are the top's supply pins. They run over the tiles and
 drop vias onto the tiles' TopMetal1 supply pins through a macro grid that
-holds only that connection (2,496 vias in the reference run). The top
-draws no other shape over a tile. The TopMetal1 straps are offset so that
-the channel between the tiles of a row falls in the middle of the 48 um gap
-between two pairs, which leaves the channels to signals. The straps over a
-row of tiles meet the arm's grid at the ring, whose TopMetal1 sides run
-beside the tiles, so each supply net checks as one grid. The queue macros'
-supply pins (VDD!, VDDARRAY! and VSS!) run north-south on Metal4, where
-Metal5 straps cross them and join the TopMetal1 straps above.
+holds only that connection (2,496 vias). The top draws no other shape over
+a tile. The TopMetal1 straps are offset by 54.08 um, so that the channel
+between the tiles of a row falls in the middle of the 48 um gap between two
+pairs, which leaves the channels to signals. The straps over a row of
+tiles meet the arm's grid at the ring, whose TopMetal1 sides run beside the
+tiles, so each supply net checks as one grid. The queue macros' supply
+pins (VDD!, VDDARRAY! and VSS!) run north-south on Metal4, where Metal5
+straps cross them and join the TopMetal1 straps above.
 
 The power stage fails if a supply pin is on no net, if a top shape other
 than TopMetal2 lies over a tile or in a channel, or if no via joins the
-tiles. Static IR drop is not yet analysed. Of the 3% limit, 1.0% is the
-top's.
+tiles. Of the 3% static IR-drop limit, 1.0% is the top's. The last
+analysis, in Clean sign-off 02 on the layout before Top route 02, gave the
+top 0.057%. The grid of Top route 02 is the same, and its drop has not
+been analysed.
 
 
-5 Clock Trunk
-=============
+5 Clock
+=======
 
-The reference run predates the RTL change of the tile's clock gates
-(Design Review, finding 32). The synthesized tile then has 16,808 cells,
-its outline is 1448.16 um by 786.24 um at 55.9%, and the die is 2976.48 um
-by 1958.04 um with the same margins, channel and arm. The tiles' inner
-edges, and the tile clock pins with them, move to x = 1448.16 and
-1528.32 um, and ``clk`` stays at x = 1485.92 um, within the channel. The
-figures below are those of the reference run.
+5.1 Trunk
+---------
 
 The clock enters at the south edge and reaches the four tile clock pins at
 the die centre. The tile clock pins lie 40.08 um on either side of the
 die's centre line and 170.46 um above and below the arm's centre line, as
-given in the following table (um).
+given in the following table with their arrival.
 
-========  ==================
-Instance  Clock pin
-========  ==================
-u_tile0   1446.72, 1149.48
-u_tile1   1526.88, 1149.48
-u_tile2   1446.72, 808.56
-u_tile3   1526.88, 808.56
-========  ==================
+========  ==================  ==============  ==============
+Instance  Clock pin (um)      Arrival, slow   Arrival, fast
+========  ==================  ==============  ==============
+u_tile0   1448.16, 1149.48    0.866 ns        0.353 ns
+u_tile1   1528.32, 1149.48    0.865 ns        0.353 ns
+u_tile2   1448.16, 808.56     0.867 ns        0.354 ns
+u_tile3   1528.32, 808.56     0.867 ns        0.353 ns
+========  ==================  ==============  ==============
 
-The ``clk`` port sits 0.88 um west of the centre line, so its trunk runs
-978 um straight up the south channel on TopMetal1 to the die centre
-(1486.80, 979.02), where a balanced H of 80.16 um by 340.92 um reaches the
-four pins. The tree is built in the clock tree stage, not in the reference
-run, whose clocks are ideal. The tile's timing views, written from the
-routed tile, give its insertion delay (1.636 ns at the slow corner and
-0.704 ns at the fast one in run ``top_signoff_02``), and the top's tree
-delays its own registers to the tile pins' arrival plus that delay.
+``clk`` enters at a buffer in the arm's lowest row at the mouth of the
+south channel, which feeds the tile split and the top's own tree. The split
+on the arm's centre line drives one buffer beside each tile clock pin, so
+the four pins see equal wires and stages and lie 0.002 ns apart at the slow
+corner. The top's registers hang below a root that six delay buffers put
+behind the mouth, so that the mean arrival of the top's registers, 2.571 ns
+at the slow corner, follows the tile's registers, at 0.866 + 1.634 =
+2.501 ns (tile pin arrival and tile insertion delay), by 0.070 ns. At the
+fast corner the offset is 0.030 ns. ``aclk`` has its own root behind twelve
+delay buffers, and its registers' mean is 2.544 ns at the slow corner.
+
+5.2 Skew
+--------
+
+The sign-off's clocks check gave the top a skew of 0.272 ns against the
+tile's 0.092 ns in Clean sign-off 02, on the layout before Top route 02. It
+takes the spread of the register clock pins' arrival at the slow corner,
+midway between early and late, with the macros' clock pins left out. The
+final clock report of the layout flow takes the same spread over the
+``clk`` registers, and for Top route 02 it gives 0.211 ns at the slow
+corner and 0.088 ns at the fast one. The ``aclk`` registers lie within
+0.008 ns of each other and inside the ``clk`` range. The sign-off has not
+yet run on Top route 02.
+
+The arrivals along the tree are given in the following table, for the
+3,165 ``clk`` register pins (3,164 scan flops and the lockup latch) at the
+slow corner. They were read at each stage's output from the final netlist
+and its extracted parasitics with OpenSTA, which reproduces the figures of
+the final clock report. The latch lies inside the range of the flops.
+
+===================================  =======  ================  ========
+Stage                                Buffers  Arrival (ns)      Spread
+===================================  =======  ================  ========
+mouth, six delay buffers and root    8        0.527 to 1.261    0.000
+first tree buffer                    1        1.409             0.000
+tree levels 1 to 5                   23       1.588 to 2.207    0.062
+last tree level                      58       2.338 to 2.464    0.126
+leaf buffers and registers           397      2.487 to 2.698    0.211
+===================================  =======  ================  ========
+
+The root and trunk add no spread, because every top register is behind the
+same mouth, delay buffers and root. They set only the registers' mean
+against the tiles. The branch buffers that the clock tree stage adds under
+a root with more than 8 leaves are not in this layout, because each root
+drives a single tree buffer. The spread is therefore that of the tree
+below the root, which covers the 2,936 um arm in eight levels. It is 0.062 ns at the fifth level and grows to 0.126 ns and
+0.211 ns in the last two, whose stages range from 0.188 ns to 0.267 ns and
+from 0.150 ns to 0.243 ns.
+
+The queue SRAMs' clock pins are not in either figure, since macro pins are
+left out. Each macro's pins are driven by a buffer of its capture flops'
+leaf type, fed from the net that feeds that leaf and sized to the captures'
+mean arrival. At the slow corner they arrive within 0.025 ns of their
+captures' mean, as given in the following table, and 0.036 ns to 0.085 ns
+after the mean of all ``clk`` registers.
+
+===========  ==============  =====================  ====================
+Macro        Clock pins      Captures, mean         Captures, range
+===========  ==============  =====================  ====================
+u_position   2.633 ns        2.641 ns               2.564 to 2.698 ns
+u_mask_low   2.655 ns        2.630 ns               2.563 to 2.698 ns
+u_mask_high  2.607 ns        2.585 ns               2.535 to 2.672 ns
+===========  ==============  =====================  ====================
+
+The clock tree stage's own report of these pins gives 2.13 ns to 2.15 ns,
+because it is written before the root's delay buffers go in. The SRAMs'
+clock buffers hang on three nets of the last tree level. Each of these nets
+also runs about 160 um to 350 um to its macro's clock buffer and carries
+0.053 pF to 0.061 pF of wire, the most of the 58 against a median of
+0.027 pF. Their 168 registers arrive at 2.617 ns to 2.698 ns and hold the
+late end of the spread. Without them the other 2,997 registers lie within
+0.175 ns.
+
+5.3 Hold at the tile ports
+--------------------------
+
+A path into a tile is launched by a top register and captured by a tile
+port register, and a path out of a tile the other way round, so hold at
+the tile ports depends on the top's port registers against the tile's
+registers and not on the spread of the whole tree. The figures at the fast
+corner, where hold is tightest, are given in the following table. The
+register arrivals and slacks were read from the final netlist and its
+extracted parasitics with the tile's fast timing view.
+
+================================================  ===================
+Figure                                            Value
+================================================  ===================
+tile registers (pin arrival and insertion)        1.051 ns
+top registers launching into a tile (267)         1.052 to 1.112 ns
+top registers capturing from a tile (580)         1.056 to 1.092 ns
+all ``clk`` registers, mean                       1.081 ns
+worst hold slack into a tile                      0.273 ns
+worst hold slack out of a tile                    0.261 ns
+================================================  ===================
+
+A top register that is later than the tile's registers adds hold margin to
+the paths into the tile and takes it from the paths out of the tile. The
+launching registers are 0.001 ns to 0.061 ns late, which only adds margin.
+The capturing registers are 0.005 ns to 0.041 ns late, which is what the
+tree costs the paths out of the tiles. Neither the earliest nor the latest
+register of the tree is among the port registers, whose spread is 0.059 ns
+against 0.088 ns for all ``clk`` registers. The worst path into a tile
+ends at ``cfg_addr[3]`` of ``u_tile1``, and the worst path out of a tile
+runs from ``flag_short[5]`` of ``u_tile3`` to the reduction's mask
+register. Both have more room than the top's worst hold path, at 0.078 ns.
+
+Flat timing 02, on the layout before Top route 02, gave hold shares of
+0.081 ns and more at the tile inputs and of 0.063 ns and more at the
+outputs, the smallest at ``scan_out[1]`` of ``u_tile0``. Its chain's first
+top flop arrives 0.025 ns after the tile's registers in Top route 02. Flat
+timing has not yet run on Top route 02.
 
 
 6 Scan Chains
@@ -330,52 +441,57 @@ passes through chain c mod 2 of tile c / 2, which the RTL already joins to
 ``scan_out[c]``. The top's flops are split at the median x and then at the
 median y of each half, one quarter for the tile whose pins face it, and
 each quarter is halved in x for the tile's two chains. Each share is walked
-from the tile's ``scan_out`` pin to the nearest flop not yet taken, with the
-core clock's flops ahead of the AXI clock's, so a chain changes clock at
-most once. No chain ends on a synchroniser's first stage. The chains of the
-reference run are given in the following table.
+from the tile's ``scan_out`` pin to the nearest flop not yet taken, with
+the core clock's flops ahead of the AXI clock's, so a chain changes clock
+at most once. No chain ends on a synchroniser's first stage. The chains are
+given in the following table.
 
 =====  ========  ===========  =========  ======  ==========
 Chain  Tile      Tile flops   Top flops  Total   Clocks
 =====  ========  ===========  =========  ======  ==========
-0      u_tile0   2,244        408        2,652   clk
-1      u_tile0   2,244        409        2,653   clk
-2      u_tile1   2,244        408        2,652   clk
-3      u_tile1   2,244        409        2,653   clk
-4      u_tile2   2,244        408        2,652   clk
-5      u_tile2   2,244        408        2,652   clk, aclk
-6      u_tile3   2,244        408        2,652   clk
-7      u_tile3   2,244        408        2,652   clk
+0      u_tile0   2,244        409        2,653   clk
+1      u_tile0   2,244        410        2,654   clk
+2      u_tile1   2,244        410        2,654   clk
+3      u_tile1   2,244        410        2,654   clk
+4      u_tile2   2,244        409        2,653   clk
+5      u_tile2   2,244        410        2,654   clk, aclk
+6      u_tile3   2,244        409        2,653   clk
+7      u_tile3   2,244        410        2,654   clk
 =====  ========  ===========  =========  ======  ==========
 
-``scan_en`` reaches the top's scan enables and the tiles' ``scan_en`` pins
-through a buffer tree of fanout 8, rooted at the mouth of the south
-channel. The chains have not yet been shifted in simulation.
+Chain 5 passes from ``clk`` to ``aclk`` through the lockup latch
+``scan_lockup_5_1``, transparent while ``clk`` is low. In shift mode its
+input keeps 0.410 ns of hold at the slow corner and 0.141 ns at the fast
+one. ``scan_en`` reaches the top's scan enables and the tiles' ``scan_en``
+pins through a buffer tree of fanout 8, rooted at the mouth of the south
+channel.
 
 
-7 Placed Timing
-===============
+7 Timing
+========
 
-The reference run is timed at the slow corner (1.08 V, 125 C) with the
-functional constraints, 5% on-chip variation and the clock uncertainty,
-on ideal clocks and placement parasitics, with the tiles by their slow
-view. The results are given in the following table.
+The final database of Top route 02 is timed with the functional
+constraints, 5% on-chip variation, the clock uncertainty, propagated clocks
+and extracted parasitics, with the tiles by their timing views. The results
+are given in the following table.
 
-=======================  ==========  ==========
-Figure                   Value       Target
-=======================  ==========  ==========
-setup WNS                +0.834 ns   -0.365 ns
-setup TNS                0.000 ns
-setup WNS, aclk          +2.91 ns
-recovery WNS             +1.15 ns
-hold WNS                 -0.261 ns
-=======================  ==========  ==========
+=====================================  ==========
+Figure                                 Value
+=====================================  ==========
+setup WNS, slow corner                 +0.978 ns
+setup TNS, slow corner                 0.000 ns
+hold WNS, slow corner                  +0.205 ns
+setup WNS, fast corner                 +2.429 ns
+hold WNS, fast corner                  +0.078 ns
+router DRC markers                     0
+antenna violations                     0
+diodes at the tile edges               596
+=====================================  ==========
 
-The worst setup paths run from the delay line's read pointer into the slot
-table's owed counts in the scan generator, through the delivery decision
-(5.88 ns of 6.71 ns). The rescan loop's top hops have room: a tile's flag
-pins reach the reduction register with 4.98 ns to spare, and the pixel
-command reaches the tiles with 5.80 ns. The paths to ``defl_*`` meet their
-4.0 ns output budget with 1.98 ns to spare. The only hold misses are 15
-write data inputs of the queue macros, which need up to 1.03 ns of hold and
-are padded after the clock tree.
+The routing stage's electrical report lists four nets at a fanout of 9
+against the libraries' 8: three ``scan_en`` tree nets and one repair
+buffer's net. Each holds eight loads and one of the diodes that the routing
+stage puts beside every tile input, which the sign-off's fanout limit
+leaves aside. The last sign-off, Clean sign-off 02 on the layout before
+Top route 02, gave the top +0.862 ns of setup slack and +0.112 ns of hold
+slack.
