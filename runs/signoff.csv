@@ -1,29 +1,28 @@
 name,figure,value
-bdm_tile,bench_pixels_per_kcycle,2000
-bdm_tile,bench_rescan_latency_cycles,14
+bdm_tile,bench_pixels_per_kcycle,500
 bdm_tile,cell_area_um2,453836
 bdm_tile,core_area_um2,1.10486e+06
 bdm_tile,die_area_um2,1.1386e+06
 bdm_tile,excepted_endpoints,0
-bdm_tile,exceptions,2
+bdm_tile,exceptions,3
 bdm_tile,hold_slack_ns,0.066426
 bdm_tile,period_ns,7.299
-bdm_tile,power_mw,43.5023
-bdm_tile,setup_slack_ns,0.03869
+bdm_tile,power_mw,44.8363
+bdm_tile,setup_slack_ns,0.951112
 bdm_tile,synth_cells,16808
-bdm_tile,timed_endpoints,31938
+bdm_tile,timed_endpoints,31866
 bdm_tile,wire_length_um,946466
 bdm_top,bench_pixels_per_kcycle,2000
 bdm_top,bench_rescan_latency_cycles,14
-bdm_top,cell_area_um2,363230
+bdm_top,cell_area_um2,363506
 bdm_top,core_area_um2,954487
 bdm_top,die_area_um2,5.82807e+06
 bdm_top,excepted_endpoints,0
 bdm_top,exceptions,3
-bdm_top,hold_slack_ns,0.111696
+bdm_top,hold_slack_ns,0.060813
 bdm_top,period_ns,7.299
-bdm_top,power_mw,203.36
-bdm_top,setup_slack_ns,0.86174
+bdm_top,power_mw,208.801
+bdm_top,setup_slack_ns,0.970314
 bdm_top,synth_cells,15376
 bdm_top,timed_endpoints,24139
-bdm_top,wire_length_um,1.73897e+06
+bdm_top,wire_length_um,1.72159e+06
