@@ -40,3 +40,7 @@ top_route_02,bdm_top,bc4c233,global route,,,,1,,
 top_route_02,bdm_top,bc4c233,detailed route,0.978,0.000,0.078,,0,
 handoff_01,flat,12e8530,hand-off func,0.950,0.000,0.061,,,
 bench_mutants_04,bdm_top,4cd9ff5,mutants,,,,,,
+signoff_clean_03,bdm_tile,eef9520,sign-off,0.951,,0.066,,0,665144
+signoff_clean_03,bdm_top,eef9520,sign-off,0.970,,0.061,1,0,363506
+signoff_clean_03,flat,eef9520,flat func,0.950,0.000,0.061,,,
+signoff_clean_03,flat,eef9520,flat shift,13.421,0.000,0.061,,,
