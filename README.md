@@ -96,7 +96,10 @@ Open:
 - the kit's density rules were not run on either level, and the block is
   delivered unfilled;
 - the reasons for the top's three unproved survivors rest on reading the
-  RTL and on probes.
+  RTL and on probes, and the unit proofs of 21 and 23 stand on models of
+  the kit's clock gate and SRAMs, 23 also on tiles 1 and 2 strobing as
+  tile 0 does (`formal/mutants/README.rst`);
+- no chip-level place and route has used the hand-off views.
 
 RTL freeze was declared at commit `76bb035`, and later RTL changes need a
 reason from a report, a review or a failing test. One change followed:
