@@ -17,8 +17,10 @@ Every figure in this document is that of run Top route 02, the routed and
 extracted layout of the top built by the layout scripts of this revision on
 the tile rebuilt from the frozen outline, unless it names another run.
 Figures of the sign-off, the flat timing and the IR-drop analysis come from
-Clean sign-off 02 and Flat timing 02, which ran on the layout before
-Top route 02, and say so.
+Clean sign-off 03 (run ``signoff_clean_03``), the whole sign-off of commit
+``eef9520`` in a clean checkout, and say so. That run rebuilt both levels
+from their sources and gave the same DEF files as Top route 02 and its
+tile.
 
 .. figure:: images/bdm_top_routed.png
    :width: 100%
@@ -293,10 +295,8 @@ straps cross them and join the TopMetal1 straps above.
 
 The power stage fails if a supply pin is on no net, if a top shape other
 than TopMetal2 lies over a tile or in a channel, or if no via joins the
-tiles. Of the 3% static IR-drop limit, 1.0% is the top's. The last
-analysis, in Clean sign-off 02 on the layout before Top route 02, gave the
-top 0.057%. The grid of Top route 02 is the same, and its drop has not
-been analysed.
+tiles. Of the 3% static IR-drop limit, 1.0% is the top's. The static
+analysis of Clean sign-off 03 gives the top 0.070% and the tile 0.042%.
 
 
 5 Clock
@@ -333,15 +333,29 @@ delay buffers, and its registers' mean is 2.544 ns at the slow corner.
 5.2 Skew
 --------
 
-The sign-off's clocks check gave the top a skew of 0.272 ns against the
-tile's 0.092 ns in Clean sign-off 02, on the layout before Top route 02. It
-takes the spread of the register clock pins' arrival at the slow corner,
-midway between early and late, with the macros' clock pins left out. The
-final clock report of the layout flow takes the same spread over the
-``clk`` registers, and for Top route 02 it gives 0.211 ns at the slow
-corner and 0.088 ns at the fast one. The ``aclk`` registers lie within
-0.008 ns of each other and inside the ``clk`` range. The sign-off has not
-yet run on Top route 02.
+The final clock report of the layout flow takes the spread of the clock
+arrival over the ``clk`` registers, with the macros' clock pins left out,
+and for Top route 02 it gives 0.211 ns at the slow corner and 0.088 ns at
+the fast one. The ``aclk`` registers lie within 0.008 ns of each other and
+inside the ``clk`` range. The sign-off's clocks check takes the spread over
+the same 3,165 pins at the slow corner, and its port skew is the largest
+distance of a register's arrival from the mean. The figures of Clean
+sign-off 03 are given in the following table.
+
+=====================  ==========  ==========
+Figure                 bdm_top     bdm_tile
+=====================  ==========  ==========
+clock skew             0.228 ns    0.092 ns
+port skew              0.133 ns    0.048 ns
+mean clock arrival     2.588 ns    1.785 ns
+=====================  ==========  ==========
+
+The top's arrivals in the sign-off run from 2.494 ns to 2.722 ns, against
+2.487 ns to 2.698 ns in the flow's report. The sign-off times its own
+extraction, whose slow corner scales the kit's nominal capacitance by
+1.12, while the flow's report uses the nominal extraction. The register
+farthest from the mean is ``u_samples_west.out_data[33]``, at the late
+end.
 
 The arrivals along the tree are given in the following table, for the
 3,165 ``clk`` register pins (3,164 scan flops and the lockup latch) at the
@@ -425,11 +439,11 @@ ends at ``cfg_addr[3]`` of ``u_tile1``, and the worst path out of a tile
 runs from ``flag_short[5]`` of ``u_tile3`` to the reduction's mask
 register. Both have more room than the top's worst hold path, at 0.078 ns.
 
-Flat timing 02, on the layout before Top route 02, gave hold shares of
-0.081 ns and more at the tile inputs and of 0.063 ns and more at the
-outputs, the smallest at ``scan_out[1]`` of ``u_tile0``. Its chain's first
-top flop arrives 0.025 ns after the tile's registers in Top route 02. Flat
-timing has not yet run on Top route 02.
+The flat timing of Clean sign-off 03 gives hold shares of 0.107 ns and
+more at the tile inputs and of 0.041 ns and more at the outputs. The
+smallest are at ``scan_out[0]`` of ``u_tile1`` and ``scan_out[1]`` of
+``u_tile3``, whose paths run from the tile's last chain flop to the first
+top flop of the chain.
 
 
 6 Scan Chains
@@ -492,6 +506,5 @@ The routing stage's electrical report lists four nets at a fanout of 9
 against the libraries' 8: three ``scan_en`` tree nets and one repair
 buffer's net. Each holds eight loads and one of the diodes that the routing
 stage puts beside every tile input, which the sign-off's fanout limit
-leaves aside. The last sign-off, Clean sign-off 02 on the layout before
-Top route 02, gave the top +0.862 ns of setup slack and +0.112 ns of hold
-slack.
+leaves aside. Clean sign-off 03 gives the top +0.970 ns of setup slack
+at the slow corner and +0.061 ns of hold slack at the fast corner.

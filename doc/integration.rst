@@ -13,10 +13,12 @@ timing are those of the Starflower-BDM Specification, and the ports are
 those of the Starflower-BDM Interface Specification.
 
 Unless a table names another run, every figure below comes from the
-hand-off build recorded as run ``handoff_01`` (``make handoff`` at commit
-``12e8530``), whose files are listed in section 10. Figures that only a
-whole sign-off run gives come from run ``signoff_clean_02`` at commit
-``5347edf``. Later runs will renew them.
+hand-off build recorded as run ``handoff_02`` (``make handoff`` at commit
+``eef9520``), whose files are listed in section 10. Figures that only a
+whole sign-off run gives come from run ``signoff_clean_03``, the whole
+sign-off of both levels in the same checkout just before the hand-off.
+The netlists and parasitics handed over are those of that run, which read
+the DEF and GDS of both levels as handed off.
 
 
 1 Outline and Pins
@@ -45,7 +47,7 @@ u_tile3   south-east  R180         1508.16, 22.68     2956.32, 808.92     48 to 
 
 The block has 327 signal pins, 178 inputs and 149 outputs, and the supply
 pins ``VDD`` and ``VSS``. The signal pins are grouped by edge as given in
-the following table, from the top's DEF and LEF abstract of ``handoff_01``.
+the following table, from the top's DEF and LEF abstract of ``handoff_02``.
 Positions are pin centres in block coordinates, and the pitch is the step
 between neighbouring pins of one layer.
 
@@ -80,7 +82,7 @@ connection from the chip.
 
 Every tile pin in each placement is listed in ``doc/tables/bdm_tile_pins.csv``,
 which ``scripts/pin_table.py`` generates from the final DEF of both levels
-in ``handoff_01``. The script requires the top's wire of each connected pin
+in ``handoff_02``. The script requires the top's wire of each connected pin
 to end on the placed pin shape, and it found 133 pins connected in all
 four placements. The top leaves ``rec_data[28]`` and ``rec_data[29]`` of
 every tile and the ``flag_slot`` outputs of ``u_tile1`` to ``u_tile3``
@@ -137,7 +139,7 @@ aclk   14.598 ns    40 ns         x = 1,490.48 um, TopMetal1   AXI4-Lite slave
 The top's timing views give the block's clock tree as the shortest and
 longest path from each clock pin to the top's own sequential cells. The values at
 a rising edge and the lowest input slew (0 ns) are given in the following
-table, in ns, from the views of ``handoff_01``. The chip's timing tool
+table, in ns, from the views of ``handoff_02``. The chip's timing tool
 reads the full tables over the input slew from the views.
 
 ======  ===========  ===========  ========  ============  ============  =========
@@ -151,7 +153,7 @@ fast    0.858        0.962        0.104     0.894         0.898         0.004
 The tiles' registers are clocked through the tiles' own trees, which the
 top's tree matches to its own registers. The mean clock arrival at the
 registers, timed flat with the pin driven by an ``sg13g2_buf_2``, is given
-in the following table in ns (flat timing of ``handoff_01``).
+in the following table in ns (flat timing of ``handoff_02``).
 
 ======  =====  =======  =======  =======  =======
 Corner  top    u_tile0  u_tile1  u_tile2  u_tile3
@@ -193,7 +195,7 @@ every output sees 10 fF in the constraints.
 The block was timed flat, with the four tiles as netlists and the
 parasitics of both levels, in both modes at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C). The worst slacks are given in
-the following table, in ns, from the flat timing of ``handoff_01``.
+the following table, in ns, from the flat timing of ``handoff_02``.
 
 ======  ==========  =========  ==========  =========
 Mode    slow setup  slow hold  fast setup  fast hold
@@ -262,7 +264,7 @@ mode ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Chain c passes first through chain c mod 2 of tile c / 2 and then through a
 share of the top's own registers. The chains are given in the following
-table, from the chain reports of the layouts in ``handoff_01``.
+table, from the chain reports of the layouts in ``handoff_02``.
 
 =====  ========  ==========  =========  ======  ==========
 Chain  Tile      Tile flops  Top flops  Length  Clocks
@@ -306,13 +308,13 @@ limit of 3% per rail is split between the levels, since their drops add:
 feeds each supply net over the full length of all its TopMetal2 straps
 and counts the tiles as drawing no current there. Each tile's own
 analysis feeds it over its 24 TopMetal1 straps of each net and carries
-the tile's drop. The drops measured in ``signoff_clean_02``
+the tile's drop. The drops measured in ``signoff_clean_03``
 are given in the following table.
 
 ======  ======  ========
 Level   Share   Measured
 ======  ======  ========
-top     1.0%    0.057%
+top     1.0%    0.070%
 tile    2.0%    0.042%
 ======  ======  ========
 
@@ -335,10 +337,10 @@ beside any input pin whose wire breaks the ratio.
 
 Inside the block, each of the tile's 83 inputs has a diode at its pin, and
 the top adds one in the arm beside each tile input pin and beside each
-cell input that a tile output drives (596 diodes in ``handoff_01``). The
+cell input that a tile output drives (596 diodes in ``handoff_02``). The
 block's own antenna check, which counts every gate as unprotected below
 the metal at which a diode joins its net, found no marker on the top's
-GDS (``signoff_clean_02``).
+GDS (``signoff_clean_03``).
 
 
 9 Density and Fill
@@ -361,9 +363,10 @@ final databases of both levels and from the netlists and parasitics of
 each level's sign-off run (``HANDOFF_TILE_RUN`` and ``HANDOFF_TOP_RUN``,
 ``build/signoff/bdm_tile`` and ``build/signoff/bdm_top`` by default). It
 stops if a sign-off run read another DEF or other constraints than the
-hand-off holds, or if a GDS was merged from another DEF. The files of each
-level are given in the following table, where ``LEVEL`` is ``bdm_top`` or
-``bdm_tile``.
+hand-off holds, or if a GDS was merged from another DEF. The delivered
+files are listed with their size and SHA-256 hash in ``manifest.rpt``, 43
+files in ``handoff_02``. Those of each level are given in the following
+table, where ``LEVEL`` is ``bdm_top`` or ``bdm_tile``.
 
 =====================================================  ============================================
 File                                                   Use
@@ -382,12 +385,24 @@ File                                                   Use
 ``LEVEL/sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``      constraints of each mode as sign-off read them
 ``LEVEL/sdc/LEVEL.MODE.CORNER.sdc``                    the same, written back by sign-off with the
                                                        port delays resolved
+``LEVEL/sdc/inputs.rpt``                               hash of each constraint file, as the sign-off
+                                                       run read it
 ``tables/bdm_tile_pins.csv``                           tile pins in every placement, with budgets
+=====================================================  ============================================
+
+The hand-off folder also holds the reports of its own checks, which the
+manifest does not list or hash. They are given in the following table.
+
+=====================================================  ============================================
+File                                                   Use
+=====================================================  ============================================
+``manifest.rpt``                                       the files above with size and hash, the
+                                                       hashes that the sign-off runs and the GDS
+                                                       merge recorded, and the checks' verdicts
 ``flat/flat_timing.rpt``                               flat timing and tile port shares, judged
 ``flat/MODE_CORNER/reports/paths_clocks.rpt``          worst paths captured by each clock
 ``flat/MODE_CORNER/reports/paths_ports.rpt``           worst path through each tile port group
 ``checks/readback.rpt``                                abstracts and views read back, GDS opened
-``manifest.rpt``                                       every file with its size and hash
 =====================================================  ============================================
 
 The constraints source the sign-off command's port budget helper
@@ -463,12 +478,20 @@ The items below bear on integration. The Starflower-BDM Design Review,
 section 3 lists the open items of verification.
 
 - The top is not signed off. Its whole sign-off run in
-  ``signoff_clean_02`` ended open on its mutation score alone.
-- The top's netlist and parasitics in ``handoff_01`` come from a sign-off
-  run of the timing check alone, and the top's layout was rebuilt after
-  ``signoff_clean_02``, so no whole sign-off run has judged the top's
-  layout as handed off. Run ``handoff_01`` gives the details.
+  ``signoff_clean_03``, run as a release, caught 24 of 30 mutants where
+  the bar of 85% needs 26, and it failed on that check alone. The tile's
+  run in the same checkout ended SIGNOFF PASS. The top's verdict was:
+
+  ::
+
+     SIGNOFF FAIL bdm_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
 - The kit's density rules were not run on either level (section 9).
+- At a release of over 10,000 cells the sign-off leaves out the kit's
+  extra DRC rules, so ``signoff_clean_03`` ran 590 of the deck's 862 rules
+  on each level. The whole runs that wrote the recorded sign-off figures at
+  commit ``6e88317`` ran all 862 rules on the same DEF and GDS contents of
+  both levels and found no marker.
 - The two levels are extracted apart, so coupling between a tile's wires
   and the top's wires along its edge is not in the parasitics. Flat timing
   covers the slow and fast corners only.
