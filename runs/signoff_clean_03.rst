@@ -86,5 +86,10 @@ the smallest hold share 0.041 ns (``scan_out`` of u_tile1 and u_tile3).
 4. Not checked
 ==============
 
-The kit's density rules were not run on either level. No chip-level place
+At a release of over 10,000 cells the sign-off command leaves out the
+kit's extra DRC rules (``the kit's extra rules were not run: this is a
+release of over 10,000 cells``), so the release run checked 590 of the
+deck's 862 rules on each level. The record runs checked all 862 with no
+marker on the same DEF and GDS contents. The kit's density rules were not
+run on either level. No chip-level place
 and route has used the hand-off views.

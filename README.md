@@ -43,7 +43,7 @@ commit `eef9520` (run `signoff_clean_03`).
 | Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.042%, top 0.070% | sign-off ir, same run |
 | Power on the workload | (not bounded) | tile 44.8 mW on its own workload, top 208.8 mW with its four tiles | sign-off power, same run |
 | Cells | tile 16,000, top 12,000, about 76,000 as placed (estimates) | synthesized 16,808 and 15,376 (82,608 as placed four times); final 20,353 and 20,137 (101,549) | `scripts/cell_counts.py`, same layout |
-| DRC and LVS | clean | tile clean, top clean | same run |
+| DRC and LVS | clean | tile clean, top clean (the release run leaves out the kit's extra rules, which the record runs `signoff_record_03` passed on the same layout) | same run |
 | Mutation score | 26 of 30, 14 of 20 in control | tile 27 of 30 and 20 of 20 on its own bench; top 24 of 30 and 19 of 20 | same run |
 | Coverage | 90% of lines and branches | tile 99.6% / 98.8%, top 98.8% / 96.7% | same run |
 
