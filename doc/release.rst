@@ -33,9 +33,9 @@ strict antenna check of the top's GDS) all passed.
 2 Hand-off views
 ================
 
-``make handoff`` ran in the same checkout after ``make signoff`` and built
-the following views under ``build/handoff/``, listed in its
-``manifest.rpt``.
+``make handoff`` ran in the same checkout after ``make signoff``, ended
+HANDOFF PASS (run ``handoff_02``, ``runs/handoff_02.rst``) and built the
+following views under ``build/handoff/``, listed in its ``manifest.rpt``.
 
 ===============================  =============================================
 View                             Contents
@@ -63,6 +63,9 @@ uses the block.
 * The top's global route ends one track over on one gcell edge at the
   position SRAM's corner. Detailed routing ends with no violation
   (``runs/top_route_02.rst``).
+* The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does for a release of over 10,000 cells. The record runs passed
+  them on the same layout.
 * The kit's density rules were not run, and the block is delivered
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
