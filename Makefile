@@ -126,3 +126,5 @@ signoff:
 model:
 	formal/run_models.sh
 include flow/top.mk
+include eco.mk
+include flow/spares.mk
