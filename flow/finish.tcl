@@ -6,7 +6,9 @@ source flow/common.tcl
 
 set corners {slow fast}
 read_timing_views $corners
-set stage 7_route
+# An ECO finishes from a stage of its own (FINISH_STAGE); the release flow
+# from the routing stage.
+set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "7_route"}]
 load_stage $stage
 set ::clock_tree_built 1
 read_constraints func
