@@ -60,3 +60,15 @@ build/%/views/views.stamp: build/%/9_views.hash
 	done
 	@test -s $(@D)/$*.lef && test -s $(@D)/$*_slow.lib && test -s $(@D)/$*_typ.lib && test -s $(@D)/$*_fast.lib
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Release 1.1 top
+# ----------------------------------------------------------------------------
+# The top's patched RTL from the copy that eco.mk makes, synthesized as the
+# 1.0 top is.
+build/bdm_top_eco/1_synth.hash: build/eco/src.stamp FORCE
+	$(call content_hash,$(RTL_bdm_top_eco) $(SYNTH_SCRIPT) constraints/bdm_top.func.sdc)
+
+build/bdm_top_eco/1_synth.v: build/bdm_top_eco/1_synth.hash
+	@mkdir -p $(@D)/logs
+	$(SYNTH) $(SYNTH_SCRIPT) bdm_top $(@D) $(RTL_bdm_top_eco) 2>&1 | tee $(@D)/logs/1_synth.log
