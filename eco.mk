@@ -48,3 +48,84 @@ eco-patch:
 # scripts; these must be the release 1.0 run's DEFs, byte for byte.
 check-start: build/bdm_top/final.def build/bdm_tile/final.def
 	scripts/check_sha256.sh build/bdm_top/final.def $(START_TOP_SHA) build/bdm_tile/final.def $(START_TILE_SHA)
+
+# ----------------------------------------------------------------------------
+# Release 1.1 top
+# ----------------------------------------------------------------------------
+RTL_bdm_top_eco = $(subst rtl/top/,$(ECO_SRC)/rtl/top/,$(RTL_bdm_top))
+ECO_TOP        := build/bdm_top_eco
+ECO_START_DB   := build/bdm_top/final.odb
+ECO_TILE_VIEWS ?= build/bdm_tile_eco/views
+ECO_LIBERTY    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_FLOW       := $(TOP_COMMON) flow/buffer_tree.tcl flow/spares.tcl constraints/bdm_top.func.sdc \
+                  $(ECO_TILE_VIEWS)/bdm_tile_slow.lib $(ECO_TILE_VIEWS)/bdm_tile_fast.lib
+
+define eco_stage
+	@mkdir -p $(@D)/logs
+	LEVEL=bdm_top BUILD_DIR=$(@D) START_DB=$(ECO_START_DB) TILE_VIEWS=$(ECO_TILE_VIEWS) \
+	  $(PNR) -exit -no_init -no_splash -threads 4 -log $(@D)/logs/$(basename $(@F)).log flow/$(1).tcl
+endef
+
+# Cones of the changed registers, from the netlists of the 1.0 and 1.1 RTL
+$(ECO_TOP)/eco_patch.tcl: build/bdm_top/1_synth.v $(ECO_TOP)/1_synth.v build/bdm_top/final.v scripts/eco_cones.py
+	@mkdir -p $(@D)/reports
+	python3 scripts/eco_cones.py --old build/bdm_top/1_synth.v --new $(ECO_TOP)/1_synth.v --start build/bdm_top/final.v \
+	  --liberty $(ECO_LIBERTY) --out $@ --report $(@D)/reports/eco_cones.rpt
+
+# The patch, its placement, leaves, chains and spares, globally routed
+$(ECO_TOP)/8_eco_grt.hash: $(ECO_TOP)/eco_patch.tcl FORCE
+	$(call content_hash,$< $(ECO_START_DB) $(ECO_FLOW) flow/top_eco.tcl)
+
+$(ECO_TOP)/8_eco_grt.odb: $(ECO_TOP)/8_eco_grt.hash
+	$(call eco_stage,top_eco)
+
+# Detailed route, antennas and fill
+$(ECO_TOP)/8_eco.hash: $(ECO_TOP)/8_eco_grt.odb FORCE
+	$(call content_hash,$< $(ECO_FLOW) flow/top_eco_route.tcl)
+
+$(ECO_TOP)/8_eco.odb: $(ECO_TOP)/8_eco.hash
+	$(call eco_stage,top_eco_route)
+
+# Final database, netlist, parasitics and reports, as for the 1.0 top
+$(ECO_TOP)/8_finish.hash: $(ECO_TOP)/8_eco.odb FORCE
+	$(call content_hash,$< $(ECO_FLOW) flow/top_finish.tcl)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/8_finish.hash
+	@mkdir -p $(@D)/logs
+	LEVEL=bdm_top BUILD_DIR=$(@D) FINISH_STAGE=8_eco TILE_VIEWS=$(ECO_TILE_VIEWS) \
+	  $(PNR) -exit -no_init -no_splash -threads 4 -log $(@D)/logs/final.log flow/top_finish.tcl
+
+# GDS with the release 1.1 tile
+ECO_TILE_LEF := $(ECO_TILE_VIEWS)/bdm_tile.lef
+ECO_TILE_GDS := build/bdm_tile_eco/final.gds
+
+$(ECO_TOP)/8_gds.hash: $(ECO_TOP)/final.odb FORCE
+	$(call content_hash,$(ECO_TOP)/final.def $(ECO_TILE_LEF) $(ECO_TILE_GDS) flow/top_merge_gds.py)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/8_gds.hash
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(PYTHON) flow/top_merge_gds.py --def $(ECO_TOP)/final.def --top bdm_top --tile-lef $(ECO_TILE_LEF) \
+	  --tile-gds $(ECO_TILE_GDS) --out $@ --report $(@D)/reports/final_gds.rpt 2>&1 | tee $(@D)/logs/8_gds.log
+	@test -s $@
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# Frozen table of the top's sign-off
+# ----------------------------------------------------------------------------
+# The start cells that the ECO removed are the only exceptions to the kept
+# placement. The table is committed; check-frozen-table holds it to the
+# ECO just built.
+.PHONY: frozen-table check-frozen-table
+FROZEN_TABLE := signoff/bdm_top_eco.frozen.toml
+FROZEN_ARGS   = --removed $(ECO_TOP)/reports/eco_removed.txt --start build/bdm_top/final.def \
+  --keep pins pin_order outline placement \
+  --reason "gates of the 1.0 cones that no register reads after the patch, removed by the ECO's sweep of dead logic" \
+  --out $(FROZEN_TABLE)
+
+frozen-table: $(ECO_TOP)/8_eco_grt.odb
+	python3 scripts/frozen_table.py $(FROZEN_ARGS)
+
+check-frozen-table: $(ECO_TOP)/8_eco_grt.odb
+	python3 scripts/frozen_table.py $(FROZEN_ARGS) --check

@@ -1,4 +1,4 @@
-include = "signoff/bdm_top.limits.toml"
+include = ["signoff/bdm_top.limits.toml", "signoff/bdm_top_eco.frozen.toml"]
 design  = "eco/design.json"
 related_clocks = [["clk", "aclk"]]
 
