@@ -55,3 +55,32 @@ $(TILE_ECO)/views/views.stamp: $(TILE_ECO)/10_views.hash
 	done
 	@for view in bdm_tile.lef bdm_tile_slow.lib bdm_tile_typ.lib bdm_tile_fast.lib; do test -s $(@D)/$$view || exit 1; done
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Spare table
+# ----------------------------------------------------------------------------
+# Both levels by default; SPARE_LEVELS=bdm_tile checks the tile alone until
+# the top's ECO database is built.
+SPARE_LEVELS ?= bdm_tile bdm_top
+
+spare-table: $(foreach level,$(SPARE_LEVELS),build/$(level)_eco/final.odb)
+	@mkdir -p doc/tables
+	$(PYTHON) scripts/spare_table.py $(foreach level,$(SPARE_LEVELS),--level $(level)=build/$(level)_eco/final.def) \
+	  --out doc/tables/spares.csv
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Drawn by the open OpenROAD from the final DEF, offscreen; the top reads
+# the release 1.1 tile's abstract.
+doc/images/bdm_tile_spares.png: $(TILE_ECO)/final.odb flow/spares_image.tcl
+	@mkdir -p $(@D) $(TILE_ECO)/logs
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TILE_ECO) PICTURE=$(abspath $@) \
+	  openroad -gui -exit -no_init flow/spares_image.tcl > $(TILE_ECO)/logs/image_spares.log 2>&1
+	@test -s $@
+
+doc/images/bdm_top_spares.png: $(TOP_ECO)/final.odb $(TILE_ECO)/views/views.stamp flow/spares_image.tcl
+	@mkdir -p $(@D) $(TOP_ECO)/logs
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP_ECO) TILE_VIEWS=$(TILE_ECO)/views PICTURE=$(abspath $@) \
+	  openroad -gui -exit -no_init flow/spares_image.tcl > $(TOP_ECO)/logs/image_spares.log 2>&1
+	@test -s $@
