@@ -70,7 +70,7 @@ endef
 $(ECO_TOP)/eco_patch.tcl: build/bdm_top/1_synth.v $(ECO_TOP)/1_synth.v build/bdm_top/final.v scripts/eco_cones.py
 	@mkdir -p $(@D)/reports
 	python3 scripts/eco_cones.py --old build/bdm_top/1_synth.v --new $(ECO_TOP)/1_synth.v --start build/bdm_top/final.v \
-	  --liberty $(ECO_LIBERTY) --out $@ --report $(@D)/reports/eco_cones.rpt
+	  --liberty $(ECO_LIBERTY) --out $@ --report $(@D)/reports/eco_cones.rpt --work $(@D)/proofs
 
 # The patch, its placement, leaves, chains and spares, globally routed
 $(ECO_TOP)/8_eco_grt.hash: $(ECO_TOP)/eco_patch.tcl FORCE
@@ -129,3 +129,48 @@ frozen-table: $(ECO_TOP)/8_eco_grt.odb
 
 check-frozen-table: $(ECO_TOP)/8_eco_grt.odb
 	python3 scripts/frozen_table.py $(FROZEN_ARGS) --check
+
+# ----------------------------------------------------------------------------
+# Checks of release 1.1
+# ----------------------------------------------------------------------------
+# The same scan, reset, target, antenna and flat timing checks as for 1.0,
+# on the ECO layouts and the patched RTL. The tile's chains are those of
+# 1.0, since its spare flops join none.
+.PHONY: scan-sim-eco scan-sim-tile-eco reset-x-eco reset-x-tile-eco check-targets-eco \
+        antenna-strict-eco flat-timing-eco
+
+ECO_TOP_NETLIST  := $(CHECKS_DIR)/netlists/bdm_top_eco/final.v
+ECO_TILE_NETLIST := $(CHECKS_DIR)/netlists/bdm_tile_eco/final.v
+
+scan-sim-eco: $(ECO_TOP_NETLIST) $(ECO_TILE_NETLIST)
+	python3 scripts/scan_shift.py bdm_top --netlist $(ECO_TOP_NETLIST) --tile-netlist $(ECO_TILE_NETLIST) \
+	  --report $(ECO_TOP)/reports/scan_chains.rpt --tile-report build/bdm_tile/reports/scan_chains.rpt \
+	  --out $(CHECKS_DIR)/scan_top_eco --simulator '$(SCAN_SIMULATOR)' --spares 'spare_*'
+
+scan-sim-tile-eco: $(ECO_TILE_NETLIST)
+	python3 scripts/scan_shift.py bdm_tile --netlist $(ECO_TILE_NETLIST) \
+	  --report build/bdm_tile/reports/scan_chains.rpt \
+	  --out $(CHECKS_DIR)/scan_tile_eco --simulator '$(SCAN_SIMULATOR)' --spares 'spare_*'
+
+reset-x-eco: build/eco/src.stamp
+	python3 tests/reset_x/run_reset_x.py rtl --design-file eco/design.json --out $(CHECKS_DIR)/reset_x_eco \
+	  --simulator '$(RESET_X_SIMULATOR)'
+
+reset-x-tile-eco: $(ECO_TILE_NETLIST)
+	python3 tests/reset_x/run_reset_x.py tile-netlist --netlist $(ECO_TILE_NETLIST) \
+	  --out $(CHECKS_DIR)/reset_x_tile_eco --simulator '$(SCAN_SIMULATOR)'
+
+check-targets-eco:
+	python3 scripts/check_targets.py \
+	  --tile-def build/bdm_tile_eco/final.def --tile-floorplan-def build/bdm_tile/3_scan.def \
+	  --tile-database build/bdm_tile_eco/final.odb \
+	  --top-def $(ECO_TOP)/final.def --top-database $(ECO_TOP)/final.odb \
+	  --tile-signoff build/signoff/bdm_tile_eco/report.json --top-signoff build/signoff/bdm_top_eco/report.json \
+	  --out $(CHECKS_DIR)/targets_eco --timer '$(TARGETS_TIMER)'
+
+antenna-strict-eco:
+	scripts/antenna_strict.sh $(ECO_TOP)/final.gds bdm_top $(CHECKS_DIR)/antenna_top_eco
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_DIR=build/flat_eco FLAT_TILE_RUN=build/signoff/bdm_tile_eco \
+	  FLAT_TOP_RUN=build/signoff/bdm_top_eco FLAT_BUDGETS=signoff/bdm_tile_eco.toml

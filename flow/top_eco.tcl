@@ -5,6 +5,7 @@
 source flow/top_common.tcl
 source flow/buffer_tree.tcl
 source flow/eco_common.tcl
+source flow/spares.tcl
 
 set corners {slow fast}
 read_timing_views $corners
@@ -289,6 +290,14 @@ foreach inst $new_cells {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# They go in after the patch has its places, on the sites that are left
+# free near the logic, and only their tie nets are routed.
+set spare_centres [plan_spare_clusters]
+set spares [insert_spare_clusters $spare_centres]
 
 # ----------------------------------------------------------------------------
 # Clock, reset and scan-enable leaves
@@ -595,6 +604,11 @@ close $file
 protect_cells $kept 1
 hold_start_cells LOCKED
 
+# The patch is small against the block, so repair may spend area freely
+# on it: by default it stops where 1% of the period costs more than 1.2%
+# of the cell area.
+set_opt_config -area_per_period 20
+
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -623,6 +637,8 @@ puts $file [format "%-28s %6d" "gates copied" [llength $eco_gates]]
 puts $file [format "%-28s %6d" "register pins rewired" $rewired]
 puts $file [format "%-28s %6d" "dead gates swept" [llength $swept]]
 puts $file [format "%-28s %6d" "diodes on dead nets" $diodes_removed]
+puts $file [format "%-28s %6d" "spare clusters" [llength $spare_centres]]
+puts $file [format "%-28s %6d" "spare and tie cells" [llength $spares]]
 puts $file "leaf buffers"
 foreach line $leaves {
   puts $file "  $line"

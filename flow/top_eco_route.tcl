@@ -41,6 +41,7 @@ route_open_nets route
 set file [open $build/eco_start_cells.txt]
 set kept [split [string trim [read $file]] \n]
 close $file
+set_opt_config -area_per_period 20
 set repair_rounds 0
 while {$repair_rounds < 3} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing

@@ -314,6 +314,84 @@ def biased_bits(generator, width):
 # ----------------------------------------------------------------------------
 # Comparison and patch
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+def cover(function, inputs):
+    """Liberty function as the rows of a BLIF cover where it is 1."""
+    code = compile_function(function)
+    rows = []
+    for index in range(1 << len(inputs)):
+        scope = {pin: (index >> bit) & 1 for bit, pin in enumerate(inputs)}
+        scope["M"] = 1
+        if eval(code, {}, scope) & 1:
+            rows.append("".join(str(scope[pin]) for pin in inputs))
+    return rows
+
+
+def write_cone(graph, net, prefix, lines, inputs, done):
+    """BLIF lines of a net's fan-in, with boundary points as inputs."""
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in done:
+            continue
+        done.add(current)
+        if current in CONSTANTS:
+            lines.append(".names %s%s\n%s" % (prefix, current, "1" if CONSTANTS[current] == "1" else ""))
+            continue
+        if current in graph.boundary:
+            key = graph.boundary[current]
+            inputs.add(key)
+            lines.append(".names %s %s%s\n1 1" % (blif_name(key), prefix, current))
+            continue
+        name, pin = graph.driver[current]
+        master, connections = graph.gates[name]
+        pins = [p for p in graph.cells[master]["inputs"] if p in connections]
+        rows = cover(graph.cells[master]["functions"][pin], pins)
+        names = " ".join(prefix + connections[p] for p in pins)
+        lines.append(".names %s %s%s\n%s" % (names, prefix, current, "\n".join(row + " 1" for row in rows)))
+        stack.extend(connections[p] for p in pins)
+
+
+def blif_name(text):
+    return re.sub(r"[^\w.\[\]:/$]", "_", text).replace("[", "<").replace("]", ">")
+
+
+def prove_pairs(new, pool, pairs, work, abc):
+    """Equal, differs or undecided for each new net against its pool net."""
+    import os
+    import subprocess
+    os.makedirs(work, exist_ok=True)
+    script = []
+    order = sorted(pairs)
+    for index, net in enumerate(order):
+        lines, inputs = [], set()
+        write_cone(new, net, "n:", lines, inputs, set())
+        write_cone(pool, pairs[net], "p:", lines, inputs, set())
+        path = os.path.join(work, "pair_%d.blif" % index)
+        with open(path, "w") as out:
+            out.write(".model pair\n.inputs %s\n.outputs miter\n" % " ".join(blif_name(key) for key in sorted(inputs)))
+            out.write("\n".join(lines))
+            out.write("\n.names n:%s p:%s miter\n10 1\n01 1\n.end\n" % (net, pairs[net]))
+        script.append("read_blif %s; strash; dsat -C 200000" % path)
+    verdicts = {}
+    if not order:
+        return verdicts
+    with open(os.path.join(work, "proofs.abc"), "w") as out:
+        out.write("\n".join(script) + "\n")
+    result = subprocess.run([abc, "-F", os.path.join(work, "proofs.abc")], capture_output=True, text=True)
+    with open(os.path.join(work, "proofs.log"), "w") as out:
+        out.write(result.stdout + result.stderr)
+    answers = re.findall(r"\b(UNSATISFIABLE|SATISFIABLE|UNDECIDED)\b", result.stdout)
+    if result.returncode != 0 or len(answers) != len(order):
+        raise SystemExit("eco_cones: %d answers from the prover for %d pairs, exit %d (see %s)"
+                         % (len(answers), len(order), result.returncode, os.path.join(work, "proofs.log")))
+    for net, answer in zip(order, answers):
+        verdicts[net] = {"UNSATISFIABLE": "equal", "SATISFIABLE": "differs"}.get(answer, "undecided")
+    return verdicts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--old", required=True, help="netlist of the released RTL")
@@ -323,6 +401,8 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--report", required=True)
     parser.add_argument("--vectors", type=int, default=32768)
+    parser.add_argument("--work", required=True, help="folder for the proofs")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC command")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -400,14 +480,16 @@ def main():
     for net, value in sorted(pool.evaluate(values, args.vectors, pool_nets).items()):
         if value not in old_by_value or depth[net] < depth[old_by_value[value]]:
             old_by_value[value] = net
+    # A match by values alone may miss a difference that needs rare inputs
+    # (an address decode, say), so each pair is proved equal by SAT on the
+    # two cones before the start net is reused.
     mask = (1 << args.vectors) - 1
-    reused = {}
-    for net in candidates:
-        value = new_values[net]
-        if value in (0, mask):
-            continue
-        if value in old_by_value:
-            reused[net] = old_by_value[value]
+    pairs = {net: old_by_value[new_values[net]] for net in candidates
+             if new_values[net] not in (0, mask) and new_values[net] in old_by_value}
+    verdicts = prove_pairs(new, pool, pairs, args.work, args.abc)
+    reused = {net: pool_net for net, pool_net in pairs.items() if verdicts[net] == "equal"}
+    refuted = sorted(net for net in pairs if verdicts[net] == "differs")
+    undecided = sorted(net for net in pairs if verdicts[net] == "undecided")
 
     gates = []
     for sink in patched:
@@ -457,6 +539,10 @@ def main():
         report.write("  reading new ones   %d\n" % len(reading & set(common)))
         report.write("new registers        %d\n" % len(new_registers))
         report.write("gates in full cones  %d\n" % len(full))
+        report.write("pairs matched        %d\n" % len(pairs))
+        report.write("  proved equal       %d\n" % len(reused))
+        report.write("  proved different   %d\n" % len(refuted))
+        report.write("  undecided          %d\n" % len(undecided))
         report.write("start nets reused    %d\n" % len({reused[net] for net in reused if any(net in conns.values() for conns in [new.gates[g][1] for g in gates])}))
         report.write("gates copied         %d\n" % len(gates))
         report.write("pattern register     %s\n" % pattern)

@@ -11,6 +11,7 @@ or the simulation can't be run or read.
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -27,6 +28,7 @@ CHAINS = {"bdm_tile": 2, "bdm_top": 8}
 TILE = "bdm_tile"
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SPARES = None
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"^sg13g2_inv")
@@ -314,6 +316,10 @@ def trace_level(module, outputs, sub_ports, chain_count, tile_chains, faults):
 
     scan_flops = {name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)}
     plain = [name for name, (master, _) in module.instances.items() if PLAIN_FLOP.match(master)]
+    spares = {name for name in scan_flops if SPARES and fnmatch.fnmatchcase(name, SPARES)}
+    for name in sorted(spares & set(passed)):
+        faults.append(f"{module.name}: spare flop {name} is on chain {passed[name]}")
+    scan_flops -= spares
     missing = sorted(scan_flops - set(passed))
     if plain:
         faults.append(f"{module.name}: {len(plain)} flops without scan (first {plain[0]})")
@@ -397,7 +403,10 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--simulator", default=os.environ.get("SCAN_SIMULATOR"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spares", help="name pattern of spare scan flops, which must be on no chain")
     arguments = parser.parse_args()
+    global SPARES
+    SPARES = arguments.spares
 
     faults = []
     try:

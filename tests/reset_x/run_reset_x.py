@@ -2,7 +2,7 @@
 # ============================================================================
 # run_reset_x.py : four-state reset simulation of the RTL or a netlist
 # ============================================================================
-"""Usage: run_reset_x.py rtl --out DIR --simulator CMD [--remove-line FILE TEXT]
+"""Usage: run_reset_x.py rtl --out DIR --simulator CMD [--remove-line FILE TEXT] [--design-file F]
           run_reset_x.py tile-netlist --netlist N.v --out DIR --simulator CMD
 
 CMD is the simulator's command line with {files} for the file list and {top}
@@ -46,14 +46,14 @@ def existing(paths):
     return [str(path) for path in paths]
 
 
-def rtl_files(out, removal):
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_files(out, removal, design_file):
+    design = json.loads((ROOT / design_file).read_text())
     sources = [ROOT / name for name in design["files"]]
     if removal:
         target, text = removal
         target = (ROOT / target).resolve()
         if target not in sources:
-            raise Unusable(f"{target} is not a source of design.json")
+            raise Unusable(f"{target} is not a source of {design_file}")
         lines = target.read_text().splitlines(keepends=True)
         wanted = " ".join(text.split())
         hits = [index for index, line in enumerate(lines) if wanted in " ".join(line.split())]
@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--simulator", default=os.environ.get("RESET_X_SIMULATOR"))
     parser.add_argument("--remove-line", nargs=2, metavar=("FILE", "TEXT"))
+    parser.add_argument("--design-file", default="design.json", help="design description with the RTL's file list")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
@@ -91,7 +92,7 @@ def main():
             raise Unusable("no simulator command (--simulator or RESET_X_SIMULATOR)")
         arguments.out.mkdir(parents=True, exist_ok=True)
         if arguments.design == "rtl":
-            files, top = rtl_files(arguments.out, arguments.remove_line)
+            files, top = rtl_files(arguments.out, arguments.remove_line, arguments.design_file)
         else:
             files, top = netlist_files(arguments.out, arguments.netlist)
         file_list = arguments.out / "files.f"
