@@ -446,7 +446,7 @@ def main():
         tree = trees.pop()
         for name, (master, connections) in sorted(new.netlist.instances.items()):
             if name in old.netlist.instances and cells.get(master, {}).get("sequential") \
-                    and (connections.get("CLK"), connections.get("RESET_B")) == tree and name.startswith(new_registers[0].rsplit(".", 1)[0]):
+                    and (connections.get("CLK"), connections.get("RESET_B")) == tree and name.startswith(new_registers[0].rpartition(".")[0]):
                 pattern = name
                 break
         if pattern is None:

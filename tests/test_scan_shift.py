@@ -127,3 +127,32 @@ def test_missing_netlist_is_an_error(tmp_path):
     code, output = run_shift(tmp_path, tmp_path / "missing.v")
     assert code == 2
     assert "SCAN SHIFT ERROR" in output
+
+
+SPARE = """ sg13g2_sdfrbpq_1 spare_c00_flop_0 (.Q(),
+    .CLK(1'b0),
+    .RESET_B(1'b0),
+    .SCD(1'b0),
+    .D(1'b0),
+    .SCE(1'b0));
+endmodule
+"""
+
+
+def run_spares(tmp_path, netlist, *extra):
+    (tmp_path / "report.rpt").write_text(REPORT)
+    return subprocess.run(
+        [sys.executable, str(SCRIPT), "bdm_tile", "--netlist", str(netlist), "--report", str(tmp_path / "report.rpt"),
+         "--out", str(tmp_path / "out"), "--simulator", simulator(), *extra],
+        capture_output=True, text=True, cwd=ROOT)
+
+
+def test_spare_flops_stay_off_the_chains(tmp_path):
+    netlist = tmp_path / "spare.v"
+    netlist.write_text(NETLIST.replace("endmodule\n", SPARE))
+    unlisted = run_spares(tmp_path, netlist)
+    assert unlisted.returncode == 1 and "scan flops on no chain" in unlisted.stdout
+    listed = run_spares(tmp_path, netlist, "--spares", "spare_*")
+    assert listed.returncode == 0, listed.stdout
+    chained = run_spares(tmp_path, netlist, "--spares", "last*")
+    assert chained.returncode == 1 and "spare flop last0 is on chain 0" in chained.stdout
