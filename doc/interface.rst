@@ -242,24 +242,30 @@ word.
 All registers are 32 bits wide and live in the core clock domain. The map is
 given in the following table. Bits not listed read 0 and ignore writes.
 
-=============  ===========  =================  ======================================  =========
-Address        Name         Access             Fields                                  Reset
-=============  ===========  =================  ======================================  =========
-0x000          COMMAND      W                  0 START, 1 STOP                         0
-0x004          STATUS       R                  0 IDLE, 1 SCANNING, 2 REPLAYING,        IDLE = 1
-                                               24:16 queue level (0 to 256)
-0x008          DWELL        RW, idle only      6:0 dwell D (4 to 64)                   4
-0x00C          SETTLE       RW, idle only      5:0 settle latency L (0 to 63)          0
-0x010          ORIGIN       RW, idle only      14:0 x0, 30:16 y0                       0
-0x014          SIZE         RW, idle only      14:0 width - 1, 30:16 height - 1        0
-0x018          THRESHOLD    RW, idle only      11:0 Tcode (8.4)                        0
-0x01C          REVISIT      RW, idle only      0 enable, 15:8 budget per line          0
-0x020          QUEUE_DROPS  R, write clears    15:0 dropped requests (saturating)      0
-0x100 + 4g     OFFSET[g]    W, idle only       7:0 offset {k[4:0], fr[2:0]}            0
-=============  ===========  =================  ======================================  =========
+=============  =================  =================  ======================================  =========
+Address        Name               Access             Fields                                  Reset
+=============  =================  =================  ======================================  =========
+0x000          COMMAND            W                  0 START, 1 STOP                         0
+0x004          STATUS             R                  0 IDLE, 1 SCANNING, 2 REPLAYING,        IDLE = 1
+                                                     24:16 queue level (0 to 256)
+0x008          DWELL              RW, idle only      6:0 dwell D (4 to 64)                   4
+0x00C          SETTLE             RW, idle only      5:0 settle latency L (0 to 63)          0
+0x010          ORIGIN             RW, idle only      14:0 x0, 30:16 y0                       0
+0x014          SIZE               RW, idle only      14:0 width - 1, 30:16 height - 1        0
+0x018          THRESHOLD          RW, idle only      11:0 Tcode (8.4)                        0
+0x01C          REVISIT            RW, idle only      0 enable, 15:8 budget per line          0
+0x020          QUEUE_DROPS        R, write clears    15:0 dropped requests (saturating)      0
+0x024 + 4t     BEAMLET_ENABLE[t]  RW, idle only      15:0 rescan enable of beamlets          0xFFFF
+                                                     16t to 16t + 15
+0x100 + 4g     OFFSET[g]          W, idle only       7:0 offset {k[4:0], fr[2:0]}            0
+=============  =================  =================  ======================================  =========
 
 OFFSET[g] exists for g = 0 to 63 and reaches tile g/16 as local beamlet
-g mod 16. The addresses 0x024 to 0x0FC and 0x200 to 0xFFF are unmapped.
+g mod 16. BEAMLET_ENABLE[t] exists for t = 0 to 3, at 0x024, 0x028, 0x02C
+and 0x030, from release 1.1. The addresses 0x034 to 0x0FC and 0x200 to 0xFFF
+are unmapped. In release 1.0 the unmapped range began at 0x024, so software
+that does not access 0x024 to 0x030 sees the same behaviour in both
+releases.
 
 4.2 Fields
 ----------
@@ -293,6 +299,16 @@ OFFSET write by at least two frames, so that the first pixel uses the new
 offsets on both samples.
 
 **REVISIT.** A budget of 0 sends every request to the queue.
+
+**BEAMLET_ENABLE.** Bit l of BEAMLET_ENABLE[t] enables beamlet 16t + l, the
+grouping of ``flag_short``, and bits 31:16 read 0. A disabled beamlet is
+removed from the 64-bit short mask behind the reduction register, so it makes
+no rescan request, takes no revisit budget and is never queued or replayed
+(Specification, section 6.4). Its records are delivered as before and keep
+their short bits. The reset value enables every beamlet. The registers are
+written only while IDLE is 1, and a write while IDLE is 0 is answered with
+SLVERR and changes nothing. Byte lanes 0 and 1 hold the enables, and the
+upper lanes do nothing.
 
 
 5 Where Requests Meet

@@ -464,16 +464,35 @@ The four flag ports are registered in the reduction register at the end of
 cycle r, the cycle in which ``flag_valid`` is visible at the tile ports. The
 64-bit short mask is formed from the four ``flag_short`` fields. Only new
 pixels set mask bits, so a merged or replayed pixel never returns to the loop.
-A request exists if any bit is set. A decision register is loaded at the end of
-r + 1, and the request is *handled* at the end of r + 2.
+
+From release 1.1 the four BEAMLET_ENABLE registers (Interface Specification,
+section 4.1) select the beamlets that take part in the rescan decision. Bit l
+of BEAMLET_ENABLE[t] stands for beamlet 16t + l, which is the grouping of
+``flag_short``. In cycle r + 1 the short mask held in the reduction register
+is ANDed with the 64 enable bits, and the result is the *rescan mask*. A
+request exists if any bit of the rescan mask is set. A decision register is
+loaded with the rescan mask at the end of r + 1, and the request is *handled*
+at the end of r + 2. A disabled beamlet therefore never makes a request,
+never takes the revisit budget and is never pushed into the queue or
+replayed, and a pixel whose short beamlets are all disabled is not rescanned.
+The records are not changed. A disabled beamlet's records are delivered as
+before and keep their short bits. At reset every beamlet is enabled, which
+gives the behaviour of release 1.0.
+
+The enables are applied behind the reduction register and not in front of
+it. The nets driven by the tile pins (``flag_valid``, ``flag_short``) keep
+the loads they had in release 1.0, so their antenna diodes, the hold paths at
+the tile ports and the port budgets stay as released. The AND gates sit in
+cycle r + 1, where the request was already formed in release 1.0, so the
+rescan loop keeps its 14 cycles (section 12.3).
 
 A revisit is granted when REVISIT bit 0 is set, the line's revisit count is
 below the budget (REVISIT[15:8]), and the raster has not yet issued the line's
 last position (an issue that was later cancelled does not count). The line's
 count starts at 0 on each line and grows by one per grant. A request that is
 not granted is pushed into the rescan queue as the position and the 64-bit
-mask. If the queue is full, the request is dropped and counted in QUEUE_DROPS,
-and the records keep their short bits.
+rescan mask. If the queue is full, the request is dropped and counted in
+QUEUE_DROPS, and the records keep their short bits.
 
 Note that a pixel's flag is handled more than L + D frames after its issue,
 and so after the next raster issue. The flag of the line's second-to-last
@@ -503,8 +522,9 @@ that edge.
 
 The revisit is issued at the first frame tick at or after cycle r + 3, so its
 issue frame is the first frame with P_f + 2 >= r + 3. It is pushed into the
-delay line at that tick with the short pixel's mask and with the short pixel's
-slot as its source, and it is delivered L frames later like any other command.
+delay line at that tick with the short pixel's rescan mask and with the short
+pixel's slot as its source, and it is delivered L frames later like any other
+command.
 The raster resumes D frames after the revisit's issue frame, with the pixel
 after the short one.
 
@@ -655,7 +675,9 @@ group directly. Replay groups leave at the end of their line, each led by its
 position word. Each group is computed from the last issue of its position and
 kind before its first word leaves. A merged group uses the new group of the
 same position for S_p and n_p, and its mask is the set of short bits of that
-new group. A replay group uses the mask of the new group of its position.
+new group whose beamlets are enabled (section 6.4). A replay group uses the
+same mask of the new group of its position. A new group whose short beamlets
+are all disabled has neither a merged nor a replay group.
 
 **Which pixels appear.** A pixel that was cancelled or aborted emits nothing,
 and its later issue does. Every other issue yields one group. After STOP the
@@ -702,10 +724,10 @@ STATUS.IDLE is 1 when the scan is not running, no pixel is outstanding, the
 queue is empty and the output skid buffer is empty. A pixel is outstanding from
 its issue until it is cancelled or aborted, or until its flag has been handled
 and all of its records (and its position word) have left ``pix_data``. DWELL,
-SETTLE, ORIGIN, SIZE, THRESHOLD, REVISIT and OFFSET can be written only while
-IDLE is 1, and START is accepted only then. This keeps every timing register
-fixed while a pixel is in flight. START must follow the last OFFSET write by at
-least two frames (section 2.2).
+SETTLE, ORIGIN, SIZE, THRESHOLD, REVISIT, OFFSET and, from release 1.1,
+BEAMLET_ENABLE can be written only while IDLE is 1, and START is accepted only
+then. This keeps every timing register fixed while a pixel is in flight. START
+must follow the last OFFSET write by at least two frames (section 2.2).
 
 9.4 Test mode
 -------------
@@ -903,7 +925,7 @@ square and accumulate                               R+3 to R+5   3
 SNR test                                            R+6 to R+9   4
 short mask into the tile's flag register            R+10         1
 flag pin to the top's reduction register            R+11         1
-reduction and pre-emption decision                  R+12         1
+enable mask, request and pre-emption decision       R+12         1
 position register, abort and delay line cancel      R+13         1
 ``defl_valid`` visible at the port                  R+14
 Total                                                            14
@@ -914,6 +936,12 @@ The queue's SRAM read is not on the loop, because a revisit takes its position
 from the reduction. The loop crosses the tile boundary once (R+11), which is
 why the flag pins and the scan generator meet at the die centre. Every
 testbench run with a revisit measures 14 cycles (Design Review, section 1).
+
+The beamlet enables of release 1.1 act in R+12, between the reduction register
+and the decision register (section 6.4). They add one level of AND gates in
+front of the request and the decision register in that cycle and no register,
+so the loop stays at 14 cycles with 2 spare. The flag pins keep their release
+1.0 loads, and the R+11 stage across the tile boundary is unchanged.
 
 12.4 Cell count
 ---------------
