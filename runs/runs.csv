@@ -45,3 +45,4 @@ signoff_clean_03,bdm_top,eef9520,sign-off,0.970,,0.061,1,0,363506
 signoff_clean_03,flat,eef9520,flat func,0.950,0.000,0.061,,,
 signoff_clean_03,flat,eef9520,flat shift,13.421,0.000,0.061,,,
 handoff_02,flat,eef9520,hand-off func,0.950,0.000,0.061,,,
+bench_mutants_05,bdm_top,898728b,mutants,,,,,,
