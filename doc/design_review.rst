@@ -90,6 +90,18 @@ that name.
        port's outside share is within the tile's budget of 4.379 ns in all
        four placements, the closest being ``scan_en`` into ``u_tile1`` at
        0.511 ns under.
+   * - release 1.1 bench, the same twelve runs with the beamlet enables
+     - All twelve pass on the release 1.1 RTL in the simulator (Poppy and
+       Verilator) and in the sign-off bench check of the 1.1 top, 2.5 s of
+       simulation, with ``FIGURE pixels_per_kcycle 2000`` and ``FIGURE
+       rescan_latency_cycles 14`` (bench_mutants_05).
+   * - release 1.1 model tests
+     - 58 passed on the patched copy of the model and its tests (45 of
+       release 1.0 and 13 of the enables).
+   * - release 1.1 mutation check
+     - 24 of 30 over all modules and 19 of 20 in control, the same
+       survivors as release 1.0, and the one mutant drawn in the new
+       registers caught. Lines 98.8% and branches 96.8% (bench_mutants_05).
 
 The model test of the SNR bound derives the bound from the lg table, which
 holds for every argument, and checks the decision on about 63,000 random,
@@ -101,8 +113,9 @@ input.
 
 Numbers 1 to 8 come from the review of the plan, 9 to 13 from the second
 review, 14 to 24 from writing the specification, 25 to 27 from the protocol
-models, and 28 to 32 from building and checking the design. The findings are
-given in the following table.
+models, 28 to 32 from building and checking the design, and 33 to 39 from
+the beamlet enables of release 1.1. The findings are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -387,15 +400,93 @@ given in the following table.
      - The top's gate-level bench from the failing random start passes all
        twelve runs on the final netlist (top_signoff_03), and the sign-off
        gate-level check of both levels in the clean-checkout run.
+   * - 33
+     - Release 1.0 rescans every short beamlet. A beamlet that is short in
+       every pixel takes a revisit at every pixel until the line's budget is
+       spent and fills the queue at every line end, and no register can
+       leave it out of the rescan decision.
+     - medium
+     - Release 1.1 adds four registers BEAMLET_ENABLE[t] at 0x024 + 4t,
+       idle only, reset 0xFFFF. The rescan mask is the reduction register's
+       mask ANDed with the enables in cycle r + 1 and feeds the request and
+       the decision register. Records are unchanged (Specification, section
+       6.4).
+     - ``test=idlewrite``: reset, read-back, strobes and the idle-only rule
+       of all four registers. Random enables in ``test=rescan``,
+       ``preempt``, ``dark64``, ``replay``, ``window``, ``gaps`` and
+       ``resets``, with the bench's reference predicting revisits, queue
+       pushes and replays. ``test=dark64``: two low-signal beamlets enabled
+       and then disabled. Model tests of the enables. bench_mutants_05.
+   * - 34
+     - Enables held in 32-bit registers need write-data bit 31, which
+       release 1.0 never reads. The AXI slave would gain a flop, scan chain
+       5 would change, and so would the top's pin views.
+     - medium
+     - Four registers of 16 bits, one per tile, in the grouping of
+       ``flag_short``. Bit 31 of the write data stays unread.
+     - ``test=idlewrite`` writes ones into bits 31:16 and reads 0. The
+       rescanning runs disable beamlets 15, 31, 47 and 63, the top bit of
+       each register, while those beamlets are short (``test=rescan``,
+       ``preempt``, ``dark64`` and ``replay``).
+   * - 35
+     - Random enables in ``test=workload`` could not fail, because its
+       threshold is 0, so no pixel is short and no decision depends on them.
+     - low
+     - The workload keeps the reset enables, which its throughput goal
+       needs. Random enables go into the runs that rescan, and the bench's
+       reference predicts from them which positions are revisited, queued
+       and replayed.
+     - The rescanning runs require short beamlets that the enables removed,
+       and pixels that were short in disabled beamlets alone. With the mask
+       removed from the RTL, seven runs fail (bench_mutants_05).
+   * - 36
+     - A mask folded in front of the reduction register would load the nets
+       driven by the tile pins. Those nets would lose their antenna diodes
+       and the hold paths at the tile ports would change.
+     - high
+     - The mask is applied behind the reduction register, in cycle r + 1,
+       so the nets from the tile pins keep their release 1.0 loads
+       (Specification, section 6.4).
+     - The strict antenna check of the release 1.1 run covers any net that
+       the patch moves. Not run yet.
+   * - 37
+     - The top's clock, reset and scan-enable leaf buffers are fully
+       loaded, so the new enable flops cannot hang on them.
+     - medium
+     - The ECO adds leaf buffers for the new flops.
+     - The ECO stage of the top (``flow/top_eco.tcl``), which inserts
+       the leaf buffers. Its outcome is not recorded in this review.
+   * - 38
+     - The ECO starts from the release 1.0 databases. A start built with
+       other tile views than release 1.0's would not be the layout that was
+       signed off.
+     - medium
+     - The start is built with the release 1.0 tile views and held to the
+       release 1.0 run's DEFs.
+     - ``make check-start`` compares the start DEFs with the sha256 of the
+       release 1.0 run's and reports both the same.
+   * - 39
+     - The release 1.0 bench reads and writes 0x024 as an unmapped address
+       and expects SLVERR. Release 1.1 answers OKAY there, so the old bench
+       fails ``test=idlewrite`` on the new RTL.
+     - low
+     - The unmapped-range case moves to 0x034, the first unmapped address
+       of release 1.1.
+     - ``test=idlewrite`` of the release 1.1 bench reads 0x034 and 0x038
+       and writes 0x034, all answered SLVERR. The release 1.0 bench on the
+       release 1.1 RTL fails at 0x024 as expected.
 
 3 Open Items
 ============
 
 The following items are not checked yet, or only in part.
 
-- The top's mutation score is 24 of 30 against 26 needed. The six
-  survivors change nothing at the top's ports (bench_mutants_01), and no
-  bench run can catch them.
+- The top's mutation score is 24 of 30 against 26 needed, in release 1.0
+  and in release 1.1 with the same six survivors (bench_mutants_05). They
+  change nothing at the top's ports (bench_mutants_01), and no bench run
+  can catch them.
+- The strict antenna check of the release 1.1 run (finding 36) and the
+  outcome of the top's ECO stage (finding 37) are not recorded yet.
 - The top's global route leaves about 100 tracks over the adjusted
   capacity beside the western queue macros, all with free tracks, and the
   detailed route ends with no marker. The strict antenna check found no
