@@ -9,6 +9,11 @@ HANDOFF_TILE_RUN ?= build/signoff/bdm_tile
 HANDOFF_TOP_RUN  ?= build/signoff/bdm_top
 HANDOFF_RUN_bdm_tile = $(HANDOFF_TILE_RUN)
 HANDOFF_RUN_bdm_top  = $(HANDOFF_TOP_RUN)
+HANDOFF_BUILD_bdm_tile ?= build/bdm_tile
+HANDOFF_BUILD_bdm_top  ?= build/bdm_top
+HANDOFF_BUDGETS  ?= signoff/bdm_tile.toml
+HANDOFF_GDS_HASH_bdm_tile ?= 8_gds.hash
+HANDOFF_GDS_HASH_bdm_top  ?= 8_gds.hash
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_SPEF     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FLAT     := $(HANDOFF_DIR)/flat
@@ -31,8 +36,8 @@ handoff: $(HANDOFF_DIR)/manifest.rpt
 handoff_views_bdm_tile := bdm_tile.lef $(foreach corner,$(HANDOFF_CORNERS),bdm_tile_$(corner).lib)
 
 $(HANDOFF_DIR)/%/layout.hash: FORCE
-	$(call content_hash,build/$*/final.odb build/$*/final.def build/$*/final.gds build/$*/8_gds.hash \
-	  $(addprefix build/$*/views/,$(handoff_views_$*)) $(HANDOFF_RUN_$*)/report.json \
+	$(call content_hash,$(HANDOFF_BUILD_$*)/final.odb $(HANDOFF_BUILD_$*)/final.def $(HANDOFF_BUILD_$*)/final.gds $(HANDOFF_BUILD_$*)/$(HANDOFF_GDS_HASH_$*) \
+	  $(addprefix $(HANDOFF_BUILD_$*)/views/,$(handoff_views_$*)) $(HANDOFF_RUN_$*)/report.json \
 	  $(HANDOFF_RUN_$*)/layout/final.v $(HANDOFF_RUN_$*)/layout/final.pg.v \
 	  $(foreach corner,$(HANDOFF_SPEF),$(HANDOFF_RUN_$*)/parasitics/$(corner).spef))
 
@@ -58,17 +63,18 @@ handoff_merged = held=$$(md5sum $(3) | cut -c1-32) && \
 define handoff_copy
 	rm -rf $(@D)/layout $(@D)/parasitics $(@D)/views $(@D)/inputs.rpt $@
 	mkdir -p $(@D)/layout $(@D)/parasitics
-	cp build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.gds build/$(1)/8_gds.hash $(@D)/layout/
+	cp $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/final.def $(HANDOFF_BUILD_$(1))/final.gds $(@D)/layout/
+	cp $(HANDOFF_BUILD_$(1))/$(HANDOFF_GDS_HASH_$(1)) $(@D)/layout/8_gds.hash
 	cp $(2)/layout/final.v $(2)/layout/final.pg.v $(@D)/layout/
 	for corner in $(HANDOFF_SPEF); do cp $(2)/parasitics/$$corner.spef $(@D)/parasitics/ || exit 1; done
-	@$(call handoff_recorded,$(2),build/$(1)/final.def,$(@D)/layout/final.def,$(@D)/inputs.rpt)
-	@$(call handoff_recorded,$(2),build/$(1)/final.gds,$(@D)/layout/final.gds,$(@D)/inputs.rpt,optional)
-	@$(call handoff_merged,$(@D)/layout/8_gds.hash,build/$(1)/final.def,$(@D)/layout/final.def,$(@D)/inputs.rpt)
+	@$(call handoff_recorded,$(2),$(HANDOFF_BUILD_$(1))/final.def,$(@D)/layout/final.def,$(@D)/inputs.rpt)
+	@$(call handoff_recorded,$(2),$(HANDOFF_BUILD_$(1))/final.gds,$(@D)/layout/final.gds,$(@D)/inputs.rpt,optional)
+	@$(call handoff_merged,$(@D)/layout/8_gds.hash,$(HANDOFF_BUILD_$(1))/final.def,$(@D)/layout/final.def,$(@D)/inputs.rpt)
 endef
 
 $(HANDOFF_DIR)/bdm_tile/layout.stamp: $(HANDOFF_DIR)/bdm_tile/layout.hash
 	$(call handoff_copy,bdm_tile,$(HANDOFF_TILE_RUN))
-	mkdir -p $(@D)/views && cp $(addprefix build/bdm_tile/views/,$(handoff_views_bdm_tile)) $(@D)/views/
+	mkdir -p $(@D)/views && cp $(addprefix $(HANDOFF_BUILD_bdm_tile)/views/,$(handoff_views_bdm_tile)) $(@D)/views/
 	@rm $(@D)/layout/8_gds.hash
 	@for file in $(@D)/layout/* $(@D)/parasitics/* $(@D)/views/*; do test -s $$file || { echo "HANDOFF FAIL: $$file is empty"; exit 1; }; done
 	@touch $@
@@ -78,11 +84,11 @@ $(HANDOFF_DIR)/bdm_tile/layout.stamp: $(HANDOFF_DIR)/bdm_tile/layout.hash
 $(HANDOFF_DIR)/bdm_top/layout.stamp: $(HANDOFF_DIR)/bdm_top/layout.hash $(HANDOFF_DIR)/bdm_tile/layout.stamp
 	$(call handoff_copy,bdm_top,$(HANDOFF_TOP_RUN))
 	@for view in $(handoff_views_bdm_tile); do \
-	  $(call handoff_recorded,$(HANDOFF_TOP_RUN),build/bdm_tile/views/$$view,$(HANDOFF_DIR)/bdm_tile/views/$$view,$(@D)/inputs.rpt) || exit 1; \
+	  $(call handoff_recorded,$(HANDOFF_TOP_RUN),$(HANDOFF_BUILD_bdm_tile)/views/$$view,$(HANDOFF_DIR)/bdm_tile/views/$$view,$(@D)/inputs.rpt) || exit 1; \
 	done
-	@$(call handoff_recorded,$(HANDOFF_TOP_RUN),build/bdm_tile/final.gds,$(HANDOFF_DIR)/bdm_tile/layout/final.gds,$(@D)/inputs.rpt,optional)
-	@$(call handoff_merged,$(@D)/layout/8_gds.hash,build/bdm_tile/final.gds,$(HANDOFF_DIR)/bdm_tile/layout/final.gds,$(@D)/inputs.rpt)
-	@$(call handoff_merged,$(@D)/layout/8_gds.hash,build/bdm_tile/views/bdm_tile.lef,$(HANDOFF_DIR)/bdm_tile/views/bdm_tile.lef,$(@D)/inputs.rpt)
+	@$(call handoff_recorded,$(HANDOFF_TOP_RUN),$(HANDOFF_BUILD_bdm_tile)/final.gds,$(HANDOFF_DIR)/bdm_tile/layout/final.gds,$(@D)/inputs.rpt,optional)
+	@$(call handoff_merged,$(@D)/layout/8_gds.hash,$(HANDOFF_BUILD_bdm_tile)/final.gds,$(HANDOFF_DIR)/bdm_tile/layout/final.gds,$(@D)/inputs.rpt)
+	@$(call handoff_merged,$(@D)/layout/8_gds.hash,$(HANDOFF_BUILD_bdm_tile)/views/bdm_tile.lef,$(HANDOFF_DIR)/bdm_tile/views/bdm_tile.lef,$(@D)/inputs.rpt)
 	@rm $(@D)/layout/8_gds.hash
 	@for file in $(@D)/layout/* $(@D)/parasitics/*; do test -s $$file || { echo "HANDOFF FAIL: $$file is empty"; exit 1; }; done
 	@touch $@
@@ -159,11 +165,11 @@ $(HANDOFF_DIR)/%/sdc/sdc.stamp: $(HANDOFF_DIR)/%/sdc.hash
 # ----------------------------------------------------------------------------
 $(HANDOFF_DIR)/tables/pins.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(HANDOFF_DIR)/bdm_tile/layout/final.def $(HANDOFF_DIR)/bdm_top/layout/final.def \
-	  signoff/bdm_tile.toml constraints/bdm_tile.func.sdc constraints/bdm_tile.shift.sdc scripts/pin_table.py)
+	  $(HANDOFF_BUDGETS) constraints/bdm_tile.func.sdc constraints/bdm_tile.shift.sdc scripts/pin_table.py)
 
 $(HANDOFF_TABLE): $(HANDOFF_DIR)/tables/pins.hash
 	$(PYTHON) scripts/pin_table.py --tile-def $(HANDOFF_DIR)/bdm_tile/layout/final.def \
-	  --top-def $(HANDOFF_DIR)/bdm_top/layout/final.def --budgets signoff/bdm_tile.toml \
+	  --top-def $(HANDOFF_DIR)/bdm_top/layout/final.def --budgets $(HANDOFF_BUDGETS) \
 	  --sdc func=constraints/bdm_tile.func.sdc --sdc shift=constraints/bdm_tile.shift.sdc --out $@ \
 	  | tee $(@D)/pin_table.log
 
@@ -181,12 +187,13 @@ $(HANDOFF_FLAT)/flat.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(foreach level,bdm_tile bdm_top,$(HANDOFF_DIR)/$(level)/layout/final.v \
 	  $(HANDOFF_DIR)/$(level)/parasitics/slow_1p08V_125C.spef $(HANDOFF_DIR)/$(level)/parasitics/fast_1p32V_m40C.spef) \
 	  $(HANDOFF_DIR)/bdm_top/layout/final.def $(FLOW_COMMON) flow/flat_timing.tcl scripts/flat_report.py \
-	  $(wildcard constraints/bdm_top.*.sdc) signoff/bdm_tile.toml)
+	  $(wildcard constraints/bdm_top.*.sdc) $(HANDOFF_BUDGETS))
 
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_DIR      = $(HANDOFF_FLAT)
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_TILE_RUN = $(HANDOFF_DIR)/bdm_tile
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_TOP_RUN  = $(HANDOFF_DIR)/bdm_top
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_PATHS    = 1
+$(HANDOFF_FLAT)/flat_timing.rpt: FLAT_BUDGETS  = $(HANDOFF_BUDGETS)
 $(HANDOFF_FLAT)/flat_timing.rpt: $(HANDOFF_FLAT)/flat.hash
 	@for session in $(FLAT_SESSIONS); do \
 	  echo "flat timing: $$session"; \
@@ -261,7 +268,7 @@ handoff-negative:
 	@test -f $(HANDOFF_DIR)/manifest.rpt || { echo "$(HANDOFF_DIR) is not built: run make handoff first"; exit 1; }
 	rm -rf $(HANDOFF_NEGATIVE) && mkdir -p $(HANDOFF_NEGATIVE)/run
 	ln -s $(abspath $(HANDOFF_TILE_RUN))/layout $(abspath $(HANDOFF_TILE_RUN))/parasitics $(HANDOFF_NEGATIVE)/run/
-	sed -E 's|("build/bdm_tile/final.def": ")[0-9a-f]{8}|\100000000|' $(HANDOFF_TILE_RUN)/report.json > $(HANDOFF_NEGATIVE)/run/report.json
+	sed -E 's|("$(HANDOFF_BUILD_bdm_tile)/final.def": ")[0-9a-f]{8}|\100000000|' $(HANDOFF_TILE_RUN)/report.json > $(HANDOFF_NEGATIVE)/run/report.json
 	@! cmp -s $(HANDOFF_TILE_RUN)/report.json $(HANDOFF_NEGATIVE)/run/report.json || { echo "the altered record was not made"; exit 1; }
 	@if $(MAKE) --no-print-directory HANDOFF_DIR=$(HANDOFF_NEGATIVE)/out HANDOFF_TILE_RUN=$(HANDOFF_NEGATIVE)/run \
 	    $(HANDOFF_NEGATIVE)/out/bdm_tile/layout.stamp > $(HANDOFF_NEGATIVE)/record.log 2>&1; then \
