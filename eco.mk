@@ -37,7 +37,7 @@ eco-src: build/eco/src.stamp
 # Writes the patch back from an edited copy
 eco-patch:
 	@test -d $(ECO_SRC) && test -d $(ECO_BASE)
-	find $(ECO_SRC) $(ECO_BASE) -name __pycache__ -prune -exec rm -rf {} +
+	find $(ECO_SRC) $(ECO_BASE) \( -name __pycache__ -o -name .pytest_cache \) -prune -exec rm -rf {} +
 	cd build/eco && diff -ruN base src | sed -E "s/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/" > $(abspath $(ECO_PATCH)); test $${PIPESTATUS[0]} -le 1
 	@echo "$(ECO_PATCH): $$(grep -c '^+++ ' $(ECO_PATCH)) files"
 
@@ -174,3 +174,24 @@ antenna-strict-eco:
 flat-timing-eco:
 	$(MAKE) flat-timing FLAT_DIR=build/flat_eco FLAT_TILE_RUN=build/signoff/bdm_tile_eco \
 	  FLAT_TOP_RUN=build/signoff/bdm_top_eco FLAT_BUDGETS=signoff/bdm_tile_eco.toml
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.1
+# ----------------------------------------------------------------------------
+# The hand-off of 1.0, built from the ECO layouts and sign-off runs. The
+# top's abstract must keep every pin of 1.0, whose abstract is written here
+# from the start database for the comparison.
+.PHONY: handoff-eco
+HANDOFF_ECO := build/handoff_eco
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_ECO) \
+	  HANDOFF_TILE_RUN=build/signoff/bdm_tile_eco HANDOFF_TOP_RUN=build/signoff/bdm_top_eco \
+	  HANDOFF_BUILD_bdm_tile=build/bdm_tile_eco HANDOFF_BUILD_bdm_top=$(ECO_TOP) \
+	  HANDOFF_GDS_HASH_bdm_tile=9_gds.hash HANDOFF_BUDGETS=signoff/bdm_tile_eco.toml
+	rm -rf $(HANDOFF_ECO)/start && mkdir -p $(HANDOFF_ECO)/start/views
+	LEVEL=bdm_top BUILD_DIR=$(HANDOFF_ECO)/start VIEW_CORNER=slow TILE_VIEWS=build/bdm_tile/views \
+	  HANDOFF_LAYOUT=build/bdm_top/final.odb HANDOFF_VIEWS=$(HANDOFF_ECO)/start/views \
+	  $(HANDOFF_SESSION) -log $(HANDOFF_ECO)/start/views.log flow/handoff_views.tcl > /dev/null
+	python3 scripts/lef_pins.py bdm_top $(HANDOFF_ECO)/start/views/bdm_top.lef $(HANDOFF_ECO)/bdm_top/views/bdm_top.lef \
+	  | tee $(HANDOFF_ECO)/top_pins.rpt

@@ -109,7 +109,9 @@ set new_registers {}
 foreach entry $eco_new_registers {
   lassign $entry name master pins
   set scan_master [string map {sg13g2_dfrbpq_ sg13g2_sdfrbpq_} $master]
-  set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+  # Brackets of a register name are escaped, as in every start name, or
+  # readers of the DEF take them for a bus index.
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] [string map {[ \\[ ] \\]} $name]]
   set q    [odb::dbNet_create $block eco_q_[llength $new_registers]]
   [$inst findITerm Q] connect $q
   lappend new_cells $inst
@@ -349,7 +351,7 @@ proc net_depths {root} {
 }
 
 set leaf_count 0
-proc add_leaves {sample pin registers prefix limit {min_slack {}}} {
+proc add_leaves {sample pin registers prefix limit {branch {}}} {
   global block db leaf_count new_cells
   set leaf   [[$sample findITerm $pin] getNet]
   set master [[driver_of $leaf] getMaster]
@@ -359,11 +361,28 @@ proc add_leaves {sample pin registers prefix limit {min_slack {}}} {
   set level  [dict get $depths $parent]
 
   set candidates {}
-  dict for {net depth} $depths {
-    set free [expr {$limit - [input_loads $net]}]
-    if {$depth != $level || $free <= 0} continue
-    if {$min_slack ne "" && [get_property [get_pins [[driver_of $net] getName]/X] slack_max] < $min_slack} continue
-    lappend candidates [list $net $free {*}[centre_of [driver_of $net]]]
+  if {$branch eq ""} {
+    dict for {net depth} $depths {
+      set free [expr {$limit - [input_loads $net]}]
+      if {$depth == $level && $free > 0} {
+        lappend candidates [list $net $free {*}[centre_of [driver_of $net]]]
+      }
+    }
+  } else {
+    # One branch buffer of its own on the tree's root, at the middle of
+    # the new registers, takes every new leaf.
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $registers { lindex [centre_of $inst] 0 }]] / [llength $registers] / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap inst $registers { lindex [centre_of $inst] 1 }]] / [llength $registers] / $dbu}]
+    set name ${prefix}_branch
+    set inst [place_buffer $branch $name $x $y]
+    set net  [odb::dbNet_create $block ${name}_net]
+    $net setSigType [$leaf getSigType]
+    [$inst findITerm X] connect $net
+    [$inst findITerm A] connect $root
+    lappend new_cells $inst
+    set level [expr {[dict get $depths $root] + 1}]
+    lappend candidates [list $net $limit {*}[centre_of $inst]]
   }
 
   set sinks {}
@@ -413,9 +432,9 @@ proc add_leaves {sample pin registers prefix limit {min_slack {}}} {
 }
 
 # A start register of the same clock, reset and scan enable serves as the
-# pattern for every tree. The reset and scan-enable nets also carry the
-# test-mode reset and the tiles' reset pins, so a new leaf goes only on a
-# net with 1.5 ns of setup slack left, to keep those paths as they were.
+# pattern for every tree. The reset tree's nets carry the recovery paths
+# of the start registers, so the new reset leaves hang on a branch of their
+# own from the tree's root rather than load those nets.
 set registers [lmap entry $new_registers { lindex $entry 0 }]
 set sample [$block findInst $eco_pattern]
 if {$sample eq "NULL" || ![dict exists $start_cells $eco_pattern]} {
@@ -424,9 +443,8 @@ if {$sample eq "NULL" || ![dict exists $start_cells $eco_pattern]} {
 puts "eco: trees and chains follow [$sample getName]"
 set leaves {}
 lappend leaves {*}[add_leaves $sample CLK     $registers eco_clkbuf_leaf 8]
-estimate_parasitics -global_routing
-lappend leaves {*}[add_leaves $sample RESET_B $registers eco_reset_leaf 8 1.5]
-lappend leaves {*}[add_leaves $sample SCE     $registers eco_scan_en_leaf 8 1.5]
+lappend leaves {*}[add_leaves $sample RESET_B $registers eco_reset_leaf 8 sg13g2_buf_8]
+lappend leaves {*}[add_leaves $sample SCE     $registers eco_scan_en_leaf 8]
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -611,7 +629,7 @@ set_opt_config -area_per_period 20
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 hold_start_cells START

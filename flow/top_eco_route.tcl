@@ -16,6 +16,8 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set_route_adjustments
+source $build/eco_patch.tcl
+set eco_register_names [lmap entry $eco_new_registers { lindex $entry 0 }]
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -48,13 +50,13 @@ while {$repair_rounds < 3} {
   set setup [sta::worst_slack -max -scene slow]
   set hold  [tcl::mathfunc::min [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
   puts [format "eco: round %d on extracted wires, setup %.3f ns, hold %.3f ns" $repair_rounds $setup $hold]
-  if {$setup >= 0.3 && $hold >= 0.05} break
+  if {$setup >= 0.55 && $hold >= 0.05} break
   incr repair_rounds
   record_start
   protect_cells $kept 1
   hold_start_cells LOCKED
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.35
+  repair_timing -setup -setup_margin 0.6
   repair_timing -hold -hold_margin 0.08
   detailed_placement
   hold_start_cells START
@@ -64,6 +66,10 @@ while {$repair_rounds < 3} {
   puts "eco: repair round $repair_rounds reroutes $cleared nets"
   route_open_nets repair_$repair_rounds
 }
+
+# Extraction drops the router's patches from the database, so the router
+# runs once more after the last one, ahead of the antenna check and save.
+route_open_nets final
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -105,6 +111,20 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/eco_route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_route_electrical.rpt
 report_clock_skew -digits 3 > $reports/eco_route_skew.rpt
+
+# Worst paths into and out of the new registers, at both corners
+set new_registers [get_cells -quiet [lmap name $eco_register_names { string map {[ \\[ ] \\]} $name }]]
+if {![llength $new_registers]} {
+  error "no new register found for the path reports"
+}
+foreach corner $corners {
+  report_checks -path_delay max -scene $corner -to [get_pins -of_objects $new_registers -filter "direction == input"] \
+    -fields {slew capacitance fanout} -digits 3 > $reports/eco_new_into_${corner}.rpt
+  report_checks -path_delay max -scene $corner -through [get_pins -of_objects $new_registers -filter "direction == output"] \
+    -fields {slew capacitance fanout} -digits 3 > $reports/eco_new_out_${corner}.rpt
+  report_checks -path_delay min -scene $corner -to [get_pins -of_objects $new_registers -filter "direction == input"] \
+    -digits 3 > $reports/eco_new_hold_${corner}.rpt
+}
 write_timing_summary eco_route "after the ECO's detailed route, extracted wires" $corners
 write_clock_report $reports/eco_route_clock.rpt "after the ECO's detailed route, extracted wires" $corners
 

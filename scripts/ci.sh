@@ -45,6 +45,13 @@ step early_tile bash -c "signoff run signoff/bdm_tile.toml --early build/bdm_til
 step synth_top make synth-top
 step early_top bash -c "signoff run signoff/bdm_top.toml --early build/bdm_top/1_synth.v --out $out/signoff_early_top"
 
+# Release 1.1: the patched copy, its model tests, function and constraints
+step eco_sources make eco-src
+step eco_model bash -c "cd build/eco/src && python3 -m pytest -q tests/test_model.py"
+step function_eco bash -c "signoff run signoff/bdm_top_eco.toml --only design,bench,mutants,coverage --out $out/signoff_function_eco"
+step synth_eco make build/bdm_top_eco/1_synth.v
+step early_eco bash -c "signoff run signoff/bdm_top_eco.toml --early build/bdm_top_eco/1_synth.v --out $out/signoff_early_eco"
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -27,9 +27,17 @@ step() {
   tail -n 6 "$out/$name.log"
 }
 
-# Layout of both levels, the tile first since the top reads its views
+# The release 1.0 layouts of both levels, the tile first since the top
+# reads its views, held to the DEFs of the release 1.0 run
 step layout_tile make finish-tile views-tile
 step layout_top make finish-top
+step start make check-start
+
+# Release 1.1: the tile's spare stage and the top's ECO on those layouts
+step eco_tile make spares-tile
+step eco_top make eco-top
+step frozen_table make check-frozen-table
+step spare_table make spare-table
 
 # The sign-off command, the tile's whole run first since the top's levels
 # check reads it. Only SIGNOFF PASS counts; OPEN leaves the level open.
@@ -41,16 +49,16 @@ signoff_level() {
   local status=$?
   [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
 }
-step signoff_tile signoff_level bdm_tile
-step signoff_top signoff_level bdm_top
+step signoff_tile_eco signoff_level bdm_tile_eco
+step signoff_top_eco signoff_level bdm_top_eco
 
 # Checks the command doesn't make
-step flat_timing make flat-timing
-step scan_tile make scan-sim-tile
-step scan_top make scan-sim-top
-step reset_x make reset-x reset-x-tile
-step targets make check-targets
-step antenna_top make antenna-strict-top
+step flat_timing make flat-timing-eco
+step scan_tile make scan-sim-tile-eco
+step scan_top make scan-sim-eco
+step reset_x make reset-x-eco reset-x-tile-eco
+step targets make check-targets-eco
+step antenna_top make antenna-strict-eco
 
 echo
 for name in "${failures[@]}"; do
