@@ -12,6 +12,19 @@ bdm_tile,setup_slack_ns,0.951112
 bdm_tile,synth_cells,16808
 bdm_tile,timed_endpoints,31866
 bdm_tile,wire_length_um,946466
+bdm_tile_eco,bench_pixels_per_kcycle,500
+bdm_tile_eco,cell_area_um2,458129
+bdm_tile_eco,core_area_um2,1.10486e+06
+bdm_tile_eco,die_area_um2,1.1386e+06
+bdm_tile_eco,excepted_endpoints,0
+bdm_tile_eco,exceptions,3
+bdm_tile_eco,hold_slack_ns,0.066474
+bdm_tile_eco,period_ns,7.299
+bdm_tile_eco,power_mw,44.8384
+bdm_tile_eco,setup_slack_ns,0.951114
+bdm_tile_eco,synth_cells,16808
+bdm_tile_eco,timed_endpoints,31866
+bdm_tile_eco,wire_length_um,948927
 bdm_top,bench_pixels_per_kcycle,2000
 bdm_top,bench_rescan_latency_cycles,14
 bdm_top,cell_area_um2,363506
