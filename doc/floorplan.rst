@@ -508,3 +508,141 @@ buffer's net. Each holds eight loads and one of the diodes that the routing
 stage puts beside every tile input, which the sign-off's fanout limit
 leaves aside. Clean sign-off 03 gives the top +0.970 ns of setup slack
 at the slow corner and +0.061 ns of hold slack at the fast corner.
+
+
+8 Spare Cells
+=============
+
+From release 1.1 both levels carry spare cells for later metal-only
+changes. They stand in clusters, and every cluster holds at least one cell
+of each kind given in the following table, with every input tied low and
+the output open.
+
+=====  ==================  ======  ===========
+Kind   Cell                Inputs  dont_touch
+=====  ==================  ======  ===========
+inv    sg13g2_inv_1        1       yes
+buf    sg13g2_buf_2        1       yes
+nand2  sg13g2_nand2_1      2       yes
+nor2   sg13g2_nor2_1       2       yes
+and2   sg13g2_and2_1       2       yes
+or2    sg13g2_or2_1        2       yes
+xor2   sg13g2_xor2_1       2       yes
+mux2   sg13g2_mux2_1       3       yes
+flop   sg13g2_sdfrbpq_1    5       no
+=====  ==================  ======  ===========
+
+The flop is the design's scan flop, so a change can also put it in a
+chain. The 20 inputs of a cluster share three ``sg13g2_tielo`` cells of at
+most eight loads each, which keeps them within the libraries' fanout limit
+of 8. Spares are named ``spare_cNN_KIND_N`` and their tie cells
+``spare_cNN_tie_N``. The flops carry no dont_touch, because the clock tree
+builder stops on a flop that has it. A level must carry at least 200
+spares and at least 1% of its final cells, counted without filler cells.
+Every spare is listed with its cluster and position in
+``doc/tables/spares.csv``, which ``make spare-table`` writes after it has
+checked the count, the kinds of every cluster, the ties, the open outputs
+and the distances below.
+
+8.1 Cluster pattern
+-------------------
+
+A plain grid over the die would put most of the top's clusters on the
+tiles, where the top has no rows. The clusters are therefore planned from
+where the logic lies, which is every standard cell but fill, decap,
+antenna and tap cells. The logic is counted in 10 um bins, and centres
+are tried on a 20 um lattice. A lattice point may take a cluster if the
+rows within 20 um of it hold 70 um of free sites, one piece of which is
+long enough for the flop. A centre serves a bin if the bin's far corner
+lies within 150 - 14 - 7 = 129 um of it, where 14 um is allowed for the
+spread of the cluster's cells about the centre and 7 um is half the bin's
+diagonal. Centres are chosen greedily, each the point that serves the most
+bins not yet served. A last pass drops a centre whose bins the others
+serve and replaces two centres by one where a single point serves every
+bin that only they served. The spares are then put on the free sites
+nearest their centre, the largest first, and legalized with every other
+cell locked.
+
+The tile's logic fills its core around the three SRAMs, so its clusters
+spread over the core about 200 um apart. The top's logic lies in the arm,
+and its clusters follow the arm, mostly in two rows. Three of them stand
+in the gap between the west queue macros or at its west end, because the
+gap's cells are more than 129 um from any free room outside it. The figures are given in the following
+table. Those of the tile come from its release 1.1 layout, and those of the
+top from a trial insertion on the release 1.0 top, both in run Tile
+spares 01. The top's own spares go in with its functional ECO, and its
+rows join the table then.
+
+================================  ===========  =================
+Figure                            bdm_tile     bdm_top, trial
+================================  ===========  =================
+final cells, spares included      20,665       20,461
+spares needed                     207          205
+clusters                          26           27
+spares                            234          243
+tie cells                         78           81
+farthest spare from its centre    23.1 um      24.4 um
+farthest logic from an inv        138.3 um     137.4 um
+farthest logic from a buf         141.7 um     137.2 um
+farthest logic from a nand2       138.5 um     135.6 um
+farthest logic from a nor2        136.6 um     134.4 um
+farthest logic from an and2       136.1 um     132.9 um
+farthest logic from an or2        138.6 um     137.8 um
+farthest logic from an xor2       136.7 um     136.6 um
+farthest logic from a mux2        133.7 um     131.7 um
+farthest logic from a flop        142.8 um     139.4 um
+================================  ===========  =================
+
+.. figure:: images/bdm_tile_spares.png
+   :width: 100%
+
+   The tile of release 1.1 with its spare clusters highlighted and
+   labelled, drawn from its final database by ``make
+   doc/images/bdm_tile_spares.png`` (Tile spares 01).
+
+Some spares lie further from their centre than the 14 um allowed for,
+where the rows are full, so the 150 um reach is judged on the placed
+cells and not on the plan.
+
+8.2 Clocking a spare flop
+-------------------------
+
+The spare flops are tied like the gates, so ``CLK``, ``D``, ``SCD``,
+``SCE`` and ``RESET_B`` are all low and each flop is held in reset. A
+metal-only change that uses one cuts its ``CLK`` from the tie net and
+joins it to a leaf net of the clock tree with a free load, that is, with
+fewer than 8 loads. The flops are not put on the tree from the start,
+because that would change the released tree and its sign-off, take a free
+load on a leaf whether a change needs it or not, and clock flops that do
+nothing. A leaf net is counted as one that a buffer drives and that clocks
+at least one of the design's flops, and it is near a cluster if one of its
+cells lies within 50 um of the cluster's flop. The counts are given in the
+following table.
+
+=============================================  ===========  =================
+Figure                                         bdm_tile     bdm_top, trial
+=============================================  ===========  =================
+leaf nets                                      640          412
+leaf nets at 8 loads                           283          394
+clusters with a free leaf net near             24 of 26     4 of 27
+free leaf nets near a cluster, median          5            0
+=============================================  ===========  =================
+
+In the tile a trial joined the flop of each of the 24 clusters to its
+nearest free leaf net, 3.9 um to 45.8 um away, and routed and extracted
+the layout again (Tile spares 01). The registers of the joined leaves
+arrived 2.3 ps to 11.5 ps later at the slow corner and 1.1 ps to 5.1 ps
+later at the fast one, and each spare flop arrived within 0.5 ps of its
+leaf's mean. No joined leaf holds the earliest or the latest register, so
+the spread of all register arrivals stayed at 0.103 ns at the slow corner
+and 0.041 ns at the fast one, and the worst setup and hold slack did not
+move. A tile change therefore clocks its spare from the nearest free leaf
+net and must check hold on the paths that that leaf launches. Clusters
+``c00`` and ``c14`` have no free leaf within 50 um.
+
+At the top most leaves are full. A metal-only change there must split a
+full leaf with the cluster's spare buffer, which then drives some of the
+leaf's registers and the spare flop, and those registers come one buffer
+delay later. The top's spare flops should therefore be joined to the tree
+when its functional ECO builds its leaves, where a free load can still be
+made.

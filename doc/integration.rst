@@ -354,6 +354,10 @@ the block on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2,
 kept at the kit's fill spacing from the block's shapes. The block's parasitics and timing were extracted without fill, so
 the chip's timing must be run again on its own extraction after fill.
 
+From release 1.1 both levels carry spare cells for metal-only changes,
+tied low and with open outputs, whose positions are listed in
+``doc/tables/spares.csv`` (Starflower-BDM Floorplan, section 8).
+
 
 10 Hand-off Files
 =================
