@@ -59,14 +59,23 @@ $(TILE_ECO)/views/views.stamp: $(TILE_ECO)/10_views.hash
 # ----------------------------------------------------------------------------
 # Spare table
 # ----------------------------------------------------------------------------
-# Both levels by default; SPARE_LEVELS=bdm_tile checks the tile alone until
-# the top's ECO database is built.
+# Both levels by default; SPARE_LEVELS=bdm_tile checks the tile alone. The
+# top's ECO database is read as it stands and never made from here, since
+# its rules reach back to the released top.
 SPARE_LEVELS ?= bdm_tile bdm_top
+SPARE_DEFS   := $(foreach level,$(SPARE_LEVELS),build/$(level)_eco/final.def)
+SPARE_WORK   := build/spares
 
-spare-table: $(foreach level,$(SPARE_LEVELS),build/$(level)_eco/final.odb)
-	@mkdir -p doc/tables
-	$(PYTHON) scripts/spare_table.py $(foreach level,$(SPARE_LEVELS),--level $(level)=build/$(level)_eco/final.def) \
-	  --out doc/tables/spares.csv
+$(SPARE_WORK)/table.hash: $(if $(filter bdm_tile,$(SPARE_LEVELS)),$(TILE_ECO)/final.odb) FORCE
+	@mkdir -p $(@D)
+	@echo "levels $(SPARE_LEVELS)" > $@.levels
+	$(call content_hash,$@.levels $(SPARE_DEFS) scripts/spare_table.py)
+
+doc/tables/spares.csv: $(SPARE_WORK)/table.hash
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_table.py $(foreach level,$(SPARE_LEVELS),--level $(level)=build/$(level)_eco/final.def) --out $@
+
+spare-table: doc/tables/spares.csv
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -79,8 +88,11 @@ doc/images/bdm_tile_spares.png: $(TILE_ECO)/final.odb flow/spares_image.tcl
 	  openroad -gui -exit -no_init flow/spares_image.tcl > $(TILE_ECO)/logs/image_spares.log 2>&1
 	@test -s $@
 
-doc/images/bdm_top_spares.png: $(TOP_ECO)/final.odb $(TILE_ECO)/views/views.stamp flow/spares_image.tcl
-	@mkdir -p $(@D) $(TOP_ECO)/logs
+$(SPARE_WORK)/top_image.hash: $(TILE_ECO)/views/views.stamp FORCE
+	$(call content_hash,$(TOP_ECO)/final.def $(TILE_ECO)/views/bdm_tile.lef flow/spares_image.tcl)
+
+doc/images/bdm_top_spares.png: $(SPARE_WORK)/top_image.hash
+	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP_ECO) TILE_VIEWS=$(TILE_ECO)/views PICTURE=$(abspath $@) \
-	  openroad -gui -exit -no_init flow/spares_image.tcl > $(TOP_ECO)/logs/image_spares.log 2>&1
+	  openroad -gui -exit -no_init flow/spares_image.tcl > $(SPARE_WORK)/image_top.log 2>&1
 	@test -s $@

@@ -458,6 +458,12 @@ proc insert_spare_clusters {centres {count 0}} {
     $inst setPlacementStatus PLACED
   }
 
+  # The spares stay FIRM, so that a later legalization by the caller works
+  # round them instead of moving them out of their clusters.
+  foreach inst $created {
+    $inst setPlacementStatus FIRM
+  }
+
   puts "insert_spare_clusters: [llength $created] cells in $clusters clusters, $count spares and [expr {[llength $created] - $count}] tie cells"
   puts [format "insert_spare_clusters: farthest spare %.1f um from its centre" [expr {$offset / double($dbu)}]]
   return $created
