@@ -195,3 +195,15 @@ handoff-eco:
 	  $(HANDOFF_SESSION) -log $(HANDOFF_ECO)/start/views.log flow/handoff_views.tcl > /dev/null
 	python3 scripts/lef_pins.py bdm_top $(HANDOFF_ECO)/start/views/bdm_top.lef $(HANDOFF_ECO)/bdm_top/views/bdm_top.lef \
 	  | tee $(HANDOFF_ECO)/top_pins.rpt
+
+# ----------------------------------------------------------------------------
+# Picture of release 1.1
+# ----------------------------------------------------------------------------
+.PHONY: image-eco
+image-eco: doc/images/bdm_top_eco_routed.png
+
+doc/images/bdm_top_eco_routed.png: $(ECO_TOP)/final.odb $(ECO_TILE_LEF) flow/top_image.tcl
+	@mkdir -p $(@D) $(ECO_TOP)/logs
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_TOP) STAGE=final ROUTED=1 PICTURE=$(abspath $@) \
+	  TILE_VIEWS=$(ECO_TILE_VIEWS) openroad -gui -exit -no_init flow/top_image.tcl > $(ECO_TOP)/logs/image_routed.log 2>&1
+	@test -s $@

@@ -47,7 +47,9 @@ step early_top bash -c "signoff run signoff/bdm_top.toml --early build/bdm_top/1
 
 # Release 1.1: the patched copy, its model tests, function and constraints
 step eco_sources make eco-src
-step eco_model bash -c "cd build/eco/src && python3 -m pytest -q tests/test_model.py"
+# The copy's own model, not the frozen one that the project's pytest
+# settings would put first on the path
+step eco_model bash -c "cd build/eco/src && PYTHONPATH=. python3 -m pytest -q -c /dev/null -p no:cacheprovider tests/test_model.py"
 step function_eco bash -c "signoff run signoff/bdm_top_eco.toml --only design,bench,mutants,coverage --out $out/signoff_function_eco"
 step synth_eco make build/bdm_top_eco/1_synth.v
 step early_eco bash -c "signoff run signoff/bdm_top_eco.toml --early build/bdm_top_eco/1_synth.v --out $out/signoff_early_eco"
