@@ -2,8 +2,9 @@
 # spares.tcl : spare cell clusters for metal-only changes
 # ============================================================================
 
-# Kinds in the order that a cluster is filled, largest first
-set spare_kinds {
+# Kinds in the order that a cluster is filled, largest first. The settings
+# are global by name, since a flow may source this file inside a proc.
+set ::spare_kinds {
   flop  sg13g2_sdfrbpq_1
   mux2  sg13g2_mux2_1
   xor2  sg13g2_xor2_1
@@ -14,8 +15,8 @@ set spare_kinds {
   buf   sg13g2_buf_2
   inv   sg13g2_inv_1
 }
-set spare_tie_cell   sg13g2_tielo
-set spare_tie_fanout 8
+set ::spare_tie_cell   sg13g2_tielo
+set ::spare_tie_fanout 8
 
 # ----------------------------------------------------------------------------
 # Free sites
