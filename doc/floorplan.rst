@@ -561,7 +561,8 @@ bins not yet served. A last pass drops a centre whose bins the others
 serve and replaces two centres by one where a single point serves every
 bin that only they served. The spares are then put on the free sites
 nearest their centre, the largest first, and legalized with every other
-cell locked.
+cell locked. They are left FIRM, so that a later legalization of the same
+change works round them and does not move them out of their clusters.
 
 The tile's logic fills its core around the three SRAMs, so its clusters
 spread over the core about 200 um apart. The top's logic lies in the arm,

@@ -48,3 +48,4 @@ handoff_02,flat,eef9520,hand-off func,0.950,0.000,0.061,,,
 bench_mutants_05,bdm_top,898728b,mutants,,,,,,
 tile_spares_01,bdm_tile,737a34a,spares,0.115,0.000,0.075,,0,669436
 tile_spares_01,bdm_tile,1ae3524,sign-off,0.951,,0.066,,0,669436
+tile_spares_01,bdm_tile,495fcf6,sign-off,0.951,,0.066,,0,669436

@@ -7,13 +7,16 @@ Tile spares 01: spare cells in the released tile
 
 ``make spares-tile`` read the released tile database
 (``build/bdm_tile/final.odb`` of release 1.0, whose DEF ``make check-start``
-holds to the release run's hash) and built ``build/bdm_tile_eco`` at commit
-``737a34a``: the spare stage, the final stage from it, the GDS and the
-timing views of the three corners. The spare stage's global and detailed
-routes took under 2 s. The sign-off of the new layout ran twice at commit ``1ae3524``,
-with ``-j 4`` into ``build/signoff/bdm_tile_eco``, first plain and then with
-``--record``. ``make spare-table SPARE_LEVELS=bdm_tile`` wrote the tile's
-rows of the spare table.
+holds to the release run's hash) and built ``build/bdm_tile_eco``: the
+spare stage, the final stage from it, the GDS and the timing views of the
+three corners. The spare stage's global and detailed routes took under
+2 s. The layout was first built at commit ``737a34a`` and signed off twice
+at ``1ae3524``, with ``-j 4`` into ``build/signoff/bdm_tile_eco``, first
+plain and then with ``--record``. Commit ``495fcf6`` then left the spares
+FIRM (section 6), which changes their placement status in the DEF and
+nothing else, and a third, plain run signed that layout off.
+``make spare-table SPARE_LEVELS=bdm_tile`` wrote the tile's rows of the
+spare table.
 
 The same procedures were tried on the released top in a scratch folder:
 fillers removed, clusters planned and inserted, incremental global and
@@ -84,11 +87,30 @@ The run with ``--record`` wrote the 13 figures and signed the tile off:
    PASS  drc          3 of 3 items passed, 789 s
    SIGNOFF PASS bdm_tile_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The third run, on the layout with FIRM spares at commit ``495fcf6``,
+compared its figures with the recorded ones and passed every check:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 162 s
+   PASS  drc          3 of 3 items passed, 686 s
+   PASS  mutants      2 of 2 items passed, 729 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS bdm_tile_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The DEF and GDS that it read have the following sha256 hashes, and the
+top's sign-off reads this run's folder.
+
+::
+
+   788f86410a86b04cc2294d867ff1845200d471095909104fe30172e60747541b  final.def
+   51c4f6b6b95676db9ef3e070ae854880e62d426ca96e73d1a52ecc3677c33f4a  final.gds
+
 The [frozen] table keeps logic, pins, pin order, outline, placement and
 the clock tree against the released DEF. The 26 changes that it allows
 are the spare flops, which the logic and clock-tree comparisons count as
-added registers and clock pins. Its figures are given in the following
-table.
+added registers and clock pins. Its figures, the same in all three runs,
+are given in the following table.
 
 ================  =====
 Figure            Value
@@ -145,11 +167,34 @@ the flow's worst setup and hold slack stayed at +0.115 ns and +0.075 ns.
 In the top's trial 394 of the 412 leaf nets hold 8 loads, and 23 of the
 27 clusters have no leaf with a free load within 50 um.
 
-6. Left open
+6. Spares in the top's ECO
+==========================
+
+The top's functional ECO inserts its spares with the same procedures. The
+spare table on its database as first built failed:
+
+::
+
+   spares                            225
+   clusters                           25
+   farthest logic from flop        185.6 um
+   MISS a logic cell lies 185.6 um from the nearest flop, over 150 um
+   FAIL
+
+Four spare flops had left their clusters, by 30 um to 130 um (``c10``'s the
+most). The ECO legalizes its patch after it has inserted the spares, and
+again after its repair, and the spares were still PLACED, so the placer
+moved them to make room. The procedures now leave every spare FIRM after
+its own legalization. In a scratch session on the released top, 27 new
+flops dropped on the spare flops were legalized with the rest held, and no
+spare moved. The top's rows of the table wait for its ECO to be built again
+with this change.
+
+7. Left open
 ============
 
 - The top's rows of the spare table and its picture wait for the top's
-  functional ECO, which inserts its spares with the same procedures.
+  functional ECO to be built again with the FIRM spares (section 6).
 - The final stage's script gained its source-stage setting, so its content
   hash changed, and the next make of the released tile's final database
   runs that stage again. Run in a scratch folder on the released routed
