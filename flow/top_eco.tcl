@@ -443,6 +443,59 @@ if {$sample eq "NULL" || ![dict exists $start_cells $eco_pattern]} {
 puts "eco: trees and chains follow [$sample getName]"
 set leaves {}
 lappend leaves {*}[add_leaves $sample CLK     $registers eco_clkbuf_leaf 8]
+# The top's leaves are nearly all full, so a later metal-only change could
+# clock a spare flop only by splitting a leaf. A spare flop with a free
+# load one level up within reach therefore gets a leaf buffer of its own
+# now, and is held in reset by its tied reset until a change uses it.
+# Farther ones stay tied: their long leaf wire would set the skew.
+proc clock_spare_flops {sample flops prefix limit reach} {
+  global block leaf_count new_cells
+  set dbu    [$block getDbUnitsPerMicron]
+  set leaf   [[$sample findITerm CLK] getNet]
+  set master [[driver_of $leaf] getMaster]
+  set parent [[[driver_of $leaf] findITerm A] getNet]
+  set depths [net_depths [tree_root $leaf]]
+  set level  [dict get $depths $parent]
+  set candidates {}
+  dict for {net depth} $depths {
+    set free [expr {$limit - [input_loads $net]}]
+    if {$depth == $level && $free > 0} {
+      lappend candidates [list $net $free {*}[centre_of [driver_of $net]]]
+    }
+  }
+  set added {}
+  foreach flop $flops {
+    lassign [centre_of $flop] x y
+    set best -1
+    set best_distance 1e30
+    for {set i 0} {$i < [llength $candidates]} {incr i} {
+      lassign [lindex $candidates $i] net free cx cy
+      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+      if {$free > 0 && $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    if {$best < 0 || $best_distance > $reach} continue
+    lassign [lindex $candidates $best] net free
+    lset candidates $best 1 [expr {$free - 1}]
+    set name ${prefix}_[incr leaf_count]
+    set inst [place_buffer [$master getName] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType [$leaf getSigType]
+    set clock [$flop findITerm CLK]
+    $clock disconnect
+    $clock connect $output
+    [$inst findITerm X] connect $output
+    [$inst findITerm A] connect $net
+    lappend new_cells $inst
+    lappend added [format "%-22s %-4s %3d sinks  on %-36s depth %d  %7.1f um away" $name CLK 1 [$net getName] $level $best_distance]
+  }
+  return $added
+}
+
+set spare_flops [lmap inst $spares { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+lappend leaves {*}[clock_spare_flops $sample $spare_flops eco_spare_clk 8 100.0]
 lappend leaves {*}[add_leaves $sample RESET_B $registers eco_reset_leaf 8 sg13g2_buf_8]
 lappend leaves {*}[add_leaves $sample SCE     $registers eco_scan_en_leaf 8]
 
