@@ -33,6 +33,7 @@ KINDS = {
     "flop": "sg13g2_sdfrbpq_",
 }
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 FILLER = re.compile(r"^sg13g2_(fill|decap)_")
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
 SPARE = re.compile(r"^spare_(c\d+)_")
@@ -209,6 +210,7 @@ def check_level(level, cells, nets, macros, reach, fanout):
         for inst, pin in pins:
             pin_nets[(inst, pin)] = net
     worst_fanout = 0
+    on_tree = 0
     for name, (kind, _, _, _) in spares.items():
         master = cells[name][0]
         for pin in sorted(macros[master]["inputs"]):
@@ -217,6 +219,11 @@ def check_level(level, cells, nets, macros, reach, fanout):
                 misses.append(f"{name}/{pin} is not tied")
                 continue
             drivers = [inst for inst, other in nets[net] if inst in cells and pin_is_output(cells[inst][0], other, macros)]
+            # A spare flop may be clocked already by a leaf buffer of its own.
+            if kind == "flop" and pin == CLOCK_PIN and len(drivers) == 1 and BUFFER.match(cells[drivers[0]][0]) \
+                    and len(nets[net]) == 2:
+                on_tree += 1
+                continue
             if len(drivers) != 1 or not TIE.match(cells[drivers[0]][0]):
                 misses.append(f"{name}/{pin} is on {net}, which no tie cell drives alone")
                 continue
@@ -252,7 +259,8 @@ def check_level(level, cells, nets, macros, reach, fanout):
                         if min(math.hypot(fx - px, fy - py) for fx, fy in flops for px, py in points) <= NEAR_UM))
 
     figures = {"final cells": final_cells, "spares needed": needed, "spares": len(spares), "clusters": len(clusters),
-               "tie cells": len(ties), "largest tie fanout": worst_fanout, "logic cells": len(logic),
+               "tie cells": len(ties), "largest tie fanout": worst_fanout, "spare flops on own leaves": on_tree,
+               "logic cells": len(logic),
                "clock leaf nets": len(leaves), f"leaf nets at {fanout} loads": len(leaves) - len(free),
                f"free leaves near, fewest": min(near, default=0),
                f"free leaves near, median": sorted(near)[len(near) // 2] if near else 0,

@@ -2,6 +2,7 @@
 # test_spare_table.py : spare table checks on small DEF excerpts
 # ============================================================================
 
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -128,3 +129,21 @@ def test_missing_def_fails(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "missing DEF" in result.stderr
+
+
+def clocked_flop(text, shared):
+    """The first cluster's flop taken off its tie onto a leaf buffer of its own, or shared with logic."""
+    text = text.replace("( spare_c00_flop_0 CLK ) ", "")
+    text = text.replace("- fill_0 sg13g2_fill_1", "- leaf_0 sg13g2_buf_2 + PLACED ( 0 0 ) N ;\n- fill_0 sg13g2_fill_1")
+    loads = "( spare_c00_flop_0 CLK )" + (" ( logic_0 B )" if shared else "")
+    text = text.replace("END NETS", f"- leaf_0_net ( leaf_0 X ) {loads} + USE CLOCK ;\nEND NETS")
+    return text.replace(f"COMPONENTS {text.count(' + PLACED ') - 1} ;", f"COMPONENTS {text.count(' + PLACED ')} ;")
+
+
+def test_flop_on_its_own_leaf_passes_and_a_shared_leaf_fails(tmp_path):
+    own, _ = run(tmp_path, clocked_flop(level_def(GRID, LOGIC), shared=False))
+    assert own.returncode == 0, own.stdout
+    assert re.search(r"spare flops on own leaves +1\n", own.stdout), own.stdout
+    shared, _ = run(tmp_path, clocked_flop(level_def(GRID, LOGIC), shared=True))
+    assert shared.returncode == 1
+    assert "spare_c00_flop_0/CLK is on leaf_0_net" in shared.stdout
