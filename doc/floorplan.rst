@@ -641,9 +641,107 @@ move. A tile change therefore clocks its spare from the nearest free leaf
 net and must check hold on the paths that that leaf launches. Clusters
 ``c00`` and ``c14`` have no free leaf within 50 um.
 
-At the top most leaves are full. A metal-only change there must split a
-full leaf with the cluster's spare buffer, which then drives some of the
-leaf's registers and the spare flop, and those registers come one buffer
-delay later. The top's spare flops should therefore be joined to the tree
-when its functional ECO builds its leaves, where a free load can still be
-made.
+At the top most leaves are full. A metal-only change there would have to
+split a full leaf with the cluster's spare buffer, which then drives some
+of the leaf's registers and the spare flop, and those registers would come
+one buffer delay later. The top's spare flops are therefore joined to the
+tree by its functional ECO (section 9), while it builds its leaves. Each
+spare flop whose nearest free load one level above the leaves lies within
+100 um gets a leaf buffer of its own (``eco_spare_clk_*``), 18 of the 25,
+and stays in reset by its tied ``RESET_B`` until a change uses it. The
+other 7 stay tied, because their leaf wires of 137 um to 426 um would set
+the skew: with all 25 on the tree the spread of the register arrivals rose
+from 0.229 ns to 0.299 ns at the slow corner, and with the 18 it is
+0.232 ns (Top ECO 01). A change that uses one of those 7 joins its ``CLK``
+to the nearest clocked spare flop's leaf net, which has 7 free loads.
+
+
+9 Release 1.1 ECO of the Top
+============================
+
+Release 1.1 adds the four ``BEAMLET_ENABLE`` registers and the rescan
+mask behind the reduction register (Starflower-BDM Specification, section
+6.4) as a functional ECO of the routed 1.0 top. The start is the top's
+database of release 1.0, rebuilt by ``make finish-top`` from the unchanged
+1.0 scripts on the 1.0 tile views, whose DEF ``make check-start`` holds
+to the sha256 of the release 1.0 run. Every start cell that the patch
+keeps stays in place, and the pins, their order and the outline are
+unchanged, which the sign-off's ``[frozen]`` check holds against that DEF.
+The figures of this section are those of run Top ECO 01 unless they name
+another.
+
+9.1 Placement of the patch
+--------------------------
+
+The patch copies 823 gates of the 1.1 netlist and adds the 64 enable
+registers, and it removes 358 gates of the 1.0 cones that no register
+reads any more. Each new cell is first put at the mean of the cells it
+connects to, weighted by net size, and then legalized with every start
+cell locked. The top's rows are 69% full, and fuller around the register
+file, so 68 new cells moved more than 12 rows, the farthest
+(``beamlet_enable[17]``) 188 um. The enables are spread over 320 um by
+270 um, with their mean 31 um east of the register file's and 168 um west
+of the reduction registers', which their outputs reach.
+
+9.2 Clock, reset and scan enable
+--------------------------------
+
+The register tree's leaves and the reset and scan-enable trees' leaves
+are at the fanout limit of 8, so the new registers get leaf buffers of
+their own, eight of each kind, each driving a group of eight registers
+split by place.
+
+- Clock: each leaf buffer (``sg13g2_buf_4``, as the tree's own leaves)
+  hangs on the nearest net of the leaves' parent level (depth 15 from the
+  root) that still has a free load, so the new registers pass through as
+  many stages as the start's. Those nets lie 32 um to 201 um from the
+  groups.
+- Reset: the start's reset nets also carry the recovery paths of the start
+  registers, so the eight reset leaves hang on a branch buffer of their
+  own (``sg13g2_buf_8``) on the reset tree's root. A first layout that hung
+  them on the start's nets left the recovery to
+  ``u_engine.u_queue.position_capture[7]`` at +0.09 ns after repair.
+- Scan enable: each leaf hangs on the nearest free load of the scan-enable
+  tree at its leaves' parent level. ``scan_en`` is held at 0 in functional
+  mode, and shift mode has 40 ns.
+
+The spread of the register arrivals is 0.232 ns at the slow corner and
+0.100 ns at the fast one, against 0.211 ns and 0.088 ns in Top route 02.
+
+9.3 Scan chains
+---------------
+
+The 64 new registers go into the chains in groups of eight, each group
+between the two neighbouring core registers of a chain that lie nearest
+to it, and at most two groups a chain, so that no chain gets a scan wire
+across the arm. Chains 1, 4, 5 and 6 took two groups each, as given in the
+following table. The others are as in section 6.
+
+=====  ========  ===========  =========  ======  ======================
+Chain  Tile      Tile flops   Top flops  Total   Joined between
+=====  ========  ===========  =========  ======  ======================
+1      u_tile0   2,244        426        2,670   ``last_y`` registers
+4      u_tile2   2,244        425        2,669   ``revisit_budget``,
+                                                 ``width_m1``, ``origin_x``
+5      u_tile2   2,244        426        2,670   ``origin_x``, ``start``,
+                                                 ``height_m1``
+6      u_tile3   2,244        425        2,669   ``slot_table.position``
+                                                 registers
+=====  ========  ===========  =========  ======  ======================
+
+9.4 Routing and repair
+----------------------
+
+The nets whose pins changed lose their wires and are routed again by an
+incremental global route and a detailed route, with the route stage's
+layer adjustments of section 3.2. The router also moved some neighbouring
+wires, 3,842 nets in all. Global routing ends with up to 8 gcell edges over
+their adjusted capacity, all with free tracks, and the detailed route with
+no violation and no antenna violation.
+
+The estimates from the global routes read the new paths up to 1.1 ns
+better than extraction, because the patch's cells sit on long wires of
+the crowded arm. Timing is therefore repaired again on the extracted
+wires, with every start cell locked and kept from sizing, until 0.55 ns of
+setup slack is left in the flow's view, which took one round.
+
