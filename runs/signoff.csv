@@ -39,3 +39,17 @@ bdm_top,setup_slack_ns,0.970314
 bdm_top,synth_cells,15376
 bdm_top,timed_endpoints,24139
 bdm_top,wire_length_um,1.72159e+06
+bdm_top_eco,bench_pixels_per_kcycle,2000
+bdm_top_eco,bench_rescan_latency_cycles,14
+bdm_top_eco,cell_area_um2,384214
+bdm_top_eco,core_area_um2,954487
+bdm_top_eco,die_area_um2,5.82807e+06
+bdm_top_eco,excepted_endpoints,0
+bdm_top_eco,exceptions,3
+bdm_top_eco,hold_slack_ns,0.121765
+bdm_top_eco,period_ns,7.299
+bdm_top_eco,power_mw,209.693
+bdm_top_eco,setup_slack_ns,0.572521
+bdm_top_eco,synth_cells,16640
+bdm_top_eco,timed_endpoints,24587
+bdm_top_eco,wire_length_um,1.84736e+06
