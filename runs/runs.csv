@@ -49,3 +49,11 @@ bench_mutants_05,bdm_top,898728b,mutants,,,,,,
 tile_spares_01,bdm_tile,737a34a,spares,0.115,0.000,0.075,,0,669436
 tile_spares_01,bdm_tile,1ae3524,sign-off,0.951,,0.066,,0,669436
 tile_spares_01,bdm_tile,495fcf6,sign-off,0.951,,0.066,,0,669436
+top_eco_01,bdm_top,823b6c3,eco global route,,,,8,,
+top_eco_01,bdm_top,c1d2b18,eco detailed route,0.684,0.000,0.123,,0,
+signoff_record_04,bdm_top_eco,c1d2b18,sign-off,0.573,,0.122,,0,384214
+signoff_clean_04,bdm_tile_eco,c1d2b18,sign-off,0.951,,0.066,,0,669436
+signoff_clean_04,bdm_top_eco,c1d2b18,sign-off,0.573,,0.122,8,0,384214
+signoff_clean_04,flat,c1d2b18,flat func,0.572,0.000,0.067,,,
+signoff_clean_04,flat,c1d2b18,flat shift,13.393,0.000,0.067,,,
+handoff_03,flat,c1d2b18,hand-off func,0.572,0.000,0.067,,,

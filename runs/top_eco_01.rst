@@ -113,7 +113,12 @@ extraction.
 4. Result
 =========
 
-.. list-table:: Sign-off figures of the ECO, functional mode
+The whole run of the sign-off with ``--record`` on the result (run
+``signoff_record_04``, commit ``c1d2b18``) ended SIGNOFF OPEN with 30
+checks passed, the mutation score open. Its figures against those of
+release 1.0 (``signoff_clean_03``) are given in the following table.
+
+.. list-table:: Sign-off figures of the top, functional mode
    :header-rows: 1
 
    * - Figure
@@ -121,39 +126,58 @@ extraction.
      - After the ECO
    * - Setup, slow corner
      - +0.970 ns
-     - +0.500 ns
-   * - Hold, slow corner
-     - (not recorded alone)
-     - +0.390 ns
+     - +0.573 ns
    * - Hold, fast corner
      - +0.061 ns
-     - +0.128 ns
+     - +0.122 ns
    * - Clock skew
      - 0.228 ns
-     - 0.252 ns
+     - 0.254 ns
    * - Port skew
      - 0.133 ns
-     - 0.159 ns
+     - 0.158 ns
+   * - Power on the workload, with the tiles
+     - 208.8 mW
+     - 209.7 mW
+   * - Static IR drop
+     - 0.070%
+     - 0.070%
    * - Cells added / removed / resized / moved
      - 
-     - 2,199 / 358 / 0 / 0
+     - 2,125 / 358 / 0 / 0
    * - Nets rerouted
      - 
-     - 3,842
+     - 3,778
 
-The worst setup path of the ECO after it is the write of an enable from
-``u_axi_slave.request_addr[6]`` through the idle-only check; the worst out
-of the new registers runs from ``beamlet_enable[59]`` through the rescan
-request into ``decision_position``. Global routing ended with 2 to 8
-gcell edges over their adjusted capacity (all with free tracks), and the
-detailed route with 0 violations and no antenna violation.
+The worst setup path after the ECO is a 1.0 path, from
+``u_delay_line.read_ptr[2]`` to the slot table's ``owed`` registers, at
++0.573 ns. The read pointer's nets also feed the copied cones of
+``decision_position`` through reused start nets, and the buffers that
+repair added for those loads lie on it. No path into or out of the new
+registers is among the sign-off's worst setup paths. In the final
+database's own reports (``eco_new_*.rpt``, extracted wires, no on-chip
+variation) the worst into them is the write of ``beamlet_enable[17]``
+from the queue's ``tail[6]`` through the idle-only check, at +0.963 ns,
+and the worst out of them runs from ``beamlet_enable[47]`` through the
+rescan request into ``decision_position[5]``, at +1.652 ns. The least hold
+slack into them is +0.122 ns at the fast corner, from ``last_y[1]`` along
+scan chain 1 into ``beamlet_enable[30]``, the block's worst hold path. The rescan latency measured by the bench stays
+14 cycles. Global routing ended with 2 to 8 gcell edges over their
+adjusted capacity (all with free tracks), and the detailed route with 0
+violations and no antenna violation.
 
 The 64 registers went into chains 5, 1, 4 and 6, 16 each, between
 neighbouring core registers 6 um to 263 um from their group, giving those
 chains 426, 426, 425 and 425 top registers.
 
+Of the top's 25 spare flops, 18 got a leaf buffer of their own on a free
+load of the leaf-parent level within 100 um. Hanging all 25 had raised the
+spread of the register arrivals from 0.229 ns to 0.299 ns at the slow
+corner, through leaf wires up to 426 um long; with the 18 it is 0.232 ns.
+
 5. Not checked here
 ===================
 
-DRC, LVS, the bench and the mutants were not part of these runs; the
-whole runs of the sign-off and the release run cover them.
+DRC, LVS, the bench and the mutants were not part of the attempts of
+sections 2 and 3; the record run of section 4 and the release run cover
+them.
