@@ -12,13 +12,16 @@ hardened partition ``bdm_tile`` is placed four times. Functions and cycle
 timing are those of the Starflower-BDM Specification, and the ports are
 those of the Starflower-BDM Interface Specification.
 
+These notes describe release 1.1 (Starflower-BDM Releases, section 1).
 Unless a table names another run, every figure below comes from the
-hand-off build recorded as run ``handoff_02`` (``make handoff`` at commit
-``eef9520``), whose files are listed in section 10. Figures that only a
-whole sign-off run gives come from run ``signoff_clean_03``, the whole
-sign-off of both levels in the same checkout just before the hand-off.
-The netlists and parasitics handed over are those of that run, which read
-the DEF and GDS of both levels as handed off.
+hand-off build recorded as run ``handoff_03`` (``make handoff-eco`` at
+commit ``c1d2b18``), whose files are listed in section 10. Figures that
+only a whole sign-off run gives come from run ``signoff_clean_04``, the
+whole sign-off of both levels in the same checkout just before the
+hand-off. The netlists and parasitics handed over are those of that run,
+which read the DEF and GDS of both levels as handed off. Release 1.1 keeps
+the outline, pins and pin order of release 1.0, so sections 1 and 2 hold
+for both.
 
 
 1 Outline and Pins
@@ -47,7 +50,8 @@ u_tile3   south-east  R180         1508.16, 22.68     2956.32, 808.92     48 to 
 
 The block has 327 signal pins, 178 inputs and 149 outputs, and the supply
 pins ``VDD`` and ``VSS``. The signal pins are grouped by edge as given in
-the following table, from the top's DEF and LEF abstract of ``handoff_02``.
+the following table, from the top's DEF and LEF abstract of ``handoff_03``,
+whose 329 pins have the shapes of release 1.0.
 Positions are pin centres in block coordinates, and the pitch is the step
 between neighbouring pins of one layer.
 
@@ -82,7 +86,7 @@ connection from the chip.
 
 Every tile pin in each placement is listed in ``doc/tables/bdm_tile_pins.csv``,
 which ``scripts/pin_table.py`` generates from the final DEF of both levels
-in ``handoff_02``. The script requires the top's wire of each connected pin
+in ``handoff_03``. The script requires the top's wire of each connected pin
 to end on the placed pin shape, and it found 133 pins connected in all
 four placements. The top leaves ``rec_data[28]`` and ``rec_data[29]`` of
 every tile and the ``flag_slot`` outputs of ``u_tile1`` to ``u_tile3``
@@ -139,27 +143,27 @@ aclk   14.598 ns    40 ns         x = 1,490.48 um, TopMetal1   AXI4-Lite slave
 The top's timing views give the block's clock tree as the shortest and
 longest path from each clock pin to the top's own sequential cells. The values at
 a rising edge and the lowest input slew (0 ns) are given in the following
-table, in ns, from the views of ``handoff_02``. The chip's timing tool
+table, in ns, from the views of ``handoff_03``. The chip's timing tool
 reads the full tables over the input slew from the views.
 
 ======  ===========  ===========  ========  ============  ============  =========
 Corner  clk, min     clk, max     clk skew  aclk, min     aclk, max     aclk skew
 ======  ===========  ===========  ========  ============  ============  =========
-slow    2.004        2.256        0.252     2.094         2.102         0.008
-typ     1.269        1.428        0.159     1.319         1.325         0.006
-fast    0.858        0.962        0.104     0.894         0.898         0.004
+slow    2.008        2.286        0.278     2.119         2.127         0.008
+typ     1.271        1.448        0.176     1.335         1.341         0.006
+fast    0.860        0.977        0.117     0.903         0.908         0.005
 ======  ===========  ===========  ========  ============  ============  =========
 
 The tiles' registers are clocked through the tiles' own trees, which the
 top's tree matches to its own registers. The mean clock arrival at the
 registers, timed flat with the pin driven by an ``sg13g2_buf_2``, is given
-in the following table in ns (flat timing of ``handoff_02``).
+in the following table in ns (flat timing of ``handoff_03``).
 
 ======  =====  =======  =======  =======  =======
 Corner  top    u_tile0  u_tile1  u_tile2  u_tile3
 ======  =====  =======  =======  =======  =======
-slow    2.588  2.547    2.545    2.549    2.547
-fast    1.045  1.021    1.021    1.022    1.021
+slow    2.611  2.552    2.551    2.555    2.554
+fast    1.053  1.023    1.022    1.024    1.024
 ======  =====  =======  =======  =======  =======
 
 3.3 Port timing
@@ -195,13 +199,13 @@ every output sees 10 fF in the constraints.
 The block was timed flat, with the four tiles as netlists and the
 parasitics of both levels, in both modes at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C). The worst slacks are given in
-the following table, in ns, from the flat timing of ``handoff_02``.
+the following table, in ns, from the flat timing of ``handoff_03``.
 
 ======  ==========  =========  ==========  =========
 Mode    slow setup  slow hold  fast setup  fast hold
 ======  ==========  =========  ==========  =========
-func    0.950       0.165      2.396       0.061
-shift   13.421      0.165      14.877      0.061
+func    0.572       0.163      2.391       0.067
+shift   13.393      0.163      14.867      0.067
 ======  ==========  =========  ==========  =========
 
 Every tile port held its budget in all four placements. The worst
@@ -211,15 +215,15 @@ following table, in ns.
 =========  ===========  ========  ========  ==========  ===========
 Instance   Orientation  In setup  In hold   Out setup   Out hold
 =========  ===========  ========  ========  ==========  ===========
-u_tile0    R0           3.900     0.120     3.895       0.050
-u_tile1    MY           3.865     0.112     3.591       0.041
-u_tile2    MX           3.804     0.107     3.987       0.051
-u_tile3    R180         4.080     0.110     4.127       0.041
+u_tile0    R0           4.087     0.123     3.915       0.047
+u_tile1    MY           4.063     0.113     3.591       0.059
+u_tile2    MX           4.009     0.108     4.006       0.048
+u_tile3    R180         4.096     0.112     4.131       0.082
 =========  ===========  ========  ========  ==========  ===========
 
-The closest setup share is ``rec_valid`` of ``u_tile3``, 0.252 ns under
-the budget, and the closest hold shares are ``scan_out[0]`` of ``u_tile1``
-and ``scan_out[1]`` of ``u_tile3``, 0.041 ns above zero. The flat timing report of the hand-off holds the
+The closest setup share is ``rec_valid`` of ``u_tile3``, 0.248 ns under
+the budget, and the closest hold share is ``scan_out[1]`` of ``u_tile0``,
+0.047 ns above zero. The flat timing report of the hand-off holds the
 worst paths captured by each clock and the worst path through each tile
 port group (section 10).
 
@@ -264,18 +268,20 @@ mode ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Chain c passes first through chain c mod 2 of tile c / 2 and then through a
 share of the top's own registers. The chains are given in the following
-table, from the chain reports of the layouts in ``handoff_02``.
+table, from the chain reports of the layouts in ``handoff_03``. Release
+1.1 put its 64 new registers into chains 1, 4, 5 and 6, 16 each
+(Floorplan, section 9.3), so the longest chain is 2,670 bits.
 
 =====  ========  ==========  =========  ======  ==========
 Chain  Tile      Tile flops  Top flops  Length  Clocks
 =====  ========  ==========  =========  ======  ==========
 0      u_tile0   2,244       409        2,653   clk
-1      u_tile0   2,244       410        2,654   clk
+1      u_tile0   2,244       426        2,670   clk
 2      u_tile1   2,244       410        2,654   clk
 3      u_tile1   2,244       410        2,654   clk
-4      u_tile2   2,244       409        2,653   clk
-5      u_tile2   2,244       410        2,654   clk, aclk
-6      u_tile3   2,244       409        2,653   clk
+4      u_tile2   2,244       425        2,669   clk
+5      u_tile2   2,244       426        2,670   clk, aclk
+6      u_tile3   2,244       425        2,669   clk
 7      u_tile3   2,244       410        2,654   clk
 =====  ========  ==========  =========  ======  ==========
 
@@ -308,7 +314,7 @@ limit of 3% per rail is split between the levels, since their drops add:
 feeds each supply net over the full length of all its TopMetal2 straps
 and counts the tiles as drawing no current there. Each tile's own
 analysis feeds it over its 24 TopMetal1 straps of each net and carries
-the tile's drop. The drops measured in ``signoff_clean_03``
+the tile's drop. The drops measured in ``signoff_clean_04``
 are given in the following table.
 
 ======  ======  ========
@@ -337,10 +343,10 @@ beside any input pin whose wire breaks the ratio.
 
 Inside the block, each of the tile's 83 inputs has a diode at its pin, and
 the top adds one in the arm beside each tile input pin and beside each
-cell input that a tile output drives (596 diodes in ``handoff_02``). The
-block's own antenna check, which counts every gate as unprotected below
-the metal at which a diode joins its net, found no marker on the top's
-GDS (``signoff_clean_03``).
+cell input that a tile output drives (596 diodes, kept by the release 1.1
+ECO). The block's own antenna check, which counts every gate as
+unprotected below the metal at which a diode joins its net, found no
+marker on the top's GDS (``signoff_clean_04``).
 
 
 9 Density and Fill
@@ -362,14 +368,16 @@ tied low and with open outputs, whose positions are listed in
 10 Hand-off Files
 =================
 
-``make handoff`` builds every view below in ``build/handoff`` from the
-final databases of both levels and from the netlists and parasitics of
-each level's sign-off run (``HANDOFF_TILE_RUN`` and ``HANDOFF_TOP_RUN``,
-``build/signoff/bdm_tile`` and ``build/signoff/bdm_top`` by default). It
-stops if a sign-off run read another DEF or other constraints than the
-hand-off holds, or if a GDS was merged from another DEF. The delivered
-files are listed with their size and SHA-256 hash in ``manifest.rpt``, 43
-files in ``handoff_02``. Those of each level are given in the following
+``make handoff-eco`` builds every view below in ``build/handoff_eco`` from
+the final databases of both 1.1 levels and from the netlists and
+parasitics of each level's sign-off run (``build/signoff/bdm_tile_eco``
+and ``build/signoff/bdm_top_eco``). It runs the rules of ``make handoff``,
+which builds release 1.0's views from the 1.0 layouts in ``build/handoff``.
+It stops if a sign-off run read another DEF or other constraints than the
+hand-off holds, or if a GDS was merged from another DEF, and it compares
+the top's abstract with one written from the 1.0 database
+(``top_pins.rpt``). The delivered files are listed with their size and
+SHA-256 hash in ``manifest.rpt``, 43 files in ``handoff_03``. Those of each level are given in the following
 table, where ``LEVEL`` is ``bdm_top`` or ``bdm_tile``.
 
 =====================================================  ============================================
@@ -451,9 +459,10 @@ SLVERR and changes nothing. It cannot check the others.
 ====  ========================================================  ==========================================
 No.   Rule                                                      Reference
 ====  ========================================================  ==========================================
-1     Write DWELL, SETTLE, ORIGIN, SIZE, THRESHOLD, REVISIT     Specification, section 9.3
-      and OFFSET only while STATUS.IDLE is 1, and after STOP
-      wait for IDLE before programming the next scan.
+1     Write DWELL, SETTLE, ORIGIN, SIZE, THRESHOLD, REVISIT,    Specification, section 9.3
+      BEAMLET_ENABLE and OFFSET only while STATUS.IDLE is 1,
+      and after STOP wait for IDLE before programming the next
+      scan.
 2     Write START only while IDLE is 1, with x0 + width and     Interface Specification, section 3.2
       y0 + height at most 32768.
 3     Keep DWELL within 4 to 64 frames.                         Interface Specification, section 4.1
@@ -472,7 +481,13 @@ No.   Rule                                                      Reference
 ====  ========================================================  ==========================================
 
 A THRESHOLD of 0 turns the rescan off, and a REVISIT budget of 0 sends
-every rescan request to the queue for replay at the line end.
+every rescan request to the queue for replay at the line end. From
+release 1.1, BEAMLET_ENABLE[t] at 0x024 + 4t (t = 0 to 3) takes beamlets
+16t to 16t + 15 out of the rescan decision when their bits are 0, while
+their records are delivered as before. All four reset to 0xFFFF, so
+software written for release 1.0 sees its behaviour unchanged as long as
+it does not access 0x024 to 0x030, which 1.0 answered with SLVERR
+(Interface Specification, section 4.1).
 
 
 13 Open Items
@@ -482,19 +497,20 @@ The items below bear on integration. The Starflower-BDM Design Review,
 section 3 lists the open items of verification.
 
 - The top is not signed off. Its whole sign-off run in
-  ``signoff_clean_03``, run as a release, caught 24 of 30 mutants where
-  the bar of 85% needs 26, and it failed on that check alone. The tile's
-  run in the same checkout ended SIGNOFF PASS. The top's verdict was:
+  ``signoff_clean_04``, run as a release, caught 24 of 30 mutants where
+  the bar of 85% needs 26, and it failed on that check alone, as in
+  release 1.0. The tile's run in the same checkout ended SIGNOFF PASS. The
+  top's verdict was:
 
   ::
 
-     SIGNOFF FAIL bdm_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+     SIGNOFF FAIL bdm_top_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
 
 - The kit's density rules were not run on either level (section 9).
 - At a release of over 10,000 cells the sign-off leaves out the kit's
-  extra DRC rules, so ``signoff_clean_03`` ran 590 of the deck's 862 rules
-  on each level. The whole runs that wrote the recorded sign-off figures at
-  commit ``6e88317`` ran all 862 rules on the same DEF and GDS contents of
+  extra DRC rules, so ``signoff_clean_04`` ran 590 of the deck's 862 rules
+  on each level. The whole runs that wrote the recorded sign-off figures
+  (``signoff_record_04``) ran all 862 rules on the same DEF contents of
   both levels and found no marker.
 - The two levels are extracted apart, so coupling between a tile's wires
   and the top's wires along its edge is not in the parasitics. Flat timing
