@@ -83,6 +83,8 @@ both releases, is given in the following table.
 Figure                              1.0 (signoff_clean_03)    1.1 (signoff_clean_04)
 ==================================  ========================  ========================
 setup slack, slow corner            +0.970 ns                 +0.573 ns
+hold slack, slow corner             +0.237 ns                 +0.362 ns
+setup slack, fast corner            +2.503 ns                 +2.503 ns
 hold slack, fast corner             +0.061 ns                 +0.122 ns
 clock skew                          0.228 ns                  0.254 ns
 port skew                           0.133 ns                  0.158 ns

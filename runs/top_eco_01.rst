@@ -127,6 +127,12 @@ release 1.0 (``signoff_clean_03``) are given in the following table.
    * - Setup, slow corner
      - +0.970 ns
      - +0.573 ns
+   * - Hold, slow corner
+     - +0.237 ns
+     - +0.362 ns
+   * - Setup, fast corner
+     - +2.503 ns
+     - +2.503 ns
    * - Hold, fast corner
      - +0.061 ns
      - +0.122 ns
