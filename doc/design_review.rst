@@ -448,14 +448,20 @@ table.
        so the nets from the tile pins keep their release 1.0 loads
        (Specification, section 6.4).
      - The strict antenna check of the release 1.1 run covers any net that
-       the patch moves. Not run yet.
+       the patch moves, and found no marker on the top's GDS
+       (signoff_clean_04). The ECO's route ended with no antenna violation
+       and added no diode (top_eco_01).
    * - 37
      - The top's clock, reset and scan-enable leaf buffers are fully
        loaded, so the new enable flops cannot hang on them.
      - medium
      - The ECO adds leaf buffers for the new flops.
-     - The ECO stage of the top (``flow/top_eco.tcl``), which inserts
-       the leaf buffers. Its outcome is not recorded in this review.
+     - The ECO stage of the top (``flow/top_eco.tcl``) adds eight clock
+       leaves on free loads of the leaf-parent level, eight reset leaves on
+       a branch of their own and eight scan-enable leaves (top_eco_01).
+       The scan shift simulation of the patched netlist passes with the
+       grown chains, and the sign-off's clock checks pass with a clock
+       skew of 0.254 ns (signoff_clean_04).
    * - 38
      - The ECO starts from the release 1.0 databases. A start built with
        other tile views than release 1.0's would not be the layout that was
@@ -485,8 +491,6 @@ The following items are not checked yet, or only in part.
   and in release 1.1 with the same six survivors (bench_mutants_05). They
   change nothing at the top's ports (bench_mutants_01), and no bench run
   can catch them.
-- The strict antenna check of the release 1.1 run (finding 36) and the
-  outcome of the top's ECO stage (finding 37) are not recorded yet.
 - The top's global route leaves about 100 tracks over the adjusted
   capacity beside the western queue macros, all with free tracks, and the
   detailed route ends with no marker. The strict antenna check found no
