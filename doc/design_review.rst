@@ -91,8 +91,8 @@ that name.
        four placements, the closest being ``scan_en`` into ``u_tile1`` at
        0.511 ns under.
    * - release 1.1 bench, the same twelve runs with the beamlet enables
-     - All twelve pass on the release 1.1 RTL in the simulator (Poppy and
-       Verilator) and in the sign-off bench check of the 1.1 top, 2.5 s of
+     - All twelve pass on the release 1.1 RTL in the team's simulator and in
+       Verilator, and in the sign-off bench check of the 1.1 top, 2.5 s of
        simulation, with ``FIGURE pixels_per_kcycle 2000`` and ``FIGURE
        rescan_latency_cycles 14`` (bench_mutants_05).
    * - release 1.1 model tests

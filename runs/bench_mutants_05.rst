@@ -70,7 +70,7 @@ both low beamlets with their short bits set.
    [cycle 11650] low beamlets disabled: 0 of 20 positions rescanned, 0 revisits, 0 replays, queue level up to 0
    [cycle 20504] 11 pixels with disabled short beamlets, 10 of them with no enabled one
 
-All twelve runs pass in Verilator through the sign-off and in Poppy, run
+All twelve runs pass in Verilator through the sign-off and in the team's simulator, run
 one after the other in 3.1 s.
 
 3. Seen
