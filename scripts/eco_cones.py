@@ -212,25 +212,8 @@ class Graph:
 
     def readers(self, nets):
         """Sinks whose fan-in reaches any of the given nets."""
-        fanout = defaultdict(list)
-        for name, (master, connections) in self.gates.items():
-            for pin in self.cells[master]["inputs"]:
-                if pin in connections:
-                    fanout[connections[pin]].append(name)
-        sink_of = defaultdict(list)
-        for sink, net in self.sinks.items():
-            sink_of[net].append(sink)
-        found, stack, seen = set(), list(nets), set()
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            found.update(sink_of[net])
-            for name in fanout[net]:
-                master, connections = self.gates[name]
-                stack.extend(connections[pin] for pin in self.cells[master]["functions"] if pin in connections)
-        return found
+        reached = self.readers_nets(nets)
+        return {sink for sink, net in self.sinks.items() if net in reached}
 
     def depths(self):
         """Gates on the longest path from the boundary to each driven net."""
