@@ -566,33 +566,34 @@ change works round them and does not move them out of their clusters.
 
 The tile's logic fills its core around the three SRAMs, so its clusters
 spread over the core about 200 um apart. The top's logic lies in the arm,
-and its clusters follow the arm, mostly in two rows. Three of them stand
-in the gap between the west queue macros or at its west end, because the
-gap's cells are more than 129 um from any free room outside it. The figures are given in the following
-table. Those of the tile come from its release 1.1 layout, and those of the
-top from a trial insertion on the release 1.0 top, both in run Tile
-spares 01. The top's own spares go in with its functional ECO, and its
-rows join the table then.
+and its clusters follow the arm, mostly in two rows. Four of them (``c01``,
+``c02``, ``c03`` and ``c05``) stand in the gap between the west queue
+macros, because the gap's cells are more than 129 um from any free room
+outside it. The
+figures are given in the following table, from the release 1.1 layouts of
+both levels: the tile's of run Tile spares 01 and the top's of run Top
+ECO 01, whose spares went in with its functional ECO. A trial insertion
+on the release 1.0 top had given 27 clusters and 243 spares.
 
-================================  ===========  =================
-Figure                            bdm_tile     bdm_top, trial
-================================  ===========  =================
-final cells, spares included      20,665       20,461
-spares needed                     207          205
-clusters                          26           27
-spares                            234          243
-tie cells                         78           81
+================================  ===========  ===========
+Figure                            bdm_tile     bdm_top
+================================  ===========  ===========
+final cells, spares included      20,665       21,904
+spares needed                     207          220
+clusters                          26           25
+spares                            234          225
+tie cells                         78           75
 farthest spare from its centre    23.1 um      24.4 um
-farthest logic from an inv        138.3 um     137.4 um
-farthest logic from a buf         141.7 um     137.2 um
-farthest logic from a nand2       138.5 um     135.6 um
-farthest logic from a nor2        136.6 um     134.4 um
-farthest logic from an and2       136.1 um     132.9 um
-farthest logic from an or2        138.6 um     137.8 um
-farthest logic from an xor2       136.7 um     136.6 um
-farthest logic from a mux2        133.7 um     131.7 um
-farthest logic from a flop        142.8 um     139.4 um
-================================  ===========  =================
+farthest logic from an inv        138.3 um     135.7 um
+farthest logic from a buf         141.7 um     135.5 um
+farthest logic from a nand2       138.5 um     135.2 um
+farthest logic from a nor2        136.6 um     136.1 um
+farthest logic from an and2       136.1 um     132.8 um
+farthest logic from an or2        138.6 um     137.2 um
+farthest logic from an xor2       136.7 um     139.6 um
+farthest logic from a mux2        133.7 um     133.1 um
+farthest logic from a flop        142.8 um     139.7 um
+================================  ===========  ===========
 
 .. figure:: images/bdm_tile_spares.png
    :width: 100%
@@ -600,6 +601,13 @@ farthest logic from a flop        142.8 um     139.4 um
    The tile of release 1.1 with its spare clusters highlighted and
    labelled, drawn from its final database by ``make
    doc/images/bdm_tile_spares.png`` (Tile spares 01).
+
+.. figure:: images/bdm_top_spares.png
+   :width: 100%
+
+   The top of release 1.1 with its spare clusters highlighted and
+   labelled, drawn from the ECO's final database by ``make
+   doc/images/bdm_top_spares.png`` (Top ECO 01).
 
 Some spares lie further from their centre than the 14 um allowed for,
 where the rows are full, so the 150 um reach is judged on the placed
@@ -620,14 +628,17 @@ at least one of the design's flops, and it is near a cluster if one of its
 cells lies within 50 um of the cluster's flop. The counts are given in the
 following table.
 
-=============================================  ===========  =================
-Figure                                         bdm_tile     bdm_top, trial
-=============================================  ===========  =================
-leaf nets                                      640          412
-leaf nets at 8 loads                           283          394
-clusters with a free leaf net near             24 of 26     4 of 27
+=============================================  ===========  ===========
+Figure                                         bdm_tile     bdm_top
+=============================================  ===========  ===========
+leaf nets                                      640          420
+leaf nets at 8 loads                           283          402
+clusters with a free leaf net near             24 of 26     4 of 25
 free leaf nets near a cluster, median          5            0
-=============================================  ===========  =================
+=============================================  ===========  ===========
+
+The top's figures are those of its ECO layout, whose new leaves for the
+enable registers and the spare flops are counted among its leaf nets.
 
 In the tile a trial joined the flop of each of the 24 clusters to its
 nearest free leaf net, 3.9 um to 45.8 um away, and routed and extracted

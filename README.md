@@ -125,9 +125,10 @@ and for release 1.1 the patched model's tests, the design, bench,
 mutation and coverage checks of the 1.1 top and its early constraint check
 (`scripts/ci.sh`). `.ci/run` installs pytest and calls it.
 
-Release 1.0 stays buildable from the unchanged RTL and layout scripts:
-`make finish-tile views-tile finish-top` builds its layouts, and `make
-check-start` holds their DEFs to the sha256 of the release 1.0 run. These
+Release 1.0 stays buildable from its commit `eef9520` and from the
+unchanged RTL and layout scripts of this one: `make finish-tile views-tile
+finish-top` builds its layouts, and `make check-start` holds their DEFs to
+the sha256 of the release 1.0 run. These
 are the start of release 1.1. `make eco-src` applies
 `eco/beamlet_enable.patch` to a copy of `rtl/`, `tb/`, `model/` and
 `tests/` under `build/eco/src`, `make spares-tile` puts the spares into the
