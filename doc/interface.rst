@@ -211,21 +211,23 @@ handshake.
 
 The outcome of each kind of access is given in the following table.
 
-=================================================  ======  =============================
+=================================================  ======  ========================================
 Access                                             Resp    Effect
-=================================================  ======  =============================
+=================================================  ======  ========================================
 read or write of a mapped register, allowed        OKAY    performed
+START while IDLE = 1 and the raster fits           OKAY    scan begins, QUEUE_DROPS cleared
+                                                           (from release 1.2)
 write of an idle-only register while IDLE = 0      SLVERR  nothing changes
 DWELL write giving a value outside 4 to 64         SLVERR  nothing changes
-START while IDLE = 0                               SLVERR  nothing changes
-START with x0 + width or y0 + height > 32768       SLVERR  nothing changes
-START and STOP together                            OKAY    acts as STOP alone
+START while IDLE = 0                               SLVERR  nothing changes, QUEUE_DROPS included
+START with x0 + width or y0 + height > 32768       SLVERR  nothing changes, QUEUE_DROPS included
+START and STOP together                            OKAY    acts as STOP alone, QUEUE_DROPS kept
 COMMAND write with WSTRB[0] = 0                    OKAY    nothing changes
 read or write of an unmapped address               SLVERR  nothing changes, RDATA 0
 read of a write-only register                      OKAY    RDATA 0
 write of STATUS                                    OKAY    ignored
 transfer held when a core reset begins             SLVERR  see section 6.1
-=================================================  ======  =============================
+=================================================  ======  ========================================
 
 Byte lanes with WSTRB = 0 are left unchanged. The range and idle checks apply
 to every write of the register concerned, whatever its strobes. Address bits
@@ -285,11 +287,21 @@ next line starts or the scan ends, also while no replay is waiting
 yet delivered. A write to STATUS is answered OKAY and ignored.
 
 **QUEUE_DROPS.** The count grows by one for each rescan request that finds the
-queue full and stops at 0xFFFF. A write clears the bytes whose strobes are
-set, whatever its data. WSTRB[0] clears bits 7:0 and WSTRB[1] bits 15:8, and
-the upper lanes do nothing. A drop in the cycle of a clear is counted after the
-clear, so a count cleared in both lanes then reads 1. Requests dropped after
-STOP are not counted.
+queue full and stops at 0xFFFF. From release 1.2 an accepted START clears both
+lanes, so each scan's count starts at 0. If START is performed in core cycle c
+(section 3.1), the count is cleared at the edge that ends cycle c + 1 and
+reads 0 from cycle c + 2. The queue is empty when START is accepted, and a
+request can find it full only after 256 pushes, which come from 256 new pixels
+of at least 32 cycles each. The first drop of a scan therefore comes more than
+8,192 cycles after the clear, so no drop of the new scan is lost and none of
+an earlier scan remains. A START answered with SLVERR and a write with both
+COMMAND bits set clear nothing. Releases 1.0 and 1.1 keep the count across
+scans until software clears it.
+
+A write clears the bytes whose strobes are set, whatever its data. WSTRB[0]
+clears bits 7:0 and WSTRB[1] bits 15:8, and the upper lanes do nothing. A drop
+in the cycle of a write clear is counted after the clear, so a count cleared
+in both lanes then reads 1. Requests dropped after STOP are not counted.
 
 **OFFSET.** The offset lies in byte lane 0, and a write without WSTRB[0] leaves
 the tile unchanged. The interpolation holds the sample read in the previous
@@ -330,11 +342,15 @@ queue level 256 in a handling cycle      the request is dropped and QUEUE_DROPS 
 queue push and delivery, level < 256     both are made, the level is unchanged
 QUEUE_DROPS clear and a drop, one cycle  the drop is counted after the clear, so a count cleared in both
                                          lanes reads 1
+START and the drop count                 from release 1.2 an accepted START clears both lanes at the
+                                         edge that ends the cycle after the one in which START is
+                                         performed, long before the scan's first possible drop, so no
+                                         drop meets this clear (section 4.2)
 AXI read and write of one register       one transfer at a time, and a write pending together with a
                                          read goes first, so the read returns the written value
 AW and AR handshakes at one edge         both held, write performed and answered first, also when W
                                          comes later
-START and STOP in one write              acts as STOP alone, OKAY
+START and STOP in one write              acts as STOP alone, OKAY, QUEUE_DROPS kept
 revisit against the next new pixel       pre-emption aborts the accumulating pixel and cancels the
                                          delay line, those pixels are issued again after the revisit,
                                          and each position's new group leaves once
@@ -344,7 +360,7 @@ pre-emption edge and a due delivery      pre-emption owns ``pcmd`` and the posit
                                          delivery is cancelled and takes no slot
 pre-emption edge and a raster tick       pre-emption wins, the raster issue is not made
 flags of the four tiles                  arrive in the same cycle and form one 64-bit mask
-START while IDLE = 0                     SLVERR, nothing changes
+START while IDLE = 0                     SLVERR, nothing changes, QUEUE_DROPS kept
 STOP during line-end replay              replays in the delay line are delivered with their position
                                          words, queue entries not yet issued are discarded uncounted
 STOP between a revisit strobe and its    the revisit is still pushed and completes

@@ -413,6 +413,11 @@ and the height SIZE[30:16] + 1. START is refused with SLVERR if
 x0 + width > 32768 or y0 + height > 32768. The first raster pixel is issued at
 the first frame tick after the core cycle in which START was performed.
 
+From release 1.2 an accepted START also clears both lanes of QUEUE_DROPS, at
+the edge that ends the core cycle after the one in which START was performed
+(Interface Specification, section 4.2). A refused START and a write with both
+COMMAND bits set clear nothing.
+
 An *issue* loads the position register (``defl_x``, ``defl_y``, ``defl_kind``),
 strobes ``defl_valid`` for one cycle and pushes the pixel's command into the
 command delay line. ``defl_kind`` is 0 for raster, 1 for revisit and 2 for
@@ -492,7 +497,10 @@ last position (an issue that was later cancelled does not count). The line's
 count starts at 0 on each line and grows by one per grant. A request that is
 not granted is pushed into the rescan queue as the position and the 64-bit
 rescan mask. If the queue is full, the request is dropped and counted in
-QUEUE_DROPS, and the records keep their short bits.
+QUEUE_DROPS, and the records keep their short bits. From release 1.2 the
+count starts at 0 with every accepted START (section 6.1). The queue is empty
+at START, so the clear comes before the scan's first possible drop and no
+drop of the scan is lost (Interface Specification, section 4.2).
 
 Note that a pixel's flag is handled more than L + D frames after its issue,
 and so after the next raster issue. The flag of the line's second-to-last
@@ -589,7 +597,8 @@ STOP removes only the queue entries whose replay has not been issued. A replay
 in the delay line keeps its entry, since it takes its mask from the queue at
 delivery, and the entry leaves then. SCANNING and REPLAYING read 0 from the
 cycle after STOP. STOP while idle has no effect. A write with both COMMAND bits
-set is checked as a START (Interface Specification, section 4.2).
+set acts as STOP alone, is answered with OKAY whatever IDLE is, and leaves
+QUEUE_DROPS as it is (Interface Specification, section 4.2).
 
 The scan also ends after the last line's line-end phase, once every replay of
 that line has been delivered.
