@@ -72,3 +72,14 @@ build/bdm_top_eco/1_synth.hash: build/eco/src.stamp FORCE
 build/bdm_top_eco/1_synth.v: build/bdm_top_eco/1_synth.hash
 	@mkdir -p $(@D)/logs
 	$(SYNTH) $(SYNTH_SCRIPT) bdm_top $(@D) $(RTL_bdm_top_eco) 2>&1 | tee $(@D)/logs/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Release 1.2 top
+# ----------------------------------------------------------------------------
+# The RTL with both patches, synthesized as the 1.0 and 1.1 tops are
+build/bdm_top_eco2/1_synth.hash: build/eco2/src.stamp FORCE
+	$(call content_hash,$(RTL_bdm_top_eco2) $(SYNTH_SCRIPT) constraints/bdm_top.func.sdc)
+
+build/bdm_top_eco2/1_synth.v: build/bdm_top_eco2/1_synth.hash
+	@mkdir -p $(@D)/logs
+	$(SYNTH) $(SYNTH_SCRIPT) bdm_top $(@D) $(RTL_bdm_top_eco2) 2>&1 | tee $(@D)/logs/1_synth.log
