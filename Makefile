@@ -128,3 +128,4 @@ model:
 include flow/top.mk
 include eco.mk
 include flow/spares.mk
+include eco2.mk

@@ -45,14 +45,19 @@ step early_tile bash -c "signoff run signoff/bdm_tile.toml --early build/bdm_til
 step synth_top make synth-top
 step early_top bash -c "signoff run signoff/bdm_top.toml --early build/bdm_top/1_synth.v --out $out/signoff_early_top"
 
-# Release 1.1: the patched copy, its model tests, function and constraints
+# Release 1.1: the patched copy and its model tests
 step eco_sources make eco-src
 # The copy's own model, not the frozen one that the project's pytest
 # settings would put first on the path
 step eco_model bash -c "cd build/eco/src && PYTHONPATH=. python3 -m pytest -q -c /dev/null -p no:cacheprovider tests/test_model.py"
-step function_eco bash -c "signoff run signoff/bdm_top_eco.toml --only design,bench,mutants,coverage --out $out/signoff_function_eco"
-step synth_eco make build/bdm_top_eco/1_synth.v
-step early_eco bash -c "signoff run signoff/bdm_top_eco.toml --early build/bdm_top_eco/1_synth.v --out $out/signoff_early_eco"
+
+# Release 1.2: the copy with both patches, its model tests, function and
+# constraints
+step eco2_sources make eco2-src
+step eco2_model bash -c "cd build/eco2/src && PYTHONPATH=. python3 -m pytest -q -c /dev/null -p no:cacheprovider tests/test_model.py"
+step function_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --only design,bench,mutants,coverage --out $out/signoff_function_eco2"
+step synth_eco2 make build/bdm_top_eco2/1_synth.v
+step early_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --early build/bdm_top_eco2/1_synth.v --out $out/signoff_early_eco2"
 
 echo
 for name in "${failures[@]}"; do

@@ -33,11 +33,16 @@ step layout_tile make finish-tile views-tile
 step layout_top make finish-top
 step start make check-start
 
-# Release 1.1: the tile's spare stage and the top's ECO on those layouts
+# Release 1.1: the tile's spare stage and the top's ECO on those layouts,
+# held to the DEFs of a clean build of the release 1.1 commit
 step eco_tile make spares-tile
 step eco_top make eco-top
-step frozen_table make check-frozen-table
-step spare_table make spare-table
+step start_eco make check-start-eco
+
+# Release 1.2: the top's metal-only change, its masks and spares
+step eco2_top make eco2-top
+step mask_list make mask-list-eco2
+step spare_table make spare-table-eco2
 
 # The sign-off command, the tile's whole run first since the top's levels
 # check reads it. Only SIGNOFF PASS counts; OPEN leaves the level open.
@@ -50,15 +55,16 @@ signoff_level() {
   [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
 }
 step signoff_tile_eco signoff_level bdm_tile_eco
-step signoff_top_eco signoff_level bdm_top_eco
+step signoff_top_eco2 signoff_level bdm_top_eco2
 
 # Checks the command doesn't make
-step flat_timing make flat-timing-eco
+step flat_timing make flat-timing-eco2
 step scan_tile make scan-sim-tile-eco
-step scan_top make scan-sim-eco
-step reset_x make reset-x-eco reset-x-tile-eco
-step targets make check-targets-eco
-step antenna_top make antenna-strict-eco
+step scan_top make scan-sim-eco2
+step reset_x make reset-x-eco2 reset-x-tile-eco
+step targets make check-targets-eco2
+step antenna_top make antenna-strict-eco2
+step slack_change make slack-eco2
 
 echo
 for name in "${failures[@]}"; do

@@ -2,7 +2,8 @@
 # ============================================================================
 # spare_table.py : spare cells of each level, table and checks
 # ============================================================================
-"""Usage: spare_table.py --level NAME=DEF [--level NAME=DEF ...] [--lef LEF ...] --out CSV
+"""Usage: spare_table.py --level NAME=DEF [--level NAME=DEF ...] [--used NAME=LIST ...]
+                      [--lef LEF ...] --out CSV
 
 Reads each level's final DEF and the cell LEF, writes one row per spare cell
 and checks every level: the count of spares against max(200, 1% of the final
@@ -12,6 +13,14 @@ cell to the nearest spare of each kind. Prints the figures and exits 1 on
 any miss, in which case no table is written. Also prints, as figures
 only, how many clock leaf nets with a free load (under the fanout limit)
 pass within 50 um of each cluster's spare flops.
+
+A level with a list of used spares (one name a line) is judged after a
+change has used them. Each listed spare must drive a net; the tie and open
+output rules apply to the others. The count stays that of insertion, and
+the spares left are given. Kinds per cluster and distances are taken over
+the unused spares and reported, not failed, since the change used them by
+design: each cluster short of a kind and each logic cell beyond the reach
+of an unused spare of some kind are listed.
 """
 
 import argparse
@@ -170,26 +179,31 @@ def kind_of(master):
     return None
 
 
-def check_level(level, cells, nets, macros, reach, fanout):
-    """Rows of the table, the figures and the misses of one level."""
+def check_level(level, cells, nets, macros, reach, fanout, used=None):
+    """Rows of the table, the figures, the misses and the findings after
+    use of one level."""
     misses = []
+    findings = []
     rows = []
     spares = {}
     ties = set()
+    used = set(used or ())
     for name, (master, x, y) in sorted(cells.items()):
         match = SPARE.match(name.replace("\\", ""))
         if not match:
             continue
         if TIE.match(master):
             ties.add(name)
-            rows.append((level, name, "tie", match.group(1), x, y))
+            rows.append((level, name, "tie", match.group(1), "tie", x, y))
             continue
         kind = kind_of(master)
         if kind is None:
             misses.append(f"{name}: {master} is no spare kind")
             continue
         spares[name] = (kind, match.group(1), x, y)
-        rows.append((level, name, kind, match.group(1), x, y))
+        rows.append((level, name, kind, match.group(1), "used" if name in used else "spare", x, y))
+    for name in sorted(used - set(spares)):
+        misses.append(f"{name} is listed as used but is no spare of {level}")
 
     final_cells = sum(1 for master, _, _ in cells.values() if not FILLER.match(master))
     needed = max(MIN_SPARES, math.ceil(SHARE * final_cells))
@@ -197,12 +211,17 @@ def check_level(level, cells, nets, macros, reach, fanout):
         misses.append(f"{len(spares)} spares, {needed} needed for {final_cells} final cells")
 
     clusters = {}
-    for kind, cluster, _, _ in spares.values():
-        clusters.setdefault(cluster, set()).add(kind)
+    for name, (kind, cluster, _, _) in spares.items():
+        clusters.setdefault(cluster, set())
+        if name not in used:
+            clusters[cluster].add(kind)
     for cluster, kinds in sorted(clusters.items()):
         for kind in KINDS:
             if kind not in kinds:
-                misses.append(f"cluster {cluster} has no {kind}")
+                if used:
+                    findings.append((kind, f"cluster {cluster}", None, None, None))
+                else:
+                    misses.append(f"cluster {cluster} has no {kind}")
 
     # pins of the spares and ties
     pin_nets = {}
@@ -213,6 +232,11 @@ def check_level(level, cells, nets, macros, reach, fanout):
     on_tree = 0
     for name, (kind, _, _, _) in spares.items():
         master = cells[name][0]
+        if name in used:
+            outputs = [pin_nets.get((name, pin)) for pin in sorted(macros[master]["outputs"])]
+            if not any(net is not None and len(nets[net]) > 1 for net in outputs):
+                misses.append(f"{name} is listed as used but its output is open")
+            continue
         for pin in sorted(macros[master]["inputs"]):
             net = pin_nets.get((name, pin))
             if net is None:
@@ -240,15 +264,26 @@ def check_level(level, cells, nets, macros, reach, fanout):
              if not NOT_LOGIC.match(master) and not SPARE.match(name.replace("\\", ""))]
     if not logic:
         misses.append("no logic cell")
+    logic_names = [name for name, (master, x, y) in sorted(cells.items())
+                   if not NOT_LOGIC.match(master) and not SPARE.match(name.replace("\\", ""))]
     distances = {}
     for kind in KINDS:
-        points = [(x, y) for other, _, x, y in spares.values() if other == kind]
+        points = [(x, y) for name, (other, _, x, y) in spares.items() if other == kind and name not in used]
         if not points:
-            misses.append(f"no spare {kind}")
+            if used:
+                findings.append((kind, "every logic cell", None, None, None))
+            else:
+                misses.append(f"no spare {kind}")
             continue
-        distances[kind] = max(min(math.hypot(x - px, y - py) for px, py in points) for x, y in logic) if logic else 0.0
-        if distances[kind] > reach:
+        nearest = [min(math.hypot(x - px, y - py) for px, py in points) for x, y in logic]
+        distances[kind] = max(nearest, default=0.0)
+        if distances[kind] > reach and not used:
             misses.append(f"a logic cell lies {distances[kind]:.1f} um from the nearest {kind}, over {reach:.0f} um")
+        if used:
+            for name, gap in zip(logic_names, nearest):
+                if gap > reach:
+                    _, x, y = cells[name]
+                    findings.append((kind, name, x, y, gap))
 
     leaves = clock_leaves(cells, nets)
     free = [(net, points) for net, loads, points in leaves if loads < fanout]
@@ -258,14 +293,15 @@ def check_level(level, cells, nets, macros, reach, fanout):
         near.append(sum(1 for _, points in free
                         if min(math.hypot(fx - px, fy - py) for fx, fy in flops for px, py in points) <= NEAR_UM))
 
-    figures = {"final cells": final_cells, "spares needed": needed, "spares": len(spares), "clusters": len(clusters),
+    figures = {"final cells": final_cells, "spares needed": needed, "spares": len(spares),
+               "spares used": len(used & set(spares)), "spares left": len(set(spares) - used), "clusters": len(clusters),
                "tie cells": len(ties), "largest tie fanout": worst_fanout, "spare flops on own leaves": on_tree,
                "logic cells": len(logic),
                "clock leaf nets": len(leaves), f"leaf nets at {fanout} loads": len(leaves) - len(free),
                f"free leaves near, fewest": min(near, default=0),
                f"free leaves near, median": sorted(near)[len(near) // 2] if near else 0,
                f"clusters with none near": sum(1 for count in near if count == 0)}
-    return rows, figures, distances, misses
+    return rows, figures, distances, misses, findings
 
 
 def clock_leaves(cells, nets):
@@ -292,6 +328,8 @@ def pin_is_output(master, pin, macros):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Table and checks of the spare cells.")
     parser.add_argument("--level", action="append", required=True, help="NAME=DEF")
+    parser.add_argument("--used", action="append", default=[], help="NAME=LIST of the spares that a change used")
+    parser.add_argument("--findings", help="CSV of what lies beyond the unused spares after use")
     parser.add_argument("--lef", action="append", help="cell LEF; the kit's by default")
     parser.add_argument("--reach", type=float, default=REACH_UM)
     parser.add_argument("--fanout", type=int, default=FANOUT)
@@ -306,21 +344,44 @@ def main(argv=None):
         lefs = [os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef")]
 
     table = []
+    after_use = []
     failed = False
     try:
         macros = read_lef(lefs)
+        used_lists = {}
+        for item in args.used:
+            level, _, path = item.partition("=")
+            if not path or not Path(path).is_file():
+                raise SpareError(f"--used {item}: give NAME=LIST of an existing file")
+            used_lists[level] = [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
+            if not used_lists[level]:
+                raise SpareError(f"--used {item}: the list is empty")
+        for level in used_lists:
+            if level not in [item.partition("=")[0] for item in args.level]:
+                raise SpareError(f"--used {level}: no such --level")
         for item in args.level:
             level, _, path = item.partition("=")
             if not path:
                 raise SpareError(f"--level {item}: give NAME=DEF")
             cells, nets = read_def(path, macros)
-            rows, figures, distances, misses = check_level(level, cells, nets, macros, args.reach, args.fanout)
+            rows, figures, distances, misses, findings = check_level(level, cells, nets, macros, args.reach,
+                                                                     args.fanout, used_lists.get(level))
             table += rows
             print(f"{level} ({path})")
             for label, value in figures.items():
                 print(f"  {label:<28} {value:>8}")
             for kind, distance in distances.items():
                 print(f"  {'farthest logic from ' + kind:<28} {distance:>8.1f} um")
+            for kind in KINDS:
+                short = [where for other, where, x, _, _ in findings if other == kind and x is None]
+                cells_beyond = [(x, y) for other, _, x, y, _ in findings if other == kind and x is not None]
+                for where in short:
+                    print(f"  AFTER USE {where} has no unused {kind}")
+                if cells_beyond:
+                    xs, ys = zip(*cells_beyond)
+                    print(f"  AFTER USE {len(cells_beyond)} logic cells beyond {args.reach:.0f} um of an unused {kind}, "
+                          f"within ({min(xs):.1f}, {min(ys):.1f}) to ({max(xs):.1f}, {max(ys):.1f}) um")
+            after_use += [(level,) + finding for finding in findings]
             for miss in misses:
                 print(f"  MISS {miss}")
             print(f"  {'PASS' if not misses else 'FAIL'}")
@@ -333,10 +394,18 @@ def main(argv=None):
 
     with open(args.out, "w") as handle:
         handle.write("# Generated by scripts/spare_table.py from the final DEFs; do not edit.\n")
-        handle.write("level,name,kind,cluster,x_um,y_um\n")
-        for level, name, kind, cluster, x, y in table:
-            handle.write(f"{level},{name},{kind},{cluster},{x:.3f},{y:.3f}\n")
+        handle.write("level,name,kind,cluster,state,x_um,y_um\n")
+        for level, name, kind, cluster, state, x, y in table:
+            handle.write(f"{level},{name},{kind},{cluster},{state},{x:.3f},{y:.3f}\n")
     print(f"spare_table: {len(table)} rows in {args.out}")
+    if args.findings:
+        with open(args.findings, "w") as handle:
+            handle.write("# Generated by scripts/spare_table.py from the final DEFs and the used spares; do not edit.\n")
+            handle.write("level,kind,where,x_um,y_um,nearest_unused_um\n")
+            for level, kind, where, x, y, gap in after_use:
+                place = f"{x:.3f},{y:.3f},{gap:.1f}" if x is not None else ",,"
+                handle.write(f"{level},{kind},{where},{place}\n")
+        print(f"spare_table: {len(after_use)} rows in {args.findings}")
     return 0
 
 

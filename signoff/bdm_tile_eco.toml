@@ -18,17 +18,18 @@ name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
-# The top's bench drives the tile through bdm_top, both of release 1.1. An extra bench has no
-# instance key, so every placement of the tile carries the mutant there.
+# The top's bench drives the tile through bdm_top, of the latest release (1.2),
+# whose tile is that of 1.1. An extra bench has no instance key, so every
+# placement of the tile carries the mutant there.
 [[extra_bench]]
 top      = "bdm_tb"
-files    = ["build/eco/src/rtl/top/bdm_axi_slave.sv", "build/eco/src/rtl/top/bdm_delay_line.sv",
-            "build/eco/src/rtl/top/bdm_merge.sv", "build/eco/src/rtl/top/bdm_output_skid.sv",
-            "build/eco/src/rtl/top/bdm_pixel_engine.sv", "build/eco/src/rtl/top/bdm_reduction.sv",
-            "build/eco/src/rtl/top/bdm_register_file.sv", "build/eco/src/rtl/top/bdm_rescan_queue.sv",
-            "build/eco/src/rtl/top/bdm_reset_control.sv", "build/eco/src/rtl/top/bdm_sample_stage.sv",
-            "build/eco/src/rtl/top/bdm_scan_generator.sv", "build/eco/src/rtl/top/bdm_slot_table.sv",
-            "build/eco/src/rtl/top/bdm_top.sv", "build/eco/src/tb/bdm_ref_pkg.sv", "build/eco/src/tb/bdm_tb.sv"]
+files    = ["build/eco2/src/rtl/top/bdm_axi_slave.sv", "build/eco2/src/rtl/top/bdm_delay_line.sv",
+            "build/eco2/src/rtl/top/bdm_merge.sv", "build/eco2/src/rtl/top/bdm_output_skid.sv",
+            "build/eco2/src/rtl/top/bdm_pixel_engine.sv", "build/eco2/src/rtl/top/bdm_reduction.sv",
+            "build/eco2/src/rtl/top/bdm_register_file.sv", "build/eco2/src/rtl/top/bdm_rescan_queue.sv",
+            "build/eco2/src/rtl/top/bdm_reset_control.sv", "build/eco2/src/rtl/top/bdm_sample_stage.sv",
+            "build/eco2/src/rtl/top/bdm_scan_generator.sv", "build/eco2/src/rtl/top/bdm_slot_table.sv",
+            "build/eco2/src/rtl/top/bdm_top.sv", "build/eco2/src/tb/bdm_ref_pkg.sv", "build/eco2/src/tb/bdm_tb.sv"]
 plusargs = ["+test=workload", "+test=rescan", "+test=dark64", "+test=preempt", "+test=window +seed=1",
             "+test=resets", "+test=offset31", "+test=idlewrite", "+test=replay", "+test=gaps",
             "+test=stale", "+test=thresholds"]

@@ -127,7 +127,9 @@ module reset_x_tb;
     if ($isunknown(s_axi_arready)) names = {names, " s_axi_arready"};
     if ($isunknown(s_axi_bvalid))  names = {names, " s_axi_bvalid"};
     if ($isunknown(s_axi_rvalid))  names = {names, " s_axi_rvalid"};
+`ifndef SCAN_OUT_IS_DATA
     if ($isunknown(scan_out))      names = {names, " scan_out"};
+`endif
     return names;
   endfunction
 

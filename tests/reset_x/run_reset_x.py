@@ -4,6 +4,7 @@
 # ============================================================================
 """Usage: run_reset_x.py rtl --out DIR --simulator CMD [--remove-line FILE TEXT] [--design-file F]
           run_reset_x.py tile-netlist --netlist N.v --out DIR --simulator CMD
+          run_reset_x.py top-netlist --netlist TOP.v --tile-netlist TILE.v --out DIR --simulator CMD
 
 CMD is the simulator's command line with {files} for the file list and {top}
 for the bench's module. --remove-line simulates a copy of FILE without the
@@ -76,10 +77,25 @@ def netlist_files(out, netlist):
     return ["+define+FUNCTIONAL", *models, str(copy), str(HERE / "tile_reset_x_tb.sv")], "tile_reset_x_tb"
 
 
+def top_netlist_files(out, netlist, tile_netlist):
+    copies = []
+    for path in (netlist, tile_netlist):
+        if path is None or not path.exists():
+            raise Unusable(f"netlist {path} is missing")
+        copy = out / f"{path.parent.name}_{path.stem}.delayed.v"
+        delay_flop_outputs(path, copy)
+        copies.append(str(copy))
+    models = existing([*CELL_MODELS, *SRAM_MODELS])
+    # In a netlist scan_out is the last flop of each chain, a data register
+    # without reset in functional mode, where the RTL ties it low.
+    return ["+define+FUNCTIONAL", "+define+SCAN_OUT_IS_DATA", *models, *copies, str(HERE / "reset_x_tb.sv")], "reset_x_tb"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("design", choices=["rtl", "tile-netlist"])
+    parser.add_argument("design", choices=["rtl", "tile-netlist", "top-netlist"])
     parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--tile-netlist", type=Path)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--simulator", default=os.environ.get("RESET_X_SIMULATOR"))
     parser.add_argument("--remove-line", nargs=2, metavar=("FILE", "TEXT"))
@@ -93,6 +109,8 @@ def main():
         arguments.out.mkdir(parents=True, exist_ok=True)
         if arguments.design == "rtl":
             files, top = rtl_files(arguments.out, arguments.remove_line, arguments.design_file)
+        elif arguments.design == "top-netlist":
+            files, top = top_netlist_files(arguments.out, arguments.netlist, arguments.tile_netlist)
         else:
             files, top = netlist_files(arguments.out, arguments.netlist)
         file_list = arguments.out / "files.f"
