@@ -226,7 +226,13 @@ handoff-eco2:
 # Picture of release 1.2
 # ----------------------------------------------------------------------------
 .PHONY: image-eco2
-image-eco2: doc/images/bdm_top_eco2_change.png
+image-eco2: doc/images/bdm_top_eco2_change.png doc/images/bdm_top_eco2_routed.png
+
+doc/images/bdm_top_eco2_routed.png: $(ECO2_TOP)/final.odb $(ECO_TILE_LEF) flow/top_image.tcl
+	@mkdir -p $(@D) $(ECO2_TOP)/logs
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO2_TOP) STAGE=final ROUTED=1 PICTURE=$(abspath $@) \
+	  TILE_VIEWS=$(ECO_TILE_VIEWS) openroad -gui -exit -no_init flow/top_image.tcl > $(ECO2_TOP)/logs/image_routed.log 2>&1
+	@test -s $@
 
 doc/images/bdm_top_eco2_change.png: $(ECO2_TOP)/final.odb flow/metal_eco_image.tcl
 	@mkdir -p $(@D) $(ECO2_TOP)/logs

@@ -102,6 +102,16 @@ that name.
      - 24 of 30 over all modules and 19 of 20 in control, the same
        survivors as release 1.0, and the one mutant drawn in the new
        registers caught. Lines 98.8% and branches 96.8% (bench_mutants_05).
+   * - release 1.2 bench, model and mutation check
+     - All twelve runs pass in 3.1 s of simulation, ``replay`` with the
+       START clear, and 70 model tests pass. The 1.1 register file fails
+       ``replay``. 24 of 30 over all modules and 19 of 20 in control, the
+       same survivors, with no mutant drawn in the lane clears
+       (bench_mutants_06).
+   * - release 1.2 metal-only ECO
+     - Three spares rewired, nine nets rerouted on Metal2 and Metal3 beside
+       held wires, five masks changed, ``frozen`` with base layers passed
+       (top_metal_eco_01).
 
 The model test of the SNR bound derives the bound from the lg table, which
 holds for every argument, and checks the decision on about 63,000 random,
@@ -113,8 +123,9 @@ input.
 
 Numbers 1 to 8 come from the review of the plan, 9 to 13 from the second
 review, 14 to 24 from writing the specification, 25 to 27 from the protocol
-models, 28 to 32 from building and checking the design, and 33 to 39 from
-the beamlet enables of release 1.1. The findings are given in the following
+models, 28 to 32 from building and checking the design, 33 to 39 from
+the beamlet enables of release 1.1, and 40 to 46 from the START clear of
+release 1.2. The findings are given in the following
 table.
 
 .. list-table::
@@ -481,6 +492,85 @@ table.
      - ``test=idlewrite`` of the release 1.1 bench reads 0x034 and 0x038
        and writes 0x034, all answered SLVERR. The release 1.0 bench on the
        release 1.1 RTL fails at 0x024 as expected.
+   * - 40
+     - QUEUE_DROPS keeps counting across scans until software clears it,
+       so a count read after a scan holds the drops of earlier scans when
+       a clearing write was missed.
+     - low
+     - From release 1.2 an accepted START clears both lanes at the edge
+       that ends the core cycle after the one in which START is performed,
+       more than 8,192 cycles before the scan's first possible drop. A
+       refused START and START with STOP clear nothing (Interface
+       Specification, section 4.2).
+     - ``test=replay``: a first scan with 276 drops, a second START with
+       no clearing write, 0 at the first read after it and 309 at its end,
+       refused STARTs and START with STOP leaving the count, and the lane
+       clears. The 1.1 register file fails ``replay``, and so do seven
+       other faults of the clear. Model tests (bench_mutants_06).
+   * - 41
+     - The top's bench already has twelve runs, the sign-off's most, so a
+       new run for the change would fail the design check.
+     - low
+     - The cases go into existing runs. All that needs a non-zero count is
+       in ``replay``, the only run that fills the queue, and ``idlewrite``
+       keeps its refused STARTs and START with STOP at a count of 0.
+     - The sign-off's design and bench checks of the 1.2 top pass with
+       twelve runs in 3.1 s of simulation (bench_mutants_06).
+   * - 42
+     - The spare table's check fails on any spare whose input leaves its
+       tie or whose output is wired, so it would fail on the used spares
+       and write no table.
+     - low
+     - The check reads the stage's list of used spares, exempts them from
+       the tie and open-output rules, fails a listed spare whose output is
+       still open, and takes the kinds per cluster and the distances over
+       the unused spares, reporting each cluster short of a kind and each
+       logic cell beyond 150 um of an unused spare of some kind.
+     - ``tests/test_spare_table.py`` (a used spare passes with the list and
+       fails without it, a listed spare still open fails). ``make
+       spare-table-eco2`` writes ``doc/tables/spares_1_2.csv`` and
+       ``doc/tables/spare_reach_1_2.csv`` (top_metal_eco_01).
+   * - 43
+     - ``make handoff`` builds the 1.0 views, so release 1.2 would be
+       handed off with the wrong layouts and runs.
+     - medium
+     - ``make handoff-eco2`` reads the 1.2 sign-off runs and layouts and
+       compares the top's abstract with that of 1.1.
+     - handoff_04.
+   * - 44
+     - No sha256 of the 1.1 layouts was recorded, so the 1.2 start could
+       not be held to the layout that was signed off.
+     - medium
+     - The sha256 of both 1.1 DEFs comes from a clean build of the release
+       commit, and ``make check-start-eco`` holds the start to it.
+     - The clean build of ``c1d2b18`` and the current main give the same
+       DEFs (top_metal_eco_01), and the release run's ``start_eco`` step
+       passes (signoff_clean_05).
+   * - 45
+     - A spare buffer in a cluster up to 150 um away isolates little of a
+       tapped net's load, since the wire to it stays on the net, and no
+       repair buffer can be added in a metal-only change.
+     - medium
+     - The start flop's Q is the tap. The bar is the sign-off slack,
+       within 20 ps of release 1.1, and the extracted slack of every tapped
+       and gated net is reported before and after.
+     - ``make slack-eco2`` and the sign-off's timing (top_metal_eco_01,
+       signoff_clean_05). Hold stays at +0.122 ns. Setup falls from
+       +0.573 to +0.287 ns on the high-lane clear, whose nearest AND2 is
+       151 um away, so this bar is missed and the cause is reported.
+   * - 46
+     - Each cluster holds one cell of each kind, so the change fits only in
+       its small form. If the 1.1 netlist has no single lane-clear net, it
+       cannot be made from the spares.
+     - medium
+     - The finder searches the 1.1 layout's own netlist for one or two
+       nets whose gating by the start pulse gives the new netlist, and
+       reports a miss where none fits the spares.
+     - The 1.1 netlist holds both lane clears as NAND3 outputs, and the
+       change takes an inverter and two AND2s from two clusters
+       (top_metal_eco_01). ``tests/test_metal_eco.py`` shows the miss
+       when a kind is missing. The sign-off's ``equiv`` and ``rtl``
+       checks pass on the 1.2 layout.
 
 3 Open Items
 ============

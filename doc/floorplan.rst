@@ -756,3 +756,74 @@ the crowded arm. Timing is therefore repaired again on the extracted
 wires, with every start cell locked and kept from sizing, until 0.55 ns of
 setup slack is left in the flow's view, which took one round.
 
+
+
+10 Release 1.2 Metal-Only Change of the Top
+===========================================
+
+Release 1.2 clears QUEUE_DROPS at every accepted START (Interface
+Specification, section 4.2) by rewiring spare cells of the top's routed
+1.1 layout. No cell is added, removed, resized or moved, and the tile is
+that of release 1.1. ``make check-start-eco`` holds the start DEFs of both
+levels to the sha256 of a clean build of the release 1.1 commit.
+
+10.1 Gates and spares
+---------------------
+
+The change gates the two lane-clear nets of the register file with the
+``start`` flop's Q. In the 1.1 netlist both are NAND3 outputs that carry
+the complement of a lane clear, so each takes an AND2 with the inverted
+start pulse. The nearest clusters to the register file are ``c07``, about
+110 um west, and ``c10``, about 130 um east. The gates are given in the
+following table.
+
+=======================  ==========================  =============================
+Spare                    Inputs                      Output to
+=======================  ==========================  =============================
+``spare_c10_inv_0``      ``start`` Q                 both AND2s
+``spare_c07_and2_0``     low-lane clear, ``~start``  7 loads of the low-lane clear
+``spare_c10_and2_0``     high-lane clear, ``~start`` 2 loads of the high-lane clear
+=======================  ==========================  =============================
+
+A finder (``scripts/metal_eco.py``) derives the gating from the netlists
+of both releases, prices each way to build it from each cluster by its
+wire, counting the wire on a gated net twice, and keeps the cheapest that
+simulates equal to the new netlist. 222 of the 225 spares are left, among
+them 24 AND2 and 24 INV. Clusters ``c07`` and ``c10`` have no unused AND2
+any more, and ``c10`` no unused INV, so 1,095 logic cells of the register
+file's area lie beyond 150 um of an unused AND2 and 63 beyond 150 um of an
+unused INV, all within x = 986.9 um to 1,349.8 um and y = 818.4 um to
+965.8 um. They are listed in ``doc/tables/spare_reach_1_2.csv``, and the
+spares with their state in ``doc/tables/spares_1_2.csv``.
+
+10.2 Routing
+------------
+
+Only the nine nets whose pins changed are routed again: the two gated
+nets, the tap, the three new outputs and the three tie nets that lost a
+spare input. The router moves neighbouring wires, so the route runs in a
+scratch session in which every other net becomes a special net holding its
+own shapes, patches included, and only the nine nets are routed, on Metal2
+and Metal3 alone. Their wiring is then spliced into the rewired DEF. The
+nine nets take 1,190 um of wire and 108 vias, and the masks Metal1, Via1,
+Metal2, Via2 and Metal3 change (``doc/tables/masks_1_2.csv``). Via3 to
+TopMetal2 and every base layer are held by the sign-off's ``[frozen]``
+check.
+
+.. figure:: images/bdm_top_eco2_change.png
+   :width: 100%
+
+   The nine rerouted nets of release 1.2 (highlighted) and the three
+   spares that they join, drawn from the final database by ``make
+   image-eco2`` (Top metal ECO 01).
+
+10.3 Timing
+-----------
+
+The high-lane clear lies on the path from the AXI request address through
+the register decode to the drop counter, which had 1.15 ns of slack in
+release 1.1. Its NAND3 now drives 151 um of wire to the AND2 and the AND2
+126 um back, so the top's worst setup slack falls from +0.573 ns to
++0.287 ns at the slow corner. Hold at the fast corner stays at +0.122 ns.
+A metal-only change allows no repair, so the loss stands (Top metal ECO
+01).
