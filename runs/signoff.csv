@@ -53,3 +53,17 @@ bdm_top_eco,setup_slack_ns,0.572521
 bdm_top_eco,synth_cells,16640
 bdm_top_eco,timed_endpoints,24587
 bdm_top_eco,wire_length_um,1.84736e+06
+bdm_top_eco2,bench_pixels_per_kcycle,2000
+bdm_top_eco2,bench_rescan_latency_cycles,14
+bdm_top_eco2,cell_area_um2,384214
+bdm_top_eco2,core_area_um2,954487
+bdm_top_eco2,die_area_um2,5.82807e+06
+bdm_top_eco2,excepted_endpoints,0
+bdm_top_eco2,exceptions,3
+bdm_top_eco2,hold_slack_ns,0.121764
+bdm_top_eco2,period_ns,7.299
+bdm_top_eco2,power_mw,209.694
+bdm_top_eco2,setup_slack_ns,0.286481
+bdm_top_eco2,synth_cells,15921
+bdm_top_eco2,timed_endpoints,24587
+bdm_top_eco2,wire_length_um,1.8483e+06
