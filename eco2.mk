@@ -64,12 +64,12 @@ endef
 
 # Gatings, spares and rewiring, from the netlists of the 1.1 and 1.2 RTL
 # and the 1.1 layout
-$(ECO2_TOP)/metal_eco.hash: FORCE
+$(ECO2_TOP)/metal_eco.hash: $(ECO2_TOP)/1_synth.v FORCE
 	@test -s $(ECO_TOP)/final.v || { echo "$(ECO_TOP)/final.v is missing: make eco-top builds it"; exit 1; }
 	$(call content_hash,$(ECO_TOP)/1_synth.v $(ECO2_TOP)/1_synth.v $(ECO_TOP)/final.v $(ECO_TOP)/final.def \
 	  scripts/metal_eco.py scripts/eco_cones.py)
 
-$(ECO2_TOP)/metal_eco.tcl: $(ECO2_TOP)/metal_eco.hash $(ECO2_TOP)/1_synth.v
+$(ECO2_TOP)/metal_eco.tcl: $(ECO2_TOP)/metal_eco.hash
 	@mkdir -p $(@D)/reports
 	python3 scripts/metal_eco.py --old $(ECO_TOP)/1_synth.v --new $(ECO2_TOP)/1_synth.v --start $(ECO_TOP)/final.v \
 	  --def $(ECO_TOP)/final.def --liberty $(ECO2_LIBERTY) --out $@ --report $(@D)/reports/metal_eco.rpt \
@@ -123,7 +123,7 @@ eco2-top: $(ECO2_TOP)/final.gds
 ECO2_SPARES   := doc/tables/spares_1_2.csv
 ECO2_REACH    := doc/tables/spare_reach_1_2.csv
 
-build/spares/table_1_2.hash: FORCE
+build/spares/table_1_2.hash: $(ECO2_TOP)/final.odb FORCE
 	$(call content_hash,$(TILE_ECO)/final.def $(ECO2_TOP)/final.def $(ECO2_TOP)/spares_used.txt scripts/spare_table.py)
 
 $(ECO2_SPARES): build/spares/table_1_2.hash
@@ -142,7 +142,7 @@ spare-table-eco2: $(ECO2_SPARES)
 ECO2_MASKS := doc/tables/masks_1_2.csv
 ECO2_LAYER_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-build/spares/masks_1_2.hash: FORCE
+build/spares/masks_1_2.hash: $(ECO2_TOP)/final.gds FORCE
 	$(call content_hash,$(ECO_TOP)/final.gds $(ECO2_TOP)/final.gds scripts/gds_layer_diff.py)
 
 $(ECO2_MASKS): build/spares/masks_1_2.hash
