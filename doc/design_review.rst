@@ -556,7 +556,7 @@ table.
        and gated net is reported before and after.
      - ``make slack-eco2`` and the sign-off's timing (top_metal_eco_01,
        signoff_clean_05). Hold stays at +0.122 ns. Setup falls from
-       +0.573 to +0.287 ns on the high-lane clear, whose nearest AND2 is
+       +0.573 to +0.286 ns on the high-lane clear, whose nearest AND2 is
        151 um away, so this bar is missed and the cause is reported.
    * - 46
      - Each cluster holds one cell of each kind, so the change fits only in
@@ -578,9 +578,19 @@ table.
 The following items are not checked yet, or only in part.
 
 - The top's mutation score is 24 of 30 against 26 needed, in release 1.0
-  and in release 1.1 with the same six survivors (bench_mutants_05). They
-  change nothing at the top's ports (bench_mutants_01), and no bench run
-  can catch them.
+  and in releases 1.1 and 1.2 with the same six survivors (bench_mutants_05,
+  bench_mutants_06). They change nothing at the top's ports
+  (bench_mutants_01), and no bench run can catch them. No mutant of the
+  1.2 draw falls in the changed lane clears, so the draw does not measure
+  the new checks, and faults made by hand stand in for it.
+- The release 1.2 change keeps hold within 20 ps of release 1.1 but not
+  setup, which falls from +0.573 ns to +0.286 ns on the high-lane clear
+  (finding 45).
+- The bench does not reach a drop in the cycle of a write clear, the count
+  stopping at 0xFFFF, or WSTRB[0] alone leaving a non-zero upper byte. The
+  model tests cover them. That the START clear never meets a drop rests on
+  the derivation in the Interface Specification, section 4.2, with no
+  bench assertion.
 - The top's global route leaves about 100 tracks over the adjusted
   capacity beside the western queue macros, all with free tracks, and the
   detailed route ends with no marker. The strict antenna check found no

@@ -789,7 +789,7 @@ A finder (``scripts/metal_eco.py``) derives the gating from the netlists
 of both releases, prices each way to build it from each cluster by its
 wire, counting the wire on a gated net twice, and keeps the cheapest that
 simulates equal to the new netlist. 222 of the 225 spares are left, among
-them 24 AND2 and 24 INV. Clusters ``c07`` and ``c10`` have no unused AND2
+them 23 AND2 and 24 INV. Clusters ``c07`` and ``c10`` have no unused AND2
 any more, and ``c10`` no unused INV, so 1,095 logic cells of the register
 file's area lie beyond 150 um of an unused AND2 and 63 beyond 150 um of an
 unused INV, all within x = 986.9 um to 1,349.8 um and y = 818.4 um to
@@ -824,6 +824,6 @@ The high-lane clear lies on the path from the AXI request address through
 the register decode to the drop counter, which had 1.15 ns of slack in
 release 1.1. Its NAND3 now drives 151 um of wire to the AND2 and the AND2
 126 um back, so the top's worst setup slack falls from +0.573 ns to
-+0.287 ns at the slow corner. Hold at the fast corner stays at +0.122 ns.
++0.286 ns at the slow corner. Hold at the fast corner stays at +0.122 ns.
 A metal-only change allows no repair, so the loss stands (Top metal ECO
 01).

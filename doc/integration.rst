@@ -12,16 +12,23 @@ hardened partition ``bdm_tile`` is placed four times. Functions and cycle
 timing are those of the Starflower-BDM Specification, and the ports are
 those of the Starflower-BDM Interface Specification.
 
-These notes describe release 1.1 (Starflower-BDM Releases, section 1).
+These notes describe release 1.2 (Starflower-BDM Releases, section 1).
+In release 1.2 an accepted START also clears QUEUE_DROPS (section 12),
+which is made in the top's metal alone. Three of its spare cells were
+rewired and nine nets were routed again on Metal2 and Metal3, and no cell
+was added, removed, resized or moved. The tile is that of release 1.1.
+The outline, pins, pin order, scan chains, clock tree and register
+addresses are those of release 1.1, which kept the outline, pins and pin
+order of release 1.0, so sections 1 and 2 hold for all three releases.
+
 Unless a table names another run, every figure below comes from the
-hand-off build recorded as run ``handoff_03`` (``make handoff-eco`` at
-commit ``c1d2b18``), whose files are listed in section 10. Figures that
-only a whole sign-off run gives come from run ``signoff_clean_04``, the
-whole sign-off of both levels in the same checkout just before the
-hand-off. The netlists and parasitics handed over are those of that run,
-which read the DEF and GDS of both levels as handed off. Release 1.1 keeps
-the outline, pins and pin order of release 1.0, so sections 1 and 2 hold
-for both.
+hand-off build recorded as run ``handoff_04`` (``make handoff-eco2`` at
+commit ``179c816``), whose files are listed in section 10. Figures that
+only a whole sign-off run gives come from run ``signoff_clean_05``, the
+whole sign-off of both levels in the same clean checkout just before the
+hand-off, which gave the verdicts of section 13. The netlists and
+parasitics handed over are those of that run, which read the DEF and GDS
+of both levels as handed off.
 
 
 1 Outline and Pins
@@ -50,8 +57,9 @@ u_tile3   south-east  R180         1508.16, 22.68     2956.32, 808.92     48 to 
 
 The block has 327 signal pins, 178 inputs and 149 outputs, and the supply
 pins ``VDD`` and ``VSS``. The signal pins are grouped by edge as given in
-the following table, from the top's DEF and LEF abstract of ``handoff_03``,
-whose 329 pins have the shapes of release 1.0.
+the following table, from the top's DEF and LEF abstract of ``handoff_04``.
+The hand-off found all 329 pins with the shapes of release 1.1
+(``top_pins.rpt``), which are those of release 1.0.
 Positions are pin centres in block coordinates, and the pitch is the step
 between neighbouring pins of one layer.
 
@@ -86,12 +94,12 @@ connection from the chip.
 
 Every tile pin in each placement is listed in ``doc/tables/bdm_tile_pins.csv``,
 which ``scripts/pin_table.py`` generates from the final DEF of both levels
-in ``handoff_03``. The script requires the top's wire of each connected pin
+in ``handoff_04``. The script requires the top's wire of each connected pin
 to end on the placed pin shape, and it found 133 pins connected in all
-four placements. The top leaves ``rec_data[28]`` and ``rec_data[29]`` of
-every tile and the ``flag_slot`` outputs of ``u_tile1`` to ``u_tile3``
-open, and ``cfg_data[15:12]`` reach only the antenna diodes inside the
-tile. The tile's port budgets, from its sign-off configuration, are given
+four placements. Its rows are those of release 1.1. The top leaves
+``rec_data[28]`` and ``rec_data[29]`` of every tile and the ``flag_slot``
+outputs of ``u_tile1`` to ``u_tile3`` open, and ``cfg_data[15:12]`` reach
+only the antenna diodes inside the tile. The tile's port budgets, from its sign-off configuration, are given
 in the following table. A share is counted from the mean clock arrival at
 the tile's registers, and the smallest outside share is 0 ns.
 
@@ -143,21 +151,27 @@ aclk   14.598 ns    40 ns         x = 1,490.48 um, TopMetal1   AXI4-Lite slave
 The top's timing views give the block's clock tree as the shortest and
 longest path from each clock pin to the top's own sequential cells. The values at
 a rising edge and the lowest input slew (0 ns) are given in the following
-table, in ns, from the views of ``handoff_03``. The chip's timing tool
+table, in ns, from the views of ``handoff_04``. The chip's timing tool
 reads the full tables over the input slew from the views.
 
 ======  ===========  ===========  ========  ============  ============  =========
 Corner  clk, min     clk, max     clk skew  aclk, min     aclk, max     aclk skew
 ======  ===========  ===========  ========  ============  ============  =========
-slow    2.008        2.286        0.278     2.119         2.127         0.008
-typ     1.271        1.448        0.176     1.335         1.341         0.006
-fast    0.860        0.977        0.117     0.903         0.908         0.005
+slow    2.008        2.286        0.278     2.119         2.127         0.007
+typ     1.271        1.448        0.176     1.336         1.341         0.005
+fast    0.860        0.977        0.117     0.904         0.908         0.004
 ======  ===========  ===========  ========  ============  ============  =========
+
+The shortest ``aclk`` path is up to 1 ps longer than in release 1.1
+(``handoff_03``: 2.119, 1.335 and 0.903 ns), because one of the wires
+routed in release 1.2 runs beside a net of the ``aclk`` tree and adds to
+its capacitance. The ``clk`` figures are those of release 1.1.
 
 The tiles' registers are clocked through the tiles' own trees, which the
 top's tree matches to its own registers. The mean clock arrival at the
 registers, timed flat with the pin driven by an ``sg13g2_buf_2``, is given
-in the following table in ns (flat timing of ``handoff_03``).
+in the following table in ns (flat timing of ``handoff_04``). The
+figures are those of release 1.1.
 
 ======  =====  =======  =======  =======  =======
 Corner  top    u_tile0  u_tile1  u_tile2  u_tile3
@@ -199,18 +213,25 @@ every output sees 10 fF in the constraints.
 The block was timed flat, with the four tiles as netlists and the
 parasitics of both levels, in both modes at the slow corner (1.08 V,
 125 C) and the fast corner (1.32 V, -40 C). The worst slacks are given in
-the following table, in ns, from the flat timing of ``handoff_03``.
+the following table, in ns, from the flat timing of ``handoff_04``.
 
 ======  ==========  =========  ==========  =========
 Mode    slow setup  slow hold  fast setup  fast hold
 ======  ==========  =========  ==========  =========
-func    0.572       0.163      2.391       0.067
-shift   13.393      0.163      14.867      0.067
+func    0.284       0.163      2.391       0.067
+shift   13.392      0.163      14.867      0.067
 ======  ==========  =========  ==========  =========
+
+The worst functional setup path is the one that release 1.2 changed, from
+``u_axi_slave.request_addr[8]`` through the register decode and the spare
+AND2 of the high-lane clear to ``u_register_file.queue_drops[4]``. The
+functional setup slack of release 1.1 was 0.572 ns (``handoff_03``), and
+section 13 describes the loss. The other figures are those of release
+1.1, and the shift-mode setup differs by 1 ps.
 
 Every tile port held its budget in all four placements. The worst
 functional-mode outside shares of each placement are given in the
-following table, in ns.
+following table, in ns. They are those of release 1.1.
 
 =========  ===========  ========  ========  ==========  ===========
 Instance   Orientation  In setup  In hold   Out setup   Out hold
@@ -267,10 +288,13 @@ mode ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Chain c passes first through chain c mod 2 of tile c / 2 and then through a
-share of the top's own registers. The chains are given in the following
-table, from the chain reports of the layouts in ``handoff_03``. Release
-1.1 put its 64 new registers into chains 1, 4, 5 and 6, 16 each
-(Floorplan, section 9.3), so the longest chain is 2,670 bits.
+share of the top's own registers. Release 1.1 put its 64 new registers
+into chains 1, 4, 5 and 6, 16 each (Floorplan, section 9.3), so the
+longest chain is 2,670 bits. Release 1.2 moved no register and kept every
+chain. The chains are given in the following table, from the chain reports
+of the 1.1 layouts (``handoff_03``). The scan shift simulation of the 1.2
+netlists in ``signoff_clean_05`` shifted every chain at these lengths with
+no mismatch.
 
 =====  ========  ==========  =========  ======  ==========
 Chain  Tile      Tile flops  Top flops  Length  Clocks
@@ -314,8 +338,8 @@ limit of 3% per rail is split between the levels, since their drops add:
 feeds each supply net over the full length of all its TopMetal2 straps
 and counts the tiles as drawing no current there. Each tile's own
 analysis feeds it over its 24 TopMetal1 straps of each net and carries
-the tile's drop. The drops measured in ``signoff_clean_04``
-are given in the following table.
+the tile's drop. The drops measured in ``signoff_clean_05`` are given in
+the following table. They are those of release 1.1.
 
 ======  ======  ========
 Level   Share   Measured
@@ -344,9 +368,9 @@ beside any input pin whose wire breaks the ratio.
 Inside the block, each of the tile's 83 inputs has a diode at its pin, and
 the top adds one in the arm beside each tile input pin and beside each
 cell input that a tile output drives (596 diodes, kept by the release 1.1
-ECO). The block's own antenna check, which counts every gate as
-unprotected below the metal at which a diode joins its net, found no
-marker on the top's GDS (``signoff_clean_04``).
+ECO and by release 1.2). The block's own antenna check, which counts every
+gate as unprotected below the metal at which a diode joins its net, found
+no marker on the top's GDS (``signoff_clean_05``).
 
 
 9 Density and Fill
@@ -362,23 +386,32 @@ the chip's timing must be run again on its own extraction after fill.
 
 From release 1.1 both levels carry spare cells for metal-only changes,
 tied low and with open outputs, whose positions are listed in
-``doc/tables/spares.csv`` (Starflower-BDM Floorplan, section 8).
+``doc/tables/spares.csv`` (Starflower-BDM Floorplan, section 8). Release
+1.2 used 3 of the top's 225 spares (one INV and two AND2 in clusters
+``c07`` and ``c10``), so 222 are left (23 AND2, 24 INV and 25 of each
+other kind), and the tile's 234 spares are all unused (Floorplan,
+section 10). ``doc/tables/spares_1_2.csv`` lists every spare and tie cell
+of release 1.2 with its state (``spare``, ``used`` or ``tie``). After the
+change, clusters ``c07`` and ``c10`` hold no unused AND2 and ``c10`` no
+unused INV (``doc/tables/spare_reach_1_2.csv``).
 
 
 10 Hand-off Files
 =================
 
-``make handoff-eco`` builds every view below in ``build/handoff_eco`` from
-the final databases of both 1.1 levels and from the netlists and
-parasitics of each level's sign-off run (``build/signoff/bdm_tile_eco``
-and ``build/signoff/bdm_top_eco``). It runs the rules of ``make handoff``,
-which builds release 1.0's views from the 1.0 layouts in ``build/handoff``.
-It stops if a sign-off run read another DEF or other constraints than the
-hand-off holds, or if a GDS was merged from another DEF, and it compares
-the top's abstract with one written from the 1.0 database
-(``top_pins.rpt``). The delivered files are listed with their size and
-SHA-256 hash in ``manifest.rpt``, 43 files in ``handoff_03``. Those of each level are given in the following
-table, where ``LEVEL`` is ``bdm_top`` or ``bdm_tile``.
+``make handoff-eco2`` builds every view below in ``build/handoff_eco2``
+from the final databases of the 1.2 top and the 1.1 tile and from the
+netlists and parasitics of each level's sign-off run
+(``build/signoff/bdm_tile_eco`` and ``build/signoff/bdm_top_eco2``). It
+runs the rules of ``make handoff``, as ``make handoff-eco`` does for
+release 1.1 in ``build/handoff_eco``. It stops if a sign-off run read
+another DEF or other constraints than the hand-off holds, or if a GDS was
+merged from another DEF. It writes the abstract and the slow timing view
+of the 1.1 top from the 1.1 database into ``start/views`` and compares the
+two abstracts (``top_pins.rpt``). The delivered files are listed with
+their size and SHA-256 hash in ``manifest.rpt``, 43 files in
+``handoff_04``. Those of each level are given in the following table,
+where ``LEVEL`` is ``bdm_top`` or ``bdm_tile``.
 
 =====================================================  ============================================
 File                                                   Use
@@ -415,6 +448,9 @@ File                                                   Use
 ``flat/MODE_CORNER/reports/paths_clocks.rpt``          worst paths captured by each clock
 ``flat/MODE_CORNER/reports/paths_ports.rpt``           worst path through each tile port group
 ``checks/readback.rpt``                                abstracts and views read back, GDS opened
+``top_pins.rpt``                                       top's pins against those of the 1.1 abstract
+``start/views/bdm_top.lef``, ``bdm_top_slow.lib``      abstract and slow timing view of the 1.1
+                                                       top, for comparison
 =====================================================  ============================================
 
 The constraints source the sign-off command's port budget helper
@@ -477,7 +513,9 @@ No.   Rule                                                      Reference
       ``smp_valid``.
 8     Hold every AXI VALID low while ``aresetn`` is low.        Interface Specification, section 6.2
 9     Clear QUEUE_DROPS with WSTRB[1:0] both set. One lane      Interface Specification, section 4.2
-      clears its own byte alone.
+      clears its own byte alone. From release 1.2 an accepted
+      START also clears it, so read the count of a scan before
+      the next START.
 ====  ========================================================  ==========================================
 
 A THRESHOLD of 0 turns the rescan off, and a REVISIT budget of 0 sends
@@ -489,6 +527,13 @@ software written for release 1.0 sees its behaviour unchanged as long as
 it does not access 0x024 to 0x030, which 1.0 answered with SLVERR
 (Interface Specification, section 4.1).
 
+From release 1.2, an accepted START clears QUEUE_DROPS at the edge that
+ends the core cycle after the one in which START is performed, so the
+count read at the end of a scan holds that scan's drops alone. Software
+that cleared the count before each START sees no difference, and a refused
+START or a write of START with STOP leaves the count as it was (Interface
+Specification, section 4.2).
+
 
 13 Open Items
 =============
@@ -497,20 +542,57 @@ The items below bear on integration. The Starflower-BDM Design Review,
 section 3 lists the open items of verification.
 
 - The top is not signed off. Its whole sign-off run in
-  ``signoff_clean_04``, run as a release, caught 24 of 30 mutants where
+  ``signoff_clean_05``, run as a release, caught 24 of 30 mutants where
   the bar of 85% needs 26, and it failed on that check alone, as in
-  release 1.0. The tile's run in the same checkout ended SIGNOFF PASS. The
-  top's verdict was:
+  releases 1.0 and 1.1. The six surviving mutants are those of 1.0 and
+  1.1. The tile's run in the same checkout ended SIGNOFF PASS. The top's
+  verdict was:
 
   ::
 
-     SIGNOFF FAIL bdm_top_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+     SIGNOFF FAIL bdm_top_eco2 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
 
+- Release 1.2 costs the top 0.286 ns of setup slack at the slow corner.
+  Its sign-off gives +0.286 ns (``signoff_clean_05``) against +0.573 ns
+  in release 1.1 (``signoff_clean_04``), and flat timing gives +0.284 ns
+  (section 4). The worst path is the changed high-lane clear, from the AXI
+  request address through the register decode to the drop counter. The
+  nearest spare AND2 lies 151 um from the NAND3 that drives the clear, and
+  a metal-only change allows no repair (Floorplan, section 10.3). Hold is
+  +0.122 ns at the fast corner, as in release 1.1.
+- The slower path runs between two registers of the block, so no port arc
+  of the top's timing views carries it. The slow view's minimum period of
+  ``clk`` rose from 6.615 ns to 6.696 ns. The hand-off holds the slow view
+  of the 1.1 top beside those of 1.2 (section 10), and the two slow views
+  were compared arc by arc. Pins, directions and pin capacitances are the
+  same, but 107 of the 327 signal pins have an arc that moved, 62 of them
+  by less than 1 ps. The new wires add capacitance to the nets that run
+  beside them, among them the buffered net of ``s_axi_wdata[12]`` and a
+  net of the ``aclk`` tree. The largest changes over each table are given
+  in the following table, in ps, where a positive change takes margin
+  from the chip.
+
+  ===================  ==========================  ======
+  Port                 Arc                         Change
+  ===================  ==========================  ======
+  s_axi_wdata[12]      setup to ``aclk``            +12.4
+  s_axi_rdata[13]      clock to output, ``aclk``     +7.6
+  test_mode, aresetn   setup to ``aclk``             +6.2
+  s_axi_rdata[0]       clock to output, ``aclk``     +5.1
+  scan_en              setup to ``aclk``             +4.4
+  s_axi_wstrb[0]       hold to ``aclk``              +3.4
+  s_axi_wdata[12]      hold to ``aclk``             -10.8
+  scan_en              hold to ``clk``              -10.8
+  ===================  ==========================  ======
+
+  The hand-off holds no typical or fast view of the 1.1 top, so these
+  figures cover the slow corner. The chip's timing must be run again with
+  the views of release 1.2.
 - The kit's density rules were not run on either level (section 9).
 - At a release of over 10,000 cells the sign-off leaves out the kit's
-  extra DRC rules, so ``signoff_clean_04`` ran 590 of the deck's 862 rules
+  extra DRC rules, so ``signoff_clean_05`` ran 590 of the deck's 862 rules
   on each level. The whole runs that wrote the recorded sign-off figures
-  (``signoff_record_04``) ran all 862 rules on the same DEF contents of
+  (``signoff_record_05``) ran all 862 rules on the same DEF contents of
   both levels and found no marker.
 - The two levels are extracted apart, so coupling between a tile's wires
   and the top's wires along its edge is not in the parasitics. Flat timing

@@ -2,11 +2,162 @@
 Starflower-BDM Releases
 =========================
 
-Two releases of Starflower-BDM have been made. Release 1.1 is the first
+Three releases of Starflower-BDM have been made. Release 1.1 is the first
 change of the released block, made on the layouts of release 1.0 so that
-their closure, pins and placement are kept.
+their closure, pins and placement are kept. Release 1.2 is the first change
+made in metal alone, on the layouts of release 1.1.
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of Starflower-BDM is commit ``179c816``. It changes the
+function of the top by one change request, made in metal alone on the
+routed release 1.1 top from its spare cells. The tile is that of release
+1.1. Both 1.1 layouts are built as release 1.1 builds them (``make
+finish-tile views-tile finish-top spares-tile eco-top``), and ``make
+check-start-eco`` holds their DEFs to the sha256 of a clean build of the
+release 1.1 commit, beside ``make check-start`` for release 1.0. The RTL,
+model and testbench changes are a second patch, ``eco/drops_clear.patch``,
+which make applies after the 1.1 patch to a copy under ``build/eco2/src``.
+The top of 1.2 has its own sign-off configuration
+(``signoff/bdm_top_eco2.toml``) with the specification's limits and a
+``[frozen]`` section against the 1.1 top's DEF, and the tile keeps
+``signoff/bdm_tile_eco.toml``, whose extra bench now runs the 1.2 top and
+testbench.
+
+1.1 Change
+----------
+
+The change is given in the following table.
+
+===================================  ====================================================
+Change                               Reason
+===================================  ====================================================
+An accepted START clears both lanes  QUEUE_DROPS counted across scans until software
+of QUEUE_DROPS, at the edge that     cleared it, so a count read after a scan could hold
+ends the core cycle after the one    the drops of earlier scans when a clearing write was
+in which START is performed          missed. The clear comes more than 8,192 cycles
+                                     before the scan's first possible drop, so no drop of
+                                     the new scan is lost (Interface Specification,
+                                     section 4.2).
+===================================  ====================================================
+
+A refused START and a write with START and STOP clear nothing, and a write
+to QUEUE_DROPS keeps its lane-wise clear. No other register, no port and
+no target changes.
+
+1.2 The metal-only ECO of the top
+---------------------------------
+
+The patched RTL was synthesized as the 1.1 top is, and that netlist is the
+sign-off's ``files.synth``. The change was found in the 1.1 layout's own
+netlist as the two lane-clear nets gated by the ``start`` flop's Q, built
+from an inverter and two AND2s of clusters ``c07`` and ``c10``, and only
+the nine touched nets were routed again, beside every other wire held
+(``flow/top_metal_eco.tcl``, ``flow/top_metal_route.tcl``,
+``runs/top_metal_eco_01.rst``; Floorplan, section 10). Its figures are
+given in the following table.
+
+=========================================  ==================================
+Figure                                     Value
+=========================================  ==================================
+registers whose data input changed         16 (``queue_drops[15:0]``)
+gates of the change                        3 (1 INV, 2 AND2)
+spares used / left                         3 / 222 of 225 (23 AND2, 24 INV
+                                           and 25 of every other kind left)
+cells added / removed / resized / moved    0 / 0 / 0 / 0 (sign-off
+                                           ``[frozen]``)
+nets rerouted                              9, on Metal2 and Metal3
+masks changed                              Metal1, Via1, Metal2, Via2, Metal3
+                                           (``doc/tables/masks_1_2.csv``)
+layers held                                every base layer, Via3, Metal4,
+                                           Via4, Metal5, TopVia1, TopMetal1,
+                                           TopVia2, TopMetal2
+=========================================  ==================================
+
+The timing of the top before and after the change, from the sign-off runs
+of both releases, is given in the following table.
+
+==================================  ========================  ========================
+Figure                              1.1 (signoff_clean_04)    1.2 (signoff_clean_05)
+==================================  ========================  ========================
+setup slack, slow corner            +0.573 ns                 +0.286 ns
+hold slack, slow corner             +0.362 ns                 +0.362 ns
+setup slack, fast corner            +2.503 ns                 +2.503 ns
+hold slack, fast corner             +0.122 ns                 +0.122 ns
+flat timing, func setup / hold      +0.572 / +0.067 ns        +0.284 / +0.067 ns
+rescan latency                      14 cycles                 14 cycles
+power on the workload               209.7 mW                  209.7 mW
+==================================  ========================  ========================
+
+The worst setup path of 1.2 is the path through the change, from the AXI
+request address through the register decode and the high-lane clear to
+the drop counter. It had 1.15 ns in 1.1. The nearest AND2 lies 151 um from
+the NAND3 that drives the clear and 126 um from its loads, and a
+metal-only change allows no repair, so setup misses the aim of staying
+within 20 ps of release 1.1, and hold meets it. The scan chains are those
+of 1.1, and the scan shift and four-state reset simulations of the 1.2
+netlist pass.
+
+1.3 Sign-off
+------------
+
+The figures were written to ``runs/signoff.csv`` by a whole run of each
+level with ``--record`` (``signoff_record_05``) and committed as
+``df689c4``. The release commit ``179c816`` follows it with a fix of three
+make rules, which a clean build needed to run them in order, and changes
+no input of the sign-off. ``make
+signoff`` with ``SIGNOFF_FLAGS=--release`` then ran in a clean checkout of
+the release commit (run ``signoff_clean_05``,
+``runs/signoff_clean_05.rst``). The verdicts are given in the following
+table.
+
+=============  ======================  ==============================================
+Level          Verdict                 Open
+=============  ======================  ==============================================
+bdm_tile_eco   SIGNOFF PASS            none
+bdm_top_eco2   SIGNOFF FAIL            mutation score, 24 of 30 caught (26 needed)
+=============  ======================  ==============================================
+
+``bdm_top`` of release 1.2 is therefore not signed off, for the reason of
+releases 1.0 and 1.1: its six surviving mutants are those of 1.0, and no
+mutant is drawn in the changed lane clears (``runs/bench_mutants_06.rst``).
+The ``[frozen]`` checks of both levels passed, at the top with base layers,
+pins, pin order, outline, placement and clock tree kept and the layers
+above Metal3 held.
+
+1.4 Hand-off views
+------------------
+
+``make handoff-eco2`` ran in the same checkout after ``make signoff``
+(run ``handoff_04``, ``runs/handoff_04.rst``) and built the views of
+section 3.2 under ``build/handoff_eco2/``. The top's LEF abstract keeps
+all 329 pins of release 1.1 with the same shapes, and the Liberty views of
+the top were written anew from the 1.2 layout. Compared with the 1.1 slow
+view, 107 of the top's 327 signal pins have an arc that moved, by at most
+12.4 ps, because the new wires load the nets beside them (Integration
+Notes, section 13).
+
+1.5 Known limitations
+---------------------
+
+* The top's mutation score is 24 of 30, as in releases 1.0 and 1.1.
+* The top's worst setup slack fell from +0.573 ns to +0.286 ns with the
+  change, because the nearest spares lie 110 um to 150 um from the lane
+  clears.
+* After the change, clusters ``c07`` and ``c10`` have no unused AND2 and
+  ``c10`` no unused INV, so 1,095 logic cells near the register file lie
+  beyond 150 um of an unused AND2 and 63 beyond 150 um of an unused INV
+  (``doc/tables/spare_reach_1_2.csv``).
+* 7 of the top's 25 spare flops are tied, because no free load of the
+  clock tree lies within 100 um of them.
+* The release run leaves out the kit's extra DRC rules; the record runs
+  ran them on the same layouts.
+* The kit's density rules were not run, and the block is delivered
+  unfilled.
+* No chip-level place and route has used the abstracts or timing views.
+
+2 Release 1.1
 =============
 
 Release 1.1 of Starflower-BDM is commit ``c1d2b18``. It changes the function of
@@ -21,7 +172,7 @@ configuration (``signoff/bdm_tile_eco.toml``, ``signoff/bdm_top_eco.toml``)
 with the specification's limits and a ``[frozen]`` table against its 1.0
 DEF.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -46,7 +197,7 @@ No port of either level changes. Sixteen enable bits a register keep the
 write data within the bits that 1.0 already reads, so ``s_axi_wdata[31]``
 still reaches no gate.
 
-1.2 The ECO of the top
+2.2 The ECO of the top
 ----------------------
 
 The top's change was made on its routed 1.0 database. The 1.1 RTL was
@@ -100,7 +251,7 @@ and out of the new registers have +0.96 ns and +1.65 ns in the flow's
 extracted timing, and the block's worst hold path, +0.122 ns, runs along
 scan chain 1 into an enable register.
 
-1.3 Spare cells
+2.3 Spare cells
 ---------------
 
 Both levels carry spare inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
@@ -120,7 +271,7 @@ bdm_top   25        225      75          139.7 um (flop)
 18 of the top's 25 spare flops are clocked already, each by a leaf buffer
 of its own, because nearly every leaf of the top is full.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 The figures of ``c1d2b18`` were written to ``runs/signoff.csv`` by a whole
@@ -146,16 +297,16 @@ logic and clock tree in the tile. The project's own checks of the same run
 simulations, the layout targets and the strict antenna check of the top's
 GDS) all passed.
 
-1.5 Hand-off views
+2.5 Hand-off views
 ------------------
 
 ``make handoff-eco`` ran in the same checkout after ``make signoff``, ended
 HANDOFF PASS (run ``handoff_03``, ``runs/handoff_03.rst``) and built the
-views of section 2.2 under ``build/handoff_eco/``. The top's LEF abstract
+views of section 3.2 under ``build/handoff_eco/``. The top's LEF abstract
 keeps all 329 pins of release 1.0 with the same shapes. The Liberty views
 of both levels were written anew from the 1.1 layouts.
 
-1.6 Known limitations
+2.6 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in release 1.0.
@@ -170,7 +321,7 @@ of both levels were written anew from the 1.1 layouts.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of Starflower-BDM is commit ``eef9520``. It holds the RTL of both
@@ -182,7 +333,7 @@ written to ``runs/signoff.csv`` by a whole run of each level with
 ``--record`` (run ``signoff_record_03``), and the release run then compared
 every figure with them.
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 ``make signoff`` with ``SIGNOFF_FLAGS=--release`` ran in a clean checkout
@@ -201,7 +352,7 @@ same run (flat timing in both modes and all four tile placements, scan
 shift and four-state reset simulations, the six layout targets and the
 strict antenna check of the top's GDS) all passed.
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 ``make handoff`` ran in the same checkout after ``make signoff``, ended
@@ -225,7 +376,7 @@ flat timing                      both modes at the slow and fast corners, worst 
 The Starflower-BDM Integration Notes describe each view and how the chip
 uses the block.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30. Survivors 21, 23 and 29 are proved

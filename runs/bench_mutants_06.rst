@@ -12,7 +12,8 @@ clears, so the count is cleared at the edge that ends the core cycle after
 the one in which START is performed. The top's bench, its reference and the
 reference model were extended for it in the release 1.2 patch
 (``eco/drops_clear.patch``). The figures come from the working tree on top
-of commit ``b5eefbc``, with the patch not yet committed.
+of commit ``b5eefbc``, whose patch was then committed unchanged as
+``9e06eae``.
 
 The commands are given in the following table. The draws ran one after the
 other on 4 threads.

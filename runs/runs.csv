@@ -57,3 +57,14 @@ signoff_clean_04,bdm_top_eco,c1d2b18,sign-off,0.573,,0.122,8,0,384214
 signoff_clean_04,flat,c1d2b18,flat func,0.572,0.000,0.067,,,
 signoff_clean_04,flat,c1d2b18,flat shift,13.393,0.000,0.067,,,
 handoff_03,flat,c1d2b18,hand-off func,0.572,0.000,0.067,,,
+bench_mutants_06,bdm_top,9e06eae,mutants,,,,,,
+top_metal_eco_01,bdm_top,9e06eae,metal eco route (mux2 trial),0.430,0.000,0.123,,0,384214
+top_metal_eco_01,bdm_top,aa176d4,metal eco route,0.493,0.000,0.123,,0,384214
+top_metal_eco_01,bdm_top_eco2,aa176d4,sign-off,0.286,,0.122,,0,384214
+signoff_record_05,bdm_tile_eco,df689c4,sign-off,0.951,,0.066,,0,669436
+signoff_record_05,bdm_top_eco2,df689c4,sign-off,0.286,,0.122,,0,384214
+signoff_clean_05,bdm_tile_eco,179c816,sign-off,0.951,,0.066,,0,669436
+signoff_clean_05,bdm_top_eco2,179c816,sign-off,0.286,,0.122,,0,384214
+signoff_clean_05,flat,179c816,flat func,0.284,0.000,0.067,,,
+signoff_clean_05,flat,179c816,flat shift,13.392,0.000,0.067,,,
+handoff_04,flat,179c816,hand-off func,0.284,0.000,0.067,,,

@@ -12,10 +12,11 @@ database. ``make eco2-top`` runs ``scripts/metal_eco.py`` and the stages
 the touched nets beside held wires), ``scripts/splice_def.py`` and
 ``flow/top_metal_load.tcl`` (read the routed nets back), then
 ``flow/top_finish.tcl`` and the GDS merge with the 1.1 tile. The whole
-chain takes 22 s on 4 threads. The figures below come from the working
-tree on top of commit ``9e06eae``, and the sign-off figures from run
-``signoff run signoff/bdm_top_eco2.toml --out build/so12/top -j 4`` on
-the same layout.
+chain takes 22 s on 4 threads. The figures below come from the stage
+scripts as committed in ``aa176d4`` (the MUX2 trial of section 5 from the
+working tree before it), and the sign-off figures from run ``signoff run
+signoff/bdm_top_eco2.toml --out build/so12/top -j 4`` on the same layout,
+which the record and release runs rebuilt byte for byte.
 
 2. Start
 ========
@@ -69,7 +70,7 @@ Spare                        Input             Drives
 ``spare_c10_and2_0``         ``_0582_``        the 2 loads of ``_0582_`` (high lane)
 ===========================  ================  ===========================================
 
-The change takes three gates. Of the top's 225 spares 222 are left: 24
+The change takes three gates. Of the top's 225 spares 222 are left: 23
 AND2, 24 INV and 25 of every other kind, flops included.
 
 4. Route
@@ -130,7 +131,7 @@ A first placement put the high lane on the MUX2 of ``c10``, which gave
 The AND2 with a shared inverter took it to 0.493 ns, and the finder now
 prices a MUX2 at 400 um of gated wire.
 
-At sign-off the top's worst setup slack is +0.287 ns at the slow corner
+At sign-off the top's worst setup slack is +0.286 ns at the slow corner
 (1.1: +0.573 ns), and its worst hold slack +0.122 ns at the fast corner
 (1.1: +0.122 ns). Hold stays within 20 ps; setup does not. The worst path
 is the new high-lane clear:
