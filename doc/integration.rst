@@ -498,12 +498,11 @@ Address        Register           Access              Last changed
 0x000          COMMAND            W                   1.2: an accepted START also clears
                                                       QUEUE_DROPS
 0x004          STATUS             R                   1.0
-0x008 - 0x01C  DWELL to REVISIT   RW, idle only       1.0
+0x008 to 01C   DWELL to REVISIT   RW, idle only       1.0
 0x020          QUEUE_DROPS        R, write clears     1.2: cleared by an accepted START
 0x024 + 4t     BEAMLET_ENABLE[t]  RW, idle only       1.1: new, reset 0xFFFF
 0x100 + 4g     OFFSET[g]          W, idle only        1.0
 =============  =================  ==================  =======================================
-
 
 Software and the sample source must keep the rules in the following
 table. The block answers a register write that breaks rules 1 to 4 with
