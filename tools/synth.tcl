@@ -65,7 +65,12 @@ set_design_rules -same_polarity
 # Units stay apart in the cell count, while optimisation crosses them.
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# A speed grade (GRADE) has constraints of its own.
+set sdc constraints/$level.func.sdc
+if {[info exists ::env(GRADE)]} {
+  set sdc constraints/${level}_$::env(GRADE).func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis

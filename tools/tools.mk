@@ -83,3 +83,28 @@ build/bdm_top_eco2/1_synth.hash: build/eco2/src.stamp FORCE
 build/bdm_top_eco2/1_synth.v: build/bdm_top_eco2/1_synth.hash
 	@mkdir -p $(@D)/logs
 	$(SYNTH) $(SYNTH_SCRIPT) bdm_top $(@D) $(RTL_bdm_top_eco2) 2>&1 | tee $(@D)/logs/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# A grade's level is built in a folder of its own (build/LEVEL_GRADE) from
+# the grade's constraints and settings; the module keeps its name.
+build/bdm_tile_$(GRADE)/1_synth.v build/bdm_top_$(GRADE)/1_synth.v: build/%/1_synth.v: build/%/1_synth.hash
+	@mkdir -p $(@D)/logs
+	GRADE=$(GRADE) $(SYNTH) $(SYNTH_SCRIPT) $(GRADE_LEVEL_$*) $(@D) $(RTL_$*) 2>&1 | tee $(@D)/logs/1_synth.log
+
+# grade_stage SCRIPT: one layout stage of a grade level
+define grade_stage
+	@mkdir -p $(@D)/logs
+	LEVEL=$(GRADE_LEVEL_$(notdir $(@D))) GRADE=$(GRADE) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(@D) \
+	  $(PNR) -exit -no_init -no_splash -threads 4 -log $(@D)/logs/$(basename $(@F)).log flow/$(1).tcl
+endef
+
+# grade_views: the grade tile's views, one session a corner
+define grade_views
+	@mkdir -p $(@D) $(GRADE_TILE)/logs
+	for corner in slow typ fast; do \
+	  LEVEL=bdm_tile GRADE=$(GRADE) BUILD_DIR=$(GRADE_TILE) VIEW_CORNER=$$corner $(PNR) -exit -no_init -no_splash -threads 4 \
+	    -log $(GRADE_TILE)/logs/9_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+endef
