@@ -17,6 +17,11 @@ RTL_bdm_tile := $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
 RTL_bdm_top  := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 
 FLOW_COMMON  := flow/common.tcl
+
+# Speed grade built beside the releases
+GRADE        := 160
+GRADE_TILE   := build/bdm_tile_$(GRADE)
+GRADE_TOP    := build/bdm_top_$(GRADE)
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
@@ -129,3 +134,5 @@ include flow/top.mk
 include eco.mk
 include flow/spares.mk
 include eco2.mk
+include grade.mk
+include grade_checks.mk

@@ -7,6 +7,26 @@ set build   $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade has its own constraints (LEVEL_GRADE.func.sdc) and its own
+# settings file. A setting that the grade leaves out keeps the value that
+# the stage script gives.
+set grade          [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set grade_settings {}
+if {$grade ne ""} {
+  source flow/grade_$grade.tcl
+}
+
+proc setting {name default} {
+  global grade_settings
+  if {[dict exists $grade_settings $name]} {
+    return [dict get $grade_settings $name]
+  }
+  return $default
+}
+
 set_thread_count 4
 
 # ----------------------------------------------------------------------------
@@ -62,8 +82,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg
 # A constraint that matches nothing only warns in the timer, so every
 # warning while the file is read stops the flow.
 proc read_constraints {mode} {
-  global level
-  set file constraints/$level.$mode.sdc
+  global level grade
+  set file [expr {$grade eq "" ? "constraints/$level.$mode.sdc" : "constraints/${level}_$grade.$mode.sdc"}]
   with_output_to_variable messages { read_sdc $file }
   puts -nonewline $messages
   set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages]

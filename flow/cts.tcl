@@ -148,28 +148,101 @@ proc sram_offset {corner sram registers} {
 set max_fanout 8
 set buffers {}
 set report [open $reports/cts_sram_clocks.rpt w]
+
+# A grade that clocks the SRAMs ahead of their capture registers
+# (sram_clock_advance, in ns at the slow corner) takes the feeding net
+# from anywhere in the ungated tree near the macro: the one whose arrival
+# plus a buffer comes closest to the capture registers' mean less the
+# advance.
+set sram_clock_advance [setting sram_clock_advance 0.0]
+set sram_buffer_delay  0.12
+set sram_feed_reach    [setting sram_feed_reach 300.0]
+
+# The trunk is built of inverter pairs, so a feeding net may lie behind
+# buffers and inverters, with an even number of inversions.
+proc true_clock {net} {
+  global clock_root
+  set inversions 0
+  while {$net ne $clock_root} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      return 0
+    }
+    if {$kind eq "inv"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$inversions % 2 == 0}]
+}
+
+proc tree_feeders {} {
+  global block clock_root max_fanout
+  set feeders {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $clock_root} continue
+    if {[fanout_of $net] >= $max_fanout || ![true_clock $net]} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    lappend feeders $net $driver
+  }
+  return $feeders
+}
+
+if {$sram_clock_advance > 0} {
+  estimate_parasitics -placement
+  set dbu      [$block getDbUnitsPerMicron]
+  set feeders  [tree_feeders]
+  set arrivals {}
+  foreach {net driver} $feeders {
+    set output [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]} }] 0]
+    dict set arrivals $net [late_arrival slow [$driver getName]/[$output getName]]
+  }
+}
+
 dict for {sram registers} $captures {
-  set leaves {}
-  foreach register $registers {
-    set leaf [driver_of [[$register findITerm CLK] getNet]]
-    if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-      dict incr leaves $leaf
+  if {$sram_clock_advance > 0} {
+    set times  [lmap register $registers { late_arrival slow [$register getName]/CLK }]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_advance}]
+    set pin_box [[$sram findITerm [lindex $sram_clock_pins 0]] getBBox]
+    set best {}
+    foreach {net driver} $feeders {
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
+      if {$distance > $sram_feed_reach || [fanout_of $net] >= $max_fanout} continue
+      set error [expr {abs([dict get $arrivals $net] + $sram_buffer_delay - $target)}]
+      if {![llength $best] || $error < [lindex $best 1]} {
+        set best [list $net $error $driver]
+      }
     }
-  }
-  set chosen ""
-  foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
-    set feeder [[$leaf findITerm A] getNet]
-    if {[fanout_of $feeder] < $max_fanout && [ungated $feeder]} {
-      set chosen $leaf
-      break
+    if {![llength $best]} {
+      error "no free ungated clock net within $sram_feed_reach um of [$sram getName]"
     }
-  }
-  if {$chosen eq ""} {
-    error "every leaf of the registers behind [$sram getName] is fed by a full net"
+    lassign $best feeder error chosen
+  } else {
+    set leaves {}
+    foreach register $registers {
+      set leaf [driver_of [[$register findITerm CLK] getNet]]
+      if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        dict incr leaves $leaf
+      }
+    }
+    set chosen ""
+    foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
+      set feeder [[$leaf findITerm A] getNet]
+      if {[fanout_of $feeder] < $max_fanout && [ungated $feeder]} {
+        set chosen $leaf
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "every leaf of the registers behind [$sram getName] is fed by a full net"
+    }
   }
 
   set name   [regsub -all {[^A-Za-z0-9_]} [$sram getName] _]
-  set buffer [odb::dbInst_create $block [$chosen getMaster] sram_clock_$name]
+  set master [expr {$sram_clock_advance > 0 ? [$db findMaster sg13g2_buf_4] : [$chosen getMaster]}]
+  set buffer [odb::dbInst_create $block $master sram_clock_$name]
   set net    [odb::dbNet_create $block sram_clock_${name}_net]
   $net setSigType CLOCK
   set pins [lmap pin $sram_clock_pins { $sram findITerm $pin }]
@@ -196,7 +269,7 @@ foreach sram [dict keys $buffers] {
     $buffer swapMaster [$db findMaster sg13g2_buf_$size]
     estimate_parasitics -placement
     lassign [sram_offset slow $sram [dict get $captures $sram]] pin mean
-    set offset [expr {abs($pin - $mean)}]
+    set offset [expr {abs($pin - $mean + $sram_clock_advance)}]
     if {![llength $best] || $offset < [lindex $best 1]} {
       set best [list $size $offset]
     }

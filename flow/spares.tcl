@@ -18,6 +18,11 @@ set ::spare_kinds {
 set ::spare_tie_cell   sg13g2_tielo
 set ::spare_tie_fanout 8
 
+# Kinds that the cells beyond one a cluster go to, in turn, and the clock
+# net of the spare flops (none: the clock pin is tied too)
+set ::spare_extra_kinds {nand2 inv nor2 buf flop mux2 and2 or2 xor2}
+set ::spare_flop_clock  ""
+
 # ----------------------------------------------------------------------------
 # Free sites
 # ----------------------------------------------------------------------------
@@ -381,11 +386,11 @@ proc insert_spare_clusters {centres {count 0}} {
       dict set plan $index $kind 1
     }
   }
-  set extra_kinds {nand2 inv nor2 buf flop mux2 and2 or2 xor2}
+  set extra_kinds $::spare_extra_kinds
   for {set extra 0} {$extra < $count - $clusters * $kinds} {incr extra} {
     set index [expr {$extra % $clusters}]
     set kind  [lindex $extra_kinds [expr {($extra / $clusters) % $kinds}]]
-    dict incr plan $index $kind
+    dict set plan $index $kind [expr {[dict get $plan $index $kind] + 1}]
   }
 
   # cells, ties and nets
@@ -412,7 +417,9 @@ proc insert_spare_clusters {centres {count 0}} {
         set inst [spare_create $block $master spare_${label}_${kind}_$copy $location]
         lappend created $inst
         foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} {
+          if {$kind eq "flop" && $::spare_flop_clock ne "" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            $iterm connect [$block findNet $::spare_flop_clock]
+          } elseif {[$iterm isInputSignal]} {
             lappend inputs $iterm
           }
         }

@@ -242,7 +242,59 @@ proc fanout_of {net} {
 set max_fanout  8
 set sram_buffers {}
 set sram_direct  {}
+
+# A grade that clocks the queue SRAMs ahead of their captures
+# (sram_clock_advance, in ns at the slow corner) feeds each macro's buffer
+# from the tree net near it whose arrival plus a buffer comes closest to
+# the captures' mean less the advance.
+set sram_clock_advance [setting sram_clock_advance 0.0]
+set sram_buffer_delay  0.12
+set sram_feed_reach    [setting sram_feed_reach 300.0]
+
+proc advanced_feeder {macro registers} {
+  global block dbu max_fanout sram_clock_pins sram_clock_advance sram_buffer_delay sram_feed_reach
+  estimate_parasitics -placement
+  set capture_pins [lmap register $registers { get_pins [$register getName]/CLK }]
+  set target [expr {[mean_arrival slow $capture_pins] - $sram_clock_advance}]
+  set pin_box [[$macro findITerm [lindex $sram_clock_pins 0]] getBBox]
+  set best {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [fanout_of $net] >= $max_fanout} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
+    if {$distance > $sram_feed_reach} continue
+    set error [expr {abs([clock_arrival slow [get_pins [$driver getName]/X]] + $sram_buffer_delay - $target)}]
+    if {![llength $best] || $error < [lindex $best 1]} {
+      set best [list $driver $error]
+    }
+  }
+  if {![llength $best]} {
+    error "no free clock net within $sram_feed_reach um of [$macro getName]"
+  }
+  return [lindex $best 0]
+}
+
 dict for {macro registers} $captures {
+  if {$sram_clock_advance > 0} {
+    set feeding [advanced_feeder $macro $registers]
+    set name   [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] sram_clock_$name]
+    set net    [odb::dbNet_create $block sram_clock_${name}_net]
+    $net setSigType CLOCK
+    set pins [lmap pin $sram_clock_pins { $macro findITerm $pin }]
+    set box  [[lindex $pins 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$feeding findITerm X] getNet]
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    dict set sram_buffers $macro $buffer
+    continue
+  }
   set leaves {}
   foreach register $registers {
     set leaf [driver_of [[$register findITerm CLK] getNet]]
@@ -303,7 +355,7 @@ dict for {macro buffer} $sram_buffers {
   foreach size {1 2 4 8} {
     $buffer swapMaster [$db findMaster sg13g2_buf_$size]
     estimate_parasitics -placement
-    set offset [expr {abs([clock_arrival slow [$macro getName]/A_CLK] - [mean_arrival slow $capture_pins])}]
+    set offset [expr {abs([clock_arrival slow [$macro getName]/A_CLK] - [mean_arrival slow $capture_pins] + $sram_clock_advance)}]
     if {![llength $best] || $offset < [lindex $best 1]} {
       set best [list $size $offset]
     }

@@ -151,6 +151,21 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A grade places its spare clusters here, on the legal placement, with the
+# extra cells of each cluster and the spare flops' clock that it sets.
+if {[setting spares 0]} {
+  source flow/spares.tcl
+  set ::spare_extra_kinds [setting spare_extra_kinds $::spare_extra_kinds]
+  set ::spare_flop_clock  [setting spare_flop_clock ""]
+  set centres [plan_spare_clusters]
+  set each    [expr {[dict size $::spare_kinds] + [setting spare_extra_per_cluster 0]}]
+  insert_spare_clusters $centres [expr {[llength $centres] * $each}]
+}
+
 check_placement -verbose -report_file_name $reports/place_check.rpt
 
 # ----------------------------------------------------------------------------

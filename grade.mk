@@ -1,0 +1,164 @@
+# ============================================================================
+# grade.mk : the 160 MHz speed grade of both levels
+# ============================================================================
+# The grade is laid out anew from the release 1.2 RTL, in build folders of
+# its own, with its own constraints (LEVEL_160.func.sdc) and settings
+# (flow/grade_160.tcl). No rule of releases 1.0 to 1.2 reads them.
+
+.PHONY: synth-grade place-grade-tile route-grade-tile grade-tile place-grade-top route-grade-top grade-top
+
+GRADE_LEVEL_bdm_tile_$(GRADE) := bdm_tile
+GRADE_LEVEL_bdm_top_$(GRADE)  := bdm_top
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+
+RTL_bdm_tile_$(GRADE) = $(RTL_bdm_tile)
+RTL_bdm_top_$(GRADE)  = $(RTL_bdm_top_eco2)
+
+GRADE_TILE_LEF  := $(GRADE_TILE)/views/bdm_tile.lef
+GRADE_TILE_LIB  := $(GRADE_TILE)/views/bdm_tile_slow.lib
+GRADE_TILE_LIBS := $(GRADE_TILE)/views/bdm_tile_slow.lib $(GRADE_TILE)/views/bdm_tile_fast.lib
+GRADE_TILE_GDS  := $(GRADE_TILE)/final.gds
+
+synth-grade:      $(GRADE_TILE)/1_synth.v $(GRADE_TOP)/1_synth.v
+place-grade-tile: $(GRADE_TILE)/5_place.odb
+route-grade-tile: $(GRADE_TILE)/7_route.odb
+grade-tile:       $(GRADE_TILE)/final.gds $(GRADE_TILE)/views/views.stamp
+place-grade-top:  $(GRADE_TOP)/5_place.odb
+route-grade-top:  $(GRADE_TOP)/7_route.odb
+grade-top:        $(GRADE_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(GRADE_TILE)/1_synth.hash: FORCE
+	$(call content_hash,$(RTL_bdm_tile_$(GRADE)) $(SYNTH_SCRIPT) constraints/bdm_tile_$(GRADE).func.sdc)
+
+$(GRADE_TOP)/1_synth.hash: build/eco2/src.stamp FORCE
+	$(call content_hash,$(RTL_bdm_top_$(GRADE)) $(SYNTH_SCRIPT) constraints/bdm_top_$(GRADE).func.sdc)
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+GRADE_TILE_SDC := constraints/bdm_tile_$(GRADE).func.sdc
+GRADE_COMMON   := $(FLOW_COMMON) $(GRADE_SETTINGS)
+
+$(GRADE_TILE)/2_floorplan.hash: $(GRADE_TILE)/1_synth.v FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/floorplan.tcl $(GRADE_TILE_SDC))
+
+$(GRADE_TILE)/3_scan.hash: $(GRADE_TILE)/2_floorplan.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/scan.tcl)
+
+$(GRADE_TILE)/4_pdn.hash: $(GRADE_TILE)/3_scan.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/pdn.tcl)
+
+$(GRADE_TILE)/5_place.hash: $(GRADE_TILE)/4_pdn.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/spares.tcl $(GRADE_TILE_SDC))
+
+$(GRADE_TILE)/6_cts.hash: $(GRADE_TILE)/5_place.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/cts.tcl $(GRADE_TILE_SDC))
+
+$(GRADE_TILE)/7_route.hash: $(GRADE_TILE)/6_cts.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/route.tcl $(GRADE_TILE_SDC))
+
+$(GRADE_TILE)/8_finish.hash: $(GRADE_TILE)/7_route.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/finish.tcl $(GRADE_TILE_SDC))
+
+$(GRADE_TILE)/9_views.hash: $(GRADE_TILE)/final.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/views.tcl $(GRADE_TILE_SDC))
+
+$(GRADE_TILE)/2_floorplan.odb: $(GRADE_TILE)/2_floorplan.hash
+	$(call grade_stage,floorplan)
+
+$(GRADE_TILE)/3_scan.odb: $(GRADE_TILE)/3_scan.hash
+	$(call grade_stage,scan)
+
+$(GRADE_TILE)/4_pdn.odb: $(GRADE_TILE)/4_pdn.hash
+	$(call grade_stage,pdn)
+
+$(GRADE_TILE)/5_place.odb: $(GRADE_TILE)/5_place.hash
+	$(call grade_stage,place)
+
+$(GRADE_TILE)/6_cts.odb: $(GRADE_TILE)/6_cts.hash
+	$(call grade_stage,cts)
+
+$(GRADE_TILE)/7_route.odb: $(GRADE_TILE)/7_route.hash
+	$(call grade_stage,route)
+
+$(GRADE_TILE)/final.odb: $(GRADE_TILE)/8_finish.hash
+	$(call grade_stage,finish)
+
+$(GRADE_TILE)/views/views.stamp: $(GRADE_TILE)/9_views.hash
+	$(call grade_views)
+	@for view in bdm_tile.lef bdm_tile_slow.lib bdm_tile_typ.lib bdm_tile_fast.lib; do test -s $(@D)/$$view || exit 1; done
+	@touch $@
+
+$(GRADE_TILE_LEF) $(GRADE_TILE_LIBS): $(GRADE_TILE)/views/views.stamp
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+GRADE_TOP_SDC    := constraints/bdm_top_$(GRADE).func.sdc
+GRADE_TOP_COMMON := $(TOP_COMMON) $(GRADE_SETTINGS)
+
+$(GRADE_TOP)/2_floorplan.hash: $(GRADE_TOP)/1_synth.v $(GRADE_TILE_LEF) FORCE
+	$(call content_hash,$< $(GRADE_TILE_LEF) $(GRADE_TILE_LIB) $(GRADE_TOP_COMMON) flow/top_floorplan.tcl $(GRADE_TOP_SDC))
+
+$(GRADE_TOP)/3_scan.hash: $(GRADE_TOP)/2_floorplan.odb FORCE
+	$(call content_hash,$< $(GRADE_COMMON) flow/scan.tcl)
+
+$(GRADE_TOP)/4_pdn.hash: $(GRADE_TOP)/3_scan.odb FORCE
+	$(call content_hash,$< $(GRADE_TOP_COMMON) flow/top_pdn.tcl)
+
+$(GRADE_TOP)/5_place.hash: $(GRADE_TOP)/4_pdn.odb FORCE
+	$(call content_hash,$< $(GRADE_TILE_LIB) $(GRADE_TOP_COMMON) flow/top_place.tcl flow/top_scan_stitch.tcl flow/spares.tcl $(GRADE_TOP_SDC))
+
+$(GRADE_TOP)/6_cts.hash: $(GRADE_TOP)/5_place.odb FORCE
+	$(call content_hash,$< $(GRADE_TILE_LIBS) $(GRADE_TOP_COMMON) flow/top_cts.tcl $(GRADE_TOP_SDC))
+
+$(GRADE_TOP)/7_route.hash: $(GRADE_TOP)/6_cts.odb FORCE
+	$(call content_hash,$< $(GRADE_TILE_LIBS) $(GRADE_TOP_COMMON) flow/top_route.tcl $(GRADE_TOP_SDC))
+
+$(GRADE_TOP)/8_finish.hash: $(GRADE_TOP)/7_route.odb FORCE
+	$(call content_hash,$< $(GRADE_TILE_LIBS) $(GRADE_TOP_COMMON) flow/top_finish.tcl $(GRADE_TOP_SDC))
+
+$(GRADE_TOP)/2_floorplan.odb: $(GRADE_TOP)/2_floorplan.hash
+	$(call grade_stage,top_floorplan)
+
+$(GRADE_TOP)/3_scan.odb: $(GRADE_TOP)/3_scan.hash
+	$(call grade_stage,scan)
+
+$(GRADE_TOP)/4_pdn.odb: $(GRADE_TOP)/4_pdn.hash
+	$(call grade_stage,top_pdn)
+
+$(GRADE_TOP)/5_place.odb: $(GRADE_TOP)/5_place.hash
+	$(call grade_stage,top_place)
+
+$(GRADE_TOP)/6_cts.odb: $(GRADE_TOP)/6_cts.hash
+	$(call grade_stage,top_cts)
+
+$(GRADE_TOP)/7_route.odb: $(GRADE_TOP)/7_route.hash
+	$(call grade_stage,top_route)
+
+$(GRADE_TOP)/final.odb: $(GRADE_TOP)/8_finish.hash
+	$(call grade_stage,top_finish)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+$(GRADE_TILE)/8_gds.hash: $(GRADE_TILE)/final.odb FORCE
+	$(call content_hash,$(GRADE_TILE)/final.def flow/merge_gds.py)
+
+$(GRADE_TILE)/final.gds: $(GRADE_TILE)/8_gds.hash
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(PYTHON) flow/merge_gds.py --def $(@D)/final.def --top bdm_tile --out $@ \
+	  --report $(@D)/reports/final_gds.rpt 2>&1 | tee $(@D)/logs/8_gds.log
+	@test -s $@
+
+$(GRADE_TOP)/8_gds.hash: $(GRADE_TOP)/final.odb $(GRADE_TILE_GDS) FORCE
+	$(call content_hash,$(GRADE_TOP)/final.def $(GRADE_TILE_LEF) $(GRADE_TILE_GDS) flow/top_merge_gds.py)
+
+$(GRADE_TOP)/final.gds: $(GRADE_TOP)/8_gds.hash
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(PYTHON) flow/top_merge_gds.py --def $(@D)/final.def --top bdm_top --tile-lef $(GRADE_TILE_LEF) \
+	  --tile-gds $(GRADE_TILE_GDS) --out $@ --report $(@D)/reports/final_gds.rpt 2>&1 | tee $(@D)/logs/8_gds.log
+	@test -s $@
