@@ -89,14 +89,14 @@ build/bdm_top_eco2/1_synth.v: build/bdm_top_eco2/1_synth.hash
 # ----------------------------------------------------------------------------
 # A grade's level is built in a folder of its own (build/LEVEL_GRADE) from
 # the grade's constraints and settings; the module keeps its name.
-build/bdm_tile_$(GRADE)/1_synth.v build/bdm_top_$(GRADE)/1_synth.v: build/%/1_synth.v: build/%/1_synth.hash
+$(GRADE_TILE)/1_synth.v $(GRADE_TOP)/1_synth.v: %/1_synth.v: %/1_synth.hash
 	@mkdir -p $(@D)/logs
-	GRADE=$(GRADE) $(SYNTH) $(SYNTH_SCRIPT) $(GRADE_LEVEL_$*) $(@D) $(RTL_$*) 2>&1 | tee $(@D)/logs/1_synth.log
+	GRADE=$(GRADE) $(SYNTH) $(SYNTH_SCRIPT) $(GRADE_LEVEL_$(notdir $*)) $(@D) $(RTL_$(notdir $*)) 2>&1 | tee $(@D)/logs/1_synth.log
 
 # grade_stage SCRIPT: one layout stage of a grade level
 define grade_stage
 	@mkdir -p $(@D)/logs
-	LEVEL=$(GRADE_LEVEL_$(notdir $(@D))) GRADE=$(GRADE) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(@D) \
+	LEVEL=$(GRADE_LEVEL_$(notdir $(@D))) GRADE=$(GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(@D) \
 	  $(PNR) -exit -no_init -no_splash -threads 4 -log $(@D)/logs/$(basename $(@F)).log flow/$(1).tcl
 endef
 
@@ -104,7 +104,7 @@ endef
 define grade_views
 	@mkdir -p $(@D) $(GRADE_TILE)/logs
 	for corner in slow typ fast; do \
-	  LEVEL=bdm_tile GRADE=$(GRADE) BUILD_DIR=$(GRADE_TILE) VIEW_CORNER=$$corner $(PNR) -exit -no_init -no_splash -threads 4 \
+	  LEVEL=bdm_tile GRADE=$(GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS) BUILD_DIR=$(GRADE_TILE) VIEW_CORNER=$$corner $(PNR) -exit -no_init -no_splash -threads 4 \
 	    -log $(GRADE_TILE)/logs/9_views_$$corner.log flow/views.tcl || exit 1; \
 	done
 endef
