@@ -162,3 +162,44 @@ $(GRADE_TOP)/final.gds: $(GRADE_TOP)/8_gds.hash
 	$(PYTHON) flow/top_merge_gds.py --def $(@D)/final.def --top bdm_top --tile-lef $(GRADE_TILE_LEF) \
 	  --tile-gds $(GRADE_TILE_GDS) --out $@ --report $(@D)/reports/final_gds.rpt 2>&1 | tee $(@D)/logs/8_gds.log
 	@test -s $@
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+# Each macro's clock pin must lead its capture registers by the grade's
+# window in the routed layout. The negative case narrows the window to
+# 0.9 to 1.0 ns, which the check must fail (exit 1).
+.PHONY: sram-lead-grade sram-lead-grade-negative
+
+grade_lead = LEVEL=$(1) GRADE=$(GRADE) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(2) $(3) \
+  $(PNR) -exit -no_init -no_splash -threads 4 -log $(2)/logs/sram_lead.log flow/sram_offsets.tcl > /dev/null
+
+sram-lead-grade: $(GRADE_TILE)/final.odb $(GRADE_TOP)/final.odb
+	$(call grade_lead,bdm_tile,$(GRADE_TILE)) || { tail -3 $(GRADE_TILE)/reports/final_sram_lead.rpt; exit 1; }
+	$(call grade_lead,bdm_top,$(GRADE_TOP)) || { tail -3 $(GRADE_TOP)/reports/final_sram_lead.rpt; exit 1; }
+	cat $(GRADE_TILE)/reports/final_sram_lead.rpt $(GRADE_TOP)/reports/final_sram_lead.rpt
+
+sram-lead-grade-negative: $(GRADE_TILE)/final.odb
+	@mkdir -p build/checks/sram_lead_negative/reports build/checks/sram_lead_negative/logs
+	cp $(GRADE_TILE)/final.odb $(GRADE_TILE)/final.spef build/checks/sram_lead_negative/
+	$(call grade_lead,bdm_tile,build/checks/sram_lead_negative,LEAD_WINDOW="0.9 1.0"); status=$$?; \
+	  tail -2 build/checks/sram_lead_negative/reports/final_sram_lead.rpt; \
+	  if [ $$status -ne 1 ]; then echo "narrow window: exit $$status where the check must give 1"; exit 1; fi; \
+	  echo "narrow window: failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Trial
+# ----------------------------------------------------------------------------
+# The 1.2 RTL synthesized at 6.25 ns and placed on the 1.x floorplans with
+# the 1.x flow, under the grade's constraints and none of its settings, in
+# build/trial_160. The top reads the grade tile's views, which alone are
+# timed at 6.25 ns, and never rebuilds them.
+.PHONY: trial-grade
+TRIAL := build/trial_160
+
+trial-grade:
+	@mkdir -p $(TRIAL) && : > $(TRIAL)/no_settings.tcl
+	$(MAKE) --no-print-directory GRADE_TILE=$(TRIAL)/bdm_tile_$(GRADE) GRADE_SETTINGS=$(TRIAL)/no_settings.tcl \
+	  $(TRIAL)/bdm_tile_$(GRADE)/5_place.odb
+	$(MAKE) --no-print-directory GRADE_TOP=$(TRIAL)/bdm_top_$(GRADE) GRADE_SETTINGS=$(TRIAL)/no_settings.tcl \
+	  -o $(GRADE_TILE)/views/views.stamp $(TRIAL)/bdm_top_$(GRADE)/5_place.odb

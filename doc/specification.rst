@@ -1080,3 +1080,214 @@ port list in the Interface Specification. The counts for the tile and die as
 built are given in the Starflower-BDM Floorplan, section 3.2. The south
 channel stays the tightest edge there, with 126 signals on 166 tracks (76%)
 and the two clocks on TopMetal1.
+
+
+13 The 160 MHz Grade
+====================
+
+The 160 MHz grade is release 2.0. It has the function, registers, ports,
+memories and outlines of release 1.2 and is laid out anew from the 1.2 RTL
+at a core clock of 6.25 ns. Each beamlet is then sampled at
+2 x 160 / 16 = 20 MS/s. Releases 1.0 to 1.2 stay as they are and keep their
+own constraints. The grade's limits, its two configurations
+(``bdm_tile_160`` and ``bdm_top_160``), its constraints and its layout
+settings are files of its own, and the modules keep their names.
+
+13.1 Clocks and ports
+---------------------
+
+The clocks of the grade are given in the following table. Uncertainty, OCV
+and the hold corner are those of section 11.
+
+=====  ===========  ============  ===============================
+Clock  func period  shift period  Relation
+=====  ===========  ============  ===============================
+clk    6.25 ns      40 ns         core
+aclk   12.5 ns      40 ns         divided from clk, phase aligned
+=====  ===========  ============  ===============================
+
+The neighbours keep their timing in absolute time, so every inside share
+shrinks by the whole 1.049 ns of the shorter period (2.098 ns on ``aclk``).
+The inside share is the period less the outside delay and the 0.22 ns of
+setup uncertainty. The ports at 160 MHz are given in the following table.
+
+===================================  ========  =========  ======  ======
+Port group                           Clock     Outside    Inside  1.x
+===================================  ========  =========  ======  ======
+``smp_*`` samples, in                clk       2.9 ns     3.13    4.18
+``pix_ready``, in                    clk       3.3 ns     2.73    3.78
+``pix_*``, out                       clk       3.3 ns     2.73    3.78
+``defl_*`` scan position, out        clk       4.0 ns     2.03    3.08
+``rst_n``, ``test_mode``, scan       clk       1.25 ns    4.78    5.62
+``s_axi_*``, in and out              aclk      7.3 ns     4.98    7.08
+``aresetn``                          aclk      2.5 ns     9.78    11.46
+===================================  ========  =========  ======  ======
+
+Reset, test and scan ports keep 20% of the period outside, as in 1.x,
+because they run on across the arm to the tile pins. Every other figure of
+release 1.2 stands: the outlines (section 12.1), 56% utilization as sized,
+plain channels of at most 40 um, IR drop within 2.0% in the tile and 1.0%
+at the top, the routing layers and grids, a rescan latency of exactly 14
+cycles, 2,000 records per 1,000 cycles at a dwell of 4, and one set of tile
+port budgets for all four placements.
+
+13.2 SRAM read and capture clock
+--------------------------------
+
+The SRAM read sets the pace. The kit's slow tables give the
+RM_IHPSG13_2P_256x32 a clock-to-output of 5.25 ns to 5.57 ns and the
+RM_IHPSG13_2P_256x16 0.18 ns less. With the 5% derate the 256x32 takes
+5.52 ns to 5.85 ns, against the 6.25 - 0.22 = 6.03 ns that the period
+leaves. The scan flop that captures the data needs 0.11 ns to 0.32 ns of
+setup at the slow corner, and the wire from the macro pin about 0.05 ns, so
+a capture register clocked with its macro misses by up to
+5.85 + 0.05 + 0.32 - 6.03 = 0.19 ns at the worst entry of the tables. The
+1.2 tile's worst path, a de-skew read with +0.951 ns at 7.299 ns, would have
+-0.098 ns at 6.25 ns. Low clock slew and load at the macros therefore do not
+close the read alone.
+
+Each SRAM is therefore clocked ahead of the registers that capture its read
+data. The clock pins of every macro lead the mean clock arrival of its
+capture registers by 0.25 ns to 0.85 ns at the slow corner, and the flow
+aims at 0.70 ns. The macro's clock buffer is fed from the point of the
+ungated register tree, within 600 um of the macro, whose arrival plus one
+buffer comes nearest to that aim, and is then sized to it. The capture cell
+stays the scan flop, so the chains are unchanged. The lead is held in the
+routed layout with extracted wires by ``make sram-lead-grade``, which fails
+on any macro outside the window.
+
+The lead is taken from the stage behind the capture registers, which is
+launched by them and captured by ordinary registers. That stage has
+6.03 - 0.85 = 5.18 ns at the window's upper end. It covers the interpolation
+at R+2 behind the de-skew reads, the merge behind the window reads, and the
+queue's use of its captured position and mask words.
+
+13.3 SRAM inputs and hold
+-------------------------
+
+A macro that is clocked early gives its inputs that much less time and that
+much more hold. The enables need the most setup in the slow tables
+(``MEN`` and ``WEN`` 0.85 ns, ``REN`` 0.46 ns), while address and data may
+arrive after the edge (setup of -0.20 ns and -0.16 ns at most). An enable
+therefore has 6.03 - 0.85 - 0.85 = 4.33 ns from its register at the
+window's upper end, and address and data have more. At the fast corner the
+inputs need up to 0.64 ns of hold on the address, 0.46 ns on data and mask
+and 0.49 ns on the enables. The lead at the fast corner (about a third of
+the slow one) counts toward that, so the flow pads fewer inputs with delay
+cells than in 1.x. The capture registers see the macro's fast clock to
+output of at least 1.91 ns, far above their hold.
+
+13.4 Tile port budgets
+----------------------
+
+The tile keeps one set of port budgets for all four placements, with 60%
+of the period outside, which is 3.75 ns outside and 2.5 ns inside at 6.25 ns
+(4.379 ns and 2.92 ns in 1.x). Every tile input is registered at the tile
+edge and every output comes from a register, so the inside share holds a
+port buffer, the wire to the edge register and its setup. In release 1.2 the
+largest outside share was 4.131 ns, at ``rec_valid`` of ``u_tile3``, which
+exceeds 3.75 ns. The grade must bring it under 3.75 ns by placement alone,
+since every crossing is register to register. Flat timing at 6.25 ns with
+extracted parasitics checks the outside share of every tile pin in all four
+placements.
+
+13.5 Rescan loop
+----------------
+
+The loop keeps the cycles of section 12.3. The testbenches require a
+rescan latency of exactly 14 cycles, the tile's flag at R+11 and each record
+two cycles after ``rec_ready``, so the two spare cycles of the loop are not
+available to the grade and no stage can be added on these paths. The two
+cycles that leave the tile or the reduction have the following budgets at
+6.25 ns.
+
+=====  ==================================================  ==============
+Cycle  Path                                                Budget
+=====  ==================================================  ==============
+R+11   tile flag register, flag pin, top reduction         2.5 ns inside,
+       register                                            3.75 ns outside
+R+12   reduction register, beamlet enables, request and    6.03 ns
+       pre-emption decision, decision register
+=====  ==================================================  ==============
+
+The R+12 stage lies wholly at the top's centre, beside the flag pins of the
+four tiles. Release 1.2 added one level of AND gates to it (section 12.3).
+
+13.6 Scan position, pixel and AXI ports
+---------------------------------------
+
+The scan position has 2.03 ns from its register to the north edge, of which
+the wire across half the die takes the most. The ``defl_*`` registers are
+placed at the north end of the scan generator, as in 1.x. The pixel port
+has 2.73 ns each way at the east edge, and its output skid buffer registers
+every output. The AXI4-Lite port keeps 4.98 ns inside on ``aclk``, and its
+requests reach the register file over a full ``clk`` cycle, as in 1.x.
+
+13.7 Trial
+----------
+
+The 1.2 RTL was synthesized at 6.25 ns and placed on the 1.x floorplans with
+the 1.x flow, scan, clock gates, OCV and uncertainty, under the grade's
+constraints and none of its settings (``make trial-grade``, run record
+grade_trial_01). The worst setup slack by class at the slow corner, with
+ideal clocks and ``test_mode`` held at 0 as sign-off holds it, is given in
+the following table.
+
+==========================================  ======  ======  ==============================
+Class                                       Tile    Top     Worst path
+==========================================  ======  ======  ==============================
+SRAM reads                                  +0.126  +0.158  window read into its capture
+SRAM inputs                                 +4.159  +3.372  read enables into ``B_MEN``
+tile ports, tile side and top side         +1.057  +1.342  ``smp_data``, ``rec_valid``
+rescan loop (flag pins, R+11)                       +4.009  ``u_tile1/flag_valid``
+top logic (R+12 and scan generator)                 +0.445  delay line to slot table
+tile logic                                  +0.075          ``dwell`` into the SNR count
+AXI                                                 +1.117  request address to
+                                                            QUEUE_DROPS
+scan position                                       +0.572  ``defl_x[1]``
+pixel output                                        +0.848  ``pix_ready`` into the skid
+==========================================  ======  ======  ==============================
+
+Every class met its period at placement with ideal clocks. Laid out to
+the end with the 1.x clock tree, the grade missed on the SRAM reads alone:
+the 1.x method of hanging each macro on its captures' leaf found no free
+leaf feeder in the tile's new tree, and the top's queue reads, balanced
+with their captures, missed by 0.060 ns at 22 endpoints after routing.
+
+13.8 Plan by class
+------------------
+
+The fixes follow the classes of the trial, each at its cause.
+
+==============  ===========================================================
+Class           Plan
+==============  ===========================================================
+SRAM reads      clock each macro 0.25 ns to 0.85 ns ahead of its capture
+                registers (section 13.2), at both levels
+SRAM inputs     accept the lead's cost (section 13.3), no change
+tile ports      none beyond the 1.x pin plan; flat timing holds the
+                3.75 ns outside share in all four placements
+rescan loop     none, the 1.x placement of the reduction at the centre
+top logic       timing repair of the flow, no RTL change
+AXI             none
+scan position   none, the registers stay at the north end
+pixel output    none
+==============  ===========================================================
+
+No RTL change is planned, because no class needs one, so the grade's
+netlists are compared with the 1.2 RTL itself. Synthesis keeps the 1.x
+settings, since its slack before layout (-0.478 ns in the tile and
+-0.537 ns at the top, with ideal clocks and wires by fanout) is made up by
+the layout's repair. The grade's flow places spare cells from placement on
+(section 13.9).
+
+13.9 Spare cells
+----------------
+
+Each level places spare clusters at placement, on the legal placement, so
+that every logic cell has a spare of every kind within about 150 um. Each
+cluster holds one cell of each of the nine kinds of release 1.1, a second
+AND2 and a second inverter, because the 1.2 change used those two kinds and
+left 1,095 logic cells beyond 150 um of an unused AND2. The spare flops are
+clocked from the tree built after them, and every other spare input is
+tied low.

@@ -11,12 +11,13 @@ file mkdir $reports
 # Speed grade
 # ----------------------------------------------------------------------------
 # A speed grade has its own constraints (LEVEL_GRADE.func.sdc) and its own
-# settings file. A setting that the grade leaves out keeps the value that
-# the stage script gives.
+# settings file (GRADE_SETTINGS may name another, such as an empty one for
+# a trial). A setting that the grade leaves out keeps the value that the
+# stage script gives.
 set grade          [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set grade_settings {}
 if {$grade ne ""} {
-  source flow/grade_$grade.tcl
+  source [expr {[info exists ::env(GRADE_SETTINGS)] ? $::env(GRADE_SETTINGS) : "flow/grade_$grade.tcl"}]
 }
 
 proc setting {name default} {

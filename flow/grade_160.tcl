@@ -13,6 +13,10 @@ set grade_settings [dict create]
 dict set grade_settings sram_clock_advance 0.70
 dict set grade_settings sram_feed_reach    600.0
 
+# Every macro's clock pin must lead the mean of its capture registers by
+# this much in the routed layout, with extracted wires.
+dict set grade_settings sram_clock_lead_window {0.25 0.85}
+
 
 # ----------------------------------------------------------------------------
 # Placement

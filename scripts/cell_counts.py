@@ -24,6 +24,7 @@ FILLER = re.compile(r"^sg13g2_(fill|decap)_")
 
 # Kinds of inserted cells, by instance name, first match wins
 NAME_KINDS = [
+    ("spare cells", re.compile(r"^spare_")),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clk_|aclk_|sram_clock_)")),
     ("reset and scan-enable trees", re.compile(r"^(reset_tree_|scan_en_tree_)")),
     ("hold buffers", re.compile(r"^hold\d")),
