@@ -6,7 +6,7 @@
 # second patch in eco/, applied after the 1.1 patch to a copy under
 # build/eco2/src.
 
-.PHONY: eco2-src eco2-patch check-start-eco
+.PHONY: eco2-src eco2-patch check-start-eco check-eco2
 
 ECO2_PATCH := eco/drops_clear.patch
 ECO2_SRC   := build/eco2/src
@@ -114,6 +114,13 @@ $(ECO2_TOP)/final.gds: $(ECO2_TOP)/8_gds.hash
 
 .PHONY: eco2-top
 eco2-top: $(ECO2_TOP)/final.gds
+
+# The release 1.2 top must rebuild as the clean build of the release commit
+# made it, byte for byte; its tile is that of 1.1.
+RELEASE_ECO2_TOP_SHA := 7d38544cc1b4d8cdfd6ff31c259bace4697c94695a14553a84fcb387ca004ab6
+
+check-eco2: $(ECO2_TOP)/final.def
+	scripts/check_sha256.sh $(ECO2_TOP)/final.def $(RELEASE_ECO2_TOP_SHA)
 
 # ----------------------------------------------------------------------------
 # Spare table after the change

@@ -9,6 +9,7 @@ can't be read.
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -220,7 +221,7 @@ def check_keepouts(design, masters, macros, targets, misses):
         misses.append(f"{inside - 5} more cells sit in macro keep-outs")
 
 
-def check_utilization(design, masters, targets, misses, figures):
+def check_utilization(design, masters, targets, misses, figures, spares=None):
     if not design["rows"]:
         misses.append("no rows")
         return
@@ -232,7 +233,8 @@ def check_utilization(design, masters, targets, misses, figures):
     if not targets["utilization"]:
         core = sum(row[2] * row[3] * 3.78 for row in design["rows"])
     area = 0.0
-    for part in design["components"].values():
+    spare_area = 0.0
+    for name, part in design["components"].items():
         master = masters.get(part["master"])
         if master is None:
             misses.append(f"no LEF size for {part['master']}")
@@ -241,17 +243,23 @@ def check_utilization(design, masters, targets, misses, figures):
             continue
         if not targets["utilization"] and part["master"] in targets["macro_orientation"]:
             continue
+        if spares and fnmatch.fnmatchcase(name, spares):
+            spare_area += master["size"][0] * master["size"][1]
+            continue
         area += master["size"][0] * master["size"][1]
     utilization = area / core
     figures["utilization_pct"] = round(100 * utilization, 1)
+    if spares:
+        figures["spare_area_pct"] = round(100 * spare_area / core, 1)
     if targets["utilization"]:
         planned, tolerance = targets["utilization"]
         if abs(utilization - planned) > tolerance:
             misses.append(f"utilization {utilization:.3f}, planned {planned} within {tolerance}")
 
 
-def check_chains(design, masters, targets, misses, figures):
-    flops = {name for name, part in design["components"].items() if SCAN_FLOP.match(part["master"])}
+def check_chains(design, masters, targets, misses, figures, spares=None):
+    flops = {name for name, part in design["components"].items()
+             if SCAN_FLOP.match(part["master"]) and not (spares and fnmatch.fnmatchcase(name, spares))}
     plain = [name for name, part in design["components"].items() if re.match(r"^sg13g2_dfrbp", part["master"])]
     if plain:
         misses.append(f"{len(plain)} flops were not swapped for scan flops (first: {plain[0]})")
@@ -354,6 +362,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--spares", help="instance pattern of spare cells, which are left out of the utilization "
+                        "and need no chain")
     arguments = parser.parse_args()
 
     targets = TARGETS[arguments.level]
@@ -372,8 +382,8 @@ def main():
         check_pins(design, targets, misses)
         macros = check_macros(design, masters, targets, misses)
         check_keepouts(design, masters, macros, targets, misses)
-        check_utilization(design, masters, targets, misses, figures)
-        check_chains(design, masters, targets, misses, figures)
+        check_utilization(design, masters, targets, misses, figures, arguments.spares)
+        check_chains(design, masters, targets, misses, figures, arguments.spares)
         check_flow_layers(arguments.level, arguments.flow_dir, targets, misses)
     except (Unreadable, OSError, KeyError, ValueError, TypeError) as fault:
         print(f"FLOORPLAN CHECK ERROR {arguments.level}: {fault}")

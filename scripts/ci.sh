@@ -31,8 +31,9 @@ step() {
 step tests python3 -m pytest -q tests
 step antenna_negative make antenna-strict-negative
 
-# Function: design, bench, mutants and, from RTL freeze on, coverage
-step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function"
+# Function: design and bench of the frozen 1.0 top; its mutation draw and
+# coverage are left to the 160 MHz grade's top, which has the 1.2 RTL
+step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench --out $out/signoff_function"
 step function_tile bash -c "signoff run signoff/bdm_tile.toml --only design,bench --out $out/signoff_function_tile"
 
 # Tile through placement, its netlist against the RTL, its floorplan targets
@@ -58,6 +59,18 @@ step eco2_model bash -c "cd build/eco2/src && PYTHONPATH=. python3 -m pytest -q 
 step function_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --only design,bench,mutants,coverage --out $out/signoff_function_eco2"
 step synth_eco2 make build/bdm_top_eco2/1_synth.v
 step early_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --early build/bdm_top_eco2/1_synth.v --out $out/signoff_early_eco2"
+
+# Release 2.0, the 160 MHz grade: function of both levels, the top's draw
+# and coverage, the tile through placement with its equivalence, floorplan
+# and early checks, and the top's early check on its netlist
+step function_grade bash -c "signoff run signoff/bdm_top_160.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function_grade"
+step function_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --only lock,design,bench --out $out/signoff_function_grade_tile"
+step place_grade_tile make place-grade-tile
+step equiv_grade_tile make equiv-grade-tile
+step floorplan_grade_tile python3 scripts/check_floorplan.py bdm_tile build/bdm_tile_160/5_place.def --spares 'spare_*'
+step early_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --early build/bdm_tile_160/5_place.def --out $out/signoff_early_grade_tile"
+step synth_grade_top make build/bdm_top_160/1_synth.v
+step early_grade_top bash -c "signoff run signoff/bdm_top_160.toml --early build/bdm_top_160/1_synth.v --out $out/signoff_early_grade_top"
 
 echo
 for name in "${failures[@]}"; do

@@ -14,7 +14,7 @@ SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 FLOPS = [("f0", 975000, 11340), ("f1", 975000, 30240), ("f2", 975000, 200340), ("f3", 975000, 250740)]
 
 
-def layout(pin_y=0, window_orient="N", broken_chain=False, cell_in_halo=False):
+def layout(pin_y=0, window_orient="N", broken_chain=False, cell_in_halo=False, spare_flop=False):
     rows = "\n".join(f"ROW ROW_{index} CoreSite 0 {index * 3780} N DO 2083 BY 1 STEP 480 0 ;" for index in range(100))
     flops = list(FLOPS)
     if cell_in_halo:
@@ -24,6 +24,8 @@ def layout(pin_y=0, window_orient="N", broken_chain=False, cell_in_halo=False):
         "- deskew1 RM_IHPSG13_2P_256x16_c2_bm_bist + FIXED ( 460000 20000 ) FS ;",
         f"- window RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 250000 220000 ) {window_orient} ;",
     ] + [f"- {name} sg13g2_sdfrbpq_1 + PLACED ( {x} {y} ) N ;" for name, x, y in flops]
+    if spare_flop:
+        components.append("- spare_c00_flop_0 sg13g2_sdfrbpq_1 + PLACED ( 975000 300000 ) N ;")
     pins = []
     for index, name in enumerate(["clk", "scan_en", "scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]):
         y = pin_y if name == "scan_out[1]" else 0
@@ -48,11 +50,11 @@ def layout(pin_y=0, window_orient="N", broken_chain=False, cell_in_halo=False):
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
 
 
-def run_check(tmp_path, text):
+def run_check(tmp_path, text, *options):
     path = tmp_path / "placed.def"
     path.write_text(text)
-    result = subprocess.run([sys.executable, str(SCRIPT), "bdm_tile", str(path), "--flow-dir", str(ROOT / "flow")],
-                            capture_output=True, text=True)
+    result = subprocess.run([sys.executable, str(SCRIPT), "bdm_tile", str(path), "--flow-dir", str(ROOT / "flow"),
+                             *options], capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -72,6 +74,15 @@ def test_bad_layout_fails(tmp_path, fault, words):
     code, output = run_check(tmp_path, layout(**fault))
     assert code == 1, output
     assert words in output
+
+
+def test_spare_flop_needs_no_chain_only_when_named(tmp_path):
+    code, output = run_check(tmp_path, layout(spare_flop=True))
+    assert code == 1, output
+    assert "1 scan flops are on no chain" in output
+    code, output = run_check(tmp_path, layout(spare_flop=True), "--spares", "spare_*")
+    assert code == 0, output
+    assert "spare_area_pct" in output
 
 
 def test_unreadable_layout_is_an_error(tmp_path):
