@@ -55,11 +55,11 @@ set_output_delay {*}$core_outside -max 4.0 [get_ports {defl_*}]
 set_output_delay {*}$core_outside -min 0   [get_ports {defl_*}]
 
 # Reset, test controls and scan chains
-# These run across the arm to the tiles' own ports, where 60% of the period
-# is already spent outside the tile, so the top's outside takes 20% and the
-# wires across the arm get the rest. In test mode rst_n passes its
-# synchroniser straight to the tiles.
-set test_outside_time [expr {0.20 * $core_period}]
+# These run across the arm to the tiles' own ports. The outside keeps the
+# 1.459 ns of 1.x (20% of 7.299 ns) in absolute time, as every neighbour
+# does in this grade. In test mode rst_n passes its synchroniser straight
+# to the tiles.
+set test_outside_time 1.459
 set_input_delay  {*}$core_outside -max $test_outside_time [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0                  [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max $test_outside_time [get_ports {scan_out[*]}]
@@ -72,9 +72,9 @@ set axi_outside [at_mean_arrival aclk]
 
 # Reset
 # In test mode aresetn passes its synchroniser straight to core-clock
-# registers, so it keeps 20% of the AXI period outside and leaves a core
-# period for that path.
-set_input_delay {*}$axi_outside -max [expr {0.20 * $axi_period}] [get_ports aresetn]
+# registers. It keeps the 2.919 ns outside of 1.x (20% of 14.598 ns) and
+# leaves a core period for that path.
+set_input_delay {*}$axi_outside -max 2.919 [get_ports aresetn]
 set_input_delay {*}$axi_outside -min 0                           [get_ports aresetn]
 
 # Register port

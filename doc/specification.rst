@@ -845,7 +845,8 @@ arrival plus the tile's insertion delay, taken from the tile's timing views as
 the mean of their shortest and longest clock paths. The top registers that talk
 to a tile are then clocked with the tile's port registers, and ``aclk`` is
 matched to ``clk``. Each SRAM clock pin is balanced with the registers that
-capture its outputs. The uncertainty is 220 ps for setup and 50 ps for hold.
+capture its outputs, except in the 160 MHz grade, where it leads them
+(section 13.2). The uncertainty is 220 ps for setup and 50 ps for hold.
 
 
 12 Sizes and Margins
@@ -1109,7 +1110,10 @@ aclk   12.5 ns      40 ns         divided from clk, phase aligned
 The neighbours keep their timing in absolute time, so every inside share
 shrinks by the whole 1.049 ns of the shorter period (2.098 ns on ``aclk``).
 The inside share is the period less the outside delay and the 0.22 ns of
-setup uncertainty. The ports at 160 MHz are given in the following table.
+setup uncertainty. As in 1.x, every port delay counts from the mean clock
+arrival at the level's own registers, so the clock's insertion delay is
+not taken from these shares. The ports at 160 MHz are given in the
+following table.
 
 ===================================  ========  =========  ======  ======
 Port group                           Clock     Outside    Inside  1.x
@@ -1118,13 +1122,13 @@ Port group                           Clock     Outside    Inside  1.x
 ``pix_ready``, in                    clk       3.3 ns     2.73    3.78
 ``pix_*``, out                       clk       3.3 ns     2.73    3.78
 ``defl_*`` scan position, out        clk       4.0 ns     2.03    3.08
-``rst_n``, ``test_mode``, scan       clk       1.25 ns    4.78    5.62
+``rst_n``, ``test_mode``, scan       clk       1.459 ns   4.57    5.62
 ``s_axi_*``, in and out              aclk      7.3 ns     4.98    7.08
-``aresetn``                          aclk      2.5 ns     9.78    11.46
+``aresetn``                          aclk      2.919 ns   9.36    11.46
 ===================================  ========  =========  ======  ======
 
-Reset, test and scan ports keep 20% of the period outside, as in 1.x,
-because they run on across the arm to the tile pins. Every other figure of
+Reset, test and scan ports keep the outside times of 1.x (20% of the 1.x
+periods) in absolute time, like the other neighbours. Every other figure of
 release 1.2 stands: the outlines (section 12.1), 56% utilization as sized,
 plain channels of at most 40 um, IR drop within 2.0% in the tile and 1.0%
 at the top, the routing layers and grids, a rescan latency of exactly 14
@@ -1137,7 +1141,7 @@ port budgets for all four placements.
 The SRAM read sets the pace. The kit's slow tables give the
 RM_IHPSG13_2P_256x32 a clock-to-output of 5.25 ns to 5.57 ns and the
 RM_IHPSG13_2P_256x16 0.18 ns less. With the 5% derate the 256x32 takes
-5.52 ns to 5.85 ns, against the 6.25 - 0.22 = 6.03 ns that the period
+5.51 ns to 5.85 ns, against the 6.25 - 0.22 = 6.03 ns that the period
 leaves. The scan flop that captures the data needs 0.11 ns to 0.32 ns of
 setup at the slow corner, and the wire from the macro pin about 0.05 ns, so
 a capture register clocked with its macro misses by up to
@@ -1147,20 +1151,30 @@ a capture register clocked with its macro misses by up to
 close the read alone.
 
 Each SRAM is therefore clocked ahead of the registers that capture its read
-data. The clock pins of every macro lead the mean clock arrival of its
-capture registers by 0.25 ns to 0.85 ns at the slow corner, and the flow
-aims at 0.70 ns. The macro's clock buffer is fed from the point of the
-ungated register tree, within 600 um of the macro, whose arrival plus one
-buffer comes nearest to that aim, and is then sized to it. The capture cell
-stays the scan flop, so the chains are unchanged. The lead is held in the
-routed layout with extracted wires by ``make sram-lead-grade``, which fails
-on any macro outside the window.
+data. Every capture register of a macro is clocked 0.25 ns to 0.85 ns after
+the macro's clock pins at the slow corner, the earliest capture register
+counting for setup and the latest for hold, and the flow aims the mean at
+0.70 ns. The lead is made on the macro's side. The macro's clock buffer is
+fed from the point of the ungated register tree, within 600 um of the
+macro, whose arrival plus one buffer comes nearest to that aim, and is then
+sized to it. The capture registers stay on the register tree with every
+other register, and the capture cell stays the scan flop, so the chains are
+unchanged. ``make sram-lead-grade`` holds the routed layout to the window
+with extracted wires and fails on any capture register outside it.
 
-The lead is taken from the stage behind the capture registers, which is
-launched by them and captured by ordinary registers. That stage has
-6.03 - 0.85 = 5.18 ns at the window's upper end. It covers the interpolation
-at R+2 behind the de-skew reads, the merge behind the window reads, and the
-queue's use of its captured position and mask words.
+Because the captures are not clocked late, the stage behind them keeps the
+whole 6.03 ns. It covers the interpolation at R+2 behind the de-skew reads,
+the merge behind the window reads, and the queue's use of its captured
+position and mask words. The lead's cost falls on the macros' inputs
+instead (section 13.3). Had the captures been delayed, that stage would
+have had 6.03 - 0.85 = 5.18 ns at the window's upper end, and the records
+of section 13.10 give its slack against both figures.
+
+A tile view writes the shortest and longest clock paths to any sink, and
+with a leading macro the shortest is now a macro clock pin. The top
+therefore aims its registers at the tile pins' arrival plus the tile's
+longest clock path, in place of the mean of the two that section 11 uses,
+so that the top's registers stay in step with the tile's port registers.
 
 13.3 SRAM inputs and hold
 -------------------------
@@ -1182,14 +1196,22 @@ output of at least 1.91 ns, far above their hold.
 
 The tile keeps one set of port budgets for all four placements, with 60%
 of the period outside, which is 3.75 ns outside and 2.5 ns inside at 6.25 ns
-(4.379 ns and 2.92 ns in 1.x). Every tile input is registered at the tile
-edge and every output comes from a register, so the inside share holds a
-port buffer, the wire to the edge register and its setup. In release 1.2 the
-largest outside share was 4.131 ns, at ``rec_valid`` of ``u_tile3``, which
-exceeds 3.75 ns. The grade must bring it under 3.75 ns by placement alone,
-since every crossing is register to register. Flat timing at 6.25 ns with
-extracted parasitics checks the outside share of every tile pin in all four
-placements.
+(4.379 ns and 2.92 ns in 1.x). The tile's own constraints charge the 0.22 ns
+of uncertainty inside, so a tile path from a pin to its edge register has
+2.28 ns, and a crossing from register to register has 6.03 ns in flat
+timing. Every tile input is registered at the tile edge and every output
+comes from a register, so the inside share holds a port buffer, the wire to
+the edge register and its setup.
+
+In release 1.2 the largest outside share was 4.131 ns, at ``rec_valid`` of
+``u_tile3``, which exceeds 3.75 ns. Its cause is the wire from the tile's
+pin window to the merge's record registers at the top's centre and the
+logic in front of them. The grade lays the top out anew at 6.25 ns, so the
+placer and repair see the tighter budget, and flat timing at 6.25 ns with
+extracted parasitics checks the outside share of every tile pin in all
+four placements. Should a pin still exceed 3.75 ns, its receiving registers
+are fenced beside the tile's pin window, as the centre sample register is
+fenced in the arm (Starflower-BDM Floorplan, section 2.1).
 
 13.5 Rescan loop
 ----------------
@@ -1217,11 +1239,14 @@ four tiles. Release 1.2 added one level of AND gates to it (section 12.3).
 ---------------------------------------
 
 The scan position has 2.03 ns from its register to the north edge, of which
-the wire across half the die takes the most. The ``defl_*`` registers are
-placed at the north end of the scan generator, as in 1.x. The pixel port
-has 2.73 ns each way at the east edge, and its output skid buffer registers
-every output. The AXI4-Lite port keeps 4.98 ns inside on ``aclk``, and its
-requests reach the register file over a full ``clk`` cycle, as in 1.x.
+the wire across half the die takes the most. The time counts from the mean
+clock arrival at the top's registers (section 13.1), so the 1.x convention
+leaves the insertion delay to the chip's clock plan and the integration
+notes give it. The ``defl_*`` registers are placed at the north end of the
+scan generator, as in 1.x. The pixel port has 2.73 ns each way at the east
+edge, and its output skid buffer registers every output. The AXI4-Lite port
+keeps 4.98 ns inside on ``aclk``, and its requests reach the register file
+over a full ``clk`` cycle, as in 1.x.
 
 13.7 Trial
 ----------
@@ -1265,9 +1290,13 @@ Class           Plan
 SRAM reads      clock each macro 0.25 ns to 0.85 ns ahead of its capture
                 registers (section 13.2), at both levels
 SRAM inputs     accept the lead's cost (section 13.3), no change
-tile ports      none beyond the 1.x pin plan; flat timing holds the
-                3.75 ns outside share in all four placements
+tile ports      the top aims its registers at the tile's longest clock
+                path (section 13.2); flat timing holds the 3.75 ns
+                outside share in all four placements, and a pin over it
+                gets its receiving registers fenced (section 13.4)
 rescan loop     none, the 1.x placement of the reduction at the centre
+tile logic      timing repair of the flow, no RTL change (the ``dwell``
+                register into the SNR count is an ordinary path)
 top logic       timing repair of the flow, no RTL change
 AXI             none
 scan position   none, the registers stay at the north end
@@ -1281,8 +1310,8 @@ settings, since its slack before layout (-0.478 ns in the tile and
 the layout's repair. The grade's flow places spare cells from placement on
 (section 13.9).
 
-13.9 Spare cells
-----------------
+13.9 Spare cells, area and supply
+---------------------------------
 
 Each level places spare clusters at placement, on the legal placement, so
 that every logic cell has a spare of every kind within about 150 um. Each
@@ -1290,4 +1319,16 @@ cluster holds one cell of each of the nine kinds of release 1.1, a second
 AND2 and a second inverter, because the 1.2 change used those two kinds and
 left 1,095 logic cells beyond 150 um of an unused AND2. The spare flops are
 clocked from the tree built after them, and every other spare input is
-tied low.
+tied low. The reach of 150 um sets the number of clusters, about 30 in the
+tile and 27 at the top, so the spares come to about 1.5% of the final
+cells rather than 1%, and about 0.5% of the tile's core area. The floorplan
+check counts the utilization without them, since the outline was sized for
+the logic.
+
+The outlines, grids and utilization of 1.x stand. The grade's synthesized
+netlist has the tile's 16,808 cells of 1.x, so the placed utilization
+stays at 58.6% as in 1.x, with the spares on top. The static IR drop
+scales with the clock for the same activity, by 7.299 / 6.25 = 1.17, from
+0.037% in the 1.x tile and 0.070% at the 1.2 top (run records
+signoff_clean_05 and tile_signoff_03), far inside 2.0% and 1.0%. Both
+levels stay far below the cell ceilings of the limits.

@@ -17,6 +17,10 @@ dict set grade_settings sram_feed_reach    600.0
 # this much in the routed layout, with extracted wires.
 dict set grade_settings sram_clock_lead_window {0.25 0.85}
 
+# The top balances its registers with the tile's longest clock path, since
+# the tile's shortest now ends at a leading SRAM clock pin.
+dict set grade_settings tile_insertion_paths {max}
+
 
 # ----------------------------------------------------------------------------
 # Placement

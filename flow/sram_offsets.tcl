@@ -17,7 +17,9 @@ set ::clock_tree_built 1
 read_constraints func
 read_spef $build/final.spef
 
-# The window may be narrowed from the environment, to see the check fail.
+# Every capture register must lie in the window, the earliest for setup
+# and the latest for hold. It may be narrowed from the environment, to see
+# the check fail.
 lassign [setting sram_clock_lead_window {0.0 0.0}] low high
 if {[info exists ::env(LEAD_WINDOW)]} {
   lassign $::env(LEAD_WINDOW) low high
@@ -68,7 +70,7 @@ proc late_arrival {pin} {
 set faults {}
 set file [open $reports/final_sram_lead.rpt w]
 puts $file "slow corner, extracted wires, lead window $low to $high ns"
-puts $file [format "%-44s %9s %9s %7s %7s" macro "clock pin" captures lead count]
+puts $file [format "%-44s %9s %9s %7s %7s %7s %7s" macro "clock pin" captures mean first last count]
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
   if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
   set registers {}
@@ -85,10 +87,12 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
   set pin   [late_arrival [$inst getName]/B_CLK]
   set times [lmap register $registers { late_arrival $register/CLK }]
   set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set lead  [expr {$mean - $pin}]
-  puts $file [format "%-44s %9.3f %9.3f %7.3f %7d" [$inst getName] $pin $mean $lead [llength $registers]]
-  if {$lead < $low || $lead > $high} {
-    lappend faults [format "%s leads its captures by %.3f ns, outside %.2f to %.2f ns" [$inst getName] $lead $low $high]
+  set first [expr {[tcl::mathfunc::min {*}$times] - $pin}]
+  set last  [expr {[tcl::mathfunc::max {*}$times] - $pin}]
+  puts $file [format "%-44s %9.3f %9.3f %7.3f %7.3f %7.3f %7d" [$inst getName] $pin $mean \
+    [expr {$mean - $pin}] $first $last [llength $registers]]
+  if {$first < $low || $last > $high} {
+    lappend faults [format "%s leads its captures by %.3f to %.3f ns, outside %.2f to %.2f ns" [$inst getName] $first $last $low $high]
   }
 }
 foreach fault $faults {

@@ -98,12 +98,17 @@ proc view_table {text type slew} {
   expr {$y0 + ($y1 - $y0) * (min(max($slew, $x0), $x1) - $x0) / ($x1 - $x0)}
 }
 
+# A grade whose SRAMs lead their capture registers takes the longest path
+# alone (tile_insertion_paths), because the shortest is then a macro clock
+# pin and no longer a register.
 proc tile_insertion {corner slew} {
   global tile_views tile_master
   set file [open $tile_views/${tile_master}_$corner.lib]
   set text [read $file]
   close $file
-  expr {([view_table $text min_clock_tree_path $slew] + [view_table $text max_clock_tree_path $slew]) / 2}
+  set paths [setting tile_insertion_paths {min max}]
+  set times [lmap path $paths { view_table $text ${path}_clock_tree_path $slew }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
 # Tile clock pins against the top's registers, corner by corner

@@ -71,27 +71,27 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a top chain passes from clk to aclk; transparent while the launching clock is low, so the capturing flop may be clocked later"
 
-# Reset and test ports: 20% of the period outside in func, 20% of 40 ns in shift
+# Reset and test ports: the 1.x outside times in func (1.459 ns and 2.919 ns), 20% of 40 ns in shift
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
-input_ns = [0.0, 1.25]
+input_ns = [0.0, 1.459]
 
 [[timing.port]]
 name     = "test_mode"
 modes    = ["func"]
-input_ns = [0.0, 1.25]
+input_ns = [0.0, 1.459]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 1.25]
-output_ns = [0.0, 1.25]
+input_ns  = [0.0, 1.459]
+output_ns = [0.0, 1.459]
 
 [[timing.port]]
 name     = "aresetn"
 modes    = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 2.919]
 
 [[timing.port]]
 name      = "rst_n"
