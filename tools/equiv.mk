@@ -2,7 +2,7 @@
 # equiv.mk : equivalence of the flow's netlists with the RTL
 # ============================================================================
 
-.PHONY: equiv-tile equiv-tile-negative equiv-top equiv-tile-inputs equiv-tile-final
+.PHONY: equiv-tile equiv-tile-negative equiv-top equiv-tile-inputs equiv-tile-final equiv-grade-tile
 
 EQUIV_DIR     := build/equiv
 EQUIV_JOB     := tools/equiv_job.yaml
@@ -35,15 +35,16 @@ EQUIV_REF_bdm_top        := --blackbox bdm_tile
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
-# equiv_inputs LEVEL FOLDER: reference, synthesis stages and job
+# equiv_inputs LEVEL FOLDER [BUILD]: reference, synthesis stages and job.
+# BUILD is the level's build folder, build/LEVEL unless given.
 define equiv_inputs
 	@rm -rf $(2)
 	@mkdir -p $(2)/in
 	@for lib in $(EQUIV_LIBS); do test -f $$lib || { echo "missing library $$lib"; exit 1; }; done
-	@test -d build/$(1)/1_synth_stages || { echo "build/$(1)/1_synth_stages is missing: synthesize again"; exit 1; }
+	@test -d $(or $(3),build/$(1))/1_synth_stages || { echo "$(or $(3),build/$(1))/1_synth_stages is missing: synthesize again"; exit 1; }
 	$(SYNTH) ref --top $(1) $(EQUIV_REF_$(1)) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_$(1)) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
-	cp -r build/$(1)/1_synth_stages $(2)/in/stages
+	cp -r $(or $(3),build/$(1))/1_synth_stages $(2)/in/stages
 	sed -e "s|@TOP@|$(1)|" \
 	    -e "s|@LIBRARIES@|$(subst ' ','$(EQUIV_COMMA) ',$(patsubst %,'%',$(EQUIV_LIBS)))|" \
 	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|" \
@@ -98,6 +99,24 @@ equiv-tile-final: build/bdm_tile/final.odb
 	  -log $(EQUIV_DIR)/bdm_tile_final/write_netlist.log flow/write_netlist.tcl > /dev/null
 	python3 tools/netlist_edit.py $(EQUIV_DIR)/bdm_tile_final/final.v $(EQUIV_DIR)/bdm_tile_final/in/net.v --remove-port scan_out
 	$(call equiv_run,$(EQUIV_DIR)/bdm_tile_final)
+
+# ----------------------------------------------------------------------------
+# Placed tile of the speed grade
+# ----------------------------------------------------------------------------
+# The grade's own synthesis stages are the hints. Its database is read as it
+# stands and never made from here. The spare cells stay in the netlist, as
+# they did in the sign-off comparison of the 1.1 tile: nothing reads them,
+# so with registers free they add no compare point.
+EQUIV_GRADE_TILE := $(EQUIV_DIR)/bdm_tile_$(GRADE)
+
+equiv-grade-tile:
+	@test -s $(GRADE_TILE)/5_place.odb || { echo "$(GRADE_TILE)/5_place.odb is missing: make place-grade-tile builds it"; exit 1; }
+	$(call equiv_inputs,bdm_tile,$(EQUIV_GRADE_TILE),$(GRADE_TILE))
+	LEVEL=bdm_tile GRADE=$(GRADE) BUILD_DIR=$(GRADE_TILE) STAGE=5_place NETLIST=$(EQUIV_GRADE_TILE)/5_place.v \
+	  $(PNR) -exit -no_init -no_splash -threads $(EQUIV_THREADS) \
+	  -log $(EQUIV_GRADE_TILE)/write_netlist.log flow/write_netlist.tcl > /dev/null
+	python3 tools/netlist_edit.py $(EQUIV_GRADE_TILE)/5_place.v $(EQUIV_GRADE_TILE)/in/net.v --remove-port scan_out
+	$(call equiv_run,$(EQUIV_GRADE_TILE))
 
 # ----------------------------------------------------------------------------
 # Faults the tile's job must find

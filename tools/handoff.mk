@@ -19,6 +19,14 @@ HANDOFF_SPEF     := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FLAT     := $(HANDOFF_DIR)/flat
 HANDOFF_TABLE    := $(HANDOFF_DIR)/tables/bdm_tile_pins.csv
 HANDOFF_SESSION  := $(PNR) -exit -no_init -no_splash -threads 4
+HANDOFF_PIN_DOC  ?= doc/tables/bdm_tile_pins.csv
+
+# A speed grade (HANDOFF_GRADE) reads its own functional constraints, and
+# its flat timing is held to the clock periods in HANDOFF_PERIODS (MODE=NS).
+HANDOFF_GRADE    ?=
+HANDOFF_PERIODS  ?=
+HANDOFF_FUNC_SDC_bdm_tile = constraints/bdm_tile$(if $(HANDOFF_GRADE),_$(HANDOFF_GRADE)).func.sdc
+HANDOFF_FUNC_SDC_bdm_top  = constraints/bdm_top$(if $(HANDOFF_GRADE),_$(HANDOFF_GRADE)).func.sdc
 
 handoff: $(HANDOFF_DIR)/manifest.rpt
 
@@ -111,13 +119,13 @@ $(HANDOFF_DIR)/%/database.rpt: $(HANDOFF_DIR)/%/layout.stamp flow/handoff_db.tcl
 # One session a corner, each with the tile's view of the same corner.
 $(HANDOFF_DIR)/bdm_top/views.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(HANDOFF_DIR)/bdm_top/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bdm_tile/views/bdm_tile_$(corner).lib) \
-	  $(TOP_COMMON) flow/handoff_views.tcl constraints/bdm_top.func.sdc)
+	  $(TOP_COMMON) flow/handoff_views.tcl $(HANDOFF_FUNC_SDC_bdm_top)$(if $(HANDOFF_GRADE), flow/grade_$(HANDOFF_GRADE).tcl))
 
 $(HANDOFF_DIR)/bdm_top/views/views.stamp: $(HANDOFF_DIR)/bdm_top/views.hash
 	rm -rf $(@D)
 	@mkdir -p $(@D) $(HANDOFF_DIR)/bdm_top/logs
 	for corner in $(HANDOFF_CORNERS); do \
-	  LEVEL=bdm_top BUILD_DIR=$(HANDOFF_DIR)/bdm_top VIEW_CORNER=$$corner TILE_VIEWS=$(HANDOFF_DIR)/bdm_tile/views \
+	  $(if $(HANDOFF_GRADE),GRADE=$(HANDOFF_GRADE) )LEVEL=bdm_top BUILD_DIR=$(HANDOFF_DIR)/bdm_top VIEW_CORNER=$$corner TILE_VIEWS=$(HANDOFF_DIR)/bdm_tile/views \
 	  HANDOFF_LAYOUT=$(HANDOFF_DIR)/bdm_top/layout/final.odb HANDOFF_VIEWS=$(@D) \
 	    $(HANDOFF_SESSION) -log $(HANDOFF_DIR)/bdm_top/logs/views_$$corner.log flow/handoff_views.tcl > /dev/null || exit 1; \
 	done
@@ -134,7 +142,7 @@ $(HANDOFF_DIR)/bdm_top/views/views.stamp: $(HANDOFF_DIR)/bdm_top/views.hash
 # reading them at each corner, with the port delays resolved.
 $(HANDOFF_DIR)/%/sdc.hash: $(HANDOFF_DIR)/%/layout.stamp FORCE
 	$(call content_hash,$(wildcard $(HANDOFF_RUN_$*)/timing/*/*/sta.tcl $(HANDOFF_RUN_$*)/timing/*/*/effective.sdc) \
-	  $(wildcard constraints/$*.*.sdc))
+	  $(wildcard constraints/$*.*.sdc $(if $(HANDOFF_GRADE),constraints/$*_$(HANDOFF_GRADE).*.sdc)))
 
 $(HANDOFF_DIR)/%/sdc/sdc.stamp: $(HANDOFF_DIR)/%/sdc.hash
 	rm -rf $(@D)
@@ -165,18 +173,18 @@ $(HANDOFF_DIR)/%/sdc/sdc.stamp: $(HANDOFF_DIR)/%/sdc.hash
 # ----------------------------------------------------------------------------
 $(HANDOFF_DIR)/tables/pins.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(HANDOFF_DIR)/bdm_tile/layout/final.def $(HANDOFF_DIR)/bdm_top/layout/final.def \
-	  $(HANDOFF_BUDGETS) constraints/bdm_tile.func.sdc constraints/bdm_tile.shift.sdc scripts/pin_table.py)
+	  $(HANDOFF_BUDGETS) $(HANDOFF_FUNC_SDC_bdm_tile) constraints/bdm_tile.shift.sdc scripts/pin_table.py)
 
 $(HANDOFF_TABLE): $(HANDOFF_DIR)/tables/pins.hash
 	$(PYTHON) scripts/pin_table.py --tile-def $(HANDOFF_DIR)/bdm_tile/layout/final.def \
 	  --top-def $(HANDOFF_DIR)/bdm_top/layout/final.def --budgets $(HANDOFF_BUDGETS) \
-	  --sdc func=constraints/bdm_tile.func.sdc --sdc shift=constraints/bdm_tile.shift.sdc --out $@ \
+	  --sdc func=$(HANDOFF_FUNC_SDC_bdm_tile) --sdc shift=constraints/bdm_tile.shift.sdc --out $@ \
 	  | tee $(@D)/pin_table.log
 
 # The table that the integration notes quote
 pin-table: $(HANDOFF_TABLE)
-	@mkdir -p doc/tables
-	cp $< doc/tables/bdm_tile_pins.csv
+	@mkdir -p $(patsubst %/,%,$(dir $(HANDOFF_PIN_DOC)))
+	cp $< $(HANDOFF_PIN_DOC)
 
 # ----------------------------------------------------------------------------
 # Flat timing with path reports
@@ -187,7 +195,7 @@ $(HANDOFF_FLAT)/flat.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(foreach level,bdm_tile bdm_top,$(HANDOFF_DIR)/$(level)/layout/final.v \
 	  $(HANDOFF_DIR)/$(level)/parasitics/slow_1p08V_125C.spef $(HANDOFF_DIR)/$(level)/parasitics/fast_1p32V_m40C.spef) \
 	  $(HANDOFF_DIR)/bdm_top/layout/final.def $(FLOW_COMMON) flow/flat_timing.tcl scripts/flat_report.py \
-	  $(wildcard constraints/bdm_top.*.sdc) $(HANDOFF_BUDGETS))
+	  $(wildcard constraints/bdm_top.*.sdc $(if $(HANDOFF_GRADE),constraints/bdm_top_$(HANDOFF_GRADE).*.sdc)) $(HANDOFF_BUDGETS))
 
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_DIR      = $(HANDOFF_FLAT)
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_TILE_RUN = $(HANDOFF_DIR)/bdm_tile
@@ -195,12 +203,12 @@ $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_TOP_RUN  = $(HANDOFF_DIR)/bdm_top
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_PATHS    = 1
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_BUDGETS  = $(HANDOFF_BUDGETS)
 $(HANDOFF_FLAT)/flat_timing.rpt: $(HANDOFF_FLAT)/flat.hash
-	@for session in $(FLAT_SESSIONS); do \
+	@$(if $(HANDOFF_GRADE),export FLAT_GRADE=$(HANDOFF_GRADE); )for session in $(FLAT_SESSIONS); do \
 	  echo "flat timing: $$session"; \
 	  $(call flat_session,$$session,$${session%_*},$${session#*_},$(FLAT_TOP_RUN)) \
 	    || $(call flat_stopped,$$session); \
 	done
-	$(FLAT_JUDGE) --sessions $(FLAT_SESSIONS) --budgets $(FLAT_BUDGETS) --report $@.new > /dev/null \
+	$(FLAT_JUDGE) --sessions $(FLAT_SESSIONS) --budgets $(FLAT_BUDGETS)$(foreach period,$(HANDOFF_PERIODS), --period $(period)) --report $@.new > /dev/null \
 	  || { tail -1 $@.new; exit 1; }
 	@for session in $(FLAT_SESSIONS); do for report in setup hold paths_clocks paths_ports; do \
 	  test -s $(FLAT_DIR)/$$session/reports/$$report.rpt || { echo "HANDOFF FAIL: no $$report report of $$session"; exit 1; }; \
@@ -249,8 +257,8 @@ $(HANDOFF_DIR)/manifest.rpt: $(HANDOFF_PARTS) FORCE
 	       -o -path '*/views/*' -o -path '*/sdc/*' -o -path 'tables/*.csv' \) ! -name '*.stamp' ! -name modes.txt | sort \
 	     | while read -r file; do printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) $$file; done ); \
 	   echo; tail -1 $(HANDOFF_FLAT)/flat_timing.rpt; grep '^READBACK' $(HANDOFF_DIR)/checks/readback.rpt; } > $@.new
-	@if cmp -s $(HANDOFF_TABLE) doc/tables/bdm_tile_pins.csv; then echo "doc/tables/bdm_tile_pins.csv: as built" >> $@.new; \
-	  else echo "doc/tables/bdm_tile_pins.csv: differs from this layout, make pin-table renews it" | tee -a $@.new; fi
+	@if cmp -s $(HANDOFF_TABLE) $(HANDOFF_PIN_DOC); then echo "$(HANDOFF_PIN_DOC): as built" >> $@.new; \
+	  else echo "$(HANDOFF_PIN_DOC): differs from this layout, make pin-table renews it" | tee -a $@.new; fi
 	@echo "HANDOFF PASS" >> $@.new
 	mv $@.new $@
 	@tail -4 $@
