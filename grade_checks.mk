@@ -1,3 +1,133 @@
 # ============================================================================
 # grade_checks.mk : own checks of the 160 MHz speed grade
 # ============================================================================
+# The checks of release 1.2 on the grade's layouts, RTL and sign-off runs.
+# The layouts are read as they stand and never made from here, so that no
+# check rebuilds a database that a sign-off run is reading.
+
+.PHONY: scan-sim-grade reset-x-grade check-targets-grade antenna-strict-grade flat-timing-grade \
+        handoff-grade pin-table-grade spare-table-grade
+
+GRADE_PERIOD_NS    := 6.25
+GRADE_SIGNOFF_TILE := build/signoff/bdm_tile_$(GRADE)
+GRADE_SIGNOFF_TOP  := build/signoff/bdm_top_$(GRADE)
+GRADE_BUDGETS      := signoff/bdm_tile_$(GRADE).toml
+GRADE_TILE_NETLIST := $(CHECKS_DIR)/netlists/bdm_tile_$(GRADE)/final.v
+GRADE_TOP_NETLIST  := $(CHECKS_DIR)/netlists/bdm_top_$(GRADE)/final.v
+
+grade_missing = { echo "$(1) is missing: $(2)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# grade_netlist LEVEL BUILD: the stage database written out as Verilog,
+# again on every call
+define grade_netlist
+	@test -s $(2)/$*.odb || $(call grade_missing,$(2)/$*.odb,no netlist to check)
+	@mkdir -p $(@D)
+	LEVEL=$(1) GRADE=$(GRADE) BUILD_DIR=$(2) STAGE=$* NETLIST=$@ \
+	  $(PNR) -exit -no_init -no_splash -threads 1 -log $(@:.v=.log) flow/write_netlist.tcl > /dev/null
+	@test -s $@
+endef
+
+$(CHECKS_DIR)/netlists/bdm_tile_$(GRADE)/%.v: FORCE
+	$(call grade_netlist,bdm_tile,$(GRADE_TILE))
+
+$(CHECKS_DIR)/netlists/bdm_top_$(GRADE)/%.v: FORCE
+	$(call grade_netlist,bdm_top,$(GRADE_TOP))
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset
+# ----------------------------------------------------------------------------
+# The spare flops are clocked from the start and must join no chain.
+scan-sim-grade: $(GRADE_TOP_NETLIST) $(GRADE_TILE_NETLIST)
+	python3 scripts/scan_shift.py bdm_top --netlist $(GRADE_TOP_NETLIST) --tile-netlist $(GRADE_TILE_NETLIST) \
+	  --report $(GRADE_TOP)/reports/scan_chains.rpt --tile-report $(GRADE_TILE)/reports/scan_chains.rpt \
+	  --out $(CHECKS_DIR)/scan_top_grade --simulator '$(SCAN_SIMULATOR)' --spares 'spare_*'
+
+# The top's RTL is the patched copy, which is read and never made here.
+reset-x-grade: $(GRADE_TOP_NETLIST) $(GRADE_TILE_NETLIST)
+	@test -f build/eco2/src.stamp || $(call grade_missing,build/eco2/src,make eco2-src builds it)
+	python3 tests/reset_x/run_reset_x.py rtl --design-file designs/bdm_top_$(GRADE).json \
+	  --out $(CHECKS_DIR)/reset_x_grade --simulator '$(RESET_X_SIMULATOR)'
+	python3 tests/reset_x/run_reset_x.py top-netlist --netlist $(GRADE_TOP_NETLIST) --tile-netlist $(GRADE_TILE_NETLIST) \
+	  --out $(CHECKS_DIR)/reset_x_top_grade --simulator '$(SCAN_SIMULATOR)'
+
+# ----------------------------------------------------------------------------
+# Layout targets
+# ----------------------------------------------------------------------------
+check-targets-grade:
+	python3 scripts/check_targets.py --grade $(GRADE) \
+	  --tile-def $(GRADE_TILE)/final.def --tile-floorplan-def $(GRADE_TILE)/3_scan.def \
+	  --tile-database $(GRADE_TILE)/final.odb --tile-lef $(GRADE_TILE)/views/bdm_tile.lef \
+	  --tile-view $(GRADE_TILE)/views/bdm_tile_slow.lib \
+	  --top-def $(GRADE_TOP)/final.def --top-database $(GRADE_TOP)/final.odb \
+	  --tile-signoff $(GRADE_SIGNOFF_TILE)/report.json --top-signoff $(GRADE_SIGNOFF_TOP)/report.json \
+	  --out $(CHECKS_DIR)/targets_grade --timer '$(TARGETS_TIMER)'
+
+antenna-strict-grade:
+	@test -s $(GRADE_TOP)/final.gds || $(call grade_missing,$(GRADE_TOP)/final.gds,make grade-top builds it)
+	scripts/antenna_strict.sh $(GRADE_TOP)/final.gds bdm_top $(CHECKS_DIR)/antenna_top_grade
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The functional sessions read the grade's constraints and the shift
+# sessions the shared ones. The judge also holds every functional session
+# to the grade's period, so a session that read the release constraints
+# fails.
+GRADE_FLAT_DIR := build/flat_grade
+
+flat-timing-grade:
+	FLAT_GRADE=$(GRADE) $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(GRADE_FLAT_DIR) \
+	  FLAT_TILE_RUN=$(GRADE_SIGNOFF_TILE) FLAT_TOP_RUN=$(GRADE_SIGNOFF_TOP) FLAT_BUDGETS=$(GRADE_BUDGETS) \
+	  FLAT_JUDGE='python3 scripts/flat_report.py --flat-dir $(GRADE_FLAT_DIR) --top-def $(GRADE_SIGNOFF_TOP)/layout/final.def --period func=$(GRADE_PERIOD_NS)'
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The top's pins are compared with those of release 1.2, whose abstract is
+# written here from the 1.2 database. A moved pin is listed for the
+# integration notes and does not stop the hand-off, but a comparison that
+# gave no verdict line does, since a crash also exits 1.
+GRADE_HANDOFF  := build/handoff_grade
+GRADE_PREVIOUS := $(GRADE_HANDOFF)/release_1_2
+
+GRADE_HANDOFF_VARS = HANDOFF_DIR=$(GRADE_HANDOFF) \
+  HANDOFF_TILE_RUN=$(GRADE_SIGNOFF_TILE) HANDOFF_TOP_RUN=$(GRADE_SIGNOFF_TOP) \
+  HANDOFF_BUILD_bdm_tile=$(GRADE_TILE) HANDOFF_BUILD_bdm_top=$(GRADE_TOP) HANDOFF_BUDGETS=$(GRADE_BUDGETS) \
+  HANDOFF_GRADE=$(GRADE) HANDOFF_PERIODS=func=$(GRADE_PERIOD_NS) \
+  HANDOFF_PIN_DOC=doc/tables/bdm_tile_pins_2_0.csv
+
+handoff-grade:
+	$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_VARS)
+	@test -s $(ECO2_TOP)/final.odb || $(call grade_missing,$(ECO2_TOP)/final.odb,make eco2-top builds it)
+	rm -rf $(GRADE_PREVIOUS) && mkdir -p $(GRADE_PREVIOUS)/views
+	LEVEL=bdm_top BUILD_DIR=$(GRADE_PREVIOUS) VIEW_CORNER=slow TILE_VIEWS=$(ECO_TILE_VIEWS) \
+	  HANDOFF_LAYOUT=$(ECO2_TOP)/final.odb HANDOFF_VIEWS=$(GRADE_PREVIOUS)/views \
+	  $(HANDOFF_SESSION) -log $(GRADE_PREVIOUS)/views.log flow/handoff_views.tcl > /dev/null
+	python3 scripts/lef_pins.py --positions bdm_top $(GRADE_PREVIOUS)/views/bdm_top.lef \
+	  $(GRADE_HANDOFF)/bdm_top/views/bdm_top.lef > $(GRADE_HANDOFF)/top_pins.rpt; status=$$?; \
+	  cat $(GRADE_HANDOFF)/top_pins.rpt; \
+	  if [ $$status -gt 1 ] || ! grep -Eq '^PINS (SAME|DIFFER) ' $(GRADE_HANDOFF)/top_pins.rpt; then \
+	    echo "HANDOFF FAIL: the top's abstracts of 1.2 and 2.0 were not compared"; exit 1; fi
+
+# The tile pin table of the grade that the integration notes quote
+pin-table-grade:
+	$(MAKE) --no-print-directory pin-table $(GRADE_HANDOFF_VARS)
+
+# ----------------------------------------------------------------------------
+# Spare table
+# ----------------------------------------------------------------------------
+# Written on every call, so that the figures are always printed. A miss
+# leaves neither table behind.
+GRADE_SPARES := doc/tables/spares_2_0.csv
+GRADE_REACH  := doc/tables/spare_reach_2_0.csv
+
+spare-table-grade:
+	@test -s $(GRADE_TILE)/final.def || $(call grade_missing,$(GRADE_TILE)/final.def,make grade-tile builds it)
+	@test -s $(GRADE_TOP)/final.def || $(call grade_missing,$(GRADE_TOP)/final.def,make grade-top builds it)
+	@mkdir -p $(dir $(GRADE_SPARES))
+	rm -f $(GRADE_SPARES) $(GRADE_REACH)
+	$(PYTHON) scripts/spare_table.py --level bdm_tile=$(GRADE_TILE)/final.def --level bdm_top=$(GRADE_TOP)/final.def \
+	  --flop-clock clk --out $(GRADE_SPARES) --reach-out $(GRADE_REACH)

@@ -8,7 +8,17 @@ set mode     $::env(FLAT_MODE)
 set corner   $::env(FLAT_CORNER)
 set tile_run $::env(FLAT_TILE_RUN)
 set top_run  $::env(FLAT_TOP_RUN)
-set sdc      [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/bdm_top.$mode.sdc"}]
+
+# A speed grade (FLAT_GRADE) has functional constraints of its own and
+# shares those of shift mode with the releases.
+set flat_grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+} elseif {$flat_grade ne "" && $mode eq "func"} {
+  set sdc constraints/bdm_top_$flat_grade.func.sdc
+} else {
+  set sdc constraints/bdm_top.$mode.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Inputs

@@ -266,6 +266,8 @@ def run_timer(arguments, name, script, environment):
     path = out / f"{name}.tcl"
     path.write_text(script)
     environment = dict(os.environ, BUILD_DIR=str(out), CONTROL_PORTS=CONTROL_PORTS, **environment)
+    if arguments.grade:
+        environment["GRADE"] = arguments.grade
     try:
         result = subprocess.run(shlex.split(arguments.timer) + [str(path)], capture_output=True, text=True,
                                 cwd=ROOT, env=environment, timeout=1800)
@@ -447,6 +449,7 @@ def main():
     parser.add_argument("--top-signoff", default="build/signoff/bdm_top/report.json")
     parser.add_argument("--timer", default=os.environ.get("TARGETS_TIMER"))
     parser.add_argument("--out", default="build/checks/targets")
+    parser.add_argument("--grade", help="speed grade whose constraints the timer reads (LEVEL_GRADE.func.sdc)")
     arguments = parser.parse_args()
 
     chosen = [item.strip() for item in arguments.only.split(",") if item.strip()]

@@ -169,7 +169,17 @@ def main():
     parser.add_argument("--top-def", required=True, type=Path)
     parser.add_argument("--tile-master", default="bdm_tile")
     parser.add_argument("--report", type=Path)
+    parser.add_argument("--period", action="append", default=[], metavar="MODE=NS",
+                        help="the clk period that every session of the mode must have timed")
     arguments = parser.parse_args()
+
+    required = {}
+    for item in arguments.period:
+        mode, _, value = item.partition("=")
+        try:
+            required[mode] = float(value)
+        except ValueError:
+            parser.error(f"--period {item}: give MODE=NS")
 
     judge = Judge()
     placements = tile_placements(arguments.top_def, arguments.tile_master, judge)
@@ -200,6 +210,22 @@ def main():
         judge.say(f"   {'file':64} {'bytes':>10}  written (UTC)")
         for path, fields in sorted(inputs.items()):
             judge.say(f"   {path:64} {fields[1]:>10}  {fields[2]}")
+
+    # Clock period where one is required
+    if required:
+        judge.say()
+        judge.say("   Clock period of each session, ns")
+        judge.say()
+        judge.say(f"   {'session':12} {'clk period':>10} {'required':>9}")
+        for name, (facts, _) in sessions.items():
+            period = number(facts, "period", judge, arguments.flat_dir / name / "session.tsv")
+            wanted = required.get(mode_of.get(name))
+            judge.say(f"   {name:12} {format_ns(period):>10} {format_ns(wanted):>9}")
+            if period is not None and wanted is not None and abs(period - wanted) > 0.0005:
+                judge.fail(f"{name}: clk period {period:.3f} ns, where {mode_of[name]} mode requires {wanted:g} ns")
+        for mode in required:
+            if mode not in modes:
+                judge.fail(f"no session of {mode} mode, whose clk period is required")
 
     # Whole design
     judge.say()

@@ -15,7 +15,8 @@ def read_pins(path, macro):
     try:
         text = open(path).read()
     except OSError as error:
-        raise SystemExit("lef_pins: %s" % error) from None
+        print("lef_pins: %s" % error, file=sys.stderr)
+        sys.exit(2)
     body = re.search(r"^MACRO %s\b(.*?)^END %s\b" % (re.escape(macro), re.escape(macro)), text, re.S | re.M)
     if not body:
         print("lef_pins: no macro %s in %s" % (macro, path))
@@ -37,11 +38,18 @@ def read_pins(path, macro):
     return (size.groups() if size else None), pins
 
 
+def shapes_text(pin):
+    direction, use, shapes = pin
+    rectangles = ", ".join("%s (%s)" % (layer, " ".join("%.3f" % value for value in box)) for layer, box in shapes)
+    return "%s %s %s" % (direction, use, rectangles or "no shape")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("macro")
     parser.add_argument("before")
     parser.add_argument("after")
+    parser.add_argument("--positions", action="store_true", help="give the shapes of each pin that differs")
     args = parser.parse_args()
 
     size_before, before = read_pins(args.before, args.macro)
@@ -49,13 +57,15 @@ def main():
     faults = []
     if size_before != size_after:
         faults.append("size %s by %s, was %s by %s" % (*size_after, *size_before))
+    where = (lambda pin: " at %s" % shapes_text(pin)) if args.positions else (lambda pin: "")
     for name in sorted(set(before) - set(after)):
-        faults.append("pin %s is gone" % name)
+        faults.append("pin %s is gone%s" % (name, where(before[name])))
     for name in sorted(set(after) - set(before)):
-        faults.append("pin %s is new" % name)
+        faults.append("pin %s is new%s" % (name, where(after[name])))
     for name in sorted(set(before) & set(after)):
         if before[name] != after[name]:
-            faults.append("pin %s differs" % name)
+            moved = " now%s, was%s" % (where(after[name]), where(before[name])) if args.positions else ""
+            faults.append("pin %s differs%s" % (name, moved))
     for fault in faults:
         print("lef_pins: %s" % fault)
     shapes = sum(len(pin[2]) for pin in after.values())

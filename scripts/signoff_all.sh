@@ -39,32 +39,39 @@ step eco_tile make spares-tile
 step eco_top make eco-top
 step start_eco make check-start-eco
 
-# Release 1.2: the top's metal-only change, its masks and spares
+# Release 1.2: the top's metal-only change, held to the DEF of a clean
+# build of the release 1.2 commit, its masks and spares
 step eco2_top make eco2-top
+step release_eco2 make check-eco2
 step mask_list make mask-list-eco2
 step spare_table make spare-table-eco2
 
-# The sign-off command, the tile's whole run first since the top's levels
-# check reads it. Only SIGNOFF PASS counts; OPEN leaves the level open.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# Release 2.0: both levels of the 160 MHz grade from the 1.2 RTL, their
+# SRAM clock lead and spares
+step grade_tile make grade-tile
+step grade_top make grade-top
+step sram_lead make sram-lead-grade
+step spare_table_grade make spare-table-grade
+
+# The sign-off command on release 2.0, the tile's whole run first since the
+# top's levels check reads it. Only SIGNOFF PASS counts; OPEN leaves the
+# level open. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves the main figures.
 signoff_level() {
   local level=$1
   signoff run "signoff/$level.toml" --out "build/signoff/$level" -j 4 ${SIGNOFF_FLAGS:-}
   local status=$?
   [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
 }
-step signoff_tile_eco signoff_level bdm_tile_eco
-step signoff_top_eco2 signoff_level bdm_top_eco2
+step signoff_tile_160 signoff_level bdm_tile_160
+step signoff_top_160 signoff_level bdm_top_160
 
-# Checks the command doesn't make
-step flat_timing make flat-timing-eco2
-step scan_tile make scan-sim-tile-eco
-step scan_top make scan-sim-eco2
-step reset_x make reset-x-eco2 reset-x-tile-eco
-step targets make check-targets-eco2
-step antenna_top make antenna-strict-eco2
-step slack_change make slack-eco2
+# Checks the command doesn't make, on release 2.0
+step flat_timing make flat-timing-grade
+step scan_top make scan-sim-grade
+step reset_x make reset-x-grade
+step targets make check-targets-grade
+step antenna_top make antenna-strict-grade
 
 echo
 for name in "${failures[@]}"; do

@@ -3,7 +3,7 @@
 # spare_table.py : spare cells of each level, table and checks
 # ============================================================================
 """Usage: spare_table.py --level NAME=DEF [--level NAME=DEF ...] [--used NAME=LIST ...]
-                      [--lef LEF ...] --out CSV
+                      [--lef LEF ...] [--flop-clock PORT] [--reach-out CSV] --out CSV
 
 Reads each level's final DEF and the cell LEF, writes one row per spare cell
 and checks every level: the count of spares against max(200, 1% of the final
@@ -21,6 +21,10 @@ the spares left are given. Kinds per cluster and distances are taken over
 the unused spares and reported, not failed, since the change used them by
 design: each cluster short of a kind and each logic cell beyond the reach
 of an unused spare of some kind are listed.
+
+With --flop-clock the spare flops are clocked from the start: each clock
+pin must reach that port through buffers and an even number of inverters,
+and is not tied. --reach-out writes the farthest logic cell from each kind.
 """
 
 import argparse
@@ -43,6 +47,7 @@ KINDS = {
 }
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 FILLER = re.compile(r"^sg13g2_(fill|decap)_")
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
 SPARE = re.compile(r"^spare_(c\d+)_")
@@ -128,7 +133,8 @@ def statements(path):
 
 
 def read_def(path, macros):
-    """Cells with their centres in um, and the pins of each net."""
+    """Cells with their centres in um, the pins of each net and the ports
+    on each net."""
     path = Path(path)
     if not path.is_file():
         raise SpareError(f"missing DEF: {path}")
@@ -144,6 +150,7 @@ def read_def(path, macros):
 
     cells = {}
     nets = {}
+    ports = {}
     for section, text in statements(path):
         words = text.split()
         if words[0] != "-":
@@ -166,7 +173,8 @@ def read_def(path, macros):
         else:
             head = text.split(" + ")[0]
             nets[words[1]] = [(inst, pin) for inst, pin in PIN.findall(head) if inst != "PIN"]
-    return cells, nets
+            ports[words[1]] = [pin for inst, pin in PIN.findall(head) if inst == "PIN"]
+    return cells, nets, ports
 
 
 # ----------------------------------------------------------------------------
@@ -179,9 +187,9 @@ def kind_of(master):
     return None
 
 
-def check_level(level, cells, nets, macros, reach, fanout, used=None):
-    """Rows of the table, the figures, the misses and the findings after
-    use of one level."""
+def check_level(level, cells, nets, macros, reach, fanout, used=None, flop_clock=None, ports=None):
+    """Rows of the table, the figures, the misses, the findings after use
+    and the farthest logic cell from each kind, of one level."""
     misses = []
     findings = []
     rows = []
@@ -230,6 +238,7 @@ def check_level(level, cells, nets, macros, reach, fanout, used=None):
             pin_nets[(inst, pin)] = net
     worst_fanout = 0
     on_tree = 0
+    on_clock = 0
     for name, (kind, _, _, _) in spares.items():
         master = cells[name][0]
         if name in used:
@@ -241,6 +250,19 @@ def check_level(level, cells, nets, macros, reach, fanout, used=None):
             net = pin_nets.get((name, pin))
             if net is None:
                 misses.append(f"{name}/{pin} is not tied")
+                continue
+            # With a clock named, every spare flop must be on that clock's
+            # tree, at the same edge as the design's flops.
+            if kind == "flop" and pin == CLOCK_PIN and flop_clock:
+                source, inversions = clock_source(net, cells, nets, ports or {}, macros, pin_nets)
+                if source is None:
+                    misses.append(f"{name}/{pin} is on {net}, which is not on the tree of {flop_clock}: {inversions}")
+                elif source != flop_clock:
+                    misses.append(f"{name}/{pin} is on {net}, which port {source} drives, not {flop_clock}")
+                elif inversions % 2:
+                    misses.append(f"{name}/{pin} is on {net}, {inversions} inverters from {flop_clock}")
+                else:
+                    on_clock += 1
                 continue
             drivers = [inst for inst, other in nets[net] if inst in cells and pin_is_output(cells[inst][0], other, macros)]
             # A spare flop may be clocked already by a leaf buffer of its own.
@@ -266,7 +288,10 @@ def check_level(level, cells, nets, macros, reach, fanout, used=None):
         misses.append("no logic cell")
     logic_names = [name for name, (master, x, y) in sorted(cells.items())
                    if not NOT_LOGIC.match(master) and not SPARE.match(name.replace("\\", ""))]
+    logic_order = [name for name, (master, x, y) in cells.items()
+                   if not NOT_LOGIC.match(master) and not SPARE.match(name.replace("\\", ""))]
     distances = {}
+    farthest = {}
     for kind in KINDS:
         points = [(x, y) for name, (other, _, x, y) in spares.items() if other == kind and name not in used]
         if not points:
@@ -277,6 +302,9 @@ def check_level(level, cells, nets, macros, reach, fanout, used=None):
             continue
         nearest = [min(math.hypot(x - px, y - py) for px, py in points) for x, y in logic]
         distances[kind] = max(nearest, default=0.0)
+        if nearest:
+            index = max(range(len(nearest)), key=nearest.__getitem__)
+            farthest[kind] = (len(points), logic_order[index], *cells[logic_order[index]][1:], nearest[index])
         if distances[kind] > reach and not used:
             misses.append(f"a logic cell lies {distances[kind]:.1f} um from the nearest {kind}, over {reach:.0f} um")
         if used:
@@ -301,7 +329,32 @@ def check_level(level, cells, nets, macros, reach, fanout, used=None):
                f"free leaves near, fewest": min(near, default=0),
                f"free leaves near, median": sorted(near)[len(near) // 2] if near else 0,
                f"clusters with none near": sum(1 for count in near if count == 0)}
-    return rows, figures, distances, misses, findings
+    if flop_clock:
+        figures[f"spare flops on {flop_clock}"] = on_clock
+    return rows, figures, distances, misses, findings, farthest
+
+
+def clock_source(net, cells, nets, ports, macros, pin_nets):
+    """The port that drives a net through buffers and inverters alone, and
+    the inverters passed; None and the reason where there is none."""
+    inversions = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if ports.get(net):
+            return ports[net][0], inversions
+        drivers = [inst for inst, pin in nets.get(net, ()) if inst in cells and pin_is_output(cells[inst][0], pin, macros)]
+        if len(drivers) != 1:
+            return None, f"{len(drivers)} drivers on {net}"
+        master = cells[drivers[0]][0]
+        inputs = sorted(macros[master]["inputs"])
+        if not (BUFFER.match(master) or INVERTER.match(master)) or len(inputs) != 1:
+            return None, f"{drivers[0]} ({master}) drives {net}"
+        inversions += 1 if INVERTER.match(master) else 0
+        net = pin_nets.get((drivers[0], inputs[0]))
+        if net is None:
+            return None, f"{drivers[0]}/{inputs[0]} is open"
+    return None, f"a loop through {net}"
 
 
 def clock_leaves(cells, nets):
@@ -333,6 +386,8 @@ def main(argv=None):
     parser.add_argument("--lef", action="append", help="cell LEF; the kit's by default")
     parser.add_argument("--reach", type=float, default=REACH_UM)
     parser.add_argument("--fanout", type=int, default=FANOUT)
+    parser.add_argument("--flop-clock", help="clock port whose tree every spare flop must be on; tied clocks otherwise")
+    parser.add_argument("--reach-out", help="CSV of the farthest logic cell from each kind, by level")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
@@ -345,6 +400,7 @@ def main(argv=None):
 
     table = []
     after_use = []
+    reach_rows = []
     failed = False
     try:
         macros = read_lef(lefs)
@@ -363,10 +419,11 @@ def main(argv=None):
             level, _, path = item.partition("=")
             if not path:
                 raise SpareError(f"--level {item}: give NAME=DEF")
-            cells, nets = read_def(path, macros)
-            rows, figures, distances, misses, findings = check_level(level, cells, nets, macros, args.reach,
-                                                                     args.fanout, used_lists.get(level))
+            cells, nets, ports = read_def(path, macros)
+            rows, figures, distances, misses, findings, farthest = check_level(
+                level, cells, nets, macros, args.reach, args.fanout, used_lists.get(level), args.flop_clock, ports)
             table += rows
+            reach_rows += [(level, kind) + farthest[kind] for kind in KINDS if kind in farthest]
             print(f"{level} ({path})")
             for label, value in figures.items():
                 print(f"  {label:<28} {value:>8}")
@@ -406,6 +463,13 @@ def main(argv=None):
                 place = f"{x:.3f},{y:.3f},{gap:.1f}" if x is not None else ",,"
                 handle.write(f"{level},{kind},{where},{place}\n")
         print(f"spare_table: {len(after_use)} rows in {args.findings}")
+    if args.reach_out:
+        with open(args.reach_out, "w") as handle:
+            handle.write("# Generated by scripts/spare_table.py from the final DEFs; do not edit.\n")
+            handle.write("level,kind,spares,farthest_logic_cell,x_um,y_um,nearest_spare_um,limit_um\n")
+            for level, kind, count, name, x, y, gap in reach_rows:
+                handle.write(f"{level},{kind},{count},{name},{x:.3f},{y:.3f},{gap:.1f},{args.reach:.0f}\n")
+        print(f"spare_table: {len(reach_rows)} rows in {args.reach_out}")
     return 0
 
 

@@ -145,3 +145,26 @@ def test_missing_layout_fails(tmp_path):
     code, output = run_check(tmp_path, "utilization,channel,aspect")
     assert code == 1, output
     assert output.count("input missing") == 3
+
+
+# The timer stands in for the layout tool: it notes the speed grade that
+# it was given and gives the tile's port registers a clock arrival.
+FAKE_TIMER = """import os, sys
+with open(sys.argv[1] + ".grade", "w") as handle:
+    handle.write(os.environ.get("GRADE", "none"))
+print("arrival register 1.70")
+print("arrival register 1.75")
+"""
+
+
+@pytest.mark.parametrize("extra, grade", [((), "none"), (("--grade", "160"), "160")])
+def test_grade_reaches_the_timer(tmp_path, monkeypatch, extra, grade):
+    monkeypatch.delenv("GRADE", raising=False)
+    write_inputs(tmp_path)
+    (tmp_path / "bdm_tile_slow.lib").write_text(tile_view(1.7))
+    (tmp_path / "tile.odb").write_text("database")
+    (tmp_path / "timer.py").write_text(FAKE_TIMER)
+    code, output = run_check(tmp_path, "insertion", "--timer", f"{sys.executable} {tmp_path / 'timer.py'}",
+                             "--tile-database", str(tmp_path / "tile.odb"), *extra)
+    assert code == 0, output
+    assert (tmp_path / "out" / "tile_clock_arrival.tcl.grade").read_text() == grade

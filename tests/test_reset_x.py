@@ -2,6 +2,7 @@
 # test_reset_x.py : four-state reset simulation, with and without a reset
 # ============================================================================
 
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -40,3 +41,16 @@ def test_missing_reset_fails(tmp_path):
 def test_absent_line_is_an_error(tmp_path):
     code, output = run_reset(tmp_path, "--remove-line", "rtl/top/bdm_output_skid.sv", "no such line")
     assert code == 2, output
+
+
+def test_missing_reset_fails_in_sources_behind_a_link(tmp_path):
+    # The sources of a patched release lie under the build link.
+    link = tmp_path / "linked"
+    link.symlink_to(ROOT / "rtl")
+    design = json.loads((ROOT / "design.json").read_text())
+    design["files"] = [str(link / name[len("rtl/"):]) for name in design["files"]]
+    (tmp_path / "design.json").write_text(json.dumps(design))
+    code, output = run_reset(tmp_path / "out", "--design-file", str(tmp_path / "design.json"),
+                             "--remove-line", str(link / "top" / "bdm_output_skid.sv"), "pix_keep    <= 2'd0;")
+    assert code == 1, output
+    assert "unknown pix_keep" in output

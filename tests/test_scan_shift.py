@@ -156,3 +156,34 @@ def test_spare_flops_stay_off_the_chains(tmp_path):
     assert listed.returncode == 0, listed.stdout
     chained = run_spares(tmp_path, netlist, "--spares", "last*")
     assert chained.returncode == 1 and "spare flop last0 is on chain 0" in chained.stdout
+
+
+# A spare flop as the speed grade places it: clocked from the tree, every
+# other input on a tie cell and Q open
+CLOCKED_SPARE = """ wire spare_tie_net;
+ sg13g2_tielo spare_c00_tie_0 (.L_LO(spare_tie_net));
+ sg13g2_sdfrbpq_1 spare_c00_flop_0 (.CLK(clk),
+    .RESET_B(spare_tie_net),
+    .SCD(spare_tie_net),
+    .D(spare_tie_net),
+    .SCE(spare_tie_net));
+endmodule
+"""
+
+
+def test_clocked_spare_flops_stay_off_the_chains(tmp_path):
+    netlist = tmp_path / "clocked.v"
+    netlist.write_text(NETLIST.replace("endmodule\n", CLOCKED_SPARE))
+    listed = run_spares(tmp_path, netlist, "--spares", "spare_*")
+    assert listed.returncode == 0, listed.stdout
+    assert "bdm_tile: 5 scan flops of its own" in listed.stdout
+    unlisted = run_spares(tmp_path, netlist)
+    assert unlisted.returncode == 1 and "1 scan flops on no chain (first spare_c00_flop_0)" in unlisted.stdout
+
+
+def test_clocked_spare_flop_on_a_chain_net_fails(tmp_path):
+    netlist = tmp_path / "tapped.v"
+    netlist.write_text(NETLIST.replace("endmodule\n", CLOCKED_SPARE.replace(".SCD(spare_tie_net)", ".SCD(q0)")))
+    tapped = run_spares(tmp_path, netlist, "--spares", "spare_*")
+    assert tapped.returncode == 1, tapped.stdout
+    assert "forks after 1 flops into" in tapped.stdout and "spare_c00_flop_0" in tapped.stdout

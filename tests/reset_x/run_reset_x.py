@@ -53,7 +53,8 @@ def rtl_files(out, removal, design_file):
     if removal:
         target, text = removal
         target = (ROOT / target).resolve()
-        if target not in sources:
+        # A source may lie under the build link, so both sides are resolved.
+        if target not in [source.resolve() for source in sources]:
             raise Unusable(f"{target} is not a source of {design_file}")
         lines = target.read_text().splitlines(keepends=True)
         wanted = " ".join(text.split())
@@ -63,7 +64,7 @@ def rtl_files(out, removal, design_file):
         copy = out / target.name
         copy.write_text("".join(line for index, line in enumerate(lines) if index != hits[0]))
         print(f"simulating {copy}, without line {hits[0] + 1}: {lines[hits[0]].strip()}")
-        sources = [copy if source == target else source for source in sources]
+        sources = [copy if source.resolve() == target else source for source in sources]
     models = existing([ROOT / "tb" / "models" / "sg13g2_slgcp_1.v", *SRAM_MODELS])
     return ["+define+FUNCTIONAL", *models, *existing(sources), str(HERE / "reset_x_tb.sv")], "reset_x_tb"
 
