@@ -124,9 +124,12 @@ input.
 Numbers 1 to 8 come from the review of the plan, 9 to 13 from the second
 review, 14 to 24 from writing the specification, 25 to 27 from the protocol
 models, 28 to 32 from building and checking the design, 33 to 39 from
-the beamlet enables of release 1.1, and 40 to 46 from the START clear of
-release 1.2. The findings are given in the following
-table.
+the beamlet enables of release 1.1, 40 to 46 from the START clear of
+release 1.2, and 47 to 60 from the 160 MHz grade of release 2.0, of which
+47 to 51 were raised against its requirements and 52 to 60 by the review of
+its plan (Specification, section 13), which worked concrete paths through
+it with only the requirements and the plan in hand. The findings are given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -571,6 +574,137 @@ table.
        (top_metal_eco_01). ``tests/test_metal_eco.py`` shows the miss
        when a kind is missing. The sign-off's ``equiv`` and ``rtl``
        checks pass on the 1.2 layout.
+   * - 47
+     - At 6.25 ns the SRAM read does not close on clock slew and load alone.
+       A capture register clocked with its macro misses by up to 0.19 ns at
+       the worst entry of the slow tables, and the 1.2 tile's worst path (a
+       de-skew read, +0.951 ns at 7.299 ns) would have -0.098 ns.
+     - high
+     - Every macro is clocked 0.25 ns to 0.85 ns ahead of its capture
+       registers, which stay scan flops on the register tree
+       (Specification, section 13.2).
+     - ``make sram-lead-grade`` on both routed layouts and its negative
+       case; the sign-off slack of both grade levels (grade_signoff_01).
+   * - 48
+     - The locked testbenches require a rescan latency of exactly 14
+       cycles, the tile's flag at R+11 and each record two cycles after
+       ``rec_ready``, so a two-cycle SRAM read or any stage added on these
+       paths fails them, although the customer's limit is 16.
+     - high
+     - The grade keeps the cycles of release 1.2 and changes no RTL
+       (Specification, sections 13.5 and 13.8).
+     - The sign-off bench checks of both grade levels
+       (``FIGURE rescan_latency_cycles 14``, grade_signoff_01).
+   * - 49
+     - Grade RTL as new files under ``rtl/`` would be read by the 1.0 to
+       1.2 syntheses, whose source lists take every file there, and would
+       move their layouts.
+     - high
+     - No RTL change was needed. The grade's constraints and settings are
+       files of its own, and a setting it leaves out keeps the 1.x value.
+     - ``make check-start``, ``make check-start-eco`` and ``make
+       check-eco2`` give the recorded sha256 of all five 1.x DEFs
+       (signoff_clean_06).
+   * - 50
+     - CI without the grade's mutation draw, coverage, placed-netlist
+       equivalence, floorplan check and top early check would leave out
+       what every landing needs, and a third draw of the top would take CI
+       past 20 minutes.
+     - medium
+     - The grade top's draw and coverage replace those of the frozen 1.0
+       top, and the grade tile runs through placement with its
+       equivalence, floorplan and early checks.
+     - ``make ci`` in a fresh clone (README).
+   * - 51
+     - A reviewer given only the specification could not find a target
+       that the specification misread, such as the absolute port delays,
+       the cycle counts or the utilization.
+     - medium
+     - The plan's review took the requirements of the block and of the
+       grade with the plan.
+     - Findings 52 to 60, among them the misread reset and test ports
+       (finding 56).
+   * - 52
+     - ``rec_valid`` of ``u_tile3`` had an outside share of 4.131 ns in
+       release 1.2, over the grade's 3.75 ns, and the plan gave no fix.
+     - high
+     - The top is laid out anew at 6.25 ns, and the plan fences a pin's
+       receiving registers beside the tile's pin window should flat timing
+       find a share over 3.75 ns (Specification, section 13.4).
+     - ``make flat-timing-grade`` in all four placements
+       (grade_signoff_01).
+   * - 53
+     - The top aimed its registers at the mean of the tile view's shortest
+       and longest clock paths. With a leading macro the shortest path ends
+       at an SRAM clock pin (0.37 ns against 1.13 ns at the slow corner),
+       so the top's registers were clocked about 0.35 ns ahead of the
+       tile's port registers, a setup loss on every path out of a tile and
+       a hold loss on every path into one.
+     - high
+     - The grade aims the top's registers at the tile's longest clock path
+       alone (Specification, section 13.2). The top added two delay stages
+       to its root (0.222 ns) where it had added none.
+     - The top's clock report and the hold and setup shares of every tile
+       pin in flat timing (grade_layout_01, grade_signoff_01).
+   * - 54
+     - The lead window was held against the mean of a macro's capture
+       registers, so a macro whose earliest capture fails setup could
+       pass.
+     - medium
+     - The check holds the earliest capture register to the lower end and
+       the latest to the upper end.
+     - ``make sram-lead-grade``: the earliest lead is 0.517 ns and the
+       latest 0.832 ns over all six macros (grade_layout_01).
+   * - 55
+     - The tile's 3.75 ns outside and 2.5 ns inside make 6.25 ns, while a
+       crossing from register to register has 6.03 ns.
+     - medium
+     - The tile's constraints charge the uncertainty inside, which leaves
+       2.28 ns, and flat timing judges each crossing at 6.03 ns
+       (Specification, section 13.4).
+     - ``make flat-timing-grade`` (grade_signoff_01).
+   * - 56
+     - Reset, test and scan ports took 20% of the new period, 1.25 ns and
+       2.5 ns outside, so the neighbours were assumed 0.21 ns and 0.42 ns
+       faster than in 1.x, against the rule of absolute port timing.
+     - medium
+     - They keep 1.459 ns and 2.919 ns, the outside times of 1.x.
+     - ``constraints/bdm_top_160.func.sdc`` and the configuration's port
+       budgets, held by the sign-off's ``sdc`` check (grade_signoff_01).
+   * - 57
+     - The port budgets of the scan position (2.03 ns) and the pixel port
+       (2.73 ns) seemed to leave out the top's clock insertion delay.
+     - medium
+     - None in the design. Every port delay counts from the mean clock
+       arrival at the level's registers, as in 1.x and as the sign-off's
+       port rule takes it, and the integration notes give the insertion
+       delay that the chip's clock must match. The routed slack of each
+       class is recorded.
+     - grade_layout_01 (paths by class after routing).
+   * - 58
+     - The trial's tile logic class (``dwell`` into the SNR count,
+       +0.075 ns with ideal clocks) had no plan.
+     - medium
+     - Left to the flow's repair, and added to the plan
+       (Specification, section 13.8).
+     - grade_layout_01: +0.429 ns after routing in the flow.
+   * - 59
+     - IR drop, utilization and the spare count were carried over without
+       figures. The drop scales with the clock, the outline leaves little
+       room, and spares within 150 um of every cell exceed 1% of the cells.
+     - medium
+     - Specification, section 13.9 gives the scaled drop, the placed
+       utilization and the spare count with its reason.
+     - The sign-off's ``ir`` check, ``scripts/check_floorplan.py`` and
+       ``make spare-table-grade`` (grade_signoff_01).
+   * - 60
+     - Section 11 still said that every SRAM clock is balanced with its
+       captures, the derated clock to output was given as 5.52 ns where
+       5.25 x 1.05 is 5.51 ns, and the plan placed the lead's cost on the
+       stage behind the captures, where it falls on the macros' inputs.
+     - low
+     - Corrected in the Specification, sections 11, 13.2 and 13.3.
+     - Reading of the corrected sections.
 
 3 Open Items
 ============

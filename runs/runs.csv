@@ -68,3 +68,17 @@ signoff_clean_05,bdm_top_eco2,179c816,sign-off,0.286,,0.122,,0,384214
 signoff_clean_05,flat,179c816,flat func,0.284,0.000,0.067,,,
 signoff_clean_05,flat,179c816,flat shift,13.392,0.000,0.067,,,
 handoff_04,flat,179c816,hand-off func,0.284,0.000,0.067,,,
+grade_trial_01,bdm_tile,8aa753b,placement,-0.714,-2334.648,-0.617,,,647520
+grade_trial_01,bdm_top,8aa753b,placement,0.158,0.000,-0.191,,,
+grade_layout_01,bdm_tile,ed0660a,placement,-0.714,,-0.617,,,652909
+grade_layout_01,bdm_tile,ed0660a,clock tree,-0.387,,0.100,,,668261
+grade_layout_01,bdm_tile,ed0660a,global route,-0.182,,0.055,2,,668713
+grade_layout_01,bdm_tile,ed0660a,detailed route,-0.154,,0.091,2,0,668847
+grade_layout_01,bdm_top,ed0660a,placement,0.158,0.000,-0.105,,,
+grade_layout_01,bdm_top,ed0660a,clock tree,0.583,0.000,0.100,,,5209620
+grade_layout_01,bdm_top,ed0660a,global route,0.456,0.000,0.007,5,,5212853
+grade_layout_01,bdm_top,ed0660a,detailed route,0.614,0.000,0.129,5,0,5213548
+grade_signoff_01,bdm_tile,ed0660a,sign-off,0.386,0.000,0.079,,0,457539
+grade_signoff_01,bdm_top,ed0660a,sign-off,0.533,0.000,0.128,,0,370340
+grade_signoff_01,flat,ed0660a,flat func,0.385,0.000,0.066,,,
+grade_signoff_01,flat,ed0660a,flat shift,13.502,0.000,0.066,,,

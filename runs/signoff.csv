@@ -12,6 +12,19 @@ bdm_tile,setup_slack_ns,0.951112
 bdm_tile,synth_cells,16808
 bdm_tile,timed_endpoints,31866
 bdm_tile,wire_length_um,946466
+bdm_tile_160,bench_pixels_per_kcycle,500
+bdm_tile_160,cell_area_um2,457539
+bdm_tile_160,core_area_um2,1.10486e+06
+bdm_tile_160,die_area_um2,1.1386e+06
+bdm_tile_160,excepted_endpoints,0
+bdm_tile_160,exceptions,3
+bdm_tile_160,hold_slack_ns,0.078933
+bdm_tile_160,period_ns,6.25
+bdm_tile_160,power_mw,52.5636
+bdm_tile_160,setup_slack_ns,0.386015
+bdm_tile_160,synth_cells,16808
+bdm_tile_160,timed_endpoints,31866
+bdm_tile_160,wire_length_um,969963
 bdm_tile_eco,bench_pixels_per_kcycle,500
 bdm_tile_eco,cell_area_um2,458129
 bdm_tile_eco,core_area_um2,1.10486e+06
@@ -39,6 +52,20 @@ bdm_top,setup_slack_ns,0.970314
 bdm_top,synth_cells,15376
 bdm_top,timed_endpoints,24139
 bdm_top,wire_length_um,1.72159e+06
+bdm_top_160,bench_pixels_per_kcycle,2000
+bdm_top_160,bench_rescan_latency_cycles,14
+bdm_top_160,cell_area_um2,370343
+bdm_top_160,core_area_um2,954487
+bdm_top_160,die_area_um2,5.82807e+06
+bdm_top_160,excepted_endpoints,0
+bdm_top_160,exceptions,3
+bdm_top_160,hold_slack_ns,0.128273
+bdm_top_160,period_ns,6.25
+bdm_top_160,power_mw,245.167
+bdm_top_160,setup_slack_ns,0.533211
+bdm_top_160,synth_cells,15855
+bdm_top_160,timed_endpoints,24587
+bdm_top_160,wire_length_um,1.70423e+06
 bdm_top_eco,bench_pixels_per_kcycle,2000
 bdm_top_eco,bench_rescan_latency_cycles,14
 bdm_top_eco,cell_area_um2,384214
