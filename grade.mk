@@ -203,3 +203,15 @@ trial-grade:
 	  $(TRIAL)/bdm_tile_$(GRADE)/5_place.odb
 	$(MAKE) --no-print-directory GRADE_TOP=$(TRIAL)/bdm_top_$(GRADE) GRADE_SETTINGS=$(TRIAL)/no_settings.tcl \
 	  -o $(GRADE_TILE)/views/views.stamp $(TRIAL)/bdm_top_$(GRADE)/5_place.odb
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+.PHONY: image-grade
+image-grade: doc/images/bdm_top_160_routed.png
+
+doc/images/bdm_top_160_routed.png: $(GRADE_TOP)/final.odb $(GRADE_TILE_LEF) flow/top_image.tcl
+	@mkdir -p $(@D) $(GRADE_TOP)/logs
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(GRADE_TOP) STAGE=final ROUTED=1 PICTURE=$(abspath $@) \
+	  TILE_VIEWS=$(GRADE_TILE)/views openroad -gui -exit -no_init flow/top_image.tcl > $(GRADE_TOP)/logs/image_routed.log 2>&1
+	@test -s $@
