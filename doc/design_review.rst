@@ -112,6 +112,16 @@ that name.
      - Three spares rewired, nine nets rerouted on Metal2 and Metal3 beside
        held wires, five masks changed, ``frozen`` with base layers passed
        (top_metal_eco_01).
+   * - release 2.0, the 160 MHz grade
+     - Trial at placement met every class with ideal clocks, and the queue
+       reads balanced with their captures missed by 0.060 ns after routing
+       (grade_trial_01). With the SRAM clock lead and the top aimed at the
+       tile's longest clock path, the tile signs off (SIGNOFF PASS, setup
+       +0.386 ns, hold +0.079 ns) and the top passes every check but its
+       mutation score (setup +0.533 ns, hold +0.128 ns, 24 of 30), flat
+       timing passes in all four placements with the largest outside share
+       3.699 ns of 3.75 ns, and scan shift, four-state reset, targets,
+       strict antenna and the SRAM lead check pass (grade_signoff_01).
 
 The model test of the SNR bound derives the bound from the lg table, which
 holds for every argument, and checks the decision on about 63,000 random,
@@ -710,6 +720,14 @@ in the following table.
 ============
 
 The following items are not checked yet, or only in part.
+
+- The 160 MHz grade's top has the mutation score of 1.x, 24 of 30, since
+  its RTL is that of 1.2. Its closest tile port, ``rec_valid`` of
+  ``u_tile3``, keeps 0.051 ns of its 3.75 ns budget. The SRAM lead check
+  reads the flow's own extraction of the routed layout, not the
+  sign-off's parasitics, whose slack of the reads it stands beside. The
+  four-state reset simulation of the grade runs its testbench's clock of
+  7.299 ns, on which a zero-delay run does not depend.
 
 - The top's mutation score is 24 of 30 against 26 needed, in release 1.0
   and in releases 1.1 and 1.2 with the same six survivors (bench_mutants_05,

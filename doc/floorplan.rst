@@ -777,13 +777,13 @@ start pulse. The nearest clusters to the register file are ``c07``, about
 110 um west, and ``c10``, about 130 um east. The gates are given in the
 following table.
 
-=======================  ==========================  =============================
-Spare                    Inputs                      Output to
-=======================  ==========================  =============================
-``spare_c10_inv_0``      ``start`` Q                 both AND2s
-``spare_c07_and2_0``     low-lane clear, ``~start``  7 loads of the low-lane clear
-``spare_c10_and2_0``     high-lane clear, ``~start`` 2 loads of the high-lane clear
-=======================  ==========================  =============================
+=======================  ===========================  ==============================
+Spare                    Inputs                       Output to
+=======================  ===========================  ==============================
+``spare_c10_inv_0``      ``start`` Q                  both AND2s
+``spare_c07_and2_0``     low-lane clear, ``~start``   7 loads of the low-lane clear
+``spare_c10_and2_0``     high-lane clear, ``~start``  2 loads of the high-lane clear
+=======================  ===========================  ==============================
 
 A finder (``scripts/metal_eco.py``) derives the gating from the netlists
 of both releases, prices each way to build it from each cluster by its
@@ -827,3 +827,57 @@ release 1.1. Its NAND3 now drives 151 um of wire to the AND2 and the AND2
 +0.286 ns at the slow corner. Hold at the fast corner stays at +0.122 ns.
 A metal-only change allows no repair, so the loss stands (Top metal ECO
 01).
+
+
+11 Release 2.0, the 160 MHz Grade
+=================================
+
+The 160 MHz grade keeps the floorplans of both levels: die, tile
+placements, macro positions, pins, channels, power grids and scan chains
+are made by the same scripts and come out as in release 1.2, and the top's
+329 pins have the positions of 1.2 (Grade sign-off 01). The grade changes
+the clock structure at the macros and at the top's roots, and places its
+spare cells from the start.
+
+11.1 SRAM clocks
+----------------
+
+Each macro's clock buffer is fed from the point of the ungated register
+tree within 600 um whose arrival plus one buffer comes nearest to the mean
+of the macro's capture registers less 0.70 ns. In the tile the trunk is
+built of inverter pairs, so the feeding point may sit behind inverters
+with an even count. The leads in the routed layouts are given in the
+following table, in ns at the slow corner with extracted wires.
+
+==========================================  ========  ========  ========
+Macro                                       earliest  mean      latest
+==========================================  ========  ========  ========
+``g_lane[0].u_deskew.u_buffer.u_macro``     0.550     0.562     0.583
+``g_lane[1].u_deskew.u_buffer.u_macro``     0.517     0.535     0.547
+``u_window.u_window.u_macro``               0.668     0.682     0.700
+``u_engine.u_queue.u_mask_high.u_macro``    0.674     0.723     0.756
+``u_engine.u_queue.u_mask_low.u_macro``     0.738     0.799     0.832
+``u_engine.u_queue.u_position.u_macro``     0.574     0.619     0.652
+==========================================  ========  ========  ========
+
+11.2 Top roots
+--------------
+
+The top aims its registers at the tile pins' arrival plus the tile's
+longest clock path, because the tile's shortest path now ends at a leading
+SRAM clock pin. It puts two buffers ahead of the ``clk`` root
+(0.222 ns at the slow corner) and seven ahead of the ``aclk`` root
+(0.687 ns). In flat timing the mean register arrival of the top is 2.078 ns
+at the slow corner against 2.005 ns to 2.007 ns in the tiles, and 0.818 ns
+at the fast corner against 0.845 ns to 0.847 ns.
+
+11.3 Spare cells
+----------------
+
+The placement stage places the spare clusters on the legal placement,
+before the clock tree, with one cell of each of the nine kinds of section
+8, a second AND2 and a second inverter, every input tied low but the spare
+flop's clock, which joins the tree. The tile has 30 clusters and 330
+spares and the top 23 clusters and 253 spares, and every logic cell lies
+within 145.0 um of an unused spare of every kind
+(``doc/tables/spares_2_0.csv``, ``doc/tables/spare_reach_2_0.csv``).

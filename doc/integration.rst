@@ -12,7 +12,9 @@ hardened partition ``bdm_tile`` is placed four times. Functions and cycle
 timing are those of the Starflower-BDM Specification, and the ports are
 those of the Starflower-BDM Interface Specification.
 
-These notes describe release 1.2 (Starflower-BDM Releases, section 1).
+Sections 1 to 13 describe release 1.2 (Starflower-BDM Releases, section 2),
+the 137 MHz grade, and section 14 gives what differs in release 2.0, the
+160 MHz grade of the same block.
 In release 1.2 an accepted START also clears QUEUE_DROPS (section 12),
 which is made in the top's metal alone. Three of its spare cells were
 rewired and nine nets were routed again on Metal2 and Metal3, and no cell
@@ -615,3 +617,113 @@ section 3 lists the open items of verification.
   covers the slow and fast corners only.
 - The LEF abstracts and timing views were read back into OpenROAD, but no
   chip-level place and route has used them.
+
+
+14 Release 2.0, the 160 MHz Grade
+=================================
+
+Release 2.0 is the same block at a core clock of 160 MHz (``clk``,
+6.25 ns) and an AXI clock of 80 MHz (``aclk``, 12.5 ns), laid out anew
+from the 1.2 RTL (Starflower-BDM Releases, section 1). Function, registers,
+ports, outline, pins and pin order, layers, grid and scan chains are those
+of release 1.2, so sections 1, 2 and 5 to 12 hold for it too. The top's
+abstract of 2.0 has the 329 pins of 1.2 at the same positions and with the
+same shapes (``top_pins.rpt`` of the hand-off). Unless a table names
+another run, the figures below come from the hand-off build recorded as
+run ``handoff_05`` (``make handoff-grade`` at commit ``8ad9cd8``), after
+the whole sign-off of both grade levels in the same clean checkout
+(run ``signoff_clean_06``). Its files lie under ``build/handoff_grade/``
+in the layout of section 10, with the grade's functional constraints.
+
+14.1 Clocks and port timing
+---------------------------
+
+The clocks and port delays of the grade are given in the following table.
+The port delays count from the mean clock arrival at the block's registers,
+as in section 3.3, and the neighbours keep the absolute times of 1.x.
+
+===========================================  =====  ============  ============
+Ports                                        Clock  func          shift
+===========================================  =====  ============  ============
+clock period                                 clk    6.25 ns       40 ns
+clock period                                 aclk   12.5 ns       40 ns
+smp_valid, smp_first, smp_data               clk    2.9 ns        24.0 ns
+pix_ready, pix_valid, pix_data, pix_keep     clk    3.3 ns        24.0 ns
+defl_*                                       clk    4.0 ns        24.0 ns
+rst_n, scan_in, scan_out                     clk    1.459 ns      8.0 ns
+test_mode, scan_en                           clk    1.459 ns      held at 1
+aresetn                                      aclk   2.919 ns      8.0 ns
+s_axi_*                                      aclk   7.3 ns        24.0 ns
+===========================================  =====  ============  ============
+
+14.2 Insertion delay
+--------------------
+
+The shortest and longest clock paths of the top's 2.0 views at a rising
+edge and the lowest input slew are given in the following table, in ns.
+The shortest ``clk`` path now ends at a queue SRAM clock pin, which leads
+the registers that capture its data by 0.57 ns to 0.83 ns at the slow
+corner by design (Starflower-BDM Floorplan, section 11.1). The chip's
+timing tool reads the full tables over the input slew from the views.
+
+======  ===========  ===========  ============  ============
+Corner  clk, min     clk, max     aclk, min     aclk, max
+======  ===========  ===========  ============  ============
+slow    0.829        1.722        1.641         1.652
+typ     0.535        1.091        1.033         1.040
+fast    0.371        0.730        0.702         0.707
+======  ===========  ===========  ============  ============
+
+The mean clock arrival at the registers, timed flat with the pin driven by
+an ``sg13g2_buf_2``, is given in the following table in ns.
+
+======  =====  =======  =======  =======  =======
+Corner  top    u_tile0  u_tile1  u_tile2  u_tile3
+======  =====  =======  =======  =======  =======
+slow    2.078  2.006    2.005    2.007    2.005
+fast    0.818  0.846    0.845    0.847    0.846
+======  =====  =======  =======  =======  =======
+
+14.3 Timing of the block
+------------------------
+
+The block timed flat, with the four tiles as netlists and the parasitics
+of both levels, gave the worst slacks of the following table, in ns.
+
+======  ==========  =========  ==========  =========
+Mode    slow setup  slow hold  fast setup  fast hold
+======  ==========  =========  ==========  =========
+func    0.385       0.211      1.529       0.066
+shift   13.502      0.211      14.923      0.066
+======  ==========  =========  ==========  =========
+
+Every tile port held its budget of 3.75 ns outside in all four
+placements. The worst functional outside shares of each placement are
+given in the following table, in ns.
+
+=========  ===========  ========  ========  ==========  ===========
+Instance   Orientation  In setup  In hold   Out setup   Out hold
+=========  ===========  ========  ========  ==========  ===========
+u_tile0    R0           3.240     0.071     3.672       0.054
+u_tile1    MY           3.365     0.081     3.671       0.102
+u_tile2    MX           3.390     0.064     3.418       0.045
+u_tile3    R180         3.349     0.072     3.699       0.099
+=========  ===========  ========  ========  ==========  ===========
+
+The closest setup share is ``rec_valid`` of ``u_tile3``, 0.051 ns under
+the budget, and the closest hold share ``scan_out[0]`` of ``u_tile2``,
+0.045 ns above zero. The tile pin table of the grade is
+``doc/tables/bdm_tile_pins_2_0.csv``.
+
+14.4 Open items
+---------------
+
+- The top of 2.0 is not signed off, on its mutation score alone (24 of 30
+  caught, 26 needed), as in releases 1.0 to 1.2. The tile of 2.0 is
+  signed off.
+- The slow view's shortest ``clk`` path is a queue SRAM's clock pin, so a
+  tool that reads the block's insertion delay from the shortest path alone
+  sees the macros, not the registers.
+- The kit's density rules were not run, and the block is delivered
+  unfilled. No chip-level place and route has used the 2.0 views.
+

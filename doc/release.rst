@@ -2,12 +2,145 @@
 Starflower-BDM Releases
 =========================
 
-Three releases of Starflower-BDM have been made. Release 1.1 is the first
+Four releases of Starflower-BDM have been made. Release 1.1 is the first
 change of the released block, made on the layouts of release 1.0 so that
 their closure, pins and placement are kept. Release 1.2 is the first change
-made in metal alone, on the layouts of release 1.1.
+made in metal alone, on the layouts of release 1.1. Release 2.0 is a faster
+speed grade of release 1.2, at 160 MHz, laid out anew from the same RTL,
+and release 1.2 stays the 137 MHz grade.
 
-1 Release 1.2
+1 Release 2.0
+=============
+
+Release 2.0 of Starflower-BDM is commit ``8ad9cd8``. It is the 160 MHz
+grade of release 1.2, with the function, registers, ports, memories and
+outlines of 1.2, laid out anew from the 1.2 RTL at a core clock of 6.25 ns
+and an AXI clock of 12.5 ns (Specification, section 13). Its levels are
+the configurations ``signoff/bdm_tile_160.toml`` and
+``signoff/bdm_top_160.toml``, with the specification's limits of the grade,
+and the modules keep their names. The grade's constraints
+(``constraints/bdm_tile_160.func.sdc``, ``constraints/bdm_top_160.func.sdc``)
+and settings (``flow/grade_160.tcl``) are files of its own, read only when
+a stage runs with ``GRADE=160``, and its layouts are built in
+``build/bdm_tile_160`` and ``build/bdm_top_160`` (``make grade-tile
+grade-top``). Releases 1.0 to 1.2 build from the same checkout with their
+own scripts and constraints, and ``make check-start``, ``make
+check-start-eco`` and ``make check-eco2`` hold their five DEFs to the
+sha256 of clean builds of their release commits.
+
+1.1 Changes
+-----------
+
+No RTL changed, since no path that the trial named needed it (run record
+grade_trial_01), so the grade's netlists are compared with the 1.2 RTL
+itself. The changes are given in the following table.
+
+========================================  ==========================================================
+Change                                    Reason
+========================================  ==========================================================
+``clk`` 6.25 ns, ``aclk`` 12.5 ns, port   the grade; the neighbours keep their timing in absolute
+delays of 1.x in absolute time            time, so every inside share shrinks by 1.049 ns
+                                          (2.098 ns on ``aclk``)
+tile port budgets 3.75 ns outside         60% of the period, one set for all four placements
+every SRAM clocked 0.25 ns to 0.85 ns     the read takes up to 5.85 ns of the 6.03 ns with the
+ahead of its capture registers            derate, so a balanced capture misses (section 13.2)
+top registers aimed at the tile's         a leading SRAM clock pin is now the tile's shortest
+longest clock path                        clock path, which put the top 0.35 ns ahead of the
+                                          tile's port registers (Design Review, finding 53)
+spare clusters placed by the flow, each   the 1.2 change used an AND2 and an inverter and left
+with a second AND2 and inverter, and      1,095 logic cells beyond 150 um of an unused AND2,
+spare flops on the clock tree             and 7 of the top's spare flops were tied
+========================================  ==========================================================
+
+1.2 Layout
+----------
+
+The grade was laid out by the 1.x stages with the grade's settings, from
+a trial of the 1.2 RTL at 6.25 ns on the 1.x flow (run record
+grade_trial_01) and a plan per class of path that one review worked
+through (Design Review, findings 47 to 60). The figures of the layouts are
+given in the following table (grade_layout_01, grade_signoff_01).
+
+=========================================  ==========================================
+Figure                                     Value
+=========================================  ==========================================
+cells, tile synthesized / final            16,808 / 21,017
+cells, top synthesized / final             15,855 / 20,691
+cells with four tiles, final               104,759
+SRAM clock lead, every capture register    0.517 ns to 0.832 ns (window 0.25 to
+                                           0.85 ns)
+top root delays                            ``clk`` 2 stages, 0.222 ns; ``aclk`` 7
+                                           stages, 0.687 ns
+spares, tile                               330 in 30 clusters, 30 flops clocked
+spares, top                                253 in 23 clusters, 23 flops clocked
+farthest logic cell from a spare of        145.0 um
+each kind
+top pins against release 1.2               the same 329 pins, shapes and positions
+=========================================  ==========================================
+
+1.3 Sign-off
+------------
+
+The figures were written to ``runs/signoff.csv`` by a whole run of each
+grade level with ``--record`` (grade_signoff_01) and committed as
+``fa4db31``. The release commit ``8ad9cd8`` adds the picture of the
+routed top and changes no input of the sign-off. ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` then ran in a clean checkout of the release
+commit (run ``signoff_clean_06``, ``runs/signoff_clean_06.rst``). It
+rebuilt the 1.0, 1.1 and 1.2 layouts with the sha256 of all five DEFs
+unchanged, built the grade, and signed off and checked both grade levels.
+The verdicts are given in the following table.
+
+=============  ======================  ==============================================
+Level          Verdict                 Open
+=============  ======================  ==============================================
+bdm_tile_160   SIGNOFF PASS            none
+bdm_top_160    SIGNOFF FAIL            mutation score, 24 of 30 caught (26 needed)
+=============  ======================  ==============================================
+
+``bdm_top`` of release 2.0 is therefore not signed off, for the reason of
+releases 1.0 to 1.2: the grade has the 1.2 RTL, and its surviving mutants
+are those of 1.0. The timing of both grades is given in the following
+table, from the release runs.
+
+==================================  ========================  ========================
+Figure                              1.2 (signoff_clean_05)    2.0 (signoff_clean_06)
+==================================  ========================  ========================
+core clock                          7.299 ns                  6.25 ns
+tile setup / hold                   +0.951 / +0.066 ns        +0.386 / +0.079 ns
+top setup / hold                    +0.286 / +0.122 ns        +0.533 / +0.128 ns
+flat timing, func setup / hold      +0.284 / +0.067 ns        +0.385 / +0.066 ns
+largest tile outside share          4.131 of 4.379 ns         3.699 of 3.75 ns
+rescan latency                      14 cycles                 14 cycles
+power on the workload, top          209.7 mW                  245.2 mW
+IR drop, tile / top                 0.042 / 0.070%            0.040 / 0.072%
+==================================  ========================  ========================
+
+1.4 Hand-off views
+------------------
+
+``make handoff-grade`` ran in the same checkout after ``make signoff``
+(run ``handoff_05``, ``runs/handoff_05.rst``) and built the views of
+section 4.2 for both grade levels under ``build/handoff_grade/``, from the
+grade's constraints. The top's abstract has the 329 pins of release 1.2
+at the same positions (``top_pins.rpt``), and its timing views, insertion
+delays and port shares are those of the Integration Notes, section 14.
+
+1.5 Known limitations
+---------------------
+
+* The top's mutation score is 24 of 30, as in releases 1.0 to 1.2.
+* ``rec_valid`` of ``u_tile3`` keeps 0.051 ns of its 3.75 ns outside
+  share.
+* The top's views give a queue SRAM clock pin as the shortest ``clk``
+  path, because the macros lead their captures by design.
+* The release run leaves out the kit's extra DRC rules; the record runs
+  ran them on the same layouts.
+* The kit's density rules were not run, and the block is delivered
+  unfilled.
+* No chip-level place and route has used the abstracts or timing views.
+
+2 Release 1.2
 =============
 
 Release 1.2 of Starflower-BDM is commit ``179c816``. It changes the
@@ -25,7 +158,7 @@ The top of 1.2 has its own sign-off configuration
 ``signoff/bdm_tile_eco.toml``, whose extra bench now runs the 1.2 top and
 testbench.
 
-1.1 Change
+2.1 Change
 ----------
 
 The change is given in the following table.
@@ -46,7 +179,7 @@ A refused START and a write with START and STOP clear nothing, and a write
 to QUEUE_DROPS keeps its lane-wise clear. No other register, no port and
 no target changes.
 
-1.2 The metal-only ECO of the top
+2.2 The metal-only ECO of the top
 ---------------------------------
 
 The patched RTL was synthesized as the 1.1 top is, and that netlist is the
@@ -99,7 +232,7 @@ within 20 ps of release 1.1, and hold meets it. The scan chains are those
 of 1.1, and the scan shift and four-state reset simulations of the 1.2
 netlist pass.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -126,19 +259,19 @@ The ``[frozen]`` checks of both levels passed, at the top with base layers,
 pins, pin order, outline, placement and clock tree kept and the layers
 above Metal3 held.
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make handoff-eco2`` ran in the same checkout after ``make signoff``
 (run ``handoff_04``, ``runs/handoff_04.rst``) and built the views of
-section 3.2 under ``build/handoff_eco2/``. The top's LEF abstract keeps
+section 4.2 under ``build/handoff_eco2/``. The top's LEF abstract keeps
 all 329 pins of release 1.1 with the same shapes, and the Liberty views of
 the top were written anew from the 1.2 layout. Compared with the 1.1 slow
 view, 107 of the top's 327 signal pins have an arc that moved, by at most
 12.4 ps, because the new wires load the nets beside them (Integration
 Notes, section 13).
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in releases 1.0 and 1.1.
@@ -157,7 +290,7 @@ Notes, section 13).
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of Starflower-BDM is commit ``c1d2b18``. It changes the function of
@@ -172,7 +305,7 @@ configuration (``signoff/bdm_tile_eco.toml``, ``signoff/bdm_top_eco.toml``)
 with the specification's limits and a ``[frozen]`` table against its 1.0
 DEF.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -197,7 +330,7 @@ No port of either level changes. Sixteen enable bits a register keep the
 write data within the bits that 1.0 already reads, so ``s_axi_wdata[31]``
 still reaches no gate.
 
-2.2 The ECO of the top
+3.2 The ECO of the top
 ----------------------
 
 The top's change was made on its routed 1.0 database. The 1.1 RTL was
@@ -251,7 +384,7 @@ and out of the new registers have +0.96 ns and +1.65 ns in the flow's
 extracted timing, and the block's worst hold path, +0.122 ns, runs along
 scan chain 1 into an enable register.
 
-2.3 Spare cells
+3.3 Spare cells
 ---------------
 
 Both levels carry spare inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
@@ -271,7 +404,7 @@ bdm_top   25        225      75          139.7 um (flop)
 18 of the top's 25 spare flops are clocked already, each by a leaf buffer
 of its own, because nearly every leaf of the top is full.
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 The figures of ``c1d2b18`` were written to ``runs/signoff.csv`` by a whole
@@ -297,16 +430,16 @@ logic and clock tree in the tile. The project's own checks of the same run
 simulations, the layout targets and the strict antenna check of the top's
 GDS) all passed.
 
-2.5 Hand-off views
+3.5 Hand-off views
 ------------------
 
 ``make handoff-eco`` ran in the same checkout after ``make signoff``, ended
 HANDOFF PASS (run ``handoff_03``, ``runs/handoff_03.rst``) and built the
-views of section 3.2 under ``build/handoff_eco/``. The top's LEF abstract
+views of section 4.2 under ``build/handoff_eco/``. The top's LEF abstract
 keeps all 329 pins of release 1.0 with the same shapes. The Liberty views
 of both levels were written anew from the 1.1 layouts.
 
-2.6 Known limitations
+3.6 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in release 1.0.
@@ -321,7 +454,7 @@ of both levels were written anew from the 1.1 layouts.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of Starflower-BDM is commit ``eef9520``. It holds the RTL of both
@@ -333,7 +466,7 @@ written to ``runs/signoff.csv`` by a whole run of each level with
 ``--record`` (run ``signoff_record_03``), and the release run then compared
 every figure with them.
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 ``make signoff`` with ``SIGNOFF_FLAGS=--release`` ran in a clean checkout
@@ -352,7 +485,7 @@ same run (flat timing in both modes and all four tile placements, scan
 shift and four-state reset simulations, the six layout targets and the
 strict antenna check of the top's GDS) all passed.
 
-3.2 Hand-off views
+4.2 Hand-off views
 ------------------
 
 ``make handoff`` ran in the same checkout after ``make signoff``, ended
@@ -376,7 +509,7 @@ flat timing                      both modes at the slow and fast corners, worst 
 The Starflower-BDM Integration Notes describe each view and how the chip
 uses the block.
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30. Survivors 21, 23 and 29 are proved

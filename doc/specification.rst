@@ -1263,7 +1263,7 @@ Class                                       Tile    Top     Worst path
 ==========================================  ======  ======  ==============================
 SRAM reads                                  +0.126  +0.158  window read into its capture
 SRAM inputs                                 +4.159  +3.372  read enables into ``B_MEN``
-tile ports, tile side and top side         +1.057  +1.342  ``smp_data``, ``rec_valid``
+tile ports, tile side and top side          +1.057  +1.342  ``smp_data``, ``rec_valid``
 rescan loop (flag pins, R+11)                       +4.009  ``u_tile1/flag_valid``
 top logic (R+12 and scan generator)                 +0.445  delay line to slot table
 tile logic                                  +0.075          ``dwell`` into the SNR count
@@ -1332,3 +1332,53 @@ scales with the clock for the same activity, by 7.299 / 6.25 = 1.17, from
 0.037% in the 1.x tile and 0.070% at the 1.2 top (run records
 signoff_clean_05 and tile_signoff_03), far inside 2.0% and 1.0%. Both
 levels stay far below the cell ceilings of the limits.
+
+13.10 As built
+--------------
+
+The grade's layouts met every class of section 13.8 (run records
+grade_layout_01 and grade_signoff_01). The SRAM clock leads came out at
+0.517 ns to 0.832 ns over every capture register of the six macros, the
+stage behind the captures kept its 6.03 ns with at least 0.43 ns of slack
+in the flow, and the largest outside share of a tile port is 3.699 ns, at
+``rec_valid`` of ``u_tile3``.
+
+The cell counts at the three stages of section 12.4 are given in the
+following table beside release 1.2. The 1.2 top is the 1.0 top's layout
+with the changes of 1.1 and 1.2, so it has no placed count of its own, and
+its synthesized count is that of its signed-off netlist.
+
+=============  =========  =========  =========  =========
+Stage          Tile 2.0   Top 2.0    Tile 1.2   Top 1.2
+=============  =========  =========  =========  =========
+synthesized    16,808     15,855     16,808     15,921
+placed         16,808     15,855     16,808
+final          21,017     20,691     20,665     21,904
+=============  =========  =========  =========  =========
+
+The final cells by kind are given in the following table. Synthesis at
+6.25 ns gave the tile the same count as at 7.299 ns in a different
+netlist, and the top 66 cells fewer than the 1.2 netlist.
+
+===========================  ========  ========  ========  ========
+Kind                         Tile 2.0  Top 2.0   Tile 1.2  Top 1.2
+===========================  ========  ========  ========  ========
+synthesized logic            16,289    14,146    16,258    14,373
+clock tree                   1,146     554       828       530
+timing and design repair     1,023     3,593     999       4,058
+hold buffers                 101       175       238       569
+reset and scan-enable trees  1,289     321       1,289     471
+tie cells                    647       836       636       842
+port buffers                 109       210       100       232
+antenna diodes               83        602       83        603
+spare cells                  330       253       234       225
+scan lockup latch            0         1         0         1
+===========================  ========  ========  ========  ========
+
+The tighter clock added 318 cells to the tile's clock tree, whose trunk
+is now built of inverter pairs, and 24 repair cells. The leading macros
+need less hold padding on their inputs, so the hold buffers fell by 137
+in the tile and by 394 at the top. The top's repair, reset trees and
+logic are smaller than those of 1.2, whose layout carries the repairs of
+the 1.1 change. With four tiles the grade has 104,759 cells, against
+104,564 in release 1.2.

@@ -55,14 +55,14 @@ and seven to ``aclk``. Paths into the tiles lose that time and paths out of
 them gain it, as the top's timing of its tile pins shows after routing,
 with the tile's own paths included by its view:
 
-==================================  =========  =========
-Path (top's timing, slow corner)    before     after
-==================================  =========  =========
-``u_tile1/flag_valid`` to reduction  +3.471 ns  +3.718 ns
-``u_tile0/flag_valid`` to reduction  +3.936 ns  +4.139 ns
-merge ``rec_ready[0]`` to the tile   +3.524 ns  +3.180 ns
-centre samples to ``u_tile1``        +3.487 ns  +3.033 ns
-==================================  =========  =========
+=====================================  =========  =========
+Path (top's timing, slow corner)       before     after
+=====================================  =========  =========
+``u_tile1/flag_valid`` to reduction    +3.471 ns  +3.718 ns
+``u_tile0/flag_valid`` to reduction    +3.936 ns  +4.139 ns
+merge ``rec_ready[0]`` to the tile     +3.524 ns  +3.180 ns
+centre samples to ``u_tile1``          +3.487 ns  +3.033 ns
+=====================================  =========  =========
 
 4. Paths by class after routing
 ===============================

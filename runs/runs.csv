@@ -82,3 +82,8 @@ grade_signoff_01,bdm_tile,ed0660a,sign-off,0.386,0.000,0.079,,0,457539
 grade_signoff_01,bdm_top,ed0660a,sign-off,0.533,0.000,0.128,,0,370340
 grade_signoff_01,flat,ed0660a,flat func,0.385,0.000,0.066,,,
 grade_signoff_01,flat,ed0660a,flat shift,13.502,0.000,0.066,,,
+signoff_clean_06,bdm_tile,8ad9cd8,sign-off,0.386,0.000,0.079,,0,457539
+signoff_clean_06,bdm_top,8ad9cd8,sign-off,0.533,0.000,0.128,,0,370340
+signoff_clean_06,flat,8ad9cd8,flat func,0.385,0.000,0.066,,,
+signoff_clean_06,flat,8ad9cd8,flat shift,13.502,0.000,0.066,,,
+handoff_05,flat,8ad9cd8,hand-off func,0.385,0.000,0.066,,,
