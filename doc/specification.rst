@@ -1167,8 +1167,7 @@ whole 6.03 ns. It covers the interpolation at R+2 behind the de-skew reads,
 the merge behind the window reads, and the queue's use of its captured
 position and mask words. The lead's cost falls on the macros' inputs
 instead (section 13.3). Had the captures been delayed, that stage would
-have had 6.03 - 0.85 = 5.18 ns at the window's upper end, and the records
-of section 13.10 give its slack against both figures.
+have had 6.03 - 0.85 = 5.18 ns at the window's upper end.
 
 A tile view writes the shortest and longest clock paths to any sink, and
 with a leading macro the shortest is now a macro clock pin. The top
@@ -1223,14 +1222,14 @@ available to the grade and no stage can be added on these paths. The two
 cycles that leave the tile or the reduction have the following budgets at
 6.25 ns.
 
-=====  ==================================================  ==============
+=====  ==================================================  ===============
 Cycle  Path                                                Budget
-=====  ==================================================  ==============
-R+11   tile flag register, flag pin, top reduction         2.5 ns inside,
+=====  ==================================================  ===============
+R+11   tile flag register, flag pin, top reduction         2.28 ns inside,
        register                                            3.75 ns outside
 R+12   reduction register, beamlet enables, request and    6.03 ns
        pre-emption decision, decision register
-=====  ==================================================  ==============
+=====  ==================================================  ===============
 
 The R+12 stage lies wholly at the top's centre, beside the flag pins of the
 four tiles. Release 1.2 added one level of AND gates to it (section 12.3).
@@ -1338,10 +1337,11 @@ levels stay far below the cell ceilings of the limits.
 
 The grade's layouts met every class of section 13.8 (run records
 grade_layout_01 and grade_signoff_01). The SRAM clock leads came out at
-0.517 ns to 0.832 ns over every capture register of the six macros, the
-stage behind the captures kept its 6.03 ns with at least 0.43 ns of slack
-in the flow, and the largest outside share of a tile port is 3.699 ns, at
-``rec_valid`` of ``u_tile3``.
+0.517 ns to 0.832 ns over every capture register of the six macros, every
+class of path kept at least 0.43 ns of setup slack in the flow, the stage
+behind the captures with its whole 6.03 ns among them, and the largest
+outside share of a tile port is 3.699 ns, at ``rec_valid`` of
+``u_tile3``.
 
 The cell counts at the three stages of section 12.4 are given in the
 following table beside release 1.2. The 1.2 top is the 1.0 top's layout
