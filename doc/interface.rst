@@ -23,7 +23,7 @@ period taken outside the block, at the slow corner.
 ==================  ===  =====  =====  =====  =======  =====================================
 Port                Dir  Width  Clock  Edge   Budget   Description
 ==================  ===  =====  =====  =====  =======  =====================================
-clk                 in   1             south           core clock, 7.299 ns
+clk                 in   1             south           core clock, 7.299 ns (6.25 ns in 2.0)
 aclk                in   1             south           AXI clock, clk/2, phase aligned
 rst_n               in   1      clk    south  1.46 ns  core reset, active low
 aresetn             in   1      aclk   south  2.92 ns  AXI reset, active low
