@@ -1,9 +1,10 @@
 # Starflower-BDM
 
 Starflower-BDM is the beamlet demultiplexer and adaptive-dwell engine of a
-64-beamlet inspection SEM's detection chip, in IHP SG13G2 at 137 MHz. It
-aligns the sample stream of each beamlet in time, accumulates it over a pixel
-dwell, tests the pixel's signal-to-noise estimate against a threshold and
+64-beamlet inspection SEM's detection chip, in IHP SG13G2 at 137 MHz and,
+in release 2.0, at 160 MHz. It aligns the sample stream of each beamlet in
+time, accumulates it over a pixel dwell, tests the pixel's signal-to-noise
+estimate against a threshold and
 scans short pixels again, either at once while their records are still held
 or at the end of the line. Two levels make it: `bdm_tile`, a hardened
 partition serving 16 beamlets with three two-port SRAMs, placed four times,
