@@ -1382,3 +1382,243 @@ in the tile and by 394 at the top. The top's repair, reset trees and
 logic are smaller than those of 1.2, whose layout carries the repairs of
 the 1.1 change. With four tiles the grade has 104,759 cells, against
 104,564 in release 1.2.
+
+
+14 Release 2.1 power recovery
+=============================
+
+Release 2.1 is the 160 MHz grade of section 13 with its power cut by at
+least 15% at each level, by clock gating of register groups whose loads
+are used only on valid cycles or that are written rarely. The levels are
+``bdm_tile_160lp`` and ``bdm_top_160lp``. Function, timing targets,
+floorplans, spares and test are those of release 2.0.
+
+14.1 Goals and measurement
+--------------------------
+
+Power is the sign-off's figure for the locked benches' ``+test=workload``
+run at the constraints' period, over the whole run, at the default corner,
+with each tile counted at its own run's figure. The goals are given in the
+following table. Each level must make its own 15%, so a tile above
+44.6 mW misses the release's target at both levels, whatever the top's
+total shows.
+
+======================================  =========  =========
+Figure                                  2.0        2.1 goal
+======================================  =========  =========
+tile ``power_mw``                       52.56 mW   44.6 mW
+top ``power_mw``, four tiles included   245.17 mW  208.3 mW
+top's own logic                         34.91 mW   29.6 mW
+======================================  =========  =========
+
+The tile bench drives random data on the configuration and command buses
+(``cfg_addr``, ``cfg_data``, ``pcmd_*``) on about half the cycles, while
+``cfg_valid`` is high on 0.2% of them and the top holds these pins still.
+About 0.76 mW of the tile's figure is therefore power that the product
+never draws. No measure of this release touches those port registers, so
+the plan reaches its goals without that saving.
+
+14.2 Power of release 2.0
+-------------------------
+
+The instance power of the 2.0 release run (signoff_clean_06), sorted by
+the registers' clock source, is given in the following table in mW, with
+the cell count in parentheses. A register is free when its clock pin is
+reached from the clock port through buffers only, and gated when a clock
+gate lies on the way. ``scripts/power_table.py`` makes the table from the
+run's instance power, activity and routed netlist.
+
+=====================  ============  ===========  ===========  =======
+Tile unit              Free          Gated        Logic        Total
+=====================  ============  ===========  ===========  =======
+de-skew lanes          1.62 (146)                 0.70         12.85
+accumulators           4.21 (408)    3.55 (960)   0.95         8.78
+SNR lanes              5.76 (600)                 2.31         8.07
+mean divider           3.09 (423)                 0.18         3.27
+finish                 2.35 (310)    0.77 (288)   0.16         3.30
+record reader          0.67 (93)     0.62 (800)   0.13         1.51
+pixel control          1.36 (178)                 0.05         1.41
+port registers         0.84 (74)                               0.84
+tile registers         0.30 (42)     0.43 (128)   0.05         0.82
+window                 0.29 (38)                               2.68
+clock tree                                                     7.42
+repair, spares, other                             0.73         2.12
+total                  20.70 (2342)  5.37 (2176)  5.26         52.56
+=====================  ============  ===========  ===========  =======
+
+The macros take 12.91 mW of the total (de-skew 10.53 mW, window 2.38 mW)
+and the clock buffers and gates 7.63 mW. A free register draws about 7 uW
+on the workload even when its data never change (528 such registers in
+the tile draw 7.2 uW each), which is its clock pin's internal power at
+160 MHz. Behind a closed gate a register draws 0.1 uW to 0.2 uW if its
+data input is still (the record reader's pixel entries), but about 3.6 uW
+if its data input keeps toggling (the accumulators' beamlet registers,
+whose input ``sum_next`` changes on 40% of the cycles). A closed gate
+therefore saves the clock and leaves the data input's share, and a group is
+planned behind a gate only where the stage that feeds it is held too.
+
+The top's own power is given in the following table in the same way.
+
+=====================  ============  ===========  =======
+Top unit               Free          Logic        Total
+=====================  ============  ===========  =======
+scan generator         10.76 (1630)  0.04         10.80
+merge                  4.30 (654)    0.29         4.59
+register file          2.06 (299)                 2.06
+queue                  1.66 (241)                 1.67
+output skid            1.22 (134)    0.29         1.51
+sample stages          2.46 (196)                 2.46
+reduction              0.47 (69)                  0.47
+AXI slave, reset       0.42 (118)                 0.43
+clock tree                                        8.27
+repair, spares                       2.40         2.40
+total                  23.52 (3365)  0.88         34.91
+=====================  ============  ===========  =======
+
+2,071 of the top's free registers never see a data toggle on the workload
+and draw 14.1 mW between them. Among them are the slot table's group
+contents (896 registers, 5.99 mW), the delay line's entries (368, 2.34 mW),
+the register file (299, 2.06 mW), the queue's captured words (188,
+1.30 mW) and the scan generator's wide decision and mask registers (218,
+1.49 mW). The merge's record buffer (480 registers, 3.08 mW) is written on
+about one cycle in eight for each entry.
+
+14.3 Clock gates
+----------------
+
+Every gate is an instance of the clock-gate wrapper, the kit's latch-based
+gate with a test enable, as the accumulators' beamlet registers already
+use. Its enable is the group's load condition or-ed with the inverted
+reset, so the gate is open while the reset is asserted and the clock edges
+in reset clear the group as the asynchronous reset does. Its test enable
+is ``test_mode``, so every gate is open in test mode and every chain
+shifts and captures as in 2.0. A gated register takes exactly the value
+that it takes in 2.0 on every cycle on which 2.0 changes it, or on which
+its value is used. Register names stay as in 2.0, so the 2.1 RTL can be
+compared with the 1.2 RTL register for register with the gates held open.
+
+The gate is placed ahead of its group's leaves, so its clock arrives
+earlier than theirs by the gated subtree's delay, about 0.3 ns to 0.5 ns
+at the slow corner. An enable therefore has the period less the
+uncertainty, the gate's setup and that subtree delay, about
+6.25 - 0.22 - 0.15 - 0.5 = 5.4 ns from its register. Every enable comes
+from registers of its own level. No enable is taken from a tile pin,
+because the closest pin, ``rec_valid`` of ``u_tile3``, keeps only
+0.051 ns of its 3.75 ns outside share, and a gate would take 0.1 ns to
+0.3 ns more from it.
+
+The tile's gate groups are given in the following table, with each
+enable's duty on the 2.0 workload (the share of cycles on which it is
+high, from the run's activity) and the registers behind it.
+
+=============================  ==============================  =====  =========
+Group                          Enable                          Duty   Registers
+=============================  ==============================  =====  =========
+accumulator results, 2 gates   final read at tag stage 5       0.245  96
+SNR lane stages, 8 gates       final read at tag stages 6-9    0.245  600
+mean divider stages, 9 gates   valid of the feeding stage      0.491  414
+finish stage data              valid of the feeding stage      0.491  205
+=============================  ==============================  =====  =========
+
+The SNR lanes and the accumulators' result registers ahead of them carry
+the tile's goal. A read's result is used only on the last frame of a
+pixel (``tag_final``), which is a quarter of the reads on the workload, so
+their 696 registers load on a quarter of the cycles. The lanes' 5,173
+logic cells then see new operands only on those cycles, because every
+stage's inputs come from a gated stage, so the gates isolate the lanes'
+arithmetic without isolation cells. Pixel control supplies the final-read
+condition for tag stages 5 to 9 from its tag registers. The mean divider
+and the finish pipeline each carry a valid bit per stage that stays on the
+free tree, and each stage's data registers are gated with the valid of
+the stage that feeds them. The SRAM capture registers of the de-skew
+lanes and the window stay on the ungated tree, as section 13.2 requires,
+so no gate lies on their branch and the lead is derived as in 2.0.
+
+The top's gate groups take the load conditions that the RTL already has.
+Each slot-table entry gets one gate for its group contents, enabled by the
+delivery to that slot. Each delay-line entry is gated by its write. Each
+register of the register file is gated by its write strobe, and the
+queue's captured words and the scan generator's decision and mask
+registers by their loads. Each entry of the merge's record buffer is
+gated by its write pointer and a registered condition that is high in
+every cycle on which its tile may send a record. A tile sends a record
+exactly two cycles after it samples ``rec_ready``, so that condition is
+taken from the merge's own ``rec_ready`` and ``ready_delayed`` registers,
+and ``rec_valid`` stays on the data side and selects the load. A
+simulation assertion in the merge fails if a record arrives outside the
+condition. The top's gates are enabled on less than 13% of the cycles.
+
+14.4 Savings
+------------
+
+The saving of a group is the share of the cycles on which its gate is
+closed times its registers' 2.0 power, because a closed register with a
+still data input draws almost nothing. Leaf buffers follow their
+registers: the tile's free tree has 447 leaf buffers for 2,342 registers,
+about 11.6 uW a leaf for 5.2 registers, so a gated group's leaves save
+about the same share. The tile's expected savings are given in the
+following table.
+
+=============================  ========  ======  ========
+Measure                        2.0 mW    Duty    Saving
+=============================  ========  ======  ========
+SNR lane registers             5.76      0.245   4.35
+SNR lane logic                 2.31      0.245   1.74
+accumulator results            1.01      0.245   0.76
+mean divider data              3.04      0.491   1.55
+finish stage data              1.59      0.491   0.81
+leaf buffers of these groups   2.51      mixed   1.87
+finish buffer inputs held      0.77              0.40
+gates and their enables                          -0.25
+total                                            11.23
+=============================  ========  ======  ========
+
+The tile is expected at about 41.3 mW, 2.5 mW inside the 43.8 mW that the
+plan must reach without the port saving. Hold-replacing gates alone would
+not do it, since the holds that the tile's RTL already has cover only
+about 1.5 mW of its free tree. Gating every one of the 2,342 free
+registers would save at most about 17 mW, and only with every gate shut.
+
+At the top the gated groups hold 2,587 registers drawing 17.3 mW in 2.0,
+whose enables are high on at most one cycle in eight. With their leaves
+they are expected to save about 15 mW, against the 5.3 mW needed, so the
+top's own logic is expected at about 20 mW and the top's total at about
+4 x 41.3 + 20 = 185 mW.
+
+No SRAM measure is planned. The de-skew macros are written and read on
+almost every cycle and every access is used, the window is read only for a
+merge or a record, and the queue macros draw next to nothing on the
+workload. The macros keep the enable timing of section 13.3. No operand
+isolation cells are planned either, because every wide arithmetic block of
+the plan sits between gated registers.
+
+14.5 Mutants
+------------
+
+A gate on a register whose value is unused when idle saves power only,
+so a mutant that holds it open changes nothing at the ports. The sign-off
+replaces such a mutant when its proof finishes, and one whose proof stays
+open counts against the draw. The tile has one mutant of margin (27 of 30
+against 26), so its gates use few enable expressions: one final-read
+condition per tag stage, shared by both lanes, and the existing valid bits
+of the divider and the finish pipeline. The top's gates use load
+conditions that its RTL already has, except the merge's record condition.
+The draw of each level is reported as measured, and a new survivor is
+named with the test that could reach it.
+
+14.6 Layout
+-----------
+
+Both levels are laid out anew on the 2.0 floorplans with the 2.0 settings.
+The gated groups get their own subtrees below their gates, and the gate is
+placed at the root of its group. The free tree keeps the de-skew and window
+captures, the port registers and the valid bits. The SRAM clock lead is
+derived again from the new free tree as in section 13.2 and held to the
+same window by ``make sram-lead-grade``. The tile view's longest clock path
+may now end at a gated leaf, which the top aims at (section 13.2), so the
+tile's port registers must stay within the tile's skew of it, which flat
+timing of the tile ports in all four placements shows. Lower power lowers
+the static IR drop of both levels. Further measures in the layout (the
+free tree's leaf count, sizing off the critical paths, repair and hold
+buffers) are taken only where the 2.1 power table shows their share, and
+each from its paths.
