@@ -1384,6 +1384,7 @@ the 1.1 change. With four tiles the grade has 104,759 cells, against
 104,564 in release 1.2.
 
 
+
 14 Release 2.1 power recovery
 =============================
 
@@ -1403,160 +1404,187 @@ following table. Each level must make its own 15%, so a tile above
 44.6 mW misses the release's target at both levels, whatever the top's
 total shows.
 
-======================================  =========  =========
-Figure                                  2.0        2.1 goal
-======================================  =========  =========
-tile ``power_mw``                       52.56 mW   44.6 mW
-top ``power_mw``, four tiles included   245.17 mW  208.3 mW
-top's own logic                         34.91 mW   29.6 mW
-======================================  =========  =========
+======================================  =========  =========  ==========
+Figure                                  2.0        2.1 goal   Plan bound
+======================================  =========  =========  ==========
+tile ``power_mw``                       52.56 mW   44.6 mW    43.8 mW
+top ``power_mw``, four tiles included   245.17 mW  208.3 mW   205.3 mW
+top's own logic                         34.91 mW   29.6 mW    29.6 mW
+======================================  =========  =========  ==========
 
 The tile bench drives random data on the configuration and command buses
 (``cfg_addr``, ``cfg_data``, ``pcmd_*``) on about half the cycles, while
 ``cfg_valid`` is high on 0.2% of them and the top holds these pins still.
-About 0.76 mW of the tile's figure is therefore power that the product
-never draws. No measure of this release touches those port registers, so
-the plan reaches its goals without that saving.
+About 0.76 mW of the tile's figure, and 3.0 mW of the top's, is therefore
+power that the product never draws. The plan must meet its bounds, the
+last column, without that saving, and no measure of this release touches
+those port registers.
 
 14.2 Power of release 2.0
 -------------------------
 
 The instance power of the 2.0 release run (signoff_clean_06), sorted by
 the registers' clock source, is given in the following table in mW, with
-the cell count in parentheses. A register is free when its clock pin is
-reached from the clock port through buffers only, and gated when a clock
-gate lies on the way. ``scripts/power_table.py`` makes the table from the
-run's instance power, activity and routed netlist.
+the register count in parentheses. A register is free when its clock pin
+is reached from the clock port through buffers and inverters alone, and
+gated when a clock gate lies on the way. Other cells are logic, macros,
+clock buffers and repair buffers. ``scripts/power_table.py`` sorts the
+run's instance power this way.
 
-=====================  ============  ===========  ===========  =======
-Tile unit              Free          Gated        Logic        Total
-=====================  ============  ===========  ===========  =======
-de-skew lanes          1.62 (146)                 0.70         12.85
-accumulators           4.21 (408)    3.55 (960)   0.95         8.78
-SNR lanes              5.76 (600)                 2.31         8.07
-mean divider           3.09 (423)                 0.18         3.27
-finish                 2.35 (310)    0.77 (288)   0.16         3.30
-record reader          0.67 (93)     0.62 (800)   0.13         1.51
-pixel control          1.36 (178)                 0.05         1.41
-port registers         0.84 (74)                               0.84
-tile registers         0.30 (42)     0.43 (128)   0.05         0.82
-window                 0.29 (38)                               2.68
-clock tree                                                     7.42
-repair, spares, other                             0.73         2.12
-total                  20.70 (2342)  5.37 (2176)  5.26         52.56
-=====================  ============  ===========  ===========  =======
+========================  ============  ===========  =====  =======
+Tile unit                 Free          Gated        Other  Total
+========================  ============  ===========  =====  =======
+de-skew lanes, 2 macros   1.62 (146)                 11.23  12.85
+accumulators              4.21 (408)    3.55 (960)   1.02   8.78
+SNR lanes                 5.76 (600)                 2.31   8.07
+finish                    2.35 (310)    0.77 (288)   0.18   3.30
+mean divider              3.09 (423)                 0.18   3.27
+window, 1 macro           0.29 (38)                  2.38   2.68
+record reader             0.67 (93)     0.62 (800)   0.21   1.51
+pixel control             1.36 (178)                 0.05   1.41
+port registers            0.84 (74)                         0.84
+tile registers            0.30 (42)     0.43 (128)   0.08   0.82
+spare cells               0.20 (30)                         0.20
+clock tree                                           7.42   7.42
+repair buffers                                       1.42   1.42
+total                     20.70 (2342)  5.37 (2176)  26.49  52.56
+========================  ============  ===========  =====  =======
 
-The macros take 12.91 mW of the total (de-skew 10.53 mW, window 2.38 mW)
-and the clock buffers and gates 7.63 mW. A free register draws about 7 uW
-on the workload even when its data never change (528 such registers in
-the tile draw 7.2 uW each), which is its clock pin's internal power at
-160 MHz. Behind a closed gate a register draws 0.1 uW to 0.2 uW if its
-data input is still (the record reader's pixel entries), but about 3.6 uW
-if its data input keeps toggling (the accumulators' beamlet registers,
-whose input ``sum_next`` changes on 40% of the cycles). A closed gate
-therefore saves the clock and leaves the data input's share, and a group is
-planned behind a gate only where the stage that feeds it is held too.
+The macros take 12.91 mW of the total and the clock buffers and gates
+7.63 mW. A free register draws about 7 uW on the workload even when its
+data never change (528 such registers in the tile draw 7.2 uW each), which
+is its clock pin's internal power at 160 MHz. Behind a closed gate a
+register draws 0.1 uW to 0.2 uW if its data input is still (the record
+reader's pixel entries), but about 3.7 uW if its data input toggles on 40%
+of the cycles (the accumulators' beamlet registers, whose input
+``sum_next`` changes with every read). A closed gate therefore saves the
+clock and leaves the data input's share.
 
-The top's own power is given in the following table in the same way.
+The top's own power is given in the following table in the same way. It
+has no gated register in 2.0.
 
-=====================  ============  ===========  =======
-Top unit               Free          Logic        Total
-=====================  ============  ===========  =======
-scan generator         10.76 (1630)  0.04         10.80
-merge                  4.30 (654)    0.29         4.59
-register file          2.06 (299)                 2.06
-queue                  1.66 (241)                 1.67
-output skid            1.22 (134)    0.29         1.51
-sample stages          2.46 (196)                 2.46
-reduction              0.47 (69)                  0.47
-AXI slave, reset       0.42 (118)                 0.43
-clock tree                                        8.27
-repair, spares                       2.40         2.40
-total                  23.52 (3365)  0.88         34.91
-=====================  ============  ===========  =======
+========================  ============  =====  =======
+Top unit                  Free          Other  Total
+========================  ============  =====  =======
+scan generator            10.76 (1630)  0.05   10.81
+merge                     4.30 (654)    0.29   4.59
+sample stages             2.46 (196)           2.46
+register file             2.06 (299)           2.06
+queue, 3 macros           1.66 (241)           1.66
+output skid               1.22 (134)    0.29   1.51
+reduction                 0.47 (69)            0.47
+AXI slave, reset control  0.42 (118)           0.43
+spare cells               0.15 (23)            0.15
+clock tree                              8.27   8.27
+repair buffers            0.01 (1)      2.48   2.49
+total                     23.52 (3365)  11.39  34.91
+========================  ============  =====  =======
 
 2,071 of the top's free registers never see a data toggle on the workload
 and draw 14.1 mW between them. Among them are the slot table's group
-contents (896 registers, 5.99 mW), the delay line's entries (368, 2.34 mW),
-the register file (299, 2.06 mW), the queue's captured words (188,
-1.30 mW) and the scan generator's wide decision and mask registers (218,
-1.49 mW). The merge's record buffer (480 registers, 3.08 mW) is written on
-about one cycle in eight for each entry.
+contents (896 registers, 5.99 mW), the delay line's entries (368,
+2.34 mW), the register file (299, 2.06 mW), the queue's captured words
+(188, 1.30 mW) and the scan generator's wide decision and mask registers
+(218, 1.49 mW). The merge's record buffer (480 registers, 3.08 mW) has
+four entries for each tile, and each entry is written on about one cycle
+in eight.
 
 14.3 Clock gates
 ----------------
 
 Every gate is an instance of the clock-gate wrapper, the kit's latch-based
 gate with a test enable, as the accumulators' beamlet registers already
-use. Its enable is the group's load condition or-ed with the inverted
-reset, so the gate is open while the reset is asserted and the clock edges
-in reset clear the group as the asynchronous reset does. Its test enable
-is ``test_mode``, so every gate is open in test mode and every chain
-shifts and captures as in 2.0. A gated register takes exactly the value
-that it takes in 2.0 on every cycle on which 2.0 changes it, or on which
-its value is used. Register names stay as in 2.0, so the 2.1 RTL can be
-compared with the 1.2 RTL register for register with the gates held open.
+use. Its test enable is ``test_mode``, so every gate is open in test mode
+and every chain shifts and captures as in 2.0. Every gated group has an
+asynchronous reset, so it is cleared in reset whatever its gate does. The
+new gates' enables come from registers that are themselves reset, so the
+gates stay closed while the reset is asserted and open on their first
+load after it. The 1.x gates keep their enables, which also open in reset.
+
+A gated register takes the value that it takes in 2.0 on every cycle on
+which that value can be used. Where a group is used only on valid cycles,
+it now holds its last valid load in between, where 2.0 loads on every
+cycle. Register names stay as in 2.0, so the 2.1 RTL is compared with the
+1.2 RTL register for register with the gates held open, which checks the
+data paths but not the enables. The enables are checked by the locked
+bench runs, in which a closed gate on a used value fails a record or a
+flag.
 
 The gate is placed ahead of its group's leaves, so its clock arrives
 earlier than theirs by the gated subtree's delay, about 0.3 ns to 0.5 ns
 at the slow corner. An enable therefore has the period less the
-uncertainty, the gate's setup and that subtree delay, about
-6.25 - 0.22 - 0.15 - 0.5 = 5.4 ns from its register. Every enable comes
-from registers of its own level. No enable is taken from a tile pin,
-because the closest pin, ``rec_valid`` of ``u_tile3``, keeps only
+uncertainty, the gate's setup, that subtree delay and the OCV on it,
+about 6.25 - 0.22 - 0.15 - 0.5 - 0.03 = 5.35 ns from its register. Every
+enable comes from registers of its own level. No enable is taken from a
+tile pin, because the closest pin, ``rec_valid`` of ``u_tile3``, keeps only
 0.051 ns of its 3.75 ns outside share, and a gate would take 0.1 ns to
 0.3 ns more from it.
 
 The tile's gate groups are given in the following table, with each
 enable's duty on the 2.0 workload (the share of cycles on which it is
-high, from the run's activity) and the registers behind it.
+high, from the run's activity) and the registers behind it. An enable is
+named by the stage that feeds its group.
 
-=============================  ==============================  =====  =========
-Group                          Enable                          Duty   Registers
-=============================  ==============================  =====  =========
-accumulator results, 2 gates   final read at tag stage 5       0.245  96
-SNR lane stages, 8 gates       final read at tag stages 6-9    0.245  600
-mean divider stages, 9 gates   valid of the feeding stage      0.491  414
-finish stage data              valid of the feeding stage      0.491  205
-=============================  ==============================  =====  =========
+==============================  ================================  =====  =========
+Group                           Enable                            Duty   Registers
+==============================  ================================  =====  =========
+accumulator results, 2 gates    final read in tag stage 5         0.245  96
+SNR lane stages, 8 gates        final read in tag stages 6 to 9   0.245  600
+mean divider stages, 9 gates    valid of the feeding stage        0.491  414
+finish stage data               valid of the feeding stage        0.491  205
+==============================  ================================  =====  =========
 
 The SNR lanes and the accumulators' result registers ahead of them carry
 the tile's goal. A read's result is used only on the last frame of a
 pixel (``tag_final``), which is a quarter of the reads on the workload, so
-their 696 registers load on a quarter of the cycles. The lanes' 5,173
-logic cells then see new operands only on those cycles, because every
-stage's inputs come from a gated stage, so the gates isolate the lanes'
-arithmetic without isolation cells. Pixel control supplies the final-read
-condition for tag stages 5 to 9 from its tag registers. The mean divider
-and the finish pipeline each carry a valid bit per stage that stays on the
-free tree, and each stage's data registers are gated with the valid of
-the stage that feeds them. The SRAM capture registers of the de-skew
-lanes and the window stay on the ungated tree, as section 13.2 requires,
-so no gate lies on their branch and the lead is derived as in 2.0.
+their 696 registers load on a quarter of the cycles. Every SNR stage takes
+its operands from a gated stage, so the lanes' 5,173 logic cells see new
+operands only on those cycles and the gates isolate the lanes' arithmetic
+without isolation cells. The accumulators' results are the exception,
+since their input is the read in progress, which changes on most cycles.
+Pixel control supplies the final-read condition of tag stages 5 to 9 from
+its tag registers. The mean divider and the finish pipeline each carry a
+valid bit per stage that stays on the free tree, and each stage's data
+registers are gated with the valid of the stage that feeds them.
 
-The top's gate groups take the load conditions that the RTL already has.
-Each slot-table entry gets one gate for its group contents, enabled by the
-delivery to that slot. Each delay-line entry is gated by its write. Each
-register of the register file is gated by its write strobe, and the
-queue's captured words and the scan generator's decision and mask
-registers by their loads. Each entry of the merge's record buffer is
-gated by its write pointer and a registered condition that is high in
-every cycle on which its tile may send a record. A tile sends a record
-exactly two cycles after it samples ``rec_ready``, so that condition is
-taken from the merge's own ``rec_ready`` and ``ready_delayed`` registers,
-and ``rec_valid`` stays on the data side and selects the load. A
-simulation assertion in the merge fails if a record arrives outside the
-condition. The top's gates are enabled on less than 13% of the cycles.
+The SRAM capture registers stay on the ungated tree, as section 13.2
+requires. In the tile these are the de-skew lanes' and the window's
+captures, and no gate is placed in either unit. At the top they are the
+queue's captured position and mask words, which therefore stay free
+although their data never change on the workload.
+
+The top's gate groups take each register's full load condition from its
+RTL. Each slot-table entry gets one gate for its group contents, enabled by
+the delivery to that slot. Each delay-line entry is gated by its write.
+Each register of the register file is gated by its load condition, which
+for a count such as ``QUEUE_DROPS`` is its write strobe or its update. The
+scan generator's decision and mask registers and the reduction's mask are
+gated by their loads. Each entry of the merge's record buffer is gated by
+its write pointer and a registered condition that is high in every cycle
+in which its tile may send a record, and ``rec_valid`` stays on the data
+side and selects the load. A tile sends a record exactly two cycles after
+it samples ``rec_ready``, so a record can arrive at the merge in the third
+cycle after the merge's ``rec_ready`` register is set, and the condition
+is ``rec_ready`` delayed by that many registers. A simulation assertion in
+the merge fails if a record arrives outside the condition.
+
+Two load conditions end the top's tightest paths in 2.0: the delivery into
+the slot table (+0.445 ns at placement) and the decision register at
+R+12, which can take no extra stage because the rescan latency is exactly
+14 cycles. Their gates are judged at placement by name. A group whose
+enable misses keeps its gate at its leaves or stays free, and the top has
+margin enough to lose either.
 
 14.4 Savings
 ------------
 
 The saving of a group is the share of the cycles on which its gate is
-closed times its registers' 2.0 power, because a closed register with a
-still data input draws almost nothing. Leaf buffers follow their
-registers: the tile's free tree has 447 leaf buffers for 2,342 registers,
-about 11.6 uW a leaf for 5.2 registers, so a gated group's leaves save
-about the same share. The tile's expected savings are given in the
+closed times its registers' 2.0 power, where the stage that feeds it holds
+too. Where the input keeps toggling, a closed register keeps about 3.7 uW.
+Leaf buffers follow their registers: the tile's free tree has 447 leaf
+buffers for 2,342 registers, about 11.6 uW a leaf for 5.24 registers, so
+the 1,315 registers of the gated groups have about 2.91 mW of leaves and
+save the same share. The tile's expected savings are given in the
 following table.
 
 =============================  ========  ======  ========
@@ -1564,33 +1592,36 @@ Measure                        2.0 mW    Duty    Saving
 =============================  ========  ======  ========
 SNR lane registers             5.76      0.245   4.35
 SNR lane logic                 2.31      0.245   1.74
-accumulator results            1.01      0.245   0.76
+accumulator results            1.01      0.245   0.49
 mean divider data              3.04      0.491   1.55
 finish stage data              1.59      0.491   0.81
-leaf buffers of these groups   2.51      mixed   1.87
+leaf buffers of these groups   2.91      mixed   1.86
 finish buffer inputs held      0.77              0.40
 gates and their enables                          -0.25
-total                                            11.23
+total                                            10.95
 =============================  ========  ======  ========
 
-The tile is expected at about 41.3 mW, 2.5 mW inside the 43.8 mW that the
-plan must reach without the port saving. Hold-replacing gates alone would
-not do it, since the holds that the tile's RTL already has cover only
-about 1.5 mW of its free tree. Gating every one of the 2,342 free
-registers would save at most about 17 mW, and only with every gate shut.
+The tile is expected at about 41.6 mW, 2.2 mW inside the 43.8 mW bound.
+Hold-replacing gates alone would not do it, since the holds that the
+tile's RTL already has cover only about 1.5 mW of its free tree. Gating
+all 2,342 free registers with every gate shut would save at most their
+20.70 mW and about 5.2 mW of leaves.
 
-At the top the gated groups hold 2,587 registers drawing 17.3 mW in 2.0,
-whose enables are high on at most one cycle in eight. With their leaves
-they are expected to save about 15 mW, against the 5.3 mW needed, so the
-top's own logic is expected at about 20 mW and the top's total at about
-4 x 41.3 + 20 = 185 mW.
+At the top the gated groups other than the record buffer hold 1,939
+registers drawing 12.94 mW in 2.0, whose enables are high on far fewer
+than one cycle in eight, and whose data inputs are still. With their
+leaves they are expected to save about 14 mW. The record buffer's entries
+are enabled on up to a quarter of the cycles and their inputs follow the
+tiles' record pins, so they save only about 0.3 mW. The top's own logic
+is expected at about 21 mW against the 29.6 mW goal, and the top's total
+at about 4 x 41.6 + 21 = 187 mW.
 
 No SRAM measure is planned. The de-skew macros are written and read on
 almost every cycle and every access is used, the window is read only for a
 merge or a record, and the queue macros draw next to nothing on the
 workload. The macros keep the enable timing of section 13.3. No operand
-isolation cells are planned either, because every wide arithmetic block of
-the plan sits between gated registers.
+isolation cells are planned either, because the wide arithmetic of the
+SNR lanes and the divider sits between gated registers.
 
 14.5 Mutants
 ------------
@@ -1601,24 +1632,32 @@ replaces such a mutant when its proof finishes, and one whose proof stays
 open counts against the draw. The tile has one mutant of margin (27 of 30
 against 26), so its gates use few enable expressions: one final-read
 condition per tag stage, shared by both lanes, and the existing valid bits
-of the divider and the finish pipeline. The top's gates use load
-conditions that its RTL already has, except the merge's record condition.
-The draw of each level is reported as measured, and a new survivor is
-named with the test that could reach it.
+of the divider and the finish pipeline. The new gates carry no reset term,
+which would be redundant with the groups' asynchronous reset and would
+make a mutant that no run can catch. The draw of each level is reported
+as measured, and a new survivor is named with the test that could reach
+it.
 
 14.6 Layout
 -----------
 
 Both levels are laid out anew on the 2.0 floorplans with the 2.0 settings.
 The gated groups get their own subtrees below their gates, and the gate is
-placed at the root of its group. The free tree keeps the de-skew and window
-captures, the port registers and the valid bits. The SRAM clock lead is
-derived again from the new free tree as in section 13.2 and held to the
-same window by ``make sram-lead-grade``. The tile view's longest clock path
-may now end at a gated leaf, which the top aims at (section 13.2), so the
-tile's port registers must stay within the tile's skew of it, which flat
-timing of the tile ports in all four placements shows. Lower power lowers
-the static IR drop of both levels. Further measures in the layout (the
-free tree's leaf count, sizing off the critical paths, repair and hold
-buffers) are taken only where the 2.1 power table shows their share, and
-each from its paths.
+placed at the root of its group. The free tree keeps the SRAM captures,
+the port registers and the valid bits. The SRAM clock lead is derived
+again from the new free tree as in section 13.2 and held to the same
+window by ``make sram-lead-grade``.
+
+The tile view's longest clock path may now end at a gated leaf. The top
+aims its registers at that path (section 13.2), so a gated leaf later
+than the tile's port registers would take its lateness from every input
+share of the tile and from the hold of every tile output at the top. The
+tile's port registers are on the free tree, and the tree is balanced over
+gated and free leaves, so the view's longest path must stay within the
+tile's clock skew of the port registers, which the tile's port skew check
+and flat timing in all four placements show.
+
+Lower power lowers the static IR drop of both levels. Further measures in
+the layout (the free tree's leaf count, sizing off the critical paths,
+repair and hold buffers) are taken only where the 2.1 power table shows
+their share, and each from its paths.
