@@ -35,15 +35,16 @@ EQUIV_REF_bdm_top        := --blackbox bdm_tile
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
-# equiv_inputs LEVEL FOLDER [BUILD]: reference, synthesis stages and job.
-# BUILD is the level's build folder, build/LEVEL unless given.
+# equiv_inputs LEVEL FOLDER [BUILD] [SOURCES]: reference, synthesis stages
+# and job. BUILD is the level's build folder, build/LEVEL unless given, and
+# SOURCES its RTL, RTL_LEVEL unless given.
 define equiv_inputs
 	@rm -rf $(2)
 	@mkdir -p $(2)/in
 	@for lib in $(EQUIV_LIBS); do test -f $$lib || { echo "missing library $$lib"; exit 1; }; done
 	@test -d $(or $(3),build/$(1))/1_synth_stages || { echo "$(or $(3),build/$(1))/1_synth_stages is missing: synthesize again"; exit 1; }
 	$(SYNTH) ref --top $(1) $(EQUIV_REF_$(1)) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_$(1)) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(or $(4),$(RTL_$(1))) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
 	cp -r $(or $(3),build/$(1))/1_synth_stages $(2)/in/stages
 	sed -e "s|@TOP@|$(1)|" \
 	    -e "s|@LIBRARIES@|$(subst ' ','$(EQUIV_COMMA) ',$(patsubst %,'%',$(EQUIV_LIBS)))|" \
@@ -103,15 +104,17 @@ equiv-tile-final: build/bdm_tile/final.odb
 # ----------------------------------------------------------------------------
 # Placed tile of the speed grade
 # ----------------------------------------------------------------------------
-# The grade's own synthesis stages are the hints. Its database is read as it
-# stands and never made from here. The spare cells stay in the netlist, as
-# they did in the sign-off comparison of the 1.1 tile: nothing reads them,
-# so with registers free they add no compare point.
+# The grade's own synthesis stages are the hints and its own RTL the
+# reference. Its database is read as it stands and never made from here.
+# The spare cells stay in the netlist, as they did in the sign-off
+# comparison of the 1.1 tile: nothing reads them, so with registers free
+# they add no compare point.
 EQUIV_GRADE_TILE := $(EQUIV_DIR)/bdm_tile_$(GRADE)
 
 equiv-grade-tile:
 	@test -s $(GRADE_TILE)/5_place.odb || { echo "$(GRADE_TILE)/5_place.odb is missing: make place-grade-tile builds it"; exit 1; }
-	$(call equiv_inputs,bdm_tile,$(EQUIV_GRADE_TILE),$(GRADE_TILE))
+	$(if $(GRADE_TILE_SOURCES),@test -f $(GRADE_TILE_SOURCES) || { echo "$(GRADE_TILE_SOURCES) is missing: make $(GRADE_TILE_SOURCES) builds it"; exit 1; })
+	$(call equiv_inputs,bdm_tile,$(EQUIV_GRADE_TILE),$(GRADE_TILE),$(RTL_bdm_tile_$(GRADE)))
 	LEVEL=bdm_tile GRADE=$(GRADE) BUILD_DIR=$(GRADE_TILE) STAGE=5_place NETLIST=$(EQUIV_GRADE_TILE)/5_place.v \
 	  $(PNR) -exit -no_init -no_splash -threads $(EQUIV_THREADS) \
 	  -log $(EQUIV_GRADE_TILE)/write_netlist.log flow/write_netlist.tcl > /dev/null

@@ -21,12 +21,16 @@ HANDOFF_TABLE    := $(HANDOFF_DIR)/tables/bdm_tile_pins.csv
 HANDOFF_SESSION  := $(PNR) -exit -no_init -no_splash -threads 4
 HANDOFF_PIN_DOC  ?= doc/tables/bdm_tile_pins.csv
 
-# A speed grade (HANDOFF_GRADE) reads its own functional constraints, and
-# its flat timing is held to the clock periods in HANDOFF_PERIODS (MODE=NS).
-HANDOFF_GRADE    ?=
-HANDOFF_PERIODS  ?=
-HANDOFF_FUNC_SDC_bdm_tile = constraints/bdm_tile$(if $(HANDOFF_GRADE),_$(HANDOFF_GRADE)).func.sdc
-HANDOFF_FUNC_SDC_bdm_top  = constraints/bdm_top$(if $(HANDOFF_GRADE),_$(HANDOFF_GRADE)).func.sdc
+# A speed grade (HANDOFF_GRADE) reads its own functional constraints, or
+# those of the grade in HANDOFF_SDC_GRADE, with the settings files in
+# HANDOFF_SETTINGS, the grade's own last. Its flat timing is held to the
+# clock periods in HANDOFF_PERIODS (MODE=NS).
+HANDOFF_GRADE     ?=
+HANDOFF_SDC_GRADE ?= $(HANDOFF_GRADE)
+HANDOFF_SETTINGS  ?= $(if $(HANDOFF_GRADE),flow/grade_$(HANDOFF_GRADE).tcl)
+HANDOFF_PERIODS   ?=
+HANDOFF_FUNC_SDC_bdm_tile = constraints/bdm_tile$(if $(HANDOFF_SDC_GRADE),_$(HANDOFF_SDC_GRADE)).func.sdc
+HANDOFF_FUNC_SDC_bdm_top  = constraints/bdm_top$(if $(HANDOFF_SDC_GRADE),_$(HANDOFF_SDC_GRADE)).func.sdc
 
 handoff: $(HANDOFF_DIR)/manifest.rpt
 
@@ -119,13 +123,13 @@ $(HANDOFF_DIR)/%/database.rpt: $(HANDOFF_DIR)/%/layout.stamp flow/handoff_db.tcl
 # One session a corner, each with the tile's view of the same corner.
 $(HANDOFF_DIR)/bdm_top/views.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(HANDOFF_DIR)/bdm_top/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bdm_tile/views/bdm_tile_$(corner).lib) \
-	  $(TOP_COMMON) flow/handoff_views.tcl $(HANDOFF_FUNC_SDC_bdm_top)$(if $(HANDOFF_GRADE), flow/grade_$(HANDOFF_GRADE).tcl))
+	  $(TOP_COMMON) flow/handoff_views.tcl $(HANDOFF_FUNC_SDC_bdm_top)$(if $(HANDOFF_GRADE), $(HANDOFF_SETTINGS)))
 
 $(HANDOFF_DIR)/bdm_top/views/views.stamp: $(HANDOFF_DIR)/bdm_top/views.hash
 	rm -rf $(@D)
 	@mkdir -p $(@D) $(HANDOFF_DIR)/bdm_top/logs
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(if $(HANDOFF_GRADE),GRADE=$(HANDOFF_GRADE) )LEVEL=bdm_top BUILD_DIR=$(HANDOFF_DIR)/bdm_top VIEW_CORNER=$$corner TILE_VIEWS=$(HANDOFF_DIR)/bdm_tile/views \
+	  $(if $(HANDOFF_GRADE),GRADE=$(HANDOFF_SDC_GRADE) GRADE_SETTINGS=$(lastword $(HANDOFF_SETTINGS)) )LEVEL=bdm_top BUILD_DIR=$(HANDOFF_DIR)/bdm_top VIEW_CORNER=$$corner TILE_VIEWS=$(HANDOFF_DIR)/bdm_tile/views \
 	  HANDOFF_LAYOUT=$(HANDOFF_DIR)/bdm_top/layout/final.odb HANDOFF_VIEWS=$(@D) \
 	    $(HANDOFF_SESSION) -log $(HANDOFF_DIR)/bdm_top/logs/views_$$corner.log flow/handoff_views.tcl > /dev/null || exit 1; \
 	done
@@ -142,7 +146,7 @@ $(HANDOFF_DIR)/bdm_top/views/views.stamp: $(HANDOFF_DIR)/bdm_top/views.hash
 # reading them at each corner, with the port delays resolved.
 $(HANDOFF_DIR)/%/sdc.hash: $(HANDOFF_DIR)/%/layout.stamp FORCE
 	$(call content_hash,$(wildcard $(HANDOFF_RUN_$*)/timing/*/*/sta.tcl $(HANDOFF_RUN_$*)/timing/*/*/effective.sdc) \
-	  $(wildcard constraints/$*.*.sdc $(if $(HANDOFF_GRADE),constraints/$*_$(HANDOFF_GRADE).*.sdc)))
+	  $(wildcard constraints/$*.*.sdc $(if $(HANDOFF_SDC_GRADE),constraints/$*_$(HANDOFF_SDC_GRADE).*.sdc)))
 
 $(HANDOFF_DIR)/%/sdc/sdc.stamp: $(HANDOFF_DIR)/%/sdc.hash
 	rm -rf $(@D)
@@ -195,7 +199,7 @@ $(HANDOFF_FLAT)/flat.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(foreach level,bdm_tile bdm_top,$(HANDOFF_DIR)/$(level)/layout/final.v \
 	  $(HANDOFF_DIR)/$(level)/parasitics/slow_1p08V_125C.spef $(HANDOFF_DIR)/$(level)/parasitics/fast_1p32V_m40C.spef) \
 	  $(HANDOFF_DIR)/bdm_top/layout/final.def $(FLOW_COMMON) flow/flat_timing.tcl scripts/flat_report.py \
-	  $(wildcard constraints/bdm_top.*.sdc $(if $(HANDOFF_GRADE),constraints/bdm_top_$(HANDOFF_GRADE).*.sdc)) $(HANDOFF_BUDGETS))
+	  $(wildcard constraints/bdm_top.*.sdc $(if $(HANDOFF_SDC_GRADE),constraints/bdm_top_$(HANDOFF_SDC_GRADE).*.sdc)) $(HANDOFF_BUDGETS))
 
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_DIR      = $(HANDOFF_FLAT)
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_TILE_RUN = $(HANDOFF_DIR)/bdm_tile
@@ -203,7 +207,7 @@ $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_TOP_RUN  = $(HANDOFF_DIR)/bdm_top
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_PATHS    = 1
 $(HANDOFF_FLAT)/flat_timing.rpt: FLAT_BUDGETS  = $(HANDOFF_BUDGETS)
 $(HANDOFF_FLAT)/flat_timing.rpt: $(HANDOFF_FLAT)/flat.hash
-	@$(if $(HANDOFF_GRADE),export FLAT_GRADE=$(HANDOFF_GRADE); )for session in $(FLAT_SESSIONS); do \
+	@$(if $(HANDOFF_SDC_GRADE),export FLAT_GRADE=$(HANDOFF_SDC_GRADE); )for session in $(FLAT_SESSIONS); do \
 	  echo "flat timing: $$session"; \
 	  $(call flat_session,$$session,$${session%_*},$${session#*_},$(FLAT_TOP_RUN)) \
 	    || $(call flat_stopped,$$session); \

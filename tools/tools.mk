@@ -88,15 +88,17 @@ build/bdm_top_eco2/1_synth.v: build/bdm_top_eco2/1_synth.hash
 # Speed grades
 # ----------------------------------------------------------------------------
 # A grade's level is built in a folder of its own (build/LEVEL_GRADE) from
-# the grade's constraints and settings; the module keeps its name.
+# the grade's constraints and settings; the module keeps its name. Both
+# scripts pick the constraint files by GRADE, so a grade that shares those
+# of another (SDC_GRADE) runs under that one's name, with its own settings.
 $(GRADE_TILE)/1_synth.v $(GRADE_TOP)/1_synth.v: %/1_synth.v: %/1_synth.hash
 	@mkdir -p $(@D)/logs
-	GRADE=$(GRADE) $(SYNTH) $(SYNTH_SCRIPT) $(GRADE_LEVEL_$(notdir $*)) $(@D) $(RTL_$(notdir $*)) 2>&1 | tee $(@D)/logs/1_synth.log
+	GRADE=$(SDC_GRADE) $(SYNTH) $(SYNTH_SCRIPT) $(GRADE_LEVEL_$(notdir $*)) $(@D) $(RTL_$(notdir $*)) 2>&1 | tee $(@D)/logs/1_synth.log
 
 # grade_stage SCRIPT: one layout stage of a grade level
 define grade_stage
 	@mkdir -p $(@D)/logs
-	LEVEL=$(GRADE_LEVEL_$(notdir $(@D))) GRADE=$(GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(@D) \
+	LEVEL=$(GRADE_LEVEL_$(notdir $(@D))) GRADE=$(SDC_GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(@D) \
 	  $(PNR) -exit -no_init -no_splash -threads 4 -log $(@D)/logs/$(basename $(@F)).log flow/$(1).tcl
 endef
 
@@ -104,7 +106,7 @@ endef
 define grade_views
 	@mkdir -p $(@D) $(GRADE_TILE)/logs
 	for corner in slow typ fast; do \
-	  LEVEL=bdm_tile GRADE=$(GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS) BUILD_DIR=$(GRADE_TILE) VIEW_CORNER=$$corner $(PNR) -exit -no_init -no_splash -threads 4 \
+	  LEVEL=bdm_tile GRADE=$(SDC_GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS) BUILD_DIR=$(GRADE_TILE) VIEW_CORNER=$$corner $(PNR) -exit -no_init -no_splash -threads 4 \
 	    -log $(GRADE_TILE)/logs/9_views_$$corner.log flow/views.tcl || exit 1; \
 	done
 endef
