@@ -18,11 +18,14 @@ RTL_bdm_top  := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard
 
 FLOW_COMMON  := flow/common.tcl
 
-# Speed grade built beside the releases
-GRADE        := 160
-GRADE_TILE   := build/bdm_tile_$(GRADE)
-GRADE_TOP    := build/bdm_top_$(GRADE)
-PYTHON       ?= $(or $(PYTHON_EXE),python3)
+# Speed grade built beside the releases. Release 2.1 (160lp) reads the
+# constraint files of release 2.0, since its timing targets are the same.
+GRADE           := 160
+GRADE_TILE      := build/bdm_tile_$(GRADE)
+GRADE_TOP       := build/bdm_top_$(GRADE)
+SDC_GRADE_160lp := 160
+SDC_GRADE       := $(or $(SDC_GRADE_$(GRADE)),$(GRADE))
+PYTHON          ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -136,3 +139,4 @@ include flow/spares.mk
 include eco2.mk
 include grade.mk
 include grade_checks.mk
+include lp.mk

@@ -3,7 +3,9 @@
 # ============================================================================
 # The grade is laid out anew from the release 1.2 RTL, in build folders of
 # its own, with its own constraints (LEVEL_160.func.sdc) and settings
-# (flow/grade_160.tcl). No rule of releases 1.0 to 1.2 reads them.
+# (flow/grade_160.tcl). No rule of releases 1.0 to 1.2 reads them. Release
+# 2.1 (GRADE=160lp) is built by the same rules from the RTL that lp.mk
+# patches, with the constraints of 2.0 and flow/grade_160lp.tcl.
 
 .PHONY: synth-grade place-grade-tile route-grade-tile grade-tile place-grade-top route-grade-top grade-top
 
@@ -11,8 +13,31 @@ GRADE_LEVEL_bdm_tile_$(GRADE) := bdm_tile
 GRADE_LEVEL_bdm_top_$(GRADE)  := bdm_top
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 
-RTL_bdm_tile_$(GRADE) = $(RTL_bdm_tile)
-RTL_bdm_top_$(GRADE)  = $(RTL_bdm_top_eco2)
+# Settings files that a grade's own one sources
+GRADE_BASE_SETTINGS_160lp := flow/grade_160.tcl
+GRADE_SETTINGS_FILES      := $(strip $(GRADE_BASE_SETTINGS_$(GRADE)) $(GRADE_SETTINGS))
+
+# Sources of each grade. The 2.0 tile has the 1.0 RTL, which releases 1.1
+# and 1.2 left alone, while 2.1 changes both levels.
+RTL_bdm_tile_160   = $(RTL_bdm_tile)
+RTL_bdm_top_160    = $(RTL_bdm_top_eco2)
+RTL_bdm_tile_160lp = $(RTL_bdm_tile_lp)
+RTL_bdm_top_160lp  = $(RTL_bdm_top_lp)
+
+GRADE_SOURCES_bdm_top_160    := build/eco2/src.stamp
+GRADE_SOURCES_bdm_tile_160lp := build/lp/src.stamp
+GRADE_SOURCES_bdm_top_160lp  := build/lp/src.stamp
+GRADE_TILE_SOURCES           := $(GRADE_SOURCES_bdm_tile_$(GRADE))
+GRADE_TOP_SOURCES            := $(GRADE_SOURCES_bdm_top_$(GRADE))
+
+# Release of each grade, which names its tables
+GRADE_RELEASE_160   := 2.0
+GRADE_RELEASE_160lp := 2.1
+GRADE_RELEASE       := $(or $(GRADE_RELEASE_$(GRADE)),$(GRADE))
+
+# The check folders of a grade end in its name, except those of release
+# 2.0, which keep the names that its sign-off used.
+GRADE_SUFFIX := $(if $(filter 160,$(GRADE)),,_$(GRADE))
 
 GRADE_TILE_LEF  := $(GRADE_TILE)/views/bdm_tile.lef
 GRADE_TILE_LIB  := $(GRADE_TILE)/views/bdm_tile_slow.lib
@@ -30,17 +55,17 @@ grade-top:        $(GRADE_TOP)/final.gds
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(GRADE_TILE)/1_synth.hash: FORCE
-	$(call content_hash,$(RTL_bdm_tile_$(GRADE)) $(SYNTH_SCRIPT) constraints/bdm_tile_$(GRADE).func.sdc)
+$(GRADE_TILE)/1_synth.hash: $(GRADE_TILE_SOURCES) FORCE
+	$(call content_hash,$(RTL_bdm_tile_$(GRADE)) $(SYNTH_SCRIPT) constraints/bdm_tile_$(SDC_GRADE).func.sdc)
 
-$(GRADE_TOP)/1_synth.hash: build/eco2/src.stamp FORCE
-	$(call content_hash,$(RTL_bdm_top_$(GRADE)) $(SYNTH_SCRIPT) constraints/bdm_top_$(GRADE).func.sdc)
+$(GRADE_TOP)/1_synth.hash: $(GRADE_TOP_SOURCES) FORCE
+	$(call content_hash,$(RTL_bdm_top_$(GRADE)) $(SYNTH_SCRIPT) constraints/bdm_top_$(SDC_GRADE).func.sdc)
 
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
-GRADE_TILE_SDC := constraints/bdm_tile_$(GRADE).func.sdc
-GRADE_COMMON   := $(FLOW_COMMON) $(GRADE_SETTINGS)
+GRADE_TILE_SDC := constraints/bdm_tile_$(SDC_GRADE).func.sdc
+GRADE_COMMON   := $(FLOW_COMMON) $(GRADE_SETTINGS_FILES)
 
 $(GRADE_TILE)/2_floorplan.hash: $(GRADE_TILE)/1_synth.v FORCE
 	$(call content_hash,$< $(GRADE_COMMON) flow/floorplan.tcl $(GRADE_TILE_SDC))
@@ -97,8 +122,8 @@ $(GRADE_TILE_LEF) $(GRADE_TILE_LIBS): $(GRADE_TILE)/views/views.stamp
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-GRADE_TOP_SDC    := constraints/bdm_top_$(GRADE).func.sdc
-GRADE_TOP_COMMON := $(TOP_COMMON) $(GRADE_SETTINGS)
+GRADE_TOP_SDC    := constraints/bdm_top_$(SDC_GRADE).func.sdc
+GRADE_TOP_COMMON := $(TOP_COMMON) $(GRADE_SETTINGS_FILES)
 
 $(GRADE_TOP)/2_floorplan.hash: $(GRADE_TOP)/1_synth.v $(GRADE_TILE_LEF) FORCE
 	$(call content_hash,$< $(GRADE_TILE_LEF) $(GRADE_TILE_LIB) $(GRADE_TOP_COMMON) flow/top_floorplan.tcl $(GRADE_TOP_SDC))
@@ -171,7 +196,7 @@ $(GRADE_TOP)/final.gds: $(GRADE_TOP)/8_gds.hash
 # 0.9 to 1.0 ns, which the check must fail (exit 1).
 .PHONY: sram-lead-grade sram-lead-grade-negative
 
-grade_lead = LEVEL=$(1) GRADE=$(GRADE) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(2) $(3) \
+grade_lead = LEVEL=$(1) GRADE=$(SDC_GRADE) GRADE_SETTINGS=$(GRADE_SETTINGS) TILE_VIEWS=$(GRADE_TILE)/views BUILD_DIR=$(2) $(3) \
   $(PNR) -exit -no_init -no_splash -threads 4 -log $(2)/logs/sram_lead.log flow/sram_offsets.tcl > /dev/null
 
 sram-lead-grade: $(GRADE_TILE)/final.odb $(GRADE_TOP)/final.odb
@@ -179,11 +204,13 @@ sram-lead-grade: $(GRADE_TILE)/final.odb $(GRADE_TOP)/final.odb
 	$(call grade_lead,bdm_top,$(GRADE_TOP)) || { tail -3 $(GRADE_TOP)/reports/final_sram_lead.rpt; exit 1; }
 	cat $(GRADE_TILE)/reports/final_sram_lead.rpt $(GRADE_TOP)/reports/final_sram_lead.rpt
 
+GRADE_LEAD_NEGATIVE := build/checks/sram_lead_negative$(GRADE_SUFFIX)
+
 sram-lead-grade-negative: $(GRADE_TILE)/final.odb
-	@mkdir -p build/checks/sram_lead_negative/reports build/checks/sram_lead_negative/logs
-	cp $(GRADE_TILE)/final.odb $(GRADE_TILE)/final.spef build/checks/sram_lead_negative/
-	$(call grade_lead,bdm_tile,build/checks/sram_lead_negative,LEAD_WINDOW="0.9 1.0"); status=$$?; \
-	  tail -2 build/checks/sram_lead_negative/reports/final_sram_lead.rpt; \
+	@mkdir -p $(GRADE_LEAD_NEGATIVE)/reports $(GRADE_LEAD_NEGATIVE)/logs
+	cp $(GRADE_TILE)/final.odb $(GRADE_TILE)/final.spef $(GRADE_LEAD_NEGATIVE)/
+	$(call grade_lead,bdm_tile,$(GRADE_LEAD_NEGATIVE),LEAD_WINDOW="0.9 1.0"); status=$$?; \
+	  tail -2 $(GRADE_LEAD_NEGATIVE)/reports/final_sram_lead.rpt; \
 	  if [ $$status -ne 1 ]; then echo "narrow window: exit $$status where the check must give 1"; exit 1; fi; \
 	  echo "narrow window: failed, as it must"
 
@@ -208,9 +235,9 @@ trial-grade:
 # Picture
 # ----------------------------------------------------------------------------
 .PHONY: image-grade
-image-grade: doc/images/bdm_top_160_routed.png
+image-grade: doc/images/bdm_top_$(GRADE)_routed.png
 
-doc/images/bdm_top_160_routed.png: $(GRADE_TOP)/final.odb $(GRADE_TILE_LEF) flow/top_image.tcl
+doc/images/bdm_top_$(GRADE)_routed.png: $(GRADE_TOP)/final.odb $(GRADE_TILE_LEF) flow/top_image.tcl
 	@mkdir -p $(@D) $(GRADE_TOP)/logs
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(GRADE_TOP) STAGE=final ROUTED=1 PICTURE=$(abspath $@) \
 	  TILE_VIEWS=$(GRADE_TILE)/views openroad -gui -exit -no_init flow/top_image.tcl > $(GRADE_TOP)/logs/image_routed.log 2>&1

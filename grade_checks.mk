@@ -1,9 +1,10 @@
 # ============================================================================
 # grade_checks.mk : own checks of the 160 MHz speed grade
 # ============================================================================
-# The checks of release 1.2 on the grade's layouts, RTL and sign-off runs.
-# The layouts are read as they stand and never made from here, so that no
-# check rebuilds a database that a sign-off run is reading.
+# The checks of release 1.2 on the grade's layouts, RTL and sign-off runs,
+# for release 2.0 and, with GRADE=160lp, for release 2.1. The layouts are
+# read as they stand and never made from here, so that no check rebuilds a
+# database that a sign-off run is reading.
 
 .PHONY: scan-sim-grade reset-x-grade check-targets-grade antenna-strict-grade flat-timing-grade \
         handoff-grade pin-table-grade spare-table-grade
@@ -14,6 +15,7 @@ GRADE_SIGNOFF_TOP  := build/signoff/bdm_top_$(GRADE)
 GRADE_BUDGETS      := signoff/bdm_tile_$(GRADE).toml
 GRADE_TILE_NETLIST := $(CHECKS_DIR)/netlists/bdm_tile_$(GRADE)/final.v
 GRADE_TOP_NETLIST  := $(CHECKS_DIR)/netlists/bdm_top_$(GRADE)/final.v
+GRADE_TABLES       := $(subst .,_,$(GRADE_RELEASE))
 
 grade_missing = { echo "$(1) is missing: $(2)"; exit 1; }
 
@@ -43,31 +45,33 @@ $(CHECKS_DIR)/netlists/bdm_top_$(GRADE)/%.v: FORCE
 scan-sim-grade: $(GRADE_TOP_NETLIST) $(GRADE_TILE_NETLIST)
 	python3 scripts/scan_shift.py bdm_top --netlist $(GRADE_TOP_NETLIST) --tile-netlist $(GRADE_TILE_NETLIST) \
 	  --report $(GRADE_TOP)/reports/scan_chains.rpt --tile-report $(GRADE_TILE)/reports/scan_chains.rpt \
-	  --out $(CHECKS_DIR)/scan_top_grade --simulator '$(SCAN_SIMULATOR)' --spares 'spare_*'
+	  --out $(CHECKS_DIR)/scan_top_grade$(GRADE_SUFFIX) --simulator '$(SCAN_SIMULATOR)' --spares 'spare_*'
 
 # The top's RTL is the patched copy, which is read and never made here.
 reset-x-grade: $(GRADE_TOP_NETLIST) $(GRADE_TILE_NETLIST)
-	@test -f build/eco2/src.stamp || $(call grade_missing,build/eco2/src,make eco2-src builds it)
+	@test -f $(GRADE_TOP_SOURCES) || $(call grade_missing,$(dir $(GRADE_TOP_SOURCES))src,make $(GRADE_TOP_SOURCES) builds it)
 	python3 tests/reset_x/run_reset_x.py rtl --design-file designs/bdm_top_$(GRADE).json \
-	  --out $(CHECKS_DIR)/reset_x_grade --simulator '$(RESET_X_SIMULATOR)'
+	  --out $(CHECKS_DIR)/reset_x_grade$(GRADE_SUFFIX) --simulator '$(RESET_X_SIMULATOR)'
 	python3 tests/reset_x/run_reset_x.py top-netlist --netlist $(GRADE_TOP_NETLIST) --tile-netlist $(GRADE_TILE_NETLIST) \
-	  --out $(CHECKS_DIR)/reset_x_top_grade --simulator '$(SCAN_SIMULATOR)'
+	  --out $(CHECKS_DIR)/reset_x_top_grade$(GRADE_SUFFIX) --simulator '$(SCAN_SIMULATOR)'
 
 # ----------------------------------------------------------------------------
 # Layout targets
 # ----------------------------------------------------------------------------
+# The timer reads the constraints of SDC_GRADE and takes the grade's own
+# settings from the environment.
 check-targets-grade:
-	python3 scripts/check_targets.py --grade $(GRADE) \
+	GRADE_SETTINGS=$(GRADE_SETTINGS) python3 scripts/check_targets.py --grade $(SDC_GRADE) \
 	  --tile-def $(GRADE_TILE)/final.def --tile-floorplan-def $(GRADE_TILE)/3_scan.def \
 	  --tile-database $(GRADE_TILE)/final.odb --tile-lef $(GRADE_TILE)/views/bdm_tile.lef \
 	  --tile-view $(GRADE_TILE)/views/bdm_tile_slow.lib \
 	  --top-def $(GRADE_TOP)/final.def --top-database $(GRADE_TOP)/final.odb \
 	  --tile-signoff $(GRADE_SIGNOFF_TILE)/report.json --top-signoff $(GRADE_SIGNOFF_TOP)/report.json \
-	  --out $(CHECKS_DIR)/targets_grade --timer '$(TARGETS_TIMER)'
+	  --out $(CHECKS_DIR)/targets_grade$(GRADE_SUFFIX) --timer '$(TARGETS_TIMER)'
 
 antenna-strict-grade:
 	@test -s $(GRADE_TOP)/final.gds || $(call grade_missing,$(GRADE_TOP)/final.gds,make grade-top builds it)
-	scripts/antenna_strict.sh $(GRADE_TOP)/final.gds bdm_top $(CHECKS_DIR)/antenna_top_grade
+	scripts/antenna_strict.sh $(GRADE_TOP)/final.gds bdm_top $(CHECKS_DIR)/antenna_top_grade$(GRADE_SUFFIX)
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -76,10 +80,10 @@ antenna-strict-grade:
 # sessions the shared ones. The judge also holds every functional session
 # to the grade's period, so a session that read the release constraints
 # fails.
-GRADE_FLAT_DIR := build/flat_grade
+GRADE_FLAT_DIR := build/flat_grade$(GRADE_SUFFIX)
 
 flat-timing-grade:
-	FLAT_GRADE=$(GRADE) $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(GRADE_FLAT_DIR) \
+	FLAT_GRADE=$(SDC_GRADE) $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(GRADE_FLAT_DIR) \
 	  FLAT_TILE_RUN=$(GRADE_SIGNOFF_TILE) FLAT_TOP_RUN=$(GRADE_SIGNOFF_TOP) FLAT_BUDGETS=$(GRADE_BUDGETS) \
 	  FLAT_JUDGE='python3 scripts/flat_report.py --flat-dir $(GRADE_FLAT_DIR) --top-def $(GRADE_SIGNOFF_TOP)/layout/final.def --period func=$(GRADE_PERIOD_NS)'
 
@@ -90,14 +94,14 @@ flat-timing-grade:
 # written here from the 1.2 database. A moved pin is listed for the
 # integration notes and does not stop the hand-off, but a comparison that
 # gave no verdict line does, since a crash also exits 1.
-GRADE_HANDOFF  := build/handoff_grade
+GRADE_HANDOFF  := build/handoff_grade$(GRADE_SUFFIX)
 GRADE_PREVIOUS := $(GRADE_HANDOFF)/release_1_2
 
 GRADE_HANDOFF_VARS = HANDOFF_DIR=$(GRADE_HANDOFF) \
   HANDOFF_TILE_RUN=$(GRADE_SIGNOFF_TILE) HANDOFF_TOP_RUN=$(GRADE_SIGNOFF_TOP) \
   HANDOFF_BUILD_bdm_tile=$(GRADE_TILE) HANDOFF_BUILD_bdm_top=$(GRADE_TOP) HANDOFF_BUDGETS=$(GRADE_BUDGETS) \
-  HANDOFF_GRADE=$(GRADE) HANDOFF_PERIODS=func=$(GRADE_PERIOD_NS) \
-  HANDOFF_PIN_DOC=doc/tables/bdm_tile_pins_2_0.csv
+  HANDOFF_GRADE=$(GRADE) HANDOFF_SDC_GRADE=$(SDC_GRADE) HANDOFF_SETTINGS='$(GRADE_SETTINGS_FILES)' \
+  HANDOFF_PERIODS=func=$(GRADE_PERIOD_NS) HANDOFF_PIN_DOC=doc/tables/bdm_tile_pins_$(GRADE_TABLES).csv
 
 handoff-grade:
 	$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_VARS)
@@ -110,7 +114,7 @@ handoff-grade:
 	  $(GRADE_HANDOFF)/bdm_top/views/bdm_top.lef > $(GRADE_HANDOFF)/top_pins.rpt; status=$$?; \
 	  cat $(GRADE_HANDOFF)/top_pins.rpt; \
 	  if [ $$status -gt 1 ] || ! grep -Eq '^PINS (SAME|DIFFER) ' $(GRADE_HANDOFF)/top_pins.rpt; then \
-	    echo "HANDOFF FAIL: the top's abstracts of 1.2 and 2.0 were not compared"; exit 1; fi
+	    echo "HANDOFF FAIL: the top's abstracts of 1.2 and $(GRADE_RELEASE) were not compared"; exit 1; fi
 
 # The tile pin table of the grade that the integration notes quote
 pin-table-grade:
@@ -121,8 +125,8 @@ pin-table-grade:
 # ----------------------------------------------------------------------------
 # Written on every call, so that the figures are always printed. A miss
 # leaves neither table behind.
-GRADE_SPARES := doc/tables/spares_2_0.csv
-GRADE_REACH  := doc/tables/spare_reach_2_0.csv
+GRADE_SPARES := doc/tables/spares_$(GRADE_TABLES).csv
+GRADE_REACH  := doc/tables/spare_reach_$(GRADE_TABLES).csv
 
 spare-table-grade:
 	@test -s $(GRADE_TILE)/final.def || $(call grade_missing,$(GRADE_TILE)/final.def,make grade-tile builds it)

@@ -73,6 +73,26 @@ step reset_x make reset-x-grade
 step targets make check-targets-grade
 step antenna_top make antenna-strict-grade
 
+# Release 2.1: the 2.0 layouts, which share the grade's rules, held to the
+# DEFs of its sign-off, then both levels of the grade with clock gating
+# from the patched 1.2 RTL, their SRAM clock lead and spares
+step release_grade make check-grade
+step lp_tile make GRADE=160lp grade-tile
+step lp_top make GRADE=160lp grade-top
+step sram_lead_lp make GRADE=160lp sram-lead-grade
+step spare_table_lp make GRADE=160lp spare-table-grade
+
+# The sign-off command on release 2.1, the tile's whole run first
+step signoff_tile_160lp signoff_level bdm_tile_160lp
+step signoff_top_160lp signoff_level bdm_top_160lp
+
+# Checks the command doesn't make, on release 2.1
+step flat_timing_lp make GRADE=160lp flat-timing-grade
+step scan_top_lp make GRADE=160lp scan-sim-grade
+step reset_x_lp make GRADE=160lp reset-x-grade
+step targets_lp make GRADE=160lp check-targets-grade
+step antenna_top_lp make GRADE=160lp antenna-strict-grade
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
