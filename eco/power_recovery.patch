@@ -762,15 +762,7 @@ diff -ruN base/rtl/top/bdm_pixel_engine.sv src/rtl/top/bdm_pixel_engine.sv
      .frame_tick          (frame_tick),
      .dwell               (dwell),
      .settle              (settle),
-@@ -161,6 +159,7 @@
-   bdm_rescan_queue u_queue (
-     .clk             (clk),
-     .reset_n         (reset_n),
-+    .test_mode       (test_mode),
-     .push            (queue_push),
-     .push_position   (queue_push_position),
-     .push_mask       (queue_push_mask),
-@@ -180,6 +179,7 @@
+@@ -180,6 +178,7 @@
    bdm_merge u_merge (
      .clk             (clk),
      .reset_n         (reset_n),
@@ -1013,125 +1005,6 @@ diff -ruN base/rtl/top/bdm_register_file.sv src/rtl/top/bdm_register_file.sv
        response_error <= ~mapped | (request_write & write_error);
        if (!request_write) begin
          response_data <= read_data;
-diff -ruN base/rtl/top/bdm_rescan_queue.sv src/rtl/top/bdm_rescan_queue.sv
---- base/rtl/top/bdm_rescan_queue.sv
-+++ src/rtl/top/bdm_rescan_queue.sv
-@@ -5,6 +5,7 @@
- module bdm_rescan_queue (
-   input  logic        clk,
-   input  logic        reset_n,
-+  input  logic        test_mode,
- 
-   // Write port, driven straight from the decision register
-   input  logic        push,
-@@ -49,6 +50,7 @@
-   logic [29:0] position_capture;
-   logic        position_valid;
-   logic [29:0] position_data;
-+  logic        position_clk;
- 
-   logic        mask_want;
-   logic        mask_bypass;
-@@ -63,6 +65,7 @@
-   logic [63:0] mask_capture;
-   logic        mask_valid;
-   logic [63:0] mask_data;
-+  logic        mask_clk;
- 
-   // ----------------------------------------------------------------------------
-   // Pointers
-@@ -173,7 +176,6 @@
-       position_stage1   <= 1'b0;
-       position_stage2   <= 1'b0;
-       position_valid    <= 1'b0;
--      position_data     <= 30'd0;
-     end else if (!position_want) begin
-       position_tracking <= 1'b0;
-       position_rd_en    <= 1'b0;
-@@ -187,7 +189,6 @@
-       position_stage1   <= 1'b0;
-       position_stage2   <= 1'b0;
-       position_valid    <= 1'b1;
--      position_data     <= push_position;
-     end else if (position_start) begin
-       position_tracking <= 1'b1;
-       position_rd_en    <= 1'b1;
-@@ -201,11 +202,28 @@
-       position_stage2 <= position_stage1;
-       if (position_stage2) begin
-         position_valid <= 1'b1;
--        position_data  <= position_capture;
-       end
-     end
-   end
- 
-+  // Held data, loaded from the push or the capture
-+  bdm_clock_gate u_position_gate (
-+    .clk         (clk),
-+    .enable      (position_bypass || position_stage2 || !reset_n),
-+    .test_enable (test_mode),
-+    .gclk        (position_clk)
-+  );
-+
-+  always_ff @(posedge position_clk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      position_data <= 30'd0;
-+    end else if (position_want && position_bypass) begin
-+      position_data <= push_position;
-+    end else if (position_want && !position_start && position_stage2) begin
-+      position_data <= position_capture;
-+    end
-+  end
-+
-   assign issue_ready    = position_valid;
-   assign issue_position = position_data;
- 
-@@ -225,7 +243,6 @@
-       mask_stage1   <= 1'b0;
-       mask_stage2   <= 1'b0;
-       mask_valid    <= 1'b0;
--      mask_data     <= 64'd0;
-     end else if (!mask_want) begin
-       mask_tracking <= 1'b0;
-       mask_rd_en    <= 1'b0;
-@@ -239,7 +256,6 @@
-       mask_stage1   <= 1'b0;
-       mask_stage2   <= 1'b0;
-       mask_valid    <= 1'b1;
--      mask_data     <= push_mask;
-     end else if (mask_start) begin
-       mask_tracking <= 1'b1;
-       mask_rd_en    <= 1'b1;
-@@ -253,11 +269,28 @@
-       mask_stage2 <= mask_stage1;
-       if (mask_stage2) begin
-         mask_valid <= 1'b1;
--        mask_data  <= mask_capture;
-       end
-     end
-   end
- 
-+  // Held data, loaded from the push or the capture
-+  bdm_clock_gate u_mask_gate (
-+    .clk         (clk),
-+    .enable      (mask_bypass || mask_stage2 || !reset_n),
-+    .test_enable (test_mode),
-+    .gclk        (mask_clk)
-+  );
-+
-+  always_ff @(posedge mask_clk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      mask_data <= 64'd0;
-+    end else if (mask_want && mask_bypass) begin
-+      mask_data <= push_mask;
-+    end else if (mask_want && !mask_start && mask_stage2) begin
-+      mask_data <= mask_capture;
-+    end
-+  end
-+
-   assign head_ready = mask_valid;
-   assign head_mask  = mask_data;
- 
 diff -ruN base/rtl/top/bdm_scan_generator.sv src/rtl/top/bdm_scan_generator.sv
 --- base/rtl/top/bdm_scan_generator.sv
 +++ src/rtl/top/bdm_scan_generator.sv

@@ -311,7 +311,10 @@ write_timing_summary cts_tree "after the tree, before repair, wires estimated fr
 # ----------------------------------------------------------------------------
 # The SRAM inputs ask for up to 1.13 ns of hold at the slow corner, which
 # the hold margin covers with some room for the routed wires.
-repair_timing -setup
+# A grade may repair setup with a margin, for the gap between the wires
+# estimated here and the sign-off's extraction.
+set setup_margin [setting setup_repair_margin 0.0]
+repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin 0.10
 
 detailed_placement

@@ -7,6 +7,9 @@
 source flow/grade_160.tcl
 
 # ----------------------------------------------------------------------------
-# Power
+# Clock tree and repair
 # ----------------------------------------------------------------------------
-# The clock gating takes none of its own so far.
+# The gated branches leave a shallower tree below each gate than the free
+# tree, so some free-to-gated paths lose 0.15 ns of skew; the tree's setup
+# repair keeps that much margin over the placement's wire estimate.
+dict set grade_settings setup_repair_margin 0.30
