@@ -90,12 +90,22 @@ flat-timing-grade:
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# The top's pins are compared with those of release 1.2, whose abstract is
-# written here from the 1.2 database. A moved pin is listed for the
-# integration notes and does not stop the hand-off, but a comparison that
-# gave no verdict line does, since a crash also exits 1.
+# The top's pins are compared with those of the release before the grade
+# (1.2 for 2.0, and 2.0 for 2.1), whose abstract is written here from its
+# database. A moved pin is listed for the integration notes and does not
+# stop the hand-off, but a comparison that gave no verdict line does, since
+# a crash also exits 1.
 GRADE_HANDOFF  := build/handoff_grade$(GRADE_SUFFIX)
-GRADE_PREVIOUS := $(GRADE_HANDOFF)/release_1_2
+
+PREVIOUS_RELEASE_160       := 1.2
+PREVIOUS_DB_160            := $(ECO2_TOP)/final.odb
+PREVIOUS_TILE_VIEWS_160    := $(ECO_TILE_VIEWS)
+PREVIOUS_RELEASE_160lp     := 2.0
+PREVIOUS_DB_160lp          := build/bdm_top_160/final.odb
+PREVIOUS_TILE_VIEWS_160lp  := build/bdm_tile_160/views
+PREVIOUS_GRADE_160lp       := 160
+
+GRADE_PREVIOUS := $(GRADE_HANDOFF)/release_$(subst .,_,$(PREVIOUS_RELEASE_$(GRADE)))
 
 GRADE_HANDOFF_VARS = HANDOFF_DIR=$(GRADE_HANDOFF) \
   HANDOFF_TILE_RUN=$(GRADE_SIGNOFF_TILE) HANDOFF_TOP_RUN=$(GRADE_SIGNOFF_TOP) \
@@ -105,16 +115,16 @@ GRADE_HANDOFF_VARS = HANDOFF_DIR=$(GRADE_HANDOFF) \
 
 handoff-grade:
 	$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_VARS)
-	@test -s $(ECO2_TOP)/final.odb || $(call grade_missing,$(ECO2_TOP)/final.odb,make eco2-top builds it)
+	@test -s $(PREVIOUS_DB_$(GRADE)) || $(call grade_missing,$(PREVIOUS_DB_$(GRADE)),make builds release $(PREVIOUS_RELEASE_$(GRADE)))
 	rm -rf $(GRADE_PREVIOUS) && mkdir -p $(GRADE_PREVIOUS)/views
-	LEVEL=bdm_top BUILD_DIR=$(GRADE_PREVIOUS) VIEW_CORNER=slow TILE_VIEWS=$(ECO_TILE_VIEWS) \
-	  HANDOFF_LAYOUT=$(ECO2_TOP)/final.odb HANDOFF_VIEWS=$(GRADE_PREVIOUS)/views \
+	$(if $(PREVIOUS_GRADE_$(GRADE)),GRADE=$(PREVIOUS_GRADE_$(GRADE)) )LEVEL=bdm_top BUILD_DIR=$(GRADE_PREVIOUS) VIEW_CORNER=slow \
+	  TILE_VIEWS=$(PREVIOUS_TILE_VIEWS_$(GRADE)) HANDOFF_LAYOUT=$(PREVIOUS_DB_$(GRADE)) HANDOFF_VIEWS=$(GRADE_PREVIOUS)/views \
 	  $(HANDOFF_SESSION) -log $(GRADE_PREVIOUS)/views.log flow/handoff_views.tcl > /dev/null
 	python3 scripts/lef_pins.py --positions bdm_top $(GRADE_PREVIOUS)/views/bdm_top.lef \
 	  $(GRADE_HANDOFF)/bdm_top/views/bdm_top.lef > $(GRADE_HANDOFF)/top_pins.rpt; status=$$?; \
 	  cat $(GRADE_HANDOFF)/top_pins.rpt; \
 	  if [ $$status -gt 1 ] || ! grep -Eq '^PINS (SAME|DIFFER) ' $(GRADE_HANDOFF)/top_pins.rpt; then \
-	    echo "HANDOFF FAIL: the top's abstracts of 1.2 and $(GRADE_RELEASE) were not compared"; exit 1; fi
+	    echo "HANDOFF FAIL: the top's abstracts of $(PREVIOUS_RELEASE_$(GRADE)) and $(GRADE_RELEASE) were not compared"; exit 1; fi
 
 # The tile pin table of the grade that the integration notes quote
 pin-table-grade:
