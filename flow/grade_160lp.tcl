@@ -7,9 +7,20 @@
 source flow/grade_160.tcl
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The cells that the gated subtrees and their repair add after placement
+# ended up to 158 um from a spare of some kinds with clusters planned for
+# 150 um, so the tile's clusters are planned for 140 um.
+dict set grade_settings spare_plan_reach 140.0
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # The gated branches leave a shallower tree below each gate than the free
-# tree, so some free-to-gated paths lose 0.15 ns of skew; the tree's setup
-# repair keeps that much margin over the placement's wire estimate.
-dict set grade_settings setup_repair_margin 0.30
+# tree, so some free-to-gated paths lose 0.15 ns of skew. Setup is repaired
+# after the tree and again on the global routes, with a margin over the
+# wires estimated there. The top's delay line to slot table paths, its
+# tightest since 1.0, needed 0.50 ns of it.
+dict set grade_settings setup_repair_margin     0.30
+dict set grade_settings top_setup_repair_margin 0.50

@@ -83,7 +83,7 @@ if {[setting spares 0]} {
   source flow/spares.tcl
   set ::spare_extra_kinds [setting spare_extra_kinds $::spare_extra_kinds]
   set ::spare_flop_clock  [setting spare_flop_clock ""]
-  set centres [plan_spare_clusters]
+  set centres [plan_spare_clusters [setting spare_plan_reach 150.0]]
   set each    [expr {[dict size $::spare_kinds] + [setting spare_extra_per_cluster 0]}]
   insert_spare_clusters $centres [expr {[llength $centres] * $each}]
 }

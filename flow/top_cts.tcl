@@ -170,18 +170,17 @@ detailed_placement
 # lockup latch among the sinks the builder otherwise turns to inverters.
 set root_nets [list [[$root findITerm X] getNet] [[$axi_root findITerm X] getNet]]
 
-# A clock gate's own net is listed too, or it keeps no tree below the gate,
-# and the register tree is then balanced with the time behind the gate.
+# The trees below the clock gates are built first, since a gate's own net
+# keeps no tree unless it is listed. The register trees are then balanced
+# with the time behind each gate.
 set gated_nets [lmap gate [instances_of sg13g2_slgcp_1] { [$gate findITerm GCLK] getNet }]
+set tree_options {-sink_clustering_size 8 -distance_between_buffers 300 -apply_ndr half -max_skew 0.15 -no_inverters}
 
 estimate_parasitics -placement
-clock_tree_synthesis \
-  -clk_nets [lmap net [concat $root_nets $gated_nets] { $net getName }] \
-  -sink_clustering_size 8 \
-  -distance_between_buffers 300 \
-  -apply_ndr half \
-  -max_skew 0.15 \
-  -no_inverters
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] {*}$tree_options
+}
+clock_tree_synthesis -clk_nets [lmap net $root_nets { $net getName }] {*}$tree_options
 
 # ----------------------------------------------------------------------------
 # Root branches
@@ -439,7 +438,7 @@ write_timing_summary cts_tree "after the trunk and trees, before repair, wires e
 # with some room for the routed wires.
 # A grade may repair setup with a margin, for the gap between the wires
 # estimated here and the sign-off's extraction.
-set setup_margin [setting setup_repair_margin 0.0]
+set setup_margin [setting top_setup_repair_margin 0.0]
 repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin 0.10
 

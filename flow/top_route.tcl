@@ -113,6 +113,10 @@ write_timing_summary grt "after global route, wires estimated from the routes" $
 # hold margin given after the tree. Diodes go in with a margin on the
 # ratio, since the detailed route lengthens some wires over their guides.
 global_route -start_incremental
+set setup_margin [setting top_setup_repair_margin 0.0]
+if {$setup_margin > 0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin 0.10
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
