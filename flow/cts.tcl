@@ -206,10 +206,12 @@ dict for {sram registers} $captures {
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_advance}]
     set pin_box [[$sram findITerm [lindex $sram_clock_pins 0]] getBBox]
     set best {}
+    set reached 0
     foreach {net driver} $feeders {
       lassign [$driver getLocation] x y
       set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
       if {$distance > $sram_feed_reach || [fanout_of $net] >= $max_fanout} continue
+      incr reached
       set error [expr {abs([dict get $arrivals $net] + $sram_buffer_delay - $target)}]
       if {![llength $best] || $error < [lindex $best 1]} {
         set best [list $net $error $driver]
@@ -219,6 +221,8 @@ dict for {sram registers} $captures {
       error "no free ungated clock net within $sram_feed_reach um of [$sram getName]"
     }
     lassign $best feeder error chosen
+    puts $report [format "%-44s target %.3f ns, %d free nets within reach, nearest %.3f ns off" \
+      [$sram getName] $target $reached $error]
   } else {
     set leaves {}
     foreach register $registers {

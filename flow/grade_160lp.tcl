@@ -22,5 +22,10 @@ dict set grade_settings spare_plan_reach 140.0
 # after the tree and again on the global routes, with a margin over the
 # wires estimated there. The top's delay line to slot table paths, its
 # tightest since 1.0, needed 0.50 ns of it.
+# The lead of each SRAM is taken from a free net of the ungated tree. A
+# net 600 um away with the right arrival still gave lane 0's macro 0.5 ns
+# more on its wire, and a lead of 0.18 ns, so the search stays within
+# 350 um of the macro.
+dict set grade_settings sram_feed_reach         350.0
 dict set grade_settings setup_repair_margin     0.30
 dict set grade_settings top_setup_repair_margin 0.50
