@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+# ============================================================================
+# power_table.py : sign-off power by unit and clock source
+# ============================================================================
 """Power of a sign-off run by unit and by kind.
 
 Reads the sign-off's instance power (power/instances.tsv), the pin
@@ -87,7 +90,7 @@ def unit_of(instance):
         if parts[1].startswith("g_"):
             return "u_engine." + parts[1].split("[")[0]
         return "u_engine." + parts[1]
-    if len(parts) > 2 and parts[1].startswith("u_") and parts[1] != head:
+    if len(parts) > 2 and parts[1].startswith("u_") and parts[1] != head and not parts[1].endswith("_gate"):
         return head + "." + parts[1]
     return head
 
