@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/sim.mk
+include tools/gate_duty.mk
 
 .PHONY: scan-sim-tile scan-sim-top scan-sim-tile-negative reset-x reset-x-tile reset-x-negative \
         check-targets antenna-strict-top antenna-strict-negative
