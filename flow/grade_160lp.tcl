@@ -27,5 +27,8 @@ dict set grade_settings spare_plan_reach 140.0
 # more on its wire, and a lead of 0.18 ns, so the search stays within
 # 350 um of the macro.
 dict set grade_settings sram_feed_reach         350.0
+# The top aims its registers at the tile's port registers, because the
+# view's longest clock path now ends at a gated leaf 0.7 ns after them.
+dict set grade_settings tile_insertion_paths    ports
 dict set grade_settings setup_repair_margin     0.30
 dict set grade_settings top_setup_repair_margin 0.50

@@ -100,9 +100,17 @@ proc view_table {text type slew} {
 
 # A grade whose SRAMs lead their capture registers takes the longest path
 # alone (tile_insertion_paths), because the shortest is then a macro clock
-# pin and no longer a register.
+# pin and no longer a register. With clock gates the longest ends at a gated
+# leaf, so such a grade takes the mean arrival at the tile's port registers
+# that the view's session wrote beside it, at the view's own clock slew.
 proc tile_insertion {corner slew} {
   global tile_views tile_master
+  if {[setting tile_insertion_paths {min max}] eq "ports"} {
+    set file [open $tile_views/${tile_master}_${corner}_port_registers.txt]
+    lassign [read $file] mean count
+    close $file
+    return $mean
+  }
   set file [open $tile_views/${tile_master}_$corner.lib]
   set text [read $file]
   close $file

@@ -27,6 +27,32 @@ extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
 
 write_timing_model -library_name bdm_tile_$corner -cell_name bdm_tile $views/bdm_tile_$corner.lib
 
+# Mean clock arrival at the port registers, which a top can aim at when the
+# view's own clock paths end at leading SRAMs and gated leaves. Clock,
+# reset and test ports reach every register and are left out.
+set inputs  {}
+set outputs {}
+foreach port [get_ports *] {
+  if {[regexp {^(clk|rst_n|test_mode|scan_en|scan_in.*|scan_out.*)$} [get_property $port name]]} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+set arrivals {}
+foreach cell [lsort -unique [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                                    [get_fanin -to $outputs -startpoints_only -only_cells]]] {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+}
+set file [open $views/bdm_tile_${corner}_port_registers.txt w]
+puts $file [format "%.4f %d" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+close $file
+
 set file [open $reports/views_$corner.rpt w]
 puts $file [format "%-24s %s" "source stage" final]
 puts $file [format "%-24s %s" "timing view" $views/bdm_tile_$corner.lib]
