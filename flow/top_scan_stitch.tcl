@@ -246,6 +246,17 @@ proc lockup_latch {name data clock_net place} {
   return $output
 }
 
+# A clock gate's output belongs to the clock on its input, so registers
+# behind a gate need no lockup latch against the free ones.
+proc clock_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+      return [clock_source [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+  }
+  return $net
+}
+
 set report  [open $reports/scan_chains.rpt w]
 set index   0
 set lockups {}
@@ -274,7 +285,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set count      0
   foreach inst $order {
     set capture_net [[$inst findITerm CLK] getNet]
-    if {[$capture_net getName] ne [$clock_net getName]} {
+    if {[[clock_source $capture_net] getName] ne [[clock_source $clock_net] getName]} {
       set name     scan_lockup_${chain}_[incr count]
       set previous [lockup_latch $name $previous $clock_net $place]
       lappend lockups [format "lockup %-18s chain %d  %s -> %s  after %s  before %s" $name $chain \
@@ -288,7 +299,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   $bterm connect $previous
 
-  set clocks [lsort -unique [lmap inst $order { [[$inst findITerm CLK] getNet] getName }]]
+  set clocks [lsort -unique [lmap inst $order { [clock_source [[$inst findITerm CLK] getNet]] getName }]]
   puts $report [format "chain %d  %-8s %5d top flops  clocks %-10s %s -> %s" $chain \
     [[$tile_output getInst] getName] [llength $order] [join $clocks ,] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
