@@ -81,19 +81,19 @@ bdm_top_160,timed_endpoints,24587
 bdm_top_160,wire_length_um,1.70423e+06
 bdm_top_160lp,bench_pixels_per_kcycle,2000
 bdm_top_160lp,bench_rescan_latency_cycles,14
-bdm_top_160lp,cell_area_um2,417532
+bdm_top_160lp,cell_area_um2,360721
 bdm_top_160lp,core_area_um2,954487
 bdm_top_160lp,die_area_um2,5.82807e+06
 bdm_top_160lp,excepted_endpoints,0
 bdm_top_160lp,exceptions,3
-bdm_top_160lp,hold_slack_ns,0.091963
+bdm_top_160lp,hold_slack_ns,0.043858
 bdm_top_160lp,period_ns,6.25
-bdm_top_160lp,power_mw,185.773
-bdm_top_160lp,power_without_macros_mw,17.2551
-bdm_top_160lp,setup_slack_ns,0.424951
+bdm_top_160lp,power_mw,185.108
+bdm_top_160lp,power_without_macros_mw,16.5905
+bdm_top_160lp,setup_slack_ns,0.323479
 bdm_top_160lp,synth_cells,11835
-bdm_top_160lp,timed_endpoints,27571
-bdm_top_160lp,wire_length_um,1.62465e+06
+bdm_top_160lp,timed_endpoints,24741
+bdm_top_160lp,wire_length_um,1.53422e+06
 bdm_top_eco,bench_pixels_per_kcycle,2000
 bdm_top_eco,bench_rescan_latency_cycles,14
 bdm_top_eco,cell_area_um2,384214

@@ -92,6 +92,7 @@ step scan_top_lp make GRADE=160lp scan-sim-grade
 step reset_x_lp make GRADE=160lp reset-x-grade
 step targets_lp make GRADE=160lp check-targets-grade
 step antenna_top_lp make GRADE=160lp antenna-strict-grade
+step gate_duty_lp make gate-duty-lp
 
 echo
 for name in "${failures[@]}"; do
