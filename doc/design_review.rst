@@ -135,11 +135,15 @@ Numbers 1 to 8 come from the review of the plan, 9 to 13 from the second
 review, 14 to 24 from writing the specification, 25 to 27 from the protocol
 models, 28 to 32 from building and checking the design, 33 to 39 from
 the beamlet enables of release 1.1, 40 to 46 from the START clear of
-release 1.2, and 47 to 60 from the 160 MHz grade of release 2.0, of which
+release 1.2, 47 to 60 from the 160 MHz grade of release 2.0, of which
 47 to 51 were raised against its requirements and 52 to 60 by the review of
 its plan (Specification, section 13), which worked concrete paths through
-it with only the requirements and the plan in hand. The findings are given
-in the following table.
+it with only the requirements and the plan in hand, and 61 to 77 from the
+power recovery of release 2.1, of which 61 to 66 were raised against its
+requirements with the 2.0 release run's instance power, activity and
+netlist, and 67 to 77 by the review of its plan (Specification, section
+14), given only the requirements and the plan. The findings are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -714,6 +718,149 @@ in the following table.
        stage behind the captures, where it falls on the macros' inputs.
      - low
      - Corrected in the Specification, sections 11, 13.2 and 13.3.
+     - Reading of the corrected sections.
+   * - 61
+     - Counting the tile's accumulators as gated put its free-tree
+       registers at about 14 mW. The netlist gives 2,342 free registers at
+       20.7 mW, and the holds that the RTL already has cover only about
+       1.5 mW of them, so gates that only replace holds reach at most about
+       7 mW of the 7.96 mW needed.
+     - high
+     - The SNR lanes and the accumulator results ahead of them, used on a
+       quarter of the cycles, carry the tile's goal (Specification,
+       sections 14.2 and 14.3).
+     - The 2.1 power table by unit and the tile's ``power_mw`` goal
+       (lp_signoff_01).
+   * - 62
+     - A gate on the merge's record buffer enabled from ``rec_valid`` would
+       take 0.1 ns to 0.3 ns from a tile port with 0.051 ns of margin
+       (``u_tile3``).
+     - high
+     - The enable is ``record_due``, ``rec_ready`` delayed by three
+       registers, and ``rec_valid`` stays on the data side, with a
+       simulation assertion on the condition (Specification, section 14.3).
+     - Flat timing of the tile ports in all four placements and the twelve
+       top bench runs with the assertion (lp_signoff_01).
+   * - 63
+     - The tile bench toggles the configuration and command buses at
+       random, which the top never does, so about 0.76 mW a tile (3.0 mW at
+       the top) can be saved only in the tile's own figure.
+     - medium
+     - No measure touches those port registers, and the plan meets
+       43.8 mW and 205.3 mW without that saving (Specification, section
+       14.1).
+     - The 2.1 power table (lp_signoff_01).
+   * - 64
+     - A gated unit holds where 1.2 loads, so a register-matched proof
+       against 1.2 fails rather than stays undecided.
+     - medium
+     - Each changed unit is proved against 1.2 with every gate held open,
+       and the closed-gate difference is left to the locked bench runs
+       (Specification, section 14.3).
+     - ``make equiv-lp-units`` and its negative case (lp_signoff_01).
+   * - 65
+     - The top's goal counts four tiles, so it could pass with each tile
+       cut by only about 7%.
+     - medium
+     - Each level makes its own 15%, and a tile miss is a miss at both
+       levels (Specification, section 14.1).
+     - Both levels' goals in the sign-off and the README's status
+       (lp_signoff_01).
+   * - 66
+     - The first plan gave no enable duty, so its 15% rested on an estimate
+       that only the layout would test. Gating every free register saves
+       at most about 17 mW of clock cost, and only with every gate shut.
+     - medium
+     - The plan gives each group's duty from the 2.0 activity and adds the
+       savings before layout (Specification, sections 14.3 and 14.4).
+     - The plan's power table, this review, and each gate's duty on the
+       2.1 workload (lp_signoff_01).
+   * - 67
+     - The plan gated the queue's captured words, which are the queue
+       SRAMs' capture registers and must stay on the ungated tree.
+     - high
+     - The captures stay free. The held words behind them were gated at
+       first and then left free, since their enable arrived 0.44 ns late
+       for a gate (Specification, section 14.3).
+     - ``make sram-lead-grade`` on the 2.1 layouts (lp_layout_01).
+   * - 68
+     - Worked cycle by cycle, a record reaches the merge in the third cycle
+       after its ``rec_ready`` register is set, so a condition built from
+       ``rec_ready`` and a one-deep ``ready_delayed`` closes the gate in
+       exactly the cycle of the record.
+     - high
+     - The condition is ``record_due``, ``ready_delayed`` registered once
+       more. The assertion fired on the one-deep form (Specification,
+       section 14.3).
+     - The twelve top bench runs with the assertion, and its failure on
+       the one-deep condition (lp_signoff_01).
+   * - 69
+     - Gating the register file by write strobes alone would lose the
+       hardware updates of ``QUEUE_DROPS``.
+     - high
+     - Every register is gated by its full load condition, the count by
+       its write strobe or its update (Specification, section 14.3).
+     - The ``idlewrite`` and ``replay`` bench runs (lp_signoff_01).
+   * - 70
+     - The enable budget left out OCV, and two of the top's enables end its
+       tightest 2.0 paths.
+     - medium
+     - The budget includes the OCV on the gated subtree, and both gates
+       were judged by name at placement (Specification, section 14.3).
+     - The sign-off slack of both levels (lp_layout_01, lp_signoff_01).
+   * - 71
+     - The accumulator results' data input is the read in progress, which
+       changes on most cycles, so their closed registers keep most of
+       their power.
+     - medium
+     - The saving was corrected to 0.49 mW (Specification, section 14.4).
+     - The 2.1 power table (lp_signoff_01).
+   * - 72
+     - Each record-buffer entry is open on up to a quarter of the cycles,
+       and its input follows the tiles' record pins, so its saving is
+       about 0.3 mW rather than 2.7 mW.
+     - medium
+     - The saving was corrected (Specification, section 14.4).
+     - The 2.1 power table (lp_signoff_01).
+   * - 73
+     - The tables of section 14.2 did not add up to their totals.
+     - medium
+     - Both tables were made again from the run with
+       ``scripts/power_table.py``, with every row.
+     - Reading of section 14.2.
+   * - 74
+     - The leaf-buffer row gave 2.51 mW for 1,315 registers where 11.6 uW
+       a leaf for 5.24 registers gives 2.91 mW.
+     - medium
+     - Corrected to 2.91 mW with a saving of 1.86 mW (Specification,
+       section 14.4).
+     - Reading of section 14.4.
+   * - 75
+     - A gated leaf that becomes the tile's longest clock path moves the
+       top's aim, taking its lateness from every tile input share and from
+       the hold of every tile output.
+     - medium
+     - The tile's port registers are on the free tree, and the tree is
+       balanced over free and gated leaves (Specification, section 14.6).
+     - The tile's port skew check and flat timing in all four placements
+       (lp_signoff_01).
+   * - 76
+     - A mutant that removes a gate's reset term, or holds a gate open,
+       changes no port, so each gate adds a site that the benches may not
+       catch, and the tile has one mutant of margin.
+     - medium
+     - Taking the reset term off the new gates was tried and undone,
+       because a reset that is low from the start then left the register
+       file at its power-up contents in the bench runs. The draw is
+       reported as measured (Specification, section 14.5).
+     - The mutation check of both levels (lp_signoff_01).
+   * - 77
+     - Section 14.3 claimed that a gated register takes 2.0's value on
+       every cycle on which 2.0 changes it, which is false where 2.0
+       loads on every cycle, held-open proofs do not check the enables, and
+       the 205.3 mW bound was not stated.
+     - low
+     - Corrected in the Specification, sections 14.1 and 14.3.
      - Reading of the corrected sections.
 
 3 Open Items

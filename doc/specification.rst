@@ -1495,11 +1495,14 @@ in eight.
 Every gate is an instance of the clock-gate wrapper, the kit's latch-based
 gate with a test enable, as the accumulators' beamlet registers already
 use. Its test enable is ``test_mode``, so every gate is open in test mode
-and every chain shifts and captures as in 2.0. Every gated group has an
-asynchronous reset, so it is cleared in reset whatever its gate does. The
-new gates' enables come from registers that are themselves reset, so the
-gates stay closed while the reset is asserted and open on their first
-load after it. The 1.x gates keep their enables, which also open in reset.
+and every chain shifts and captures as in 2.0. Its enable is the group's
+load condition or-ed with the inverted reset, as in the 1.x gates, so the
+gate is open while the reset is asserted. Every gated group also has an
+asynchronous reset, but a reset that is already low when a simulation
+starts gives no falling edge, and the top's register file then kept its
+power-up contents in the bench runs (``DWELL`` read 0 where its reset value
+is 4) until the reset term was restored. The clock edges in reset clear
+the group in that case.
 
 A gated register takes the value that it takes in 2.0 on every cycle on
 which that value can be used. Where a group is used only on valid cycles,
@@ -1531,7 +1534,7 @@ Group                           Enable                            Duty   Registe
 accumulator results, 2 gates    final read in tag stage 5         0.245  96
 SNR lane stages, 8 gates        final read in tag stages 6 to 9   0.245  600
 mean divider stages, 9 gates    valid of the feeding stage        0.491  414
-finish stage data               valid of the feeding stage        0.491  205
+finish pipeline, 6 gates        valid of the feeding stage        0.491  282
 ==============================  ================================  =====  =========
 
 The SNR lanes and the accumulators' result registers ahead of them carry
@@ -1550,8 +1553,9 @@ registers are gated with the valid of the stage that feeds them.
 The SRAM capture registers stay on the ungated tree, as section 13.2
 requires. In the tile these are the de-skew lanes' and the window's
 captures, and no gate is placed in either unit. At the top they are the
-queue's captured position and mask words, which therefore stay free
-although their data never change on the workload.
+queue's captured position and mask words, which stay free although their
+data never change on the workload. The held words that load from them or
+from a push are gated, with their hold kept on the data side.
 
 The top's gate groups take each register's full load condition from its
 RTL. Each slot-table entry gets one gate for its group contents, enabled by
@@ -1611,8 +1615,11 @@ At the top the gated groups other than the record buffer hold 1,939
 registers drawing 12.94 mW in 2.0, whose enables are high on far fewer
 than one cycle in eight, and whose data inputs are still. With their
 leaves they are expected to save about 14 mW. The record buffer's entries
-are enabled on up to a quarter of the cycles and their inputs follow the
-tiles' record pins, so they save only about 0.3 mW. The top's own logic
+save little, because their inputs follow the tiles' record pins and each
+tile's write pointer rests on entry 0 between groups of 16 records, with
+that entry open whenever its tile may send. The workload opens entries 1
+to 3 on 12% of the cycles and entry 0 on 64% for tiles 0 and 1 and on 15%
+for tiles 2 and 3 (``make gate-duty-lp``). The top's own logic
 is expected at about 21 mW against the 29.6 mW goal, and the top's total
 at about 4 x 41.6 + 21 = 187 mW.
 
@@ -1632,11 +1639,11 @@ replaces such a mutant when its proof finishes, and one whose proof stays
 open counts against the draw. The tile has one mutant of margin (27 of 30
 against 26), so its gates use few enable expressions: one final-read
 condition per tag stage, shared by both lanes, and the existing valid bits
-of the divider and the finish pipeline. The new gates carry no reset term,
-which would be redundant with the groups' asynchronous reset and would
-make a mutant that no run can catch. The draw of each level is reported
-as measured, and a new survivor is named with the test that could reach
-it.
+of the divider and the finish pipeline. The reset term of each gate is a
+further site: removing it changes a group only when the reset is low from
+the start, which the bench runs do not reach on every group. The draw of
+each level is reported as measured, and a new survivor is named with the
+test that could reach it.
 
 14.6 Layout
 -----------
@@ -1661,3 +1668,37 @@ Lower power lowers the static IR drop of both levels. Further measures in
 the layout (the free tree's leaf count, sizing off the critical paths,
 repair and hold buffers) are taken only where the 2.1 power table shows
 their share, and each from its paths.
+
+14.7 As built
+-------------
+
+Both levels met the plan's bounds on their first routed layouts, and the
+later rounds changed only the clock trees, the repair and the scan
+stitching (run record lp_layout_01). The gated groups as built are given
+in the following table with each enable's duty on the 2.1 workload, from
+the tile's record run.
+
+==============================  =====  =========  =====
+Group                           Gates  Registers  Duty
+==============================  =====  =========  =====
+accumulator results             2      96         0.246
+SNR lane stages                 8      600        0.246
+mean divider stages             9      414        0.492
+finish pipeline                 6      282        0.492
+top slot table                  16     896        0.002
+top delay line                  16     368        0.002
+top record buffer               16     480        0.12 to 0.64
+top register file               16     291        0.031 and less
+top decision, bounds, command   3      203        0.031 and less
+top merge descriptor and group  2      98         0.031
+==============================  =====  =========  =====
+
+The tile's 25 new gates leave 953 of its 4,521 registers on the free tree,
+so 79% of them are behind a gate, and the top's 69 leave 1,050 of its
+3,386 registers free. The power of both levels by unit, against 2.0, is
+given in section 14.8. The tile builds the gated subtrees below gates
+placed at about 0.7 ns of the tree, so its clock latency rose from
+1.224 ns to 1.944 ns at the slow corner, while its port registers sit at
+1.790 ns on average. The tile view's longest clock path (2.520 ns) now ends
+at a gated leaf, so the top aims at the mean of the port registers, which
+each view session writes beside the view (integration notes, section 15).
