@@ -32,7 +32,7 @@ step tests python3 -m pytest -q tests
 step antenna_negative make antenna-strict-negative
 
 # Function: design and bench of the frozen 1.0 top; its mutation draw and
-# coverage are left to the 160 MHz grade's top, which has the 1.2 RTL
+# coverage are left to the 1.2 top
 step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench --out $out/signoff_function"
 step function_tile bash -c "signoff run signoff/bdm_tile.toml --only design,bench --out $out/signoff_function_tile"
 
@@ -60,10 +60,11 @@ step function_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --only design,
 step synth_eco2 make build/bdm_top_eco2/1_synth.v
 step early_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --early build/bdm_top_eco2/1_synth.v --out $out/signoff_early_eco2"
 
-# Release 2.0, the 160 MHz grade: function of both levels, the top's draw
-# and coverage, the tile through placement with its equivalence, floorplan
-# and early checks, and the top's early check on its netlist
-step function_grade bash -c "signoff run signoff/bdm_top_160.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function_grade"
+# Release 2.0, the 160 MHz grade: function of both levels, the tile through
+# placement with its equivalence, floorplan and early checks, and the top's
+# early check on its netlist. The grade's top has the 1.2 RTL, so its draw
+# and coverage are those of the 1.2 top above and are not run again.
+step function_grade bash -c "signoff run signoff/bdm_top_160.toml --only lock,design,bench --out $out/signoff_function_grade"
 step function_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --only lock,design,bench --out $out/signoff_function_grade_tile"
 step place_grade_tile make place-grade-tile
 step equiv_grade_tile make equiv-grade-tile
@@ -71,6 +72,21 @@ step floorplan_grade_tile python3 scripts/check_floorplan.py bdm_tile build/bdm_
 step early_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --early build/bdm_tile_160/5_place.def --out $out/signoff_early_grade_tile"
 step synth_grade_top make build/bdm_top_160/1_synth.v
 step early_grade_top bash -c "signoff run signoff/bdm_top_160.toml --early build/bdm_top_160/1_synth.v --out $out/signoff_early_grade_top"
+
+# Release 2.1, the grade with clock gating: the patched copy, function, draw
+# and coverage of both levels, the clock gates' duty on the workload, the
+# tile through placement with its equivalence, floorplan and early checks,
+# and the top's early check on its netlist
+step lp_sources make lp-src
+step function_lp bash -c "signoff run signoff/bdm_top_160lp.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function_lp"
+step function_lp_tile bash -c "signoff run signoff/bdm_tile_160lp.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function_lp_tile"
+step gate_duty_lp make gate-duty-lp gate-duty-lp-negative
+step place_lp_tile make GRADE=160lp place-grade-tile
+step equiv_lp_tile make GRADE=160lp equiv-grade-tile
+step floorplan_lp_tile python3 scripts/check_floorplan.py bdm_tile build/bdm_tile_160lp/5_place.def --spares 'spare_*'
+step early_lp_tile bash -c "signoff run signoff/bdm_tile_160lp.toml --early build/bdm_tile_160lp/5_place.def --out $out/signoff_early_lp_tile"
+step synth_lp_top make GRADE=160lp build/bdm_top_160lp/1_synth.v
+step early_lp_top bash -c "signoff run signoff/bdm_top_160lp.toml --early build/bdm_top_160lp/1_synth.v --out $out/signoff_early_lp_top"
 
 echo
 for name in "${failures[@]}"; do
