@@ -2,7 +2,8 @@
 # equiv.mk : equivalence of the flow's netlists with the RTL
 # ============================================================================
 
-.PHONY: equiv-tile equiv-tile-negative equiv-top equiv-tile-inputs equiv-tile-final equiv-grade-tile
+.PHONY: equiv-tile equiv-tile-negative equiv-top equiv-tile-inputs equiv-tile-final equiv-grade-tile \
+        equiv-lp-units equiv-lp-units-negative
 
 EQUIV_DIR     := build/equiv
 EQUIV_JOB     := tools/equiv_job.yaml
@@ -145,3 +146,58 @@ equiv-top: build/bdm_top/1_synth.v
 	$(call equiv_inputs,bdm_top,$(EQUIV_DIR)/bdm_top)
 	cp build/bdm_top/1_synth.v $(EQUIV_DIR)/bdm_top/in/net.v
 	$(call equiv_run,$(EQUIV_DIR)/bdm_top)
+
+# ----------------------------------------------------------------------------
+# Release 2.1 units against release 1.2
+# ----------------------------------------------------------------------------
+# Every module that the power patch changes is compared with its 1.2 text,
+# register by register, with each bdm_clock_gate a pass-through on both
+# sides. The script proves the 2.1 RTL and the 1.2 RTL against one netlist
+# of the 2.1 unit in generic gates. 2.1 inputs must be unread with the gates
+# open, and 2.1 outputs (final_valid) are taken off the comparison. The
+# resets of bdm_tile and bdm_top pass through the test_mode multiplexer,
+# which the control rule reads as a pulse, so it is off for both.
+EQUIV_LP_DIR      := $(EQUIV_DIR)/lp_units
+EQUIV_LP_UNITS     = $(shell sed -n -E 's@^[+]{3} src/rtl/(tile|top)/(bdm_[a-z0-9_]+)[.]sv$$@\1:\2@p' $(LP_PATCH))
+EQUIV_LP_BOXES    := bdm_top:bdm_tile
+EQUIV_LP_RULE_OFF := bdm_tile bdm_top
+
+EQUIV_LP_BASE_tile = $(addprefix $(ECO2_SRC)/,$(RTL_bdm_tile))
+EQUIV_LP_BASE_top  = $(addprefix $(ECO2_SRC)/,$(RTL_bdm_top))
+
+# equiv_lp_units FOLDER UNITS [TILE_SOURCES]: sources of both releases and
+# the script's run. TILE_SOURCES stand for the 2.1 tile list if given.
+define equiv_lp_units
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@printf '%s\n' $(EQUIV_LP_BASE_tile) > $(1)/base_tile.f
+	@printf '%s\n' $(or $(3),$(RTL_bdm_tile_lp)) > $(1)/lp_tile.f
+	@printf '%s\n' $(EQUIV_LP_BASE_top) > $(1)/base_top.f
+	@printf '%s\n' $(RTL_bdm_top_lp) > $(1)/lp_top.f
+	python3 tools/equiv_lp_units.py --out $(1) --synth $(SYNTH) --equiv $(EQUIV) \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --patch $(LP_PATCH) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --level tile $(1)/base_tile.f $(1)/lp_tile.f --level top $(1)/base_top.f $(1)/lp_top.f \
+	  $(addprefix --unit ,$(2)) $(addprefix --blackbox ,$(EQUIV_LP_BOXES)) $(addprefix --control-rule-off ,$(EQUIV_LP_RULE_OFF))
+endef
+
+equiv-lp-units: build/lp/src.stamp
+	@test -n "$(EQUIV_LP_UNITS)" || { echo "$(LP_PATCH) names no unit"; exit 1; }
+	$(call equiv_lp_units,$(EQUIV_LP_DIR),$(EQUIV_LP_UNITS))
+
+# One register of the SNR lane's third stage loaded from a wrong bit, which
+# the check must report as a difference (exit 1)
+EQUIV_LP_NEGATIVE_DIR  := $(EQUIV_DIR)/lp_units_negative
+EQUIV_LP_NEGATIVE_FILE  = $(LP_SRC)/rtl/tile/bdm_snr_lane.sv
+EQUIV_LP_NEGATIVE_COPY  = $(EQUIV_LP_NEGATIVE_DIR)/rtl/bdm_snr_lane.sv
+EQUIV_LP_NEGATIVE_EDIT := s@sum_zero_c      <= sum_zero_b;@sum_zero_c      <= sum_b[0];@
+
+equiv-lp-units-negative: build/lp/src.stamp
+	@rm -rf $(EQUIV_LP_NEGATIVE_DIR)
+	@mkdir -p $(dir $(EQUIV_LP_NEGATIVE_COPY))
+	sed -e "$(EQUIV_LP_NEGATIVE_EDIT)" $(EQUIV_LP_NEGATIVE_FILE) > $(EQUIV_LP_NEGATIVE_COPY)
+	@test "$$(diff $(EQUIV_LP_NEGATIVE_FILE) $(EQUIV_LP_NEGATIVE_COPY) | grep -c '^>')" = 1 || \
+	  { echo "the edit did not change exactly one line"; exit 1; }
+	$(call equiv_lp_units,$(EQUIV_LP_NEGATIVE_DIR)/run,tile:bdm_snr_lane,$(patsubst $(EQUIV_LP_NEGATIVE_FILE),$(abspath $(EQUIV_LP_NEGATIVE_COPY)),$(RTL_bdm_tile_lp))); \
+	  status=$$?; if [ $$status -ne 1 ] || ! grep -q '^bdm_snr_lane  *differs ' $(EQUIV_LP_NEGATIVE_DIR)/run/report.txt; then \
+	    echo "altered SNR lane: exit $$status where the check must report a difference (1)"; exit 1; fi; \
+	  echo "altered SNR lane: difference found, as it must be"
