@@ -122,6 +122,17 @@ that name.
        timing passes in all four placements with the largest outside share
        3.699 ns of 3.75 ns, and scan shift, four-state reset, targets,
        strict antenna and the SRAM lead check pass (grade_signoff_01).
+   * - release 2.1, the 160 MHz grade with clock gating
+     - The plan's review found eleven faults, fixed before layout (findings
+       67 to 77). The first routed tile drew 42.45 mW, and five rounds
+       closed the clock trees and repair (lp_layout_01). The record runs
+       give the tile SIGNOFF PASS at 42.13 mW and the top every check but
+       its mutation score (23 of 30) at 185.11 mW, 16.59 mW of its own; flat
+       timing, scan shift, four-state reset, targets, strict antenna, SRAM
+       lead, spares and the clock gate duty check pass (lp_signoff_01). The
+       unit comparison with 1.2 with the gates held open proves the tile's
+       seven changed units and not the top's seven, whose 1.2 registers
+       hold through a multiplexer (``make equiv-lp-units``).
 
 The model test of the SNR bound derives the bound from the lg table, which
 holds for every argument, and checks the decision on about 63,000 random,
@@ -867,6 +878,13 @@ the following table.
 ============
 
 The following items are not checked yet, or only in part.
+
+- The top of release 2.1 catches 23 of 30 mutants. Three of its survivors
+  and one of the tile's hold a clock gate open, which no port shows. The
+  clock gate duty check fails on each of them, run as edits of their
+  modules, but the sign-off does not count it. The top's seven changed
+  units are not proved equal to 1.2, and the enables of every gate rest on
+  the bench runs and the duty check.
 
 - The 160 MHz grade's top has the mutation score of 1.x, 24 of 30, since
   its RTL is that of 1.2. Its closest tile port, ``rec_valid`` of
