@@ -87,3 +87,15 @@ signoff_clean_06,bdm_top,8ad9cd8,sign-off,0.533,0.000,0.128,,0,370340
 signoff_clean_06,flat,8ad9cd8,flat func,0.385,0.000,0.066,,,
 signoff_clean_06,flat,8ad9cd8,flat shift,13.502,0.000,0.066,,,
 handoff_05,flat,8ad9cd8,hand-off func,0.385,0.000,0.066,,,
+lp_layout_01,bdm_tile,5b0de97,sign-off slack,-0.136,,0.063,,,
+lp_layout_01,bdm_tile,a499010,sign-off slack,0.113,0.000,0.068,,,
+lp_layout_01,bdm_top,a499010,sign-off slack,0.283,0.000,0.085,,,
+lp_layout_01,bdm_tile,02c56f2,sign-off slack,0.053,0.000,0.070,,,
+lp_layout_01,bdm_top,02c56f2,sign-off slack,0.027,0.000,0.087,,,
+lp_layout_01,bdm_tile,423ce62,sign-off slack,0.150,0.000,0.065,,,
+lp_layout_01,bdm_top,423ce62,sign-off slack,0.309,0.000,0.082,,,
+lp_layout_01,bdm_top,3d211e5,sign-off slack,0.425,0.000,0.092,,,
+lp_signoff_01,bdm_tile,423ce62,sign-off,0.150,0.000,0.065,,0,463240
+lp_signoff_01,bdm_top,39df8e5,sign-off,0.323,0.000,0.044,,0,360720
+lp_signoff_01,flat,39df8e5,flat func,0.045,0.000,0.015,,,
+lp_signoff_01,flat,39df8e5,flat shift,13.417,0.000,0.015,,,
