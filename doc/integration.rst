@@ -12,9 +12,10 @@ hardened partition ``bdm_tile`` is placed four times. Functions and cycle
 timing are those of the Starflower-BDM Specification, and the ports are
 those of the Starflower-BDM Interface Specification.
 
-Sections 1 to 13 describe release 1.2 (Starflower-BDM Releases, section 2),
-the 137 MHz grade, and section 14 gives what differs in release 2.0, the
-160 MHz grade of the same block.
+Sections 1 to 13 describe release 1.2 (Starflower-BDM Releases, section 3),
+the 137 MHz grade, section 14 gives what differs in release 2.0, the
+160 MHz grade of the same block, and section 15 what differs in release
+2.1, the 160 MHz grade with clock gating.
 In release 1.2 an accepted START also clears QUEUE_DROPS (section 12),
 which is made in the top's metal alone. Three of its spare cells were
 rewired and nine nets were routed again on Metal2 and Metal3, and no cell
@@ -624,7 +625,7 @@ section 3 lists the open items of verification.
 
 Release 2.0 is the same block at a core clock of 160 MHz (``clk``,
 6.25 ns) and an AXI clock of 80 MHz (``aclk``, 12.5 ns), laid out anew
-from the 1.2 RTL (Starflower-BDM Releases, section 1). Function, registers,
+from the 1.2 RTL (Starflower-BDM Releases, section 2). Function, registers,
 ports, outline, pins and pin order, layers, grid and scan chains are those
 of release 1.2, so sections 1, 2 and 5 to 12 hold for it too. The top's
 abstract of 2.0 has the 329 pins of 1.2 at the same positions and with the
@@ -726,4 +727,130 @@ the budget, and the closest hold share ``scan_out[0]`` of ``u_tile2``,
   sees the macros, not the registers.
 - The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the 2.0 views.
+
+
+15 Release 2.1, the 160 MHz Grade with Clock Gating
+===================================================
+
+Release 2.1 is release 2.0 with clock gates in front of register groups
+that load only on valid cycles or are written rarely (Starflower-BDM
+Releases, section 1). Function, registers, ports, outline, layers, grid,
+clocks and port timing are those of 2.0, so section 14.1 holds for it.
+Unless a table names another run, the figures below come from the hand-off
+build recorded as run ``handoff_06`` (``make GRADE=160lp handoff-grade``
+at commit ``7df541b``), after the whole sign-off of both levels in the
+same clean checkout (run ``signoff_clean_07``). Its files lie under
+``build/handoff_grade_160lp/`` in the layout of section 10.
+
+15.1 Power
+----------
+
+The power of each level on the locked benches' workload at 6.25 ns, at the
+typical corner, is given in the following table.
+
+==============================  ==========  ==========
+Figure                          2.0         2.1
+==============================  ==========  ==========
+tile                            52.56 mW    42.13 mW
+top, its own logic              34.91 mW    16.59 mW
+top with its four tiles         245.17 mW   185.11 mW
+static IR drop, tile / top      0.040 /     0.047 /
+                                0.072%      0.330%
+==============================  ==========  ==========
+
+The workload keeps the pixel pipeline busy. A block that scans less, or
+idles, draws less in the gated groups, whose registers then hold, but the
+free tree, the SRAMs' clocks and the de-skew reads run on every cycle.
+
+15.2 Clock gates in reset and test mode
+---------------------------------------
+
+Every clock gate is the kit's latch-based gate with a test enable. Its
+test enable is ``test_mode``, so with ``test_mode`` high every gate is
+open, every register is clocked on every edge and the scan chains shift
+and capture as in 2.0. Its enable is the group's load condition or the
+inverted reset, so every gate is also open while the reset is asserted,
+and a register of a gated group is cleared by the clock edges in reset as
+well as by its asynchronous reset. After the reset the gates open only on
+their loads. The four-state reset simulation of the 2.1 RTL and netlists
+finds no unknown control output after either reset. A chip-level test
+program needs nothing new: the SRAM capture registers and every port
+register stay on the free tree.
+
+15.3 Insertion delay
+--------------------
+
+The tile's clock now reaches its gated leaves later than its port
+registers, because the gates sit early in the tree and their subtrees are
+balanced with the free tree's deepest branch. The tile view's longest clock
+path therefore no longer marks its registers, and the top aims at the
+mean arrival at the tile's port registers, which each view session writes
+beside the view (``bdm_tile_CORNER_port_registers.txt``). Those figures
+are given in the following table in ns, beside the view's own paths at
+its smallest input slew.
+
+======  ==============  ==============  ==============
+Corner  port registers  view, min path  view, max path
+======  ==============  ==============  ==============
+slow    1.790           1.094           2.520
+typ     1.131
+fast    0.765
+======  ==============  ==============  ==============
+
+A chip that places the tile itself must aim at the port registers'
+figure, not at the view's longest path. The mean clock arrival at the
+registers of the block, timed flat, is given in the following table in ns.
+
+======  =====  =======  =======  =======  =======
+Corner  top    u_tile0  u_tile1  u_tile2  u_tile3
+======  =====  =======  =======  =======  =======
+slow    2.723  2.725    2.724    2.723    2.722
+fast    1.120  1.086    1.085    1.084    1.083
+======  =====  =======  =======  =======  =======
+
+15.4 Timing of the block
+------------------------
+
+The block timed flat, with the four tiles as netlists and the parasitics of
+both levels, gave the worst slacks of the following table, in ns.
+
+======  ==========  =========  ==========  =========
+Mode    slow setup  slow hold  fast setup  fast hold
+======  ==========  =========  ==========  =========
+func    0.045       0.229      1.471       0.015
+shift   13.417      0.229      14.888      0.015
+======  ==========  =========  ==========  =========
+
+Every tile port held its budget of 3.75 ns outside in all four
+placements. The worst functional outside shares of each placement are
+given in the following table, in ns.
+
+=========  ===========  ========  ========  ==========  ===========
+Instance   Orientation  In setup  In hold   Out setup   Out hold
+=========  ===========  ========  ========  ==========  ===========
+u_tile0    R0           3.350     0.113     3.382       0.040
+u_tile1    MY           3.542     0.107     3.057       0.093
+u_tile2    MX           2.848     0.109     3.462       0.050
+u_tile3    R180         3.360     0.072     3.020       0.092
+=========  ===========  ========  ========  ==========  ===========
+
+``rec_valid``, the closest port of 2.0 at 0.051 ns under its budget in
+``u_tile3``, now keeps at least 0.288 ns in every placement. The tile pin
+table of 2.1 is
+``doc/tables/bdm_tile_pins_2_1.csv``.
+
+15.5 Open items
+---------------
+
+- The top of 2.1 is not signed off, on its mutation score alone (23 of 30
+  caught, 26 needed). The tile of 2.1 is signed off.
+- Flat hold keeps only 0.015 ns at the fast corner, from the ``smp_data``
+  input into the west sample stage, at the port delays of section 14.1.
+- The top's abstract of 2.1 has the 329 pins of 2.0 at the same positions
+  and with the same shapes (``top_pins.rpt`` of the hand-off), so no pin
+  position differs from 2.0. The top's views give ``clk`` insertion
+  delays of 1.544 ns to 2.387 ns at the slow corner, about 0.7 ns more
+  than in 2.0 (run record handoff_06).
+- The kit's density rules were not run, and the block is delivered
+  unfilled. No chip-level place and route has used the 2.1 views.
 

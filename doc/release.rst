@@ -2,14 +2,246 @@
 Starflower-BDM Releases
 =========================
 
-Four releases of Starflower-BDM have been made. Release 1.1 is the first
+Five releases of Starflower-BDM have been made. Release 1.1 is the first
 change of the released block, made on the layouts of release 1.0 so that
 their closure, pins and placement are kept. Release 1.2 is the first change
 made in metal alone, on the layouts of release 1.1. Release 2.0 is a faster
 speed grade of release 1.2, at 160 MHz, laid out anew from the same RTL,
-and release 1.2 stays the 137 MHz grade.
+and release 1.2 stays the 137 MHz grade. Release 2.1 is the 160 MHz grade
+with clock gating for power, and release 2.0 stays the released 160 MHz
+grade until 2.1 is taken up.
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 of Starflower-BDM is commit ``7df541b``. It is the 160 MHz
+grade of release 2.0 with its power cut by clock gating, with the function,
+registers, ports, memories, outlines, clocks and port budgets of 2.0
+(Specification, section 14). Its levels are the configurations
+``signoff/bdm_tile_160lp.toml`` and ``signoff/bdm_top_160lp.toml``, with
+the specification's limits of 2.0 and the power goals of 2.1. Its RTL
+change is a third patch, ``eco/power_recovery.patch``, which make applies
+after the two patches of 1.1 and 1.2 to a copy under ``build/lp/src``
+(``lp.mk``), so that releases 1.0 to 2.0 build as before. Its layouts are
+built in ``build/bdm_tile_160lp`` and ``build/bdm_top_160lp`` (``make
+GRADE=160lp grade-tile grade-top``) from the 2.0 constraints and the
+settings of ``flow/grade_160lp.tcl``. ``make check-grade`` holds the two
+2.0 DEFs to the sha256 of a clean build of commit ``48af798``, beside the
+checks of the 1.x DEFs.
+
+1.1 Changes
+-----------
+
+The changes are given in the following table.
+
+=========================================  =====================================================
+Change                                     Reason
+=========================================  =====================================================
+25 clock gates in the tile: the            these registers load on every cycle in 2.0, and
+accumulator results, the SNR lane          their results are used only on a pixel's last frame
+stages, the mean divider's and the         (a quarter of the reads) or on a valid record (half
+finish pipeline's data                     of the cycles)
+69 clock gates at the top: slot table,     these registers are written rarely and drew 17 mW
+delay line, record buffer, register        on the free tree in 2.0
+file, decision, bounds, command, merge
+descriptor and group
+the top builds its gated trees first       the register trees then allow for the time behind
+                                           each gate, which left the gated leaves 0.61 ns late
+the top aims at the tile's port            the tile view's longest clock path now ends at a
+registers, which each view session         gated leaf, 0.73 ns after the port registers
+writes beside the view
+top scan stitching takes a gate's          a chain passing between gated and free registers of
+output as the clock on its input           one clock needs no lockup latch (1,427 before)
+setup repaired after the tree and on       the gated branches cost some free-to-gated paths
+the global routes with a margin            0.15 ns of skew
+(0.30 ns tile, 0.50 ns top)
+tile SRAM clock feeders within 350 um,     a far feeder's wire gave lane 0's macro a lead of
+spare clusters planned for 140 um          0.18 ns, and late cells lay 158 um from a spare
+=========================================  =====================================================
+
+Every gate opens in reset and in test mode, as the 1.x gates do, so reset
+and scan behave as in 2.0. No gate lies on an SRAM capture register's
+branch, and no enable comes from a tile pin.
+
+1.2 Power
+---------
+
+The power of the tile by unit and by kind, from the instance power of the
+2.0 release run and of the 2.1 record run (run records signoff_clean_06
+and lp_signoff_01), is given in the following tables in mW, with the cell
+count of each kind in parentheses.
+
+==================  ======  ======  ======
+Unit                2.0 mW  2.1 mW  Change
+==================  ======  ======  ======
+u_deskew            12.85   12.91   +0.06 
+u_accumulator       8.78    8.18    -0.60 
+u_snr               8.07    2.13    -5.94 
+clock tree          7.42    5.98    -1.45 
+u_finish            3.30    2.04    -1.26 
+u_reader.u_divider  3.27    2.07    -1.20 
+u_window            2.68    2.67    -0.01 
+u_reader            1.51    1.49    -0.02 
+(no unit)           1.42    1.36    -0.07 
+u_pixel_control     1.41    1.43    +0.02 
+ports               0.84    0.86    +0.02 
+u_registers         0.82    0.80    -0.02 
+spares              0.20    0.22    +0.02 
+total               52.56   42.13   -10.43
+==================  ======  ======  ======
+
+======  ==============  ==============  ======
+Kind    2.0 mW (cells)  2.1 mW (cells)  Change
+======  ==============  ==============  ======
+free    20.70 (2342)    8.80 (953)      -11.90
+gated   5.37 (2176)     9.93 (3568)     +4.56 
+clock   7.63 (1215)     6.30 (974)      -1.34 
+macro   12.91 (3)       12.91 (3)       -0.01 
+repair  0.69 (802)      0.69 (1018)     +0.00 
+logic   5.26 (14482)    3.50 (14575)    -1.75 
+======  ==============  ==============  ======
+
+The top's own power is given in the following tables in the same way.
+
+===========================  ======  ======  ======
+Unit                         2.0 mW  2.1 mW  Change
+===========================  ======  ======  ======
+u_engine.u_scan              10.80   1.39    -9.41 
+clock tree                   8.27    4.21    -4.06 
+u_engine.u_merge             4.59    1.75    -2.84 
+(no unit)                    2.49    2.04    -0.46 
+u_register_file              2.06    0.11    -1.96 
+u_engine.u_queue             1.66    1.69    +0.02 
+u_engine.u_output            1.51    1.56    +0.05 
+u_samples_west               1.25    1.54    +0.28 
+u_samples_centre             1.21    1.21    +0.00 
+u_engine.u_reduction         0.47    0.47    +0.00 
+u_axi_slave                  0.38    0.38    +0.00 
+spares                       0.15    0.18    +0.03 
+u_reset_control              0.02    0.02    +0.00 
+u_engine                     0.01    0.02    +0.00 
+u_reset_control.u_core_sync  0.01    0.01    +0.00 
+u_reset_control.u_axi_sync   0.01    0.01    +0.00 
+antennas                     0.00    0.00    +0.00 
+total                        34.91   16.59   -18.32
+===========================  ======  ======  ======
+
+======  ==============  ==============  ======
+Kind    2.0 mW (cells)  2.1 mW (cells)  Change
+======  ==============  ==============  ======
+free    23.52 (3365)    8.48 (1042)     -15.04
+gated   0.00 (0)        1.04 (2342)     +1.04 
+clock   8.27 (533)      4.42 (805)      -3.84 
+macro   0.00 (7)        0.00 (7)        +0.00 
+repair  2.25 (3521)     1.75 (3405)     -0.50 
+logic   0.88 (13272)    0.89 (9855)     +0.01 
+======  ==============  ==============  ======
+
+79% of the tile's registers and 69% of the top's are behind a gate. The
+enables are high on 0.246 of the workload's cycles for the accumulator
+results and the SNR stages, 0.492 for the mean divider and the finish
+pipeline, 0.002 for the slot table and the delay line, 0.12 to 0.64 for
+the record buffer's entries and 0.031 or less for the rest (``make
+gate-duty-lp``). The goals against the release run's figures are given in
+section 1.3.
+
+1.3 Sign-off
+------------
+
+The figures were written to ``runs/signoff.csv`` by a whole run of each
+level with ``--record`` (lp_signoff_01). ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` then ran in a clean checkout of the release
+commit (run ``signoff_clean_07``). It rebuilt the 1.0, 1.1, 1.2 and 2.0
+layouts with the sha256 of all seven DEFs unchanged, signed off and checked
+the 2.0 levels again, and built, signed off and checked both 2.1 levels.
+The verdicts are given in the following table.
+
+================  ======================  ==============================================
+Level             Verdict                 Open
+================  ======================  ==============================================
+bdm_tile_160lp    SIGNOFF PASS            none
+bdm_top_160lp     SIGNOFF FAIL            mutation score, 23 of 30 caught (26 needed)
+================  ======================  ==============================================
+
+``bdm_top`` of release 2.1 is therefore not signed off. Six of its seven
+survivors are those of releases 1.0 to 2.0, and the seventh, like two
+survivors of its control draw and one of the tile's, holds a clock gate
+open, which no port shows. The figures of 2.1 against 2.0 are given in the
+following table.
+
+==================================  ========================  ========================
+Figure                              2.0 (signoff_clean_06)    2.1 (signoff_clean_07)
+==================================  ========================  ========================
+tile power on the workload          52.56 mW                  42.13 mW (goal 44.6)
+top power with four tiles           245.17 mW                 185.11 mW (goal 208.3)
+top's own power                     34.91 mW                  16.59 mW (goal 29.6)
+tile setup / hold                   +0.386 / +0.079 ns        +0.150 / +0.065 ns
+top setup / hold                    +0.533 / +0.128 ns        +0.323 / +0.044 ns
+flat timing, func setup / hold      +0.385 / +0.066 ns        +0.045 / +0.015 ns
+largest tile outside share          3.699 of 3.75 ns          3.542 of 3.75 ns
+SRAM clock lead                     0.517 to 0.832 ns         0.505 to 0.787 ns
+IR drop, tile / top                 0.040 / 0.072%            0.047 / 0.330%
+cells, tile / top final             21,017 / 20,691           21,088 / 17,449
+mutants, tile / top                 27 / 24 of 30             28 / 23 of 30
+==================================  ========================  ========================
+
+Each level makes its own 15%: the tile is 19.8% under 2.0 and the top's
+own logic 52.5%.
+
+1.4 Hand-off views
+------------------
+
+``make GRADE=160lp handoff-grade`` ran in the same checkout after ``make
+signoff`` (run ``handoff_06``) and built the views of section 5.2 for both
+levels under ``build/handoff_grade_160lp/``. The top's pins are compared
+with those of release 2.0 (``top_pins.rpt``), and its timing views,
+insertion delays and port shares are those of the Integration Notes,
+section 15.
+
+1.5 Known limitations
+---------------------
+
+* The top's mutation score is 23 of 30. The held-open gates that survive
+  are caught by ``make gate-duty-lp``, which the sign-off does not count.
+* The gated trees raise the tile's clock latency from 1.224 ns to
+  1.943 ns, and the top's trunk carries delay buffers to meet the tile's
+  registers. That clock power was not won back.
+* Flat timing keeps +0.045 ns of setup and +0.015 ns of hold, less than in
+  2.0.
+* Units of the top whose registers kept their hold in 1.2 and are gated in
+  2.1 were not proved equal to 1.2 (section 1.6).
+* The kit's density rules were not run, and the block is delivered
+  unfilled. No chip-level place and route has used the views.
+
+1.6 Equivalence with release 1.2
+--------------------------------
+
+Each unit that the patch changes was compared with the same unit of
+release 1.2, register by register, with every clock gate on both sides
+replaced by a pass-through (``make equiv-lp-units``). The results are given
+in the following table.
+
+=====================================================  ============  ==========================================
+Units                                                  Verdict       Reason
+=====================================================  ============  ==========================================
+accumulator, SNR lane, pixel control, mean divider,    proved        their gated registers load on every cycle
+record reader, finish, ``bdm_tile``                                  in 1.2, as an open gate does
+delay line, merge, pixel engine, register file, scan   not proved    their 1.2 registers hold through a
+generator, slot table, ``bdm_top``                                   multiplexer that the gate replaced, so an
+                                                                     open gate loads them where 1.2 holds
+=====================================================  ============  ==========================================
+
+The comparison therefore checks the data paths of the tile's gated units
+but none of the enables, and none of the top's changed units. A gated
+register differs from 1.2 only while its gate is closed, where the tile's
+units hold their last load and 1.2 reloads an unused value. That
+difference, and the top's units as a whole, are left to the locked bench
+runs (nine of the tile, twelve of the top, all passing in the release
+run), to the sign-off's own comparison of each netlist with the 2.1 RTL,
+and to ``make gate-duty-lp``. The negative case alters one SNR stage and
+fails as it must.
+
+2 Release 2.0
 =============
 
 Release 2.0 of Starflower-BDM is commit ``8ad9cd8``. It is the 160 MHz
@@ -28,7 +260,7 @@ own scripts and constraints, and ``make check-start``, ``make
 check-start-eco`` and ``make check-eco2`` hold their five DEFs to the
 sha256 of clean builds of their release commits.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 No RTL changed, since no path that the trial named needed it (run record
@@ -52,7 +284,7 @@ with a second AND2 and inverter, and      1,095 logic cells beyond 150 um of an 
 spare flops on the clock tree             and 7 of the top's spare flops were tied
 ========================================  ==========================================================
 
-1.2 Layout
+2.2 Layout
 ----------
 
 The grade was laid out by the 1.x stages with the grade's settings, from
@@ -78,7 +310,7 @@ each kind
 top pins against release 1.2               the same 329 pins, shapes and positions
 =========================================  ==========================================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -116,17 +348,17 @@ power on the workload, top          209.7 mW                  245.2 mW
 IR drop, tile / top                 0.042 / 0.070%            0.040 / 0.072%
 ==================================  ========================  ========================
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make handoff-grade`` ran in the same checkout after ``make signoff``
 (run ``handoff_05``, ``runs/handoff_05.rst``) and built the views of
-section 4.2 for both grade levels under ``build/handoff_grade/``, from the
+section 5.2 for both grade levels under ``build/handoff_grade/``, from the
 grade's constraints. The top's abstract has the 329 pins of release 1.2
 at the same positions (``top_pins.rpt``), and its timing views, insertion
 delays and port shares are those of the Integration Notes, section 14.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in releases 1.0 to 1.2.
@@ -140,7 +372,7 @@ delays and port shares are those of the Integration Notes, section 14.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of Starflower-BDM is commit ``179c816``. It changes the
@@ -158,7 +390,7 @@ The top of 1.2 has its own sign-off configuration
 ``signoff/bdm_tile_eco.toml``, whose extra bench now runs the 1.2 top and
 testbench.
 
-2.1 Change
+3.1 Change
 ----------
 
 The change is given in the following table.
@@ -179,7 +411,7 @@ A refused START and a write with START and STOP clear nothing, and a write
 to QUEUE_DROPS keeps its lane-wise clear. No other register, no port and
 no target changes.
 
-2.2 The metal-only ECO of the top
+3.2 The metal-only ECO of the top
 ---------------------------------
 
 The patched RTL was synthesized as the 1.1 top is, and that netlist is the
@@ -232,7 +464,7 @@ within 20 ps of release 1.1, and hold meets it. The scan chains are those
 of 1.1, and the scan shift and four-state reset simulations of the 1.2
 netlist pass.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -259,19 +491,19 @@ The ``[frozen]`` checks of both levels passed, at the top with base layers,
 pins, pin order, outline, placement and clock tree kept and the layers
 above Metal3 held.
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make handoff-eco2`` ran in the same checkout after ``make signoff``
 (run ``handoff_04``, ``runs/handoff_04.rst``) and built the views of
-section 4.2 under ``build/handoff_eco2/``. The top's LEF abstract keeps
+section 5.2 under ``build/handoff_eco2/``. The top's LEF abstract keeps
 all 329 pins of release 1.1 with the same shapes, and the Liberty views of
 the top were written anew from the 1.2 layout. Compared with the 1.1 slow
 view, 107 of the top's 327 signal pins have an arc that moved, by at most
 12.4 ps, because the new wires load the nets beside them (Integration
 Notes, section 13).
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in releases 1.0 and 1.1.
@@ -290,7 +522,7 @@ Notes, section 13).
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of Starflower-BDM is commit ``c1d2b18``. It changes the function of
@@ -305,7 +537,7 @@ configuration (``signoff/bdm_tile_eco.toml``, ``signoff/bdm_top_eco.toml``)
 with the specification's limits and a ``[frozen]`` table against its 1.0
 DEF.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -330,7 +562,7 @@ No port of either level changes. Sixteen enable bits a register keep the
 write data within the bits that 1.0 already reads, so ``s_axi_wdata[31]``
 still reaches no gate.
 
-3.2 The ECO of the top
+4.2 The ECO of the top
 ----------------------
 
 The top's change was made on its routed 1.0 database. The 1.1 RTL was
@@ -384,7 +616,7 @@ and out of the new registers have +0.96 ns and +1.65 ns in the flow's
 extracted timing, and the block's worst hold path, +0.122 ns, runs along
 scan chain 1 into an enable register.
 
-3.3 Spare cells
+4.3 Spare cells
 ---------------
 
 Both levels carry spare inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
@@ -404,7 +636,7 @@ bdm_top   25        225      75          139.7 um (flop)
 18 of the top's 25 spare flops are clocked already, each by a leaf buffer
 of its own, because nearly every leaf of the top is full.
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 The figures of ``c1d2b18`` were written to ``runs/signoff.csv`` by a whole
@@ -430,16 +662,16 @@ logic and clock tree in the tile. The project's own checks of the same run
 simulations, the layout targets and the strict antenna check of the top's
 GDS) all passed.
 
-3.5 Hand-off views
+4.5 Hand-off views
 ------------------
 
 ``make handoff-eco`` ran in the same checkout after ``make signoff``, ended
 HANDOFF PASS (run ``handoff_03``, ``runs/handoff_03.rst``) and built the
-views of section 4.2 under ``build/handoff_eco/``. The top's LEF abstract
+views of section 5.2 under ``build/handoff_eco/``. The top's LEF abstract
 keeps all 329 pins of release 1.0 with the same shapes. The Liberty views
 of both levels were written anew from the 1.1 layouts.
 
-3.6 Known limitations
+4.6 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in release 1.0.
@@ -454,7 +686,7 @@ of both levels were written anew from the 1.1 layouts.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Starflower-BDM is commit ``eef9520``. It holds the RTL of both
@@ -466,7 +698,7 @@ written to ``runs/signoff.csv`` by a whole run of each level with
 ``--record`` (run ``signoff_record_03``), and the release run then compared
 every figure with them.
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 ``make signoff`` with ``SIGNOFF_FLAGS=--release`` ran in a clean checkout
@@ -485,7 +717,7 @@ same run (flat timing in both modes and all four tile placements, scan
 shift and four-state reset simulations, the six layout targets and the
 strict antenna check of the top's GDS) all passed.
 
-4.2 Hand-off views
+5.2 Hand-off views
 ------------------
 
 ``make handoff`` ran in the same checkout after ``make signoff``, ended
@@ -509,7 +741,7 @@ flat timing                      both modes at the slow and fast corners, worst 
 The Starflower-BDM Integration Notes describe each view and how the chip
 uses the block.
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30. Survivors 21, 23 and 29 are proved

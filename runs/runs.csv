@@ -99,3 +99,8 @@ lp_signoff_01,bdm_tile,423ce62,sign-off,0.150,0.000,0.065,,0,463240
 lp_signoff_01,bdm_top,39df8e5,sign-off,0.323,0.000,0.044,,0,360720
 lp_signoff_01,flat,39df8e5,flat func,0.045,0.000,0.015,,,
 lp_signoff_01,flat,39df8e5,flat shift,13.417,0.000,0.015,,,
+signoff_clean_07,bdm_tile,7df541b,sign-off,0.150,0.000,0.065,,0,463240
+signoff_clean_07,bdm_top,7df541b,sign-off,0.323,0.000,0.044,,0,360720
+signoff_clean_07,flat,7df541b,flat func,0.045,0.000,0.015,,,
+signoff_clean_07,flat,7df541b,flat shift,13.417,0.000,0.015,,,
+handoff_06,flat,7df541b,hand-off func,0.045,0.000,0.015,,,

@@ -17,74 +17,97 @@ queue drop counter at every accepted START, made in metal alone on the
 routed 1.1 top from three of its spare cells. Release 2.0 is a 160 MHz
 speed grade of release 1.2, with the same function, registers, ports,
 memories and outlines, laid out anew from the 1.2 RTL; release 1.2 stays
-the 137 MHz grade and builds unchanged.
+the 137 MHz grade and builds unchanged. Release 2.1 is the 160 MHz grade
+with clock gates in front of the register groups that load only on valid
+cycles or are written rarely, which cut the tile's power by 20% and the
+top's own by 52%; release 2.0 builds unchanged beside it.
 
-<img src="doc/images/bdm_top_160_routed.png" width="480" alt="routed top of release 2.0 with its four tiles, queue SRAMs and arm units labelled">
+<img src="doc/images/bdm_top_160lp_routed.png" width="480" alt="routed top of release 2.1 with its four tiles, queue SRAMs and arm units labelled">
 
-*The routed top of release 2.0, with the four tiles drawn as their
+*The routed top of release 2.1, with the four tiles drawn as their
 abstracts, the three queue SRAMs and the arm's units labelled (`make
-image-grade`, layout of run `signoff_clean_06` at commit `8ad9cd8`).
-`doc/images/bdm_top_eco2_routed.png` shows the top of release 1.2.*
+GRADE=160lp image-grade`, layout of run `lp_signoff_01` at commit
+`39df8e5`, which the release run rebuilds). `doc/images/bdm_top_160_routed.png`
+and `doc/images/bdm_top_eco2_routed.png` show the tops of releases 2.0 and
+1.2.*
 
 ## Targets and results
 
 Every figure below names the run that made it; the run records are in
 `runs/`, their table in `runs/runs.csv`, and the figures that the sign-off
-command records in `runs/signoff.csv`. The release 2.0 figures come from
-`make signoff` with `--release` in a clean checkout of commit `8ad9cd8`
-(run `signoff_clean_06`), whose levels are `bdm_tile_160` and
-`bdm_top_160`, and the hand-off in the same checkout (`handoff_05`). The
-release 1.2 figures come from run `signoff_clean_05` at commit `179c816`
-(levels `bdm_tile_eco` and `bdm_top_eco2`). The limits of 2.0 are those
-of 1.2 with the clocks of the grade.
+command records in `runs/signoff.csv`. The release 2.1 figures come from
+`make signoff` with `--release` in a clean checkout of commit `7df541b`
+(run `signoff_clean_07`), whose levels are `bdm_tile_160lp` and
+`bdm_top_160lp`, and the hand-off in the same checkout (`handoff_06`). The
+release 2.0 figures come from run `signoff_clean_06` at commit `8ad9cd8`
+(levels `bdm_tile_160` and `bdm_top_160`), and the release 1.2 figures
+from run `signoff_clean_05` at commit `179c816` (levels `bdm_tile_eco` and
+`bdm_top_eco2`). The limits of 2.0 are those of 1.2 with the clocks of the
+grade, and those of 2.1 are those of 2.0 with the power goals.
 
-| Target | Specification (1.2 / 2.0) | Release 2.0, `signoff_clean_06`, `8ad9cd8` | Release 1.2, `signoff_clean_05`, `179c816` |
-|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.299 ns / 6.25 ns, setup slack >= 0 | tile +0.386 ns, top +0.533 ns | tile +0.951 ns, top +0.286 ns |
-| Hold, fast corner | slack >= 0 | tile +0.079 ns, top +0.128 ns | tile +0.066 ns, top +0.122 ns |
-| AXI clock | 14.598 ns / 12.5 ns, related to clk | met in the top's timing (aclk paths) | met |
-| Scan shift mode | 40 ns, both clocks | setup +13.502 ns, hold +0.066 ns (flat) | setup +13.392 ns, hold +0.067 ns (flat) |
-| Flat timing across both levels, extracted | met | func +0.385 / +0.066 ns, shift +13.502 / +0.066 ns | func +0.284 / +0.067 ns |
-| Tile port budgets, all four placements | 4.379 ns / 3.75 ns outside | worst share 3.699 ns (`rec_valid` of u_tile3), hold shares 0.045 ns and more | worst share 4.131 ns, hold shares 0.047 ns and more |
-| SRAM read | clock to output 5.51 to 5.85 ns derated | every capture register 0.517 to 0.832 ns after its macro (window 0.25 to 0.85 ns, `make sram-lead-grade`) | macros balanced with their captures |
-| Throughput at dwell 4 | 2,000 records per 1,000 cycles | 2,000 (top), 500 per tile | 2,000, 500 per tile |
-| Rescan latency | at most 16 cycles, exactly 14 in the locked benches | 14 cycles | 14 cycles |
-| Outline | tile at most 1,138,700 um2, top at most 5,828,100 um2 | the 1.x rectangles: tile 1,448.16 x 786.24 um, top 2,976.48 x 1,958.04 um | same |
-| Partition utilization | 56% | 55.8% as sized, 60.5% as routed with spares | 55.9% as sized, 60.6% routed |
-| Plain channel between tiles | at most 40 um | 39.84 um | 39.84 um |
-| Outline aspect | about 1.5 | 1.52 | 1.52 |
-| Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.040%, top 0.072% | tile 0.042%, top 0.070% |
-| Power on the workload | (not bounded) | tile 52.6 mW, top 245.2 mW with its four tiles | tile 44.8 mW, top 209.7 mW |
-| Cells | tile 16,000, top 12,000, about 76,000 as placed (estimates) | synthesized 16,808 and 15,855; final 21,017 and 20,691 with spares (104,759 with four tiles) | synthesized 16,808 and 15,921; final 20,665 and 21,904 (104,564) |
-| Spare cells | at least 200 a level, about 1% of final cells, every kind within about 150 um of logic | tile 330 in 30 clusters, top 253 in 23, every logic cell within 145.0 um of each kind, spare flops clocked | tile 234, top 225 with 3 used; 1,095 cells beyond 150 um of an unused AND2 |
-| Top pins | the same ports and edges | the 329 pins of 1.2 at the same positions | the pins of 1.0 |
-| DRC and LVS | clean | tile clean, top clean (the release run leaves out the kit's extra rules, which the record runs passed) | clean |
-| Mutation score | 26 of 30, 14 of 20 in control | tile 27 of 30 and 20 of 20; top 24 of 30 and 19 of 20 | the same |
-| Coverage | 90% of lines and branches | tile 99.6% / 98.8%, top 99.2% / 97.5% | the same |
+| Target | Specification (1.2 / 2.0 and 2.1) | Release 2.1, `signoff_clean_07`, `7df541b` | Release 2.0, `signoff_clean_06`, `8ad9cd8` | Release 1.2, `signoff_clean_05`, `179c816` |
+|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C) | 7.299 ns / 6.25 ns, setup slack >= 0 | tile +0.150 ns, top +0.323 ns | tile +0.386 ns, top +0.533 ns | tile +0.951 ns, top +0.286 ns |
+| Hold, fast corner | slack >= 0 | tile +0.065 ns, top +0.044 ns | tile +0.079 ns, top +0.128 ns | tile +0.066 ns, top +0.122 ns |
+| AXI clock | 14.598 ns / 12.5 ns, related to clk | met in the top's timing | met in the top's timing (aclk paths) | met |
+| Scan shift mode | 40 ns, both clocks | setup +13.417 ns, hold +0.015 ns (flat) | setup +13.502 ns, hold +0.066 ns (flat) | setup +13.392 ns, hold +0.067 ns (flat) |
+| Flat timing across both levels, extracted | met | func +0.045 / +0.015 ns, shift +13.417 / +0.015 ns | func +0.385 / +0.066 ns, shift +13.502 / +0.066 ns | func +0.284 / +0.067 ns |
+| Tile port budgets, all four placements | 4.379 ns / 3.75 ns outside | worst share 3.542 ns (u_tile1), hold shares 0.040 ns and more; `rec_valid` 3.462 ns at worst | worst share 3.699 ns (`rec_valid` of u_tile3), hold shares 0.045 ns and more | worst share 4.131 ns, hold shares 0.047 ns and more |
+| SRAM read | clock to output 5.51 to 5.85 ns derated | every capture register 0.505 to 0.787 ns after its macro | every capture register 0.517 to 0.832 ns after its macro (window 0.25 to 0.85 ns, `make sram-lead-grade`) | macros balanced with their captures |
+| Throughput at dwell 4 | 2,000 records per 1,000 cycles | 2,000 (top), 500 per tile | 2,000 (top), 500 per tile | 2,000, 500 per tile |
+| Rescan latency | at most 16 cycles, exactly 14 in the locked benches | 14 cycles | 14 cycles | 14 cycles |
+| Outline | tile at most 1,138,700 um2, top at most 5,828,100 um2 | the 2.0 rectangles | the 1.x rectangles: tile 1,448.16 x 786.24 um, top 2,976.48 x 1,958.04 um | same |
+| Partition utilization | 56% | 55.9% as sized, 61.1% as routed with spares | 55.8% as sized, 60.5% as routed with spares | 55.9% as sized, 60.6% routed |
+| Plain channel between tiles | at most 40 um | 39.84 um | 39.84 um | 39.84 um |
+| Outline aspect | about 1.5 | the 2.0 rectangles | 1.52 | 1.52 |
+| Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.047%, top 0.330% | tile 0.040%, top 0.072% | tile 0.042%, top 0.070% |
+| Power on the workload | 2.1: tile 44.6 mW, top 208.3 mW with its tiles, 29.6 mW of its own; not bounded before | tile 42.1 mW, top 185.1 mW with its four tiles, 16.6 mW of its own | tile 52.6 mW, top 245.2 mW with its four tiles | tile 44.8 mW, top 209.7 mW |
+| Cells | tile 16,000, top 12,000, about 76,000 as placed (estimates) | synthesized 16,821 and 11,835; final 21,088 and 17,449 with spares (101,801 with four tiles) | synthesized 16,808 and 15,855; final 21,017 and 20,691 with spares (104,759 with four tiles) | synthesized 16,808 and 15,921; final 20,665 and 21,904 (104,564) |
+| Spare cells | at least 200 a level, about 1% of final cells, every kind within about 150 um of logic | tile 363 in 33 clusters, top 297 in 27, every logic cell within 139.9 um of each kind | tile 330 in 30 clusters, top 253 in 23, every logic cell within 145.0 um of each kind, spare flops clocked | tile 234, top 225 with 3 used; 1,095 cells beyond 150 um of an unused AND2 |
+| Top pins | the same ports and edges | the 329 pins of 2.0 at the same positions | the 329 pins of 1.2 at the same positions | the pins of 1.0 |
+| DRC and LVS | clean | tile clean, top clean (release run without the kit's extra rules, record runs with them) | tile clean, top clean (the release run leaves out the kit's extra rules, which the record runs passed) | clean |
+| Mutation score | 26 of 30, 14 of 20 in control | tile 28 of 30 and 19 of 20; top 23 of 30 and 18 of 20 | tile 27 of 30 and 20 of 20; top 24 of 30 and 19 of 20 | the same |
+| Coverage | 90% of lines and branches | tile 99.7% / 98.9%, top 99.2% / 97.6% | tile 99.6% / 98.8%, top 99.2% / 97.5% | the same |
 
 The cell counts are defined in the Starflower-BDM Specification, section
 12.4, and those of the grade, by kind against 1.2, in section 13.10.
 
 ## Status
 
-Release 2.0 is commit `8ad9cd8` (`doc/release.rst`, section 1), the
-160 MHz grade. Its clean-checkout run `signoff_clean_06` gives:
+Release 2.1 is commit `7df541b` (`doc/release.rst`, section 1), the
+160 MHz grade with clock gating. Its clean-checkout run `signoff_clean_07`
+gives:
 
-- `bdm_tile` of 2.0 (configuration `bdm_tile_160`) is signed off:
-  SIGNOFF PASS, 29 passed.
-- `bdm_top` of 2.0 (configuration `bdm_top_160`) is **not signed off**.
-  Its whole `signoff run --release` passes every other check, DRC, LVS,
-  equivalence with the RTL, timing in both modes at every corner and the
-  tile's verdict among them, and ends SIGNOFF FAIL on its mutation
-  score alone: 24 of 30 caught against 26 needed (19 of 20 in control),
-  the survivors of releases 1.0 to 1.2, since the grade has the 1.2 RTL.
-  The item stands in `signoff/pending`.
+- `bdm_tile` of 2.1 (configuration `bdm_tile_160lp`) is signed off:
+  SIGNOFF PASS, 29 passed, at 42.1 mW against the goal of 44.6 mW.
+- `bdm_top` of 2.1 (configuration `bdm_top_160lp`) is **not signed off**.
+  Its whole `signoff run --release` passes every other check, the power
+  goals among them (185.1 mW against 208.3 mW, 16.6 mW of its own against
+  29.6 mW), and ends SIGNOFF FAIL on its mutation score alone: 23 of 30
+  caught against 26 needed (18 of 20 in control). Six survivors are those
+  of releases 1.0 to 2.0, and one more holds a clock gate open, which no
+  port shows; `make gate-duty-lp` catches it, but the sign-off does not
+  count that check. The item stands in `signoff/pending`.
 
-In releases 1.2 (commit `179c816`), 1.1 (`c1d2b18`) and 1.0 (`eef9520`)
-the tile is signed off and `bdm_top` is **not signed off**, on the same
-mutation score (`doc/release.rst`, sections 2 to 4).
+In release 2.0 (commit `8ad9cd8`) the tile is signed off and `bdm_top` is
+**not signed off**, on a mutation score of 24 of 30, and so in releases
+1.2 (`179c816`), 1.1 (`c1d2b18`) and 1.0 (`eef9520`) (`doc/release.rst`,
+sections 2 to 5).
 
-Closed: the 160 MHz grade of both levels, from its trial and a plan per
+Closed in 2.1: the power plan with its review (Specification, section 14;
+Design Review, findings 61 to 77); 25 clock gates in the tile and 69 at
+the top, from one patch after those of 1.1 and 1.2; both levels laid out
+anew on the 2.0 floorplans, with the top's gated trees built first, the
+top aimed at the tile's port registers and no lockup latch between gated
+and free registers; both power goals met at each level; flat timing at
+6.25 ns in all four placements and both modes; scan shift, four-state
+reset, the layout targets, the SRAM clock lead, the strict antenna check
+and the spare table on 2.1; the clock gate duty check; the unit
+comparison with 1.2 with the gates held open for the tile's units; CI
+with the 2.1 checks; the rebuild of the 1.0, 1.1, 1.2 and 2.0 layouts
+with the sha256 of all seven DEFs unchanged.
+
+Closed in 2.0 and before: the 160 MHz grade of both levels, from its trial and a plan per
 class of path with its review (Specification, section 13; Design Review,
 findings 47 to 60), with the SRAM clock lead, the top's clock aimed at the
 tile's registers and spares from placement; its sign-off (tile signed off,
@@ -99,6 +122,13 @@ closed.
 Open:
 
 - the top's mutation score (above), in every release;
+- the seven top units of 2.1 whose 1.2 registers hold through a
+  multiplexer were not proved equal to 1.2, since the check holds the
+  gates open (`doc/release.rst`, section 1.6), and the enables of every
+  unit rest on the bench runs and the duty check;
+- flat timing of 2.1 keeps +0.045 ns of setup and +0.015 ns of hold, and
+  the tile's clock latency rose to 1.943 ns with the gated trees, whose
+  clock power was not won back;
 - `rec_valid` of `u_tile3` keeps 0.051 ns of its 3.75 ns outside share in
   2.0 (`runs/grade_signoff_01.rst`);
 - in release 1.2, the top's setup slack fell from +0.573 ns to +0.286 ns
@@ -118,7 +148,8 @@ Open:
 RTL freeze was declared at commit `76bb035`. The RTL of release 1.0 stays
 frozen in `rtl/`, with the one change of commit `5347edf` (Design Review,
 finding 32); releases 1.1 and 1.2 change it only through the patches in
-`eco/`, and release 2.0 changes no RTL.
+`eco/`, release 2.0 changes no RTL, and release 2.1 changes it through a
+third patch in `eco/`.
 
 ## Building and testing
 
@@ -132,12 +163,15 @@ tile, the tile through placement, the equivalence of its placed netlist
 with the RTL, its floorplan and scan targets, the early constraint checks
 of both levels, the model tests of the 1.1 and 1.2 copies, for release 1.2
 the design, bench, mutation and coverage checks of the top, its synthesis
-and its early constraint check, and for release 2.0 the design, bench,
-mutation and coverage checks of the grade's top (in place of the frozen
-1.0 top's draw), the design and bench checks of the grade's tile, the
-grade's tile through placement with its equivalence, floorplan and early
-checks, and the grade top's early check on its synthesized netlist
-(`scripts/ci.sh`). It took 10 minutes in a fresh clone. `.ci/run`
+and its early constraint check, for release 2.0 the design and bench
+checks of both grade levels (the top's draw and coverage are those of the
+1.2 top, on the same sources), the grade's tile through placement with
+its equivalence, floorplan and early checks and the grade top's early
+check, and for release 2.1 the lock, design, bench, mutation and coverage
+checks of both levels, the clock gate duty check and its failure case,
+the 2.1 tile through placement with its equivalence, floorplan and early
+checks, and the 2.1 top's early check on its synthesized netlist
+(`scripts/ci.sh`). It took 14 minutes in a fresh clone, with 35 steps. `.ci/run`
 installs pytest and calls it.
 
 Each release stays buildable from the unchanged scripts of this commit:
@@ -164,23 +198,35 @@ Each release stays buildable from the unchanged scripts of this commit:
   (`flow/grade_160.tcl`), and `make check-eco2` holds the 1.2 top's DEF
   to the sha256 of a clean build of `179c816`. `make trial-grade` repeats
   the trial of the grade without its settings.
+- Release 2.1: `make lp-src` applies `eco/power_recovery.patch` to a copy
+  of the 1.2 copy under `build/lp/src`, and `make GRADE=160lp grade-tile
+  grade-top` lays out both levels in `build/bdm_tile_160lp` and
+  `build/bdm_top_160lp` with the 2.0 constraints and the settings of
+  `flow/grade_160lp.tcl`. `make check-grade` holds the two 2.0 DEFs to the
+  sha256 of a clean build of `48af798`. `make equiv-lp-units` compares
+  each changed unit with 1.2 with the gates held open, and `make
+  gate-duty-lp` checks each clock gate's duty on the workload.
 
 `make signoff` does all of that from a clean checkout, with the sha256
-checks of the five 1.x DEFs, runs the whole `signoff run` of
-`bdm_tile_160` and then of `bdm_top_160`, and the project's own checks of
-release 2.0: flat timing at 6.25 ns, scan shift and four-state reset
-simulations of the 2.0 netlists, the layout targets, the strict antenna
-check of the top's GDS, the SRAM clock lead and the spare table
-(`scripts/signoff_all.sh`). It took 32 minutes on 4
-threads in run `signoff_clean_06`. `SIGNOFF_FLAGS` passes flags to the
+checks of the five 1.x DEFs and the two 2.0 DEFs, runs the whole `signoff
+run` of `bdm_tile_160` and `bdm_top_160`, then of `bdm_tile_160lp` and
+`bdm_top_160lp`, and the project's own checks of releases 2.0 and 2.1:
+flat timing at 6.25 ns, scan shift and four-state reset simulations of
+the netlists, the layout targets, the strict antenna check of the top's
+GDS, the SRAM clock lead, the spare table and, for 2.1, the clock gate
+duty (`scripts/signoff_all.sh`). It took 61 minutes on 4 threads in
+run `signoff_clean_07`. `SIGNOFF_FLAGS` passes flags to the
 sign-off command. A release run (`SIGNOFF_FLAGS=--release`) compares its
 figures with `runs/signoff.csv`, so the figures are first renewed by a
 whole run of each level with `--record` on the same content, and
 committed.
 
-`make handoff-grade` builds the hand-off views of release 2.0 under
-`build/handoff_grade/` from the layouts and the whole sign-off runs that
-`make signoff` leaves, and compares the top's abstract with that of 1.2
+`make GRADE=160lp handoff-grade` builds the hand-off views of release 2.1
+under `build/handoff_grade_160lp/` and compares the top's abstract with
+that of 2.0 (`doc/integration.rst`, section 15). `make handoff-grade`
+builds those of release 2.0 under `build/handoff_grade/` from the layouts
+and the whole sign-off runs that `make signoff` leaves, and compares the
+top's abstract with that of 1.2
 (`grade_checks.mk`, `tools/handoff.mk`, `doc/integration.rst`, section
 14); `make handoff-eco2`, `make handoff-eco` and `make handoff` do the
 same for releases 1.2, 1.1 and 1.0 from their own sign-off runs.
