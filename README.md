@@ -244,7 +244,10 @@ check-targets-eco`, `make check-targets-eco2`, `make antenna-strict-top`,
 flat-timing-grade`, `make scan-sim-grade`, `make reset-x-grade`, `make
 check-targets-grade`, `make antenna-strict-grade`, `make sram-lead-grade`,
 `make spare-table-grade`, `make pin-table-grade`, `make equiv-grade-tile`,
-`make image-grade` and `make model`
+`make image-grade`, and for release 2.1 `make lp-src`, `make lp-patch`,
+`make check-grade`, `make equiv-lp-units`, `make equiv-lp-units-negative`,
+`make gate-duty-lp` and `make gate-duty-lp-negative`, with every grade
+target taking `GRADE=160lp`, and `make model`
 (the Murphi models, outside CI; needs the Debian package `rumur`).
 `formal/mutants/prove.sh` reruns the unit proofs of the top's survivors.
 
