@@ -1555,7 +1555,8 @@ requires. In the tile these are the de-skew lanes' and the window's
 captures, and no gate is placed in either unit. At the top they are the
 queue's captured position and mask words, which stay free although their
 data never change on the workload. The held words that load from them or
-from a push are gated, with their hold kept on the data side.
+from a push stay free as well, because their enable comes through the
+delay line and the queue pointers and reached a gate 0.44 ns late.
 
 The top's gate groups take each register's full load condition from its
 RTL. Each slot-table entry gets one gate for its group contents, enabled by
