@@ -31,6 +31,15 @@ dict set grade_settings tile_pin_pitch 1.44
 # half.
 dict set grade_settings top_sram_clock_advance 0.60
 
+# The top's own logic drew 17.16 mW against its goal of 16.9 mW, 4.75 mW of
+# it in the clock trees. Without a slew aim the tree builder aims at 84 ps
+# at the registers, the libraries' pace, and drives most leaves of eight
+# registers with buf_4 to buf_16, whose internal power is about twice that
+# of a buf_2. An aim of 0.15 ns at the slow corner keeps the typical slew
+# at the registers' clock pins well inside the sign-off's 150 ps and lets
+# the leaves shrink.
+dict set grade_settings top_clock_max_slew 0.15
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -177,6 +177,13 @@ set gated_nets [lmap gate [instances_of sg13g2_slgcp_1] { [$gate findITerm GCLK]
 set tree_options [list -sink_clustering_size 8 -distance_between_buffers 300 -apply_ndr half \
   -max_skew [setting top_clock_max_skew 0.15] -no_inverters]
 
+# Without a slew aim the builder takes the libraries' pace, a sharp edge
+# that leaves drive with large cells. A setting gives the aim at the
+# registers' clock pins at the slow corner.
+if {[setting top_clock_max_slew {}] ne {}} {
+  lappend tree_options -max_slew [setting top_clock_max_slew {}]
+}
+
 estimate_parasitics -placement
 if {[llength $gated_nets]} {
   clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] {*}$tree_options
