@@ -15,8 +15,8 @@ every round below was judged on the routed layout. Each round's sign-off
 was a whole ``signoff run`` into its own folder (``cp_tile_so1`` and
 ``cp_top_so1``). The rounds ran on the working tree between commits
 ``8e06b84`` and ``9312e53``, which holds their result. Two rounds ran at
-the tile and four at the top, the third at commit ``f628f58`` and the
-fourth at ``682e9af``.
+the tile and five at the top, the third at commit ``f628f58``, the fourth
+at ``682e9af`` and the fifth at ``924c2d2``.
 
 2. Area and power
 =================
@@ -116,6 +116,40 @@ slot table missed setup again (-0.084 ns), so the sizing is left off.
 Without it flat timing passes in all four placements and both modes, setup
 is +0.458 ns and hold +0.085 ns, and the own logic draws 17.16 mW. The goal
 stays a listed miss with that figure, limited by the register tree.
+
+Top round 5 (``924c2d2``). The power table of round 4 put 4.97 mW of the
+own logic's 17.16 mW in the clock trees and gates, 2.61 mW of it internal
+power of the trees' own buffers. The tree builder, given no slew aim, took the
+libraries' pace of 84 ps at the registers (its log says so) and drove
+leaves of eight registers with ``buf_4`` (166 of the free tree's 275
+buffers), ``buf_8`` and ``buf_16``, whose internal power is about twice
+and four times that of a ``buf_2``. The sign-off allows 150 ps at the
+typical corner. The top's trees now aim at 0.15 ns at the slow corner
+(setting ``top_clock_max_slew``). A trial laid out in its own folder from
+the same placement and judged by ``signoff run --only power,slack,goals``
+gave 16.18 mW, setup +0.527 ns and hold +0.084 ns; one at 0.20 ns gave
+16.08 mW with setup +0.423 ns and hold +0.066 ns, and was not taken,
+since 0.15 ns keeps the typical slew further from its limit for 0.10 mW.
+The results are given in the following table, from the record runs.
+
+=====================================  ===========  ===========
+Figure                                 round 4      round 5
+=====================================  ===========  ===========
+own logic                              17.16 mW     16.18 mW
+clock tree cells, all trees            827          697
+their power                            4.75 mW      3.88 mW
+free register tree buffers             275          194
+free tree buf_2 / buf_4 / buf_8        40/166/55    85/47/30
+clock slew at registers, typical       -            94.4 ps
+top registers less tile registers      +0.149 ns    +0.003 ns
+setup / hold                           +0.458 /     +0.527 /
+                                       +0.085 ns    +0.084 ns
+=====================================  ===========  ===========
+
+The goal is met with 0.72 mW to spare. The old tree also came out 0.149 ns
+later than the tile registers it aims at, with no root delay left to take
+out; the new one meets its aim within 3 ps. The record run of this round
+is compact_signoff_02.
 
 4. Paths by class
 =================

@@ -109,19 +109,19 @@ bdm_top_160lp,timed_endpoints,24741
 bdm_top_160lp,wire_length_um,1.53422e+06
 bdm_top_compact,bench_pixels_per_kcycle,2000
 bdm_top_compact,bench_rescan_latency_cycles,14
-bdm_top_compact,cell_area_um2,360469
+bdm_top_compact,cell_area_um2,357206
 bdm_top_compact,core_area_um2,964658
 bdm_top_compact,die_area_um2,5.27636e+06
 bdm_top_compact,excepted_endpoints,0
 bdm_top_compact,exceptions,3
-bdm_top_compact,hold_slack_ns,0.085016
+bdm_top_compact,hold_slack_ns,0.084051
 bdm_top_compact,period_ns,6.25
-bdm_top_compact,power_mw,176.61
-bdm_top_compact,power_without_macros_mw,17.1596
-bdm_top_compact,setup_slack_ns,0.45824
+bdm_top_compact,power_mw,175.63
+bdm_top_compact,power_without_macros_mw,16.1792
+bdm_top_compact,setup_slack_ns,0.526736
 bdm_top_compact,synth_cells,11835
 bdm_top_compact,timed_endpoints,24757
-bdm_top_compact,wire_length_um,1.59924e+06
+bdm_top_compact,wire_length_um,1.58708e+06
 bdm_top_eco,bench_pixels_per_kcycle,2000
 bdm_top_eco,bench_rescan_latency_cycles,14
 bdm_top_eco,cell_area_um2,384214
