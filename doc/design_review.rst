@@ -138,12 +138,12 @@ that name.
        before RTL freeze (findings 86 to 93). The tile's draw on the locked
        benches before freeze left no survivor in a latch array. The record
        runs give the tile SIGNOFF PASS at 39.86 mW in 1,002,478 um^2 and the
-       top every check but its mutation score (22 of 30) and its own power
-       (17.16 mW against 16.9 mW, after three attempts) at 176.61 mW in
-       5,276,362 um^2; flat timing, the targets, the outline rule, the
-       floorplan, SRAM lead, spare, scan shift, four-state reset, strict
-       antenna and IR map checks pass (compact_layout_01,
-       compact_signoff_01). The differential simulation matched 2.1 at
+       top every check but its mutation score (22 of 30) at 175.63 mW in
+       5,276,362 um^2, with 16.18 mW of its own once its clock trees aim at
+       a slew of 0.15 ns (17.16 mW before); flat timing, the targets, the
+       outline rule, the floorplan, SRAM lead, spare, scan shift, four-state
+       reset, strict antenna and IR map checks pass (compact_layout_01,
+       compact_signoff_01, compact_signoff_02). The differential simulation matched 2.1 at
        every port in 411 runs, the 27 unchanged units are proved equal to
        2.1, and seven of the fourteen units that 2.1 gated are proved equal
        to 1.2 with the gates read as enables (equiv_compact_01). The 2.1
@@ -911,14 +911,14 @@ plan. The findings are given in the following table.
      - The 2.1 IR map is read before the 3.0 top grid is drawn, and a grid
        fault that it shows is mended in 3.0 (Specification, section 15.6).
      - ``make ir-map-grade`` (ir_map_01) and the 3.0 IR figures
-       (compact_signoff_01).
+       (compact_signoff_01, compact_signoff_02).
    * - 80
      - The flat hold slack fell from +0.066 ns in 2.0 to +0.015 ns in 2.1,
        and no record names the paths.
      - low
      - The 3.0 flat timing records name the worst hold paths of both modes
        and what sets them.
-     - Flat timing of 3.0 (compact_signoff_01).
+     - Flat timing of 3.0 (compact_signoff_01, compact_signoff_02).
    * - 81
      - With no rule on the arm, the top's saving could be taken by crowding
        it: an arm of 300 um would hold about 73% and leave 26 um for the 98
@@ -928,7 +928,7 @@ plan. The findings are given in the following table.
        height follows from its cells and macros (Specification, sections
        15.1 and 15.5).
      - ``make GRADE=compact outline-grade`` and the arm check of
-       ``scripts/check_floorplan.py`` (compact_signoff_01).
+       ``scripts/check_floorplan.py`` (compact_signoff_01, compact_signoff_02).
    * - 82
      - A narrower tile with the 2.1 pin span puts about 42 um of
        ``u_tile2``'s pins behind the low mask macro, which blocks Metal1 to
@@ -939,7 +939,7 @@ plan. The findings are given in the following table.
        placements (Specification, sections 15.5 and 15.6).
      - The queue macro clearance check of ``scripts/check_floorplan.py`` on
        the 3.0 top and flat timing in all four placements
-       (compact_signoff_01).
+       (compact_signoff_01, compact_signoff_02).
    * - 83
      - An extra bench counts for mutants outside a release but not in one,
        so a redesign whose survivors only an extra bench catches fails the
@@ -963,7 +963,7 @@ plan. The findings are given in the following table.
      - low
      - The outlines are whole rows and sites within the goals
        (``scripts/outline.py``).
-     - The ``die_area_um2`` goals of both levels (compact_signoff_01).
+     - The ``die_area_um2`` goals of both levels (compact_signoff_01, compact_signoff_02).
    * - 86
      - The plan gave every latch read about four levels in half a cycle,
        but the finish unit's buffer head drives 10 to 12 levels into the
@@ -996,7 +996,7 @@ plan. The findings are given in the following table.
      - low
      - Corrected, and flat timing names these outputs (Specification,
        section 15.7).
-     - Flat timing of 3.0 (compact_signoff_01).
+     - Flat timing of 3.0 (compact_signoff_01, compact_signoff_02).
    * - 90
      - Figures were off: the 2.1 tile area (1,138,601 um^2), the pin span on
        the track grid (1,113.60 um to 1,346.88 um), the gap between the west
@@ -1021,23 +1021,24 @@ plan. The findings are given in the following table.
        nor coverage, the top's draw and new survivors.
      - low
      - Stated (Specification, sections 15.4 and 15.8).
-     - The mutation and coverage checks of both levels (compact_signoff_01).
+     - The mutation and coverage checks of both levels (compact_signoff_01,
+       compact_signoff_02).
    * - 93
      - The plan did not address the spares, and the 2.1 area table lacked
        the top by unit and both levels as routed by kind.
      - low
      - Added (Specification, sections 15.2, 15.3 and 15.6).
-     - The spare tables of both levels (compact_signoff_01) and reading of
-       section 15.2.
+     - The spare tables of both levels (compact_signoff_01,
+       compact_signoff_02) and reading of section 15.2.
 
 3 Open Items
 ============
 
 The following items are not checked yet, or only in part.
 
-- The top of release 3.0 catches 22 of 30 mutants, and its own logic
-  draws 17.16 mW against the goal of 16.9 mW, with the free register tree
-  larger than in 2.1. The three tile units with latch arrays are checked
+- The top of release 3.0 catches 22 of 30 mutants, and of its survivors
+  6 and 27 are undecided in their unit proofs and 25 was proved only once
+  (mutants_compact_01). The three tile units with latch arrays are checked
   against 2.1 by the differential simulation and not proved, and the
   latch words are not on a scan chain. Of the units that 2.1 gated, six
   differ from 1.2 and one is undecided even with the gates read as

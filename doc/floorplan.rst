@@ -888,8 +888,8 @@ within 145.0 um of an unused spare of every kind
 
 Release 3.0 keeps the arrangement of both floorplans and the settings of
 2.1 in outlines sized from the 3.0 netlists (Starflower-BDM Specification,
-section 15.5). Every figure below is that of the 3.0 layouts of run
-compact_signoff_01.
+section 15.5). Every figure below is that of the 3.0 layouts of runs
+compact_signoff_01 (tile) and compact_signoff_02 (top).
 
 .. figure:: images/bdm_top_compact_routed.png
    :width: 100%
@@ -949,7 +949,10 @@ centre, and each queue macro keeps at least 20.06 um from them
 leaves 86.05 um for the sample signals. The top's grid is that of 2.1 on
 the new die. The IR map of the 2.1 top (run ir_map_01) found no grid fault:
 its worst node lies where the arm's rails are fed from one side, beside the
-sample port cells.
+sample port cells. The 3.0 top's worst node lies at the same place, the
+west end of the arm, at 0.066%. Its clock trees aim at a slew of 0.15 ns at
+the slow corner (setting ``top_clock_max_slew``), and the free register
+tree holds 194 buffers.
 
 12.3 Spare cells
 ----------------

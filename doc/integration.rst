@@ -862,11 +862,12 @@ table of 2.1 is
 Release 3.0 is release 2.1 in smaller outlines (Starflower-BDM Releases,
 section 1). Function, registers, ports, clocks, port timing, layers and
 the grid's layers are those of 2.1, so section 14.1 holds for it, and
-every port behaves as in 2.1 in every cycle. The figures below come from the whole
-sign-off of both levels in a clean checkout of commit ``5389ee2`` (run
-``signoff_clean_08``) and the record runs on the same layouts (run
-``compact_signoff_01``). The hand-off build of 3.0 (``make GRADE=compact
-handoff-grade``) has not been run from that checkout.
+every port behaves as in 2.1 in every cycle. Unless a table names another
+run, the figures below come from the hand-off build recorded as run
+``handoff_07`` (``make GRADE=compact handoff-grade`` at commit
+``1624f91``), after the whole sign-off of both levels in the same clean
+checkout (run ``signoff_clean_09``). Its files lie under
+``build/handoff_grade_compact/`` in the layout of section 10.
 
 16.1 Outline and pins
 ---------------------
@@ -876,9 +877,12 @@ The top is 2,814.24 um by 1,874.88 um (5,276,362 um^2) and the tile
 Floorplan, section 12.2. The top keeps its 327 signal pins and two supply
 nets with the names, directions, layers and edges of 2.1. Every pin moves
 with the smaller die, by 81.1 um on the north edge, 79.8 um to 81.1 um on
-the south edge, 41.6 um on the west edge and 27.7 um to 55.9 um on the east
-edge, in a trial of the pin comparison on the 3.0 layout. The tile's 139 signal pins stay on Metal4 on its south edge, at
-1.44 um between x = 1,113.60 um and 1,346.88 um.
+the south edge, 41.6 um on the west edge and 27.7 um to 55.9 um on the
+east edge. ``doc/tables/bdm_top_pins_3_0.csv`` gives each pin's position
+along its edge in 2.1 and 3.0. The tile's 139 signal pins stay on Metal4
+on its south edge, at 1.44 um between x = 1,113.60 um and 1,346.88 um, and
+``doc/tables/bdm_tile_pins_3_0.csv`` gives them in the tile's frame and in
+every placement with their port budgets.
 
 16.2 Power
 ----------
@@ -890,10 +894,10 @@ typical corner, is given in the following table.
 Figure                          2.1         3.0
 ==============================  ==========  ==========
 tile                            42.13 mW    39.86 mW
-top, its own logic              16.59 mW    17.16 mW
-top with its four tiles         185.11 mW   176.61 mW
+top, its own logic              16.59 mW    16.18 mW
+top with its four tiles         185.11 mW   175.63 mW
 static IR drop, tile / top      0.047 /     0.045 /
-                                0.330%      0.057%
+                                0.330%      0.066%
 ==============================  ==========  ==========
 
 16.3 Latches in reset and test mode
@@ -930,9 +934,24 @@ ns.
 ======  =====  =======  =======  =======  =======
 Corner  top    u_tile0  u_tile1  u_tile2  u_tile3
 ======  =====  =======  =======  =======  =======
-slow    2.272  2.118    2.119    2.119    2.118
-fast    0.922  0.863    0.862    0.863    0.862
+slow    2.156  2.150    2.152    2.153    2.152
+fast    0.878  0.878    0.878    0.880    0.879
 ======  =====  =======  =======  =======  =======
+
+The top's registers are clocked within 6 ps of the tiles' registers at
+both corners. The top's own views give the clock paths of the following
+table, in ns, at their lowest input slew.
+
+======  ========  ========  =========  =========
+Corner  clk, min  clk, max  aclk, min  aclk, max
+======  ========  ========  =========  =========
+slow    1.013     1.806     1.656      1.701
+typ     0.659     1.158     1.048      1.076
+fast    0.450     0.787     0.719      0.738
+======  ========  ========  =========  =========
+
+Both ``clk`` paths are about 0.55 ns shorter than in 2.1, with the tile's
+port registers earlier in its tree.
 
 16.5 Timing of the block
 ------------------------
@@ -944,8 +963,8 @@ borrows 6 ps.
 ======  ==========  =========  ==========  =========
 Mode    slow setup  slow hold  fast setup  fast hold
 ======  ==========  =========  ==========  =========
-func    0.000       0.229      1.346       0.063
-shift   13.627      0.229      14.972      0.063
+func    0.000       0.229      1.344       0.063
+shift   13.461      0.229      14.923      0.063
 ======  ==========  =========  ==========  =========
 
 Every tile port held its budget of 3.75 ns outside in all four
@@ -955,22 +974,21 @@ given in the following table, in ns.
 =========  ===========  ========  ========  ==========  ===========
 Instance   Orientation  In setup  In hold   Out setup   Out hold
 =========  ===========  ========  ========  ==========  ===========
-u_tile0    R0           3.516     0.142     2.615       0.083
-u_tile1    MY           3.408     0.126     2.263       0.139
-u_tile2    MX           3.515     0.146     2.574       0.101
-u_tile3    R180         3.590     0.147     2.329       0.132
+u_tile0    R0           3.477     0.081     2.625       0.074
+u_tile1    MY           3.553     0.075     2.222       0.173
+u_tile2    MX           3.501     0.087     2.415       0.136
+u_tile3    R180         3.411     0.070     2.263       0.126
 =========  ===========  ========  ========  ==========  ===========
 
 The worst flat hold path, +0.063 ns, lies inside each tile, into its pixel
-window SRAM. The tile pin table of 3.0 is not written yet.
+window SRAM. The tile pin table of 3.0 is
+``doc/tables/bdm_tile_pins_3_0.csv``.
 
 16.6 Open items
 ---------------
 
 - The top of 3.0 is not signed off, on its mutation score (22 of 30
-  caught, 26 needed) and on its own power (17.16 mW against 16.9 mW). The
-  tile of 3.0 is signed off.
+  caught, 26 needed). The tile of 3.0 is signed off.
 - The latch words are tested only through their read paths.
-- The 3.0 hand-off views and pin tables are not delivered yet.
 - The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the 3.0 views.

@@ -16,7 +16,7 @@ released 160 MHz grade beside it.
 1 Release 3.0
 =============
 
-Release 3.0 of Starflower-BDM is commit ``5389ee2`` (tag ``v3.0``). It is
+Release 3.0 of Starflower-BDM is commit ``1624f91`` (tag ``v3.0``). It is
 release 2.1 in smaller outlines, with the function, registers, ports,
 memories, clocks, port budgets and timing targets of 2.1, and every port
 behaves as in 2.1 in every cycle (Specification, section 15). Its levels
@@ -60,6 +60,9 @@ the top bounds paths through tile outputs  the tiles now clock their port regist
 by the port budget                         earlier, and the top let ``rec_valid`` take 4.3 ns
                                            outside the tile
 the top's queue SRAMs lead by 0.60 ns      their captures spread over 0.16 ns in the taller arm
+the top's clock trees aim at a slew of     without an aim the trees drove their leaves with large
+0.15 ns at the slow corner                 buffers at 84 ps, and the top's own logic drew
+                                           17.16 mW against its goal of 16.9 mW
 =========================================  =====================================================
 
 1.2 Area
@@ -89,7 +92,7 @@ The macros (211,308 um^2) are unchanged. By kind, the tile's flops fall
 from 285,060 um^2 to 154,995 um^2 and 2,048 latches add 55,738 um^2, while
 logic (104,346 um^2), buffers (14,042 um^2) and clock gates (2,992 um^2)
 stay within 1,000 um^2 of 2.1. Routed, the tile holds 382,211 um^2 of
-cells without fill against 462,749 um^2, and the top 360,470 um^2 against
+cells without fill against 462,749 um^2, and the top 357,206 um^2 against
 358,201 um^2. The outlines are given in the following table.
 
 ====================  ==============================  ==============================
@@ -107,9 +110,10 @@ die area              5,828,067 um^2                  5,276,362 um^2 (-9.5%)
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
-level with ``--record`` (compact_signoff_01). ``make signoff`` with
+level with ``--record`` (compact_signoff_01 for the tile, compact_signoff_02
+for the top, whose clock trees were built again). ``make signoff`` with
 ``SIGNOFF_FLAGS=--release`` then ran in a clean checkout of the release
-commit (run ``signoff_clean_08``). It rebuilt the 1.0, 1.1, 1.2, 2.0 and
+commit (run ``signoff_clean_09``). It rebuilt the 1.0, 1.1, 1.2, 2.0 and
 2.1 layouts with the sha256 of all nine DEFs unchanged, and built, signed
 off and checked both 3.0 levels. The verdicts are given in the following
 table.
@@ -118,47 +122,56 @@ table.
 Level               Verdict                 Open
 ==================  ======================  ==============================================
 bdm_tile_compact    SIGNOFF PASS            none
-bdm_top_compact     SIGNOFF FAIL            mutation score, 22 of 30 caught (26 needed);
-                                            own power 17.16 mW against the goal of 16.9 mW
+bdm_top_compact     SIGNOFF FAIL            mutation score, 22 of 30 caught (26 needed)
 ==================  ======================  ==============================================
 
 ``bdm_top`` of release 3.0 is therefore not signed off. The figures of 3.0
 against 2.1 are given in the following table.
 
 ==================================  ========================  ========================
-Figure                              2.1 (signoff_clean_07)    3.0 (signoff_clean_08)
+Figure                              2.1 (signoff_clean_07)    3.0 (signoff_clean_09)
 ==================================  ========================  ========================
 tile power on the workload          42.13 mW                  39.86 mW (goal 43.0)
-top power with four tiles           185.11 mW                 176.61 mW (goal 188.8)
-top's own power                     16.59 mW                  17.16 mW (goal 16.9)
+top power with four tiles           185.11 mW                 175.63 mW (goal 188.8)
+top's own power                     16.59 mW                  16.18 mW (goal 16.9)
 tile setup / hold                   +0.150 / +0.065 ns        0.000 / +0.063 ns
-top setup / hold                    +0.323 / +0.044 ns        +0.458 / +0.085 ns
+top setup / hold                    +0.323 / +0.044 ns        +0.527 / +0.084 ns
 flat timing, func setup / hold      +0.045 / +0.015 ns        0.000 / +0.063 ns
-largest tile outside share          3.542 of 3.75 ns          3.590 of 3.75 ns
-SRAM clock lead                     0.505 to 0.787 ns         0.344 to 0.712 ns
-IR drop, tile / top                 0.047 / 0.330%            0.045 / 0.057%
-cells, tile / top final             21,088 / 17,449           21,130 / 17,152
+largest tile outside share          3.542 of 3.75 ns          3.553 of 3.75 ns
+SRAM clock lead                     0.505 to 0.787 ns         0.344 to 0.679 ns
+IR drop, tile / top                 0.047 / 0.330%            0.045 / 0.066%
+cells, tile / top final             21,088 / 17,449           21,130 / 17,108
 mutants, tile / top                 28 / 23 of 30             28 / 22 of 30
 ==================================  ========================  ========================
 
 The tile's setup figure of 0.000 ns is that of its accumulator latches,
 which borrow 6 ps of the 3.05 ns they may borrow; the worst path through a
-latch keeps 1.344 ns. The top's own logic draws 0.57 mW more than in 2.1,
-most of it in the free register tree, which has 275 buffers and 1.49 ns to
-1.63 ns of latency in the taller, narrower arm against 213 and 1.25 ns to
-1.37 ns. Three attempts (a smaller repair margin, sizing down on the
-routes, a looser skew bound) reached 17.08 mW at best, and that layout
-missed setup and the tile port budgets, so the goal stays a listed miss
-at 17.16 mW (compact_layout_01).
+latch keeps 1.344 ns. With the clock tree settings of 2.1 the top's own
+logic drew 17.16 mW, 0.57 mW more than in 2.1, and three attempts on
+repair and skew reached 17.08 mW at best. Its power table put 4.97 mW in
+the clock trees and gates: without a slew aim the tree builder took the
+libraries' pace of 84 ps at the registers and drove most leaves of eight
+registers with ``buf_4`` to ``buf_16``. Aimed at 0.15 ns at the slow
+corner, which keeps the typical slew at the registers at 94.4 ps against
+the sign-off's 150 ps, the trees fell from 827 cells to 697, their power
+from 4.97 mW to 4.09 mW, and the top's own logic to 16.18 mW, with setup
++0.527 ns and hold +0.084 ns (compact_layout_01, top round 5).
 
 1.4 Hand-off views
 ------------------
 
-``make GRADE=compact handoff-grade`` has not yet run from the release
-checkout, so the 3.0 hand-off views and the table of the top's pin
-positions against 2.1 are not delivered. A trial of the pin comparison on
-the 3.0 layout held all 327 signal pins to the names, layers and edges of
-2.1.
+``make GRADE=compact handoff-grade`` ran in the same checkout after ``make
+signoff`` (run ``handoff_07``) and built the views of section 6.2 for both
+levels under ``build/handoff_grade_compact/``. It ended HANDOFF PASS. The
+top's abstract keeps all 327 signal pins and both supply nets with the
+names, directions, layers and edges of 2.1, and every pin moves with the
+smaller die, by 27.7 um to 81.1 um along its edge
+(``doc/tables/bdm_top_pins_3_0.csv``). The tile's pins are in
+``doc/tables/bdm_tile_pins_3_0.csv``. A first hand-off, at commit
+``78188a2``, stopped in its flat timing, because its rules left out the
+functional case analysis that the grade's own flat timing reads, and
+``1624f91`` passes it on. The layouts and sign-off figures of the two
+commits are the same.
 
 1.5 Equivalence
 ---------------
@@ -177,9 +190,10 @@ That reading leaves out the gate as a clock cell, test mode and scan.
 1.6 Known limitations
 ---------------------
 
-* The top's mutation score is 22 of 30, and its own power 17.16 mW
-  against 16.9 mW.
-* The 3.0 hand-off has not been run from the release checkout.
+* The top's mutation score is 22 of 30. Of its survivors without a known
+  reason, 21, 23 and 31 are proved equivalent in their units, 25 was
+  proved once and timed out on a rerun, and 6 and 27 are undecided
+  (mutants_compact_01).
 * The latches are not on a scan chain. In test mode they follow their
   data inputs and are observed through their read muxes, which no ATPG has
   measured.

@@ -2053,7 +2053,7 @@ draw on the locked benches before RTL freeze left no survivor in a latch
 array. The tile met every check on its first sign-off at 39.86 mW, 5.4%
 under 2.1, since a latch draws less clock and internal power than a flop
 and 2,048 clock sinks moved behind write gates: the tile's port registers
-now sit at 1.19 ns of its tree against 1.79 ns. Four changes were made at
+now sit at 1.19 ns of its tree against 1.79 ns. Five changes were made at
 layout (run record compact_layout_01):
 
 * the flow reads the sign-off's functional case analysis, which holds
@@ -2066,14 +2066,20 @@ layout (run record compact_layout_01):
   registers' clock to the pin) and the scan outputs by a minimum of
   0.40 ns, because the earlier tile clock let the top, timed with the real
   views, take 4.3 ns outside the tile on ``rec_valid``;
-* the top's routes are repaired with a setup margin of 0.30 ns.
+* the top's routes are repaired with a setup margin of 0.30 ns;
+* the top's clock trees aim at a slew of 0.15 ns at the slow corner at
+  the registers' clock pins, where the tree builder otherwise aims at
+  84 ps and drives its leaves with large buffers.
 
 The IR map of the 2.1 top (run record ir_map_01) found no grid fault: its
 worst node lay at the west end of the arm, where the rails are fed from
 one side, beside sample port cells that drove long wires in that layout.
-The 3.0 grid is therefore that of 2.1, and the 3.0 top drops 0.057%.
+The 3.0 grid is therefore that of 2.1, and the 3.0 top drops 0.066%.
 
-The top's own logic draws 17.16 mW, 0.57 mW over 2.1 and 0.26 mW over its
-goal, most of it in a free register tree of 275 buffers against 213 in
-2.1. Three attempts at layout reached 17.08 mW at best, on a layout that
-missed setup and the port budgets, and the goal is a listed miss.
+With the 2.1 tree settings the top's own logic drew 17.16 mW, 0.26 mW over
+its goal, 4.97 mW of it in the clock trees and gates. Aimed at a slew of
+0.15 ns, the trees fell from 827 cells to 697 and the free register tree
+from 275 buffers to 194, mostly ``buf_2`` leaves in place of ``buf_4``,
+and the own logic draws 16.18 mW, within its goal of 16.9 mW, with the
+typical clock slew at the registers at 94.4 ps against the sign-off's
+150 ps.

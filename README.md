@@ -30,9 +30,7 @@ a time into latch arrays, with every port unchanged in every cycle; release
 
 *The routed top of release 3.0, with the four tiles drawn as their
 abstracts, the three queue SRAMs and the arm's units labelled (`make
-GRADE=compact image-grade`, layout of commit `f628f58`; the release layout
-of `5389ee2` differs from it only in the top's repair and the tile output
-bounds). `doc/images/bdm_top_160lp_routed.png`,
+GRADE=compact image-grade`, layout of the release commit `1624f91`). `doc/images/bdm_top_160lp_routed.png`,
 `doc/images/bdm_top_160_routed.png` and `doc/images/bdm_top_eco2_routed.png`
 show the tops of releases 2.1, 2.0 and 1.2.*
 
@@ -41,9 +39,9 @@ show the tops of releases 2.1, 2.0 and 1.2.*
 Every figure below names the run that made it; the run records are in
 `runs/`, their table in `runs/runs.csv`, and the figures that the sign-off
 command records in `runs/signoff.csv`. The release 3.0 figures come from
-`make signoff` with `--release` in a clean checkout of commit `5389ee2`
-(run `signoff_clean_08`), whose levels are `bdm_tile_compact` and
-`bdm_top_compact`,. The 3.0 hand-off (`make GRADE=compact handoff-grade`) has not been run from that checkout.
+`make signoff` with `--release` in a clean checkout of commit `1624f91`
+(run `signoff_clean_09`), whose levels are `bdm_tile_compact` and
+`bdm_top_compact`, and the hand-off in the same checkout (`handoff_07`).
 The release 2.1 figures come from
 `make signoff` with `--release` in a clean checkout of commit `7df541b`
 (run `signoff_clean_07`), whose levels are `bdm_tile_160lp` and
@@ -55,24 +53,24 @@ from run `signoff_clean_05` at commit `179c816` (levels `bdm_tile_eco` and
 grade, those of 2.1 are those of 2.0 with the power goals, and those of
 3.0 are those of 2.1 with the area and power goals of 3.0.
 
-| Target | Specification (1.2 / 2.0 and 2.1 / 3.0) | Release 3.0, `signoff_clean_08`, `5389ee2` | Release 2.1, `signoff_clean_07`, `7df541b` | Release 2.0, `signoff_clean_06`, `8ad9cd8` | Release 1.2, `signoff_clean_05`, `179c816` |
+| Target | Specification (1.2 / 2.0 and 2.1 / 3.0) | Release 3.0, `signoff_clean_09`, `1624f91` | Release 2.1, `signoff_clean_07`, `7df541b` | Release 2.0, `signoff_clean_06`, `8ad9cd8` | Release 1.2, `signoff_clean_05`, `179c816` |
 |---|---| --- |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.299 ns / 6.25 ns, setup slack >= 0 | tile 0.000 ns (a latch borrowing 6 ps; +1.344 ns through the latches), top +0.458 ns | tile +0.150 ns, top +0.323 ns | tile +0.386 ns, top +0.533 ns | tile +0.951 ns, top +0.286 ns |
-| Hold, fast corner | slack >= 0 | tile +0.063 ns, top +0.085 ns | tile +0.065 ns, top +0.044 ns | tile +0.079 ns, top +0.128 ns | tile +0.066 ns, top +0.122 ns |
+| Core clock, slow corner (1.08 V, 125 C) | 7.299 ns / 6.25 ns, setup slack >= 0 | tile 0.000 ns (a latch borrowing 6 ps; +1.344 ns through the latches), top +0.527 ns | tile +0.150 ns, top +0.323 ns | tile +0.386 ns, top +0.533 ns | tile +0.951 ns, top +0.286 ns |
+| Hold, fast corner | slack >= 0 | tile +0.063 ns, top +0.084 ns | tile +0.065 ns, top +0.044 ns | tile +0.079 ns, top +0.128 ns | tile +0.066 ns, top +0.122 ns |
 | AXI clock | 14.598 ns / 12.5 ns, related to clk | met in the top's timing | met in the top's timing | met in the top's timing (aclk paths) | met |
-| Scan shift mode | 40 ns, both clocks | setup +13.627 ns, hold +0.063 ns (flat) | setup +13.417 ns, hold +0.015 ns (flat) | setup +13.502 ns, hold +0.066 ns (flat) | setup +13.392 ns, hold +0.067 ns (flat) |
-| Flat timing across both levels, extracted | met | func 0.000 / +0.063 ns, shift +13.627 / +0.063 ns | func +0.045 / +0.015 ns, shift +13.417 / +0.015 ns | func +0.385 / +0.066 ns, shift +13.502 / +0.066 ns | func +0.284 / +0.067 ns |
-| Tile port budgets, all four placements | 4.379 ns / 3.75 ns outside | worst share 3.590 ns (an input of u_tile3), outputs 2.615 ns at worst, hold shares 0.083 ns and more | worst share 3.542 ns (u_tile1), hold shares 0.040 ns and more; `rec_valid` 3.462 ns at worst | worst share 3.699 ns (`rec_valid` of u_tile3), hold shares 0.045 ns and more | worst share 4.131 ns, hold shares 0.047 ns and more |
-| SRAM read | clock to output 5.51 to 5.85 ns derated | every capture register 0.344 to 0.712 ns after its macro | every capture register 0.505 to 0.787 ns after its macro | every capture register 0.517 to 0.832 ns after its macro (window 0.25 to 0.85 ns, `make sram-lead-grade`) | macros balanced with their captures |
+| Scan shift mode | 40 ns, both clocks | setup +13.461 ns, hold +0.063 ns (flat) | setup +13.417 ns, hold +0.015 ns (flat) | setup +13.502 ns, hold +0.066 ns (flat) | setup +13.392 ns, hold +0.067 ns (flat) |
+| Flat timing across both levels, extracted | met | func 0.000 / +0.063 ns, shift +13.461 / +0.063 ns | func +0.045 / +0.015 ns, shift +13.417 / +0.015 ns | func +0.385 / +0.066 ns, shift +13.502 / +0.066 ns | func +0.284 / +0.067 ns |
+| Tile port budgets, all four placements | 4.379 ns / 3.75 ns outside | worst share 3.553 ns (`scan_en` of u_tile1), outputs 2.625 ns at worst, hold shares 0.070 ns and more | worst share 3.542 ns (u_tile1), hold shares 0.040 ns and more; `rec_valid` 3.462 ns at worst | worst share 3.699 ns (`rec_valid` of u_tile3), hold shares 0.045 ns and more | worst share 4.131 ns, hold shares 0.047 ns and more |
+| SRAM read | clock to output 5.51 to 5.85 ns derated | every capture register 0.344 to 0.679 ns after its macro | every capture register 0.505 to 0.787 ns after its macro | every capture register 0.517 to 0.832 ns after its macro (window 0.25 to 0.85 ns, `make sram-lead-grade`) | macros balanced with their captures |
 | Throughput at dwell 4 | 2,000 records per 1,000 cycles | 2,000 (top), 500 per tile | 2,000 (top), 500 per tile | 2,000 (top), 500 per tile | 2,000, 500 per tile |
 | Rescan latency | at most 16 cycles, exactly 14 in the locked benches | 14 cycles | 14 cycles | 14 cycles | 14 cycles |
 | Outline | tile at most 1,138,700 um2, top at most 5,828,100 um2; 3.0: 1,047,500 um2 and 5,361,800 um2 | tile 1,367.04 x 733.32 um (1,002,478 um2, -12.0%), top 2,814.24 x 1,874.88 um (5,276,362 um2, -9.5%) | the 2.0 rectangles | the 1.x rectangles: tile 1,448.16 x 786.24 um, top 2,976.48 x 1,958.04 um | same |
 | Partition utilization | 56% | 56.0% as sized, 61.2% as routed with spares | 55.9% as sized, 61.1% as routed with spares | 55.8% as sized, 60.5% as routed with spares | 55.9% as sized, 60.6% routed |
 | Plain channel between tiles | at most 40 um | 39.84 um | 39.84 um | 39.84 um | 39.84 um |
 | Outline aspect | about 1.5 | tile 1,367.04 x 733.32 um (1,002,478 um2, -12.0%), top 2,814.24 x 1,874.88 um (5,276,362 um2, -9.5%) | the 2.0 rectangles | 1.52 | 1.52 |
-| Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.045%, top 0.057% | tile 0.047%, top 0.330% | tile 0.040%, top 0.072% | tile 0.042%, top 0.070% |
-| Power on the workload | 2.1: tile 44.6 mW, top 208.3 mW with its tiles, 29.6 mW of its own; 3.0: 43.0, 188.8 and 16.9 mW; not bounded before | tile 39.9 mW, top 176.6 mW with its four tiles, 17.2 mW of its own (goal missed) | tile 42.1 mW, top 185.1 mW with its four tiles, 16.6 mW of its own | tile 52.6 mW, top 245.2 mW with its four tiles | tile 44.8 mW, top 209.7 mW |
-| Cells | tile 16,000, top 12,000, about 76,000 as placed (estimates) | synthesized 16,913 and 11,835; final 21,130 and 17,152 with spares (101,672 with four tiles) | synthesized 16,821 and 11,835; final 21,088 and 17,449 with spares (101,801 with four tiles) | synthesized 16,808 and 15,855; final 21,017 and 20,691 with spares (104,759 with four tiles) | synthesized 16,808 and 15,921; final 20,665 and 21,904 (104,564) |
+| Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.045%, top 0.066% | tile 0.047%, top 0.330% | tile 0.040%, top 0.072% | tile 0.042%, top 0.070% |
+| Power on the workload | 2.1: tile 44.6 mW, top 208.3 mW with its tiles, 29.6 mW of its own; 3.0: 43.0, 188.8 and 16.9 mW; not bounded before | tile 39.9 mW, top 175.6 mW with its four tiles, 16.2 mW of its own | tile 42.1 mW, top 185.1 mW with its four tiles, 16.6 mW of its own | tile 52.6 mW, top 245.2 mW with its four tiles | tile 44.8 mW, top 209.7 mW |
+| Cells | tile 16,000, top 12,000, about 76,000 as placed (estimates) | synthesized 16,913 and 11,835; final 21,130 and 17,108 with spares (101,628 with four tiles) | synthesized 16,821 and 11,835; final 21,088 and 17,449 with spares (101,801 with four tiles) | synthesized 16,808 and 15,855; final 21,017 and 20,691 with spares (104,759 with four tiles) | synthesized 16,808 and 15,921; final 20,665 and 21,904 (104,564) |
 | Spare cells | at least 200 a level, about 1% of final cells, every kind within about 150 um of logic | tile 319 in 29 clusters, top 264 in 24, every logic cell within 137.8 um of each kind | tile 363 in 33 clusters, top 297 in 27, every logic cell within 139.9 um of each kind | tile 330 in 30 clusters, top 253 in 23, every logic cell within 145.0 um of each kind, spare flops clocked | tile 234, top 225 with 3 used; 1,095 cells beyond 150 um of an unused AND2 |
 | Top pins | the same ports and edges | the 329 pins of 2.1 with their names, layers and edges, moved with the smaller die | the 329 pins of 2.0 at the same positions | the 329 pins of 1.2 at the same positions | the pins of 1.0 |
 | DRC and LVS | clean | tile clean, top clean | tile clean, top clean (release run without the kit's extra rules, record runs with them) | tile clean, top clean (the release run leaves out the kit's extra rules, which the record runs passed) | clean |
@@ -84,9 +82,9 @@ The cell counts are defined in the Starflower-BDM Specification, section
 
 ## Status
 
-Release 3.0 is commit `5389ee2` (tag `v3.0`, `doc/release.rst`, section
+Release 3.0 is commit `1624f91` (tag `v3.0`, `doc/release.rst`, section
 1), the compact derivative of 2.1. Its clean-checkout run
-`signoff_clean_08` gives:
+`signoff_clean_09` gives:
 
 - `bdm_tile` of 3.0 (configuration `bdm_tile_compact`) is signed off:
   SIGNOFF PASS, 29 passed, in 1,002,478 um2 against the goal of
@@ -94,11 +92,10 @@ Release 3.0 is commit `5389ee2` (tag `v3.0`, `doc/release.rst`, section
 - `bdm_top` of 3.0 (configuration `bdm_top_compact`) is **not signed
   off**. Its whole `signoff run --release` passes every other check, the
   area goal among them (5,276,362 um2 against 5,361,800 um2) and the power
-  with its tiles (176.6 mW against 188.8 mW), and ends SIGNOFF FAIL on two
-  listed items: its mutation score, 22 of 30 caught against 26 needed (18
-  of 20 in control), and its own power, 17.16 mW against the goal of
-  16.9 mW after three attempts, limited by a free register tree larger
-  than in 2.1. Both stand in `signoff/pending`.
+  with its tiles (175.6 mW against 188.8 mW) and its own power (16.18 mW
+  against 16.9 mW), and ends SIGNOFF FAIL on one listed item: its
+  mutation score, 22 of 30 caught against 26 needed (18 of 20 in
+  control), which stands in `signoff/pending`.
 
 In release 2.1 (commit `7df541b`) the tile is signed off and `bdm_top` is
 **not signed off**, on a mutation score of 23 of 30, and in release 2.0
@@ -110,8 +107,9 @@ its review (Specification, section 15; Design Review, findings 78 to 93);
 four latch arrays in the tile from one patch after those of 1.1, 1.2 and
 2.1; the outlines that the rules give from the 3.0 netlists, with a
 shorter tile pin span clear of every queue macro; both levels laid out
-anew and signed off, the tile at SIGNOFF PASS; both area goals and the
-tile's power goal met; flat timing at 6.25 ns in all four placements and
+anew and signed off, the tile at SIGNOFF PASS; both area goals and all
+three power goals met, the top's own once its clock trees aimed at a
+slew of 0.15 ns; flat timing at 6.25 ns in all four placements and
 both modes, with the top bounding paths through tile outputs by the port
 budget; scan shift, four-state reset, the layout targets, the outline
 rule, the floorplan check, the SRAM clock lead, the strict antenna check,
@@ -120,7 +118,8 @@ simulation of 3.0 against 2.1; the unit proofs of 3.0 against 2.1 and of
 the 2.1 gated units against 1.2 with the gates read as enables, as the
 weaker claim that reading makes; the IR map of the 2.1 top; CI with the
 3.0 checks; the rebuild of the 1.0 to 2.1 layouts with the sha256 of all
-nine DEFs unchanged.
+nine DEFs unchanged; the hand-off of 3.0 with the top's 327 signal pins on
+their 2.1 edges and the pin tables of both levels.
 
 Closed in 2.1: the power plan with its review (Specification, section 14;
 Design Review, findings 61 to 77); 25 clock gates in the tile and 69 at
@@ -149,8 +148,10 @@ closed.
 
 Open:
 
-- the top's mutation score (above), in every release, and the top's own
-  power in 3.0;
+- the top's mutation score (above), in every release; of the 3.0
+  survivors without a known reason, 21, 23 and 31 are proved equivalent
+  in their units, 25 was proved once and timed out on a rerun, and 6 and
+  27 are undecided (`runs/mutants_compact_01.rst`);
 - the three tile units with latch arrays are checked against 2.1 by the
   differential simulation and not proved, and the latch words are not on
   a scan chain;
@@ -258,7 +259,7 @@ simulations of the netlists, the layout targets, the strict antenna check
 of the top's GDS, the SRAM clock lead, the spare table, the clock gate
 duty and the differential simulation (`scripts/signoff_all.sh`). The
 released levels of 2.0 and 2.1 keep the sign-off of their own release
-runs. It took 61 minutes on 4 threads in run `signoff_clean_08`.
+runs. It took 76 minutes on 4 threads in run `signoff_clean_09`.
 `SIGNOFF_FLAGS` passes flags to the
 sign-off command. A release run (`SIGNOFF_FLAGS=--release`) compares its
 figures with `runs/signoff.csv`, so the figures are first renewed by a
