@@ -58,3 +58,22 @@ RTL_bdm_top_cp       = $(RTL_COMMON_compact) $(call compact_rtl,top) $(call comp
 check-lp: build/bdm_tile_160lp/final.def build/bdm_top_160lp/final.def
 	scripts/check_sha256.sh build/bdm_tile_160lp/final.def $(RELEASE_LP_TILE_SHA) \
 	  build/bdm_top_160lp/final.def $(RELEASE_LP_TOP_SHA)
+
+# ----------------------------------------------------------------------------
+# Latch array units against 2.1
+# ----------------------------------------------------------------------------
+.PHONY: equiv-latch-units equiv-latch-units-negative
+
+equiv-latch-units: build/lp/src.stamp build/compact/src.stamp
+	formal/latch_units/prove.sh -j 2
+
+# Each negative unit must end in a failed assertion, not in a missing tool
+# or a time-out.
+equiv-latch-units-negative: build/lp/src.stamp build/compact/src.stamp
+	@formal/latch_units/prove.sh -j 2 --negative > build/latch_units_negative.log 2>&1; \
+	  cat build/latch_units_negative.log; \
+	  for unit in finish_negative accumulator_negative; do \
+	    grep -q "^FAIL $$unit .*Assert failed" build/latch_units_negative.log \
+	      || { echo "LATCH PROOFS NEGATIVE FAIL: $$unit did not end in a counterexample"; exit 1; }; \
+	  done; \
+	  echo "LATCH PROOFS NEGATIVE PASS: both altered units fail their proofs"

@@ -1038,9 +1038,10 @@ The following items are not checked yet, or only in part.
 
 - The top of release 3.0 catches 22 of 30 mutants, and of its survivors
   6 and 27 are undecided in their unit proofs and 25 was proved only once
-  (mutants_compact_01). The three tile units with latch arrays are checked
-  against 2.1 by the differential simulation and not proved, and the
-  latch words are not on a scan chain. Of the units that 2.1 gated, six
+  (mutants_compact_01). The proofs of the three tile units with latch
+  arrays against 2.1 assume the record reader's bound of 15 waiting pixels
+  and leave out test mode and scan (equiv_latch_01), and the latch words
+  are not on a scan chain. Of the units that 2.1 gated, six
   differ from 1.2 and one is undecided even with the gates read as
   enables (equiv_compact_01).
 

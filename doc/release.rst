@@ -178,9 +178,18 @@ commits are the same.
 
 Every unit that the 3.0 patch leaves alone, 27 in all, is proved equal to
 its 2.1 unit (``make equiv-compact-units``). The three units with latch
-arrays are not paired by the proof, and the differential simulation of the
-3.0 RTL against the 2.1 RTL stands in for them (``make diff-sim``: 411
-runs, 20.8 million cycles, every port matching). The units that 2.1 gated
+arrays (accumulator, record reader, finish unit), which that proof cannot
+pair, are proved equal to their 2.1 units at their ports at every rising
+clock edge from reset, in functional mode and at their real sizes, by
+miters in half-cycle steps with models of the latch gate and latch cells
+(``make equiv-latch-units``, run equiv_latch_01). The accumulator's slot
+condition and the record reader's grant condition are proved on the units
+that drive them. The record reader's bound of at most 15 waiting pixels at
+a completion is assumed from the slot ownership at the top, not proved.
+Test mode, scan and timing inside the half cycle are left to static
+timing, the scan checks and the differential simulation of the 3.0 RTL
+against the 2.1 RTL (``make diff-sim``: 411 runs, 20.8 million cycles,
+every port matching). The units that 2.1 gated
 were proved again against 1.2 with each clock gate read as an enable of
 its registers (``make equiv-lp-gated``): seven are proved under that
 reading, four of them only with the cycle where the reset ends held, six
@@ -197,7 +206,8 @@ That reading leaves out the gate as a clock cell, test mode and scan.
 * The latches are not on a scan chain. In test mode they follow their
   data inputs and are observed through their read muxes, which no ATPG has
   measured.
-* The three latch units are checked by simulation, not proved.
+* The latch units' proofs assume the record reader's bound of 15 waiting
+  pixels and leave out test mode, scan and timing inside the half cycle.
 * The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the views.
 

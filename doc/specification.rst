@@ -2032,7 +2032,9 @@ answered while the unit can still change. Beyond them:
   and the record and pixel streams as ordered sequences, which must fail
   once on a deliberate edit of a latch array;
 * unit proofs of every unit that the 3.0 patch does not change against its
-  2.1 unit;
+  2.1 unit, and of the three latch array units against their 2.1 units at
+  every rising clock edge, in half-cycle steps with models of the latch
+  gate and latch cells;
 * proofs of the units that 2.1 gated against their 1.2 units, with each
   clock gate read as an enable of its registers, which is the 1.2 hold and
   the equivalence tool's own reading of a library gate; the tool marks that

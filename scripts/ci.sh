@@ -81,13 +81,15 @@ step synth_lp_top make GRADE=160lp build/bdm_top_160lp/1_synth.v
 
 # Release 3.0, the compact derivative: the patched copy, function, draw and
 # coverage of both levels, the differential simulation against 2.1, the
-# clock gates' duty, the tile through placement with its equivalence,
-# floorplan and early checks, the outline rule, and the top's early check
+# latch array units' proofs, the clock gates' duty, the tile through
+# placement with its equivalence, floorplan and early checks, the outline
+# rule, and the top's early check
 step compact_sources make compact-src
 step function_compact bash -c "signoff run signoff/bdm_top_compact.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function_compact"
 step function_compact_tile bash -c "signoff run signoff/bdm_tile_compact.toml --only lock,design,bench,mutants,coverage --out $out/signoff_function_compact_tile"
 step diff_sim make diff-sim diff-sim-negative
 step gate_duty_compact make gate-duty-compact gate-duty-compact-negative
+step latch_units make equiv-latch-units equiv-latch-units-negative
 step place_compact_tile make GRADE=compact place-grade-tile
 step equiv_compact_tile make GRADE=compact equiv-grade-tile
 step floorplan_compact_tile python3 scripts/check_floorplan.py bdm_tile build/bdm_tile_compact/5_place.def --spares 'spare_*'

@@ -42,7 +42,7 @@ mkdir -p "$build_dir" || exit 1
 common="$src/rtl/common/bdm_pkg.sv $src/rtl/common/bdm_sync2.sv
         $src/rtl/common/bdm_latch_gate.sv $src/rtl/common/bdm_latch_word.sv"
 tile=$(ls "$src"/rtl/tile/*.sv | tr '\n' ' ')
-stubs="$source_dir/clock_gate_model.sv $source_dir/macro_stubs.sv $unit_dir/latch_cells.sv"
+stubs="$source_dir/clock_gate_model.sv $source_dir/macro_stubs.sv $root/formal/latch_units/cells.sv"
 top_engine=""
 for unit in register_file pixel_engine reduction scan_generator delay_line slot_table \
             rescan_queue merge output_skid; do

@@ -1,9 +1,8 @@
 // =============================================================================
-// latch_cells.sv : latch gate and latch cells of the 3.0 arrays
+// cells.sv : latch gate and latch cell models
 // =============================================================================
 
-// Stand in for the kit cells that bdm_latch_gate and bdm_latch_word place,
-// which have no model that the proofs can read.
+// Clock gate with test enable. The enable latch is open while CLK is low.
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
@@ -23,6 +22,7 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
+// Latch with active-low reset, transparent while GATE is high
 module sg13g2_dlhrq_1 (
   input  logic D,
   input  logic GATE,
@@ -31,10 +31,8 @@ module sg13g2_dlhrq_1 (
 );
 
   always_latch begin
-    if (!RESET_B) begin
-      Q = 1'b0;
-    end else if (GATE) begin
-      Q = D;
+    if (!RESET_B || GATE) begin
+      Q = D && RESET_B;
     end
   end
 

@@ -116,7 +116,8 @@ rule, the floorplan check, the SRAM clock lead, the strict antenna check,
 the spare table and the clock gate duty check on 3.0; the differential
 simulation of 3.0 against 2.1; the unit proofs of 3.0 against 2.1 and of
 the 2.1 gated units against 1.2 with the gates read as enables, as the
-weaker claim that reading makes; the IR map of the 2.1 top; CI with the
+weaker claim that reading makes; proofs of the three latch array units
+against 2.1 at every rising edge; the IR map of the 2.1 top; CI with the
 3.0 checks; the rebuild of the 1.0 to 2.1 layouts with the sha256 of all
 nine DEFs unchanged; the hand-off of 3.0 with the top's 327 signal pins on
 their 2.1 edges and the pin tables of both levels.
@@ -152,9 +153,10 @@ Open:
   survivors without a known reason, 21, 23 and 31 are proved equivalent
   in their units, 25 was proved once and timed out on a rerun, and 6 and
   27 are undecided (`runs/mutants_compact_01.rst`);
-- the three tile units with latch arrays are checked against 2.1 by the
-  differential simulation and not proved, and the latch words are not on
-  a scan chain;
+- the proofs of the three tile units with latch arrays against 2.1 assume
+  the record reader's bound of 15 waiting pixels and leave out test mode
+  and scan (`runs/equiv_latch_01.rst`), and the latch words are not on a
+  scan chain;
 - of the units that 2.1 gated, six differ from 1.2 and one is undecided
   even with the gates read as enables (`runs/equiv_compact_01.rst`), and
   their enables rest on the bench runs and the duty check;
@@ -198,8 +200,8 @@ the design and bench checks of the top, its synthesis and its early
 constraint check, for releases 2.0 and 2.1 the lock, design
 and bench checks of both levels and the 2.1 top's synthesis, and for
 release 3.0 the lock, design, bench, mutation and coverage checks of both
-levels, the differential simulation against 2.1 and the clock gate duty
-check with their failure cases, the 3.0 tile through placement with its
+levels, the differential simulation against 2.1, the proofs of the latch
+array units and the clock gate duty check with their failure cases, the 3.0 tile through placement with its
 equivalence, floorplan and early checks, the outline rule with its
 failure case, and the 3.0 top's early check on its synthesized netlist
 (`scripts/ci.sh`). The draws, coverage, duty check and tile placement of
