@@ -90,8 +90,8 @@ SRAM clock lead        SRAM LEAD PASS, 0.517 ns to 0.832 ns over every capture
                        register of all six macros
 spare table            tile 330 spares in 30 clusters, top 253 in 23, every logic
                        cell within 145.0 um of an unused spare of every kind
-placed equivalence     the placed grade tile equal to the RTL (eqcheck exit 0,
-                       938 compare points, spares in the netlist)
+placed equivalence     the placed grade tile equal to the RTL (equivalence check
+                       exit 0, 938 compare points, spares in the netlist)
 hand-off               HANDOFF PASS, PINS SAME: the top's 329 pins as in 1.2
 =====================  ===========================================================
 

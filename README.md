@@ -67,7 +67,7 @@ grade, those of 2.1 are those of 2.0 with the power goals, and those of
 | Outline | tile at most 1,138,700 um2, top at most 5,828,100 um2; 3.0: 1,047,500 um2 and 5,361,800 um2 | tile 1,367.04 x 733.32 um (1,002,478 um2, -12.0%), top 2,814.24 x 1,874.88 um (5,276,362 um2, -9.5%) | the 2.0 rectangles | the 1.x rectangles: tile 1,448.16 x 786.24 um, top 2,976.48 x 1,958.04 um | same |
 | Partition utilization | 56% | 56.0% as sized, 61.2% as routed with spares | 55.9% as sized, 61.1% as routed with spares | 55.8% as sized, 60.5% as routed with spares | 55.9% as sized, 60.6% routed |
 | Plain channel between tiles | at most 40 um | 39.84 um | 39.84 um | 39.84 um | 39.84 um |
-| Outline aspect | about 1.5 | tile 1,367.04 x 733.32 um (1,002,478 um2, -12.0%), top 2,814.24 x 1,874.88 um (5,276,362 um2, -9.5%) | the 2.0 rectangles | 1.52 | 1.52 |
+| Outline aspect | about 1.5 | top die 1.50 (2,814.24 / 1,874.88 um); tile 1.86 | top die 1.52 (2,976.48 / 1,958.04 um); tile 1.84 | top die 1.52; tile 1.84 | top die 1.52 |
 | Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.045%, top 0.066% | tile 0.047%, top 0.330% | tile 0.040%, top 0.072% | tile 0.042%, top 0.070% |
 | Power on the workload | 2.1: tile 44.6 mW, top 208.3 mW with its tiles, 29.6 mW of its own; 3.0: 43.0, 188.8 and 16.9 mW; not bounded before | tile 39.9 mW, top 175.6 mW with its four tiles, 16.2 mW of its own | tile 42.1 mW, top 185.1 mW with its four tiles, 16.6 mW of its own | tile 52.6 mW, top 245.2 mW with its four tiles | tile 44.8 mW, top 209.7 mW |
 | Cells | tile 16,000, top 12,000, about 76,000 as placed (estimates) | synthesized 16,913 and 11,835; final 21,130 and 17,108 with spares (101,628 with four tiles) | synthesized 16,821 and 11,835; final 21,088 and 17,449 with spares (101,801 with four tiles) | synthesized 16,808 and 15,855; final 21,017 and 20,691 with spares (104,759 with four tiles) | synthesized 16,808 and 15,921; final 20,665 and 21,904 (104,564) |
