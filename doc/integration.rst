@@ -322,6 +322,39 @@ south channel. The scan outputs are tied low in the RTL and carry the
 chains only in the layout, so a simulation of the RTL sees 0 at
 ``scan_out``.
 
+6.1 Clock gates under scan (releases 2.1 and 3.0)
+--------------------------------------------------
+
+Every clock gate of releases 2.1 and 3.0, the 3.0 latch write gates
+among them, takes ``test_mode`` as its test enable. A test program holds
+``test_mode`` high through shift and capture alike, so every gate is open
+in every capture cycle. This is a limitation of both releases: no scan
+pattern reaches the logic that makes a gate's enable, since the enable
+never decides whether a register is clocked under test, and in 3.0 no
+scan pattern reaches the word selection of the tile's latch arrays,
+whose 2,048 latches are on no chain. Releases 1.0 to 2.0 have no clock
+gates. The usual practice drives a gate's test enable from the scan
+enable, so that the gates are forced open only while the chains shift
+and the functional enables act in capture; 2.1 and 3.0 do not, and this
+release changes nothing in them.
+
+A chip-level test program for 2.1 or 3.0 must add, beside the scan
+patterns, functional patterns run with ``test_mode`` at 0 after a reset,
+which
+
+- load each gated group and then hold it for at least one cycle with its
+  load condition false, and compare at the ports what the group feeds
+  (the records, the configuration read back over AXI, the rescan
+  commands), so that an enable stuck open or stuck closed changes an
+  output;
+- in 3.0, write every word of each tile's four latch arrays through the
+  accumulation of a pixel and read it back through the record output,
+  with data that differ from word to word, so that a word selection fault
+  or a latch stuck in either state changes a record.
+
+The locked benches hold the sequences from which such patterns can be
+built, but no fault grading of those patterns has been run.
+
 
 7 Power Grid
 ============
@@ -773,9 +806,10 @@ inverted reset, so every gate is also open while the reset is asserted,
 and a register of a gated group is cleared by the clock edges in reset as
 well as by its asynchronous reset. After the reset the gates open only on
 their loads. The four-state reset simulation of the 2.1 RTL and netlists
-finds no unknown control output after either reset. A chip-level test
-program needs nothing new: the SRAM capture registers and every port
-register stay on the free tree.
+finds no unknown control output after either reset. The SRAM capture
+registers and every port register stay on the free tree. Since the gates'
+test enable is ``test_mode``, no scan pattern tests their enable logic;
+section 6.1 gives what a test program must add.
 
 15.3 Insertion delay
 --------------------
@@ -906,9 +940,9 @@ static IR drop, tile / top      0.047 /     0.045 /
 The tile's four latch arrays (2,048 bits) are cleared by the reset, as the
 registers they replace were, and are not on a scan chain. In test mode
 every latch write gate is open while the clock is low, so each word
-follows its data inputs. A chip-level test program needs nothing new for
-the chains, which lose 2,048 flops, but any test of the latch words must
-capture them through their read paths.
+follows its data inputs. The chains lose 2,048 flops, no scan pattern
+tests the latch words or their word selection, and a test program must
+write and read them through the function (section 6.1).
 
 16.4 Insertion delay
 --------------------

@@ -157,6 +157,12 @@ Open:
   the record reader's bound of 15 waiting pixels and leave out test mode
   and scan (`runs/equiv_latch_01.rst`), and the latch words are not on a
   scan chain;
+- every clock gate of 2.1 and 3.0, the latch write gates included, takes
+  `test_mode` as its test enable, which stays high through scan capture,
+  so every gate is open in every capture cycle and no scan pattern tests
+  the gates' enable logic or the latch arrays' word selection; a test
+  program must add functional patterns for them (Integration Notes,
+  section 6.1); not changed in these releases;
 - of the units that 2.1 gated, six differ from 1.2 and one is undecided
   even with the gates read as enables (`runs/equiv_compact_01.rst`), and
   their enables rest on the bench runs and the duty check;
