@@ -322,23 +322,25 @@ south channel. The scan outputs are tied low in the RTL and carry the
 chains only in the layout, so a simulation of the RTL sees 0 at
 ``scan_out``.
 
-6.1 Clock gates under scan (releases 2.1 and 3.0)
---------------------------------------------------
+6.1 Clock gates under scan
+--------------------------
 
-Every clock gate of releases 2.1 and 3.0, the 3.0 latch write gates
-among them, takes ``test_mode`` as its test enable. A test program holds
-``test_mode`` high through shift and capture alike, so every gate is open
-in every capture cycle. This is a limitation of both releases: no scan
-pattern reaches the logic that makes a gate's enable, since the enable
-never decides whether a register is clocked under test, and in 3.0 no
-scan pattern reaches the word selection of the tile's latch arrays,
-whose 2,048 latches are on no chain. Releases 1.0 to 2.0 have no clock
-gates. The usual practice drives a gate's test enable from the scan
-enable, so that the gates are forced open only while the chains shift
-and the functional enables act in capture; 2.1 and 3.0 do not, and this
-release changes nothing in them.
+Every clock gate takes ``test_mode`` as its test enable: the tile's gates
+of every release (in its accumulator, register, record reader and finish
+units), the gates that release 2.1 added in the tile and at the top, and
+the latch write gates of 3.0. A test program holds ``test_mode`` high
+through shift and capture alike, so every gate is open in every capture
+cycle. No scan pattern therefore reaches the logic that makes a gate's
+enable, since the enable never decides whether a register is clocked
+under test. In 3.0 no scan pattern reaches the word selection of the
+tile's latch arrays either, whose 2,048 latches are on no chain. This is
+a limitation of every release, and most of all of 2.1 and 3.0, which gate
+most registers. The usual practice drives a gate's test enable from the
+scan enable, so that the gates are forced open only while the chains
+shift and the functional enables act in capture. No release does so, and
+3.1 changes nothing in them.
 
-A chip-level test program for 2.1 or 3.0 must add, beside the scan
+A chip-level test program for any release must add, beside the scan
 patterns, functional patterns run with ``test_mode`` at 0 after a reset,
 which
 
@@ -352,7 +354,7 @@ which
   with data that differ from word to word, so that a word selection fault
   or a latch stuck in either state changes a record.
 
-The locked benches hold the sequences from which such patterns can be
+The testbenches hold the sequences from which such patterns can be
 built, but no fault grading of those patterns has been run.
 
 

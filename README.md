@@ -162,7 +162,8 @@ Open:
   so every gate is open in every capture cycle and no scan pattern tests
   the gates' enable logic or the latch arrays' word selection; a test
   program must add functional patterns for them (Integration Notes,
-  section 6.1); not changed in these releases;
+  section 6.1); the tile's gates of 1.0 to 2.0 take the same test enable;
+  not changed in any release;
 - of the units that 2.1 gated, six differ from 1.2 and one is undecided
   even with the gates read as enables (`runs/equiv_compact_01.rst`), and
   their enables rest on the bench runs and the duty check;
