@@ -2,7 +2,7 @@ include = "signoff/bdm_top_compact.limits.toml"
 design  = "designs/bdm_top_compact.json"
 # Five times every tool's time-out for a design of about 21,000 registers
 # with its tiles. In command 1.6d it leaves the mutation check's proofs at
-# 20 s of CPU each, the same draw and the same verdicts (runs/mutants_top_01.rst).
+# 20 s of CPU each, the same draw and the same verdicts (runs/patience_01.rst).
 patience = 5
 related_clocks = [["clk", "aclk"]]
 
