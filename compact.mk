@@ -6,7 +6,7 @@
 # build/compact/src, so that releases 1.0 to 2.1 keep building as they
 # were. make GRADE=compact builds its levels by the rules of grade.mk.
 
-.PHONY: compact-src compact-patch check-lp
+.PHONY: compact-src compact-patch check-lp check-compact
 
 COMPACT_PATCH := eco/area_recovery.patch
 COMPACT_SRC   := build/compact/src
@@ -16,6 +16,11 @@ COMPACT_BASE  := build/compact/base
 # make signoff of the commit after the release
 RELEASE_LP_TILE_SHA := 4eb0bf6db536c7c149becbd661f6f29e0c8d4904028d8fc66537c95de1ce8422
 RELEASE_LP_TOP_SHA  := f7a4ee90628b34b013aed8fdf64823b04344d918651b882348467b6932547795
+
+# sha256 of the DEFs of the release 3.0 run, from a clean make signoff of
+# commit 4e76ac3
+RELEASE_COMPACT_TILE_SHA := 0cb1fe15018ed243233e5d926bb845f0385d23e87ae7633679da51fa979e156d
+RELEASE_COMPACT_TOP_SHA  := b01d00cec1f538e379275adc49cd940869dc959c24851948744c954e1c94ede1
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -51,13 +56,17 @@ RTL_bdm_tile_cp      = $(RTL_COMMON_compact) $(call compact_rtl,tile)
 RTL_bdm_top_cp       = $(RTL_COMMON_compact) $(call compact_rtl,top) $(call compact_rtl,tile)
 
 # ----------------------------------------------------------------------------
-# Release 2.1 layouts
+# Released layouts of 2.1 and 3.0
 # ----------------------------------------------------------------------------
 # Release 3.0 shares the grade's rules with 2.0 and 2.1, whose layouts must
 # still rebuild as their sign-off read them, byte for byte.
 check-lp: build/bdm_tile_160lp/final.def build/bdm_top_160lp/final.def
 	scripts/check_sha256.sh build/bdm_tile_160lp/final.def $(RELEASE_LP_TILE_SHA) \
 	  build/bdm_top_160lp/final.def $(RELEASE_LP_TOP_SHA)
+
+check-compact: build/bdm_tile_compact/final.def build/bdm_top_compact/final.def
+	scripts/check_sha256.sh build/bdm_tile_compact/final.def $(RELEASE_COMPACT_TILE_SHA) \
+	  build/bdm_top_compact/final.def $(RELEASE_COMPACT_TOP_SHA)
 
 # ----------------------------------------------------------------------------
 # Latch array units against 2.1

@@ -7,31 +7,33 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff_all
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - start)) s"
-  fi
-  tail -n 6 "$out/$name.log"
-}
+STEP_TAIL=6
+source scripts/steps.sh
 
 # The release 1.0 layouts of both levels, the tile first since the top
 # reads its views, held to the DEFs of the release 1.0 run
 step layout_tile make finish-tile views-tile
 step layout_top make finish-top
 step start make check-start
+
+# The sign-off command, the tile's whole run first, since the top's levels
+# check reads it. Only SIGNOFF PASS counts; OPEN leaves the level open.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+signoff_level() {
+  local level=$1
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j 4 ${SIGNOFF_FLAGS:-}
+  local status=$?
+  [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
+}
+
+# Release 1.0 on 4 threads beside the later layouts, which use 4 more.
+# Its top's configuration gives the mutation proofs more time since 3.1.
+release_1_0() {
+  step signoff_tile signoff_level bdm_tile
+  step signoff_top signoff_level bdm_top
+}
+release_1_0 &
 
 # Release 1.1: the tile's spare stage and the top's ECO on those layouts,
 # held to the DEFs of a clean build of the release 1.1 commit
@@ -66,17 +68,10 @@ step compact_top make GRADE=compact grade-top
 step outline_compact make GRADE=compact outline-grade
 step sram_lead_compact make GRADE=compact sram-lead-grade
 step spare_table_compact make GRADE=compact spare-table-grade
+step release_compact make check-compact
 
-# The sign-off command on release 3.0, the tile's whole run first, since
-# the top's levels check reads it. Only SIGNOFF PASS counts; OPEN leaves
-# the level open. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
-# change that moves the main figures.
-signoff_level() {
-  local level=$1
-  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j 4 ${SIGNOFF_FLAGS:-}
-  local status=$?
-  [ $status -eq 0 ] && tail -n 1 "$out/signoff_${level#bdm_}.log" | grep -q '^SIGNOFF PASS'
-}
+# Release 3.0
+
 step signoff_tile_compact signoff_level bdm_tile_compact
 step signoff_top_compact signoff_level bdm_top_compact
 
@@ -91,9 +86,5 @@ step antenna_top_compact make GRADE=compact antenna-strict-grade
 step gate_duty_compact make gate-duty-compact
 step diff_sim make diff-sim
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+wait
+steps_verdict signoff
