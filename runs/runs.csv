@@ -119,3 +119,5 @@ compact_signoff_02,flat,924c2d2,flat func,0.000,0.000,0.063,,,
 compact_signoff_02,flat,924c2d2,flat shift,13.461,0.000,0.063,,,
 signoff_clean_09,bdm_tile_compact,1624f91,sign-off,0.000,0.000,0.063,,0,382454
 signoff_clean_09,bdm_top_compact,1624f91,sign-off,0.527,0.000,0.084,,0,357206
+record_31_01,bdm_top,d0f6716,sign-off,0.970,0.000,0.061,,0,363506
+record_31_01,bdm_top_compact,d0f6716,sign-off,0.527,0.000,0.084,,0,357206
