@@ -21,8 +21,8 @@ step compact_sources make compact-src
 # Three lanes share the 15 cores: 7, 4 and 4 threads. Only the flow lane
 # calls make, whose hashed stamps must not be written by two runs at once.
 
-# The 3.0 top's draw, the longest step. Its configuration gives the proofs
-# five times the default time-out, which the release run keeps.
+# The 3.0 top's draw, the longest step, with the configuration's
+# patience = 5, which moves none of the draw's proof limits
 lane_draws() {
   step function_compact bash -c "signoff run signoff/bdm_top_compact.toml --only lock,design,bench,mutants -j 7 --out $out/signoff_function_compact"
 }
