@@ -1,6 +1,6 @@
 #!/bin/bash
 # =============================================================================
-# prove_compact.sh : proofs of the release 3.0 top's surviving mutants
+# prove_compact.sh : proofs of the surviving mutants of the 3.0 and 1.0 tops
 # =============================================================================
 
 set -u
@@ -8,19 +8,40 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 source_dir=$root/formal/mutants
 unit_dir=$source_dir/compact
-src=$(realpath -ms "${MUTANT_COMPACT_SRC:-$root/build/compact/src}")
-build_dir=$(realpath -ms "${MUTANT_PROOF_DIR:-$root/build/mutants_compact}")
-mutants_csv=$(realpath -ms "${MUTANT_COMPACT_CSV:-$root/build/signoff/bdm_top_compact/mutants/mutants.csv}")
 limit=${MUTANT_PROOF_LIMIT:-900}
 jobs=1
+release=3.0
 
-while getopts "j:" option; do
+while getopts "j:r:" option; do
     case $option in
         j) jobs=$OPTARG ;;
-        *) echo "usage: prove_compact.sh [-j JOBS] [NAME ...]"; echo "0 passed, 1 failed"; exit 1 ;;
+        r) release=$OPTARG ;;
+        *) echo "usage: prove_compact.sh [-j JOBS] [-r RELEASE] [NAME ...]"; echo "0 passed, 1 failed"; exit 1 ;;
     esac
 done
 shift $((OPTIND - 1))
+
+# Release 1.0 is read from rtl/ itself, and its draw names each file from
+# the top of the tree.
+case $release in
+    3.0)
+        src=$(realpath -ms "${MUTANT_COMPACT_SRC:-$root/build/compact/src}")
+        build_dir=$(realpath -ms "${MUTANT_PROOF_DIR:-$root/build/mutants_compact}")
+        mutants_csv=$(realpath -ms "${MUTANT_COMPACT_CSV:-$root/build/signoff/bdm_top_compact/mutants/mutants.csv}")
+        file_prefix='/src/'
+        ;;
+    1.0)
+        src=$root
+        build_dir=$(realpath -ms "${MUTANT_PROOF_DIR:-$root/build/mutants_top}")
+        mutants_csv=$(realpath -ms "${MUTANT_TOP_CSV:-$root/build/signoff/bdm_top/mutants/mutants.csv}")
+        file_prefix='[,"]'
+        ;;
+    *)
+        echo "no release $release"
+        echo "0 passed, 1 failed"
+        exit 1
+        ;;
+esac
 
 for tool in yosys sby python3; do
     if ! command -v $tool >/dev/null 2>&1; then
@@ -39,10 +60,13 @@ done
 mkdir -p "$build_dir" || exit 1
 
 # Source lists
-common="$src/rtl/common/bdm_pkg.sv $src/rtl/common/bdm_sync2.sv
-        $src/rtl/common/bdm_latch_gate.sv $src/rtl/common/bdm_latch_word.sv"
+common="$src/rtl/common/bdm_pkg.sv $src/rtl/common/bdm_sync2.sv"
+stubs="$source_dir/clock_gate_model.sv $source_dir/macro_stubs.sv"
+if [ "$release" = 3.0 ]; then
+    common="$common $src/rtl/common/bdm_latch_gate.sv $src/rtl/common/bdm_latch_word.sv"
+    stubs="$stubs $root/formal/latch_units/cells.sv"
+fi
 tile=$(ls "$src"/rtl/tile/*.sv | tr '\n' ' ')
-stubs="$source_dir/clock_gate_model.sv $source_dir/macro_stubs.sv $root/formal/latch_units/cells.sv"
 top_engine=""
 for unit in register_file pixel_engine reduction scan_generator delay_line slot_table \
             rescan_queue merge output_skid; do
@@ -60,7 +84,7 @@ mutate() {
     local dir=$1 number=$2 file=$3 line=$4 from=$5 to=$6
     local row
     row=$(grep -E "^$number,[a-z]+,survived,," "$mutants_csv" | head -n 1)
-    if [ -z "$row" ] || ! echo "$row" | grep -q "/src/$file:[0-9]*:"; then
+    if [ -z "$row" ] || ! echo "$row" | grep -qE "$file_prefix$file:[0-9]+:"; then
         echo "mutant $number is not a survivor in $file in $mutants_csv"
         return 1
     fi
@@ -280,13 +304,14 @@ EOF
 # One invariant in a harness of its own
 # -----------------------------------------------------------------------------
 # harness_invariant NAME NUMBER FILE LINE FROM TO UNIT HARNESS WIRES CUT
-#                   SOURCES
+#                   SOURCES [MODULE]
 # As invariant, for a harness file that keeps state of its own. WIRES are
 # the internal wires that the harness reads, exposed as outputs of UNIT.
 # The harness module is named after the file, with _harness appended.
+# MODULE is as for invariant.
 harness_invariant() {
     local name=$1 number=$2 file=$3 line=$4 from=$5 to=$6 unit=$7 harness=$8
-    local wires=$9 cut=${10} sources=${11}
+    local wires=$9 cut=${10} sources=${11} module=${12:-}
     local dir=$build_dir/$name top
     top=$(basename "$harness" .v)_harness
     rm -rf "$dir"
@@ -305,13 +330,17 @@ harness_invariant() {
     for wire in $wires; do
         selection="$selection w:$wire"
     done
+    if [ -n "$module" ]; then
+        sed -e "s/^module $module /module ${module}_mutant /" "$dir/gate/$file" > "$dir/${module}_mutant.sv"
+        files="$files $dir/${module}_mutant.sv"
+    fi
     cat > "$dir/model.ys" <<EOF
 read_slang --top $unit --single-unit --ignore-assertions $files
 hierarchy -top $unit
 proc
 flatten
 setundef -undriven -expose
-expose $selection
+${selection:+expose $selection}
 ${cut:+expose -input $cut}
 opt_clean
 $(gate_enables "$dir/unit")
@@ -369,9 +398,9 @@ EOF
 # -----------------------------------------------------------------------------
 # SNR floor
 # -----------------------------------------------------------------------------
-# snr_floor NAME: snr_floor.py on the 3.0 reference model. The script takes
-# the model from the folder two levels above it, so it runs from a copy
-# beside a link to the 3.0 model.
+# snr_floor NAME: snr_floor.py on the release's reference model. The script
+# takes the model from the folder two levels above it, so it runs from a
+# copy beside a link to the model.
 snr_floor() {
     local name=$1 dir=$build_dir/$1
     rm -rf "$dir"
@@ -440,7 +469,28 @@ proof_mutant25_pair() {
         bdm_reduction
 }
 
-# Survivor 27: IDLE's queue-empty term held at 1. The tiles flag together,
+# Survivor 25 in two parts. The mutant's mask bit differs only in a cycle
+# in which another tile flags and tile 3 does not. The first part shows
+# that the four tiles always flag together, and the second that with such
+# flags the two reductions agree in every cycle that the scan generator
+# reads. Each part is far smaller than the pair.
+reduction_from='& {16{flag_valid\[t\]}};'
+reduction_to='\& ({16{flag_valid[t]}} | ((t == 3) ? 16'"'"'h0400 : 16'"'"'h0000));'
+
+proof_mutant25_lockstep() {
+    harness_invariant mutant25_lockstep 25 rtl/top/bdm_reduction.sv 29 "$reduction_from" "$reduction_to" \
+        flag_lockstep "$source_dir/flag_lockstep.v" '' '' \
+        "$common $stubs $tile $src/rtl/top/bdm_register_file.sv $unit_dir/flag_lockstep.sv"
+}
+
+proof_mutant25_reduction() {
+    harness_invariant mutant25_reduction 25 rtl/top/bdm_reduction.sv 29 "$reduction_from" "$reduction_to" \
+        reduction_pair "$unit_dir/reduction_pair.v" '' '' \
+        "$src/rtl/top/bdm_reduction.sv $unit_dir/reduction_pair.sv" bdm_reduction
+}
+
+# Survivor 27: IDLE's queue-empty term held at 1. The first invariant, run
+# only by name since mutant27_line strengthens it. The tiles flag together,
 # once for each completed pixel, with the slot of a delivered pixel that is
 # still pending, and only a new pixel sets short bits. Bits 216:213 of the
 # stimulus are flag_valid, 200:197 tile 0's flag_slot and 196:133
@@ -449,13 +499,32 @@ flags_legal="(stimulus[216:213] == 4'h0 || stimulus[216:213] == 4'hf) &&
  (stimulus[213] == 1'b0 || (pending[stimulus[200:197]] &&
  (stimulus[196:133] == 64'd0 || is_new[stimulus[200:197]])))"
 
-proof_mutant27() {
-    invariant mutant27 27 scan_engine 267 rtl/top/bdm_pixel_engine.sv 214 \
+proof_mutant27_quiet() {
+    invariant mutant27_quiet 27 scan_engine 267 rtl/top/bdm_pixel_engine.sv 214 \
         "scan_quiet && queue_level == 9'd0 && output_empty" "scan_quiet \&\& 1'b1 \&\& output_empty" \
         'quiet:1:u_engine.scan_quiet empty:1:u_engine.output_empty level:9:u_engine.queue_level pending:16:u_engine.u_scan.u_slot_table.pending is_new:16:u_engine.u_scan.u_slot_table.is_new' \
         "quiet && empty && level != 9'd0" \
         "$flags_legal" '' \
         "$common $stubs $top_engine $unit_dir/scan_engine.sv"
+}
+
+# Survivor 27 with the invariant strengthened: the replays issued and not
+# delivered are those in the delay line, and a stopped scan keeps no entry
+# that is not issued. Both are asserted beside the target.
+proof_mutant27_line() {
+    harness_invariant mutant27_line 27 rtl/top/bdm_pixel_engine.sv 214 \
+        "scan_quiet && queue_level == 9'd0 && output_empty" "scan_quiet \&\& 1'b1 \&\& output_empty" \
+        scan_engine "$unit_dir/idle_queue.v" \
+        'u_engine.u_scan.running u_engine.scan_quiet u_engine.output_empty u_engine.queue_level u_engine.u_queue.tail u_engine.u_queue.issue u_engine.u_queue.head u_engine.u_scan.u_delay_line.count u_engine.u_scan.u_delay_line.read_ptr u_engine.u_scan.u_delay_line.write_ptr u_engine.u_scan.u_delay_line.entry_kind u_engine.u_scan.u_slot_table.pending u_engine.u_scan.u_slot_table.is_new u_engine.u_scan.settle_zero u_engine.u_scan.decision_push' '' \
+        "$common $stubs $top_engine $unit_dir/scan_engine.sv"
+}
+
+# The flag spacing that mutant27_line assumes, on the unit of survivor 25
+proof_mutant27_spacing() {
+    harness_invariant mutant27_spacing 27 rtl/top/bdm_pixel_engine.sv 214 \
+        "scan_quiet && queue_level == 9'd0 && output_empty" "scan_quiet \&\& 1'b1 \&\& output_empty" \
+        flag_lockstep "$source_dir/flag_spacing.v" '' '' \
+        "$common $stubs $tile $src/rtl/top/bdm_register_file.sv $unit_dir/flag_lockstep.sv"
 }
 
 # Survivor 6: the merge's position-word term held at 1 in its finishing
@@ -477,6 +546,23 @@ proof_mutant6_owed() {
     harness_invariant mutant6_owed 6 rtl/top/bdm_merge.sv 261 "$finishing_from" "$finishing_to" \
         scan_engine "$unit_dir/replay_owed.v" \
         'u_engine.u_queue.mask_rd_en u_engine.u_merge.active u_engine.u_merge.tile_clear u_engine.u_merge.position_clear u_engine.u_scan.u_slot_table.pending u_engine.u_scan.u_slot_table.is_new' '' \
+        "$common $stubs $top_engine $unit_dir/scan_engine.sv"
+}
+
+# Survivor 6 in two parts. The merge alone shows that the terms differ only
+# for a replay group loaded without a record owed, and the engine that no
+# such group is loaded, with the mask reads of mutant6_reads and the flag
+# spacing of mutant27_spacing assumed.
+proof_mutant6_merge() {
+    harness_invariant mutant6_merge 6 rtl/top/bdm_merge.sv 261 "$finishing_from" "$finishing_to" \
+        bdm_merge "$unit_dir/merge_owed.v" 'load active tile_clear position_clear' '' \
+        "$common $stubs $src/rtl/top/bdm_merge.sv"
+}
+
+proof_mutant6_loads() {
+    harness_invariant mutant6_loads 6 rtl/top/bdm_merge.sv 261 "$finishing_from" "$finishing_to" \
+        scan_engine "$unit_dir/replay_loads.v" \
+        'u_engine.u_queue.mask_rd_en u_engine.u_queue.u_mask_low.read_value u_engine.u_queue.u_mask_high.read_value u_engine.u_merge.load u_engine.u_merge.group_kind u_engine.u_merge.group_owed u_engine.u_scan.u_slot_table.pending u_engine.u_scan.u_slot_table.is_new' '' \
         "$common $stubs $top_engine $unit_dir/scan_engine.sv"
 }
 
@@ -516,20 +602,194 @@ proof_negative31() {
         "$src/rtl/tile/bdm_log2_table.sv $src/rtl/tile/bdm_log2_normalize.sv $src/rtl/tile/bdm_log2.sv $unit_dir/threshold_log.sv"
 }
 
+# Negative case, not in the default list: tile 3 starts its frame count
+# on another strobe than the other tiles, so the tiles must fall out of
+# lockstep.
+proof_negative25_lockstep() {
+    local faulty=$build_dir/negative25_lockstep.unit
+    mkdir -p "$faulty"
+    sed -e 's@\.smp_first     (smp_first),@.smp_first     (t == 3 ? rec_ready[0] : smp_first),@' \
+        "$unit_dir/flag_lockstep.sv" > "$faulty/flag_lockstep.sv"
+    harness_invariant negative25_lockstep 25 rtl/top/bdm_reduction.sv 29 "$reduction_from" "$reduction_to" \
+        flag_lockstep "$source_dir/flag_lockstep.v" '' '' \
+        "$common $stubs $tile $src/rtl/top/bdm_register_file.sv $faulty/flag_lockstep.sv"
+}
+
+# Negative case, not in the default list: the flag-valid term inverted
+# changes the mask even with the flags in lockstep.
+proof_negative25_reduction() {
+    harness_invariant negative25_reduction 25 rtl/top/bdm_reduction.sv 29 "$reduction_from" '\& {16{!flag_valid[t]}};' \
+        reduction_pair "$unit_dir/reduction_pair.v" '' '' \
+        "$src/rtl/top/bdm_reduction.sv $unit_dir/reduction_pair.sv" bdm_reduction
+}
+
+# Negative case, not in the default list: without its assumption the merge
+# alone loads a replay group that owes nothing, so the proof must fail.
+proof_negative6_merge() {
+    local faulty=$build_dir/negative6_merge.unit
+    mkdir -p "$faulty"
+    sed -e '/assume (!(load/d' "$unit_dir/merge_owed.v" > "$faulty/merge_owed.v"
+    harness_invariant negative6_merge 6 rtl/top/bdm_merge.sv 261 "$finishing_from" "$finishing_to" \
+        bdm_merge "$faulty/merge_owed.v" 'load active tile_clear position_clear' '' \
+        "$common $stubs $src/rtl/top/bdm_merge.sv"
+}
+
+# Negative case, not in the default list: a pixel control that flags at
+# every result flags in consecutive cycles.
+proof_negative27_spacing() {
+    local faulty=$build_dir/negative27_spacing.unit
+    mkdir -p "$faulty"
+    sed -e 's@flag_valid <= result_last;@flag_valid <= result_valid;@' \
+        "$src/rtl/tile/bdm_pixel_control.sv" > "$faulty/bdm_pixel_control.sv"
+    harness_invariant negative27_spacing 27 rtl/top/bdm_pixel_engine.sv 214 \
+        "scan_quiet && queue_level == 9'd0 && output_empty" "scan_quiet \&\& 1'b1 \&\& output_empty" \
+        flag_lockstep "$source_dir/flag_spacing.v" '' '' \
+        "$common $stubs ${tile//$src\/rtl\/tile\/bdm_pixel_control.sv/$faulty/bdm_pixel_control.sv} $src/rtl/top/bdm_register_file.sv $unit_dir/flag_lockstep.sv"
+}
+
+# Negative case, not in the default list: counting the revisits in the
+# delay line instead of the replays breaks the second assertion.
+proof_negative27_line() {
+    local faulty=$build_dir/negative27_line.unit
+    mkdir -p "$faulty"
+    sed -e "s@entry_kind\[2\*(15-index) +: 2\] == 2'd2@entry_kind[2*(15-index) +: 2] == 2'd1@" \
+        "$unit_dir/idle_queue.v" > "$faulty/idle_queue.v"
+    harness_invariant negative27_line 27 rtl/top/bdm_pixel_engine.sv 214 \
+        "scan_quiet && queue_level == 9'd0 && output_empty" "scan_quiet \&\& 1'b1 \&\& output_empty" \
+        scan_engine "$faulty/idle_queue.v" \
+        'u_engine.u_scan.running u_engine.scan_quiet u_engine.output_empty u_engine.queue_level u_engine.u_queue.tail u_engine.u_queue.issue u_engine.u_queue.head u_engine.u_scan.u_delay_line.count u_engine.u_scan.u_delay_line.read_ptr u_engine.u_scan.u_delay_line.write_ptr u_engine.u_scan.u_delay_line.entry_kind u_engine.u_scan.u_slot_table.pending u_engine.u_scan.u_slot_table.is_new u_engine.u_scan.settle_zero u_engine.u_scan.decision_push' '' \
+        "$common $stubs $top_engine $unit_dir/scan_engine.sv"
+}
+
+# -----------------------------------------------------------------------------
+# Proofs of release 1.0
+# -----------------------------------------------------------------------------
+# Run with -r 1.0 on the sources under rtl/ and 1.0's draw. A proof carried
+# from 3.0 reads files whose text is the same in both releases, and its
+# mutation is the same edit under 1.0's number.
+
+# Survivor 19, 3.0's 21, written for 1.0's tile: the finish unit's merge
+# registers and the divider's first stage load in every cycle, so the
+# merge use is taken without its valid bit.
+proof10_mutant19_reads() {
+    harness_invariant mutant19_reads 19 rtl/tile/bdm_window.sv 36 \
+        'read_enable  <= merge_request || reader_request;' 'read_enable  <= 1'"'"'b1;' \
+        tile_window "$source_dir/window_reads.v" \
+        'u_tile2.u_window.read_enable u_tile2.u_finish.stage_merged u_tile2.u_reader.read_valid' \
+        'w:u_tile2.lane_sum w:u_tile2.lane_partial w:u_tile2.lane_variance_zero w:u_tile2.lane_short' \
+        "$common $stubs $tile $source_dir/tile_window.sv"
+}
+
+# Survivor 23, 3.0's 25, with the draw's edit of bit 10 alone, in the two
+# parts of 3.0's proof written for 1.0's register file and reduction
+proof10_mutant23_lockstep() {
+    harness_invariant mutant23_lockstep 23 rtl/top/bdm_reduction.sv 27 "$reduction_from" "$reduction_to" \
+        flag_lockstep "$source_dir/flag_lockstep.v" '' '' \
+        "$common $stubs $tile $src/rtl/top/bdm_register_file.sv $source_dir/flag_lockstep.sv"
+}
+
+proof10_mutant23_reduction() {
+    harness_invariant mutant23_reduction 23 rtl/top/bdm_reduction.sv 27 "$reduction_from" "$reduction_to" \
+        reduction_pair "$source_dir/reduction_pair.v" '' '' \
+        "$src/rtl/top/bdm_reduction.sv $source_dir/reduction_pair.sv" bdm_reduction
+}
+
+# Survivor 29, 3.0's 31: the miter is carried, and the floor takes 1.0's
+# reference model, whose files differ from 3.0's.
+proof10_mutant29_log() {
+    miter mutant29_log 29 threshold_log 12 rtl/tile/bdm_log2_normalize.sv 25 \
+        'above\[bit_index\] = above\[bit_index+1\] || value\[bit_index+1\];' \
+        'above[bit_index] = above[bit_index+1] || (bit_index + 1 == 3 ? 1'"'"'b1 : value[bit_index+1]);' \
+        '' '' \
+        "$src/rtl/tile/bdm_log2_table.sv $src/rtl/tile/bdm_log2_normalize.sv $src/rtl/tile/bdm_log2.sv $unit_dir/threshold_log.sv"
+}
+
+proof10_mutant29_floor() {
+    snr_floor mutant29_floor
+}
+
+# Survivor 7, 3.0's 6: the merge part alone, written for 1.0's merge. The
+# engine part is not written for 1.0, so survivor 7 has no proof and this
+# part is run only by name.
+proof10_mutant7_merge() {
+    harness_invariant mutant7_merge 7 rtl/top/bdm_merge.sv 209 \
+        "$finishing_from" "$finishing_to" \
+        bdm_merge "$source_dir/merge_owed.v" 'load active tile_clear position_clear' '' \
+        "$common $stubs $src/rtl/top/bdm_merge.sv"
+}
+
+# Negative cases, not in the default list
+proof10_negative19_reads() {
+    local faulty=$build_dir/negative19_reads.unit
+    mkdir -p "$faulty"
+    sed -e 's@assert (read_history\[2\]);@assert (read_history[1]);@' \
+        "$source_dir/window_reads.v" > "$faulty/window_reads.v"
+    harness_invariant negative19_reads 19 rtl/tile/bdm_window.sv 36 \
+        'read_enable  <= merge_request || reader_request;' 'read_enable  <= 1'"'"'b1;' \
+        tile_window "$faulty/window_reads.v" \
+        'u_tile2.u_window.read_enable u_tile2.u_finish.stage_merged u_tile2.u_reader.read_valid' \
+        'w:u_tile2.lane_sum w:u_tile2.lane_partial w:u_tile2.lane_variance_zero w:u_tile2.lane_short' \
+        "$common $stubs $tile $source_dir/tile_window.sv"
+}
+
+proof10_negative23_lockstep() {
+    local faulty=$build_dir/negative23_lockstep.unit
+    mkdir -p "$faulty"
+    sed -e 's@\.smp_first     (smp_first),@.smp_first     (t == 3 ? rec_ready[0] : smp_first),@' \
+        "$source_dir/flag_lockstep.sv" > "$faulty/flag_lockstep.sv"
+    harness_invariant negative23_lockstep 23 rtl/top/bdm_reduction.sv 27 "$reduction_from" "$reduction_to" \
+        flag_lockstep "$source_dir/flag_lockstep.v" '' '' \
+        "$common $stubs $tile $src/rtl/top/bdm_register_file.sv $faulty/flag_lockstep.sv"
+}
+
+proof10_negative23_reduction() {
+    harness_invariant negative23_reduction 23 rtl/top/bdm_reduction.sv 27 "$reduction_from" '\& {16{!flag_valid[t]}};' \
+        reduction_pair "$source_dir/reduction_pair.v" '' '' \
+        "$src/rtl/top/bdm_reduction.sv $source_dir/reduction_pair.sv" bdm_reduction
+}
+
+proof10_negative7_merge() {
+    local faulty=$build_dir/negative7_merge.unit
+    mkdir -p "$faulty"
+    sed -e '/assume (!(load/d' "$source_dir/merge_owed.v" > "$faulty/merge_owed.v"
+    harness_invariant negative7_merge 7 rtl/top/bdm_merge.sv 209 \
+        "$finishing_from" "$finishing_to" \
+        bdm_merge "$faulty/merge_owed.v" 'load active tile_clear position_clear' '' \
+        "$common $stubs $src/rtl/top/bdm_merge.sv"
+}
+
+proof10_negative29() {
+    miter negative29 29 threshold_log 12 rtl/tile/bdm_log2_normalize.sv 25 \
+        'above\[bit_index\] = above\[bit_index+1\] || value\[bit_index+1\];' \
+        'above[bit_index] = above[bit_index+1] || (bit_index + 1 == 5 ? 1'"'"'b1 : value[bit_index+1]);' \
+        '' '' \
+        "$src/rtl/tile/bdm_log2_table.sv $src/rtl/tile/bdm_log2_normalize.sv $src/rtl/tile/bdm_log2.sv $unit_dir/threshold_log.sv"
+}
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
 
-all="mutant6 mutant21 mutant23 mutant25 mutant27 mutant31"
+if [ "$release" = 1.0 ]; then
+    all="mutant19 mutant23 mutant29"
+    prefix=proof10_
+else
+    all="mutant6 mutant21 mutant23 mutant25 mutant27 mutant31"
+    prefix=proof_
+fi
 
 # Parts of each proof
 parts() {
-    case $1 in
-        mutant6)  echo "mutant6_reads mutant6_owed" ;;
-        mutant21) echo "mutant21_reads" ;;
-        mutant25) echo "mutant25_pair" ;;
-        mutant31) echo "mutant31_log mutant31_floor" ;;
-        *)        echo "$1" ;;
+    case $release:$1 in
+        3.0:mutant6)  echo "mutant6_reads mutant6_merge mutant6_loads" ;;
+        3.0:mutant21) echo "mutant21_reads" ;;
+        3.0:mutant25) echo "mutant25_lockstep mutant25_reduction" ;;
+        3.0:mutant27) echo "mutant27_spacing mutant27_line" ;;
+        3.0:mutant31) echo "mutant31_log mutant31_floor" ;;
+        1.0:mutant19) echo "mutant19_reads" ;;
+        1.0:mutant23) echo "mutant23_lockstep mutant23_reduction" ;;
+        1.0:mutant29) echo "mutant29_log mutant29_floor" ;;
+        *)            echo "$1" ;;
     esac
 }
 
@@ -537,8 +797,8 @@ selected=${*:-$all}
 work=""
 for name in $selected; do
     for part in $(parts "$name"); do
-        if ! declare -F "proof_$part" >/dev/null; then
-            echo "no proof named $name"
+        if ! declare -F "$prefix$part" >/dev/null; then
+            echo "no proof named $name for release $release"
             echo "0 passed, 1 failed"
             exit 1
         fi
@@ -554,7 +814,7 @@ for part in $work; do
         wait -n
         running=$((running - 1))
     fi
-    "proof_$part" &
+    "$prefix$part" &
     running=$((running + 1))
 done
 wait

@@ -1,0 +1,58 @@
+// =============================================================================
+// reduction_pair.sv : the reduction and its mutant on free flags
+// =============================================================================
+
+// Both reductions take the same flag ports. The scan generator reads the
+// reduction's mask and request only in a cycle with reduction_valid, so
+// they are compared only then.
+module reduction_pair (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic [83:0] stimulus,
+  output logic        mismatch
+);
+
+  logic [3:0]  flag_valid;
+  logic [15:0] flag_slot;
+  logic [63:0] flag_short;
+
+  assign {flag_valid, flag_slot, flag_short} = stimulus;
+
+  logic        reduction_valid;
+  logic [3:0]  reduction_slot;
+  logic [63:0] reduction_mask;
+  logic        reduction_request;
+  logic        mutant_valid;
+  logic [3:0]  mutant_slot;
+  logic [63:0] mutant_mask;
+  logic        mutant_request;
+
+  bdm_reduction u_reduction (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .flag_valid        (flag_valid),
+    .flag_slot         (flag_slot),
+    .flag_short        (flag_short),
+    .reduction_valid   (reduction_valid),
+    .reduction_slot    (reduction_slot),
+    .reduction_mask    (reduction_mask),
+    .reduction_request (reduction_request)
+  );
+
+  bdm_reduction_mutant u_mutant (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .flag_valid        (flag_valid),
+    .flag_slot         (flag_slot),
+    .flag_short        (flag_short),
+    .reduction_valid   (mutant_valid),
+    .reduction_slot    (mutant_slot),
+    .reduction_mask    (mutant_mask),
+    .reduction_request (mutant_request)
+  );
+
+  assign mismatch = mutant_valid != reduction_valid || mutant_slot != reduction_slot
+                 || (reduction_valid && (mutant_mask != reduction_mask
+                                         || mutant_request != reduction_request));
+
+endmodule
