@@ -63,6 +63,17 @@ The lines of runs 1 and 2 are the following.
    PASS mutant31_floor: PASS no record is short ...   PASS mutant31_floor: PASS no record is short ...
    6 passed, 0 failed                                 6 passed, 0 failed
 
+After these runs, release 1.0's earlier proof of survivor 21
+(``formal/mutants/prove.sh mutant21``, the cfg_bus unit, 900 s limit) was
+run twice in a row, each in its own folder given as an absolute path
+(``MUTANT_PROOF_DIR``), beside the release run of 3.1. A relative folder
+fails at once, since the script changes into it.
+
+::
+
+   PASS mutant21: proved in 268 s
+   PASS mutant21: proved in 467 s
+
 The lines of runs 1.0-1 and 1.0-2 are the following.
 
 ::
@@ -99,8 +110,8 @@ the solver's wall time in the two runs, or in run 3 for the last attempts.
 21     19     3.0: ``mutant21_reads``       proved equivalent in its unit,       3.0: 2 s, 3 s
               1.0: ``mutant19_reads``,      both releases                        1.0: 1 s, 1 s
               new
-23     21     3.0: ``mutant23``             proved equivalent in its unit;       38 s, 39 s
-              1.0: ``prove.sh mutant21``    1.0 not rerun
+23     21     3.0: ``mutant23``             proved equivalent in its unit,       3.0: 38 s, 39 s
+              1.0: ``prove.sh mutant21``    both releases                        1.0: 268 s, 467 s
 25     23     3.0: ``mutant25_lockstep``,   proved equivalent in its unit,       3.0: 44 s + 1 s,
               ``mutant25_reduction``        both releases, twice in a row        32 s + 0 s
               1.0: ``mutant23_lockstep``,                                        1.0: 25 s + 0 s,
@@ -118,7 +129,7 @@ the solver's wall time in the two runs, or in run 3 for the last attempts.
 18     --     none                          not worked, no proof                 --
 93     --     none (control)                not worked, no proof                 --
 101    --     none (control)                not worked, no proof                 --
---     102    none (control)                not worked, no proof                 --
+--     102    see Mutants slot owed 01      proved equivalent in its unit        8 s, 7 s
 =====  =====  ============================  ===================================  ===================
 
 No survivor was reached from the ports, and no counterexample to a
@@ -238,7 +249,8 @@ Survivors 6 and 27 of 3.0 and 7 and 25 of 1.0 are undecided, which fails,
 and no testbench case was added for them. Their reasons are from the RTL
 and have no proof. ``mutant27_line``'s negative case was not seen to fail
 within the limit of its own proof, only under a bounded check. Survivors
-16, 18, 93 and 101 of 3.0 and 102 of 1.0 were not worked. The floors do
+16, 18, 93 and 101 of 3.0 were not worked, and 102 of 1.0 has its own
+record (Mutants slot owed 01). The floors do
 not read the draw, so they pass whatever ``mutants.csv`` is given. The
 proofs cover their units under the constraints of
 ``formal/mutants/README.rst``, not the whole top. The flags' slot and kind
