@@ -1030,6 +1030,47 @@ plan. The findings are given in the following table.
      - Added (Specification, sections 15.2, 15.3 and 15.6).
      - The spare tables of both levels (compact_signoff_01,
        compact_signoff_02) and reading of section 15.2.
+   * - 94
+     - The top of every release fails the mutation bar (1.0 to 2.0: 24 of
+       30, 2.1: 23, 3.0: 22, against 26), and the sign-off's own proof
+       decides none of its survivors.
+     - high
+     - None in the design, draw or benches. Release 3.1 gives the tops of
+       1.0 and 3.0 ``patience = 5``, which leaves the command's proofs at
+       20 s of CPU, and gives each survivor a verdict from the project's
+       own proofs or probes. The tops stay not signed off.
+     - patience_01, mutants_top_01, mutants_slot_owed_01 and the release
+       run of 3.1 (signoff_clean_10).
+   * - 95
+     - CI took 31 minutes alone in a fresh clone against an aim of 20, its
+       steps running one after another on 15 cores.
+     - medium
+     - Three lanes of 7, 4 and 4 threads run side by side, with every
+       check kept (``scripts/ci.sh``).
+     - CI measured again in a fresh clone with an empty HOME: 37 steps
+       passed in 903 s at commit ``825e42c`` (README, section Building
+       and testing).
+   * - 96
+     - Every clock gate takes ``test_mode`` as its test enable, held high
+       through scan capture, so no scan pattern tests a gate's enable
+       logic or the 3.0 latch arrays' word selection, and the latch words
+       are on no chain.
+     - medium
+     - Not changed. Stated as a limitation with what a test program must
+       add (Integration Notes, section 6.1; README, open items).
+     - Reading of the gate instances in the RTL of every release.
+   * - 97
+     - The README's row on the outline aspect repeated the outlines and
+       gave no aspect.
+     - low
+     - The row gives each release's die aspect (3.0: 1.50) and the tile's.
+     - Reading of the README against the Specification, section 15.5.
+   * - 98
+     - A run record named the equivalence tool by its own name in its
+       table of checks.
+     - low
+     - Renamed to the equivalence check, as elsewhere outside ``tools/``.
+     - A search of the repository outside ``tools/`` for the tool names.
 
 3 Open Items
 ============

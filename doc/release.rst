@@ -2,7 +2,7 @@
 Starflower-BDM Releases
 =========================
 
-Six releases of Starflower-BDM have been made. Release 1.1 is the first
+Seven releases of Starflower-BDM have been made. Release 1.1 is the first
 change of the released block, made on the layouts of release 1.0 so that
 their closure, pins and placement are kept. Release 1.2 is the first change
 made in metal alone, on the layouts of release 1.1. Release 2.0 is a faster
@@ -11,9 +11,127 @@ and release 1.2 stays the 137 MHz grade. Release 2.1 is the 160 MHz grade
 with clock gating for power, and release 2.0 stays the released 160 MHz
 grade until 2.1 is taken up. Release 3.0 is release 2.1 in outlines 12%
 smaller at the tile and 9.5% at the top, and release 2.1 stays the
-released 160 MHz grade beside it.
+released 160 MHz grade beside it. Release 3.1 changes no design. It signs
+off the tops of 1.0 and 3.0 again, with the sign-off command given more
+time for its proofs, and records a verdict for every surviving mutant.
 
-1 Release 3.0
+1 Release 3.1
+=============
+
+Release 3.1 of Starflower-BDM is commit ``ee09ba7`` (tag ``v3.1``). Its
+layouts are those of releases 1.0 to 3.0, byte for byte, and no RTL,
+constraint, layout script, testbench or mutant draw changed. Its only
+change to a sign-off configuration is ``patience = 5`` in those of the
+1.0 top (``signoff/bdm_top.toml``) and the 3.0 top
+(``signoff/bdm_top_compact.toml``), which multiplies every tool's
+time-out of the sign-off command.
+
+1.1 The mutation check
+----------------------
+
+The top of every release fails one check of the sign-off, its mutation
+score over all modules. The command replaces a mutant that its own proof
+shows to change no output, and counts one still undecided after its
+limit as a survivor. On a design of about 21,000 registers the proof
+decides none. With ``patience = 5`` the command still runs each proof
+under a limit of 20 s of CPU and its set-aside analysis under the same
+limit as without the key (patience_01). The draws and every verdict of
+both tops are the same with the key and without it, so the key was not
+raised again and was not given to the tops of 1.1, 1.2, 2.0 and 2.1,
+which keep their records.
+
+Each survivor was then given a proof of the project's own, on a unit of
+the real RTL. A proof counts only where it ended twice in a row with the
+same script and limit (mutants_top_01, mutants_slot_owed_01). No
+survivor was reached from the ports. For 6, 7, 25 and 27 no directed
+stimulus was built, since each needs a state (a replay group that owes no
+record, a queue entry left after the scan) that no proof or bench run
+showed, so no testbench case was added and the testbenches are those of
+3.0. The verdicts of 1.0's survivors are given in the following table,
+before this release and after it. The command's verdict is "survived" for
+every one, before and after.
+
+==========  ==========================================  ===========================  ==================================
+Survivor    Mutation                                    Own verdict before           Own verdict after
+==========  ==========================================  ===========================  ==================================
+7           merge's position term held at 1             open, no proof               undecided (merge part proved)
+19          tile 2's window read enable held at 1       undecided after 3,000 s      proved, 1 s and 1 s
+21          tile 3's register-bus valid held at 1       proved once, 231 s           proved, 268 s and 467 s
+23          tile 3's flag valid in the reduction        proved once, 298 s           proved, 25 s and 22 s
+25          queue-empty term of IDLE held at 1          undecided after 1,500 s      undecided, not attempted again
+29          a bit of the threshold's normaliser         proved by the SNR floor      proved, 1 s + 2 s, twice
+102         slot table's owed count written every       not worked                   proved, 8 s and 7 s
+(control)   cycle
+==========  ==========================================  ===========================  ==================================
+
+The verdicts of 3.0's survivors are given in the following table.
+
+==========  ==========================================  ===========================  ==================================
+Survivor    Mutation                                    Own verdict before           Own verdict after
+==========  ==========================================  ===========================  ==================================
+6           merge's position term held at 1             undecided after 900 s        undecided (merge part proved)
+16          reset taken off one latch of a sum          first frame restarts it      unchanged, no proof
+18          a tile SNR stage's clock gate held open     duty check                   unchanged
+21          tile 2's window read enable held at 1       proved, 3 s                  proved, 2 s and 3 s
+23          tile 3's register-bus valid held at 1       proved, 34 s                 proved, 38 s and 39 s
+25          tile 3's flag valid in the reduction        proved once, then undecided  proved, 44 s + 1 s and 32 s + 0 s
+27          queue-empty term of IDLE held at 1          undecided after 900 s        undecided after 900 s
+31          a bit of the threshold's normaliser         proved                       proved, twice
+93          a tile's final-result gate held open        duty check                   unchanged
+(control)
+101         a register file gate held open in reset     duty check                   unchanged
+(control)
+==========  ==========================================  ===========================  ==================================
+
+A clock gate held open changes no port, and the benches may not reach
+inside the design, so no bench case can catch survivors 18, 93 and 101;
+``make gate-duty-compact`` fails on each, and the sign-off does not count
+it. Survivors 6 and 7 differ only after a replay group is loaded that owes
+no record, which needs a replay mask without a bit set; 25 and 27 differ
+only while the scan is quiet and the queue is not empty. Neither state was
+reached, and neither proof ended.
+
+1.2 Sign-off
+------------
+
+Both changed levels went through a whole ``signoff run --record``
+(record_31_01), and ``runs/signoff.csv`` did not change. ``make signoff``
+with ``SIGNOFF_FLAGS=--release`` then ran in a clean checkout of the
+release commit (run ``signoff_clean_10``, 65 minutes). It rebuilt the
+layouts of every release and held all eleven DEFs to their sha256, the two
+of 3.0 among them (``make check-compact``), ran the whole sign-off of the
+1.0 tile and top beside the later layouts and of both 3.0 levels, and the
+project's own checks of 3.0. The verdicts are given in the following table.
+
+==================  ============  ==========================================================
+Level               Verdict       Open
+==================  ============  ==========================================================
+bdm_tile (1.0)      SIGNOFF PASS  none
+bdm_top (1.0)       SIGNOFF FAIL  mutation score, 24 of 30 caught (26 needed), 19 of 20 in
+                                  control; 29 checks passed
+bdm_tile_compact    SIGNOFF PASS  none
+bdm_top_compact     SIGNOFF FAIL  mutation score, 22 of 30 caught (26 needed), 18 of 20 in
+                                  control; 29 checks passed
+==================  ============  ==========================================================
+
+``bdm_top`` is not signed off in any release. The pending rows of both
+tops stay plain misses: 6 and 27 of 3.0 and 7 and 25 of 1.0 have no
+established reason, so caught and proved survivors do not make up the
+bar. Every figure of both tops in the release run equals its record.
+
+1.3 Known limitations
+---------------------
+
+* The mutation score of every release's top is below the bar, and the
+  command's own proof decides no survivor at any patience it was given.
+* Survivors 6 and 27 of 3.0 and 7 and 25 of 1.0 are undecided, and their
+  reasons are read from the RTL.
+* Every clock gate takes ``test_mode`` as its test enable, so no scan
+  pattern tests the gates' enables or the 3.0 latch arrays' word
+  selection (Integration Notes, section 6.1).
+* The limitations of 3.0 (section 2.6) stand.
+
+2 Release 3.0
 =============
 
 Release 3.0 of Starflower-BDM is commit ``1624f91`` (tag ``v3.0``). It is
@@ -32,7 +150,7 @@ settings of ``flow/grade_compact.tcl``. ``make check-lp`` holds the two 2.1
 DEFs to the sha256 of a clean ``make signoff`` of commit ``8e06b84``,
 beside the checks of the earlier DEFs.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -65,7 +183,7 @@ the top's clock trees aim at a slew of     without an aim the trees drove their 
                                            17.16 mW against its goal of 16.9 mW
 =========================================  =====================================================
 
-1.2 Area
+2.2 Area
 --------
 
 The cells of the tile as sized, with every flop counted as a scan flop,
@@ -106,7 +224,7 @@ die                   2,976.48 x 1,958.04 um, 1.52    2,814.24 x 1,874.88 um, 1.
 die area              5,828,067 um^2                  5,276,362 um^2 (-9.5%)
 ====================  ==============================  ==============================
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -157,11 +275,11 @@ the sign-off's 150 ps, the trees fell from 827 cells to 697, their power
 from 4.97 mW to 4.09 mW, and the top's own logic to 16.18 mW, with setup
 +0.527 ns and hold +0.084 ns (compact_layout_01, top round 5).
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make GRADE=compact handoff-grade`` ran in the same checkout after ``make
-signoff`` (run ``handoff_07``) and built the views of section 6.2 for both
+signoff`` (run ``handoff_07``) and built the views of section 7.2 for both
 levels under ``build/handoff_grade_compact/``. It ended HANDOFF PASS. The
 top's abstract keeps all 327 signal pins and both supply nets with the
 names, directions, layers and edges of 2.1, and every pin moves with the
@@ -173,7 +291,7 @@ functional case analysis that the grade's own flat timing reads, and
 ``1624f91`` passes it on. The layouts and sign-off figures of the two
 commits are the same.
 
-1.5 Equivalence
+2.5 Equivalence
 ---------------
 
 Every unit that the 3.0 patch leaves alone, 27 in all, is proved equal to
@@ -196,7 +314,7 @@ reading, four of them only with the cycle where the reset ends held, six
 differ and one is undecided, each with its cause in run equiv_compact_01.
 That reading leaves out the gate as a clock cell, test mode and scan.
 
-1.6 Known limitations
+2.6 Known limitations
 ---------------------
 
 * The top's mutation score is 22 of 30. Of its survivors without a known
@@ -211,7 +329,7 @@ That reading leaves out the gate as a clock cell, test mode and scan.
 * The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the views.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 of Starflower-BDM is commit ``7df541b``. It is the 160 MHz
@@ -229,7 +347,7 @@ settings of ``flow/grade_160lp.tcl``. ``make check-grade`` holds the two
 2.0 DEFs to the sha256 of a clean build of commit ``48af798``, beside the
 checks of the 1.x DEFs.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -263,7 +381,7 @@ Every gate opens in reset and in test mode, as the 1.x gates do, so reset
 and scan behave as in 2.0. No gate lies on an SRAM capture register's
 branch, and no enable comes from a tile pin.
 
-2.2 Power
+3.2 Power
 ---------
 
 The power of the tile by unit and by kind, from the instance power of the
@@ -343,9 +461,9 @@ results and the SNR stages, 0.492 for the mean divider and the finish
 pipeline, 0.002 for the slot table and the delay line, 0.12 to 0.64 for
 the record buffer's entries and 0.031 or less for the rest (``make
 gate-duty-lp``). The goals against the release run's figures are given in
-section 2.3.
+section 3.3.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -388,17 +506,17 @@ mutants, tile / top                 27 / 24 of 30             28 / 23 of 30
 Each level makes its own 15%: the tile is 19.8% under 2.0 and the top's
 own logic 52.5%.
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make GRADE=160lp handoff-grade`` ran in the same checkout after ``make
-signoff`` (run ``handoff_06``) and built the views of section 6.2 for both
+signoff`` (run ``handoff_06``) and built the views of section 7.2 for both
 levels under ``build/handoff_grade_160lp/``. The top's pins are compared
 with those of release 2.0 (``top_pins.rpt``), and its timing views,
 insertion delays and port shares are those of the Integration Notes,
 section 15.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 * The top's mutation score is 23 of 30. The held-open gates that survive
@@ -409,11 +527,11 @@ section 15.
 * Flat timing keeps +0.045 ns of setup and +0.015 ns of hold, less than in
   2.0.
 * Units of the top whose registers kept their hold in 1.2 and are gated in
-  2.1 were not proved equal to 1.2 (section 2.6).
+  2.1 were not proved equal to 1.2 (section 3.6).
 * The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the views.
 
-2.6 Equivalence with release 1.2
+3.6 Equivalence with release 1.2
 --------------------------------
 
 Each unit that the patch changes was compared with the same unit of
@@ -441,7 +559,7 @@ run), to the sign-off's own comparison of each netlist with the 2.1 RTL,
 and to ``make gate-duty-lp``. The negative case alters one SNR stage and
 fails as it must.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 of Starflower-BDM is commit ``8ad9cd8``. It is the 160 MHz
@@ -460,7 +578,7 @@ own scripts and constraints, and ``make check-start``, ``make
 check-start-eco`` and ``make check-eco2`` hold their five DEFs to the
 sha256 of clean builds of their release commits.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 No RTL changed, since no path that the trial named needed it (run record
@@ -484,7 +602,7 @@ with a second AND2 and inverter, and      1,095 logic cells beyond 150 um of an 
 spare flops on the clock tree             and 7 of the top's spare flops were tied
 ========================================  ==========================================================
 
-3.2 Layout
+4.2 Layout
 ----------
 
 The grade was laid out by the 1.x stages with the grade's settings, from
@@ -510,7 +628,7 @@ each kind
 top pins against release 1.2               the same 329 pins, shapes and positions
 =========================================  ==========================================
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -548,17 +666,17 @@ power on the workload, top          209.7 mW                  245.2 mW
 IR drop, tile / top                 0.042 / 0.070%            0.040 / 0.072%
 ==================================  ========================  ========================
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make handoff-grade`` ran in the same checkout after ``make signoff``
 (run ``handoff_05``, ``runs/handoff_05.rst``) and built the views of
-section 6.2 for both grade levels under ``build/handoff_grade/``, from the
+section 7.2 for both grade levels under ``build/handoff_grade/``, from the
 grade's constraints. The top's abstract has the 329 pins of release 1.2
 at the same positions (``top_pins.rpt``), and its timing views, insertion
 delays and port shares are those of the Integration Notes, section 14.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in releases 1.0 to 1.2.
@@ -572,7 +690,7 @@ delays and port shares are those of the Integration Notes, section 14.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 of Starflower-BDM is commit ``179c816``. It changes the
@@ -590,7 +708,7 @@ The top of 1.2 has its own sign-off configuration
 ``signoff/bdm_tile_eco.toml``, whose extra bench now runs the 1.2 top and
 testbench.
 
-4.1 Change
+5.1 Change
 ----------
 
 The change is given in the following table.
@@ -611,7 +729,7 @@ A refused START and a write with START and STOP clear nothing, and a write
 to QUEUE_DROPS keeps its lane-wise clear. No other register, no port and
 no target changes.
 
-4.2 The metal-only ECO of the top
+5.2 The metal-only ECO of the top
 ---------------------------------
 
 The patched RTL was synthesized as the 1.1 top is, and that netlist is the
@@ -664,7 +782,7 @@ within 20 ps of release 1.1, and hold meets it. The scan chains are those
 of 1.1, and the scan shift and four-state reset simulations of the 1.2
 netlist pass.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -691,19 +809,19 @@ The ``[frozen]`` checks of both levels passed, at the top with base layers,
 pins, pin order, outline, placement and clock tree kept and the layers
 above Metal3 held.
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 ``make handoff-eco2`` ran in the same checkout after ``make signoff``
 (run ``handoff_04``, ``runs/handoff_04.rst``) and built the views of
-section 6.2 under ``build/handoff_eco2/``. The top's LEF abstract keeps
+section 7.2 under ``build/handoff_eco2/``. The top's LEF abstract keeps
 all 329 pins of release 1.1 with the same shapes, and the Liberty views of
 the top were written anew from the 1.2 layout. Compared with the 1.1 slow
 view, 107 of the top's 327 signal pins have an arc that moved, by at most
 12.4 ps, because the new wires load the nets beside them (Integration
 Notes, section 13).
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in releases 1.0 and 1.1.
@@ -722,7 +840,7 @@ Notes, section 13).
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 of Starflower-BDM is commit ``c1d2b18``. It changes the function of
@@ -737,7 +855,7 @@ configuration (``signoff/bdm_tile_eco.toml``, ``signoff/bdm_top_eco.toml``)
 with the specification's limits and a ``[frozen]`` table against its 1.0
 DEF.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -762,7 +880,7 @@ No port of either level changes. Sixteen enable bits a register keep the
 write data within the bits that 1.0 already reads, so ``s_axi_wdata[31]``
 still reaches no gate.
 
-5.2 The ECO of the top
+6.2 The ECO of the top
 ----------------------
 
 The top's change was made on its routed 1.0 database. The 1.1 RTL was
@@ -816,7 +934,7 @@ and out of the new registers have +0.96 ns and +1.65 ns in the flow's
 extracted timing, and the block's worst hold path, +0.122 ns, runs along
 scan chain 1 into an enable register.
 
-5.3 Spare cells
+6.3 Spare cells
 ---------------
 
 Both levels carry spare inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
@@ -836,7 +954,7 @@ bdm_top   25        225      75          139.7 um (flop)
 18 of the top's 25 spare flops are clocked already, each by a leaf buffer
 of its own, because nearly every leaf of the top is full.
 
-5.4 Sign-off
+6.4 Sign-off
 ------------
 
 The figures of ``c1d2b18`` were written to ``runs/signoff.csv`` by a whole
@@ -862,16 +980,16 @@ logic and clock tree in the tile. The project's own checks of the same run
 simulations, the layout targets and the strict antenna check of the top's
 GDS) all passed.
 
-5.5 Hand-off views
+6.5 Hand-off views
 ------------------
 
 ``make handoff-eco`` ran in the same checkout after ``make signoff``, ended
 HANDOFF PASS (run ``handoff_03``, ``runs/handoff_03.rst``) and built the
-views of section 6.2 under ``build/handoff_eco/``. The top's LEF abstract
+views of section 7.2 under ``build/handoff_eco/``. The top's LEF abstract
 keeps all 329 pins of release 1.0 with the same shapes. The Liberty views
 of both levels were written anew from the 1.1 layouts.
 
-5.6 Known limitations
+6.6 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in release 1.0.
@@ -886,7 +1004,7 @@ of both levels were written anew from the 1.1 layouts.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of Starflower-BDM is commit ``eef9520``. It holds the RTL of both
@@ -898,7 +1016,7 @@ written to ``runs/signoff.csv`` by a whole run of each level with
 ``--record`` (run ``signoff_record_03``), and the release run then compared
 every figure with them.
 
-6.1 Sign-off
+7.1 Sign-off
 ------------
 
 ``make signoff`` with ``SIGNOFF_FLAGS=--release`` ran in a clean checkout
@@ -917,7 +1035,7 @@ same run (flat timing in both modes and all four tile placements, scan
 shift and four-state reset simulations, the six layout targets and the
 strict antenna check of the top's GDS) all passed.
 
-6.2 Hand-off views
+7.2 Hand-off views
 ------------------
 
 ``make handoff`` ran in the same checkout after ``make signoff``, ended
@@ -941,7 +1059,7 @@ flat timing                      both modes at the slow and fast corners, worst 
 The Starflower-BDM Integration Notes describe each view and how the chip
 uses the block.
 
-6.3 Known limitations
+7.3 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30. Survivors 21, 23 and 29 are proved

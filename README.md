@@ -24,7 +24,9 @@ top's own by 52%; release 2.0 builds unchanged beside it. Release 3.0 is
 release 2.1 in outlines 12.0% smaller at the tile and 9.5% at the top,
 made by turning the tile's four register arrays that are written a word at
 a time into latch arrays, with every port unchanged in every cycle; release
-2.1 builds unchanged beside it.
+2.1 builds unchanged beside it. Release 3.1 changes no design: it signs
+off the tops of 1.0 and 3.0 again with the sign-off command given more
+time, and gives every surviving mutant of their draws a verdict.
 
 <img src="doc/images/bdm_top_compact_routed.png" width="480" alt="routed top of release 3.0 with its four tiles, queue SRAMs and arm units labelled">
 
@@ -38,7 +40,10 @@ show the tops of releases 2.1, 2.0 and 1.2.*
 
 Every figure below names the run that made it; the run records are in
 `runs/`, their table in `runs/runs.csv`, and the figures that the sign-off
-command records in `runs/signoff.csv`. The release 3.0 figures come from
+command records in `runs/signoff.csv`. Release 3.1 has the layouts of 1.0
+to 3.0 byte for byte, and its release run (`signoff_clean_10`, commit
+`ee09ba7`) gave every figure of the 1.0 and 3.0 levels as their records
+did. The release 3.0 figures come from
 `make signoff` with `--release` in a clean checkout of commit `1624f91`
 (run `signoff_clean_09`), whose levels are `bdm_tile_compact` and
 `bdm_top_compact`, and the hand-off in the same checkout (`handoff_07`).
@@ -74,7 +79,7 @@ grade, those of 2.1 are those of 2.0 with the power goals, and those of
 | Spare cells | at least 200 a level, about 1% of final cells, every kind within about 150 um of logic | tile 319 in 29 clusters, top 264 in 24, every logic cell within 137.8 um of each kind | tile 363 in 33 clusters, top 297 in 27, every logic cell within 139.9 um of each kind | tile 330 in 30 clusters, top 253 in 23, every logic cell within 145.0 um of each kind, spare flops clocked | tile 234, top 225 with 3 used; 1,095 cells beyond 150 um of an unused AND2 |
 | Top pins | the same ports and edges | the 329 pins of 2.1 with their names, layers and edges, moved with the smaller die | the 329 pins of 2.0 at the same positions | the 329 pins of 1.2 at the same positions | the pins of 1.0 |
 | DRC and LVS | clean | tile clean, top clean | tile clean, top clean (release run without the kit's extra rules, record runs with them) | tile clean, top clean (the release run leaves out the kit's extra rules, which the record runs passed) | clean |
-| Mutation score | 26 of 30, 14 of 20 in control | tile 28 of 30 and 19 of 20; top 22 of 30 and 18 of 20 | tile 28 of 30 and 19 of 20; top 23 of 30 and 18 of 20 | tile 27 of 30 and 20 of 20; top 24 of 30 and 19 of 20 | the same |
+| Mutation score | 26 of 30, 14 of 20 in control | tile 27 of 30 and 19 of 20; top 22 of 30 and 18 of 20, again in `signoff_clean_10` (3.1, `ee09ba7`) | tile 28 of 30 and 19 of 20; top 23 of 30 and 18 of 20 | tile 27 of 30 and 20 of 20; top 24 of 30 and 19 of 20 | the same |
 | Coverage | 90% of lines and branches | tile 99.6% / 98.8%, top 99.2% / 97.5% | tile 99.7% / 98.9%, top 99.2% / 97.6% | tile 99.6% / 98.8%, top 99.2% / 97.5% | the same |
 
 The cell counts are defined in the Starflower-BDM Specification, section
@@ -82,8 +87,35 @@ The cell counts are defined in the Starflower-BDM Specification, section
 
 ## Status
 
+Release 3.1 is commit `ee09ba7` (tag `v3.1`, `doc/release.rst`, section
+1). It changes no RTL, layout, constraint, testbench or mutant draw, and
+gives the configurations of the 1.0 and 3.0 tops `patience = 5`. Its
+clean-checkout run `signoff_clean_10` held all eleven DEFs of 1.0 to 3.0
+to their sha256 and gave the following verdicts and mutation figures.
+
+| Level | Configuration | Verdict | Mutants, all / control |
+|---|---|---|---|
+| tile of 1.0 | `bdm_tile` | **signed off**, SIGNOFF PASS | 27 of 30 / 20 of 20 |
+| top of 1.0 | `bdm_top` | **not signed off**, SIGNOFF FAIL on the mutation score alone | 24 of 30 / 19 of 20 |
+| tile of 3.0 | `bdm_tile_compact` | **signed off**, SIGNOFF PASS | 27 of 30 / 19 of 20 |
+| top of 3.0 | `bdm_top_compact` | **not signed off**, SIGNOFF FAIL on the mutation score alone | 22 of 30 / 18 of 20 |
+
+The key moves no limit of the command's mutation check: its proofs still
+run under 20 s of CPU, and both draws and every verdict are as without it
+(`runs/patience_01.rst`). The tops of 1.1, 1.2, 2.0 and 2.1 therefore
+keep their records (24, 24, 24 and 23 of 30) and are not signed off
+either. Of the survivors that no bench catches, the project's own proofs,
+each ended twice in a row, show 19, 21, 23 and 29 of 1.0 and 21, 23, 25
+and 31 of 3.0 equivalent (`runs/mutants_top_01.rst`), and 1.0's control
+survivor 102 too (`runs/mutants_slot_owed_01.rst`); 7 and 25 of
+1.0 and 6 and 27 of 3.0 stay undecided; 16 of 3.0 takes the reset off
+one latch, and 18, 93 and 101 hold a clock gate open, which the duty
+check catches and no port shows. No survivor was reached from the ports,
+so the testbenches did not change. The mutation rows in
+`signoff/pending` are plain misses.
+
 Release 3.0 is commit `1624f91` (tag `v3.0`, `doc/release.rst`, section
-1), the compact derivative of 2.1. Its clean-checkout run
+2), the compact derivative of 2.1. Its clean-checkout run
 `signoff_clean_09` gives:
 
 - `bdm_tile` of 3.0 (configuration `bdm_tile_compact`) is signed off:
@@ -100,7 +132,17 @@ Release 3.0 is commit `1624f91` (tag `v3.0`, `doc/release.rst`, section
 In release 2.1 (commit `7df541b`) the tile is signed off and `bdm_top` is
 **not signed off**, on a mutation score of 23 of 30, and in release 2.0
 (`8ad9cd8`) on 24 of 30, and so in releases 1.2 (`179c816`), 1.1
-(`c1d2b18`) and 1.0 (`eef9520`) (`doc/release.rst`, sections 2 to 6).
+(`c1d2b18`) and 1.0 (`eef9520`) (`doc/release.rst`, sections 3 to 7).
+
+Closed in 3.1: the sign-off of the 1.0 and 3.0 tops with `patience = 5`
+and its record that the key moves no limit of the mutation check;
+repeatable proofs of survivors 19, 21, 23 and 29 of 1.0 and 21, 23, 25
+and 31 of 3.0; a last attempt at 7 and 25 of 1.0 and 6 and 27 of 3.0;
+a proof of 1.0's control survivor 102;
+the release run of 1.0 and 3.0 with the 3.0 DEFs held to their
+sha256; CI in three lanes side by side; the review findings 94 to 98
+(test enable of the clock gates, outline aspect, a tool's name in a
+record).
 
 Closed in 3.0: the plan with its area table of 2.1 by unit and kind and
 its review (Specification, section 15; Design Review, findings 78 to 93);
@@ -149,10 +191,11 @@ closed.
 
 Open:
 
-- the top's mutation score (above), in every release; of the 3.0
-  survivors without a known reason, 21, 23 and 31 are proved equivalent
-  in their units, 25 was proved once and timed out on a rerun, and 6 and
-  27 are undecided (`runs/mutants_compact_01.rst`);
+- the top's mutation score (above), in every release, so no release's
+  top is signed off; the sign-off command's proof decides no survivor
+  with `patience = 5` (`runs/patience_01.rst`), and survivors 7 and 25 of
+  1.0 and 6 and 27 of 3.0 are undecided in the project's own proofs
+  (`runs/mutants_top_01.rst`);
 - the proofs of the three tile units with latch arrays against 2.1 assume
   the record reader's bound of 15 waiting pixels and leave out test mode
   and scan (`runs/equiv_latch_01.rst`), and the latch words are not on a
@@ -180,10 +223,9 @@ Open:
   1.1 ECO), and detailed routing with no violation;
 - the kit's density rules were not run on either level, and the block is
   delivered unfilled;
-- the reasons for the top's three unproved survivors rest on reading the
-  RTL and on probes, and the unit proofs of 21 and 23 stand on models of
-  the kit's clock gate and SRAMs, 23 also on tiles 1 and 2 strobing as
-  tile 0 does (`formal/mutants/README.rst`);
+- the reasons for the undecided survivors rest on reading the RTL, and
+  the unit proofs stand on models of the kit's clock gate and SRAMs and on
+  the constraints of `formal/mutants/README.rst`, not on the whole top;
 - no chip-level place and route has used the hand-off views.
 
 RTL freeze was declared at commit `76bb035`. The RTL of release 1.0 stays
@@ -213,7 +255,13 @@ equivalence, floorplan and early checks, the outline rule with its
 failure case, and the 3.0 top's early check on its synthesized netlist
 (`scripts/ci.sh`). The draws, coverage, duty check and tile placement of
 1.2, 2.0 and 2.1 repeat steps on locked inputs and are left to their
-release records. It passed 36 steps in 31 minutes alone in a fresh clone with an empty HOME at commit `96113ac`, over the 20 minutes aimed at, because the 3.0 top's mutation draw and coverage take 12 minutes, the tile's 7 and the differential simulation 4. `.ci/run`
+release records. The steps run in three lanes side by side, pinned to
+7, 4 and 4 threads of the machine's 15: the 3.0 top's draw, the function
+checks of every release with the 3.0 tile's draw and the 3.0 top's
+coverage, and every step that calls make, one at a time. It passed 37
+steps in 15 minutes (903 s) alone in a fresh clone with an empty HOME at
+commit `825e42c`, against 31 minutes one step at a time at `96113ac`; the
+3.0 top's draw, the longest step, took 843 s. `.ci/run`
 installs pytest and calls it.
 
 Each release stays buildable from the unchanged scripts of this commit:
@@ -260,15 +308,17 @@ Each release stays buildable from the unchanged scripts of this commit:
   to the rule.
 
 `make signoff` does all of that from a clean checkout, with the sha256
-checks of the five 1.x DEFs, the two 2.0 DEFs and the two 2.1 DEFs, runs
-the whole `signoff run` of `bdm_tile_compact` and `bdm_top_compact`, and
+checks of the five 1.x DEFs and the two DEFs of each of 2.0, 2.1 and 3.0
+(`make check-compact`), runs the whole `signoff run` of `bdm_tile` and
+`bdm_top` (release 1.0) beside the later layouts and of
+`bdm_tile_compact` and `bdm_top_compact`, and
 the project's own checks of release 3.0: the outline rule, the floorplan
 check, flat timing at 6.25 ns, scan shift and four-state reset
 simulations of the netlists, the layout targets, the strict antenna check
 of the top's GDS, the SRAM clock lead, the spare table, the clock gate
 duty and the differential simulation (`scripts/signoff_all.sh`). The
 released levels of 2.0 and 2.1 keep the sign-off of their own release
-runs. It took 76 minutes on 4 threads in run `signoff_clean_09`.
+runs. It took 65 minutes on 4 threads in run `signoff_clean_10`.
 `SIGNOFF_FLAGS` passes flags to the
 sign-off command. A release run (`SIGNOFF_FLAGS=--release`) compares its
 figures with `runs/signoff.csv`, so the figures are first renewed by a
