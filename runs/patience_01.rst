@@ -60,16 +60,39 @@ Top      Caught       Survivors                                             Cont
                       and redrawn                                           101)
 =======  ===========  ====================================================  ==============
 
-The set-aside analysis ends on some survivors within its limit and shows
-a change beyond a RAM's idle pins, so they are not set aside: in 3.0 it
-found the miter asserted in frame 0 (16), 4 (18), 12 (21), 9 (23) and
-33 (93); in 1.0 in frame 8 (19). It ran out of time on the rest.
+Each survivor's outcome with the key is given in the following table.
+The equivalence proof of every survivor was stopped at its 20 s of CPU
+with no line printed. The set-aside analysis either found a change beyond
+a RAM's idle pins, in the frame and time given, or was stopped at its
+limit, after the last time it printed. Every survivor stays a survivor.
+
+========  ========  ===========================================  ==========
+Top       Survivor  Set-aside analysis                           Verdict
+========  ========  ===========================================  ==========
+1.0       7         stopped, last report at 25.5 s               survived
+1.0       19        asserted in frame 8, 0.14 s                  survived
+1.0       21        stopped, last report at 37.7 s               survived
+1.0       23        stopped, last report at 28.1 s               survived
+1.0       25        stopped, last report at 28.6 s               survived
+1.0       29        stopped, last report at 34.2 s               survived
+1.0       102       stopped, last report at 24.7 s               survived
+3.0       6         stopped, last report at 27.5 s               survived
+3.0       16        asserted in frame 0, 0.01 s                  survived
+3.0       18        asserted in frame 4, 10.7 s                  survived
+3.0       21        asserted in frame 12, 0.11 s                 survived
+3.0       23        asserted in frame 9, 0.68 s                  survived
+3.0       25        stopped, last report at 19.1 s               survived
+3.0       27        stopped, last report at 20.2 s               survived
+3.0       31        stopped, last report at 23.4 s               survived
+3.0       93        asserted in frame 33, 4.97 s                 survived
+3.0       101       stopped, last report at 29.9 s               survived
+========  ========  ===========================================  ==========
 
 Since the key moves no limit of the mutation check, it was not raised
 again for any survivor, and it was not applied to the tops of 1.1, 1.2,
 2.0 and 2.1, which keep their records. It stays in the configurations of
 1.0 and 3.0, whose whole runs of release 3.1 use it. The project's own
-proofs of the survivors are in mutants_top_01.
+proofs of the survivors are in mutants_top_01 and mutants_slot_owed_01.
 
 3. Not checked
 ==============
