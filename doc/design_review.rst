@@ -149,6 +149,17 @@ that name.
        to 1.2 with the gates read as enables (equiv_compact_01). The 2.1
        IR rise comes from the sample port cells at the arm's west end and
        is not a grid fault (ir_map_01).
+   * - release 3.1, the tops' mutation bar
+     - The 1.0 and 3.0 tops with ``patience = 5`` give the same draws and
+       verdicts as without it, and the command's proofs keep 20 s of CPU
+       (patience_01). Whole record runs changed no recorded figure
+       (record_31_01), and the release run of ``ee09ba7`` gave both tiles
+       SIGNOFF PASS and both tops SIGNOFF FAIL on the mutation score
+       alone, 24 and 22 of 30, with all eleven DEFs of 1.0 to 3.0 held to
+       their sha256 (signoff_clean_10). Unit proofs, each ended twice in a
+       row, cover nine survivors; four stay undecided (mutants_top_01,
+       mutants_slot_owed_01). CI passed 37 steps in 903 s in a fresh
+       clone.
 
 The model test of the SNR bound derives the bound from the lg table, which
 holds for every argument, and checks the decision on about 63,000 random,
@@ -1077,9 +1088,19 @@ plan. The findings are given in the following table.
 
 The following items are not checked yet, or only in part.
 
-- The top of release 3.0 catches 22 of 30 mutants, and of its survivors
-  6 and 27 are undecided in their unit proofs and 25 was proved only once
-  (mutants_compact_01). The proofs of the three tile units with latch
+- No release's top meets the mutation bar, and the sign-off command's
+  own proof decides none of its survivors with ``patience = 5``
+  (patience_01). Release 3.1 proved 19, 21, 23, 29 and control survivor
+  102 of 1.0 and 21, 23, 25 and 31 of 3.0 in their units, each proof
+  ending twice in a row (mutants_top_01, mutants_slot_owed_01), which the
+  sign-off does not count. Survivors 7 and 25 of 1.0 and 6 and 27 of 3.0
+  are undecided, and 16 of 3.0 rests on reading the RTL.
+
+- Every clock gate takes ``test_mode`` as its test enable, so no scan
+  pattern tests the gates' enables or the 3.0 latch arrays' word
+  selection (finding 96).
+
+- The top of release 3.0 catches 22 of 30 mutants. The proofs of the three tile units with latch
   arrays against 2.1 assume the record reader's bound of 15 waiting pixels
   and leave out test mode and scan (equiv_latch_01), and the latch words
   are not on a scan chain. Of the units that 2.1 gated, six
