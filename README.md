@@ -134,12 +134,12 @@ In release 2.1 (commit `7df541b`) the tile is signed off and `bdm_top` is
 (`8ad9cd8`) on 24 of 30, and so in releases 1.2 (`179c816`), 1.1
 (`c1d2b18`) and 1.0 (`eef9520`) (`doc/release.rst`, sections 3 to 7).
 
-Closed in 3.1: the sign-off of the 1.0 and 3.0 tops with `patience = 5`
-and its record that the key moves no limit of the mutation check;
+Closed in 3.1: whole record and release runs of the 1.0 and 3.0 tops with
+`patience = 5`, which leave both tops not signed off, and the record that
+the key moves no limit of the mutation check;
 repeatable proofs of survivors 19, 21, 23 and 29 of 1.0 and 21, 23, 25
 and 31 of 3.0; a last attempt at 7 and 25 of 1.0 and 6 and 27 of 3.0;
-a proof of 1.0's control survivor 102;
-the release run of 1.0 and 3.0 with the 3.0 DEFs held to their
+a proof of 1.0's control survivor 102; the release run of 1.0 and 3.0 with the 3.0 DEFs held to their
 sha256; CI in three lanes side by side; the review findings 94 to 98
 (test enable of the clock gates, outline aspect, a tool's name in a
 record).
