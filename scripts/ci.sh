@@ -27,19 +27,14 @@ lane_draws() {
   step function_compact bash -c "signoff run signoff/bdm_top_compact.toml --only lock,design,bench,mutants -j 7 --out $out/signoff_function_compact"
 }
 
-# The 3.0 tile's draw and coverage of both 3.0 levels, then design and
-# bench of the earlier releases. The released levels' draws and coverage
-# repeat runs on locked inputs, which their release records hold.
+# The 3.0 tile's draw and coverage, then design and bench of the earlier
+# releases. The released levels' draws and coverage repeat runs on locked
+# inputs, which their release records hold.
 lane_function() {
   step function_compact_tile bash -c "signoff run signoff/bdm_tile_compact.toml --only lock,design,bench,mutants,coverage -j 4 --out $out/signoff_function_compact_tile"
-  step coverage_compact bash -c "signoff run signoff/bdm_top_compact.toml --only coverage -j 4 --out $out/signoff_coverage_compact"
   step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench -j 4 --out $out/signoff_function"
   step function_tile bash -c "signoff run signoff/bdm_tile.toml --only design,bench -j 4 --out $out/signoff_function_tile"
   step function_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --only design,bench -j 4 --out $out/signoff_function_eco2"
-  step function_grade bash -c "signoff run signoff/bdm_top_160.toml --only lock,design,bench -j 4 --out $out/signoff_function_grade"
-  step function_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --only lock,design,bench -j 4 --out $out/signoff_function_grade_tile"
-  step function_lp bash -c "signoff run signoff/bdm_top_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp"
-  step function_lp_tile bash -c "signoff run signoff/bdm_tile_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp_tile"
 }
 
 # Model tests, layouts through placement, netlists, early checks and the
@@ -82,6 +77,13 @@ lane_flow() {
   step diff_sim make diff-sim diff-sim-negative
   step latch_units make equiv-latch-units equiv-latch-units-negative
   step gate_duty_compact make gate-duty-compact gate-duty-compact-negative
+
+  # Function checks of 2.0, 2.1 and the 3.0 top's coverage, to balance the lanes
+  step coverage_compact bash -c "signoff run signoff/bdm_top_compact.toml --only coverage -j 4 --out $out/signoff_coverage_compact"
+  step function_grade bash -c "signoff run signoff/bdm_top_160.toml --only lock,design,bench -j 4 --out $out/signoff_function_grade"
+  step function_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --only lock,design,bench -j 4 --out $out/signoff_function_grade_tile"
+  step function_lp bash -c "signoff run signoff/bdm_top_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp"
+  step function_lp_tile bash -c "signoff run signoff/bdm_tile_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp_tile"
 }
 
 lane_draws &

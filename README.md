@@ -256,9 +256,10 @@ failure case, and the 3.0 top's early check on its synthesized netlist
 (`scripts/ci.sh`). The draws, coverage, duty check and tile placement of
 1.2, 2.0 and 2.1 repeat steps on locked inputs and are left to their
 release records. The steps run in three lanes side by side, pinned to
-7, 4 and 4 threads of the machine's 15: the 3.0 top's draw, the function
-checks of every release with the 3.0 tile's draw and the 3.0 top's
-coverage, and every step that calls make, one at a time. It passed 37
+7, 4 and 4 threads of the machine's 15: the 3.0 top's draw; the 3.0
+tile's draw with the function checks of 1.0 and 1.2; and every step that
+calls make, one at a time, followed by the function checks of 2.0 and
+2.1 and the 3.0 top's coverage. It passed 37
 steps in 15 minutes (903 s) alone in a fresh clone with an empty HOME at
 commit `825e42c`, against 31 minutes one step at a time at `96113ac`; the
 3.0 top's draw, the longest step, took 843 s. `.ci/run`
