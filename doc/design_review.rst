@@ -158,7 +158,7 @@ that name.
        alone, 24 and 22 of 30, with all eleven DEFs of 1.0 to 3.0 held to
        their sha256 (signoff_clean_10). Unit proofs, each ended twice in a
        row, cover nine survivors; four stay undecided (mutants_top_01,
-       mutants_slot_owed_01). CI passed 37 steps in 903 s in a fresh
+       mutants_slot_owed_01). CI passed 37 steps in 988 s in a fresh
        clone.
 
 The model test of the SNR bound derives the bound from the lg table, which
@@ -1059,7 +1059,7 @@ plan. The findings are given in the following table.
      - Three lanes of 7, 4 and 4 threads run side by side, with every
        check kept (``scripts/ci.sh``).
      - CI measured again in a fresh clone with an empty HOME: 37 steps
-       passed in 903 s at commit ``825e42c`` (README, section Building
+       passed in 988 s at commit ``6d717a7`` (README, section Building
        and testing).
    * - 96
      - Every clock gate takes ``test_mode`` as its test enable, held high

@@ -259,10 +259,12 @@ release records. The steps run in three lanes side by side, pinned to
 7, 4 and 4 threads of the machine's 15: the 3.0 top's draw; the 3.0
 tile's draw with the function checks of 1.0 and 1.2; and every step that
 calls make, one at a time, followed by the function checks of 2.0 and
-2.1 and the 3.0 top's coverage. It passed 37
-steps in 15 minutes (903 s) alone in a fresh clone with an empty HOME at
-commit `825e42c`, against 31 minutes one step at a time at `96113ac`; the
-3.0 top's draw, the longest step, took 843 s. `.ci/run`
+2.1 and the 3.0 top's coverage. It passed 37 steps in 16.5 minutes
+(988 s) alone in a fresh clone with an empty HOME at commit `6d717a7`,
+against 31 minutes one step at a time at `96113ac`. The 3.0 top's draw,
+the longest step, took 986 s. Before the lanes were balanced the same
+checks took 903 s at `825e42c` and 1,224 s at `ec043ee`, as the
+machine's speed varied. `.ci/run`
 installs pytest and calls it.
 
 Each release stays buildable from the unchanged scripts of this commit:
