@@ -2085,3 +2085,207 @@ from 275 buffers to 194, mostly ``buf_2`` leaves in place of ``buf_4``,
 and the own logic draws 16.18 mW, within its goal of 16.9 mW, with the
 typical clock slew at the registers at 94.4 ps against the sign-off's
 150 ps.
+
+
+16 Release 3.2, Scan Enable as Clock Gate Test Enable
+=====================================================
+
+Release 3.2 is release 3.0 with the test enable of every clock gate of
+both levels taken from ``scan_en`` in place of ``test_mode``, so that the
+gates are forced open only while the chains shift and every functional
+enable acts in capture. Function, registers, ports, memories, clocks,
+port budgets in functional mode, timing targets, power and area goals and
+outlines are those of 3.0. With ``scan_en`` and ``test_mode`` at 0 every
+port behaves as in 3.0 in every cycle. With ``test_mode`` at 1 and
+``scan_en`` at 0 it does not: in 3.0 every gate is open then, so that, for
+example, a write to SETTLE with all byte strobes also loads DWELL through
+the register file's forced-open gate, which 3.2 does not.
+
+The change is a metal-only ECO of the routed 3.0 databases, first of the
+tile (level ``bdm_tile_dft``) and then of the top (``bdm_top_dft``) with
+the 3.2 tile's views and GDS. Its RTL is a fifth patch that passes
+``scan_en`` to every unit with a gate and connects it to each gate
+wrapper's test enable. Releases 1.0 to 3.0 stay as they are and build
+unchanged.
+
+16.1 Clock gates
+----------------
+
+Every gate is an ``sg13g2_slgcp_1`` in a ``bdm_clock_gate`` or
+``bdm_latch_gate`` wrapper. The following table gives them by level and
+kind, from a query of the routed 3.0 databases by master (``make
+dft-plan``). A gate whose clock pin is reached from ``clk`` through an odd
+number of inversions is a latch write gate. It takes its enable while
+``clk`` is high and opens its latch words in the low phase that follows.
+
+=======  ============  =====  ==================================================
+Level    Kind          Gates  Units
+=======  ============  =====  ==================================================
+tile     register      41     accumulator result (2), SNR stages (8), finish
+                              stages, log, merge and output (6), divider (9),
+                              offset registers (16)
+tile     latch write   56     accumulator beamlet words (16), finish buffer (8),
+                              reader pixel FIFO (16), reader output FIFO (16)
+top      register      69     merge records (16), merge descriptor and group
+                              (2), scan bounds, command and decision (3), delay
+                              line (16), slot table (16), register file (16)
+=======  ============  =====  ==================================================
+
+Both levels bring ``test_mode`` to the gates through buffers that
+synthesis and repair added. A net of that tree is a test enable net when
+every load below it is a gate's test enable pin. The ECO moves the input
+of the highest repeater whose output is a test enable net, or the test
+enable pin itself where its net also drives other loads (the reset
+bypass and, at the top, the tiles' ``test_mode`` pins), onto a net of the
+``scan_en`` tree with the same polarity. It takes the nearest such net
+whose fanout stays within the library's limit of 8. A spare inverter
+serves a pin of inverted polarity for which the tree has no net.
+
+16.2 New loads on the scan enable trees
+---------------------------------------
+
+The tile's ``scan_en`` tree is a full tree of fanout 8 from a
+``buf_16`` root. Only the root's net and eight leaf nets have a free
+place, so the tile needs two moves. The repeater that feeds 56 gates
+takes ``test_mode`` inverted, and the tree has no inverted net, so the
+spare inverter ``spare_c20_inv_0`` of the cluster nearest the root is
+rewired to invert the root's net for it.
+
+=====================  ==============================  ===================  =====  ======
+Moved pin              From net (test_mode tree)       To net               Gates  Fanout
+=====================  ==============================  ===================  =====  ======
+``_1811_/A``           ``net13500``                    root (``buf_16``)    41     5 to 7
+``spare_c20_inv_0/A``  tie net of its cluster          root (``buf_16``)    --     (same)
+``rebuffer13516/A``    ``net13498`` (inverted)         ``spare_c20_inv_0``  56     0 to 1
+=====================  ==============================  ===================  =====  ======
+
+The top's tree has room on most nets, so each of its 18 moves finds a
+net of the right polarity within 54 um and no spare is used. Eight
+repeaters carry 59 gates and ten gates move alone, onto 16 nets whose
+fanout rises by one or two to at most 8. The drivers are ``buf_1`` to
+``buf_2`` and ``inv_1`` to ``inv_2``, whose limit of 0.3 pF is far above
+eight pins of about 2 fF and a few tens of microns of wire. The
+routed database's electrical report and the sign-off's electrical check
+confirm it. The moves and nets of both levels are listed in each level's
+``reports/scan_enable_eco.rpt``.
+
+16.3 Test clock format
+----------------------
+
+A tester cycle is the shift period of 40 ns. ``clk`` (and ``aclk``) rise at
+the start of the cycle and fall at 20 ns. ``scan_en``, ``scan_in`` and the
+resets change within 8 ns after the rising edge, the top's outside share
+of these ports in shift mode, and ``scan_out`` is strobed before the next
+rising edge. ``test_mode`` stays at 1 through shift and capture.
+
+A capture then runs as follows:
+
+1. The last shift cycle ends with ``scan_en`` at 1. In its high phase every
+   latch write gate takes the forced-open enable, so in its low phase
+   every latch word is written with that cycle's write data. The latch
+   words therefore hold the last shift cycle's write data.
+2. The last shift edge loads the chains. ``scan_en`` falls within 8 ns
+   after it, in the high phase.
+3. In that high phase each latch write gate takes its functional enable,
+   from the loaded state, and closes with it at the falling edge. Only the
+   selected words are written in the low phase.
+4. Each register gate's latch opens at the same falling edge with
+   ``scan_en`` already at 0, so at the first capture edge only the
+   registers whose functional enable is high are clocked. The first
+   capture edge also reads the latch words that step 3 wrote or held.
+5. ``scan_en`` rises within 8 ns after the capture edge, and the chains
+   are unloaded.
+
+One capture pulse therefore tests the enable of every gate of both kinds,
+including the word selection of the latch arrays. A test program that
+lets ``scan_en`` fall while ``clk`` is low, after the falling edge of the
+last shift cycle, leaves every latch write gate open for one more low
+phase. Every word is then written again and the word selection acts only
+from the second capture pulse, so such a program needs two capture pulses
+for a fault in the word selection. The Integration Notes, section 6.1,
+give the test program this timing.
+
+16.4 What a capture tests
+-------------------------
+
+With ``scan_en`` at 0 in capture, the scan patterns reach the logic that
+makes each gate's enable, the gate's functional enable pin and, through
+the registers and latch reads that the first capture edge loads, the word
+selection of the tile's latch arrays. A gate that fails to open leaves
+its registers or words holding their loaded value, and a gate stuck open
+loads them where the enable is low. The scan capture check (section 16.7)
+injects stuck-at-0 and stuck-at-1 on every gate's enable input and counts
+the faults that a random scan load detects.
+
+A capture still does not test the contents of a latch word beyond what
+its readers load at the first capture edge, the test enable path itself
+while the chains shift (a fault there breaks the shift, which the chain
+flush finds), or any path at speed, since capture runs at 40 ns. The
+reset bypass and every other use of ``test_mode`` are those of 3.0.
+
+16.5 Constraints and timing
+---------------------------
+
+In functional mode ``scan_en`` is held at 0 by case analysis, as
+``test_mode`` is, because the functional mode is defined by ``scan_en``
+low, and because ``scan_en`` now reaches the latch write gates' test
+enables in half a cycle, which its 3.75 ns outside share at the tile could
+not meet. The functional constraints of 3.2 are those of 3.0 with this
+case added.
+
+The shift mode of 3.2 holds only ``test_mode`` at 1 and leaves ``scan_en``
+free. The timer computes no delay or slew from a pin held constant, so
+with ``scan_en`` constant in both modes its tree's slew and its fall to
+every test enable and scan multiplexer would be checked in neither. With
+``scan_en`` free, shift mode also times every capture path at 40 ns.
+
+``scan_en`` gets its own outside share in shift mode at both levels, in
+the 3.2 constraints and configurations alone. At the top it keeps the
+8 ns of every scan port. At the tile the share must hold the top's 8 ns
+and the top's distribution to each tile, which the routed 3.0 top gives
+as 1.31 ns to 1.46 ns at the slow corner from the port to the four tiles'
+``scan_en`` pins. The tile's share is 12 ns, which leaves 2.5 ns of that
+margin, and it replaces 3.0's 24 ns for this one pin. A latch write gate
+takes ``scan_en`` at the falling edge, so the fall through the tile must
+reach it within 20 - 12 - 0.22 = 7.78 ns. The tile's path passes the
+root buffer, the spare inverter and three repeaters, about 2 ns at the slow
+corner. Flat timing of both netlists shows the whole path in all four
+placements.
+
+16.6 Change method
+------------------
+
+Both ECOs run as scripted stages on the routed 3.0 databases. The stage
+finds the gates by master, traces both trees and rewires the pins of
+section 16.2. It adds, removes, resizes and moves no cell, so the sign-off
+holds the base layers, placement, clock tree, pins, pin order and outline
+to the 3.0 DEF (a ``[frozen]`` table). Only the nets whose pins change
+lose their wires, and they are routed again on Metal2 to Metal4 in a
+session that holds every other wire as it stands. Each level's database,
+netlist, parasitics and GDS are then written again, and the tile's views
+one corner to a session. The tile's pins and abstract stay those of 3.0.
+
+16.7 Verification
+-----------------
+
+The locked testbenches are those of release 3.1 and do not change. Their
+runs use the patched RTL. Beyond the sign-off of both levels:
+
+* the equivalence check of each level's ECO netlist against the patched
+  RTL in functional mode, with ``scan_en`` at 0, which must fail once
+  against the unpatched 3.0 RTL, where a gate's enable differs while
+  ``test_mode`` is high;
+* flat timing of both netlists across all four placements in both modes;
+* scan shift through every chain, the four-state reset simulation, the
+  layout targets, the strict antenna check of the top's GDS, the spare
+  table with the spare that the ECO used, the clock gate duty (unchanged
+  function, so the 3.0 figures) and the mask list of each level;
+* a scan capture check: stuck-at-0 and stuck-at-1 on the enable input of
+  every clock gate of both levels, simulated on the routed netlists with
+  random scan loads in the format of section 16.3, with the last shift
+  cycle simulated with ``scan_en`` at 1. It compares the unloaded chains
+  and the outputs of the faulty and the fault-free netlist, counts no
+  difference where the fault-free value is unknown, and fails on any
+  undetected fault that this section does not name. It runs on the 3.0
+  netlists too, where ``test_mode`` holds every gate open in capture, and
+  must fail there.
