@@ -143,3 +143,4 @@ include grade.mk
 include grade_checks.mk
 include lp.mk
 include compact.mk
+include dft.mk
