@@ -84,6 +84,11 @@ build/bdm_top_eco2/1_synth.v: build/bdm_top_eco2/1_synth.hash
 	@mkdir -p $(@D)/logs
 	$(SYNTH) $(SYNTH_SCRIPT) bdm_top $(@D) $(RTL_bdm_top_eco2) 2>&1 | tee $(@D)/logs/1_synth.log
 
+# Release 3.2 levels, from the patched 3.0 RTL with the grade's constraints
+build/bdm_tile_dft/1_synth.v build/bdm_top_dft/1_synth.v: %/1_synth.v: %/1_synth.hash
+	@mkdir -p $(@D)/logs
+	GRADE=160 $(SYNTH) $(SYNTH_SCRIPT) $(DFT_LEVEL_$(notdir $*)) $(@D) $(RTL_$(notdir $*)) 2>&1 | tee $(@D)/logs/1_synth.log
+
 # ----------------------------------------------------------------------------
 # Speed grades
 # ----------------------------------------------------------------------------
