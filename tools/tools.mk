@@ -89,6 +89,26 @@ build/bdm_tile_dft/1_synth.v build/bdm_top_dft/1_synth.v: %/1_synth.v: %/1_synth
 	@mkdir -p $(@D)/logs
 	GRADE=160 $(SYNTH) $(SYNTH_SCRIPT) $(DFT_LEVEL_$(notdir $*)) $(@D) $(RTL_$(notdir $*)) 2>&1 | tee $(@D)/logs/1_synth.log
 
+# dft_stage LEVEL SCRIPT LOG SETTINGS: one ECO stage of a release 3.2 level
+define dft_stage
+	@mkdir -p $(@D)/logs
+	LEVEL=$(1) GRADE=dft BUILD_DIR=$(@D) TILE_VIEWS=$(DFT_TILE)/views $(4) \
+	  $(PNR) -exit -no_init -no_splash -threads 4 -log $(@D)/logs/$(3).log flow/$(2).tcl
+endef
+
+# dft_views: the 3.2 tile's views, one session a corner
+define dft_views
+	@mkdir -p $(@D) $(DFT_TILE)/logs
+	for corner in slow typ fast; do \
+	  LEVEL=bdm_tile GRADE=dft BUILD_DIR=$(DFT_TILE) VIEW_CORNER=$$corner $(PNR) -exit -no_init -no_splash -threads 4 \
+	    -log $(DFT_TILE)/logs/9_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+endef
+
+# dft_plan LEVEL START: the 3.2 ECO's query of a 3.0 level, with no change
+dft_plan = LEVEL=$(1) BUILD_DIR=$(DFT_PLAN)/$(1) START_DB=$(2)/final.odb \
+  $(PNR) -exit -no_init -no_splash -threads 4 -log $(DFT_PLAN)/$(1)/logs/plan.log flow/scan_enable_eco.tcl > /dev/null
+
 # ----------------------------------------------------------------------------
 # Speed grades
 # ----------------------------------------------------------------------------
