@@ -57,3 +57,123 @@ $(DFT_TILE)/1_synth.hash: build/dft/src.stamp FORCE
 
 $(DFT_TOP)/1_synth.hash: build/dft/src.stamp FORCE
 	$(call content_hash,$(RTL_bdm_top_dft) $(SYNTH_SCRIPT) constraints/bdm_top_160.func.sdc)
+
+# ----------------------------------------------------------------------------
+# Start databases
+# ----------------------------------------------------------------------------
+# Both ECOs start from the routed 3.0 levels, which make GRADE=compact
+# builds and check-compact holds to the release 3.0 DEFs.
+DFT_START_TILE := build/bdm_tile_compact
+DFT_START_TOP  := build/bdm_top_compact
+DFT_LAYERS     := METAL_BOTTOM_LAYER=Metal2 METAL_TOP_LAYER=Metal4
+DFT_CONSTRAINTS_bdm_tile := constraints/bdm_tile_dft.func.sdc constraints/bdm_tile_160.func.sdc constraints/bdm_tile.func_case.sdc
+DFT_CONSTRAINTS_bdm_top  := constraints/bdm_top_dft.func.sdc constraints/bdm_top_160.func.sdc constraints/bdm_top.func_case.sdc
+DFT_SETTINGS   := flow/grade_dft.tcl flow/grade_compact.tcl flow/grade_160lp.tcl flow/grade_160.tcl
+
+dft_missing = { echo "$(1) is missing: make GRADE=compact $(2) builds it"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Release 3.2 tile
+# ----------------------------------------------------------------------------
+# Test enables moved onto the scan_en tree, touched nets without wires
+$(DFT_TILE)/9_rewire.hash: FORCE
+	@test -s $(DFT_START_TILE)/final.odb || $(call dft_missing,$(DFT_START_TILE)/final.odb,grade-tile)
+	$(call content_hash,$(DFT_START_TILE)/final.def $(FLOW_COMMON) $(DFT_SETTINGS) flow/eco_common.tcl flow/scan_enable_eco.tcl)
+
+$(DFT_TILE)/9_rewire.odb: $(DFT_TILE)/9_rewire.hash
+	$(call dft_stage,bdm_tile,scan_enable_eco,9_rewire,START_DB=$(DFT_START_TILE)/final.odb ECO_APPLY=1)
+
+# Touched nets routed beside the held wires, spliced and read back
+$(DFT_TILE)/9_metal.hash: $(DFT_TILE)/9_rewire.odb FORCE
+	$(call content_hash,$(DFT_TILE)/9_rewire.def $(FLOW_COMMON) $(DFT_SETTINGS) flow/eco_common.tcl \
+	  flow/top_metal_route.tcl flow/top_metal_load.tcl scripts/splice_def.py)
+
+$(DFT_TILE)/9_metal.odb: $(DFT_TILE)/9_metal.hash
+	$(call dft_stage,bdm_tile,top_metal_route,9_metal_route,$(DFT_LAYERS))
+	python3 scripts/splice_def.py --base $(@D)/9_rewire.def --routed $(@D)/9_metal_scratch.def \
+	  --nets $(@D)/metal_eco_touched.txt --out $(@D)/9_metal_spliced.def
+	$(call dft_stage,bdm_tile,top_metal_load,9_metal)
+
+# Final database, netlist, parasitics and reports
+$(DFT_TILE)/8_finish.hash: $(DFT_TILE)/9_metal.odb FORCE
+	$(call content_hash,$(DFT_TILE)/9_metal.def $(FLOW_COMMON) $(DFT_SETTINGS) flow/finish.tcl $(DFT_CONSTRAINTS_bdm_tile))
+
+$(DFT_TILE)/final.odb: $(DFT_TILE)/8_finish.hash
+	$(call dft_stage,bdm_tile,finish,final,FINISH_STAGE=9_metal)
+
+$(DFT_TILE)/8_gds.hash: $(DFT_TILE)/final.odb FORCE
+	$(call content_hash,$(DFT_TILE)/final.def flow/merge_gds.py)
+
+$(DFT_TILE)/final.gds: $(DFT_TILE)/8_gds.hash
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(PYTHON) flow/merge_gds.py --def $(@D)/final.def --top bdm_tile --out $@ \
+	  --report $(@D)/reports/final_gds.rpt 2>&1 | tee $(@D)/logs/8_gds.log
+	@test -s $@
+
+# Timing views, one corner to a session, and the abstract
+$(DFT_TILE)/9_views.hash: $(DFT_TILE)/final.odb FORCE
+	$(call content_hash,$(DFT_TILE)/final.def $(FLOW_COMMON) $(DFT_SETTINGS) flow/views.tcl $(DFT_CONSTRAINTS_bdm_tile))
+
+$(DFT_TILE)/views/views.stamp: $(DFT_TILE)/9_views.hash
+	$(call dft_views)
+	@for view in bdm_tile.lef bdm_tile_slow.lib bdm_tile_typ.lib bdm_tile_fast.lib; do test -s $(@D)/$$view || exit 1; done
+	@touch $@
+
+.PHONY: dft-tile dft-top dft-plan
+dft-tile: $(DFT_TILE)/final.gds $(DFT_TILE)/views/views.stamp
+
+# ----------------------------------------------------------------------------
+# Release 3.2 top
+# ----------------------------------------------------------------------------
+DFT_TILE_VIEWS := $(DFT_TILE)/views
+DFT_TILE_LIBS  := $(DFT_TILE_VIEWS)/bdm_tile_slow.lib $(DFT_TILE_VIEWS)/bdm_tile_fast.lib
+
+$(DFT_TOP)/9_rewire.hash: FORCE
+	@test -s $(DFT_START_TOP)/final.odb || $(call dft_missing,$(DFT_START_TOP)/final.odb,grade-top)
+	$(call content_hash,$(DFT_START_TOP)/final.def $(TOP_COMMON) $(DFT_SETTINGS) flow/eco_common.tcl flow/scan_enable_eco.tcl)
+
+$(DFT_TOP)/9_rewire.odb: $(DFT_TOP)/9_rewire.hash
+	$(call dft_stage,bdm_top,scan_enable_eco,9_rewire,START_DB=$(DFT_START_TOP)/final.odb ECO_APPLY=1)
+
+$(DFT_TOP)/9_metal.hash: $(DFT_TOP)/9_rewire.odb $(DFT_TILE)/views/views.stamp FORCE
+	$(call content_hash,$(DFT_TOP)/9_rewire.def $(DFT_TILE_VIEWS)/bdm_tile.lef $(TOP_COMMON) $(DFT_SETTINGS) \
+	  flow/eco_common.tcl flow/top_metal_route.tcl flow/top_metal_load.tcl scripts/splice_def.py)
+
+$(DFT_TOP)/9_metal.odb: $(DFT_TOP)/9_metal.hash
+	$(call dft_stage,bdm_top,top_metal_route,9_metal_route,$(DFT_LAYERS))
+	python3 scripts/splice_def.py --base $(@D)/9_rewire.def --routed $(@D)/9_metal_scratch.def \
+	  --nets $(@D)/metal_eco_touched.txt --out $(@D)/9_metal_spliced.def
+	$(call dft_stage,bdm_top,top_metal_load,9_metal)
+
+$(DFT_TOP)/8_finish.hash: $(DFT_TOP)/9_metal.odb FORCE
+	$(call content_hash,$(DFT_TOP)/9_metal.def $(DFT_TILE_LIBS) $(TOP_COMMON) $(DFT_SETTINGS) flow/top_finish.tcl \
+	  $(DFT_CONSTRAINTS_bdm_top))
+
+$(DFT_TOP)/final.odb: $(DFT_TOP)/8_finish.hash
+	$(call dft_stage,bdm_top,top_finish,final,FINISH_STAGE=9_metal)
+
+$(DFT_TOP)/8_gds.hash: $(DFT_TOP)/final.odb $(DFT_TILE)/final.gds FORCE
+	$(call content_hash,$(DFT_TOP)/final.def $(DFT_TILE_VIEWS)/bdm_tile.lef $(DFT_TILE)/final.gds flow/top_merge_gds.py)
+
+$(DFT_TOP)/final.gds: $(DFT_TOP)/8_gds.hash
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(PYTHON) flow/top_merge_gds.py --def $(@D)/final.def --top bdm_top --tile-lef $(DFT_TILE_VIEWS)/bdm_tile.lef \
+	  --tile-gds $(DFT_TILE)/final.gds --out $@ --report $(@D)/reports/final_gds.rpt 2>&1 | tee $(@D)/logs/8_gds.log
+	@test -s $@
+
+dft-top: $(DFT_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+# The gates and the moves of both levels from the 3.0 databases, written
+# without any change
+DFT_PLAN := build/dft/plan
+
+dft-plan:
+	@test -s $(DFT_START_TILE)/final.odb || $(call dft_missing,$(DFT_START_TILE)/final.odb,grade-tile)
+	@test -s $(DFT_START_TOP)/final.odb || $(call dft_missing,$(DFT_START_TOP)/final.odb,grade-top)
+	@mkdir -p $(DFT_PLAN)/bdm_tile/logs $(DFT_PLAN)/bdm_top/logs
+	$(call dft_plan,bdm_tile,$(DFT_START_TILE))
+	$(call dft_plan,bdm_top,$(DFT_START_TOP))
+	cat $(DFT_PLAN)/bdm_tile/reports/scan_enable_eco.rpt $(DFT_PLAN)/bdm_top/reports/scan_enable_eco.rpt

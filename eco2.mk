@@ -85,7 +85,7 @@ $(ECO2_TOP)/9_rewire.odb: $(ECO2_TOP)/9_rewire.hash
 # The touched nets routed beside the held wires, spliced into the rewired
 # DEF and read back
 $(ECO2_TOP)/9_metal.hash: $(ECO2_TOP)/9_rewire.odb FORCE
-	$(call content_hash,$< $(TOP_COMMON) flow/top_metal_route.tcl flow/top_metal_load.tcl scripts/splice_def.py)
+	$(call content_hash,$< $(TOP_COMMON) flow/eco_common.tcl flow/top_metal_route.tcl flow/top_metal_load.tcl scripts/splice_def.py)
 
 $(ECO2_TOP)/9_metal.odb: $(ECO2_TOP)/9_metal.hash
 	$(call eco2_stage,top_metal_route,9_metal_route)

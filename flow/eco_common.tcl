@@ -110,3 +110,83 @@ proc set_route_adjustments {} {
   lassign [box_microns [$block getDieArea]] - - die_width
   set_global_routing_region_adjustment [list 0 $arm_bottom $die_width $arm_top] -layer Metal2 -adjustment 0.40
 }
+
+# ----------------------------------------------------------------------------
+# Metal-only changes
+# ----------------------------------------------------------------------------
+proc check_cells_unchanged {} {
+  global start_cells
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      error "cell $name is not in the start database"
+    }
+    lassign [dict get $start_cells $name] master x y
+    if {[[$inst getMaster] getName] ne $master || [$inst getOrigin] ne [list $x $y]} {
+      error "cell $name was resized or moved"
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $start_cells]} {
+    error "the cell count changed"
+  }
+}
+
+# Only the touched nets lose their wires; every other wire stays as routed.
+# No cell may be added, removed, resized or moved.
+proc close_rewire {touched build} {
+  set block [ord::get_db_block]
+  set touched [lsort -unique $touched]
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  check_cells_unchanged
+  set file [open $build/metal_eco_touched.txt w]
+  puts $file [join $touched \n]
+  close $file
+  write_rewire_status $build/9_rewire_status.txt
+  return $touched
+}
+
+# DEF keeps neither the core area nor FIRM nor dont_touch, so these are
+# listed for the database that is read back from the routed DEF.
+proc write_rewire_status {path} {
+  set block [ord::get_db_block]
+  set file [open $path w]
+  set core [$block getCoreArea]
+  puts $file [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} || [$inst isDoNotTouch]} {
+      puts $file [list inst [$inst getName] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      puts $file [list net [$net getName]]
+    }
+  }
+  close $file
+}
+
+proc read_rewire_status {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line kind name status protected
+    if {$kind eq "core"} {
+      set core [odb::Rect]
+      $core init {*}[lrange $line 1 4]
+      $block setCoreArea $core
+    } elseif {$kind eq "inst"} {
+      set inst [$block findInst $name]
+      $inst setPlacementStatus $status
+      $inst setDoNotTouch $protected
+    } else {
+      [$block findNet $name] setDoNotTouch 1
+    }
+  }
+  close $file
+}

@@ -59,49 +59,6 @@ foreach edit $metal_eco_edits {
   $inst setDoNotTouch $protected
   lappend touched $net_name
 }
-set touched [lsort -unique $touched]
-
-# Only the touched nets lose their wires; every other wire stays as routed.
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# No cell may be added, removed, resized or moved.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    error "cell $name is not in the start database"
-  }
-  lassign [dict get $start_cells $name] master x y
-  if {[[$inst getMaster] getName] ne $master || [$inst getOrigin] ne [list $x $y]} {
-    error "cell $name was resized or moved"
-  }
-}
-if {[llength [$block getInsts]] != [dict size $start_cells]} {
-  error "the cell count changed"
-}
-
-set file [open $build/metal_eco_touched.txt w]
-puts $file [join $touched \n]
-close $file
-# DEF keeps neither the core area nor FIRM nor dont_touch, so these are
-# listed for the database that is read back from the routed DEF.
-set file [open $build/9_rewire_status.txt w]
-set core [$block getCoreArea]
-puts $file [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {FIRM LOCKED} || [$inst isDoNotTouch]} {
-    puts $file [list inst [$inst getName] [$inst getPlacementStatus] [$inst isDoNotTouch]]
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    puts $file [list net [$net getName]]
-  }
-}
-close $file
+set touched [close_rewire $touched $build]
 puts "metal eco: [llength $metal_eco_edits] edits, [llength $touched] nets touched"
 save_stage 9_rewire

@@ -2,13 +2,15 @@
 # top_metal_route.tcl : route the touched nets beside held wires
 # ============================================================================
 
-source flow/top_common.tcl
+source [expr {$::env(LEVEL) eq "bdm_top" ? "flow/top_common.tcl" : "flow/common.tcl"}]
 
 # The router would also move neighbouring wires, so this scratch session
 # turns every held net into a special net with its own shapes, which the
 # router leaves alone. Only the touched nets' wiring leaves this session.
 read_views
-read_tile_abstract
+if {$level eq "bdm_top"} {
+  read_tile_abstract
+}
 read_def $build/9_rewire.def
 set block [ord::get_db_block]
 
