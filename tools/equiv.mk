@@ -328,3 +328,34 @@ equiv-compact-units-negative: build/lp/src.stamp build/compact/src.stamp
 	  status=$$?; if [ $$status -ne 1 ] || ! grep -q '^bdm_tile_registers  *differs ' $(EQUIV_CP_NEGATIVE_DIR)/run/report.txt; then \
 	    echo "altered tile registers: exit $$status where the check must report a difference (1)"; exit 1; fi; \
 	  echo "altered tile registers: difference found, as it must be"
+
+# ----------------------------------------------------------------------------
+# Release 3.2 tile against the RTL with and without its patch
+# ----------------------------------------------------------------------------
+# The ECO netlist is compared in functional mode, scan_en at 0 and
+# test_mode free. Against the patched RTL it must be equal; against the 3.0
+# RTL it must differ (exit 1), since there a gate's enable is forced high
+# while test_mode is.
+EQUIV_DFT_DIR := $(EQUIV_DIR)/bdm_tile_dft
+
+# equiv_dft FOLDER HINTS SOURCES: reference and job, and the ECO's netlist
+define equiv_dft
+	@test -s $(DFT_TILE)/final.odb || { echo "$(DFT_TILE)/final.odb is missing: make dft-tile builds it"; exit 1; }
+	$(call equiv_inputs,bdm_tile,$(1),$(2),$(3))
+	LEVEL=bdm_tile BUILD_DIR=$(DFT_TILE) STAGE=final NETLIST=$(1)/final.v \
+	  $(PNR) -exit -no_init -no_splash -threads $(EQUIV_THREADS) -log $(1)/write_netlist.log flow/write_netlist.tcl > /dev/null
+	python3 tools/netlist_edit.py $(1)/final.v $(1)/in/net.v --remove-port scan_out
+endef
+
+.PHONY: equiv-dft-tile equiv-dft-tile-negative
+
+equiv-dft-tile: build/dft/src.stamp build/bdm_tile_dft/1_synth.v
+	$(call equiv_dft,$(EQUIV_DFT_DIR),$(DFT_TILE),$(RTL_bdm_tile_dft))
+	$(call equiv_run,$(EQUIV_DFT_DIR))
+
+equiv-dft-tile-negative: build/compact/src.stamp
+	@test -d $(DFT_START_TILE)/1_synth_stages || { echo "$(DFT_START_TILE) has no synthesis stages: make GRADE=compact synth-grade"; exit 1; }
+	$(call equiv_dft,$(EQUIV_DFT_DIR)_negative,$(DFT_START_TILE),$(RTL_bdm_tile_cp))
+	cd "$$(realpath $(EQUIV_DFT_DIR)_negative)" || exit 1; $(EQUIV) --config job.yaml; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "3.2 tile against the 3.0 RTL: eqcheck exit $$status where the difference must give 1"; exit 1; fi; \
+	  echo "3.2 tile against the 3.0 RTL: difference found, as it must be"

@@ -109,6 +109,13 @@ endef
 dft_plan = LEVEL=$(1) BUILD_DIR=$(DFT_PLAN)/$(1) START_DB=$(2)/final.odb \
   $(PNR) -exit -no_init -no_splash -threads 4 -log $(DFT_PLAN)/$(1)/logs/plan.log flow/scan_enable_eco.tcl > /dev/null
 
+# dft_netlist BUILD: a stage database of a release 3.2 level as Verilog
+define dft_netlist
+	@mkdir -p $(@D)
+	BUILD_DIR=$(1) STAGE=$* NETLIST=$@ $(PNR) -exit -no_init -no_splash -threads 1 -log $(@:.v=.log) flow/write_netlist.tcl > /dev/null
+	@test -s $@
+endef
+
 # ----------------------------------------------------------------------------
 # Speed grades
 # ----------------------------------------------------------------------------
