@@ -177,3 +177,101 @@ dft-plan:
 	$(call dft_plan,bdm_tile,$(DFT_START_TILE))
 	$(call dft_plan,bdm_top,$(DFT_START_TOP))
 	cat $(DFT_PLAN)/bdm_tile/reports/scan_enable_eco.rpt $(DFT_PLAN)/bdm_top/reports/scan_enable_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Checks of release 3.2
+# ----------------------------------------------------------------------------
+# The checks of 3.0 on the 3.2 layouts and RTL. The chains are those of
+# 3.0, since the ECO moved no register. Layouts and patched sources are
+# read as they stand and never made from here.
+.PHONY: scan-sim-dft reset-x-dft check-targets-dft antenna-strict-dft flat-timing-dft spare-table-dft \
+        mask-list-dft handoff-dft
+
+DFT_SIGNOFF_TILE := build/signoff/bdm_tile_dft
+DFT_SIGNOFF_TOP  := build/signoff/bdm_top_dft
+DFT_TILE_NETLIST := $(CHECKS_DIR)/netlists/bdm_tile_dft/final.v
+DFT_TOP_NETLIST  := $(CHECKS_DIR)/netlists/bdm_top_dft/final.v
+DFT_TABLES       := 3_2
+
+$(CHECKS_DIR)/netlists/bdm_tile_dft/%.v: FORCE
+	@test -s $(DFT_TILE)/$*.odb || { echo "$(DFT_TILE)/$*.odb is missing: make dft-tile builds it"; exit 1; }
+	$(call dft_netlist,$(DFT_TILE))
+
+$(CHECKS_DIR)/netlists/bdm_top_dft/%.v: FORCE
+	@test -s $(DFT_TOP)/$*.odb || { echo "$(DFT_TOP)/$*.odb is missing: make dft-top builds it"; exit 1; }
+	$(call dft_netlist,$(DFT_TOP))
+
+scan-sim-dft: $(DFT_TOP_NETLIST) $(DFT_TILE_NETLIST)
+	python3 scripts/scan_shift.py bdm_top --netlist $(DFT_TOP_NETLIST) --tile-netlist $(DFT_TILE_NETLIST) \
+	  --report $(DFT_START_TOP)/reports/scan_chains.rpt --tile-report $(DFT_START_TILE)/reports/scan_chains.rpt \
+	  --out $(CHECKS_DIR)/scan_top_dft --simulator '$(SCAN_SIMULATOR)' --spares 'spare_*'
+
+reset-x-dft: $(DFT_TOP_NETLIST) $(DFT_TILE_NETLIST)
+	@test -f build/dft/src.stamp || { echo "build/dft/src is missing: make dft-src builds it"; exit 1; }
+	python3 tests/reset_x/run_reset_x.py rtl --design-file designs/bdm_top_dft.json \
+	  --out $(CHECKS_DIR)/reset_x_dft --simulator '$(RESET_X_SIMULATOR)'
+	python3 tests/reset_x/run_reset_x.py top-netlist --netlist $(DFT_TOP_NETLIST) --tile-netlist $(DFT_TILE_NETLIST) \
+	  --out $(CHECKS_DIR)/reset_x_top_dft --simulator '$(SCAN_SIMULATOR)'
+
+check-targets-dft:
+	GRADE_SETTINGS=flow/grade_dft.tcl python3 scripts/check_targets.py --grade dft \
+	  --tile-def $(DFT_TILE)/final.def --tile-floorplan-def $(DFT_START_TILE)/3_scan.def \
+	  --tile-database $(DFT_TILE)/final.odb --tile-lef $(DFT_TILE_VIEWS)/bdm_tile.lef \
+	  --tile-view $(DFT_TILE_VIEWS)/bdm_tile_slow.lib \
+	  --top-def $(DFT_TOP)/final.def --top-database $(DFT_TOP)/final.odb \
+	  --tile-signoff $(DFT_SIGNOFF_TILE)/report.json --top-signoff $(DFT_SIGNOFF_TOP)/report.json \
+	  --out $(CHECKS_DIR)/targets_dft --timer '$(TARGETS_TIMER)'
+
+antenna-strict-dft:
+	@test -s $(DFT_TOP)/final.gds || { echo "$(DFT_TOP)/final.gds is missing: make dft-top builds it"; exit 1; }
+	scripts/antenna_strict.sh $(DFT_TOP)/final.gds bdm_top $(CHECKS_DIR)/antenna_top_dft
+
+# Functional sessions hold test_mode at 0 as the sign-off does; the shift
+# sessions read the 3.2 constraints, in which scan_en is free.
+DFT_FLAT_DIR := build/flat_dft
+
+flat-timing-dft:
+	FLAT_GRADE=dft $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(DFT_FLAT_DIR) \
+	  FLAT_CASE_SDC=constraints/bdm_top.func_case.sdc \
+	  FLAT_TILE_RUN=$(DFT_SIGNOFF_TILE) FLAT_TOP_RUN=$(DFT_SIGNOFF_TOP) FLAT_BUDGETS=signoff/bdm_tile_dft.toml \
+	  FLAT_JUDGE='python3 scripts/flat_report.py --flat-dir $(DFT_FLAT_DIR) --top-def $(DFT_SIGNOFF_TOP)/layout/final.def --period func=6.25'
+
+# ----------------------------------------------------------------------------
+# Spares and masks of the change
+# ----------------------------------------------------------------------------
+DFT_SPARES := doc/tables/spares_$(DFT_TABLES).csv
+DFT_REACH  := doc/tables/spare_reach_$(DFT_TABLES).csv
+DFT_MASKS  := doc/tables/masks_$(DFT_TABLES).csv
+
+spare-table-dft:
+	@test -s $(DFT_TOP)/final.def || { echo "$(DFT_TOP)/final.def is missing: make dft-top builds it"; exit 1; }
+	@mkdir -p $(dir $(DFT_SPARES))
+	rm -f $(DFT_SPARES) $(DFT_REACH)
+	$(PYTHON) scripts/spare_table.py --level bdm_tile=$(DFT_TILE)/final.def --level bdm_top=$(DFT_TOP)/final.def \
+	  --used bdm_tile=$(DFT_TILE)/spares_used.txt --used bdm_top=$(DFT_TOP)/spares_used.txt \
+	  --flop-clock clk --out $(DFT_SPARES) --reach-out $(DFT_REACH)
+
+# Every mask layer whose shapes differ between the 3.0 and 3.2 GDS, by
+# level; the top's table counts the tiles' changes too.
+mask-list-dft:
+	@test -s $(DFT_TOP)/final.gds || { echo "$(DFT_TOP)/final.gds is missing: make dft-top builds it"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/masks_dft
+	$(PYTHON) scripts/gds_layer_diff.py --old $(DFT_START_TILE)/final.gds --new $(DFT_TILE)/final.gds --top bdm_tile \
+	  --layer-names $(ECO2_LAYER_NAMES) --out $(CHECKS_DIR)/masks_dft/bdm_tile.csv
+	$(PYTHON) scripts/gds_layer_diff.py --old $(DFT_START_TOP)/final.gds --new $(DFT_TOP)/final.gds --top bdm_top \
+	  --layer-names $(ECO2_LAYER_NAMES) --out $(CHECKS_DIR)/masks_dft/bdm_top.csv
+	{ echo "# Generated by make mask-list-dft (scripts/gds_layer_diff.py); do not edit."; \
+	  for level in bdm_tile bdm_top; do sed -e '/^#/d' -e "s/^/$$level,/" $(CHECKS_DIR)/masks_dft/$$level.csv; done; } > $(DFT_MASKS)
+	cat $(DFT_MASKS)
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 3.2
+# ----------------------------------------------------------------------------
+DFT_HANDOFF := build/handoff_dft
+
+handoff-dft:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(DFT_HANDOFF) \
+	  HANDOFF_TILE_RUN=$(DFT_SIGNOFF_TILE) HANDOFF_TOP_RUN=$(DFT_SIGNOFF_TOP) \
+	  HANDOFF_BUILD_bdm_tile=$(DFT_TILE) HANDOFF_BUILD_bdm_top=$(DFT_TOP) HANDOFF_BUDGETS=signoff/bdm_tile_dft.toml \
+	  HANDOFF_GRADE=dft HANDOFF_SDC_GRADE=dft HANDOFF_SETTINGS='$(DFT_SETTINGS)' HANDOFF_PERIODS=func=6.25 \
+	  HANDOFF_PIN_DOC=doc/tables/bdm_tile_pins_$(DFT_TABLES).csv FLAT_CASE_SDC=constraints/bdm_top.func_case.sdc

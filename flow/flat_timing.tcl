@@ -10,12 +10,12 @@ set tile_run $::env(FLAT_TILE_RUN)
 set top_run  $::env(FLAT_TOP_RUN)
 
 # A speed grade (FLAT_GRADE) has functional constraints of its own and
-# shares those of shift mode with the releases.
+# shares those of shift mode with the releases, unless it has its own.
 set flat_grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
 if {[info exists ::env(FLAT_SDC)]} {
   set sdc $::env(FLAT_SDC)
-} elseif {$flat_grade ne "" && $mode eq "func"} {
-  set sdc constraints/bdm_top_$flat_grade.func.sdc
+} elseif {$flat_grade ne "" && ($mode eq "func" || [file exists constraints/bdm_top_$flat_grade.$mode.sdc])} {
+  set sdc constraints/bdm_top_$flat_grade.$mode.sdc
 } else {
   set sdc constraints/bdm_top.$mode.sdc
 }

@@ -10,6 +10,7 @@ fail, a missing or incomplete session, or a line it can't read.
 """
 
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -43,7 +44,8 @@ class Judge:
 # Inputs
 # ----------------------------------------------------------------------------
 def port_budgets(path, modes, judge):
-    """{mode: {"input": (min, max), "output": (min, max)}} from the first '*' entry of each mode."""
+    """{mode: {"input": (min, max), "output": (min, max), "ports": [(pattern, entry)]}} from the '*' entry of
+    each mode, with the named entries ahead of it, which bind their ports first."""
     if not path.is_file():
         judge.fail(f"missing input: {path}")
         return {}
@@ -51,12 +53,16 @@ def port_budgets(path, modes, judge):
         entries = tomllib.load(handle).get("timing", {}).get("port", [])
     budgets = {}
     for mode in modes:
+        named = []
         for entry in entries:
-            if entry.get("name") != "*" or mode not in entry.get("modes", [mode]):
+            if mode not in entry.get("modes", [mode]):
+                continue
+            if entry.get("name") != "*":
+                named.append((entry["name"], entry))
                 continue
             if "input_ns" not in entry or "output_ns" not in entry:
                 continue
-            budgets[mode] = {"input": tuple(entry["input_ns"]), "output": tuple(entry["output_ns"])}
+            budgets[mode] = {"input": tuple(entry["input_ns"]), "output": tuple(entry["output_ns"]), "ports": named}
             break
         if mode not in budgets:
             judge.fail(f"{path}: no port budget for mode {mode}")
@@ -145,8 +151,17 @@ def worst_rows(rows):
     return worst
 
 
+def limits(row, budget):
+    """(min, max) of the row's port: its first named entry with that direction, else the '*' entry."""
+    key = f"{row['direction']}_ns"
+    for pattern, entry in budget.get("ports", []):
+        if key in entry and fnmatch.fnmatchcase(row["port"], pattern):
+            return tuple(entry[key])
+    return budget[row["direction"]]
+
+
 def margin(row, budget):
-    low, high = budget[row["direction"]]
+    low, high = limits(row, budget)
     return high - row["outside"] if row["check"] == "setup" else row["outside"] - low
 
 
@@ -293,6 +308,10 @@ def main():
         judge.say(f"   Budget: inputs {budget['input'][0]} to {budget['input'][1]}, "
                   f"outputs {budget['output'][0]} to {budget['output'][1]}, from the mean clock arrival "
                   f"at the tile's registers; the worst of {', '.join(mode_sessions)}.")
+        for pattern, entry in budget["ports"]:
+            shares = ", ".join(f"{key[:-3]}s {entry[key][0]} to {entry[key][1]}"
+                               for key in ("input_ns", "output_ns") if key in entry)
+            judge.say(f"   {pattern}: {shares}. Margins count from these.")
         judge.say()
         judge.say(f"   {'instance':9} {'place':5} {'in setup':>9} {'in hold':>9} {'out setup':>9} {'out hold':>9}  worst port")
         for instance in sorted(placements):
@@ -336,7 +355,7 @@ def main():
         # Faults and ports with no path
         for key, row in sorted(worst.items()):
             if margin(row, budget) < 0:
-                low, high = budget[row["direction"]]
+                low, high = limits(row, budget)
                 limit = high if row["check"] == "setup" else low
                 judge.fail(f"{row['session']}: {key[0]}/{key[1]} {row['check']} outside share "
                            f"{row['outside']:.3f} ns against {limit} ns")
