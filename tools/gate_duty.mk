@@ -85,3 +85,15 @@ gate-duty-compact-negative:
 	  if grep '^problem:' $(GATE_DUTY_COMPACT_NEGATIVE)/check.log | grep -vF '$(GATE_DUTY_OPEN_LATCH) above its limit'; then \
 	    echo "open latch gate: the check failed on more than $(GATE_DUTY_OPEN_LATCH)"; exit 1; fi; \
 	  echo "open latch gate: failed on $(GATE_DUTY_OPEN_LATCH), as it must"
+
+# ----------------------------------------------------------------------------
+# Release 3.2
+# ----------------------------------------------------------------------------
+# The 3.2 RTL in place of 3.0's, with the limits of 3.0: the patch moves
+# only the test enables, which stay low on the workload.
+.PHONY: gate-duty-dft
+GATE_DUTY_DFT_DIR := build/checks/gate_duty_dft
+
+gate-duty-dft:
+	@test -f build/dft/src.stamp || { echo "GATE DUTY FAIL: build/dft/src is missing, make dft-src builds it"; exit 1; }
+	$(gate_duty) --release 3.0 --sources build/dft/src --out $(GATE_DUTY_DFT_DIR)
