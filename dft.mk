@@ -243,12 +243,14 @@ DFT_SPARES := doc/tables/spares_$(DFT_TABLES).csv
 DFT_REACH  := doc/tables/spare_reach_$(DFT_TABLES).csv
 DFT_MASKS  := doc/tables/masks_$(DFT_TABLES).csv
 
+# A level whose change used no spare has an empty list and no --used.
 spare-table-dft:
 	@test -s $(DFT_TOP)/final.def || { echo "$(DFT_TOP)/final.def is missing: make dft-top builds it"; exit 1; }
 	@mkdir -p $(dir $(DFT_SPARES))
 	rm -f $(DFT_SPARES) $(DFT_REACH)
 	$(PYTHON) scripts/spare_table.py --level bdm_tile=$(DFT_TILE)/final.def --level bdm_top=$(DFT_TOP)/final.def \
-	  --used bdm_tile=$(DFT_TILE)/spares_used.txt --used bdm_top=$(DFT_TOP)/spares_used.txt \
+	  $$(for level in bdm_tile bdm_top; do list=build/$${level}_dft/spares_used.txt; \
+	     grep -q . $$list && echo --used $$level=$$list; done) \
 	  --flop-clock clk --out $(DFT_SPARES) --reach-out $(DFT_REACH)
 
 # Every mask layer whose shapes differ between the 3.0 and 3.2 GDS, by
@@ -275,3 +277,50 @@ handoff-dft:
 	  HANDOFF_BUILD_bdm_tile=$(DFT_TILE) HANDOFF_BUILD_bdm_top=$(DFT_TOP) HANDOFF_BUDGETS=signoff/bdm_tile_dft.toml \
 	  HANDOFF_GRADE=dft HANDOFF_SDC_GRADE=dft HANDOFF_SETTINGS='$(DFT_SETTINGS)' HANDOFF_PERIODS=func=6.25 \
 	  HANDOFF_PIN_DOC=doc/tables/bdm_tile_pins_$(DFT_TABLES).csv FLAT_CASE_SDC=constraints/bdm_top.func_case.sdc
+
+# ----------------------------------------------------------------------------
+# Tile views against 3.0
+# ----------------------------------------------------------------------------
+# Every pin figure of the 3.2 tile's timing views that moved from 3.0, with
+# the test controls always listed
+.PHONY: view-compare-dft
+DFT_VIEW_COMPARE := $(CHECKS_DIR)/views_dft
+
+view-compare-dft:
+	@mkdir -p $(DFT_VIEW_COMPARE)
+	for corner in slow typ fast; do \
+	  python3 scripts/view_compare.py --old $(DFT_START_TILE)/views/bdm_tile_$$corner.lib \
+	    --new $(DFT_TILE_VIEWS)/bdm_tile_$$corner.lib --pin scan_en --pin test_mode \
+	    > $(DFT_VIEW_COMPARE)/$$corner.rpt || exit 1; \
+	  grep -E '^(pin|scan_en|test_mode) |pins differ' $(DFT_VIEW_COMPARE)/$$corner.rpt; \
+	  paste -d ' ' $(DFT_START_TILE)/views/bdm_tile_$${corner}_port_registers.txt $(DFT_TILE_VIEWS)/bdm_tile_$${corner}_port_registers.txt \
+	    | awk -v corner=$$corner '{ printf "%s: mean port register clock %.4f -> %.4f ns\n", corner, $$1, $$3 }'; \
+	done
+
+# ----------------------------------------------------------------------------
+# Held wires
+# ----------------------------------------------------------------------------
+# Every net that the ECO did not touch keeps its 3.0 routing, and so do
+# the supply nets. The negative case moves one held wire by a track in a
+# copy of the 3.2 tile's DEF, which must fail.
+.PHONY: held-wires-dft held-wires-dft-negative
+DFT_HELD_NEGATIVE := $(CHECKS_DIR)/held_wires_negative
+
+held-wires-dft:
+	python3 scripts/held_wires.py --old $(DFT_START_TILE)/final.def --new $(DFT_TILE)/final.def \
+	  --touched $(DFT_TILE)/metal_eco_touched.txt
+	python3 scripts/held_wires.py --old $(DFT_START_TOP)/final.def --new $(DFT_TOP)/final.def \
+	  --touched $(DFT_TOP)/metal_eco_touched.txt
+
+held-wires-dft-negative:
+	@mkdir -p $(DFT_HELD_NEGATIVE)
+	awk '/^NETS /{ nets = 1 } nets && !done && /ROUTED Metal2 \( [0-9]+ [0-9]+ \)/ { \
+	       match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	       sub(/\( [0-9]+ /, "( " x + 480 " "); done = 1 } { print }' \
+	  $(DFT_TILE)/final.def > $(DFT_HELD_NEGATIVE)/final.def
+	@test "$$(diff $(DFT_TILE)/final.def $(DFT_HELD_NEGATIVE)/final.def | grep -c '^>')" = 1 || \
+	  { echo "held wires negative: the copy does not differ in exactly one line"; exit 1; }
+	python3 scripts/held_wires.py --old $(DFT_START_TILE)/final.def --new $(DFT_HELD_NEGATIVE)/final.def \
+	  --touched $(DFT_TILE)/metal_eco_touched.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "held wires negative: exit $$status where a moved wire must give 1"; exit 1; fi; \
+	  echo "held wires negative: failed, as it must"

@@ -196,17 +196,21 @@ if {[test_only [$block findNet test_mode]]} {
   error "test_mode reaches test enables alone, so the port itself would move"
 }
 
-# Gates below each moved pin
+# Gates below each moved pin, by kind
 proc gates_below {iterm} {
-  global test_pins
+  global test_pins gate_kind
   if {[dict exists $test_pins [pin_name $iterm]]} {
-    return 1
+    return [list [dict get $gate_kind [[dict get $test_pins [pin_name $iterm]] getName]]]
   }
-  set count 0
+  set kinds {}
   foreach load [loads [output_net [$iterm getInst]]] {
-    incr count [gates_below $load]
+    lappend kinds {*}[gates_below $load]
   }
-  return $count
+  return $kinds
+}
+
+proc kind_counts {kinds} {
+  format "%d/%d" [llength [lsearch -all $kinds register]] [llength [lsearch -all $kinds "latch write"]]
 }
 
 # ----------------------------------------------------------------------------
@@ -264,7 +268,7 @@ foreach move [lsort -command {apply {{a b} {string compare [pin_name [lindex $a 
   lassign [nearest_scan_net $iterm $polarity] target distance
   if {$target ne ""} {
     dict incr fanout $target
-    lappend edits [list [pin_name $iterm] $old $target [format %.1f $distance] [gates_below $iterm] ""]
+    lappend edits [list [pin_name $iterm] $old $target [format %.1f $distance] [kind_counts [gates_below $iterm]] ""]
     continue
   }
   set spare [nearest_spare_inverter $iterm]
@@ -278,11 +282,11 @@ foreach move [lsort -command {apply {{a b} {string compare [pin_name [lindex $a 
   lappend used_spares [$spare getName]
   dict incr fanout $target
   set spare_net "scan_enable_[$spare getName]"
-  lappend edits [list [pin_name [input_iterm $spare]] [[[input_iterm $spare] getNet] getName] $target [format %.1f $distance] 0 spare]
-  lappend edits [list [pin_name [output_iterm $spare]] "" $spare_net 0 0 spare]
+  lappend edits [list [pin_name [input_iterm $spare]] [[[input_iterm $spare] getNet] getName] $target [format %.1f $distance] - spare]
+  lappend edits [list [pin_name [output_iterm $spare]] "" $spare_net 0 - spare]
   lassign [location $iterm] x y
   lassign [location [output_iterm $spare]] sx sy
-  lappend edits [list [pin_name $iterm] $old $spare_net [format %.1f [expr {abs($sx - $x) + abs($sy - $y)}]] [gates_below $iterm] ""]
+  lappend edits [list [pin_name $iterm] $old $spare_net [format %.1f [expr {abs($sx - $x) + abs($sy - $y)}]] [kind_counts [gates_below $iterm]] ""]
 }
 
 # ----------------------------------------------------------------------------
@@ -306,10 +310,10 @@ foreach kind {register "latch write"} {
 }
 puts $file ""
 puts $file "Moved pins ([llength $edits])"
-puts $file [format "  %-48s %-28s %-28s %9s %6s" pin "from net" "to net" "um" gates]
+puts $file [format "  %-48s %-28s %-28s %9s %14s" pin "from net" "to net" "um" "register/latch"]
 foreach edit $edits {
   lassign $edit pin old new distance count note
-  puts $file [format "  %-48s %-28s %-28s %9s %6d %s" $pin $old $new $distance $count $note]
+  puts $file [format "  %-48s %-28s %-28s %9s %14s %s" $pin $old $new $distance $count $note]
 }
 puts $file ""
 puts $file "Scan enable nets that take new loads"

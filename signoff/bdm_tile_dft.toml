@@ -4,6 +4,7 @@ design  = "designs/bdm_tile_dft.json"
 [frozen]
 start  = "build/bdm_tile_compact/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 3.2 changes the 3.0 tile in metal alone: test enable pins and one spare inverter rewired"
 
 [files]

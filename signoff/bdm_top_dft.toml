@@ -9,6 +9,7 @@ related_clocks = [["clk", "aclk"]]
 [frozen]
 start  = "build/bdm_top_compact/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 3.2 changes the 3.0 top in metal alone: test enable pins rewired, with the 3.2 tile in all four placements"
 
 [files]
