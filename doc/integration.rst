@@ -322,11 +322,11 @@ south channel. The scan outputs are tied low in the RTL and carry the
 chains only in the layout, so a simulation of the RTL sees 0 at
 ``scan_out``.
 
-6.1 Clock gates under scan
---------------------------
+6.1 Clock gates under scan, releases 1.0 to 3.0
+-----------------------------------------------
 
-Every clock gate takes ``test_mode`` as its test enable: the tile's gates
-of every release (in its accumulator, register, record reader and finish
+In releases 1.0 to 3.0 every clock gate takes ``test_mode`` as its test
+enable: the tile's gates of every release (in its accumulator, register, record reader and finish
 units), the gates that release 2.1 added in the tile and at the top, and
 the latch write gates of 3.0. A test program holds ``test_mode`` high
 through shift and capture alike, so every gate is open in every capture
@@ -337,10 +337,10 @@ tile's latch arrays either, whose 2,048 latches are on no chain. This is
 a limitation of every release, and most of all of 2.1 and 3.0, which gate
 most registers. The usual practice drives a gate's test enable from the
 scan enable, so that the gates are forced open only while the chains
-shift and the functional enables act in capture. No release does so, and
-3.1 changes nothing in them.
+shift and the functional enables act in capture. No release up to 3.0
+does so, and 3.1 changes nothing in them. Release 3.2 does (section 6.2).
 
-A chip-level test program for any release must add, beside the scan
+A chip-level test program for releases 1.0 to 3.0 must add, beside the scan
 patterns, functional patterns run with ``test_mode`` at 0 after a reset,
 which
 

@@ -431,3 +431,37 @@ first access after the reset       performed normally and answered OKAY
 =================================  ====================================================
 
 The master must hold every VALID low while ``aresetn`` is low, as AXI requires.
+
+
+7 Test Ports
+============
+
+``test_mode`` and ``scan_en`` are static in functional mode, where both must
+be held at 0. In every release ``test_mode`` = 1 makes the core reset, the
+reset of every tile and the AXI reset the ``rst_n`` and ``aresetn`` pins
+themselves, and ``scan_en`` = 1 makes every scan flop load its scan input.
+Release 3.2 changes which of the two opens the clock gates. Each port's
+role is given in the following table.
+
+=========  ============================================  ==========================================
+Port       Releases 1.0 to 3.0                           Release 3.2
+=========  ============================================  ==========================================
+test_mode  resets from the pins, and every clock gate    resets from the pins
+           and latch write gate held open
+scan_en    scan shift enable                             scan shift enable, and every clock gate
+                                                         and latch write gate held open
+=========  ============================================  ==========================================
+
+A test program holds ``test_mode`` at 1 through shift and capture. In
+3.2 the gates are therefore open while the chains shift and follow their
+functional enables in capture, and the patterns reach each gate's enable.
+With ``scan_en`` and ``test_mode`` at 0 every port of 3.2 behaves as in 3.0
+in every cycle. With ``test_mode`` at 1 and ``scan_en`` at 0 it does not:
+in 3.0 every gate is open then, so that, for example, a write to SETTLE
+with all byte strobes also loads DWELL through the register file's open
+gate, which 3.2 does not.
+
+In shift mode of 3.2, ``scan_en`` must change within 8.0 ns after a rising
+edge of ``clk`` at the top's pin, and at most 12.0 ns after it at a tile's
+pin, because the latch write gates take it before the falling edge. The
+test clock format is given in the Integration Notes, section 6.2.

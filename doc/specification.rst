@@ -2144,30 +2144,34 @@ serves a pin of inverted polarity for which the tree has no net.
 16.2 New loads on the scan enable trees
 ---------------------------------------
 
-The tile's ``scan_en`` tree is a full tree of fanout 8 from a
-``buf_16`` root. Only the root's net and eight leaf nets have a free
-place, so the tile needs two moves. The repeater that feeds 56 gates
-takes ``test_mode`` inverted, and the tree has no inverted net, so the
-spare inverter ``spare_c20_inv_0`` of the cluster nearest the root is
-rewired to invert the root's net for it.
+The tile's ``test_mode`` tree has two branches that feed test enables
+alone, so the tile needs two moves. The tile's ``scan_en`` tree is a tree
+of fanout 8 from a ``buf_16`` root with five loads, and only the root's
+net and eight nets below it have a free place. The nearest of them for
+both branches is the root's net. The repeater ``rebuffer13516`` takes
+``test_mode`` inverted, and the ``scan_en`` tree has no inverted net, so
+the spare inverter ``spare_c20_inv_0`` of the cluster nearest the root is
+rewired to invert the root's net for it. The following table gives the
+moves, from the ECO's report of run dft_eco_01. Each moved repeater
+carries gates of both kinds.
 
-=====================  ==============================  ===================  =====  ======
-Moved pin              From net (test_mode tree)       To net               Gates  Fanout
-=====================  ==============================  ===================  =====  ======
-``_1811_/A``           ``net13500``                    root (``buf_16``)    41     5 to 7
-``spare_c20_inv_0/A``  tie net of its cluster          root (``buf_16``)    --     (same)
-``rebuffer13516/A``    ``net13498`` (inverted)         ``spare_c20_inv_0``  56     0 to 1
-=====================  ==============================  ===================  =====  ======
+=====================  ==========================  ===================  =====  ==============  ======
+Moved pin              From net (test_mode tree)   To net               um     Register/latch  Fanout
+=====================  ==========================  ===================  =====  ==============  ======
+``_1811_/A``           ``net13500``                root (``buf_16``)    186.4  9 / 32          5 to 7
+``spare_c20_inv_0/A``  tie net of its cluster      root (``buf_16``)    118.5  --              (same)
+``rebuffer13516/A``    ``net13498`` (inverted)     ``spare_c20_inv_0``  102.2  32 / 24         0 to 1
+=====================  ==========================  ===================  =====  ==============  ======
 
 The top's tree has room on most nets, so each of its 18 moves finds a
 net of the right polarity within 54 um and no spare is used. Eight
 repeaters carry 59 gates and ten gates move alone, onto 16 nets whose
 fanout rises by one or two to at most 8. The drivers are ``buf_1`` to
 ``buf_2`` and ``inv_1`` to ``inv_2``, whose limit of 0.3 pF is far above
-eight pins of about 2 fF and a few tens of microns of wire. The
-routed database's electrical report and the sign-off's electrical check
-confirm it. The moves and nets of both levels are listed in each level's
-``reports/scan_enable_eco.rpt``.
+eight pins of at most 4.4 fF (a scan flop's scan enable) and a few tens
+of microns of wire. The routed database's electrical report and the
+sign-off's electrical check confirm it. The moves and nets of both
+levels are listed in each level's ``reports/scan_enable_eco.rpt``.
 
 16.3 Test clock format
 ----------------------
@@ -2196,13 +2200,12 @@ A capture then runs as follows:
 5. ``scan_en`` rises within 8 ns after the capture edge, and the chains
    are unloaded.
 
-One capture pulse therefore tests the enable of every gate of both kinds,
-including the word selection of the latch arrays. A test program that
-lets ``scan_en`` fall while ``clk`` is low, after the falling edge of the
-last shift cycle, leaves every latch write gate open for one more low
-phase. Every word is then written again and the word selection acts only
+The enable of every gate of both kinds therefore acts at the first capture
+edge. A test program that lets ``scan_en`` fall while ``clk`` is low,
+after the falling edge that follows the last shift edge, leaves every
+latch write gate open for one more low phase. Every word is then written again and the word selection acts only
 from the second capture pulse, so such a program needs two capture pulses
-for a fault in the word selection. The Integration Notes, section 6.1,
+for a fault in the word selection. The Integration Notes, section 6.2,
 give the test program this timing.
 
 16.4 What a capture tests
@@ -2242,15 +2245,39 @@ every test enable and scan multiplexer would be checked in neither. With
 ``scan_en`` gets its own outside share in shift mode at both levels, in
 the 3.2 constraints and configurations alone. At the top it keeps the
 8 ns of every scan port. At the tile the share must hold the top's 8 ns
-and the top's distribution to each tile, which the routed 3.0 top gives
-as 1.31 ns to 1.46 ns at the slow corner from the port to the four tiles'
-``scan_en`` pins. The tile's share is 12 ns, which leaves 2.5 ns of that
-margin, and it replaces 3.0's 24 ns for this one pin. A latch write gate
-takes ``scan_en`` at the falling edge, so the fall through the tile must
-reach it within 20 - 12 - 0.22 = 7.78 ns. The tile's path passes the
-root buffer, the spare inverter and three repeaters, about 2 ns at the slow
-corner. Flat timing of both netlists shows the whole path in all four
-placements.
+and the top's distribution to each tile. In 3.0 the flat port share of
+``scan_en`` at ``u_tile1`` was 3.553 ns against the top's 1.459 ns in
+functional mode (run signoff_clean_09), about 2.1 ns of distribution, so
+the share seen at a tile comes to about 10.1 ns. The tile's share is
+12 ns, which leaves about 1.9 ns of margin. In 3.0 ``scan_en`` had no
+outside share in shift mode, since it was held at 1, and would otherwise
+have taken the 24 ns of every other port. The sign-off binds the first
+entry that names a port, so the tile's ``scan_en`` entry stands ahead of
+the ``*`` entry of shift mode.
+
+A latch write gate takes ``scan_en`` at the falling edge. In the 3.0 tile
+the write gates' clock pins switch 0.65 ns to 0.91 ns after the clock
+source's falling edge, about 0.3 ns to 0.5 ns ahead of the mean
+register arrival from which the share counts, and the gate's test enable
+setup is 0.1 ns to 0.3 ns. The fall through the tile must therefore
+reach a write gate within about 20 - 12 - 0.22 - 0.5 - 0.3 = 7.0 ns. The
+tile's path passes the root buffer, the spare inverter and three
+repeaters, or for the reader's gates the root buffer and three repeaters.
+
+Hold on the new paths is met by construction. With the minimum outside
+time of 0 ns, ``scan_en`` can change just after a shift edge. A register
+gate's clock pin switches 0.62 ns to 0.85 ns after the source, ahead of
+the 1.18 ns mean from which that 0 ns counts, so its latch has closed
+before the new value arrives, and a latch write gate takes the value only
+at the falling edge. Shift-mode hold at both levels and in flat timing
+checks it.
+
+The tile's timing view is written in functional mode, where ``scan_en``
+is held, so the view has no arc at its ``scan_en`` pin. The top's
+sign-off therefore cannot time ``scan_en`` into the tiles. Flat timing of
+both netlists in shift mode, across all four placements, is the only
+check of the whole path from the top's pin to each latch write gate, and
+its judge holds the share at each tile's ``scan_en`` pin to 12 ns.
 
 16.6 Change method
 ------------------
@@ -2259,11 +2286,15 @@ Both ECOs run as scripted stages on the routed 3.0 databases. The stage
 finds the gates by master, traces both trees and rewires the pins of
 section 16.2. It adds, removes, resizes and moves no cell, so the sign-off
 holds the base layers, placement, clock tree, pins, pin order and outline
-to the 3.0 DEF (a ``[frozen]`` table). Only the nets whose pins change
-lose their wires, and they are routed again on Metal2 to Metal4 in a
-session that holds every other wire as it stands. Each level's database,
-netlist, parasitics and GDS are then written again, and the tile's views
-one corner to a session. The tile's pins and abstract stay those of 3.0.
+to the 3.0 DEF (a ``[frozen]`` table), and the layers above Metal5,
+which no rerouted net uses. Only the nets whose pins change lose their
+wires, and they are routed again on Metal2 to Metal4 in a session that
+holds every other wire as it stands. The old wires of those nets reach
+Metal5, so every metal and via mask from Metal1 to Metal5 changes. A
+project check compares every other net's routing in the DEF with 3.0.
+Each level's database, netlist, parasitics and GDS are then written
+again, and the tile's views one corner to a session. The tile's pins and
+abstract stay those of 3.0.
 
 16.7 Verification
 -----------------
