@@ -1082,6 +1082,30 @@ plan. The findings are given in the following table.
      - low
      - Renamed to the equivalence check, as elsewhere outside ``tools/``.
      - A search of the repository outside ``tools/`` for the tool names.
+   * - 99
+     - The README had grown to about 410 lines, most of them each
+       release's closed items and build notes, where the requirements ask
+       for a short README with the design, one picture and a table of
+       targets against results.
+     - low
+     - The README is rewritten to the design, the routed 3.0 top, the
+       targets of 1.2 and 3.0 against their results, one status table of
+       every released level, the open items and the build and test
+       commands. Each release's closed items, build notes and remaining
+       figures moved to its section of the Starflower-BDM Releases, the
+       outline aspects of 2.0 and 2.1 (finding 97) and the 2.1 power goals
+       against their figures (finding 65) among them.
+     - The rewritten README and the moved sections of the Starflower-BDM
+       Releases (sections 1.2, 1.4, 2.3, 2.4, 2.7, 3.3, 3.7, 4.3, 4.6, 5.6,
+       6.7 and 7.4).
+   * - 100
+     - The mutation record of the 3.0 top's survivors named its 3.0 draw
+       by a path under one machine's cache folder, in a folder that
+       matches no run record.
+     - low
+     - The record names the run whose draw it read, the release run of
+       3.0 (signoff_clean_09, commit ``1624f91``), and no path.
+     - The corrected record (mutants_top_01).
 
 3 Open Items
 ============

@@ -114,10 +114,12 @@ bdm_top_compact     SIGNOFF FAIL  mutation score, 22 of 30 caught (26 needed), 1
                                   control; 29 checks passed
 ==================  ============  ==========================================================
 
-``bdm_top`` is not signed off in any release. The pending rows of both
-tops stay plain misses: 6 and 27 of 3.0 and 7 and 25 of 1.0 have no
-established reason, so caught and proved survivors do not make up the
-bar. Every figure of both tops in the release run equals its record.
+The tiles caught 27 of 30 and 20 of 20 mutants (1.0) and 27 of 30 and 19
+of 20 (3.0) with their own benches. ``bdm_top`` is not signed off in any
+release. The pending rows of both tops stay plain misses: 6 and 27 of 3.0
+and 7 and 25 of 1.0 have no established reason, so caught and proved
+survivors do not make up the bar. Every figure of both tops in the release
+run equals its record.
 
 1.3 Known limitations
 ---------------------
@@ -130,6 +132,41 @@ bar. Every figure of both tops in the release run equals its record.
   pattern tests the gates' enables or the 3.0 latch arrays' word
   selection (Integration Notes, section 6.1).
 * The limitations of 3.0 (section 2.6) stand.
+
+1.4 Build and checks
+--------------------
+
+Release 3.1 builds as releases 1.0 to 3.0 do (sections 2.7 to 7.4). Its
+``make signoff`` adds the whole sign-off of the 1.0 tile and top beside
+the later layouts and the sha256 check of the two 3.0 DEFs (``make
+check-compact``).
+
+CI runs its steps in three lanes side by side, pinned to 7, 4 and 4
+threads of the machine's 15. The first lane runs the 3.0 top's draw, the
+second the 3.0 tile's draw with the function checks of 1.0 and 1.2, and
+the third every step that calls make, one at a time, followed by the
+function checks of 2.0 and 2.1 and the 3.0 top's coverage. The draws,
+coverage, duty check and tile placement of 1.2, 2.0 and 2.1 repeat steps on
+locked inputs and are left to their release records. The times of CI
+alone in a fresh clone are given in the following table.
+
+=========  =============================================  ========
+Commit     Steps                                          Time
+=========  =============================================  ========
+96113ac    one at a time                                  31 min
+825e42c    three lanes, before they were balanced         903 s
+ec043ee    three lanes, before they were balanced         1,224 s
+6d717a7    three lanes, balanced, with an empty HOME      988 s
+=========  =============================================  ========
+
+At ``6d717a7`` all 37 steps passed, and the 3.0 top's draw, the longest
+step, took 986 s. The two times before the lanes were balanced differ
+because the machine's speed varied.
+
+Findings 94 to 98 of the Design Review were raised and dealt with in this
+release: the tops' mutation bar, the time of CI, the test enable of the
+clock gates, the outline aspect in the README and a tool's name in a run
+record.
 
 2 Release 3.0
 =============
@@ -243,7 +280,10 @@ bdm_tile_compact    SIGNOFF PASS            none
 bdm_top_compact     SIGNOFF FAIL            mutation score, 22 of 30 caught (26 needed)
 ==================  ======================  ==============================================
 
-``bdm_top`` of release 3.0 is therefore not signed off. The figures of 3.0
+Both levels passed 29 checks, the top's goals (5 of 5) among them, and
+the top caught 18 of 20 mutants in control. ``bdm_top`` of release 3.0 is
+therefore not signed off. The outlines of section 2.2 meet the area goals
+of 1,047,500 um^2 for the tile and 5,361,800 um^2 for the die. The figures of 3.0
 against 2.1 are given in the following table.
 
 ==================================  ========================  ========================
@@ -284,11 +324,11 @@ levels under ``build/handoff_grade_compact/``. It ended HANDOFF PASS. The
 top's abstract keeps all 327 signal pins and both supply nets with the
 names, directions, layers and edges of 2.1, and every pin moves with the
 smaller die, by 27.7 um to 81.1 um along its edge
-(``doc/tables/bdm_top_pins_3_0.csv``). The tile's pins are in
-``doc/tables/bdm_tile_pins_3_0.csv``. A first hand-off, at commit
-``78188a2``, stopped in its flat timing, because its rules left out the
-functional case analysis that the grade's own flat timing reads, and
-``1624f91`` passes it on. The layouts and sign-off figures of the two
+(``doc/tables/bdm_top_pins_3_0.csv``, Integration Notes, section 16).
+The tile's pins are in ``doc/tables/bdm_tile_pins_3_0.csv``. A first
+hand-off, at commit ``78188a2``, stopped in its flat timing, because its
+rules left out the functional case analysis that the grade's own flat
+timing reads, and ``1624f91`` passes it on. The layouts and sign-off figures of the two
 commits are the same.
 
 2.5 Equivalence
@@ -328,6 +368,49 @@ That reading leaves out the gate as a clock cell, test mode and scan.
   pixels and leave out test mode, scan and timing inside the half cycle.
 * The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the views.
+
+2.7 Build and checks
+--------------------
+
+``make compact-src`` applies ``eco/area_recovery.patch`` to a copy of the
+2.1 copy, and ``make compact-patch`` writes the patch back from an edited
+copy. The targets of the grade (section 4.6) take ``GRADE=compact``, and
+``make GRADE=compact image-grade`` draws the routed top
+(``doc/images/bdm_top_compact_routed.png``). The checks of 3.0 are given
+in the following table. Each has a failure case of the same name ending in
+``-negative``.
+
+==========================================  =============================================
+Target                                      Check
+==========================================  =============================================
+``make diff-sim``                           the 3.0 RTL against 2.1 at every port
+``make equiv-compact-units``                the 27 unchanged units against 2.1
+``make equiv-latch-units``                  the three latch array units against 2.1
+``make equiv-lp-gated``                     the 2.1 gated units against 1.2, gates read
+                                            as enables
+``make gate-duty-compact``                  the duty of every clock gate on the workload
+``make GRADE=compact outline-grade``        the outlines against their rule
+==========================================  =============================================
+
+``make GRADE=compact ir-map-grade`` maps the IR drop of the top beside that
+of 2.1, and ``make GRADE=compact top-pins-grade`` holds the top's pins to
+the names, layers and edges of 2.1.
+
+The plan of 3.0, with its area table of 2.1 by unit and kind, went through
+its review before RTL freeze (Specification, section 15; Design Review,
+findings 78 to 93). The four latch arrays come from one patch after those
+of 1.1, 1.2 and 2.1. The release run (signoff_clean_09) passed flat timing
+at 6.25 ns in all four placements and both modes, and the scan shift,
+four-state reset, layout target, outline, floorplan, SRAM clock lead,
+strict antenna, spare table and clock gate duty checks of 3.0. The IR map
+of the 2.1 top (ir_map_01) was read before the 3.0 top grid was drawn.
+
+CI runs the lock, design, bench, mutation and coverage checks of both 3.0
+levels, the differential simulation against 2.1, the proofs of the latch
+array units and the clock gate duty check with their failure cases, the
+3.0 tile through placement with its equivalence, floorplan and early
+checks, the outline rule with its failure case, and the 3.0 top's early
+check on its synthesized netlist.
 
 3 Release 2.1
 =============
@@ -504,7 +587,32 @@ mutants, tile / top                 27 / 24 of 30             28 / 23 of 30
 ==================================  ========================  ========================
 
 Each level makes its own 15%: the tile is 19.8% under 2.0 and the top's
-own logic 52.5%.
+own logic 52.5%. The other targets against the figures of the release run
+(signoff_clean_07, ``7df541b``) are given in the following table.
+
+================================  ========================================================
+Target                            Release 2.1
+================================  ========================================================
+AXI clock, 12.5 ns                met in the top's timing
+scan shift mode, 40 ns            setup +13.417 ns, hold +0.015 ns (flat)
+tile port budgets                 worst outside share 3.542 ns (``u_tile1``), ``rec_valid``
+                                  3.462 ns at worst, hold shares 0.040 ns and more
+throughput at dwell 4             2,000 records per 1,000 cycles (top), 500 per tile
+rescan latency                    14 cycles
+outline                           the 2.0 rectangles
+partition utilization             55.9% as sized, 61.1% as routed with spares
+plain channel between tiles       39.84 um
+outline aspect                    top die 1.52 (2,976.48 / 1,958.04 um), tile 1.84
+cells                             synthesized 16,821 and 11,835, final 21,088 and 17,449
+                                  with spares (101,801 with four tiles)
+spare cells                       tile 363 in 33 clusters, top 297 in 27, every logic
+                                  cell within 139.9 um of each kind
+top pins                          the 329 pins of 2.0 at the same positions
+DRC and LVS                       tile clean, top clean (the release run without the
+                                  kit's extra rules, the record runs with them)
+mutants, all / control            tile 28 of 30 / 19 of 20, top 23 of 30 / 18 of 20
+coverage, lines / branches        tile 99.7% / 98.9%, top 99.2% / 97.6%
+================================  ========================================================
 
 3.4 Hand-off views
 ------------------
@@ -558,6 +666,27 @@ runs (nine of the tile, twelve of the top, all passing in the release
 run), to the sign-off's own comparison of each netlist with the 2.1 RTL,
 and to ``make gate-duty-lp``. The negative case alters one SNR stage and
 fails as it must.
+
+3.7 Build and checks
+--------------------
+
+``make lp-src`` applies ``eco/power_recovery.patch`` to a copy of the 1.2
+copy, and ``make lp-patch`` writes the patch back from an edited copy.
+``make equiv-lp-units`` compares each changed unit with 1.2 with the gates
+held open (section 3.6), and ``make gate-duty-lp`` checks each clock
+gate's duty on the workload. Both have failure cases ending in
+``-negative``. The targets of the grade (section 4.6) take
+``GRADE=160lp``, and ``make GRADE=160lp image-grade`` draws the routed top
+(``doc/images/bdm_top_160lp_routed.png``).
+
+The power plan went through its review before layout (Specification,
+section 14; Design Review, findings 61 to 77). The 25 gates of the tile and
+69 of the top come from one patch after those of 1.1 and 1.2. The release
+run (signoff_clean_07) passed flat timing at 6.25 ns in all four
+placements and both modes, and the scan shift, four-state reset, layout
+target, SRAM clock lead, strict antenna, spare table and clock gate duty
+checks of 2.1. CI runs the lock, design and bench checks of both 2.1
+levels and the synthesis of the 2.1 top.
 
 4 Release 2.0
 =============
@@ -634,12 +763,13 @@ top pins against release 1.2               the same 329 pins, shapes and positio
 The figures were written to ``runs/signoff.csv`` by a whole run of each
 grade level with ``--record`` (grade_signoff_01) and committed as
 ``fa4db31``. The release commit ``8ad9cd8`` adds the picture of the
-routed top and changes no input of the sign-off. ``make signoff`` with
-``SIGNOFF_FLAGS=--release`` then ran in a clean checkout of the release
-commit (run ``signoff_clean_06``, ``runs/signoff_clean_06.rst``). It
-rebuilt the 1.0, 1.1 and 1.2 layouts with the sha256 of all five DEFs
-unchanged, built the grade, and signed off and checked both grade levels.
-The verdicts are given in the following table.
+routed top (``doc/images/bdm_top_160_routed.png``) and changes no input of
+the sign-off. ``make signoff`` with ``SIGNOFF_FLAGS=--release`` then ran in
+a clean checkout of the release commit (run ``signoff_clean_06``,
+``runs/signoff_clean_06.rst``). It rebuilt the 1.0, 1.1 and 1.2 layouts
+with the sha256 of all five DEFs unchanged, built the grade, and signed off
+and checked both grade levels. The verdicts are given in the following
+table.
 
 =============  ======================  ==============================================
 Level          Verdict                 Open
@@ -666,6 +796,29 @@ power on the workload, top          209.7 mW                  245.2 mW
 IR drop, tile / top                 0.042 / 0.070%            0.040 / 0.072%
 ==================================  ========================  ========================
 
+The other targets against the figures of the release run
+(signoff_clean_06, ``8ad9cd8``) are given in the following table.
+
+================================  ========================================================
+Target                            Release 2.0
+================================  ========================================================
+AXI clock, 12.5 ns                met in the top's timing (``aclk`` paths)
+scan shift mode, 40 ns            setup +13.502 ns, hold +0.066 ns (flat)
+tile port budgets                 worst outside share 3.699 ns (``rec_valid`` of
+                                  ``u_tile3``), hold shares 0.045 ns and more
+throughput at dwell 4             2,000 records per 1,000 cycles (top), 500 per tile
+outline                           the 1.x rectangles, tile 1,448.16 x 786.24 um, top
+                                  2,976.48 x 1,958.04 um
+partition utilization             55.8% as sized, 60.5% as routed with spares
+plain channel between tiles       39.84 um
+outline aspect                    top die 1.52, tile 1.84
+tile power on the workload        52.6 mW
+DRC and LVS                       tile clean, top clean (the release run leaves out the
+                                  kit's extra rules, which the record runs passed)
+mutants, all / control            tile 27 of 30 / 20 of 20, top 24 of 30 / 19 of 20
+coverage, lines / branches        tile 99.6% / 98.8%, top 99.2% / 97.5%
+================================  ========================================================
+
 4.4 Hand-off views
 ------------------
 
@@ -689,6 +842,40 @@ delays and port shares are those of the Integration Notes, section 14.
 * The kit's density rules were not run, and the block is delivered
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
+
+4.6 Build and checks
+--------------------
+
+``make trial-grade`` repeats the trial of the grade (grade_trial_01)
+without its settings, under ``build/trial_160``. The checks of the grade
+have targets of their own, which 2.1 and 3.0 run with ``GRADE=160lp`` and
+``GRADE=compact``. They are given in the following table.
+
+==================================  ==================================================
+Target                              Check
+==================================  ==================================================
+``make flat-timing-grade``          flat timing at 6.25 ns, all four placements, both
+                                    modes
+``make scan-sim-grade``             scan shift of the netlists
+``make reset-x-grade``              four-state reset
+``make check-targets-grade``        the six layout targets
+``make antenna-strict-grade``       the strict antenna check of the top's GDS
+``make sram-lead-grade``            the SRAM clock lead, window 0.25 to 0.85 ns
+``make spare-table-grade``          the spare table of both levels
+``make pin-table-grade``            the tile pin table
+``make equiv-grade-tile``           the placed tile against the RTL
+``make image-grade``                the picture of the routed top
+==================================  ==================================================
+
+The hand-off rules of the grade are in ``grade_checks.mk`` and
+``tools/handoff.mk`` and read the layouts and whole sign-off runs that
+``make signoff`` leaves.
+
+The release run (signoff_clean_06) passed flat timing at 6.25 ns in all
+four placements and both modes, the scan shift and four-state reset
+simulations of the 2.0 netlists, the layout targets, the SRAM clock lead,
+the spare tables and the strict antenna check of the 2.0 top. CI runs the
+lock, design and bench checks of both 2.0 levels.
 
 5 Release 1.2
 =============
@@ -839,6 +1026,22 @@ Notes, section 13).
 * The kit's density rules were not run, and the block is delivered
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
+
+5.6 Build and checks
+--------------------
+
+``make eco2-src`` applies ``eco/drops_clear.patch`` to a copy of the 1.1
+copy, and ``make eco2-top`` synthesizes it and makes the metal-only change
+on the 1.1 top in ``build/bdm_top_eco2``. ``make mask-list-eco2``, ``make
+spare-table-eco2`` and ``make slack-eco2`` give its masks, its spares and
+the slack of the tapped nets, and ``make check-eco2`` holds the top's DEF
+to the sha256 of a clean build of ``179c816``. The checks of 1.2 are
+``make flat-timing-eco2``, ``make scan-sim-eco2``, ``make reset-x-eco2``,
+``make check-targets-eco2`` and ``make antenna-strict-eco2``, and ``make
+image-eco2`` draws the change and the routed top
+(``doc/images/bdm_top_eco2_routed.png``). CI runs the model tests of the
+1.2 copy and the design and bench checks of the 1.2 top, its synthesis and
+its early constraint check.
 
 6 Release 1.1
 =============
@@ -1004,6 +1207,22 @@ of both levels were written anew from the 1.1 layouts.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
+6.7 Build and checks
+--------------------
+
+``make eco-src`` applies ``eco/beamlet_enable.patch`` to a copy of
+``rtl/``, ``tb/``, ``model/`` and ``tests/``. ``make spares-tile`` puts the
+spares into the 1.0 tile (``build/bdm_tile_eco``), ``make eco-top`` makes
+the ECO on the 1.0 top (``build/bdm_top_eco``), and ``make
+check-start-eco`` holds both DEFs to the sha256 of a clean build of
+``c1d2b18``. ``make frozen-table`` writes the top's generated ``[frozen]``
+table (``signoff/bdm_top_eco.frozen.toml``), which ``make
+check-frozen-table`` checks, and ``make spare-table`` and ``make
+image-spares`` give the spare table and its pictures. The checks of 1.1
+are ``make flat-timing-eco``, ``make scan-sim-eco``, ``make reset-x-eco``,
+``make check-targets-eco`` and ``make antenna-strict-eco``, and ``make
+image-eco`` draws the routed top. CI runs the model tests of the 1.1 copy.
+
 7 Release 1.0
 =============
 
@@ -1074,3 +1293,21 @@ uses the block.
 * The kit's density rules were not run, and the block is delivered
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
+
+7.4 Build and checks
+--------------------
+
+``make finish-tile views-tile finish-top`` builds the layouts of 1.0 from
+``rtl/``, and ``make check-start`` holds their DEFs to the sha256 of the
+release 1.0 run. The RTL stays frozen with the one change of commit
+``5347edf`` (Design Review, finding 32). Releases 1.1, 1.2, 2.1 and 3.0
+change it only through their patches in ``eco/``, and release 2.0 changes
+none. The stages and checks of 1.0 have the targets ``make place-tile``,
+``make place-top``, ``make image-tile``, ``make image-top``, ``make
+flat-timing``, ``make equiv-tile``, ``make equiv-top``, ``make
+scan-sim-tile``, ``make scan-sim-top``, ``make reset-x``, ``make
+check-targets`` and ``make antenna-strict-top``. CI runs the sign-off
+command's design and bench checks of the 1.0 top and of the tile, the tile
+through placement with the equivalence of its placed netlist with the RTL,
+its floorplan and scan targets, and the early constraint checks of both
+levels.

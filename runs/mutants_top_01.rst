@@ -15,12 +15,16 @@ IDLE (3.0's 27, 1.0's 25). Every proof is run by
 the sources under ``rtl/`` (``formal/mutants/README.rst``, sections 5 and
 6).
 
-The 3.0 sources are the copy under ``build/compact/src`` made at 03:23, and
-the 3.0 draw is the release run's ``mutants.csv`` under
-``/var/cache/bdm-clean11-build/signoff/bdm_top_compact/mutants``. The 1.0
-draw is the one of the sign-off trial with ``patience = 5``, under
-``build/trial_p5_top/mutants``, whose draw and verdicts are those of the
-run without the key (Patience 01).
+The 3.0 sources are the copy under ``build/compact/src`` made at 03:23.
+The 3.0 draw is the ``mutants.csv`` of the 3.0 top in the release run of
+3.0 (signoff_clean_09, commit ``1624f91``). The script takes a survivor
+only from a draw with its verdicts, and the release run of 3.1
+(signoff_clean_10), which began at 12:47 and spent 1,794 s on the 3.0 top
+alone, had none for that top when runs 1 to 3 began. Its draw and
+verdicts are the same as those of signoff_clean_09 (signoff_clean_10,
+record_31_01). The 1.0 draw is the one of the sign-off trial of the 1.0 top with
+``patience = 5`` in run patience_01, whose draw and verdicts are those of
+the run without the key.
 ``rtl/``, ``tb/`` and ``model/`` were clean at ``f7df0b8``. The tools were
 Yosys 0.69+post with ``read_slang``, SymbiYosys 0.68 and ABC (``pdr``), with
 the limit of 900 s for each proof and at most four solver processes at a
