@@ -120,7 +120,7 @@ $(DFT_TILE)/views/views.stamp: $(DFT_TILE)/9_views.hash
 	@touch $@
 
 .PHONY: dft-tile dft-top dft-plan
-dft-tile: $(DFT_TILE)/final.gds $(DFT_TILE)/views/views.stamp
+dft-tile: $(DFT_TILE)/1_synth.v $(DFT_TILE)/final.gds $(DFT_TILE)/views/views.stamp
 
 # ----------------------------------------------------------------------------
 # Release 3.2 top
@@ -161,7 +161,7 @@ $(DFT_TOP)/final.gds: $(DFT_TOP)/8_gds.hash
 	  --tile-gds $(DFT_TILE)/final.gds --out $@ --report $(@D)/reports/final_gds.rpt 2>&1 | tee $(@D)/logs/8_gds.log
 	@test -s $@
 
-dft-top: $(DFT_TOP)/final.gds
+dft-top: $(DFT_TOP)/1_synth.v $(DFT_TOP)/final.gds
 
 # ----------------------------------------------------------------------------
 # Plan

@@ -51,6 +51,19 @@ bdm_tile_compact,setup_slack_ns,0
 bdm_tile_compact,synth_cells,16913
 bdm_tile_compact,timed_endpoints,25772
 bdm_tile_compact,wire_length_um,891228
+bdm_tile_dft,bench_pixels_per_kcycle,500
+bdm_tile_dft,cell_area_um2,382454
+bdm_tile_dft,core_area_um2,970777
+bdm_tile_dft,die_area_um2,1.00248e+06
+bdm_tile_dft,excepted_endpoints,0
+bdm_tile_dft,exceptions,4
+bdm_tile_dft,hold_slack_ns,0.063304
+bdm_tile_dft,period_ns,6.25
+bdm_tile_dft,power_mw,39.8643
+bdm_tile_dft,setup_slack_ns,0
+bdm_tile_dft,synth_cells,16896
+bdm_tile_dft,timed_endpoints,25869
+bdm_tile_dft,wire_length_um,891482
 bdm_tile_eco,bench_pixels_per_kcycle,500
 bdm_tile_eco,cell_area_um2,458129
 bdm_tile_eco,core_area_um2,1.10486e+06
