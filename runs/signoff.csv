@@ -135,6 +135,21 @@ bdm_top_compact,setup_slack_ns,0.526736
 bdm_top_compact,synth_cells,11835
 bdm_top_compact,timed_endpoints,24757
 bdm_top_compact,wire_length_um,1.58708e+06
+bdm_top_dft,bench_pixels_per_kcycle,2000
+bdm_top_dft,bench_rescan_latency_cycles,14
+bdm_top_dft,cell_area_um2,357206
+bdm_top_dft,core_area_um2,964658
+bdm_top_dft,die_area_um2,5.27636e+06
+bdm_top_dft,excepted_endpoints,0
+bdm_top_dft,exceptions,4
+bdm_top_dft,hold_slack_ns,0.084116
+bdm_top_dft,period_ns,6.25
+bdm_top_dft,power_mw,175.638
+bdm_top_dft,power_without_macros_mw,16.1801
+bdm_top_dft,setup_slack_ns,0.526778
+bdm_top_dft,synth_cells,11809
+bdm_top_dft,timed_endpoints,24822
+bdm_top_dft,wire_length_um,1.5861e+06
 bdm_top_eco,bench_pixels_per_kcycle,2000
 bdm_top_eco,bench_rescan_latency_cycles,14
 bdm_top_eco,cell_area_um2,384214
