@@ -116,6 +116,13 @@ define dft_netlist
 	@test -s $@
 endef
 
+# dft_rewire BUILD START: the 3.2 ECO's rewiring of a tile database alone;
+# dft_write_netlist BUILD STAGE OUT: a stage database as Verilog
+dft_rewire = mkdir -p $(1)/logs && LEVEL=bdm_tile BUILD_DIR=$(1) START_DB=$(2) ECO_APPLY=1 \
+  $(PNR) -exit -no_init -no_splash -threads 4 -log $(1)/logs/9_rewire.log flow/scan_enable_eco.tcl > /dev/null
+dft_write_netlist = BUILD_DIR=$(1) STAGE=$(2) NETLIST=$(3) \
+  $(PNR) -exit -no_init -no_splash -threads 1 -log $(3:.v=.log) flow/write_netlist.tcl > /dev/null && test -s $(3)
+
 # ----------------------------------------------------------------------------
 # Speed grades
 # ----------------------------------------------------------------------------
