@@ -31,6 +31,7 @@ PYTHON          ?= $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 include tools/equiv.mk
 include checks.mk
+include capture.mk
 include flat.mk
 include tools/handoff.mk
 include tools/mutant_equiv.mk

@@ -324,3 +324,21 @@ held-wires-dft-negative:
 	  --touched $(DFT_TILE)/metal_eco_touched.txt; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "held wires negative: exit $$status where a moved wire must give 1"; exit 1; fi; \
 	  echo "held wires negative: failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Scan capture in continuous integration
+# ----------------------------------------------------------------------------
+# CI builds no routed layout, so the placed 3.0 tile and the same tile
+# with the ECO's rewiring stand in for the routed netlists. Placement
+# stitches the chains, so both have the chains of the routed tile.
+.PHONY: scan-capture-ci-placed
+CAPTURE_CI_DIR := $(CHECKS_DIR)/capture_ci
+
+scan-capture-ci-placed:
+	@test -s $(DFT_START_TILE)/5_place.odb || { echo "$(DFT_START_TILE)/5_place.odb is missing: make GRADE=compact place-grade-tile builds it"; exit 1; }
+	rm -rf $(CAPTURE_CI_DIR)
+	$(call dft_rewire,$(CAPTURE_CI_DIR),$(DFT_START_TILE)/5_place.odb)
+	$(call dft_write_netlist,$(DFT_START_TILE),5_place,$(CAPTURE_CI_DIR)/placed_3_0.v)
+	$(call dft_write_netlist,$(CAPTURE_CI_DIR),9_rewire,$(CAPTURE_CI_DIR)/placed_3_2.v)
+	$(MAKE) --no-print-directory scan-capture-ci CAPTURE_DFT_TILE=$(CAPTURE_CI_DIR)/placed_3_2.v \
+	  CAPTURE_COMPACT_TILE=$(CAPTURE_CI_DIR)/placed_3_0.v
