@@ -324,6 +324,11 @@ foreach tile $tiles {
           }
           set target [sta::time_sta_ui [$end target_clk_time]]
           set edge [expr {$side eq "max" ? $target - min($period($launch), $period($capture)) : $target}]
+          # A latch write gate captures at a falling edge, half a period
+          # after the rising edge that launched the port's input.
+          if {$side eq "max" && fmod($target, $period($launch)) > 1e-6} {
+            set edge [expr {floor($target / $period($launch)) * $period($launch)}]
+          }
           set tca    [sta::time_sta_ui [$end target_clk_arrival]]
           set margin [sta::time_sta_ui [$end margin]]
           set crpr   [sta::time_sta_ui [$end crpr]]

@@ -14,6 +14,7 @@ step eco_sources make eco-src
 step eco2_sources make eco2-src
 step lp_sources make lp-src
 step compact_sources make compact-src
+step dft_sources make dft-src
 
 # ----------------------------------------------------------------------------
 # Lanes
@@ -84,6 +85,10 @@ lane_flow() {
   step function_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --only lock,design,bench -j 4 --out $out/signoff_function_grade_tile"
   step function_lp bash -c "signoff run signoff/bdm_top_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp"
   step function_lp_tile bash -c "signoff run signoff/bdm_tile_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp_tile"
+
+  step scan_capture_ci make scan-capture-ci-placed
+  step gate_duty_dft make gate-duty-dft
+  step function_dft bash -c "signoff run signoff/bdm_top_dft.toml --only lock,design,bench -j 4 --out $out/signoff_function_dft"
 }
 
 lane_draws &

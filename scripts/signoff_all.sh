@@ -70,21 +70,43 @@ step sram_lead_compact make GRADE=compact sram-lead-grade
 step spare_table_compact make GRADE=compact spare-table-grade
 step release_compact make check-compact
 
-# Release 3.0
-
-step signoff_tile_compact signoff_level bdm_tile_compact
-step signoff_top_compact signoff_level bdm_top_compact
-
-# Checks the command doesn't make, on release 3.0
-step floorplan_compact_top python3 scripts/check_floorplan.py bdm_top build/bdm_top_compact/5_place.def --spares 'spare_*' \
-  --tile-lef build/bdm_tile_compact/views/bdm_tile.lef --sized-def build/bdm_top_compact/3_scan.def
-step flat_timing_compact make GRADE=compact flat-timing-grade
+# Release 3.0's sign-off and the checks that read its runs are those of
+# its release run, whose DEFs check-compact holds, and are not repeated.
+# Its checks of netlists and RTL are cheap and stay.
 step scan_top_compact make GRADE=compact scan-sim-grade
 step reset_x_compact make GRADE=compact reset-x-grade
-step targets_compact make GRADE=compact check-targets-grade
-step antenna_top_compact make GRADE=compact antenna-strict-grade
 step gate_duty_compact make gate-duty-compact
 step diff_sim make diff-sim
+
+# Release 3.2: the metal-only change of both 3.0 levels, with every other
+# wire held as in 3.0
+step dft_sources make dft-src
+step dft_tile make dft-tile
+step dft_top make dft-top
+step held_wires_dft make held-wires-dft held-wires-dft-negative
+
+# Checks the command doesn't make, on release 3.2, beside its sign-off.
+# The flat timing reads both sign-off runs and comes last.
+checks_3_2() {
+  step equiv_dft make equiv-dft-tile equiv-dft-tile-negative
+  step scan_top_dft make scan-sim-dft
+  step scan_capture_dft make scan-capture-tile scan-capture-top scan-capture-one-gate-negative
+  step scan_capture_compact make scan-capture-compact-negative
+  step reset_x_dft make reset-x-dft
+  step antenna_top_dft make antenna-strict-dft
+  step spare_table_dft make spare-table-dft
+  step mask_list_dft make mask-list-dft
+  step views_dft make view-compare-dft
+  step gate_duty_dft make gate-duty-dft
+}
+checks_3_2 &
+checks_pid=$!
+
+step signoff_tile_dft signoff_level bdm_tile_dft
+step signoff_top_dft signoff_level bdm_top_dft
+wait $checks_pid
+step targets_dft make check-targets-dft
+step flat_timing_dft make flat-timing-dft
 
 wait
 steps_verdict signoff
