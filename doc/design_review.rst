@@ -184,7 +184,10 @@ netlist, and 67 to 77 by the review of its plan (Specification, section
 compact derivative of release 3.0, of which 78 to 85 were raised against
 its requirements from the 2.1 release run and 86 to 93 by the review of
 its plan (Specification, section 15), given only the requirements and the
-plan. The findings are given in the following table.
+plan, 94 to 100 from the review of release 3.1, and 101 to 115 from the
+review of the plan of release 3.2 (Specification, section 16), given the
+plan, the 3.0 databases and the dry run of its ECO stage. The findings are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1106,6 +1109,135 @@ plan. The findings are given in the following table.
      - The record names the run whose draw it read, the release run of
        3.0 (signoff_clean_09, commit ``1624f91``), and no path.
      - The corrected record (mutants_top_01).
+   * - 101
+     - One capture pulse cannot show a stuck-at-0 on the finish unit's lane 1 buffer
+       gates: a word is written only when ``result_valid`` is 1 and read only
+       when it is 0.
+     - high
+     - The plan says that a word's fault is seen only when a register reads it, and
+       the capture check runs three pulses. With one pulse the tile detects
+       140 of 194 faults, with two 152 and with three 162; the finish buffer
+       and the output FIFO faults are all detected with three.
+     - The scan capture check (``make scan-capture-tile``, run dft_eco_01);
+       Specification, section 16.3.
+   * - 102
+     - Random loads reach the record reader's pixel FIFO only on a pixel load, which
+       needs ``current_mask`` at 0, about one load in 65,536, so its 32 faults
+       stay undetected.
+     - medium
+     - The faults are named in the check's list with that reason, and the plan and
+       the Integration Notes give them to the test program as needing
+       deterministic or functional patterns.
+     - ``tests/scan_capture/bdm_tile_undetected.txt``; Specification, section 16.7;
+       Integration Notes, section 6.2.
+   * - 103
+     - The plan gave the top's distribution to the tiles' ``scan_en`` pins as 1.31 ns
+       to 1.46 ns, without the input driver and the derate; the flat figure of
+       3.0 is about 2.1 ns, so the tile's 12 ns share keeps about 1.9 ns, not
+       2.5 ns.
+     - low
+     - The plan takes the flat 3.0 figure (signoff_clean_09) and states the margin of
+       about 1.9 ns.
+     - Specification, section 16.5; flat timing of 3.2 in shift mode (``make flat-
+       timing-dft``).
+   * - 104
+     - The half-period arithmetic to a latch write gate left out the gate's early
+       clock and its setup time.
+     - low
+     - Both terms are added, which leaves about 7.0 ns for the fall through the tile.
+       The tile's sign-off gives +5.274 ns at the slow corner on the worst
+       write gate.
+     - Specification, section 16.5; bdm_tile_dft sign-off, shift slack (run
+       dft_eco_01).
+   * - 105
+     - The plan described the tile's ``scan_en`` tree as full with free places only
+       on leaf nets, and took the two moves to carry 41 and 56 gates of one
+       kind each.
+     - low
+     - The plan gives the tree's free places as they are and the gates of each kind
+       under each moved pin (9 register and 32 latch write under ``_1811_``,
+       32 and 24 under ``rebuffer13516``), which the ECO's report now prints.
+     - Specification, section 16.2; ``reports/scan_enable_eco.rpt`` (run dft_eco_01).
+   * - 106
+     - The ``[frozen]`` table held no wire layer, so that every other wire stays as
+       routed went unchecked.
+     - medium
+     - The table also holds the layers above Metal5, and a project check compares
+       every held net's and every special net's routing in the DEF with 3.0.
+       It fails on one wire moved by a track.
+     - ``make held-wires-dft held-wires-dft-negative``; sign-off frozen check of both
+       levels.
+   * - 107
+     - The tile's timing view has no arc at ``scan_en``, so the top's sign-off cannot
+       time ``scan_en`` into the tiles.
+     - medium
+     - The plan says that flat timing in shift mode is the only check of that path,
+       and the flat judge holds each tile's ``scan_en`` share to 12 ns. It
+       first read the share of a half-period capture from the wrong launching
+       edge (30 ns), which is mended.
+     - ``make flat-timing-dft`` (run dft_eco_01); Specification, section 16.5.
+   * - 108
+     - The plan did not say that the tile's ``scan_en`` entry must stand ahead of the
+       ``*`` entry of shift mode, and said it replaced a 3.0 share that did
+       not exist.
+     - low
+     - The plan states the order and that 3.0 held ``scan_en`` at 1 in shift mode.
+     - Specification, section 16.5; ``signoff/bdm_tile_dft.toml``.
+   * - 109
+     - The plan placed the alternative fall of ``scan_en`` after the falling edge of
+       the last shift cycle, which would turn the last shift edge into a
+       capture.
+     - low
+     - The text names the falling edge that follows the last shift edge.
+     - Specification, section 16.3; Integration Notes, section 6.2.
+   * - 110
+     - Hold on the new ``scan_en`` paths was not discussed.
+     - low
+     - The plan shows that a register gate's clock leads the mean arrival from which
+       the zero minimum counts, and shift-mode hold is checked at both levels
+       and flat.
+     - Specification, section 16.5; both sign-offs' shift hold and flat timing (run
+       dft_eco_01).
+   * - 111
+     - Specification section 9.4, the Interface Specification's port tables and the
+       Integration Notes still gave ``test_mode`` as the gates' test enable.
+     - low
+     - Each now says which port opens the gates in which release, and the Interface
+       Specification has a section on the test ports.
+     - Specification, section 9.4; Interface Specification, sections 1, 2 and 7;
+       Integration Notes, sections 6.1 and 6.2.
+   * - 112
+     - The plan did not cover the mutation draws of the patched RTL.
+     - medium
+     - Both draws ran on the patched RTL. The tile catches 29 of 30. The top's draw
+       is that of 3.0 at the same sites, except four gate-open mutants that
+       the command now sets aside, and its six survivors are those of 3.0.
+     - bdm_tile_dft and bdm_top_dft record runs (run dft_eco_01);
+       ``signoff/pending``.
+   * - 113
+     - The plan's ECO figures came from a report of an earlier script, and several
+       figures named no run.
+     - low
+     - The figures are taken again from ``make dft-plan`` and the ECO run, and each
+       names run dft_eco_01 or signoff_clean_09.
+     - Specification, section 16; run dft_eco_01.
+   * - 114
+     - The capture check's failing case on 3.0 fails on every fault, so it does not
+       show that one wrong rewire would be caught.
+     - medium
+     - A second failing case leaves one latch write gate of the 3.2 tile on
+       ``test_mode``, and the check must fail on that gate's two faults alone.
+     - ``make scan-capture-one-gate-negative`` (run dft_eco_01).
+   * - 115
+     - Unknown values could hide latch gate faults without notice.
+     - medium
+     - The check loads every flop before the last shift cycle, checks in each fault-
+       free run that every flop took its value, and reports for each
+       undetected fault how often its gate's enable was 1, 0 or unknown at
+       each latch closing. No undetected
+       fault saw an unknown enable.
+     - The check's reports (``build/checks/scan_capture_*/report.txt``, run
+       dft_eco_01).
 
 3 Open Items
 ============
@@ -1120,9 +1252,14 @@ The following items are not checked yet, or only in part.
   sign-off does not count. Survivors 7 and 25 of 1.0 and 6 and 27 of 3.0
   are undecided, and 16 of 3.0 rests on reading the RTL.
 
-- Every clock gate takes ``test_mode`` as its test enable, so no scan
-  pattern tests the gates' enables or the 3.0 latch arrays' word
-  selection (finding 96).
+- In releases 1.0 to 3.0 every clock gate takes ``test_mode`` as its test
+  enable, so no scan pattern tests the gates' enables or the 3.0 latch
+  arrays' word selection (finding 96). Release 3.2 takes ``scan_en``, and
+  random scan loads detect 162 of the tile's 194 enable faults and 106 of
+  the top's 138. The record reader's pixel FIFO gates, the slot table and
+  merge descriptor gates and the register file's group gates need
+  deterministic patterns, which no ATPG run has made (findings 102 and
+  115), and the drop counter gate stuck open is untestable.
 
 - The top of release 3.0 catches 22 of 30 mutants. The proofs of the three tile units with latch
   arrays against 2.1 assume the record reader's bound of 15 waiting pixels

@@ -357,6 +357,54 @@ which
 The testbenches hold the sequences from which such patterns can be
 built, but no fault grading of those patterns has been run.
 
+6.2 Clock gates under scan, release 3.2
+---------------------------------------
+
+In release 3.2 every clock gate and latch write gate of both levels takes
+``scan_en`` as its test enable (Specification, section 16). A test
+program keeps ``test_mode`` at 1 through shift and capture, as before,
+and the gates are then open while the chains shift and follow their
+functional enables in capture. The tester cycle is the shift period of
+40 ns, with ``clk`` and ``aclk`` rising at its start and falling at
+20 ns. The program must keep to the following timing.
+
+=============================  ================================================
+Item                           Rule
+=============================  ================================================
+``scan_en``, ``scan_in``       change within 8.0 ns after the rising edge at
+                               the top's pins
+last shift cycle               ``scan_en`` at 1, so that every latch word is
+                               written with that cycle's write data
+capture                        ``scan_en`` falls within 8.0 ns after the last
+                               shift edge, before the falling edge
+capture pulses                 at least three, so that a word written in one
+                               capture cycle is read in a later one
+unload                         ``scan_en`` rises within 8.0 ns after the last
+                               capture edge
+=============================  ================================================
+
+If ``scan_en`` falls while ``clk`` is low, after the falling edge that
+follows the last shift edge, every latch word is written once more in
+that low phase, and the word selection acts only from the second capture
+pulse.
+
+The scan capture check of the routed netlists detects, with 512 random
+loads and three capture pulses, 162 of the tile's 194 enable faults and
+106 of the top's 138 (run dft_eco_01). The faults left are listed in the
+Specification, section 16.7. A test program for 3.2 must still add:
+
+- deterministic patterns, or the functional patterns of section 6.1, for
+  the record reader's pixel FIFO gates, the slot table and merge
+  descriptor gates and the register file's configuration, control and
+  beamlet enable gates;
+- functional patterns that write every word of each tile's four latch
+  arrays and read it back through the record output, with data that
+  differ from word to word, since the latch cells are on no chain and a
+  capture reads only the words that its registers load.
+
+The register file's drop counter gate stuck open is untestable, since the
+counter's next value then equals its value.
+
 
 7 Power Grid
 ============

@@ -55,11 +55,13 @@ s_axi_rdata         out  32     aclk   south  7.3 ns
 s_axi_rresp         out  2      aclk   south  7.3 ns   0 OKAY, 2 SLVERR
 s_axi_rvalid        out  1      aclk   south  7.3 ns
 s_axi_rready        in   1      aclk   south  7.3 ns
-test_mode           in   1      clk    south  1.46 ns  resets from the pins, opens gates
-scan_en             in   1      clk    south  1.46 ns  scan shift enable
+test_mode           in   1      clk    south  1.46 ns  resets from the pins, opens gates (1)
+scan_en             in   1      clk    south  1.46 ns  scan shift enable, opens gates (2)
 scan_in             in   8      clk    south  1.46 ns  scan chain inputs
 scan_out            out  8      clk    south  1.46 ns  scan chain outputs (low in RTL)
 ==================  ===  =====  =====  =====  =======  =====================================
+
+(1) Up to release 3.0. (2) From release 3.2 (section 7).
 
 There is no protection signal on the AXI4-Lite port. All outputs are driven by
 registers, and no output depends combinationally on ``pix_ready``. In shift
@@ -128,8 +130,10 @@ rec_data            out  32     {kind, 2'b00, beamlet[3:0], short,
 cfg_valid           in   1      one-cycle configuration write
 cfg_addr            in   5      configuration address
 cfg_data            in   16     configuration data
-test_mode           in   1      opens the clock gates, selects ``rst_n`` itself
-scan_en             in   1      scan shift enable
+test_mode           in   1      selects ``rst_n`` itself, and up to release 3.0
+                                opens the clock gates
+scan_en             in   1      scan shift enable, and from release 3.2 opens
+                                the clock gates
 scan_in             in   2      scan chain inputs
 scan_out            out  2      scan chain outputs (low in RTL)
 ==================  ===  =====  ================================================

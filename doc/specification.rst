@@ -745,8 +745,9 @@ With ``test_mode`` = 1 the core reset and the reset of every tile are the level
 of the ``rst_n`` pin itself, and the AXI reset is the level of ``aresetn``. The
 synchronisers, the two delay flops of the core reset and the tiles' reset port
 registers are bypassed, so a scan shift through them never pulses a reset.
-``test_mode`` = 1 also enables every clock gate. In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 25 MHz. The block has eight scan
+Up to release 3.0 ``test_mode`` = 1 also enables every clock gate. In release
+3.2 ``scan_en`` = 1 does so in its place (section 16). In shift mode ``scan_en``
+and ``test_mode`` are 1 and both clocks run at 25 MHz. The block has eight scan
 chains (``scan_in[7:0]``, ``scan_out[7:0]``), and each tile carries two of them
 on its own scan ports. Scan outputs are tied low in the RTL and the chains are
 stitched in the layout.
@@ -2201,7 +2202,11 @@ A capture then runs as follows:
    are unloaded.
 
 The enable of every gate of both kinds therefore acts at the first capture
-edge. A test program that lets ``scan_en`` fall while ``clk`` is low,
+edge. A fault on a latch write gate's enable is seen only once a register
+reads the word, though. The finish unit's lane 1 buffer and the record
+reader's output FIFO never read a word in the cycle that writes it, so
+their stuck-at-0 faults need a second or third capture pulse. A test
+program that lets ``scan_en`` fall while ``clk`` is low,
 after the falling edge that follows the last shift edge, leaves every
 latch write gate open for one more low phase. Every word is then written again and the word selection acts only
 from the second capture pulse, so such a program needs two capture pulses
@@ -2302,6 +2307,8 @@ abstract stay those of 3.0.
 The locked testbenches are those of release 3.1 and do not change. Their
 runs use the patched RTL. Beyond the sign-off of both levels:
 
+* the mutation draws of both levels on the patched RTL, every survivor
+  named, as for 3.0;
 * the equivalence check of each level's ECO netlist against the patched
   RTL in functional mode, with ``scan_en`` at 0, which must fail once
   against the unpatched 3.0 RTL, where a gate's enable differs while
@@ -2313,10 +2320,32 @@ runs use the patched RTL. Beyond the sign-off of both levels:
   function, so the 3.0 figures) and the mask list of each level;
 * a scan capture check: stuck-at-0 and stuck-at-1 on the enable input of
   every clock gate of both levels, simulated on the routed netlists with
-  random scan loads in the format of section 16.3, with the last shift
-  cycle simulated with ``scan_en`` at 1. It compares the unloaded chains
-  and the outputs of the faulty and the fault-free netlist, counts no
-  difference where the fault-free value is unknown, and fails on any
-  undetected fault that this section does not name. It runs on the 3.0
-  netlists too, where ``test_mode`` holds every gate open in capture, and
-  must fail there.
+  512 random scan loads in the format of section 16.3 and three capture
+  pulses, with the last shift cycle simulated with ``scan_en`` at 1. It
+  compares the captured chain contents and the outputs of the faulty and
+  the fault-free netlist, counts no difference where either value is
+  unknown, and fails on any undetected fault that the list below does not
+  name. It runs on the 3.0 netlists too, where ``test_mode`` holds every
+  gate open in capture, and must fail there, and on a 3.2 tile with one
+  latch write gate left on ``test_mode``, where it must fail on that gate
+  alone.
+
+The faults that random loads leave undetected are named, with their
+reasons, in the check's lists (``tests/scan_capture``). They are given in
+the following table.
+
+=====  =================================================  =====  ===========================================
+Level  Gates                                              Stuck  Reason
+=====  =================================================  =====  ===========================================
+tile   record reader pixel FIFO, 16                       0, 1   an entry is read only on a pixel load,
+                                                                 which needs a 16-bit mask at 0
+top    slot table, 16, and merge descriptor, 1            0      the enable is a group delivery, which no
+                                                                 random load raised
+top    register file configuration, control and beamlet   0      each needs an accepted AXI write to one
+       enable groups, 14                                         address
+top    register file drop counter, 1                      1      untestable: the counter's next value equals
+                                                                 its value whenever the enable is low
+=====  =================================================  =====  ===========================================
+
+These faults need deterministic patterns from an ATPG tool, or the
+functional patterns of the Integration Notes, section 6.2.
