@@ -1099,8 +1099,8 @@ given in the following table.
        outline aspects of 2.0 and 2.1 (finding 97) and the 2.1 power goals
        against their figures (finding 65) among them.
      - The rewritten README and the moved sections of the Starflower-BDM
-       Releases (sections 1.2, 1.4, 2.3, 2.4, 2.7, 3.3, 3.7, 4.3, 4.6, 5.6,
-       6.7 and 7.4).
+       Releases (sections 2.2, 2.4, 3.3, 3.4, 3.7, 4.3, 4.7, 5.3, 5.6, 6.6,
+       7.7 and 8.4).
    * - 100
      - The mutation record of the 3.0 top's survivors named its 3.0 draw
        by a path under one machine's cache folder, in a folder that

@@ -12,7 +12,7 @@ hardened partition ``bdm_tile`` is placed four times. Functions and cycle
 timing are those of the Starflower-BDM Specification, and the ports are
 those of the Starflower-BDM Interface Specification.
 
-Sections 1 to 13 describe release 1.2 (Starflower-BDM Releases, section 5),
+Sections 1 to 13 describe release 1.2 (Starflower-BDM Releases, section 6),
 the 137 MHz grade, section 14 gives what differs in release 2.0, the
 160 MHz grade of the same block, and section 15 what differs in release
 2.1, the 160 MHz grade with clock gating.
@@ -708,7 +708,7 @@ section 3 lists the open items of verification.
 
 Release 2.0 is the same block at a core clock of 160 MHz (``clk``,
 6.25 ns) and an AXI clock of 80 MHz (``aclk``, 12.5 ns), laid out anew
-from the 1.2 RTL (Starflower-BDM Releases, section 4). Function, registers,
+from the 1.2 RTL (Starflower-BDM Releases, section 5). Function, registers,
 ports, outline, pins and pin order, layers, grid and scan chains are those
 of release 1.2, so sections 1, 2 and 5 to 12 hold for it too. The top's
 abstract of 2.0 has the 329 pins of 1.2 at the same positions and with the
@@ -817,7 +817,7 @@ the budget, and the closest hold share ``scan_out[0]`` of ``u_tile2``,
 
 Release 2.1 is release 2.0 with clock gates in front of register groups
 that load only on valid cycles or are written rarely (Starflower-BDM
-Releases, section 3). Function, registers, ports, outline, layers, grid,
+Releases, section 4). Function, registers, ports, outline, layers, grid,
 clocks and port timing are those of 2.0, so section 14.1 holds for it.
 Unless a table names another run, the figures below come from the hand-off
 build recorded as run ``handoff_06`` (``make GRADE=160lp handoff-grade``

@@ -2,7 +2,7 @@
 Starflower-BDM Releases
 =========================
 
-Seven releases of Starflower-BDM have been made. Release 1.1 is the first
+Eight releases of Starflower-BDM have been made. Release 1.1 is the first
 change of the released block, made on the layouts of release 1.0 so that
 their closure, pins and placement are kept. Release 1.2 is the first change
 made in metal alone, on the layouts of release 1.1. Release 2.0 is a faster
@@ -14,8 +14,136 @@ smaller at the tile and 9.5% at the top, and release 2.1 stays the
 released 160 MHz grade beside it. Release 3.1 changes no design. It signs
 off the tops of 1.0 and 3.0 again, with the sign-off command given more
 time for its proofs, and records a verdict for every surviving mutant.
+Release 3.2 is release 3.0 with every clock gate's test enable taken from
+the scan enable, made in metal alone on the routed 3.0 layouts.
 
-1 Release 3.1
+1 Release 3.2
+=============
+
+Release 3.2 is release 3.0 with the test enable of every clock gate of
+both levels taken from ``scan_en`` in place of ``test_mode``
+(Specification, section 16). A test program holds ``test_mode`` high
+through shift and capture, so in 3.0 every gate was open in every capture
+cycle and no scan pattern tested a gate's enable or the word selection of
+the tile's latch arrays. In 3.2 the gates are open only while the chains
+shift. Function, registers, ports, memories, clocks, functional port
+budgets, timing targets, power and area goals, outlines and pins are
+those of 3.0, and with ``scan_en`` and ``test_mode`` at 0 every port
+behaves as in 3.0 in every cycle. Its levels are ``bdm_tile_dft`` and
+``bdm_top_dft``, with the locked limits of 3.0. Releases 1.0 to 3.0 build
+unchanged.
+
+1.1 Changes
+-----------
+
+The RTL change is a fifth patch, ``eco/scan_test_enable.patch``, applied
+after the four others to a copy of the sources (``make dft-src``). It
+passes ``scan_en`` to every unit with a gate and connects it to each gate
+wrapper's test enable, and changes nothing else. The layouts are
+metal-only ECOs of the routed 3.0 databases, the tile first and then the
+top with the 3.2 tile's views and GDS (run record dft_eco_01). The gates
+rewired are given in the following table.
+
+=====  =====================  ====================  ============================================
+Level  Gates                  Pins moved            New drivers
+=====  =====================  ====================  ============================================
+tile   41 register, 56 latch  2 repeaters           the ``scan_en`` root buffer, directly and
+       write                                        through the spare inverter ``spare_c20_inv_0``
+top    69 register            8 repeaters, 10       16 nets of the ``scan_en`` tree, fanout at
+                              gates                 most 8, no spare
+=====  =====================  ====================  ============================================
+
+The sign-off's ``[frozen]`` check gives no cell added, removed, resized or
+moved at either level, and 5 nets rerouted in the tile and 22 at the top.
+Every other net keeps its 3.0 routing (``make held-wires-dft``). The
+masks of Metal1 to Metal5 and Via1 to Via4 change at both levels, since
+the old wires of the rerouted nets reached Metal5
+(``doc/tables/masks_3_2.csv``). The tile's pins and abstract are those of
+3.0. Its timing views lose the two arcs of ``scan_en``, which the
+functional mode now holds at 0, and keep every pin capacitance, and the
+other arcs move by up to 4.6 ps with the port registers' clock.
+
+In functional mode ``scan_en`` is held at 0 by case analysis, as
+``test_mode`` is. The shift mode of 3.2 holds only ``test_mode`` and
+leaves ``scan_en`` free, with an outside share of 8 ns at the top and
+12 ns at the tile, so that its fall to every test enable is timed.
+
+1.2 Timing and scan
+-------------------
+
+The timing before and after the change, from the record runs, is given
+in the following table.
+
+=======================  ==============  ==============  ==============  ==============
+Figure                   3.0 tile        3.2 tile        3.0 top         3.2 top
+=======================  ==============  ==============  ==============  ==============
+setup, func              0.000 ns        0.000 ns        +0.527 ns       +0.527 ns
+hold, func               +0.063 ns       +0.063 ns       +0.084 ns       +0.084 ns
+setup, shift (slow)      +12.385 ns      +5.274 ns       +13.459 ns      +13.459 ns
+power on the workload    39.863 mW       39.864 mW       175.630 mW      175.638 mW
+=======================  ==============  ==============  ==============  ==============
+
+The tile's worst shift path is the fall of ``scan_en`` to a latch write
+gate at the falling edge. Flat timing of both netlists gives shift setup
++7.160 ns, and the top leaves 9.95 ns to 10.15 ns of the tile's 12 ns
+share at each tile's ``scan_en`` pin. The scan capture check, with
+stuck-at-0 and stuck-at-1 on every gate's enable, 512 random loads and
+three capture pulses, gives the figures of the following table.
+
+==========  ===============  =======
+Level       Faults detected  Verdict
+==========  ===============  =======
+3.0 tile    0 of 194         fail
+3.0 top     0 of 138         fail
+3.2 tile    162 of 194       pass
+3.2 top     106 of 138       pass
+==========  ===============  =======
+
+The 64 faults left in 3.2 are named with their reasons in the
+Specification, section 16.7, and one of them is untestable.
+
+1.3 Sign-off
+------------
+
+Both levels went through a whole ``signoff run --record`` (dft_eco_01).
+``bdm_tile_dft`` passed every check. ``bdm_top_dft`` passed every check
+but the mutation score, 24 of 30 caught and 20 of 20 in control. Its draw
+is that of 3.0 at the same sites, except four mutants that hold a clock
+gate open, which the command now sets aside as changing only scan mode
+and redraws, and its six survivors are those of 3.0 with the answers of
+release 3.1. No survivor comes from the patched text.
+
+1.4 Known limitations
+---------------------
+
+* The top's mutation score is below the bar, as in every release.
+* Random scan loads leave 63 testable enable faults undetected, and no
+  ATPG run has made patterns for them. The latch words are on no chain,
+  and a test program must still write and read them (Integration Notes,
+  section 6.2).
+* The limitations of 3.0 (section 3.6) stand, but for the clock gates'
+  test enable.
+
+1.5 Build and checks
+--------------------
+
+``make dft-src`` applies the patch, and ``make dft-tile dft-top`` builds
+both levels from the routed 3.0 layouts (``make GRADE=compact grade-tile
+grade-top``). The checks of 3.2 are ``make held-wires-dft``,
+``equiv-dft-tile``, ``flat-timing-dft``, ``scan-sim-dft``, ``reset-x-dft``,
+``check-targets-dft``, ``antenna-strict-dft``, ``spare-table-dft``,
+``mask-list-dft``, ``view-compare-dft``, ``gate-duty-dft``,
+``scan-capture-tile`` and ``scan-capture-top``, with the failure cases
+``held-wires-dft-negative``, ``equiv-dft-tile-negative``,
+``scan-capture-compact-negative`` and ``scan-capture-one-gate-negative``.
+``make handoff-dft`` writes the hand-off views. ``make signoff`` builds
+3.2 after 3.0 and runs both 3.2 levels whole with these checks beside
+them. It leaves out the whole runs of 3.0, whose DEFs it holds to their
+sha256, and the 3.0 checks that read them. CI runs the capture check on
+the placed 3.0 tile and its rewired copy (``make
+scan-capture-ci-placed``), the gate duty and the function of the 3.2 top.
+
+2 Release 3.1
 =============
 
 Release 3.1 of Starflower-BDM is commit ``ee09ba7`` (tag ``v3.1``). Its
@@ -26,7 +154,7 @@ change to a sign-off configuration is ``patience = 5`` in those of the
 (``signoff/bdm_top_compact.toml``), which multiplies every tool's
 time-out of the sign-off command.
 
-1.1 The mutation check
+2.1 The mutation check
 ----------------------
 
 The top of every release fails one check of the sign-off, its mutation
@@ -91,7 +219,7 @@ no record, which needs a replay mask without a bit set; 25 and 27 differ
 only while the scan is quiet and the queue is not empty. Neither state was
 reached, and neither proof ended.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Both changed levels went through a whole ``signoff run --record``
@@ -121,7 +249,7 @@ and 7 and 25 of 1.0 have no established reason, so caught and proved
 survivors do not make up the bar. Every figure of both tops in the release
 run equals its record.
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 * The mutation score of every release's top is below the bar, and the
@@ -131,12 +259,12 @@ run equals its record.
 * Every clock gate takes ``test_mode`` as its test enable, so no scan
   pattern tests the gates' enables or the 3.0 latch arrays' word
   selection (Integration Notes, section 6.1).
-* The limitations of 3.0 (section 2.6) stand.
+* The limitations of 3.0 (section 3.6) stand.
 
-1.4 Build and checks
+2.4 Build and checks
 --------------------
 
-Release 3.1 builds as releases 1.0 to 3.0 do (sections 2.7 to 7.4). Its
+Release 3.1 builds as releases 1.0 to 3.0 do (sections 3.7 to 8.4). Its
 ``make signoff`` adds the whole sign-off of the 1.0 tile and top beside
 the later layouts and the sha256 check of the two 3.0 DEFs (``make
 check-compact``).
@@ -168,7 +296,7 @@ release: the tops' mutation bar, the time of CI, the test enable of the
 clock gates, the outline aspect in the README and a tool's name in a run
 record.
 
-2 Release 3.0
+3 Release 3.0
 =============
 
 Release 3.0 of Starflower-BDM is commit ``1624f91`` (tag ``v3.0``). It is
@@ -187,7 +315,7 @@ settings of ``flow/grade_compact.tcl``. ``make check-lp`` holds the two 2.1
 DEFs to the sha256 of a clean ``make signoff`` of commit ``8e06b84``,
 beside the checks of the earlier DEFs.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -220,7 +348,7 @@ the top's clock trees aim at a slew of     without an aim the trees drove their 
                                            17.16 mW against its goal of 16.9 mW
 =========================================  =====================================================
 
-2.2 Area
+3.2 Area
 --------
 
 The cells of the tile as sized, with every flop counted as a scan flop,
@@ -261,7 +389,7 @@ die                   2,976.48 x 1,958.04 um, 1.52    2,814.24 x 1,874.88 um, 1.
 die area              5,828,067 um^2                  5,276,362 um^2 (-9.5%)
 ====================  ==============================  ==============================
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -282,7 +410,7 @@ bdm_top_compact     SIGNOFF FAIL            mutation score, 22 of 30 caught (26 
 
 Both levels passed 29 checks, the top's goals (5 of 5) among them, and
 the top caught 18 of 20 mutants in control. ``bdm_top`` of release 3.0 is
-therefore not signed off. The outlines of section 2.2 meet the area goals
+therefore not signed off. The outlines of section 3.2 meet the area goals
 of 1,047,500 um^2 for the tile and 5,361,800 um^2 for the die. The figures of 3.0
 against 2.1 are given in the following table.
 
@@ -315,7 +443,7 @@ the sign-off's 150 ps, the trees fell from 827 cells to 697, their power
 from 4.97 mW to 4.09 mW, and the top's own logic to 16.18 mW, with setup
 +0.527 ns and hold +0.084 ns (compact_layout_01, top round 5).
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make GRADE=compact handoff-grade`` ran in the same checkout after ``make
@@ -331,7 +459,7 @@ rules left out the functional case analysis that the grade's own flat
 timing reads, and ``1624f91`` passes it on. The layouts and sign-off figures of the two
 commits are the same.
 
-2.5 Equivalence
+3.5 Equivalence
 ---------------
 
 Every unit that the 3.0 patch leaves alone, 27 in all, is proved equal to
@@ -354,7 +482,7 @@ reading, four of them only with the cycle where the reset ends held, six
 differ and one is undecided, each with its cause in run equiv_compact_01.
 That reading leaves out the gate as a clock cell, test mode and scan.
 
-2.6 Known limitations
+3.6 Known limitations
 ---------------------
 
 * The top's mutation score is 22 of 30. Of its survivors without a known
@@ -369,12 +497,12 @@ That reading leaves out the gate as a clock cell, test mode and scan.
 * The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the views.
 
-2.7 Build and checks
+3.7 Build and checks
 --------------------
 
 ``make compact-src`` applies ``eco/area_recovery.patch`` to a copy of the
 2.1 copy, and ``make compact-patch`` writes the patch back from an edited
-copy. The targets of the grade (section 4.6) take ``GRADE=compact``, and
+copy. The targets of the grade (section 5.6) take ``GRADE=compact``, and
 ``make GRADE=compact image-grade`` draws the routed top
 (``doc/images/bdm_top_compact_routed.png``). The checks of 3.0 are given
 in the following table. Each has a failure case of the same name ending in
@@ -412,7 +540,7 @@ array units and the clock gate duty check with their failure cases, the
 checks, the outline rule with its failure case, and the 3.0 top's early
 check on its synthesized netlist.
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 of Starflower-BDM is commit ``7df541b``. It is the 160 MHz
@@ -430,7 +558,7 @@ settings of ``flow/grade_160lp.tcl``. ``make check-grade`` holds the two
 2.0 DEFs to the sha256 of a clean build of commit ``48af798``, beside the
 checks of the 1.x DEFs.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -464,7 +592,7 @@ Every gate opens in reset and in test mode, as the 1.x gates do, so reset
 and scan behave as in 2.0. No gate lies on an SRAM capture register's
 branch, and no enable comes from a tile pin.
 
-3.2 Power
+4.2 Power
 ---------
 
 The power of the tile by unit and by kind, from the instance power of the
@@ -544,9 +672,9 @@ results and the SNR stages, 0.492 for the mean divider and the finish
 pipeline, 0.002 for the slot table and the delay line, 0.12 to 0.64 for
 the record buffer's entries and 0.031 or less for the rest (``make
 gate-duty-lp``). The goals against the release run's figures are given in
-section 3.3.
+section 4.3.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -614,7 +742,7 @@ mutants, all / control            tile 28 of 30 / 19 of 20, top 23 of 30 / 18 of
 coverage, lines / branches        tile 99.7% / 98.9%, top 99.2% / 97.6%
 ================================  ========================================================
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make GRADE=160lp handoff-grade`` ran in the same checkout after ``make
@@ -624,7 +752,7 @@ with those of release 2.0 (``top_pins.rpt``), and its timing views,
 insertion delays and port shares are those of the Integration Notes,
 section 15.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 * The top's mutation score is 23 of 30. The held-open gates that survive
@@ -635,11 +763,11 @@ section 15.
 * Flat timing keeps +0.045 ns of setup and +0.015 ns of hold, less than in
   2.0.
 * Units of the top whose registers kept their hold in 1.2 and are gated in
-  2.1 were not proved equal to 1.2 (section 3.6).
+  2.1 were not proved equal to 1.2 (section 4.6).
 * The kit's density rules were not run, and the block is delivered
   unfilled. No chip-level place and route has used the views.
 
-3.6 Equivalence with release 1.2
+4.6 Equivalence with release 1.2
 --------------------------------
 
 Each unit that the patch changes was compared with the same unit of
@@ -667,15 +795,15 @@ run), to the sign-off's own comparison of each netlist with the 2.1 RTL,
 and to ``make gate-duty-lp``. The negative case alters one SNR stage and
 fails as it must.
 
-3.7 Build and checks
+4.7 Build and checks
 --------------------
 
 ``make lp-src`` applies ``eco/power_recovery.patch`` to a copy of the 1.2
 copy, and ``make lp-patch`` writes the patch back from an edited copy.
 ``make equiv-lp-units`` compares each changed unit with 1.2 with the gates
-held open (section 3.6), and ``make gate-duty-lp`` checks each clock
+held open (section 4.6), and ``make gate-duty-lp`` checks each clock
 gate's duty on the workload. Both have failure cases ending in
-``-negative``. The targets of the grade (section 4.6) take
+``-negative``. The targets of the grade (section 5.6) take
 ``GRADE=160lp``, and ``make GRADE=160lp image-grade`` draws the routed top
 (``doc/images/bdm_top_160lp_routed.png``).
 
@@ -688,7 +816,7 @@ target, SRAM clock lead, strict antenna, spare table and clock gate duty
 checks of 2.1. CI runs the lock, design and bench checks of both 2.1
 levels and the synthesis of the 2.1 top.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 of Starflower-BDM is commit ``8ad9cd8``. It is the 160 MHz
@@ -707,7 +835,7 @@ own scripts and constraints, and ``make check-start``, ``make
 check-start-eco`` and ``make check-eco2`` hold their five DEFs to the
 sha256 of clean builds of their release commits.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 No RTL changed, since no path that the trial named needed it (run record
@@ -731,7 +859,7 @@ with a second AND2 and inverter, and      1,095 logic cells beyond 150 um of an 
 spare flops on the clock tree             and 7 of the top's spare flops were tied
 ========================================  ==========================================================
 
-4.2 Layout
+5.2 Layout
 ----------
 
 The grade was laid out by the 1.x stages with the grade's settings, from
@@ -757,7 +885,7 @@ each kind
 top pins against release 1.2               the same 329 pins, shapes and positions
 =========================================  ==========================================
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -819,7 +947,7 @@ mutants, all / control            tile 27 of 30 / 20 of 20, top 24 of 30 / 19 of
 coverage, lines / branches        tile 99.6% / 98.8%, top 99.2% / 97.5%
 ================================  ========================================================
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 ``make handoff-grade`` ran in the same checkout after ``make signoff``
@@ -829,7 +957,7 @@ grade's constraints. The top's abstract has the 329 pins of release 1.2
 at the same positions (``top_pins.rpt``), and its timing views, insertion
 delays and port shares are those of the Integration Notes, section 14.
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in releases 1.0 to 1.2.
@@ -843,7 +971,7 @@ delays and port shares are those of the Integration Notes, section 14.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-4.6 Build and checks
+5.6 Build and checks
 --------------------
 
 ``make trial-grade`` repeats the trial of the grade (grade_trial_01)
@@ -877,7 +1005,7 @@ simulations of the 2.0 netlists, the layout targets, the SRAM clock lead,
 the spare tables and the strict antenna check of the 2.0 top. CI runs the
 lock, design and bench checks of both 2.0 levels.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 of Starflower-BDM is commit ``179c816``. It changes the
@@ -895,7 +1023,7 @@ The top of 1.2 has its own sign-off configuration
 ``signoff/bdm_tile_eco.toml``, whose extra bench now runs the 1.2 top and
 testbench.
 
-5.1 Change
+6.1 Change
 ----------
 
 The change is given in the following table.
@@ -916,7 +1044,7 @@ A refused START and a write with START and STOP clear nothing, and a write
 to QUEUE_DROPS keeps its lane-wise clear. No other register, no port and
 no target changes.
 
-5.2 The metal-only ECO of the top
+6.2 The metal-only ECO of the top
 ---------------------------------
 
 The patched RTL was synthesized as the 1.1 top is, and that netlist is the
@@ -969,7 +1097,7 @@ within 20 ps of release 1.1, and hold meets it. The scan chains are those
 of 1.1, and the scan shift and four-state reset simulations of the 1.2
 netlist pass.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The figures were written to ``runs/signoff.csv`` by a whole run of each
@@ -996,7 +1124,7 @@ The ``[frozen]`` checks of both levels passed, at the top with base layers,
 pins, pin order, outline, placement and clock tree kept and the layers
 above Metal3 held.
 
-5.4 Hand-off views
+6.4 Hand-off views
 ------------------
 
 ``make handoff-eco2`` ran in the same checkout after ``make signoff``
@@ -1008,7 +1136,7 @@ view, 107 of the top's 327 signal pins have an arc that moved, by at most
 12.4 ps, because the new wires load the nets beside them (Integration
 Notes, section 13).
 
-5.5 Known limitations
+6.5 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in releases 1.0 and 1.1.
@@ -1027,7 +1155,7 @@ Notes, section 13).
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-5.6 Build and checks
+6.6 Build and checks
 --------------------
 
 ``make eco2-src`` applies ``eco/drops_clear.patch`` to a copy of the 1.1
@@ -1043,7 +1171,7 @@ image-eco2`` draws the change and the routed top
 1.2 copy and the design and bench checks of the 1.2 top, its synthesis and
 its early constraint check.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 of Starflower-BDM is commit ``c1d2b18``. It changes the function of
@@ -1058,7 +1186,7 @@ configuration (``signoff/bdm_tile_eco.toml``, ``signoff/bdm_top_eco.toml``)
 with the specification's limits and a ``[frozen]`` table against its 1.0
 DEF.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are given in the following table.
@@ -1083,7 +1211,7 @@ No port of either level changes. Sixteen enable bits a register keep the
 write data within the bits that 1.0 already reads, so ``s_axi_wdata[31]``
 still reaches no gate.
 
-6.2 The ECO of the top
+7.2 The ECO of the top
 ----------------------
 
 The top's change was made on its routed 1.0 database. The 1.1 RTL was
@@ -1137,7 +1265,7 @@ and out of the new registers have +0.96 ns and +1.65 ns in the flow's
 extracted timing, and the block's worst hold path, +0.122 ns, runs along
 scan chain 1 into an enable register.
 
-6.3 Spare cells
+7.3 Spare cells
 ---------------
 
 Both levels carry spare inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
@@ -1157,7 +1285,7 @@ bdm_top   25        225      75          139.7 um (flop)
 18 of the top's 25 spare flops are clocked already, each by a leaf buffer
 of its own, because nearly every leaf of the top is full.
 
-6.4 Sign-off
+7.4 Sign-off
 ------------
 
 The figures of ``c1d2b18`` were written to ``runs/signoff.csv`` by a whole
@@ -1183,7 +1311,7 @@ logic and clock tree in the tile. The project's own checks of the same run
 simulations, the layout targets and the strict antenna check of the top's
 GDS) all passed.
 
-6.5 Hand-off views
+7.5 Hand-off views
 ------------------
 
 ``make handoff-eco`` ran in the same checkout after ``make signoff``, ended
@@ -1192,7 +1320,7 @@ views of section 7.2 under ``build/handoff_eco/``. The top's LEF abstract
 keeps all 329 pins of release 1.0 with the same shapes. The Liberty views
 of both levels were written anew from the 1.1 layouts.
 
-6.6 Known limitations
+7.6 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30, as in release 1.0.
@@ -1207,7 +1335,7 @@ of both levels were written anew from the 1.1 layouts.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-6.7 Build and checks
+7.7 Build and checks
 --------------------
 
 ``make eco-src`` applies ``eco/beamlet_enable.patch`` to a copy of
@@ -1223,7 +1351,7 @@ are ``make flat-timing-eco``, ``make scan-sim-eco``, ``make reset-x-eco``,
 ``make check-targets-eco`` and ``make antenna-strict-eco``, and ``make
 image-eco`` draws the routed top. CI runs the model tests of the 1.1 copy.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 of Starflower-BDM is commit ``eef9520``. It holds the RTL of both
@@ -1235,7 +1363,7 @@ written to ``runs/signoff.csv`` by a whole run of each level with
 ``--record`` (run ``signoff_record_03``), and the release run then compared
 every figure with them.
 
-7.1 Sign-off
+8.1 Sign-off
 ------------
 
 ``make signoff`` with ``SIGNOFF_FLAGS=--release`` ran in a clean checkout
@@ -1254,7 +1382,7 @@ same run (flat timing in both modes and all four tile placements, scan
 shift and four-state reset simulations, the six layout targets and the
 strict antenna check of the top's GDS) all passed.
 
-7.2 Hand-off views
+8.2 Hand-off views
 ------------------
 
 ``make handoff`` ran in the same checkout after ``make signoff``, ended
@@ -1278,7 +1406,7 @@ flat timing                      both modes at the slow and fast corners, worst 
 The Starflower-BDM Integration Notes describe each view and how the chip
 uses the block.
 
-7.3 Known limitations
+8.3 Known limitations
 ---------------------
 
 * The top's mutation score is 24 of 30. Survivors 21, 23 and 29 are proved
@@ -1294,7 +1422,7 @@ uses the block.
   unfilled.
 * No chip-level place and route has used the abstracts or timing views.
 
-7.4 Build and checks
+8.4 Build and checks
 --------------------
 
 ``make finish-tile views-tile finish-top`` builds the layouts of 1.0 from

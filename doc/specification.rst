@@ -1698,7 +1698,7 @@ top merge descriptor and group  2      98         0.031
 The tile's 25 new gates leave 953 of its 4,521 registers on the free tree,
 so 79% of them are behind a gate, and the top's 69 leave 1,042 of its
 3,384 registers free. The power of both levels by unit and kind, against
-2.0, is given in the Starflower-BDM Releases, section 3. The tile builds the gated subtrees below gates
+2.0, is given in the Starflower-BDM Releases, section 4. The tile builds the gated subtrees below gates
 placed at about 0.7 ns of the tree, so its clock latency rose from
 1.224 ns to 1.944 ns at the slow corner, while its port registers sit at
 1.790 ns on average. The tile view's longest clock path (2.520 ns) now ends

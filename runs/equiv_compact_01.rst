@@ -9,7 +9,7 @@ Release 3.0 changes the storage of three tile units and nothing else, so
 every other module of both levels must be the 2.1 module in effect. The
 first part of this run proves that unit by unit against the 2.1 RTL. The
 second part takes up the units of release 2.1 that the open-gate
-comparison of Starflower-BDM Releases, section 3.6 could not prove, and
+comparison of Starflower-BDM Releases, section 4.6 could not prove, and
 compares them with release 1.2 once more, with each library clock gate
 read as the enable of its registers.
 
@@ -36,7 +36,7 @@ Both positive targets fail, as they must while a unit is not proved. Each
 writes ``report.txt`` with one line a unit in ``build/equiv/compact_units``
 and ``build/equiv/lp_gated``. ``make equiv-lp-units`` and its negative
 case were run again with the extended script and gave the verdicts of
-Starflower-BDM Releases, section 3.6.
+Starflower-BDM Releases, section 4.6.
 
 2. Release 3.0 against release 2.1
 ==================================

@@ -36,6 +36,7 @@ lane_function() {
   step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench -j 4 --out $out/signoff_function"
   step function_tile bash -c "signoff run signoff/bdm_tile.toml --only design,bench -j 4 --out $out/signoff_function_tile"
   step function_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --only design,bench -j 4 --out $out/signoff_function_eco2"
+  step function_dft bash -c "signoff run signoff/bdm_top_dft.toml --only lock,design,bench -j 4 --out $out/signoff_function_dft"
 }
 
 # Model tests, layouts through placement, netlists, early checks and the
@@ -88,7 +89,6 @@ lane_flow() {
 
   step scan_capture_ci make scan-capture-ci-placed
   step gate_duty_dft make gate-duty-dft
-  step function_dft bash -c "signoff run signoff/bdm_top_dft.toml --only lock,design,bench -j 4 --out $out/signoff_function_dft"
 }
 
 lane_draws &

@@ -12,7 +12,8 @@ SRAMs, the 64-beamlet reduction and the merge of the four record streams
 into one 64-bit output. Releases 1.0 to 1.2 are the 137 MHz design, the
 later two made as ECOs of the routed layouts, and releases 2.0 to 3.0 a
 160 MHz grade, with clock gating from 2.1 and latch arrays in smaller
-outlines in 3.0 (Starflower-BDM Releases).
+outlines in 3.0. Release 3.2 is 3.0 with the scan enable as every clock
+gate's test enable, made in metal alone (Starflower-BDM Releases).
 
 <img src="doc/images/bdm_top_compact_routed.png" width="480" alt="routed top of release 3.0 with its four tiles, queue SRAMs and arm units labelled">
 
@@ -68,6 +69,7 @@ the sign-off on its mutation score alone, against a bar of 26 of 30.
 | 2.0 | `bdm_tile_160` **signed off**, 27 / 20 | `bdm_top_160` **not signed off**, 24 / 19 | `signoff_clean_06` | `8ad9cd8` |
 | 2.1 | `bdm_tile_160lp` **signed off**, 28 / 19 | `bdm_top_160lp` **not signed off**, 23 / 18 | `signoff_clean_07` | `7df541b` |
 | 3.0 | `bdm_tile_compact` **signed off**, 27 / 19 | `bdm_top_compact` **not signed off**, 22 / 18 | `signoff_clean_09`, `signoff_clean_10` | `1624f91`, `ee09ba7` |
+| 3.2 | `bdm_tile_dft` **signed off**, 29 / 20 | `bdm_top_dft` **not signed off**, 24 / 20 | `dft_eco_01` (record runs) | `a745b48`, `651ae44` |
 
 Release 3.1 (`ee09ba7`, tag `v3.1`) changes no level, and its release run
 gave the 1.0 and 3.0 levels the same verdicts with `patience = 5` in both
@@ -81,11 +83,14 @@ tops.
 - The reasons for the undecided survivors are read from the RTL, and the
   unit proofs stand on models of the kit's clock gate and SRAMs and on the
   constraints of `formal/mutants/README.rst`, not on the whole top.
-- The clock gates of 2.1 and 3.0 and the tile's gates of 1.0 to 2.0 take
-  `test_mode`, high through scan capture, as their test enable, so no scan
-  pattern tests their enables or the latch arrays' word selection. This is
-  not changed in any release, and a test program must add functional
-  patterns for them (Integration Notes, section 6.1).
+- In releases 1.0 to 3.0 every clock gate takes `test_mode`, high through
+  scan capture, as its test enable, so no scan pattern tests the gates'
+  enables or the latch arrays' word selection, and a test program must add
+  functional patterns for them (Integration Notes, section 6.1). Release
+  3.2 takes `scan_en`, and random scan loads then detect 162 of the tile's
+  194 enable faults and 106 of the top's 138 (`dft_eco_01`). The other 64,
+  one of them untestable, need deterministic or functional patterns, and
+  the latch words still need functional patterns (section 6.2).
 - The proofs of the 3.0 latch array units against 2.1 assume the record
   reader's bound of 15 waiting pixels and leave out test mode and scan
   (`equiv_latch_01`), and the latch words are on no scan chain.
@@ -126,6 +131,7 @@ Starflower-BDM Releases.
 | 2.0 | `make grade-tile grade-top` | `make check-grade` | `make handoff-grade` |
 | 2.1 | `make lp-src`, `make GRADE=160lp grade-tile grade-top` | `make check-lp` | `make GRADE=160lp handoff-grade` |
 | 3.0 | `make compact-src`, `make GRADE=compact grade-tile grade-top` | `make check-compact` | `make GRADE=compact handoff-grade` |
+| 3.2 | `make dft-src`, `make dft-tile dft-top` (on the 3.0 layouts) | `make held-wires-dft` (against 3.0) | `make handoff-dft` |
 
 `make signoff` (`scripts/signoff_all.sh`) builds all of them from a clean
 checkout, holds every DEF to its sha256 and runs the whole `signoff run`
