@@ -31,6 +31,8 @@ HANDOFF_SETTINGS  ?= $(if $(HANDOFF_GRADE),flow/grade_$(HANDOFF_GRADE).tcl)
 HANDOFF_PERIODS   ?=
 HANDOFF_FUNC_SDC_bdm_tile = constraints/bdm_tile$(if $(HANDOFF_SDC_GRADE),_$(HANDOFF_SDC_GRADE)).func.sdc
 HANDOFF_FUNC_SDC_bdm_top  = constraints/bdm_top$(if $(HANDOFF_SDC_GRADE),_$(HANDOFF_SDC_GRADE)).func.sdc
+# The shift constraints are shared unless the grade has its own
+HANDOFF_SHIFT_SDC_bdm_tile = $(firstword $(wildcard constraints/bdm_tile_$(HANDOFF_SDC_GRADE).shift.sdc) constraints/bdm_tile.shift.sdc)
 
 handoff: $(HANDOFF_DIR)/manifest.rpt
 
@@ -177,12 +179,12 @@ $(HANDOFF_DIR)/%/sdc/sdc.stamp: $(HANDOFF_DIR)/%/sdc.hash
 # ----------------------------------------------------------------------------
 $(HANDOFF_DIR)/tables/pins.hash: $(HANDOFF_DIR)/bdm_top/layout.stamp FORCE
 	$(call content_hash,$(HANDOFF_DIR)/bdm_tile/layout/final.def $(HANDOFF_DIR)/bdm_top/layout/final.def \
-	  $(HANDOFF_BUDGETS) $(HANDOFF_FUNC_SDC_bdm_tile) constraints/bdm_tile.shift.sdc scripts/pin_table.py)
+	  $(HANDOFF_BUDGETS) $(HANDOFF_FUNC_SDC_bdm_tile) $(HANDOFF_SHIFT_SDC_bdm_tile) scripts/pin_table.py)
 
 $(HANDOFF_TABLE): $(HANDOFF_DIR)/tables/pins.hash
 	$(PYTHON) scripts/pin_table.py --tile-def $(HANDOFF_DIR)/bdm_tile/layout/final.def \
 	  --top-def $(HANDOFF_DIR)/bdm_top/layout/final.def --budgets $(HANDOFF_BUDGETS) \
-	  --sdc func=$(HANDOFF_FUNC_SDC_bdm_tile) --sdc shift=constraints/bdm_tile.shift.sdc --out $@ \
+	  --sdc func=$(HANDOFF_FUNC_SDC_bdm_tile) --sdc shift=$(HANDOFF_SHIFT_SDC_bdm_tile) --out $@ \
 	  | tee $(@D)/pin_table.log
 
 # The table that the integration notes quote
