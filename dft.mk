@@ -342,3 +342,26 @@ scan-capture-ci-placed:
 	$(call dft_write_netlist,$(CAPTURE_CI_DIR),9_rewire,$(CAPTURE_CI_DIR)/placed_3_2.v)
 	$(MAKE) --no-print-directory scan-capture-ci CAPTURE_DFT_TILE=$(CAPTURE_CI_DIR)/placed_3_2.v \
 	  CAPTURE_COMPACT_TILE=$(CAPTURE_CI_DIR)/placed_3_0.v
+
+# The tile pin table that the integration notes quote, and the top's pins
+# held to those of 3.0 by name, direction, use, layer and position. The
+# 3.0 abstract is written here from its database.
+.PHONY: pin-table-dft top-pins-dft
+DFT_PREVIOUS := $(DFT_HANDOFF)/release_3_0
+
+pin-table-dft:
+	$(MAKE) --no-print-directory pin-table HANDOFF_DIR=$(DFT_HANDOFF) HANDOFF_TILE_RUN=$(DFT_SIGNOFF_TILE) \
+	  HANDOFF_TOP_RUN=$(DFT_SIGNOFF_TOP) HANDOFF_BUILD_bdm_tile=$(DFT_TILE) HANDOFF_BUILD_bdm_top=$(DFT_TOP) \
+	  HANDOFF_BUDGETS=signoff/bdm_tile_dft.toml HANDOFF_GRADE=dft HANDOFF_SDC_GRADE=dft HANDOFF_SETTINGS='$(DFT_SETTINGS)' \
+	  HANDOFF_PERIODS=func=6.25 HANDOFF_PIN_DOC=doc/tables/bdm_tile_pins_$(DFT_TABLES).csv \
+	  FLAT_CASE_SDC=constraints/bdm_top.func_case.sdc
+
+top-pins-dft:
+	@test -s $(DFT_HANDOFF)/bdm_top/views/bdm_top.lef || { echo "$(DFT_HANDOFF)/bdm_top/views/bdm_top.lef is missing: make handoff-dft writes it"; exit 1; }
+	rm -rf $(DFT_PREVIOUS) && mkdir -p $(DFT_PREVIOUS)/views
+	GRADE=160 LEVEL=bdm_top BUILD_DIR=$(DFT_PREVIOUS) VIEW_CORNER=slow TILE_VIEWS=$(DFT_START_TILE)/views \
+	  HANDOFF_LAYOUT=$(DFT_START_TOP)/final.odb HANDOFF_VIEWS=$(DFT_PREVIOUS)/views \
+	  $(HANDOFF_SESSION) -log $(DFT_PREVIOUS)/views.log flow/handoff_views.tcl > /dev/null
+	python3 scripts/lef_pins.py --positions bdm_top $(DFT_PREVIOUS)/views/bdm_top.lef \
+	  $(DFT_HANDOFF)/bdm_top/views/bdm_top.lef | tee $(DFT_HANDOFF)/top_pins.rpt
+	@grep -q '^PINS SAME ' $(DFT_HANDOFF)/top_pins.rpt || { echo "HANDOFF FAIL: the 3.2 top's pins left those of 3.0"; exit 1; }

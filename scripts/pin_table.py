@@ -20,6 +20,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+ROOT = Path(__file__).resolve().parents[1]
+
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 RECT = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PLACED = re.compile(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
@@ -202,6 +204,11 @@ def sdc_clock(path):
     if not path.is_file():
         raise PinTableError(f"missing input: {path}")
     text = path.read_text()
+    # Constraints that build on another file of the project read it in place
+    for included in re.findall(r"^\s*source\s+(constraints/\S+)\s*$", text, re.MULTILINE):
+        if not (ROOT / included).is_file():
+            raise PinTableError(f"{path}: sources {included}, which is missing")
+        text = (ROOT / included).read_text() + "\n" + text
     variables = dict(re.findall(r"^\s*set\s+(\w+)\s+([-0-9.]+)\s*$", text, re.MULTILINE))
     match = re.search(r"^\s*create_clock\b.*?-period\s+(\$?\w[\w.]*).*?\[get_ports\s+\{?(\w+)\}?\]", text, re.MULTILINE)
     if match is None:
