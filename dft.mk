@@ -365,3 +365,16 @@ top-pins-dft:
 	python3 scripts/lef_pins.py --positions bdm_top $(DFT_PREVIOUS)/views/bdm_top.lef \
 	  $(DFT_HANDOFF)/bdm_top/views/bdm_top.lef | tee $(DFT_HANDOFF)/top_pins.rpt
 	@grep -q '^PINS SAME ' $(DFT_HANDOFF)/top_pins.rpt || { echo "HANDOFF FAIL: the 3.2 top's pins left those of 3.0"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Pictures of the change
+# ----------------------------------------------------------------------------
+.PHONY: image-dft
+image-dft: doc/images/bdm_tile_dft_change.png doc/images/bdm_top_dft_change.png
+
+doc/images/bdm_%_dft_change.png: build/bdm_%_dft/final.def flow/metal_eco_image.tcl
+	@mkdir -p $(@D) build/bdm_$*_dft/logs
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/bdm_$*_dft TILE_VIEWS=$(DFT_TILE_VIEWS) PICTURE=$(abspath $@) \
+	  NETS="$$(cat build/bdm_$*_dft/metal_eco_touched.txt | tr '\n' ' ')" \
+	  openroad -gui -exit -no_init flow/metal_eco_image.tcl > build/bdm_$*_dft/logs/image_change.log 2>&1
+	@test -s $@
