@@ -136,7 +136,10 @@ grade-top``). The checks of 3.2 are ``make held-wires-dft``,
 ``scan-capture-tile`` and ``scan-capture-top``, with the failure cases
 ``held-wires-dft-negative``, ``equiv-dft-tile-negative``,
 ``scan-capture-compact-negative`` and ``scan-capture-one-gate-negative``.
-``make handoff-dft`` writes the hand-off views. ``make signoff`` builds
+``make handoff-dft`` writes the hand-off views, ``make top-pins-dft``
+holds the top's pins to those of 3.0, and ``make image-dft`` draws the
+rerouted nets and the used spare of each level
+(``doc/images/bdm_tile_dft_change.png``, ``doc/images/bdm_top_dft_change.png``). ``make signoff`` builds
 3.2 after 3.0 and runs both 3.2 levels whole with these checks beside
 them. It leaves out the whole runs of 3.0, whose DEFs it holds to their
 sha256, and the 3.0 checks that read them. CI runs the capture check on
