@@ -106,8 +106,26 @@ Specification, section 16.7, and one of them is untestable.
 ------------
 
 Both levels went through a whole ``signoff run --record`` (dft_eco_01).
-``bdm_tile_dft`` passed every check. ``bdm_top_dft`` passed every check
-but the mutation score, 24 of 30 caught and 20 of 20 in control. Its draw
+``make signoff`` with ``SIGNOFF_FLAGS=--release`` then ran in a clean
+checkout of the release commit ``431e994`` (run signoff_clean_11, 76
+minutes). It held all eleven DEFs of 1.0 to 3.0 to their sha256, built
+both 3.2 levels with the bytes of the record run, ran the whole sign-off
+of the 1.0 and 3.2 levels and the project's checks of 3.2, and ``make
+handoff-dft top-pins-dft`` then passed in the same checkout (handoff_08).
+The verdicts are given in the following table.
+
+==================  ============  ==========================================================
+Level               Verdict       Open
+==================  ============  ==========================================================
+bdm_tile (1.0)      SIGNOFF PASS  none
+bdm_top (1.0)       SIGNOFF FAIL  mutation score, 24 of 30 caught (26 needed); 29 checks passed
+bdm_tile_dft        SIGNOFF PASS  none; 28 of 30 and 20 of 20 mutants with its own bench
+bdm_top_dft         SIGNOFF FAIL  mutation score, 24 of 30 caught (26 needed), 20 of 20 in
+                                  control; 30 checks passed
+==================  ============  ==========================================================
+
+Every recorded figure matched its record, and the frozen check passed at
+both 3.2 levels. ``bdm_top_dft`` is not signed off. Its draw
 is that of 3.0 at the same sites, except four mutants that hold a clock
 gate open, which the command now sets aside as changing only scan mode
 and redraws, and its six survivors are those of 3.0 with the answers of

@@ -127,3 +127,7 @@ signoff_clean_10,bdm_tile_compact,ee09ba7,sign-off,0.000,0.000,0.063,,0,382454
 signoff_clean_10,bdm_top_compact,ee09ba7,sign-off,0.527,0.000,0.084,,0,357206
 dft_eco_01,bdm_tile_dft,a745b48,sign-off,0.000,0.000,0.063,,0,382454
 dft_eco_01,bdm_top_dft,651ae44,sign-off,0.527,0.000,0.084,,0,357206
+signoff_clean_11,bdm_tile,431e994,sign-off,0.951,0.000,0.066,,0,453840
+signoff_clean_11,bdm_top,431e994,sign-off,0.970,0.000,0.061,,0,363506
+signoff_clean_11,bdm_tile_dft,431e994,sign-off,0.000,0.000,0.063,,0,382454
+signoff_clean_11,bdm_top_dft,431e994,sign-off,0.527,0.000,0.084,,0,357206

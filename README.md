@@ -24,21 +24,23 @@ GRADE=compact image-grade`, layout of the release commit `1624f91`).*
 ## 1 Targets and results
 
 The targets are given in the following table against the results of the
-137 MHz release 1.2 and of release 3.0, each from `make signoff` with
-`--release` in a clean checkout of the release commit. The limits of 3.0
-are those of 1.2 with the grade's clocks and the area and power goals of
-3.0. Release 3.1 keeps the layouts of 1.0 to 3.0 byte for byte, and its
-release run `signoff_clean_10` gave every figure of the 1.0 and 3.0
-levels again.
+137 MHz release 1.2 and of the newest release, 3.2, each from `make
+signoff` with `--release` in a clean checkout of the release commit. The
+limits of 3.2 are those of 3.0, which are those of 1.2 with the grade's
+clocks and the area and power goals of 3.0. Release 3.2 changes 3.0 in
+metal alone, so the figures that only the layout's cells decide (outline,
+utilization, cells, SRAM lead, IR drop) are those of the 3.0 release run
+`signoff_clean_09` (`1624f91`), whose DEFs `signoff_clean_11` held to
+their sha256.
 
-| Target | Specification (1.2 / 3.0) | Release 1.2 (`bdm_tile_eco`, `bdm_top_eco2`), `signoff_clean_05`, `179c816` | Release 3.0 (`bdm_tile_compact`, `bdm_top_compact`), `signoff_clean_09`, `1624f91` |
+| Target | Specification (1.2 / 3.0) | Release 1.2 (`bdm_tile_eco`, `bdm_top_eco2`), `signoff_clean_05`, `179c816` | Release 3.2 (`bdm_tile_dft`, `bdm_top_dft`), `signoff_clean_11`, `431e994` |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 7.299 ns / 6.25 ns, setup slack >= 0 | tile +0.951 ns, top +0.286 ns | tile 0.000 ns (a latch borrowing 6 ps, +1.344 ns through the latches), top +0.527 ns |
 | Hold, fast corner | slack >= 0 | tile +0.066 ns, top +0.122 ns | tile +0.063 ns, top +0.084 ns |
 | AXI clock | 14.598 ns / 12.5 ns, related to clk | met | met in the top's timing |
-| Scan shift mode | 40 ns, both clocks | setup +13.392 ns, hold +0.067 ns (flat) | setup +13.461 ns, hold +0.063 ns (flat) |
-| Flat timing across both levels, extracted | met | func +0.284 / +0.067 ns | func 0.000 / +0.063 ns, shift +13.461 / +0.063 ns |
-| Tile port budgets, all four placements | 4.379 ns / 3.75 ns outside | worst share 4.131 ns, hold shares 0.047 ns and more | worst share 3.553 ns (`scan_en` of u_tile1), outputs 2.625 ns at worst, hold shares 0.070 ns and more |
+| Scan shift mode | 40 ns, both clocks | setup +13.392 ns, hold +0.067 ns (flat) | setup +7.160 ns (the fall of `scan_en` to a latch write gate), hold +0.063 ns (flat) |
+| Flat timing across both levels, extracted | met | func +0.284 / +0.067 ns | func 0.000 / +0.063 ns, shift +7.160 / +0.063 ns |
+| Tile port budgets, all four placements | 4.379 ns / 3.75 ns outside | worst share 4.131 ns, hold shares 0.047 ns and more | func as 3.0: worst share 3.553 ns, outputs 2.625 ns; shift: `scan_en` 9.95 to 10.15 ns of its own 12 ns |
 | SRAM read | clock to output 5.51 to 5.85 ns derated | macros balanced with their captures | every capture register 0.344 to 0.679 ns after its macro |
 | Throughput at dwell 4 | 2,000 records per 1,000 cycles | 2,000, 500 per tile | 2,000 (top), 500 per tile |
 | Rescan latency | at most 16 cycles, exactly 14 in the locked benches | 14 cycles | 14 cycles |
@@ -47,12 +49,12 @@ levels again.
 | Plain channel between tiles | at most 40 um | 39.84 um | 39.84 um |
 | Outline aspect | about 1.5 | top die 1.52 | top die 1.50 (2,814.24 / 1,874.88 um), tile 1.86 |
 | Static IR drop | tile 2.0%, top 1.0%, 3% in all | tile 0.042%, top 0.070% | tile 0.045%, top 0.066% |
-| Power on the workload | not bounded / tile 43.0 mW, top 188.8 mW with its tiles and 16.9 mW of its own | tile 44.8 mW, top 209.7 mW | tile 39.9 mW, top 175.6 mW with its four tiles and 16.2 mW of its own |
+| Power on the workload | not bounded / tile 43.0 mW, top 188.8 mW with its tiles and 16.9 mW of its own | tile 44.8 mW, top 209.7 mW | tile 39.9 mW, top 175.6 mW with its four tiles and 16.2 mW of its own, as 3.0 |
 | Cells | tile 16,000, top 12,000, about 76,000 as placed (estimates, Specification, sections 12.4 and 13.10) | synthesized 16,808 and 15,921, final 20,665 and 21,904 (104,564) | synthesized 16,913 and 11,835, final 21,130 and 17,108 with spares (101,628 with four tiles) |
-| Spare cells | at least 200 a level, about 1% of final cells, every kind within about 150 um of logic | tile 234, top 225 with 3 used, 1,095 cells beyond 150 um of an unused AND2 | tile 319 in 29 clusters, top 264 in 24, every logic cell within 137.8 um of each kind |
-| Top pins | the same ports and edges | the pins of 1.0 | the 329 pins of 2.1 with their names, layers and edges, moved with the smaller die (`handoff_07`) |
+| Spare cells | at least 200 a level, about 1% of final cells, every kind within about 150 um of logic | tile 234, top 225 with 3 used, 1,095 cells beyond 150 um of an unused AND2 | tile 319 in 29 clusters with 1 used, top 264 in 24, every logic cell within 137.8 um of each kind |
+| Top pins | the same ports and edges | the pins of 1.0 | the 329 pins of 3.0, names, layers and positions (`handoff_08`) |
 | DRC and LVS | clean | clean | tile clean, top clean |
-| Mutation score | 26 of 30, 14 of 20 in control | tile 27 of 30 and 20 of 20, top 24 of 30 and 19 of 20 | tile 27 of 30 and 19 of 20, top 22 of 30 and 18 of 20, again in `signoff_clean_10` (`ee09ba7`) |
+| Mutation score | 26 of 30, 14 of 20 in control | tile 27 of 30 and 20 of 20, top 24 of 30 and 19 of 20 | tile 28 of 30 and 20 of 20, top 24 of 30 and 20 of 20 |
 | Coverage | 90% of lines and branches | tile 99.6% / 98.8%, top 99.2% / 97.5% | tile 99.6% / 98.8%, top 99.2% / 97.5% |
 
 ## 2 Status
@@ -69,11 +71,15 @@ the sign-off on its mutation score alone, against a bar of 26 of 30.
 | 2.0 | `bdm_tile_160` **signed off**, 27 / 20 | `bdm_top_160` **not signed off**, 24 / 19 | `signoff_clean_06` | `8ad9cd8` |
 | 2.1 | `bdm_tile_160lp` **signed off**, 28 / 19 | `bdm_top_160lp` **not signed off**, 23 / 18 | `signoff_clean_07` | `7df541b` |
 | 3.0 | `bdm_tile_compact` **signed off**, 27 / 19 | `bdm_top_compact` **not signed off**, 22 / 18 | `signoff_clean_09`, `signoff_clean_10` | `1624f91`, `ee09ba7` |
-| 3.2 | `bdm_tile_dft` **signed off**, 29 / 20 | `bdm_top_dft` **not signed off**, 24 / 20 | `dft_eco_01` (record runs) | `a745b48`, `651ae44` |
+| 3.2 | `bdm_tile_dft` **signed off**, 28 / 20 | `bdm_top_dft` **not signed off**, 24 / 20 | `signoff_clean_11` | `431e994` |
 
 Release 3.1 (`ee09ba7`, tag `v3.1`) changes no level, and its release run
 gave the 1.0 and 3.0 levels the same verdicts with `patience = 5` in both
-tops.
+tops. Release 3.2 is commit `431e994` (tag `v3.2`). Its release run
+`signoff_clean_11` held every DEF of 1.0 to 3.0 to its sha256, built both
+3.2 levels, signed off the 3.2 tile and gave the 3.2 top every check but
+the mutation score, and the 1.0 levels their verdicts again; its
+hand-off is `handoff_08`.
 
 ## 3 Open items
 
@@ -134,15 +140,18 @@ Starflower-BDM Releases.
 | 3.2 | `make dft-src`, `make dft-tile dft-top` (on the 3.0 layouts) | `make held-wires-dft` (against 3.0) | `make handoff-dft` |
 
 `make signoff` (`scripts/signoff_all.sh`) builds all of them from a clean
-checkout, holds every DEF to its sha256 and runs the whole `signoff run`
-of `bdm_tile` and `bdm_top` (release 1.0) beside the later layouts and of
-`bdm_tile_compact` and `bdm_top_compact`. The project's own checks of 3.0
-follow: the outline rule, the floorplan check, flat timing at 6.25 ns, scan
-shift and four-state reset of the netlists, the layout targets, the strict
-antenna check of the top's GDS, the SRAM clock lead, the spare table, the
-clock gate duty and the differential simulation. The levels of 1.1 to 2.1
-keep the sign-off of their own release runs. It took 65 minutes on 4
-threads in `signoff_clean_10`. `SIGNOFF_FLAGS` passes flags to the
+checkout, holds every DEF of 1.0 to 3.0 to its sha256, and runs the whole
+`signoff run` of `bdm_tile` and `bdm_top` (release 1.0) beside the later
+layouts and of `bdm_tile_dft` and `bdm_top_dft` (release 3.2). The
+project's own checks of 3.2 run beside them: held wires, the tile's
+equivalence with and without the patch, scan shift, the scan capture
+check on 3.2 and 3.0, four-state reset, the strict antenna check, the
+spare and mask tables, the view comparison, the clock gate duty, the
+layout targets and flat timing. The cheap checks of 3.0 (outline rule,
+SRAM clock lead, spare table, scan shift, reset, duty, differential
+simulation) run too; its whole sign-off and the checks that read it are
+those of its own release run, as for 1.1 to 2.1. It took 76 minutes in
+`signoff_clean_11`. `SIGNOFF_FLAGS` passes flags to the
 sign-off command. A release run (`SIGNOFF_FLAGS=--release`) compares its
 figures with `runs/signoff.csv`, so a whole run of each level with
 `--record` on the same content renews them first, and they are committed.
