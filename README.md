@@ -123,7 +123,7 @@ The test command is `make ci` (`scripts/ci.sh`), which `.ci/run` calls
 after installing pytest. It runs the model and script tests, the antenna
 check's failure case and the checks of each release that its section of
 the Starflower-BDM Releases lists, in three lanes side by side. CI passed
-37 steps in 988 s alone in a fresh clone with an empty HOME at `6d717a7`.
+41 steps in 1,051 s alone in a fresh clone with an empty HOME at `5c07f5f`.
 
 Each release builds from this checkout with the targets of the following
 table, and its other targets are listed in its section of the
