@@ -383,6 +383,12 @@ unload                         ``scan_en`` rises within 8.0 ns after the last
                                capture edge
 =============================  ================================================
 
+Both bounds of every row count from the mean clock arrival at the
+block's registers, as in section 3.3, so these ports change no earlier
+than that arrival after the rising edge at the pins and at most 8.0 ns
+after it (12.0 ns at a tile's pin for ``scan_en``). Section 16.4 gives
+the arrival, which 3.2 keeps from 3.0.
+
 If ``scan_en`` falls while ``clk`` is low, after the falling edge that
 follows the last shift edge, every latch word is written once more in
 that low phase, and the word selection acts only from the second capture

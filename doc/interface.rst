@@ -284,11 +284,13 @@ whatever IDLE is. A write with both bits 0 does nothing. COMMAND reads 0.
 
 **STATUS.** IDLE is 1 when the scan is not running, no pixel is outstanding,
 the queue is empty and the output skid buffer is empty (Specification, section
-9.3). SCANNING is 1 from START until STOP or the end of the scan. REPLAYING is
-1 for the whole line-end phase, from the line's last raster issue until the
-next line starts or the scan ends, also while no replay is waiting
-(Specification, section 6.6). The queue level counts entries pushed and not
-yet delivered. A write to STATUS is answered OKAY and ignored.
+9.3), and it reads 1 at the latest in the cycle after the last of these
+conditions has come to hold. SCANNING is 1 from START until STOP, or until the
+last line's line-end phase ends, when it falls with REPLAYING. REPLAYING is 1
+from the line's last raster issue until the line-end phase ends
+(Specification, section 6.6), also while no replay is waiting, and 0 while the
+next line waits for its first issue. The queue level counts entries pushed and
+not yet delivered. A write to STATUS is answered OKAY and ignored.
 
 **QUEUE_DROPS.** The count grows by one for each rescan request that finds the
 queue full and stops at 0xFFFF. From release 1.2 an accepted START clears both
@@ -390,9 +392,9 @@ between, so the pin levels act at once.
 --------------------
 
 Let a be the first cycle with ``rst_n`` low and b the first cycle with
-``rst_n`` high again. The core reset is visible in cycles a + 4 to b + 3, so the
-core registers hold their reset values from cycle a + 5 and update normally
-from the edge that ends cycle b + 4. The port behaviour is given in the
+``rst_n`` high again. The core reset is visible in cycles a + 4 to b + 3. It
+clears the core registers in cycle a + 4, and they update normally from the
+edge that ends cycle b + 4. The port behaviour is given in the
 following table.
 
 =================================  ====================================================
@@ -404,9 +406,11 @@ AWREADY, WREADY, ARREADY           low from cycle a + 4 at the latest, before th
                                    samples ``rst_n`` high (cycle b + 5 or b + 6)
 transfer held in the slave         answered with SLVERR (RDATA 0) without waiting for
                                    the reset to end, by cycle a + 6
+write with only its address or     kept, then performed and answered OKAY once its
+only its data accepted             other half is accepted after the reset
 response already raised            stays until its handshake, unchanged
-pix_valid, defl_valid              low from cycle a + 5
-defl_kind, defl_x, defl_y          0 from cycle a + 5
+pix_valid, defl_valid              low from cycle a + 4
+defl_kind, defl_x, defl_y          0 from cycle a + 4
 registers, scan, queue, tiles      reset values, scan stopped, everything emptied
 first access after the reset       the first handshake that READY allows is performed
                                    normally and answered OKAY
@@ -465,7 +469,10 @@ in 3.0 every gate is open then, so that, for example, a write to SETTLE
 with all byte strobes also loads DWELL through the register file's open
 gate, which 3.2 does not.
 
-In shift mode of 3.2, ``scan_en`` must change within 8.0 ns after a rising
-edge of ``clk`` at the top's pin, and at most 12.0 ns after it at a tile's
-pin, because the latch write gates take it before the falling edge. The
-test clock format is given in the Integration Notes, section 6.2.
+In shift mode of 3.2 both bounds of ``scan_en`` count from the mean clock
+arrival at the block's registers, as every port share does (Integration
+Notes, section 3.3). ``scan_en`` must change no earlier than that arrival
+after a rising edge of ``clk`` at the top's pin and at most 8.0 ns after it,
+and at most 12.0 ns after the tile's arrival at a tile's pin, because the
+latch write gates take it before the falling edge. The test clock format is
+given in the Integration Notes, section 6.2.

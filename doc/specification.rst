@@ -410,8 +410,10 @@ finish unit never holds two pixels.
 A START command (COMMAND bit 0, accepted only while IDLE) begins a raster of
 width x height positions from (x0, y0), x fastest. The width is SIZE[14:0] + 1
 and the height SIZE[30:16] + 1. START is refused with SLVERR if
-x0 + width > 32768 or y0 + height > 32768. The first raster pixel is issued at
-the first frame tick after the core cycle in which START was performed.
+x0 + width > 32768 or y0 + height > 32768. If START is performed in core
+cycle c, the first raster pixel is issued at the first frame tick after cycle
+c + 1 that is at least D frames after the previous issue, even when that issue
+was made in an earlier scan.
 
 From release 1.2 an accepted START also clears both lanes of QUEUE_DROPS, at
 the edge that ends the core cycle after the one in which START was performed
@@ -442,14 +444,17 @@ depth of the delay line.
 
 All tiles share one slot count of four bits. At delivery a command of any kind
 (new, revisit or replay) takes the next slot of this count. A slot is *busy*
-from its delivery until every record of its group has left the merge. The slot
+from its delivery until every record of its group has left the merge. A group
+leaves the merge when its last word enters the output skid buffer, which holds
+two beats, and its slot is free from the second cycle after that. The slot
 of a new pixel whose revisit has been granted stays busy until the revisit's
 group has left the merge. The revisit writes its own slot and only reads the
 short pixel's slot, so no record that the output has not yet taken is ever
 overwritten.
 
 When a command is due and the next slot is busy, the whole delay line is
-cancelled. The cancelled pixels are issued again, in their original order,
+cancelled. An issue due at that tick is made, with its strobe, and cancelled
+with the rest. The cancelled pixels are issued again, in their original order,
 once that slot is free. The first is issued at the first frame tick at which
 the slot is free, and the rest follow D frames apart. A cancelled command
 takes no slot. After STOP the cancelled pixels are dropped instead (section
@@ -578,8 +583,10 @@ within a line.
 6.7 STOP and end of scan
 ------------------------
 
-STOP (COMMAND bit 1) takes effect in the core cycle in which it is performed.
-Nothing is issued after that cycle. Commands already in the delay line are
+If STOP (COMMAND bit 1) is performed in core cycle c, it acts from cycle
+c + 1. An issue due at the edge that ends cycle c is still made, and a request
+handled at that edge is still queued, counted or granted. SCANNING and
+REPLAYING read 0 from cycle c + 2. Commands already in the delay line are
 delivered and complete normally, replays included, with their masks and
 position words, as long as each finds its slot free. A delivery after STOP
 that finds its slot busy cancels the delay line, and the cancelled pixels are
@@ -595,10 +602,9 @@ after STOP are dropped without being counted.
 
 STOP removes only the queue entries whose replay has not been issued. A replay
 in the delay line keeps its entry, since it takes its mask from the queue at
-delivery, and the entry leaves then. SCANNING and REPLAYING read 0 from the
-cycle after STOP. STOP while idle has no effect. A write with both COMMAND bits
-set acts as STOP alone, is answered with OKAY whatever IDLE is, and leaves
-QUEUE_DROPS as it is (Interface Specification, section 4.2).
+delivery, and the entry leaves then. STOP while idle has no effect. A write
+with both COMMAND bits set acts as STOP alone, is answered with OKAY whatever
+IDLE is, and leaves QUEUE_DROPS as it is (Interface Specification, section 4.2).
 
 The scan also ends after the last line's line-end phase, once every replay of
 that line has been delivered.
@@ -2178,10 +2184,14 @@ levels are listed in each level's ``reports/scan_enable_eco.rpt``.
 ----------------------
 
 A tester cycle is the shift period of 40 ns. ``clk`` (and ``aclk``) rise at
-the start of the cycle and fall at 20 ns. ``scan_en``, ``scan_in`` and the
-resets change within 8 ns after the rising edge, the top's outside share
-of these ports in shift mode, and ``scan_out`` is strobed before the next
-rising edge. ``test_mode`` stays at 1 through shift and capture.
+the start of the cycle and fall at 20 ns. Every bound of this section
+counts from the mean clock arrival at the block's registers, as every
+port share does (Integration Notes, section 3.3). ``scan_en``, ``scan_in``
+and the resets therefore change no earlier than that arrival after the
+rising edge at the pins and at most 8 ns after it (12 ns at a tile's pin
+for ``scan_en``), the top's outside share of these ports in shift mode,
+and ``scan_out`` is strobed before the next rising edge. ``test_mode``
+stays at 1 through shift and capture.
 
 A capture then runs as follows:
 
