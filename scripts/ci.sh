@@ -22,21 +22,21 @@ step dft_sources make dft-src
 # Three lanes share the 15 cores: 7, 4 and 4 threads. Only the flow lane
 # calls make, whose hashed stamps must not be written by two runs at once.
 
-# The 3.0 top's draw, the longest step, with the configuration's
+# The 3.2 top's draw, the longest step, with the configuration's
 # patience = 5, which moves none of the draw's proof limits
 lane_draws() {
-  step function_compact bash -c "signoff run signoff/bdm_top_compact.toml --only lock,design,bench,mutants -j 7 --out $out/signoff_function_compact"
+  step function_dft bash -c "signoff run signoff/bdm_top_dft.toml --only lock,design,bench,mutants -j 7 --out $out/signoff_function_dft"
 }
 
-# The 3.0 tile's draw and coverage, then design and bench of the earlier
-# releases. The released levels' draws and coverage repeat runs on locked
+# The 3.2 tile's draw and coverage, then design and bench of the earlier
+# releases. The earlier levels' draws and coverage repeat runs on locked
 # inputs, which their release records hold.
 lane_function() {
-  step function_compact_tile bash -c "signoff run signoff/bdm_tile_compact.toml --only lock,design,bench,mutants,coverage -j 4 --out $out/signoff_function_compact_tile"
+  step function_dft_tile bash -c "signoff run signoff/bdm_tile_dft.toml --only lock,design,bench,mutants,coverage -j 4 --out $out/signoff_function_dft_tile"
   step function bash -c "signoff run signoff/bdm_top.toml --only lock,design,bench -j 4 --out $out/signoff_function"
   step function_tile bash -c "signoff run signoff/bdm_tile.toml --only design,bench -j 4 --out $out/signoff_function_tile"
   step function_eco2 bash -c "signoff run signoff/bdm_top_eco2.toml --only design,bench -j 4 --out $out/signoff_function_eco2"
-  step function_dft bash -c "signoff run signoff/bdm_top_dft.toml --only lock,design,bench -j 4 --out $out/signoff_function_dft"
+  step function_compact bash -c "signoff run signoff/bdm_top_compact.toml --only lock,design,bench -j 4 --out $out/signoff_function_compact"
 }
 
 # Model tests, layouts through placement, netlists, early checks and the
@@ -80,15 +80,21 @@ lane_flow() {
   step latch_units make equiv-latch-units equiv-latch-units-negative
   step gate_duty_compact make gate-duty-compact gate-duty-compact-negative
 
-  # Function checks of 2.0, 2.1 and the 3.0 top's coverage, to balance the lanes
-  step coverage_compact bash -c "signoff run signoff/bdm_top_compact.toml --only coverage -j 4 --out $out/signoff_coverage_compact"
+  # Release 3.2: both levels' netlists and early checks, the top's
+  # coverage, the capture check on the placed tile and the gates' duty
+  step synth_dft_tile make build/bdm_tile_dft/1_synth.v
+  step early_dft_tile bash -c "signoff run signoff/bdm_tile_dft.toml --early build/bdm_tile_dft/1_synth.v -j 4 --out $out/signoff_early_dft_tile"
+  step synth_dft_top make build/bdm_top_dft/1_synth.v
+  step early_dft_top bash -c "signoff run signoff/bdm_top_dft.toml --early build/bdm_top_dft/1_synth.v -j 4 --out $out/signoff_early_dft_top"
+  step coverage_dft bash -c "signoff run signoff/bdm_top_dft.toml --only coverage -j 4 --out $out/signoff_coverage_dft"
+  step scan_capture_ci make scan-capture-ci-placed
+  step gate_duty_dft make gate-duty-dft
+
+  # Function checks of 2.0 and 2.1, to balance the lanes
   step function_grade bash -c "signoff run signoff/bdm_top_160.toml --only lock,design,bench -j 4 --out $out/signoff_function_grade"
   step function_grade_tile bash -c "signoff run signoff/bdm_tile_160.toml --only lock,design,bench -j 4 --out $out/signoff_function_grade_tile"
   step function_lp bash -c "signoff run signoff/bdm_top_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp"
   step function_lp_tile bash -c "signoff run signoff/bdm_tile_160lp.toml --only lock,design,bench -j 4 --out $out/signoff_function_lp_tile"
-
-  step scan_capture_ci make scan-capture-ci-placed
-  step gate_duty_dft make gate-duty-dft
 }
 
 lane_draws &
