@@ -160,9 +160,11 @@ rerouted nets and the used spare of each level
 (``doc/images/bdm_tile_dft_change.png``, ``doc/images/bdm_top_dft_change.png``). ``make signoff`` builds
 3.2 after 3.0 and runs both 3.2 levels whole with these checks beside
 them. It leaves out the whole runs of 3.0, whose DEFs it holds to their
-sha256, and the 3.0 checks that read them. CI runs the capture check on
-the placed 3.0 tile and its rewired copy (``make
-scan-capture-ci-placed``), the gate duty and the function of the 3.2 top.
+sha256, and the 3.0 checks that read them. CI synthesizes both 3.2
+levels and runs the sign-off's early checks on their netlists, the
+lock, design, bench, mutation and coverage checks of both levels, the
+capture check on the placed 3.0 tile and its rewired copy (``make
+scan-capture-ci-placed``) and the gate duty.
 
 2 Release 3.1
 =============
@@ -291,13 +293,14 @@ the later layouts and the sha256 check of the two 3.0 DEFs (``make
 check-compact``).
 
 CI runs its steps in three lanes side by side, pinned to 7, 4 and 4
-threads of the machine's 15. The first lane runs the 3.0 top's draw, the
-second the 3.0 tile's draw with the function checks of 1.0 and 1.2, and
-the third every step that calls make, one at a time, followed by the
-function checks of 2.0 and 2.1 and the 3.0 top's coverage. The draws,
-coverage, duty check and tile placement of 1.2, 2.0 and 2.1 repeat steps on
-locked inputs and are left to their release records. The times of CI
-alone in a fresh clone are given in the following table.
+threads of the machine's 15. The first lane runs the 3.2 top's draw, the
+second the 3.2 tile's draw and coverage with the function checks of 1.0,
+1.2 and 3.0, and the third every step that calls make, one at a time,
+with the 3.2 top's coverage, followed by the function checks of 2.0 and
+2.1. The draws and coverage of 1.0 to 3.0 and the duty check and tile
+placement of 1.2, 2.0 and 2.1 repeat steps on locked inputs and are left
+to their release records. The times of CI alone in a fresh clone are
+given in the following table.
 
 =========  =============================================  ========
 Commit     Steps                                          Time
@@ -306,10 +309,13 @@ Commit     Steps                                          Time
 825e42c    three lanes, before they were balanced         903 s
 ec043ee    three lanes, before they were balanced         1,224 s
 6d717a7    three lanes, balanced, with an empty HOME      988 s
+3b4519b    3.2 draws, coverage and early checks           1,022 s
 =========  =============================================  ========
 
 At ``6d717a7`` all 37 steps passed, and the 3.0 top's draw, the longest
-step, took 986 s. The two times before the lanes were balanced differ
+step, took 986 s. At ``3b4519b`` all 45 steps passed with an empty HOME,
+the 3.2 top's draw took 982 s, and the second lane, with the 3.2 tile's
+draw and coverage (810 s), ended last. The two times before the lanes were balanced differ
 because the machine's speed varied.
 
 Findings 94 to 98 of the Design Review were raised and dealt with in this
@@ -554,12 +560,12 @@ four-state reset, layout target, outline, floorplan, SRAM clock lead,
 strict antenna, spare table and clock gate duty checks of 3.0. The IR map
 of the 2.1 top (ir_map_01) was read before the 3.0 top grid was drawn.
 
-CI runs the lock, design, bench, mutation and coverage checks of both 3.0
-levels, the differential simulation against 2.1, the proofs of the latch
-array units and the clock gate duty check with their failure cases, the
-3.0 tile through placement with its equivalence, floorplan and early
-checks, the outline rule with its failure case, and the 3.0 top's early
-check on its synthesized netlist.
+CI runs the lock, design and bench checks of the 3.0 top, the
+differential simulation against 2.1, the proofs of the latch array units
+and the clock gate duty check with their failure cases, the 3.0 tile
+through placement with its equivalence, floorplan and early checks, the
+outline rule with its failure case, and the 3.0 top's early check on its
+synthesized netlist.
 
 4 Release 2.1
 =============

@@ -122,8 +122,11 @@ hand-off is `handoff_08`.
 The test command is `make ci` (`scripts/ci.sh`), which `.ci/run` calls
 after installing pytest. It runs the model and script tests, the antenna
 check's failure case and the checks of each release that its section of
-the Starflower-BDM Releases lists, in three lanes side by side. CI passed
-41 steps in 1,051 s alone in a fresh clone with an empty HOME at `5c07f5f`.
+the Starflower-BDM Releases lists, in three lanes side by side. For the
+delivered release 3.2 these are the sign-off's early checks on both
+levels' synthesized netlists and the lock, design, bench, mutation and
+coverage checks of both levels. CI passed 45 steps in 1,022 s alone in a
+fresh clone with an empty HOME at `3b4519b`.
 
 Each release builds from this checkout with the targets of the following
 table, and its other targets are listed in its section of the
