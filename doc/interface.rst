@@ -288,8 +288,10 @@ the queue is empty and the output skid buffer is empty (Specification, section
 conditions has come to hold. SCANNING is 1 from START until STOP, or until the
 last line's line-end phase ends, when it falls with REPLAYING. REPLAYING is 1
 from the line's last raster issue until the line-end phase ends
-(Specification, section 6.6), also while no replay is waiting, and 0 while the
-next line waits for its first issue. The queue level counts entries pushed and
+(Specification, section 6.6), also while no replay is waiting. It may still
+read 1 in the first cycle in which the queue is empty and every flag of the
+line has been handled, and reads 0 from the next cycle while the next line
+waits for its first issue. The queue level counts entries pushed and
 not yet delivered. A write to STATUS is answered OKAY and ignored.
 
 **QUEUE_DROPS.** The count grows by one for each rescan request that finds the
